@@ -1,0 +1,107 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM = ihp-sg13g2
+DESIGN = tarbes_evb
+FLOW_CORES = 0-7
+NUM_CORES = 8
+
+BUILD ?= build/$(DESIGN)
+WORK_HOME = $(CURDIR)/$(BUILD)
+RESULTS = $(BUILD)/results/$(PLATFORM)/$(DESIGN)/base
+LOGS = $(BUILD)/logs/$(PLATFORM)/$(DESIGN)/base
+REPORTS = $(BUILD)/reports/$(PLATFORM)/$(DESIGN)/base
+FLOORPLAN_DIR = $(BUILD)/floorplan
+STAMPS = $(BUILD)/stamps
+
+# RTL
+# The design's file list comes from design.json once it exists.
+RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
+                 $(wildcard rtl/evb_pkg.sv) $(filter-out rtl/evb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+ORFS = taskset -c $(FLOW_CORES) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
+       FLOORPLAN_DIR=$(CURDIR)/$(FLOORPLAN_DIR) RTL_FILES="$(abspath $(RTL_FILES))"
+OPENROAD = taskset -c $(FLOW_CORES) openroad -threads $(NUM_CORES)
+
+.PHONY: synth floorplan place route final ci-flow clean-flow FORCE
+FORCE:
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so a stage reruns
+# on a change of content and never on a date alone.
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+FLOW_SETTINGS = flow/config.mk flow/constraints/tarbes_evb.sdc
+$(eval $(call content_stamp,synth,$(RTL_FILES) flow/config.mk,$(RTL_FILES)))
+$(eval $(call content_stamp,constraints,$(STAMPS)/synth.sha $(FLOW_SETTINGS),))
+$(eval $(call content_stamp,floorplan,$(STAMPS)/constraints.sha flow/floorplan.py flow/pdn.tcl \
+        flow/make_tracks.tcl flow/fastroute.tcl flow/hooks/floorplan_pre.tcl flow/hooks/scan_replace.tcl,))
+$(eval $(call content_stamp,place,$(STAMPS)/floorplan.sha flow/hooks/scan_stitch.tcl \
+        flow/hooks/resize_pre.tcl scripts/flow_report.tcl,))
+$(eval $(call content_stamp,route,$(STAMPS)/place.sha flow/hooks/cts_post.tcl flow/hooks/global_route_pre.tcl,))
+
+# SYNTHESIS
+# The netlist depends on the RTL and the settings. A change of the SDC alone only
+# reloads the netlist with it.
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha
+	$(ORFS) do-yosys-canonicalize do-yosys
+	python3 scripts/check_clock_gates.py --rtl $(RTL_FILES) --netlist $@
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/constraints.sha $(RESULTS)/1_2_yosys.v
+	cp flow/constraints/tarbes_evb.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# FLOORPLAN
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(RESULTS)/1_synth.odb
+	mkdir -p $(FLOORPLAN_DIR)
+	openroad -python -exit flow/floorplan.py --odb $(RESULTS)/1_synth.odb --out $(FLOORPLAN_DIR) \
+	    > $(FLOORPLAN_DIR)/floorplan_py.log 2>&1 || { cat $(FLOORPLAN_DIR)/floorplan_py.log; exit 1; }
+	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components\|^$$' $(FLOORPLAN_DIR)/floorplan_py.log
+	$(ORFS) do-floorplan
+
+# PLACEMENT THROUGH GLOBAL PLACEMENT
+# Electrical repair (3_4) is taken along, since slack before it only shows the
+# unbuffered scan enable and reset nets.
+place: $(RESULTS)/3_4_place_resized.odb
+
+$(RESULTS)/3_4_place_resized.odb: $(STAMPS)/place.sha $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
+	$(OPENROAD) -exit -no_init scripts/flow_report.tcl > $(REPORTS)/3_4_place_checks.log 2>&1 \
+	    || { tail -30 $(REPORTS)/3_4_place_checks.log; exit 1; }
+	grep '^REPORT' $(REPORTS)/3_4_place_checks.log
+
+export RESULTS
+export ODB = $(RESULTS)/3_4_place_resized.odb
+export SDC = flow/constraints/tarbes_evb.sdc
+export FLOW_LOGS = $(LOGS)
+export SCAN_REPORT = $(BUILD)/scan/chains.tsv
+export FLOW_REPORT = $(REPORTS)/3_4_place_checks.log
+export NETLIST = $(RESULTS)/1_2_yosys.v
+
+# CI: SYNTHESIS TO GLOBAL PLACEMENT WITH ITS CHECKS
+ci-flow: place
+	python3 scripts/check_flow.py
+	openroad -python -exit scripts/check_floorplan.py --odb $(RESULTS)/3_4_place_resized.odb \
+	    --config flow/config.mk --scan $(BUILD)/scan/chains.tsv
+
+# REST OF THE FLOW TO GDS
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha $(RESULTS)/3_4_place_resized.odb
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc do-cts do-route
+
+final: $(RESULTS)/6_final.odb
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+clean-flow:
+	rm -rf $(BUILD)

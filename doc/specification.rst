@@ -1,0 +1,1167 @@
+========================
+Tarbes-EVB specification
+========================
+
+Design
+======
+
+Tarbes-EVB takes the cluster frames of twelve tracker links and builds one
+event per bunch crossing for the uplink. Each link delivers 16-bit words on
+``link_clk`` (80 MHz). The block checks every frame, stores its clusters in a
+link buffer, lines up the twelve links by crossing number and sends each event
+as one packet of 64-bit rows on an AXI4-Stream master on ``core_clk``
+(140 MHz). Configuration arrives in-band on link 0 and replies leave in-band
+on the stream.
+
+The block is flat, with one sign-off level ``tarbes_evb`` and two ECO
+revisions of it (``tarbes_evb_eco1`` and ``tarbes_evb_eco2``). It is built in
+IHP SG13G2 from about 31,000 standard cells and eight two-port 256x32 SRAMs
+(RM_IHPSG13_2P_256x32_c2_bm_bist). It is laid out as a 5:1 strip between the
+link deserializer row to the south and the uplink serializer to the north.
+
+Data moves through the block in this order:
+
+- Twelve link decoders (link clock) check sync, header parity and cluster
+  count, pack two clusters a word into their lane of a link buffer and push a
+  13-bit header entry into the lane's header queue when the frame ends.
+- Six link buffers each hold two lanes in one SRAM. Port A is written on the
+  link clock, port B is read on the core clock by a read engine that
+  prefetches words to the compaction point.
+- Twelve aligners (core clock) hold the two oldest header entries of their
+  lane and the status of each against the crossing being built.
+- The sequencer retires the event being built once every enabled link is
+  resolved, pops the heads it used and moves to the next crossing.
+- The compactor gathers the clusters of present and truncated links in layer
+  order, four a cycle, into one slot of the event buffer.
+- The output unit sends the event's header row and then its cluster rows, in
+  crossing order, with replies to configuration accesses between packets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - unit
+     - count
+     - clock
+     - job
+   * - ``evb_link_decoder``
+     - 12
+     - link
+     - frame checks, cluster packing and header push, on link 0
+       also configuration frames
+   * - ``evb_link_buffer``
+     - 6
+     - both
+     - one SRAM for lanes 2k and 2k+1, written pointers, read engine,
+       read-pointer catch-up counters
+   * - ``evb_header_queue``
+     - 12
+     - both
+     - flop queue of ``HDR_DEPTH`` entries with Gray pointers
+   * - ``evb_aligner``
+     - 12
+     - core
+     - transport stages, two-entry head buffer, statuses against B and B+1
+   * - ``evb_sequencer``
+     - 1
+     - core
+     - completion loop, timeout, configuration apply, descriptors and
+       compactor commands
+   * - ``evb_compactor``
+     - 1
+     - core
+     - command queue, staging, four-lane crossbar, masked row writes
+   * - ``evb_event_buffer``
+     - 1
+     - core
+     - two SRAMs as 64-bit rows (16 slots of 16 rows), 16-entry descriptor
+       queue
+   * - ``evb_output``
+     - 1
+     - core
+     - header, cluster and reply rows onto the stream
+   * - ``evb_config``
+     - 1
+     - both
+     - four-entry configuration queue, registers, reply payload
+   * - ``evb_domain_bridge``
+     - 1
+     - both
+     - reset, lane-clear and overflow-guard handshakes between the domains
+   * - wrappers
+     -
+     -
+     - ``evb_sram_2p_256x32``, ``evb_clock_gate`` (sg13g2_slgcp_1),
+       ``evb_sync``, ``evb_reset_sync``
+
+The parameter ``NUM_LINKS`` is fixed at 12. ``HDR_DEPTH`` is even and lies
+between 4 and 12. It is 8 until the first synthesis, which sets it to bring
+the cell count nearest 31,000, because each entry costs about 600 cells over
+the twelve lanes. The limit on cells is twice the estimate.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - name
+     - kind
+     - value
+   * - ``core_clk``
+     - clock
+     - 7.143 ns (140 MHz) in ``func``, 40 ns in ``shift``
+   * - ``link_clk``
+     - clock, one for all twelve links
+     - 12.5 ns (80 MHz) in ``func``, 40 ns in ``shift``, asynchronous to
+       ``core_clk``
+   * - ``core_rst_n``, ``link_rst_n``
+     - asynchronous resets, active low
+     - asserted asynchronously, released through ``evb_reset_sync`` in their
+       own domain, bypassed while ``test_mode`` is 1
+   * - ``func``
+     - sign-off mode
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - sign-off mode
+     - ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 25 MHz
+
+Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns on both clocks in
+both modes. Setup and hold are signed off at slow_1p08V_125C and at
+fast_1p32V_m40C, each with 5% OCV early and late, and hold is repaired at
+both corners. The slow corner matters for hold here because the SRAM write
+pins need about 1.03 ns of hold at slow (A_DIN, A_BM) against about 0.40 ns at
+fast, and delay cells scale less than that between the corners.
+
+Link frames
+===========
+
+Every link word is 16 bits. Bit 15 is 1 in a header and 0 in a cluster word.
+Bit 14 of a header gives its type, 0 for an event frame and 1 for a
+configuration frame. A lane may assert ``link_valid`` at most every other
+link cycle.
+
+Event frame
+-----------
+
+An event frame is a header followed by as many cluster words as the header's
+count.
+
+.. list-table:: Event header
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - [15]
+     - 1 (header)
+   * - [14]
+     - 0 (event frame)
+   * - [13:8]
+     - crossing number
+   * - [7:2]
+     - cluster count C, 0 to 63
+   * - [1]
+     - truncation bit, set by the front end
+   * - [0]
+     - parity, chosen so that the XOR of all 16 bits is 0
+
+.. list-table:: Cluster word
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - [15]
+     - 0
+   * - [14:0]
+     - cluster payload
+
+Configuration frame
+-------------------
+
+A configuration frame is accepted on link 0 only. It has exactly two words, a
+header and one data word.
+
+.. list-table:: Configuration header
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - [15]
+     - 1 (header)
+   * - [14]
+     - 1 (configuration frame)
+   * - [13]
+     - 1 for a write, 0 for a read
+   * - [12:8]
+     - register address
+   * - [7:1]
+     - tag, returned in the reply
+   * - [0]
+     - parity, chosen so that the XOR of all 16 bits is 0
+
+.. list-table:: Configuration data word
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - [15]
+     - 0
+   * - [14:12]
+     - 0, any other value drops the frame
+   * - [11:0]
+     - write data (ignored for a read)
+
+Decoder rules
+-------------
+
+After reset the decoder hunts. It drops every cluster word until a header
+with good parity arrives. A good event header with count C opens a frame. A
+frame with C = 0 is complete at its header, and any other frame is complete
+when its C-th cluster word has arrived. The decoder then pushes one header
+entry of 13 bits into the lane's header queue.
+
+.. list-table:: Header queue entry
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - [12:7]
+     - crossing number
+   * - [6:1]
+     - number of clusters written to the link buffer
+   * - [0]
+     - truncated
+
+The cases outside a normal frame are handled as follows:
+
+- A header with bad parity is dropped and the decoder hunts again. The frame
+  is lost, and its crossing later times out as missing on that link.
+- A header of either type that arrives while a frame is open closes that
+  frame as truncated with the clusters received so far. The new header is
+  then handled itself.
+- Cluster words outside a frame are dropped. A frame with more cluster words
+  than its count is therefore complete and present, and the extra words are
+  lost.
+- A configuration frame on links 1 to 11 is a format error. It is dropped and
+  the decoder hunts.
+- A configuration header on link 0 whose next word is a header is dropped
+  without an access, and the next header is handled itself. A data word with
+  bits [14:12] other than 0 also drops the frame. Neither sets the
+  configuration overflow flag.
+- An event frame is admitted at its header only if the lane is running and
+  its header queue has a free entry. A frame that is not admitted is dropped
+  whole, with no word written and no push. A full header queue also starts
+  the overflow guard.
+- A configuration frame is admitted only if link 0 is running and the
+  configuration queue has a free entry. One that finds the queue full is
+  dropped and sets the sticky configuration overflow flag.
+- When a cluster word finds the link buffer full, its clusters are dropped
+  and the frame is marked truncated. The clusters that are written keep their
+  arrival order, and the pushed count is always the number written.
+
+The truncated flag of an entry is the OR of the header's truncation bit, a
+count mismatch (a frame closed early) and a buffer overflow.
+
+A lane is not running during its own link reset, while the restart
+handshakes of a reset are in progress and while the overflow guard holds
+(section Overflow guard). Every frame whose header arrives on a lane that is
+not running is dropped, configuration frames included. Such a drop does not
+set the configuration overflow flag. An event frame that is open when its
+lane stops is closed at once as truncated with the clusters written so far,
+and its entry is pushed. A single cluster that waits for its pair is lost in
+that case, and the count says so. An open configuration frame is dropped.
+
+The decoder timing is fixed, because the latency is defined from it. Let E0
+be the link edge at which the frame's last word (its header when C = 0)
+enters the decoder's input register. The entry is pushed, written and the
+write pointer advanced, exactly at edge E0+3. The frame's last SRAM word is
+written at E0+3 or earlier.
+
+Link buffer word
+----------------
+
+A link buffer word carries two clusters of one lane as
+``{v1, c1[14:0], v0, c0[14:0]}``, with v set for a valid cluster. The last
+word of a frame with an odd count has v1 = 0 and c1 = 0. A frame takes
+ceil(count / 2) words. Frames start on a word boundary and follow each other
+in push order in the lane's ring of 128 words, so no start address is stored.
+
+Stream packets
+==============
+
+Each event leaves as one packet: a header row, then one cluster row for every
+four kept clusters. A reply to a configuration access is a packet of one row
+of its own type. A reply is never placed inside an event packet.
+``m_axis_tlast`` is set on the last row of every packet, which is the header
+row itself when an event keeps no cluster. Only the first row of a packet
+carries a row type, since a cluster row uses all 64 bits for clusters. There
+is no TUSER, TKEEP or TSTRB.
+
+.. list-table:: Event header row
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - [63:62]
+     - row type 2'b10 (event)
+   * - [61:56]
+     - crossing number
+   * - [55:49]
+     - kept cluster count, 0 to 64
+   * - [48:39]
+     - received cluster count, 0 to 756, the sum of the counts of present and
+       truncated links
+   * - [38]
+     - overflow, reserved and 0 in the base revision
+   * - [37:24]
+     - reserved, 0
+   * - [23:0]
+     - link status, link k at [2k+1:2k]: 00 disabled, 01 present,
+       10 truncated, 11 missing
+
+An event has ceil(kept / 4) cluster rows. Position p of the event (p from 0
+to kept - 1) goes to row p / 4, at bits [16(p mod 4) + 15 : 16(p mod 4)], as
+``{1'b1, payload[14:0]}``. Unused positions of the last row are 16'h0000.
+
+.. list-table:: Configuration reply row
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - [63:62]
+     - row type 2'b11 (reply)
+   * - [61:57]
+     - register address
+   * - [56:50]
+     - tag
+   * - [49]
+     - 1 for a write, 0 for a read
+   * - [48]
+     - configuration overflow, STATUS[0] after the access
+   * - [47:12]
+     - reserved, 0
+   * - [11:0]
+     - register value after the access
+
+Registers
+=========
+
+The registers are 12 bits wide and are read and written by configuration
+frames on link 0. Every access gets exactly one reply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 12 56
+
+   * - address
+     - name
+     - reset
+     - contents
+   * - 0x00
+     - LINK_ENABLE
+     - 0xFFF
+     - bit k enables link k
+   * - 0x01
+     - TIMEOUT
+     - 0x400
+     - timeout in core cycles
+   * - 0x02
+     - LAYER_MAP0
+     - 0x210
+     - layers of links 0, 1, 2 at [3:0], [7:4], [11:8]
+   * - 0x03
+     - LAYER_MAP1
+     - 0x543
+     - layers of links 3, 4, 5
+   * - 0x04
+     - LAYER_MAP2
+     - 0x876
+     - layers of links 6, 7, 8
+   * - 0x05
+     - LAYER_MAP3
+     - 0xBA9
+     - layers of links 9, 10, 11
+   * - 0x06
+     - EARLY_COMPLETE
+     - 0
+     - reserved for the early-completion enable, reads 0, writes are ignored
+   * - 0x07
+     - DROP_COUNT
+     - 0
+     - reserved for the drop counter, reads 0, writes are ignored
+   * - 0x08
+     - STATUS
+     - 0
+     - bit 0 is the sticky configuration overflow flag, writing 1 to bit 0
+       clears it, bits [11:1] read 0
+   * - 0x09 to 0x1F
+     -
+     - 0
+     - read 0, writes are ignored
+
+The reset layer map gives link k layer k, so the reset layer order is the
+link order. The access rules, the apply point and the outcome of colliding
+requests are given in the interface specification (Tarbes-EVB interface,
+sections Registers and Colliding requests).
+
+Event building
+==============
+
+Crossing comparison
+-------------------
+
+The sequencer holds the build crossing B. A head entry with crossing X is
+compared by d = (X - B) mod 64. It is current when d = 0, ahead when d is 1
+to 31 and late when d is 32 to 63.
+
+The sequencer starts in SYNC after a core reset, after a link-domain restart
+and after the overflow guard, and it returns to SYNC when every link is
+disabled. In the first cycle in which an enabled link has
+a visible head, B is loaded from the head of the lowest-numbered such link
+and the sequencer goes to RUN. From then on B advances by exactly one at
+every retire, so every crossing from the first one gets exactly one packet,
+in order, until the next SYNC.
+
+Completion rule
+---------------
+
+An enabled link is resolved in two cases:
+
+- Its head is current. The link is then present, or truncated when the
+  entry's truncated flag is set.
+- The timeout has run out. The link is then missing, whether it has no head
+  or an ahead head.
+
+A disabled link is always resolved with status disabled. The sequencer
+retires the event when every enabled link is resolved, at least one enabled
+link has a visible head, a descriptor entry is free and the compactor's
+command queue has space. At the retire it pops the current heads, clears the
+timeout counter and moves B to B+1.
+
+Late heads of enabled links and every head of a disabled link are discarded.
+They are popped without a retire and their words are skipped in the link
+buffer. The discarded words of a lane are counted since the last retire and
+travel in the next event's compactor command, so the compactor skips them in
+their turn, after every event retired before the discard. Words of a frame
+that is popped in a retire cycle without being used go to the next event.
+
+A head that is ahead waits in its queue until B reaches it. A head more than
+31 crossings ahead is seen as late and discarded.
+
+Timeout
+-------
+
+The timeout counter is cleared at every retire and in SYNC. It counts one in
+each core cycle in which at least one enabled link has a visible head and
+holds otherwise, saturating at 4095. The timeout has run out when the count
+is at least TIMEOUT. With TIMEOUT = 0 an event retires as soon as an enabled
+link has a visible head, and every link without a current head is missing.
+
+Note that a lane holds at least ``HDR_DEPTH`` + 2 frames (queue and head
+buffer). While an event waits for a missing link, the other links must not
+run out of that room before the timeout, or the overflow guard stops every
+lane. At full load
+with frames of n clusters a lane fills in (``HDR_DEPTH`` + 2) x (n + 1) x 25 ns,
+for example 2.5 us at n = 9 and a depth of 8, so TIMEOUT must be set below
+about 350 core cycles there. The reset value (1024 cycles) suits low rates.
+
+Layer order and slot overflow
+-----------------------------
+
+The kept clusters of an event are those of its present and truncated links,
+with the links sorted by (layer, link index) ascending and each link's
+clusters in arrival order. Only the first 64 are kept, because a slot holds
+16 rows of four. Clusters past the 64th are dropped, never read from the link
+buffer, and counted only in the received count. In the base revision the
+overflow bit of the header row stays 0.
+
+The retire stage captures LINK_ENABLE and the layer map for the event. One
+stage after the retire the received and kept counts and the prefix offsets in
+layer order are computed from the captured values, and the descriptor and the
+compactor command are pushed in the same cycle. The compactor never reads the
+layer map.
+
+Descriptors and slots
+---------------------
+
+The event buffer holds 16 descriptors in a queue of flops. An event's slot is
+the index of its descriptor, and its rows sit at address slot x 16 + row. A
+reply takes a descriptor entry and no rows. The compactor marks a slot done
+after its last row write (also for an event with no kept cluster). The output
+unit sends the header row as soon as the descriptor is at the head of the
+queue and the cluster rows once the slot is done. The entry is freed after
+the packet's last row has been transferred.
+
+Configuration apply
+-------------------
+
+The sequencer applies at most one queued configuration access per cycle, in a
+cycle with a free descriptor entry, no retire and no retire in the cycle
+before. It pushes the reply into the descriptor queue in that cycle. A queued
+access goes ahead of the next retire, so it never waits behind a stream of
+events. So the
+reply leaves after every event retired before the apply and before every
+event retired after it. Each event uses the LINK_ENABLE and layer map values
+at its retire, and a new TIMEOUT counts from the cycle after the apply.
+
+Back-pressure
+=============
+
+While ``m_axis_tready`` is low the output holds its row. The effect then
+spreads back through the block in this order:
+
+- The compactor fills the remaining slots, and the descriptor queue fills.
+- The sequencer stops retiring, and the aligners keep their heads.
+- The header queues and link buffers fill from the links, which have no flow
+  control.
+- A cluster word that finds its buffer full is dropped, and its frame is
+  marked truncated.
+- A good event header that finds its header queue full is dropped, and the
+  overflow guard stops every lane.
+
+The configuration queue also fills, and frames past its four entries are
+dropped with the sticky flag. When ``m_axis_tready`` rises again the backlog
+leaves at one row a cycle.
+
+Overflow guard
+--------------
+
+The six-bit crossing number repeats every 64 crossings. Without a guard a
+long stall could leave an old frame in one queue while another queue, after
+dropping frames, receives a frame 64 crossings later with the same number,
+and both would count as present in one event.
+
+When a good event header finds its header queue full, the frame is dropped
+and the link side stops every lane. From then on every lane drops every new
+frame at its header, and frames open at the stop are closed as truncated
+(section Decoder rules). The core side
+reports drained once every header queue and every aligner head buffer is
+empty, which happens as the remaining events retire and late heads are
+discarded. The core's sequencer goes to SYNC when it reports drained, and the
+link side then releases every lane at once. Each lane takes frames again from
+its next good header. The crossings dropped during the guard have no packet.
+
+Resets
+======
+
+Each domain has its own reset. ``evb_reset_sync`` asserts its output
+asynchronously and releases it after two edges of its own clock, and in
+``test_mode`` it passes the pin straight through.
+
+A pointer that the other domain samples must never change by more than one
+Gray step while that domain still relies on it. A lone link reset therefore
+never clears a pointer that the core samples, because the core goes on with
+the events it has retired. A lone core reset does clear the core-side
+pointers at once. The link side may sample them in the few cycles before it
+sees the restart request, but all it does in that time is cleared before it
+runs again. A reset of one domain sets a restart request in its own
+domain. The other domain sees the request through ``evb_sync``,
+stops using its synchronized copies (it treats its queues as empty or full),
+finishes what it must, clears its own side synchronously and acknowledges.
+Each side clears its pointers only while the other ignores them, and resumes
+only after a flag that changed after the clear has crossed. When both resets
+are asserted together everything is cleared directly.
+
+Link reset alone
+----------------
+
+- The decoders drop their frames in progress and take no word.
+- On the core side the header queues and the aligner head buffers are
+  emptied, so frames not yet retired are dropped. The configuration queue is
+  emptied too, and its accesses get no reply. The sequencer goes to SYNC.
+- Events already retired are finished from the SRAM, which keeps its
+  contents. Every packet keeps the row count of its header row and ends with
+  ``m_axis_tlast``.
+- Once the compactor is idle with an empty command queue, each lane's core
+  side resets its data pointers, flushes its staging and reports the lane
+  clear.
+- The link side then resets its written pointers and header queue write
+  pointers, and takes frames again from the next good header.
+
+Core reset alone
+----------------
+
+- Everything in the core domain returns to reset, the registers to their
+  reset values. A packet in flight is cut, and ``m_axis_tvalid`` is low from
+  the assertion until the first event after the reset.
+- The link side closes its frames in progress and clears its pointers and
+  queues, so those frames are lost. It takes frames again from the next good
+  header once the core reports ready. A configuration overflow mark held on
+  the link side survives and shows in the first reply after the reset.
+
+Both resets
+-----------
+
+The two resets count as asserted together when they overlap for at least
+four cycles of ``core_clk``. Every flop of both domains is then cleared
+directly, and both sides start from their reset state. A shorter overlap must
+also recover, either as a reset of both or as two lone resets, and the link
+side then takes frames within the longer of the two recovery bounds below.
+
+Ports during reset
+------------------
+
+No port accepts a transfer while the logic behind it is in reset.
+``link_valid`` is ignored during ``link_rst_n``, and ``m_axis_tvalid`` is 0
+during ``core_rst_n``.
+
+Minimum length and recovery
+---------------------------
+
+A reset must be asserted for at least four cycles of its own clock while that
+clock runs. The assertion clears every flop of the domain at once, and the
+four cycles let the two-stage release of the reset synchronizer start from a
+cleared state with margin. The handshakes need no longer reset, because each
+restart request holds until it is acknowledged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - reset
+     - minimum in ``func``
+     - recovery (lanes take frames again)
+   * - ``core_rst_n`` alone
+     - 28.6 ns (4 core cycles)
+     - within 40 link cycles (500 ns) of the release
+   * - ``link_rst_n`` alone
+     - 50 ns (4 link cycles)
+     - within 40 link cycles (500 ns) of the later of the release and the
+       compactor going idle
+   * - both
+     - each its own, overlap at least 28.6 ns
+     - within 40 link cycles (500 ns) of the later release
+
+The recovery bounds come from the handshakes. Each flag takes at most three
+cycles of the receiving clock to cross. After a lone core reset the flags
+cross five times (the core's request, the link side's request, the
+acknowledge and the two falls), and the link side waits three cycles for its
+last push to settle, about 325 ns in the worst phase. After a lone link reset
+the request has crossed during the reset, and the rest takes about 190 ns. We
+give 500 ns, which leaves room for a changed state machine. The compactor is idle
+once it has written every event retired before the reset. It holds at most
+16 events and writes one in at most 48 core cycles (a 64-cluster event from
+the two lanes of one SRAM is 33 reads), so the wait is at most 768 core
+cycles (5.4 us).
+
+A frame whose header arrives before the release is dropped, and a frame whose
+header arrives after the bound is taken. A frame in between is either taken
+whole or dropped whole. The first packet after a core reset is the event of
+the first crossing seen after it.
+
+Latency
+=======
+
+Latency is defined at the ports, with the stream idle and ``m_axis_tready``
+high:
+
+- E0 is the ``link_clk`` edge that takes the last word of the last of the
+  event's frames to complete.
+- t_push = E0 + 3 link periods, the edge at which the decoder pushes the
+  entry.
+- Cycle 0 is the second ``core_clk`` rising edge strictly after t_push, when
+  the entry has passed the two synchronizer stages.
+- The latency is the number of core cycles from cycle 0 to the edge at which
+  the event's header row is transferred (``m_axis_tvalid`` and
+  ``m_axis_tready`` high).
+
+It is measured on events in which every enabled link is present or truncated
+and whose previous packet has left before cycle 0. Events whose t_push lies
+within 0.1 ns of a core edge are left out, because the first synchronizer
+stage may take the pointer at that edge or the next. The latency is the same
+for every event and must be at most 10.
+
+.. list-table:: Planned latency
+   :header-rows: 1
+   :widths: 15 85
+
+   * - core edge
+     - stage
+   * - 0
+     - write pointer at the synchronizer output, entry visible
+   * - 1, 2
+     - two transport stages to the compaction point, the same for every lane
+       so that the latency does not depend on which link completes last
+   * - 3
+     - head buffer and aligner statuses registered
+   * - 4
+     - retire, pops and B+1 registered
+   * - 5
+     - received and kept counts, descriptor and command pushed
+   * - 6
+     - output register takes the header row
+   * - 7
+     - header row transferred
+
+This leaves 3 of the 10 cycles. The RTL may differ from this table by a
+constant. From E0 to the header row the block takes 37.5 ns, then one to two
+core periods to cycle 0, then 50 ns, about 95 to 102 ns in all.
+
+Throughput
+==========
+
+Twelve fully loaded links bring one word every other link cycle each, which
+is 40 M words/s per link including headers. With n clusters a frame a link
+sends 40/(n + 1) M frames/s, so the block must build that many events and has
+3.5(n + 1) core cycles for each. An event keeps min(12n, 64) clusters and
+takes 1 + min(3n, 16) rows. The busiest read port reads the kept words of its
+two lanes in the reset layer order.
+
+.. list-table:: Throughput budget at full load (reset layer map)
+   :header-rows: 1
+   :widths: 8 13 13 10 10 14 16 16
+
+   * - n
+     - events (M/s)
+     - cycles an event
+     - kept
+     - rows
+     - rows (M/s)
+     - stream busy
+     - busiest port busy
+   * - 0
+     - 40.0
+     - 3.5
+     - 0
+     - 1
+     - 40.0
+     - 29%
+     - 0%
+   * - 1
+     - 20.0
+     - 7.0
+     - 12
+     - 4
+     - 80.0
+     - 57%
+     - 29%
+   * - 3
+     - 10.0
+     - 14.0
+     - 36
+     - 10
+     - 100.0
+     - 71%
+     - 29%
+   * - 5
+     - 6.67
+     - 21.0
+     - 60
+     - 16
+     - 106.7
+     - 76%
+     - 29%
+   * - 6
+     - 5.71
+     - 24.5
+     - 64
+     - 17
+     - 97.1
+     - 69%
+     - 24%
+   * - 9
+     - 4.00
+     - 35.0
+     - 64
+     - 17
+     - 68.0
+     - 49%
+     - 29%
+   * - 20
+     - 1.90
+     - 73.5
+     - 64
+     - 17
+     - 32.4
+     - 23%
+     - 27%
+   * - 63
+     - 0.63
+     - 224.0
+     - 64
+     - 17
+     - 10.6
+     - 8%
+     - 15%
+
+The stream is busiest at n = 5, with 106.7 M rows/s against the 140 M that
+``core_clk`` gives. No read port is busy more than 29% of the cycles on
+average, but a port reads every cycle while one of its lanes is drained. The
+compactor needs at least ceil(kept / 4) cycles an event and at least the
+busiest port's word count. A lane delivers only one word (two clusters) a
+cycle, so a compactor that drains one lane at a time takes longer than the
+budget from about n = 9. The cycle model (model/cycle_model.py) sweeps n from
+0 to 63 on 1 to 12 loaded lanes and sets the staging depth and whether the
+compactor works on the next lanes by offset while a lane's tail is in flight.
+The compactor must meet 3.5(n + 1) cycles at every n.
+
+When a backlog drains, the stream needs 17 rows for a 64-cluster event and
+13 for a 48-cluster one, which bounds the delivered rate at 527 and 517 M
+clusters/s. The goal is at least 480 M clusters/s on frames of 4 to 16
+clusters, so the compactor must write a 64-cluster event in 18.6 cycles on
+average, 3.4 clusters a cycle.
+
+Completion loop
+===============
+
+The decision that retires the head event is a single-cycle loop. It starts at
+the registered aligner statuses, takes an AND over the enabled links of
+"resolved", forms the retire, selects the pops and the next B, and ends at the
+aligner state registers. It holds no compare and no queue read. Each aligner
+keeps the statuses of its head and of its next entry against both B and B+1,
+and computes the compares for B+2 and for the entry arriving from the
+transport stages outside the loop. The loop only selects among them by
+retire and pop, so every status it reads equals a fresh compare after a
+retire with a pop, a retire without one (missing or disabled link), a pop
+without one (late head) or neither. The loop decides in one cycle. A retire
+is followed by at least one cycle without one, because its descriptor and
+command are pushed a cycle later, and full load needs a retire only every
+3.5 cycles.
+
+The aligners and the sequencer sit together at the compaction point, so the
+loop has no long wire. The depth below is estimated from the kit's cell
+delays at the slow corner with about 20 fF of load. The routed timing report
+replaces it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - cells
+     - delay (ns)
+   * - status register, clock to output
+     - scan flop
+     - 0.44
+   * - resolved per link (current, timeout or disabled)
+     - one AOI
+     - 0.31
+   * - AND over twelve links
+     - NAND4, NOR3
+     - 0.68
+   * - retire (with any head, descriptor space, command space)
+     - AND4
+     - 0.35
+   * - fan-out to twelve aligners and B (about 150 loads)
+     - two buffers, wire
+     - 0.80
+   * - pop and state select per aligner
+     - AOI, MUX4
+     - 0.73
+   * - setup of the state register
+     -
+     - 0.34
+   * - total, with 5% OCV
+     - eight logic levels
+     - 3.83
+
+With the 0.21 ns setup uncertainty the loop takes about 4.0 ns of the
+7.143 ns period, which leaves about 3.1 ns for wire inside the compaction
+point and for skew.
+
+Clock-domain crossings
+======================
+
+Every lane has four pointers that cross between the domains. Queue entries
+and SRAM words are held data, qualified by these pointers, and are never
+synchronized themselves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - pointer
+     - direction
+     - code
+   * - header queue write pointer
+     - link to core
+     - Gray over 2 x ``HDR_DEPTH`` states
+   * - header queue read pointer
+     - core to link
+     - Gray over 2 x ``HDR_DEPTH`` states
+   * - data written pointer
+     - link to core
+     - 8-bit Gray, one step for every word written
+   * - data read pointer
+     - core to link
+     - 8-bit Gray catch-up counter
+   * - configuration queue pointers
+     - both
+     - Gray over 8 states, as a header queue of four entries
+
+For a depth that is not a power of two the queue pointers use the offset
+reflected Gray code, so consecutive states differ in one bit, the wrap
+included.
+
+The written pointer moves by one for every word written, so it is Gray-safe
+by construction, and a frame's last word is written at or before the edge at
+which its header is pushed. The core's own read pointer jumps when words are
+skipped. The value sent to the link side is therefore a separate catch-up
+counter in the core domain, which moves by one each core cycle until it
+equals the real read pointer. The link side computes its free space from that
+counter, which lags, so the free space is never overstated. Skips cover only
+words already visible to the core through the written pointer.
+
+All synchronizers are ``evb_sync`` with two flops. The reset, lane-clear and
+guard handshakes of ``evb_domain_bridge`` use single-bit flags that change
+one at a time, each through its own ``evb_sync``.
+
+Every path between the domains is bounded to one core period (7.1 ns) with a
+maximum delay that ignores clock latency, and is left out of hold checks. The
+bound keeps the skew between the bits of a pointer below the shortest step
+interval (one core cycle, for the catch-up counter), and it brings held data
+to the reader before the pointer that qualifies it has passed two
+synchronizer stages.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 24 32
+
+   * - SRAM
+     - instance
+     - ports
+     - contents
+   * - LS0 to LS5
+     - ``u_link_buffer[k].u_sram``
+     - A write on ``link_clk``, B read on ``core_clk``
+     - lanes 2k (words 0 to 127) and 2k+1 (words 128 to 255)
+   * - ES0
+     - ``u_event_buffer.u_sram_lo``
+     - A write, B read, both on ``core_clk``
+     - row bits [31:0], address slot x 16 + row
+   * - ES1
+     - ``u_event_buffer.u_sram_hi``
+     - A write, B read, both on ``core_clk``
+     - row bits [63:32], address slot x 16 + row
+
+The macro instance inside each ``evb_sram_2p_256x32`` is ``u_macro``. Port A
+only writes and port B only reads. A_DLY and B_DLY are tied to 1 and the BIST
+inputs are tied inactive. The macro has no handling of a read and a write to
+one address in the same cycle, so the design never does that. A link buffer
+word is read only after the written pointer that covers it has crossed, and
+is overwritten only after the catch-up pointer has passed it. An event row is
+read only after its slot is done.
+
+Port A of a link buffer takes lane 2k in even link cycles and lane 2k+1 in odd
+ones. Each lane has a one-word holding register, and a decoder never issues
+two words less than four link cycles apart, so a word waits at most one
+cycle for its slot. The read engine on port B reads one word a cycle for
+either lane on credits that cover the round trip to staging.
+
+B_DOUT goes straight into a register beside the macro pins. The read path
+margin at the slow corner follows from the kit's Liberty view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ns
+   * - ``core_clk`` period
+     - 7.143
+   * - setup uncertainty
+     - -0.21
+   * - B_CLK to B_DOUT at slow (0.1 ns clock slew, 5 fF)
+     - -5.31
+   * - 5% late derate on the access
+     - -0.27
+   * - setup of the capturing scan flop at slow
+     - -0.34
+   * - left for the B_DOUT wire and leaf skew
+     - 1.01
+
+About 1.0 ns is left, which is ample for a register beside the pins and
+leaves no room for logic before it. The same register drives the transport
+stages to staging at the compaction point.
+
+Floorplan
+=========
+
+Area and outline
+----------------
+
+We start the outline from estimates. The first synthesis replaces the cell
+figures, and the outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - estimate
+   * - standard cells, 31,000 at about 24 um2 (over 7,000 scan flops at
+       63.5 um2)
+     - 0.74 mm2
+   * - SRAMs, 8 x 702.83 x 136.97 um
+     - 0.770 mm2
+   * - cells and macros
+     - 1.51 mm2
+   * - core at 44% utilization
+     - 3.44 mm2
+   * - core at 5:1
+     - about 4,140 x 828 um
+
+Utilization counts standard cells and macros over the core. The long edges
+face north and south.
+
+Bands
+-----
+
+.. list-table:: Bands, south to north
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - band
+     - height
+     - contents
+   * - south band
+     - about 200 um
+     - twelve decoders in lane order above their pins, each with its header
+       queue, the A-side logic and read engines of LS0, LS1, LS4 and LS5
+   * - south strip
+     - 137 um
+     - LS0 (lanes 0, 1) and LS1 (2, 3) at the west end, LS4 (8, 9) and LS5
+       (10, 11) at the east end, a centre gap of about 1,200 um
+   * - middle channel
+     - about 350 um
+     - the compaction point at the centre above the gap (aligners,
+       sequencer, staging, crossbar, descriptors, configuration), the read
+       engines of LS2 and LS3 and the event SRAM ports along the north
+       strip's pin edge
+   * - north strip
+     - 137 um
+     - LS2 (lanes 4, 5), ES0, ES1 and LS3 (6, 7) on the north core edge,
+       grouped about the centre line, with 100 to 150 um between ES0 and ES1
+       for the stream pins and ``evb_output``
+
+The bands add up to about 824 um of the 828 um core height. The south
+strip's four macros take 2,811 um of the 4,140 um width, which leaves the
+centre gap after the halos. In the north strip the four macros and the gap
+between ES0 and ES1 take about 2,940 um.
+
+Every SRAM has all its signal pins on one long edge, the south edge in R0, so
+we place all eight R0. In the south strip the pins then face the south band,
+and in the north strip they face the middle channel. The floorplan script
+finds the macros and pins by query and places them from this table.
+
+Wiring
+------
+
+Read returns and queue heads from the outer lanes run along the south band to
+the centre and turn north through the centre gap. Lanes 4 to 7 reach LS2 and
+LS3 through the same gap on the link clock. About 700 signals pass the gap,
+against about 3,900 usable vertical tracks on Metal2 and Metal4. Signals use
+Metal2 to Metal5. Metal5 is free over the SRAMs between the supply straps, so
+long east-west buses may cross the macros there.
+
+Pins
+----
+
+- Links on the south edge in lane order, lane 0 at the west end, each lane's
+  17 pins together below its decoder.
+- Stream pins on the north edge, between ES0 and ES1.
+- Clocks, resets and scan pins on the west edge.
+
+That is 204 pins on the south edge, 67 on the north edge and 38 on the west
+edge. At the 0.42 um Metal2 pitch the 67 stream pins fit in the gap between
+ES0 and ES1 at a pitch of about 1.5 to 2.2 um.
+
+Power grid
+==========
+
+- Metal1 rails along the standard cell rows.
+- Metal5 horizontal straps, which also cross the SRAMs' Metal4 supply pins
+  (VDD! and VDDARRAY! to VDD, VSS! to VSS).
+- TopMetal1 vertical straps, which are the block's supply pins.
+- TopMetal2 is left to the chip.
+
+Static IR drop must stay within 3% per rail. It is judged with feed points
+where the chip's TopMetal2 straps, assumed at a 150 um pitch, cross our
+TopMetal1 straps. The power and drop figures come from the sign-off power and
+IR reports on the workload's activity.
+
+Clock trees
+===========
+
+Both clock roots are on the west edge, and each tree runs the length of the
+strip. The SRAM clock pins hang on the register tree and not on a separate
+macro tree, so that each SRAM and its B_DOUT registers stay balanced. A leaf
+drives at most 8 sinks, the kit's fanout limit, and at most 6 in the
+sequencer, descriptor, configuration and output logic, so that ECO flops can
+join existing leaves.
+
+``evb_clock_gate`` gates the header queue entries, the staging entries, the
+descriptor entries and the configuration registers. Its test input is
+``scan_en`` OR ``test_mode``, which forces the clock on in scan.
+
+Port budgets
+============
+
+Port budgets count from the mean clock arrival at the port registers, since
+the neighbours sit on the same balanced chip clock. So the insertion delay
+does not enter the port budgets, and only the skew among the port registers
+does. Every input but ``m_axis_tready`` goes straight to a register and every
+output comes straight from one. ``m_axis_tready`` drives the load enable of
+the output register slice (about 70 flops through a buffer tree), because a
+registered ready would halve the stream rate.
+
+.. list-table:: Port paths at the slow corner
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - path
+     - budget
+     - left for the block
+   * - link inputs to the first register
+     - 5.0 ns in
+     - 12.5 - 5.0 - 0.21 = 7.29 ns
+   * - register to ``m_axis_t*`` outputs
+     - 3.2 ns out
+     - 7.143 - 3.2 - 0.21 = 3.73 ns
+   * - ``m_axis_tready`` to the load enables
+     - 3.6 ns in
+     - 7.143 - 3.6 - 0.21 = 3.33 ns
+
+The ready path needs about 1.4 ns of cells (two buffer levels, the enable
+multiplexer and setup, with OCV), which leaves about 1.9 ns for wire from the
+north edge pin to the slice beside it.
+
+Scan
+====
+
+Every register is a scan flop. There are 16 chains, each within one clock
+domain, so no lockup latch is needed. The chains are divided between the
+domains in proportion to their flops, balanced in length within a domain and
+stitched by placement. A synchronizer stage never ends a chain. ``scan_in``
+and ``scan_out`` (16 bits each) stand in the RTL, where ``scan_out`` is tied
+to 0 until the chains are inserted. In ``shift`` both clocks run at 25 MHz,
+``test_mode`` bypasses the reset synchronizers and the clock gates are forced
+on. With about 7,000 flops a chain holds about 440, which shifts in about
+18 us.
+
+ECO provisions
+==============
+
+The completion rule lives in ``evb_sequencer`` alone, and its statuses
+already cover a link that stays ahead across a retire. The early-completion
+change therefore adds one OR term (a link whose head is ahead is resolved as
+missing) and its enable bit at 0x06. Descriptors carry the received cluster
+count, so the overflow change needs no flop per slot for the header row's
+bit 38, and its saturating 8-bit drop counter reads at 0x07. Free sites are
+left beside the sequencer and beside the descriptor and output logic. Each
+ECO is a script on the routed database of the revision before it, and keeps
+pins, pin order, outline, macros and the clock tree.

@@ -1,0 +1,77 @@
+# DESIGN
+export DESIGN_NAME = tarbes_evb
+export DESIGN_NICKNAME = tarbes_evb
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)..)
+SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export VERILOG_FILES ?= $(RTL_FILES)
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/tarbes_evb.sdc
+# SDC_FILE is unset by the clock tree step, so the hooks read the SDC under this name
+export TARBES_SDC = $(SDC_FILE)
+
+# CORNERS
+# Sign-off times slow_1p08V_125C and fast_1p32V_m40C. The SRAM has no m40C view,
+# so its fast view (1p32V, m55C) stands in at the fast corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7143
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# flow/floorplan.py writes the outline, macro and pin placement after synthesis.
+FLOORPLAN_DIR ?= $(WORK_HOME)/floorplan
+-include $(FLOORPLAN_DIR)/outline.mk
+export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/floorplan.tcl
+# The platform adds its pad views whenever FOOTPRINT_TCL is set.
+export LOAD_ADDITIONAL_FILES = 0
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/make_tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/hooks/floorplan_pre.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/hooks/scan_replace.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+# The placer's timing mode removes and reinserts buffers around the scan swap.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/hooks/resize_pre.tcl
+export SCAN_CHAINS = 16
+export SCAN_REPORT = $(WORK_HOME)/scan/chains.tsv
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the leaves too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/hooks/cts_post.tcl
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.0
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/global_route_pre.tcl
+
+# FINISH
+# Decap cells next to some cells break rule M1.b, so the filler is plain fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS ?= 0
