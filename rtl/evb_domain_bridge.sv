@@ -119,7 +119,9 @@ module evb_domain_bridge (
     end else begin
       link_state   <= link_state_next;
       settle       <= link_run ? 2'd0 : settle + {1'b0, ~settle_done};
-      link_request <= link_state_next == L_RESTART;
+      // The request falls one cycle after the clear has taken effect, so the
+      // cleared pointers cross ahead of it and the core never resumes on a stale copy.
+      link_request <= (link_state_next == L_RESTART) | (link_state == L_RESTART) | link_clear;
       link_stop    <= (link_state_next == L_STOP) & settle_done;
       link_run     <= link_state_next == L_RUN;
       link_hold    <= (link_state_next == L_RESTART) | (link_state_next == L_RELEASE);

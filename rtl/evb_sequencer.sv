@@ -70,7 +70,9 @@ module evb_sequencer (
   // A retire waits one cycle after the previous one because its descriptor
   // and command are pushed a cycle late, and a queued configuration access
   // goes first so that it cannot wait behind a stream of events.
-  assign retire_allowed = running & any_head & desc_space & cmd_ready & ~post_valid & ~cfg_valid;
+  // Nothing retires once the link side restarts: the lane clear that follows
+  // must find every retired event already with the compactor.
+  assign retire_allowed = running & ~link_down & any_head & desc_space & cmd_ready & ~post_valid & ~cfg_valid;
   assign retire = retire_allowed & (&link_resolved);
 
   // Disabled heads that are current stay through a retire, so that a popped

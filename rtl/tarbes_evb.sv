@@ -317,6 +317,11 @@ module tarbes_evb #(
   );
 
   // COMPACTOR
+  // A command pushed this cycle belongs to an event retired before the
+  // restart began, so the compactor is not idle yet.
+  logic        compactor_idle;
+  assign core_idle = compactor_idle & ~cmd_valid;
+
   logic        row_wr;
   logic [7:0]  row_addr;
   logic [63:0] row_data;
@@ -346,7 +351,7 @@ module tarbes_evb #(
     .row_mask        (row_mask),
     .slot_done       (slot_done),
     .slot_done_index (slot_done_index),
-    .idle            (core_idle),
+    .idle            (compactor_idle),
     .test_enable     (test_enable)
   );
 
