@@ -75,7 +75,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/constraints/tarbes_evb_func.sdc"
+      "flow/constraints/tarbes_evb.sdc"
     ]
   },
   "goal": {

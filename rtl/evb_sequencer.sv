@@ -65,6 +65,7 @@ module evb_sequencer (
   // COMPLETION LOOP
   logic [11:0] link_resolved;
   logic        retire_allowed;
+  logic        cfg_waiting;
   assign link_resolved = ~link_enable | head_current | {12{timeout_expired}};
 
   // A retire waits one cycle after the previous one because its descriptor
@@ -72,7 +73,7 @@ module evb_sequencer (
   // goes first so that it cannot wait behind a stream of events.
   // Nothing retires once the link side restarts: the lane clear that follows
   // must find every retired event already with the compactor.
-  assign retire_allowed = running & ~link_down & any_head & desc_space & cmd_ready & ~post_valid & ~cfg_valid;
+  assign retire_allowed = running & ~link_down & any_head & desc_space & cmd_ready & ~post_valid & ~cfg_waiting;
   assign retire = retire_allowed & (&link_resolved);
 
   // Disabled heads that are current stay through a retire, so that a popped
@@ -86,7 +87,17 @@ module evb_sequencer (
   // CONFIGURATION APPLY
   // An access applies only with no descriptor push from a retire in the same
   // cycle, so its reply keeps its place among the event descriptors.
-  assign cfg_apply = cfg_valid & desc_space & ~post_valid;
+  // The access waits one cycle in cfg_waiting, a register, so that the queue's
+  // pointer compare stays out of the completion loop. Retire and apply then
+  // never meet in one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cfg_waiting <= 1'b0;
+    else
+      cfg_waiting <= cfg_valid;
+  end
+
+  assign cfg_apply = cfg_valid & cfg_waiting & desc_space & ~post_valid;
 
   // BUILD CROSSING AND MODE
   logic [5:0] first_crossing;

@@ -1,6 +1,6 @@
 // Twelve-link cluster decoder and event builder.
 module tarbes_evb #(
-  parameter int HDR_DEPTH = 8
+  parameter int HDR_DEPTH = 4
 ) (
   input  logic         core_clk,
   input  logic         link_clk,

@@ -12,11 +12,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/tarbes_evb_func.sdc"]
+sdc = ["flow/constraints/tarbes_evb.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/tarbes_evb_shift.sdc"]
+sdc = ["flow/constraints/tarbes_evb.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
