@@ -1,3 +1,4 @@
+SHELL = /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM = ihp-sg13g2
 DESIGN = tarbes_evb
@@ -38,7 +39,7 @@ endef
 FLOW_SETTINGS = flow/config.mk flow/constraints/tarbes_evb.sdc
 $(eval $(call content_stamp,synth,$(RTL_FILES) flow/config.mk,$(RTL_FILES)))
 $(eval $(call content_stamp,constraints,$(STAMPS)/synth.sha $(FLOW_SETTINGS),))
-$(eval $(call content_stamp,floorplan,$(STAMPS)/constraints.sha flow/floorplan.py flow/pdn.tcl \
+$(eval $(call content_stamp,floorplan,$(STAMPS)/constraints.sha flow/floorplan.py flow/tapcell.tcl flow/pdn.tcl \
         flow/make_tracks.tcl flow/fastroute.tcl flow/hooks/floorplan_pre.tcl flow/hooks/scan_replace.tcl,))
 $(eval $(call content_stamp,place,$(STAMPS)/floorplan.sha flow/hooks/scan_stitch.tcl \
         flow/hooks/resize_pre.tcl scripts/flow_report.tcl,))
@@ -105,3 +106,53 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# VERIFICATION
+SIGNOFF_CONFIG = signoff/tarbes_evb.toml
+PLACED_ODB = $(RESULTS)/3_4_place_resized.odb
+
+.PHONY: bench mutants early fourstate model proofs pytest cycle-model signoff ci
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/mutants
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+fourstate: synth
+	scripts/fourstate_reset.sh $(RESULTS)/1_2_yosys.v
+
+pytest:
+	python3 -m pytest -q tests
+
+cycle-model:
+	python3 model/cycle_model.py > build/cycle_model.txt
+	cmp -s <(tail -n +2 build/cycle_model.txt) <(tail -n +2 model/cycle_model_sweep.txt) || \
+	    { echo "cycle model output differs from model/cycle_model_sweep.txt"; exit 1; }
+
+proofs:
+	formal/run_proofs.sh
+
+# Murphi models run outside CI: the larger one takes several minutes
+model:
+	model/run_models.sh
+
+# Landing checks. Each step is run even when an earlier one fails, and the
+# summary line counts them.
+CI_STEPS = mutants pytest cycle-model proofs ci-flow fourstate early
+ci:
+	@mkdir -p build/ci; passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	        passed=$$((passed+1)); echo "PASS $$step"; tail -n 3 build/ci/$$step.log; \
+	    else \
+	        failed=$$((failed+1)); failures="$$failures $$step"; echo "FAIL $$step"; tail -n 40 build/ci/$$step.log; \
+	    fi; \
+	done; \
+	echo "failed steps:$$failures"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

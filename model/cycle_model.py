@@ -12,8 +12,9 @@ CORE_MHZ = 140.0
 WORD_CYCLES = 3.5             # one link word every other 80 MHz cycle
 FETCH_LATENCY = 5             # fetch decision to staged word, in core cycles
 HEAD_LATENCY = 2              # compactor pointers to read engine decision
-COMMAND_LATENCY = 2           # command queue to offsets ready
+COMMAND_LATENCY = 3           # command queue to offsets ready
 COMMAND_DEPTH = 2
+OFFSET_CYCLES = 3             # offset sums of one command before the next starts
 WRITE_DELAY = 3.5 + 3         # SRAM write and written-pointer synchronizer
 RETIRE_DELAY = 5.25 + 3 + 4   # push, queue synchronizer, transport, status, retire
 
@@ -77,6 +78,7 @@ class Model:
         self.flight = []
         self.commands = []
         self.active = None
+        self.started = -OFFSET_CYCLES
         self.retired = 0
         self.outstanding = []
         self.busy = 0
@@ -189,8 +191,13 @@ class Model:
     def compactor(self, t):
         if self.active is None:
             if self.commands and self.commands[0][0] <= t:
-                self.activate(t)
+                # The offsets of a command are summed while the one before it
+                # is drained, so a command ready early still waits for them.
                 self.busy += 1
+                if t < self.started + OFFSET_CYCLES:
+                    return
+                self.started = t
+                self.activate(t)
                 if self.active["total"] == 0:
                     self.finish(t)
             return
