@@ -24,19 +24,20 @@ SBY file.
        through the same path, takes about 50 cycles for an event of
        9-cluster frames against 35, and about 370 for 63-cluster frames
        against 224. The queues then overflow within tens of microseconds.
-     - Unwanted words are flushed from staging and skipped by pointer. A
-       cycle model sets the staging depth and whether the compactor works
-       ahead on the next lanes. Pairing SRAMs into 64-bit banks was rejected,
-       since each SRAM holds two links.
-     - model/cycle_model.py sweep over 0 to 63 clusters on 1 to 12 lanes,
-       ``+test=fullload_9``, ``+test=fullload_20``, ``+test=fullload_63``
+     - Unwanted words are dropped from staging and skipped by pointer. The
+       cycle model sets 8 words of staging per lane and rows written in
+       order, with no work-ahead. Pairing SRAMs into 64-bit banks was
+       rejected, since each SRAM holds two links.
+     - model/cycle_model.py with its sweep over 0 to 63 clusters on 1 to 12
+       lanes, ``+test=full_load`` (9, 20 and 63 clusters a frame, 200
+       crossings each)
    * - R2
      - serious
      - The rate figure could pass on uniform 4-cluster frames, which fit in
        staging, while 12-cluster frames give about 280 M clusters/s.
      - The workload uses frames of 4 to 16 clusters (events of 48 to 64 kept
        clusters).
-     - ``+test=workload``, FIGURE cluster_rate_msps at least 480
+     - ``+test=workload``, ``cluster_rate_msps`` 512.4 against at least 480
    * - R3
      - serious
      - With only head against B and next against B+1, a retire without a pop
@@ -45,9 +46,10 @@ SBY file.
        status taken against B+1, so event 5 can take crossing 6's clusters.
      - Each aligner keeps head and next statuses against B and B+1, and the
        loop only selects by retire and pop.
-     - formal/aligner_status.sby, ``+test=errors`` (lost frame, late frame
-       followed at once by the on-time one, disabled link with traffic), and
-       a link that skips a crossing in the early-completion revision
+     - formal/aligner_status.sby, model/evb_pipeline.m, ``+test=errors``
+       (lost frame, late frame followed at once by the on-time one, disabled
+       link with traffic), and a link that skips a crossing in the
+       early-completion revision
    * - R4
      - serious
      - Event 9 has left its header row with lane 3 present for 40 clusters.
@@ -57,21 +59,22 @@ SBY file.
      - Retired events are finished from the SRAM, then each lane's core side
        resets its pointers and reports the lane clear before the link side
        takes frames again. After a core reset the decoders drop their frames
-       and start at the next header.
-     - ``+test=resets_link``, ``+test=resets_core``, ``+test=resets_both``
-       (minimum length, every offset around a retire, every word of a frame,
-       row counts and tlast), model/evb_pipeline.m
+       and start at the next header. Both run the same restart handshake.
+     - ``+test=reset_lone``, ``+test=reset_min`` (minimum length, alone and
+       together), ``+test=reset_sweep`` (every offset around a retire, every
+       word of a frame), all checking row counts and tlast,
+       model/evb_messages.m, model/evb_pipeline.m
    * - R5
      - serious
      - With the pointers at 5 (0111) a link reset clears the write pointer to
        0000. The core synchronizer can resolve 0100 (7) and pop stale
        entries, or 0011 (2) and see more than full.
-     - No lone reset clears a pointer that the other domain still relies on
-       (see S3). Both sides are cleared directly only when both resets are
+     - No lone reset clears a pointer that the other domain samples (see
+       S3). Such registers are reset directly only when both resets are
        asserted.
      - formal/header_queue_reset.sby (each changing bit resolved old or new,
-       resets in every cycle), ``+test=resets_link``,
-       ``+test=resets_core``, ``+test=resets_both``
+       resets in every cycle), ``+test=reset_min``, ``+test=reset_sweep``,
+       model/evb_messages.m
    * - R6
      - serious
      - A registered ``m_axis_tready`` lets the output send a row only every
@@ -80,7 +83,8 @@ SBY file.
        slice, the one input not registered first, with about 3.3 ns for its
        buffer tree.
      - ``+test=backpressure`` (16-event backlog at one row a cycle, random
-       and alternating ready), slow-corner timing report of the ready paths
+       and alternating ready), ``+test=traffic``, slow-corner timing report
+       of the ready paths
    * - R7
      - serious
      - Hold was planned at the fast corner only. The SRAM write pins need
@@ -96,8 +100,8 @@ SBY file.
      - With every link disabled the AND over enabled links is always true,
        and an empty event retires every cycle.
      - The sequencer retires only while an enabled link has a visible head.
-     - ``+test=errors`` (every link disabled in traffic and after reset, no
-       packet for 10 us, then one link enabled)
+     - ``+test=errors`` (every link disabled in traffic and across a link
+       reset, no packet for 10 us, then one link enabled)
    * - R9
      - minor
      - A write between two retires could reach the offsets of the event just
@@ -113,8 +117,8 @@ SBY file.
        during a long packet, since link 0 has no flow control.
      - Four entries, up to four frames outstanding, and a dropped frame sets
        a sticky flag that a reply reads.
-     - ``+test=config`` (burst during a long packet and during
-       back-pressure)
+     - ``+test=config`` (four frames during a long packet, six during
+       back-pressure with the sticky flag)
    * - R11
      - minor
      - The drop-counter revision would need an overflow bit per descriptor
@@ -129,9 +133,10 @@ SBY file.
      - Over 7,000 scan flops take about 0.47 mm2 alone, so 31,000 cells need
        about 0.74 mm2 and the planned core would start near 50%.
      - About 24 um2 a cell, a core of about 4,140 x 828 um, bands derived
-       again. The first synthesis corrects the figures.
-     - first synthesis area report, placement utilization check
-       (scripts/check_floorplan.py)
+       again. The flow now takes the outline from the synthesized netlist.
+     - first synthesis (79,914 cells at ``HDR_DEPTH`` 8), run 3 (53,411
+       cells, 1.13 mm2, core 4,638.72 x 929.88 um), placement utilization
+       check (scripts/check_floorplan.py)
    * - S1
      - serious
      - A data pointer that jumps by a frame or a skip changes several Gray
@@ -142,9 +147,9 @@ SBY file.
      - The written pointer moves one step for every word written. The read
        pointer is sent as a catch-up counter that moves one step a core
        cycle, and skips cover only committed words.
-     - ``+test=fullload_63`` (skips past the 64th cluster in every event) and
-       the sign-off crossing check. A proof that the sent pointers change one
-       bit per edge is not written yet.
+     - formal/pointer_gray.sby (the sent pointers change by one Gray step),
+       ``+test=full_load`` (skips past the 64th cluster in every event at 63
+       clusters a frame), the sign-off crossing check
    * - S2
      - serious
      - Link 3 sends crossing 10 and then 9. Event 9 times out with link 3
@@ -154,7 +159,8 @@ SBY file.
        clusters marked present.
      - Each discard's skip travels in the next event's command, in order
        with the events, so the compactor skips it only in its turn.
-     - ``+test=errors`` (crossings out of order on one link), model/evb_pipeline.m
+     - ``+test=errors`` (a late frame followed at once by the on-time one,
+       and crossing s+1 then s on one link), model/evb_pipeline.m
    * - S3
      - serious
      - A lone link reset clears a core-side read pointer while the core is
@@ -162,12 +168,12 @@ SBY file.
        the entry multiplexer can take a mixture of two headers, and a wrong
        count makes the packet never end. The configuration queue can apply a
        wrong layer map in the same way.
-     - A lone reset sets a restart request. The running domain stops using
-       its copies, and both sides clear their pointers only after the
-       acknowledge. A lone link reset never clears a pointer that the core
-       samples.
-     - formal/header_queue_reset.sby, ``+test=resets_link`` and
-       ``+test=resets_core`` in every cycle of a transfer,
+     - A lone reset starts the restart handshake. The running domain stops
+       using its copies, and each side clears its pointers only while the
+       other ignores them. The queue pointers and handshake synchronizers are
+       reset directly only with both domains.
+     - ``+test=reset_lone``, ``+test=reset_min`` and ``+test=reset_sweep``
+       (resets in every cycle of a transfer), formal/header_queue_reset.sby,
        model/evb_messages.m
    * - S4
      - serious
@@ -178,8 +184,8 @@ SBY file.
      - The overflow guard stops every lane when a header queue is full at a
        good header, until every queued frame is retired or discarded, then
        restarts all lanes together.
-     - ``+test=errors`` (header queue overflow under a long stall),
-       model/evb_pipeline.m
+     - ``+test=guard`` (header queue overflow under a long stall with a
+       lost frame), model/evb_pipeline.m
 
 The first review also checked these and found them sound: the SRAM read-path
 margin at slow, the latency path, pin counts on every edge, routing through

@@ -2,9 +2,11 @@
 Tarbes-EVB integration
 =======================
 
-Tarbes-EVB is a flat hard block of about 4,140 x 828 um (an estimate from the
-plan, fixed at RTL freeze) that sits between the link deserializer row to the
-south and the uplink serializer to the north. Its long edges face those two
+Tarbes-EVB is a flat hard block that sits between the link deserializer row
+to the south and the uplink serializer to the north. Its outline comes from
+the synthesized netlist at 44% utilization and 5:1. In run 3 the die is
+4,657.92 x 945.00 um (core 4,638.72 x 929.88 um), and the outline is fixed at
+RTL freeze (run 4: see runs/). Its long edges face those two
 neighbours. It is delivered in three revisions with the same outline, pins,
 macros and clock tree: the base ``tarbes_evb``, ``tarbes_evb_eco1``
 (early completion) and ``tarbes_evb_eco2`` (slot overflow bit and drop
@@ -83,9 +85,9 @@ Clocks
 
 The two clocks are asynchronous to each other. Setup uncertainty is 0.21 ns
 and hold uncertainty 0.05 ns in both modes. Timing is signed off at
-slow_1p08V_125C and fast_1p32V_m40C with 5% OCV. At the fast corner the SRAMs
-are timed with the kit's fast_1p32V_m55C view, the nearest that the kit
-gives.
+slow_1p08V_125C and fast_1p32V_m40C with 5% OCV. The kit has no m40C view of
+the SRAM, so the SRAMs are timed at the fast corner with its fast_1p32V_m55C
+view, and fast-corner figures on SRAM paths are estimates.
 
 Resets
 ======
@@ -121,26 +123,30 @@ Scan
 ====
 
 The block has 16 scan chains, each clocked by one of the two clocks, so no
-chain has a lockup latch. Chains are shifted with ``scan_en`` and
-``test_mode`` at 1 and both clocks at 25 MHz. A chip-level chain that joins
-a ``core_clk`` chain to a ``link_clk`` chain needs its own lockup latch. The
-hand-off lists each chain with its clock, length and scan ports. At about 440
-flops a chain, one load takes about 18 us.
+chain has a lockup latch. In run 3, 11 chains of 721 to 723 flops are on
+``core_clk`` and 5 chains of 766 to 768 flops on ``link_clk``. Chains are
+shifted with ``scan_en`` and ``test_mode`` at 1 and both clocks at 25 MHz,
+so a load of the longest chain takes about 31 us. A chip-level chain that
+joins a ``core_clk`` chain to a ``link_clk`` chain needs its own lockup
+latch. The hand-off lists each chain with its clock, length and scan ports.
 
 Supply
 ======
 
-- VDD and VSS are the block's TopMetal1 vertical straps, which run the full
-  height of the block and are its supply pins.
+- VDD and VSS are the block's TopMetal1 vertical straps, 2.2 um wide at a
+  75.6 um pitch, which run the full height of the block and are its supply
+  pins.
 - The SRAM supplies are joined inside the block, VDD! and VDDARRAY! to VDD
-  and VSS! to VSS.
+  and VSS! to VSS, through Metal5 straps over the SRAMs. Metal5 carries no
+  other supply.
 - TopMetal2 over the block belongs to the chip, and the block has no shape
   on it.
 - Signals use Metal2 to Metal5 only.
 
 We judge static IR drop with feed points where the chip's TopMetal2 straps,
 assumed horizontal at a 150 um pitch, cross our TopMetal1 straps. Over the
-828 um height that gives five or six feed points on each TopMetal1 strap. The
+945 um height of run 3 that gives six or seven feed points on each TopMetal1
+strap. The
 block's own drop stays within 3% per rail. The chip grid's drop comes on top
 of it, so the chip team must keep its TopMetal2 straps at least as dense as
 assumed, or divide the budget again.
@@ -149,61 +155,51 @@ Pin order
 =========
 
 The link pins are on the south edge in lane order, lane 0 at the west end.
-Each lane's 17 pins stand together below its decoder, one lane to every
-twelfth of the edge. Within a lane the order from west to east is
-``link_data[16k]`` to ``link_data[16k+15]``, then ``link_valid[k]``. The x
-ranges below are from the estimated outline. The generated pin table in the
-hand-off gives the exact positions and layers.
+Each lane's 17 pins stand together below its decoder at a 1.92 um pitch,
+centred in the lane's twelfth of the core width, so ``link_data[16k+8]`` is
+at the centre of lane k's slot. Within a lane the order from west to east is
+``link_data[16k]`` to ``link_data[16k+15]``, then ``link_valid[k]``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 50 40
+   :widths: 10 90
 
    * - lane
      - pins, west to east
-     - slot (um from the west edge)
    * - 0
      - ``link_data[0]`` to ``link_data[15]``, ``link_valid[0]``
-     - 0 to 345
    * - 1
      - ``link_data[16]`` to ``link_data[31]``, ``link_valid[1]``
-     - 345 to 690
    * - 2
      - ``link_data[32]`` to ``link_data[47]``, ``link_valid[2]``
-     - 690 to 1,035
    * - 3
      - ``link_data[48]`` to ``link_data[63]``, ``link_valid[3]``
-     - 1,035 to 1,380
    * - 4
      - ``link_data[64]`` to ``link_data[79]``, ``link_valid[4]``
-     - 1,380 to 1,725
    * - 5
      - ``link_data[80]`` to ``link_data[95]``, ``link_valid[5]``
-     - 1,725 to 2,070
    * - 6
      - ``link_data[96]`` to ``link_data[111]``, ``link_valid[6]``
-     - 2,070 to 2,415
    * - 7
      - ``link_data[112]`` to ``link_data[127]``, ``link_valid[7]``
-     - 2,415 to 2,760
    * - 8
      - ``link_data[128]`` to ``link_data[143]``, ``link_valid[8]``
-     - 2,760 to 3,105
    * - 9
      - ``link_data[144]`` to ``link_data[159]``, ``link_valid[9]``
-     - 3,105 to 3,450
    * - 10
      - ``link_data[160]`` to ``link_data[175]``, ``link_valid[10]``
-     - 3,450 to 3,795
    * - 11
      - ``link_data[176]`` to ``link_data[191]``, ``link_valid[11]``
-     - 3,795 to 4,140
 
-The 67 stream pins are on the north edge in the 100 to 150 um gap between
-the two event SRAMs at the centre. The clock, reset and scan pins (38) are on
-the west edge. Pins on the north and south edges are on Metal2, and those on
-the west edge on Metal3. The pins, their order and the outline stay the same
-in both ECO revisions.
+The floorplan script writes the exact position and layer of every link pin
+for the current outline (doc/link_pin_order.csv). The 67 stream pins are on
+the north edge at a 1.44 um pitch in the 125 um gap between the two event
+SRAMs at the centre. From west to east they are ``m_axis_tdata[0]`` to
+``m_axis_tdata[31]``, ``m_axis_tvalid``, ``m_axis_tlast``,
+``m_axis_tready``, then ``m_axis_tdata[32]`` to ``m_axis_tdata[63]``. The
+clock, reset and scan pins (38) are on the west edge. Pins on the north and
+south edges are on Metal2, and those on the west edge on Metal3. The pins,
+their order and the outline stay the same in both ECO revisions.
 
 Hand-off
 ========
@@ -222,7 +218,8 @@ all built by the Makefile from a clean checkout:
    * - LEF
      - the abstract, with pins, supply straps and obstructions
    * - Liberty
-     - timing views at slow_1p08V_125C and fast_1p32V_m40C, one corner each
+     - timing views at slow_1p08V_125C and fast_1p32V_m40C, one corner each,
+       with SRAM paths at the fast corner as estimates
    * - netlist
      - the final gate netlist with scan
    * - SPEF
@@ -230,7 +227,8 @@ all built by the Makefile from a clean checkout:
    * - SDC
      - constraints for ``func`` and ``shift``
    * - pin table
-     - the link pin order table and every pin's position and layer
+     - the link pin order with each link pin's position and layer
+       (doc/link_pin_order.csv)
    * - scan
      - each chain's clock, scan ports and length
    * - reports

@@ -232,14 +232,18 @@ follows.
        ports.
    * - two lanes of one link buffer read on port B
      - The read engine reads one word a cycle for either lane, each lane in
-       address order and on its own credits. The order between the two lanes
-       is free and is not seen at the ports, except through throughput.
+       address order and up to 8 words ahead of its staging head. The lane
+       with fewer words staged goes first, and the two take turns on a tie.
+       Nothing is seen at the ports except through throughput.
    * - a configuration reply and an event
-     - The access is applied in a cycle without a retire, and with no retire
-       in the cycle before, and its reply enters the descriptor queue in that
-       cycle. The reply leaves after every event retired before and before
-       every event retired after. Which events fall on which side depends on
-       timing and is free, but the split is always at one point.
+     - The access is applied at the earliest one cycle after it becomes
+       visible to the core. From that cycle no event retires until the
+       access is applied, and the apply needs no retire in the cycle before,
+       so retire and apply never fall in one cycle. The reply enters the
+       descriptor queue at the apply and leaves after every event retired
+       before and before every event retired after. Which events fall on
+       which side depends on timing and is free, but the split is always at
+       one point.
    * - a write to LINK_ENABLE or the layer map and the event being built
      - The new value takes effect between two retires. Each event uses the
        values at its own retire, so every event packet before the reply was
@@ -261,10 +265,10 @@ follows.
        is set. Frames already queued are unaffected.
    * - a STATUS clear and a new drop
      - A drop is reported through the mark carried by the next admitted
-       frame. When that frame is itself the clearing write, the clear is done
-       first and the mark is set after it, so STATUS bit 0 reads 1 in its
-       reply and no drop is lost. A drop after the clearing frame was
-       admitted shows in a later reply.
+       frame. An access leaves STATUS bit 0 at (old value AND NOT clear) OR
+       mark, so a drop carried by the clearing write itself survives the
+       clear, STATUS bit 0 reads 1 in its reply and no drop is lost. A drop
+       after the clearing frame was admitted shows in a later reply.
    * - a late discard and an event retired but not yet compacted
      - The discard's words are skipped with the next event's command, after
        the earlier event has taken its own words. A late frame never removes

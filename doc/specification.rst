@@ -15,9 +15,10 @@ on the stream.
 
 The block is flat, with one sign-off level ``tarbes_evb`` and two ECO
 revisions of it (``tarbes_evb_eco1`` and ``tarbes_evb_eco2``). It is built in
-IHP SG13G2 from about 31,000 standard cells and eight two-port 256x32 SRAMs
-(RM_IHPSG13_2P_256x32_c2_bm_bist). It is laid out as a 5:1 strip between the
-link deserializer row to the south and the uplink serializer to the north.
+IHP SG13G2 from standard cells (about 31,000 planned, 53,411 in run 3) and
+eight two-port 256x32 SRAMs (RM_IHPSG13_2P_256x32_c2_bm_bist). It is laid out
+as a 5:1 strip between the link deserializer row to the south and the uplink
+serializer to the north.
 
 Data moves through the block in this order:
 
@@ -73,7 +74,8 @@ Units
    * - ``evb_compactor``
      - 1
      - core
-     - command queue, staging, four-lane crossbar, masked row writes
+     - two-deep command queue, prefix offsets in layer order, staging of
+       8 words per lane, four-lane crossbar, masked row writes
    * - ``evb_event_buffer``
      - 1
      - core
@@ -97,10 +99,19 @@ Units
      - ``evb_sram_2p_256x32``, ``evb_clock_gate`` (sg13g2_slgcp_1),
        ``evb_sync``, ``evb_reset_sync``
 
-The parameter ``NUM_LINKS`` is fixed at 12. ``HDR_DEPTH`` is even and lies
-between 4 and 12. It is 8 until the first synthesis, which sets it to bring
-the cell count nearest 31,000, because each entry costs about 600 cells over
-the twelve lanes. The limit on cells is twice the estimate.
+The parameter ``NUM_LINKS`` is fixed at 12. ``HDR_DEPTH`` is even and may lie
+between 4 and 12, and it is set to bring the cell count nearest 31,000. Each
+entry costs about 600 cells over the twelve lanes, so the whole range moves
+the count by about 5,000 cells. The ceiling on cells is twice the estimate
+(62,000).
+
+``HDR_DEPTH`` is 4. The first synthesis, with the planned depth of 8, gave
+79,914 cells, above the ceiling. The compactor was then rewritten at about
+half its size, and the depth was set to 4, the smallest allowed, because the
+count lies far above 31,000 at every depth. Run 3 gave 53,411 cells at depth 4
+(11,801 flops and 245 clock gates), without the 4,378 synthesis buffers that
+the flow removes at the floorplan. A newer count follows from the next run
+(run 4: see runs/).
 
 Clocks and modes
 ================
@@ -136,6 +147,9 @@ fast_1p32V_m40C, each with 5% OCV early and late, and hold is repaired at
 both corners. The slow corner matters for hold here because the SRAM write
 pins need about 1.03 ns of hold at slow (A_DIN, A_BM) against about 0.40 ns at
 fast, and delay cells scale less than that between the corners.
+
+The SRAM has no m40C view, so its fast_1p32V_m55C view stands in at the fast
+corner. Fast-corner figures on SRAM paths are therefore estimates.
 
 Link frames
 ===========
@@ -427,11 +441,13 @@ to 31 and late when d is 32 to 63.
 
 The sequencer starts in SYNC after a core reset, after a link-domain restart
 and after the overflow guard, and it returns to SYNC when every link is
-disabled. In the first cycle in which an enabled link has
-a visible head, B is loaded from the head of the lowest-numbered such link
-and the sequencer goes to RUN. From then on B advances by exactly one at
-every retire, so every crossing from the first one gets exactly one packet,
-in order, until the next SYNC.
+disabled. In the first cycle in which an enabled link has a visible head, B
+is loaded from the head of the lowest-numbered such link. One settle cycle
+follows with no retire and no discard of a late head, because the aligners
+follow B only through retires and need that cycle to compare their entries
+with the new B. The sequencer then goes to RUN. From then on B advances by
+exactly one at every retire, so every crossing from the first one gets
+exactly one packet, in order, until the next SYNC.
 
 Completion rule
 ---------------
@@ -444,17 +460,27 @@ An enabled link is resolved in two cases:
   or an ahead head.
 
 A disabled link is always resolved with status disabled. The sequencer
-retires the event when every enabled link is resolved, at least one enabled
-link has a visible head, a descriptor entry is free and the compactor's
-command queue has space. At the retire it pops the current heads, clears the
-timeout counter and moves B to B+1.
+retires the event in RUN when every enabled link is resolved and all of the
+following hold:
+
+- At least one enabled link has a visible head. With every link disabled
+  nothing retires, and the sequencer returns to SYNC.
+- A descriptor entry is free and the compactor's command queue has space.
+- There was no retire in the cycle before.
+- No configuration access is waiting (section Configuration apply).
+- The link side is not restarting. The lane clear that follows a restart
+  must find every retired event already with the compactor.
+
+At the retire it pops the current heads, clears the timeout counter and
+moves B to B+1.
 
 Late heads of enabled links and every head of a disabled link are discarded.
 They are popped without a retire and their words are skipped in the link
 buffer. The discarded words of a lane are counted since the last retire and
 travel in the next event's compactor command, so the compactor skips them in
-their turn, after every event retired before the discard. Words of a frame
-that is popped in a retire cycle without being used go to the next event.
+their turn, after every event retired before the discard. A frame discarded
+in a retire cycle counts towards the next event's skip, because the retiring
+event's skip count is already taken.
 
 A head that is ahead waits in its queue until B reaches it. A head more than
 31 crossings ahead is seen as late and discarded.
@@ -462,19 +488,20 @@ A head that is ahead waits in its queue until B reaches it. A head more than
 Timeout
 -------
 
-The timeout counter is cleared at every retire and in SYNC. It counts one in
+The timeout counter is cleared at every retire and whenever the sequencer is
+not in RUN. It counts one in
 each core cycle in which at least one enabled link has a visible head and
 holds otherwise, saturating at 4095. The timeout has run out when the count
 is at least TIMEOUT. With TIMEOUT = 0 an event retires as soon as an enabled
 link has a visible head, and every link without a current head is missing.
 
-Note that a lane holds at least ``HDR_DEPTH`` + 2 frames (queue and head
-buffer). While an event waits for a missing link, the other links must not
-run out of that room before the timeout, or the overflow guard stops every
-lane. At full load
-with frames of n clusters a lane fills in (``HDR_DEPTH`` + 2) x (n + 1) x 25 ns,
-for example 2.5 us at n = 9 and a depth of 8, so TIMEOUT must be set below
-about 350 core cycles there. The reset value (1024 cycles) suits low rates.
+Note that a lane holds ``HDR_DEPTH`` + 2 frames (queue and head buffer).
+While an event waits for a missing link, the other links must not run out of
+that room before the timeout, or the overflow guard stops every lane. At full
+load with frames of n clusters a lane fills in
+(``HDR_DEPTH`` + 2) x (n + 1) x 25 ns, which is 1.5 us at n = 9 and a depth
+of 4, so TIMEOUT must be set below about 210 core cycles there. The reset
+value (1024 cycles) suits low rates.
 
 Layer order and slot overflow
 -----------------------------
@@ -487,33 +514,85 @@ buffer, and counted only in the received count. In the base revision the
 overflow bit of the header row stays 0.
 
 The retire stage captures LINK_ENABLE and the layer map for the event. One
-stage after the retire the received and kept counts and the prefix offsets in
-layer order are computed from the captured values, and the descriptor and the
-compactor command are pushed in the same cycle. The compactor never reads the
-layer map.
+cycle after the retire the received and kept counts are summed from the
+captured values, and the descriptor and the compactor command are pushed in
+the same cycle. The command carries the captured layer map (``cmd_layer``),
+so a later write of the map never reaches an event already retired. The
+compactor never reads the configuration registers.
 
 Descriptors and slots
 ---------------------
 
 The event buffer holds 16 descriptors in a queue of flops. An event's slot is
 the index of its descriptor, and its rows sit at address slot x 16 + row. A
-reply takes a descriptor entry and no rows. The compactor marks a slot done
-after its last row write (also for an event with no kept cluster). The output
-unit sends the header row as soon as the descriptor is at the head of the
-queue and the cluster rows once the slot is done. The entry is freed after
-the packet's last row has been transferred.
+reply takes a descriptor entry and no rows. The output unit sends the header
+row as soon as the descriptor is at the head of the queue and the cluster
+rows once the slot is done. The entry is freed after the packet's last row
+has been transferred.
+
+Compaction
+----------
+
+The compactor takes one command per event into a queue of two entries. A
+command holds the slot, the used cluster count and the skip words of every
+lane, and the captured layer map. In the first stage the compactor orders
+every pair of lanes by (layer, link index) from the map. The prefix offsets
+of the lanes in layer order are then summed over three cycles, two bits of
+the counts at a time. An offset of 64 or more only sets a flag, since those
+clusters are not kept. The first row of an event is written 4 cycles after
+its command is pushed.
+
+Each lane has 8 words of staging at the compaction point. A word sits in the
+entry given by its lane address modulo 8, because the read engine never
+fetches more than 8 words ahead of the lane's staging head. Every word that
+arrives is staged, also a word of a tail that will be skipped, so the staged
+words always run from the head to the next address due. At the start of an
+event each lane's head moves past the event's skip words, and past the whole
+frame when none of its clusters is kept. Words still to come in such a stretch
+are skipped by the read engine, which moves its fetch pointer up to the
+staging head, never past the written pointer, and reads nothing there.
+
+Rows are written in order, one row at a time. Every lane whose clusters fall
+in the current row supplies them in the same cycle through the four-lane
+crossbar, each lane's staging being read as four banks of cluster halves. The
+compactor does not work ahead on later rows. Each row write carries a bit
+mask, so a row shared by several lanes is built in one write or over several
+cycles, and the unused positions of the last row are written as zero. The
+compactor marks the slot done after the last row write (also for an event
+with no kept cluster).
+
+The staging depth and the scheme come from the cycle model
+(model/cycle_model.py with its sweep, model/cycle_model_sweep.txt). With
+twelve fully loaded lanes, 4 words of staging miss the event budget by about
+10 cycles in order and drain a backlog of 4 to 16-cluster frames at only
+339 M clusters/s with work-ahead. 6 words drain it at 361 M in order and
+440 M with work-ahead. At 8 words the compactor keeps the budget at every
+frame size from 0 to 63 on 1 to 12 loaded lanes, and drains the backlog at
+519 M clusters/s in order, where work-ahead adds less than 1 M. So the
+compactor works in order, with no work-ahead.
+
+The compactor reports idle when it holds no command and no event and no done
+mark is pending. For the lane clear of a restart the core also waits until
+no command is being pushed in that cycle, because such a command belongs to
+an event retired before the restart began.
 
 Configuration apply
 -------------------
 
 The sequencer applies at most one queued configuration access per cycle, in a
-cycle with a free descriptor entry, no retire and no retire in the cycle
-before. It pushes the reply into the descriptor queue in that cycle. A queued
-access goes ahead of the next retire, so it never waits behind a stream of
-events. So the
-reply leaves after every event retired before the apply and before every
-event retired after it. Each event uses the LINK_ENABLE and layer map values
-at its retire, and a new TIMEOUT counts from the cycle after the apply.
+cycle with a free descriptor entry and no retire in the cycle before. It
+pushes the reply into the descriptor queue in that cycle. Retires are gated
+by a registered copy of the configuration queue's valid (``cfg_waiting``),
+which keeps the queue's pointer compare out of the completion loop. An
+access is therefore applied at the earliest one cycle after it becomes
+visible to the core, and from that cycle no event retires until it has been
+applied. Retire and apply never fall in one cycle, and a queued access never
+waits behind a stream of events.
+
+So the reply leaves after every event retired before the apply and before
+every event retired after it. Each event uses the LINK_ENABLE and layer map
+values at its retire, and a new TIMEOUT counts from the cycle after the
+apply.
 
 Back-pressure
 =============
@@ -545,69 +624,113 @@ and both would count as present in one event.
 When a good event header finds its header queue full, the frame is dropped
 and the link side stops every lane. From then on every lane drops every new
 frame at its header, and frames open at the stop are closed as truncated
-(section Decoder rules). The core side
-reports drained once every header queue and every aligner head buffer is
-empty, which happens as the remaining events retire and late heads are
-discarded. The core's sequencer goes to SYNC when it reports drained, and the
-link side then releases every lane at once. Each lane takes frames again from
-its next good header. The crossings dropped during the guard have no packet.
+(section Decoder rules). Once their entries are pushed, three link cycles
+later, the link side raises its stop flag. The core side reports drained once
+every header queue and every aligner head buffer is empty, which happens as
+the remaining events retire and late heads are discarded, and its sequencer
+goes to SYNC in that cycle. The link side then drops its stop flag, and when
+the drained flag has fallen it releases every lane at once. Each lane takes
+frames again from its next good header. The crossings dropped during the
+guard have no packet.
 
 Resets
 ======
 
 Each domain has its own reset. ``evb_reset_sync`` asserts its output
 asynchronously and releases it after two edges of its own clock, and in
-``test_mode`` it passes the pin straight through.
+``test_mode`` it passes the pin straight through. Two more reset
+synchronizers give each domain a reset that is asserted only while both pins
+are low (``both_rst_n_core``, ``both_rst_n_link``).
 
 A pointer that the other domain samples must never change by more than one
-Gray step while that domain still relies on it. A lone link reset therefore
-never clears a pointer that the core samples, because the core goes on with
-the events it has retired. A lone core reset does clear the core-side
-pointers at once. The link side may sample them in the few cycles before it
-sees the restart request, but all it does in that time is cleared before it
-runs again. A reset of one domain sets a restart request in its own
-domain. The other domain sees the request through ``evb_sync``,
-stops using its synchronized copies (it treats its queues as empty or full),
-finishes what it must, clears its own side synchronously and acknowledges.
-Each side clears its pointers only while the other ignores them, and resumes
-only after a flag that changed after the clear has crossed. When both resets
-are asserted together everything is cleared directly.
+Gray step while that domain still relies on it. The write and read pointers
+of every header queue and of the configuration queue, and the written
+pointers of the link buffers, are therefore reset only with both domains. A
+lone reset clears them through the restart handshake instead. The
+handshake's own flags are single bits, which a reset may set or clear
+directly.
+
+The core side of the link buffers (fetch and catch-up pointers) is the one
+exception, and a lone core reset clears it at once. The link side may sample
+the catch-up pointers in the few cycles before it sees the restart request,
+but every word that it writes in that time is cleared before it runs again.
+
+Restart handshake
+-----------------
+
+Every restart runs the same sequence between the domains, after a lone link
+reset, a lone core reset or both. A core reset raises the core's request,
+and the link side answers it with its own request. A link reset raises the
+link side's request directly.
+
+#. The link side raises its restart request and admits no frame on any lane.
+#. The core side sees the request and stops using its copies of the link
+   side's pointers. The header and configuration queues read as empty and
+   their core sides are cleared, the aligners drop their head buffers and
+   transport stages, and the sequencer goes to SYNC and retires nothing.
+   Events already retired go on.
+#. Once the compactor is idle and no command is being pushed, each lane's
+   core side resets its data pointers and flushes its staging, and the core
+   raises its acknowledge.
+#. The link side sees the acknowledge and clears its queue write pointers,
+   written pointers and holding registers. Its request falls one link cycle
+   after the clear.
+#. The core side sees the request fall and resumes, and its acknowledge
+   falls.
+#. The link side sees the acknowledge fall, and each lane takes frames again
+   from its next good header.
+
+These rules hold for the handshake:
+
+- The link side's request falls one link cycle after its pointers are
+  cleared, so the cleared pointers cross ahead of the flag. Otherwise the
+  core could resume on a stale copy and apply a queued configuration access
+  a second time.
+- After a core reset the core ignores its copies of the write pointers and
+  the lane data until the link side's answer (its request) has arrived, and
+  goes on ignoring them until it resumes.
+- A domain changes at most one of its outgoing handshake flags in one cycle
+  of the receiving clock. Two flags that change together may cross in either
+  order, and the receiver could miss a late return to zero.
+- A core restart replaces any link-side sequence in progress: a restart, its
+  release, or the stop of the overflow guard and its release.
+- A stopped decoder still pushes its open frame a few cycles later, so the
+  link side clears its pointers only after three link cycles without a run.
 
 Link reset alone
 ----------------
 
 - The decoders drop their frames in progress and take no word.
-- On the core side the header queues and the aligner head buffers are
-  emptied, so frames not yet retired are dropped. The configuration queue is
-  emptied too, and its accesses get no reply. The sequencer goes to SYNC.
+- The core side runs the handshake above. Frames not yet retired are
+  dropped, and queued configuration accesses get no reply.
 - Events already retired are finished from the SRAM, which keeps its
-  contents. Every packet keeps the row count of its header row and ends with
+  contents, and the written pointers keep their values until the lane clear.
+  Every packet keeps the row count of its header row and ends with
   ``m_axis_tlast``.
-- Once the compactor is idle with an empty command queue, each lane's core
-  side resets its data pointers, flushes its staging and reports the lane
-  clear.
-- The link side then resets its written pointers and header queue write
-  pointers, and takes frames again from the next good header.
+- The registers keep their values.
 
 Core reset alone
 ----------------
 
-- Everything in the core domain returns to reset, the registers to their
-  reset values. A packet in flight is cut, and ``m_axis_tvalid`` is low from
-  the assertion until the first event after the reset.
-- The link side closes its frames in progress and clears its pointers and
-  queues, so those frames are lost. It takes frames again from the next good
-  header once the core reports ready. A configuration overflow mark held on
-  the link side survives and shows in the first reply after the reset.
+- Everything in the core domain returns to reset, apart from the queue read
+  pointers, which the handshake clears, and the synchronizers of the
+  handshake flags. The registers return to their reset values. A packet in
+  flight is cut, and ``m_axis_tvalid`` is low from the assertion until the
+  first event after the reset.
+- The link side sees the core's request, stops every lane and runs the
+  handshake. Frames in progress and frames queued are lost. A configuration
+  overflow mark held on the link side survives and shows in the first reply
+  after the reset.
 
 Both resets
 -----------
 
 The two resets count as asserted together when they overlap for at least
 four cycles of ``core_clk``. Every flop of both domains is then cleared
-directly, and both sides start from their reset state. A shorter overlap must
-also recover, either as a reset of both or as two lone resets, and the link
-side then takes frames within the longer of the two recovery bounds below.
+directly, both sides start from their reset state and the handshake runs
+once. A shorter overlap must also recover, either as a reset of both or as
+two lone resets, and the link side then takes frames within the longer of
+the two recovery bounds below.
 
 Ports during reset
 ------------------
@@ -620,10 +743,10 @@ Minimum length and recovery
 ---------------------------
 
 A reset must be asserted for at least four cycles of its own clock while that
-clock runs. The assertion clears every flop of the domain at once, and the
+clock runs. The assertion clears the domain's own flops at once, and the
 four cycles let the two-stage release of the reset synchronizer start from a
-cleared state with margin. The handshakes need no longer reset, because each
-restart request holds until it is acknowledged.
+cleared state with margin. The handshake needs no longer reset, because each
+restart request holds until it is answered.
 
 .. list-table::
    :header-rows: 1
@@ -643,16 +766,18 @@ restart request holds until it is acknowledged.
      - each its own, overlap at least 28.6 ns
      - within 40 link cycles (500 ns) of the later release
 
-The recovery bounds come from the handshakes. Each flag takes at most three
-cycles of the receiving clock to cross. After a lone core reset the flags
-cross five times (the core's request, the link side's request, the
-acknowledge and the two falls), and the link side waits three cycles for its
-last push to settle, about 325 ns in the worst phase. After a lone link reset
-the request has crossed during the reset, and the rest takes about 190 ns. We
-give 500 ns, which leaves room for a changed state machine. The compactor is idle
-once it has written every event retired before the reset. It holds at most
-16 events and writes one in at most 48 core cycles (a 64-cluster event from
-the two lanes of one SRAM is 33 reads), so the wait is at most 768 core
+The recovery bounds come from the handshake. A flag takes at most three edges
+of the receiving clock to cross and one more to act on. After a lone core
+reset the sequence takes at most 13 link cycles and 9 core cycles from the
+release, about 230 ns: the core's request and the link side's answer, the
+acknowledge, the one link cycle before the request falls, the fall and the
+fall of the acknowledge. After a lone link reset the request has crossed
+during the reset, and from the later of the release and the compactor going
+idle the rest takes at most 9 link cycles and 5 core cycles, about 150 ns. We
+give 500 ns, which leaves room for a changed state machine. The compactor is
+idle once it has written every event retired before the reset. It holds at
+most 16 events and writes one in at most 48 core cycles (a 64-cluster event
+from the two lanes of one SRAM is 33 reads), so the wait is at most 768 core
 cycles (5.4 us).
 
 A frame whose header arrives before the release is dropped, and a frame whose
@@ -704,9 +829,10 @@ for every event and must be at most 10.
    * - 7
      - header row transferred
 
-This leaves 3 of the 10 cycles. The RTL may differ from this table by a
-constant. From E0 to the header row the block takes 37.5 ns, then one to two
-core periods to cycle 0, then 50 ns, about 95 to 102 ns in all.
+This leaves 3 of the 10 cycles, and the latency run measures exactly this
+(section Verification). From E0 to the header row the block takes 37.5 ns,
+then one to two core periods to cycle 0, then 50 ns, about 95 to 102 ns in
+all.
 
 Throughput
 ==========
@@ -801,16 +927,16 @@ average, but a port reads every cycle while one of its lanes is drained. The
 compactor needs at least ceil(kept / 4) cycles an event and at least the
 busiest port's word count. A lane delivers only one word (two clusters) a
 cycle, so a compactor that drains one lane at a time takes longer than the
-budget from about n = 9. The cycle model (model/cycle_model.py) sweeps n from
-0 to 63 on 1 to 12 loaded lanes and sets the staging depth and whether the
-compactor works on the next lanes by offset while a lane's tail is in flight.
-The compactor must meet 3.5(n + 1) cycles at every n.
+budget from about n = 9. The compactor must meet 3.5(n + 1) cycles at every
+n, and the cycle model sets its staging depth and scheme from that (section
+Compaction).
 
 When a backlog drains, the stream needs 17 rows for a 64-cluster event and
 13 for a 48-cluster one, which bounds the delivered rate at 527 and 517 M
 clusters/s. The goal is at least 480 M clusters/s on frames of 4 to 16
 clusters, so the compactor must write a 64-cluster event in 18.6 cycles on
-average, 3.4 clusters a cycle.
+average, 3.4 clusters a cycle. The workload run measures the delivered rate
+(section Verification).
 
 Completion loop
 ===============
@@ -850,7 +976,8 @@ replaces it.
    * - AND over twelve links
      - NAND4, NOR3
      - 0.68
-   * - retire (with any head, descriptor space, command space)
+   * - retire (with any head, descriptor and command space, and the
+       registered gates: RUN, previous retire, waiting access, restart)
      - AND4
      - 0.35
    * - fan-out to twelve aligners and B (about 150 loads)
@@ -913,9 +1040,11 @@ equals the real read pointer. The link side computes its free space from that
 counter, which lags, so the free space is never overstated. Skips cover only
 words already visible to the core through the written pointer.
 
-All synchronizers are ``evb_sync`` with two flops. The reset, lane-clear and
-guard handshakes of ``evb_domain_bridge`` use single-bit flags that change
-one at a time, each through its own ``evb_sync``.
+All synchronizers are ``evb_sync`` with two flops. The restart and guard
+handshakes of ``evb_domain_bridge`` use single-bit flags (section Restart
+handshake). Each flag is a flop of its own, so no decode glitch reaches a
+synchronizer, and its synchronizer is reset only with both domains, so a lone
+reset never hides the other domain's state.
 
 Every path between the domains is bounded to one core period (7.1 ns) with a
 maximum delay that ignores clock latency, and is left out of hold checks. The
@@ -960,7 +1089,9 @@ Port A of a link buffer takes lane 2k in even link cycles and lane 2k+1 in odd
 ones. Each lane has a one-word holding register, and a decoder never issues
 two words less than four link cycles apart, so a word waits at most one
 cycle for its slot. The read engine on port B reads one word a cycle for
-either lane on credits that cover the round trip to staging.
+either lane, up to 8 words ahead of the lane's staging head, which covers
+the round trip to staging. The lane with fewer words staged goes first, and
+the two take turns on a tie.
 
 B_DOUT goes straight into a register beside the macro pins. The read path
 margin at the slow corner follows from the kit's Liberty view.
@@ -994,64 +1125,85 @@ Floorplan
 Area and outline
 ----------------
 
-We start the outline from estimates. The first synthesis replaces the cell
-figures, and the outline is fixed at RTL freeze.
+The plan started the outline from estimates, and the flow now derives it from
+the synthesized netlist (flow/floorplan.py). It counts every register at the
+area of its scan twin and leaves out the synthesis buffers that the floorplan
+removes. The sum of cells and macros is divided by 0.44, the core height is
+rounded to whole rows (3.78 um) for an aspect of 5:1, and a margin of 9.6 um
+at each side and 7.56 um at top and bottom gives the die. Utilization counts
+standard cells and macros over the core. The long edges face north and
+south. The outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
    * - item
-     - estimate
-   * - standard cells, 31,000 at about 24 um2 (over 7,000 scan flops at
-       63.5 um2)
-     - 0.74 mm2
+     - plan estimate
+     - run 3 (synthesis)
+   * - standard cells
+     - 31,000 at about 24 um2 (over 7,000 scan flops at 63.5 um2), 0.74 mm2
+     - 53,411 with 11,801 scan flops, 1.13 mm2 (21 um2 a cell)
    * - SRAMs, 8 x 702.83 x 136.97 um
-     - 0.770 mm2
+     - 0.77 mm2
+     - 0.77 mm2
    * - cells and macros
      - 1.51 mm2
+     - 1.90 mm2
    * - core at 44% utilization
      - 3.44 mm2
+     - 4.31 mm2
    * - core at 5:1
      - about 4,140 x 828 um
+     - 4,638.72 x 929.88 um
+   * - die
+     -
+     - 4,657.92 x 945.00 um (4.40 mm2)
 
-Utilization counts standard cells and macros over the core. The long edges
-face north and south.
+The outline of run 4 follows from its own synthesis (run 4: see runs/).
 
 Bands
 -----
 
 .. list-table:: Bands, south to north
    :header-rows: 1
-   :widths: 18 12 70
+   :widths: 16 12 12 60
 
    * - band
-     - height
+     - plan
+     - run 3
      - contents
    * - south band
      - about 200 um
+     - 238.14 um
      - twelve decoders in lane order above their pins, each with its header
        queue, the A-side logic and read engines of LS0, LS1, LS4 and LS5
    * - south strip
      - 137 um
+     - 136.97 um
      - LS0 (lanes 0, 1) and LS1 (2, 3) at the west end, LS4 (8, 9) and LS5
-       (10, 11) at the east end, a centre gap of about 1,200 um
+       (10, 11) at the east end, with the centre gap between them
    * - middle channel
      - about 350 um
+     - 417.80 um
      - the compaction point at the centre above the gap (aligners,
        sequencer, staging, crossbar, descriptors, configuration), the read
        engines of LS2 and LS3 and the event SRAM ports along the north
        strip's pin edge
    * - north strip
      - 137 um
+     - 136.97 um
      - LS2 (lanes 4, 5), ES0, ES1 and LS3 (6, 7) on the north core edge,
-       grouped about the centre line, with 100 to 150 um between ES0 and ES1
-       for the stream pins and ``evb_output``
+       grouped about the centre line, with 125 um between ES0 and ES1 for
+       the stream pins and ``evb_output``
 
-The bands add up to about 824 um of the 828 um core height. The south
-strip's four macros take 2,811 um of the 4,140 um width, which leaves the
-centre gap after the halos. In the north strip the four macros and the gap
-between ES0 and ES1 take about 2,940 um.
+The flow keeps the plan's proportion: the south band takes 200/554 of the
+height that the two strips leave, rounded to whole rows, and the middle
+channel the rest. Neighbouring macros in a strip stand 20 um apart, and
+every macro has a keep-out of 10 um, so those gaps hold no cells. In run 3
+the south strip's four macros and their two gaps take 2,851 um of the
+4,638.72 um width, which leaves a centre gap of 1,787 um (about 1,200 um in
+the plan). The north strip takes 2,976 um.
 
 Every SRAM has all its signal pins on one long edge, the south edge in R0, so
 we place all eight R0. In the south strip the pins then face the south band,
@@ -1064,30 +1216,47 @@ Wiring
 Read returns and queue heads from the outer lanes run along the south band to
 the centre and turn north through the centre gap. Lanes 4 to 7 reach LS2 and
 LS3 through the same gap on the link clock. About 700 signals pass the gap,
-against about 3,900 usable vertical tracks on Metal2 and Metal4. Signals use
-Metal2 to Metal5. Metal5 is free over the SRAMs between the supply straps, so
-long east-west buses may cross the macros there.
+against about 3,900 usable vertical tracks on Metal2 and Metal4 in the
+planned gap of 1,200 um, and half as many again in the gap of run 3. Signals
+use Metal2 to Metal5. Metal5 is free over the SRAMs between the supply
+straps, so long east-west buses may cross the macros there.
 
 Pins
 ----
 
-- Links on the south edge in lane order, lane 0 at the west end, each lane's
-  17 pins together below its decoder.
-- Stream pins on the north edge, between ES0 and ES1.
-- Clocks, resets and scan pins on the west edge.
+- Links on the south edge in lane order, lane 0 at the west end. Each
+  lane's 17 pins stand together at a 1.92 um pitch (four Metal2 tracks),
+  centred in the lane's twelfth of the core width below its decoder, in the
+  order ``link_data[16k]`` to ``link_data[16k+15]``, then ``link_valid[k]``.
+- Stream pins on the north edge between ES0 and ES1, at a 1.44 um pitch
+  (three Metal2 tracks). ``m_axis_tdata[0]`` to ``m_axis_tdata[31]`` stand on
+  the ES0 side, then ``m_axis_tvalid``, ``m_axis_tlast`` and
+  ``m_axis_tready``, then ``m_axis_tdata[32]`` to ``m_axis_tdata[63]``.
+- Clocks, resets and scan pins on the west edge on Metal3, spread evenly
+  where no macro stands near the edge.
 
 That is 204 pins on the south edge, 67 on the north edge and 38 on the west
-edge. At the 0.42 um Metal2 pitch the 67 stream pins fit in the gap between
-ES0 and ES1 at a pitch of about 1.5 to 2.2 um.
+edge. The 67 stream pins span 95 um of the 105 um between the keep-outs of
+ES0 and ES1. The floorplan script writes the link pin order with every
+pin's position and layer (doc/link_pin_order.csv).
 
 Power grid
 ==========
 
 - Metal1 rails along the standard cell rows.
-- Metal5 horizontal straps, which also cross the SRAMs' Metal4 supply pins
-  (VDD! and VDDARRAY! to VDD, VSS! to VSS).
-- TopMetal1 vertical straps, which are the block's supply pins.
-- TopMetal2 is left to the chip.
+- TopMetal1 vertical straps, 2.2 um wide at a 75.6 um pitch over the full
+  height, which are the block's supply pins. The Metal1 rails join them
+  directly.
+- Over each SRAM a grid of Metal5 straps (2.2 um at 22.68 um) crosses the
+  SRAM's Metal4 supply pins (VDD! and VDDARRAY! to VDD, VSS! to VSS) and
+  joins the TopMetal1 straps above.
+- Nothing on TopMetal2, which is left to the chip.
+
+This departs from the plan, which draws Metal5 straps across the whole core.
+Those are left out, because the Metal1 rails run parallel to Metal5 and the
+grid generator cannot join two parallel layers (PDN-0179). Rows are cut
+inside the SRAM keep-outs, and a row shorter than 80 um is dropped, since its
+rails could fall between two TopMetal1 straps and float.
 
 Static IR drop must stay within 3% per rail. It is judged with feed points
 where the chip's TopMetal2 straps, assumed at a 150 um pitch, cross our
@@ -1104,9 +1273,11 @@ drives at most 8 sinks, the kit's fanout limit, and at most 6 in the
 sequencer, descriptor, configuration and output logic, so that ECO flops can
 join existing leaves.
 
-``evb_clock_gate`` gates the header queue entries, the staging entries, the
-descriptor entries and the configuration registers. Its test input is
-``scan_en`` OR ``test_mode``, which forces the clock on in scan.
+``evb_clock_gate`` gates the header and configuration queue entries, the
+staging entries, the compactor's command and per-event registers, the read
+data registers of the link buffers, the descriptor entries and the
+configuration registers (245 gates in run 3). Its test input is ``scan_en``
+OR ``test_mode``, which forces the clock on in scan.
 
 Port budgets
 ============
@@ -1143,15 +1314,40 @@ north edge pin to the slice beside it.
 Scan
 ====
 
-Every register is a scan flop. There are 16 chains, each within one clock
-domain, so no lockup latch is needed. The chains are divided between the
-domains in proportion to their flops, balanced in length within a domain and
-stitched by placement. A synchronizer stage never ends a chain. ``scan_in``
-and ``scan_out`` (16 bits each) stand in the RTL, where ``scan_out`` is tied
-to 0 until the chains are inserted. In ``shift`` both clocks run at 25 MHz,
-``test_mode`` bypasses the reset synchronizers and the clock gates are forced
-on. With about 7,000 flops a chain holds about 440, which shifts in about
-18 us.
+Every register is a scan flop. The flow replaces each register with its scan
+twin (OpenROAD ``scan_replace``) right after the floorplan, before the power
+grid exists, and stitches 16 chains by placement after global placement
+(flow/hooks/scan_stitch.tcl). Each chain stays within one clock domain, so no
+lockup latch is needed. The chains go to the clock whose chains would
+otherwise be longest, and each clock's flops are cut into bands of equal
+count from south to north. A chain runs east along the lower half of its
+band and back west along the upper half, so both of its ends lie at the west
+edge beside the scan ports. The two stages of a synchronizer are stitched
+back to back, so no chain ends on a first stage.
+
+.. list-table:: Scan chains (run 3)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - clock
+     - scan flops
+     - chains
+     - flops a chain
+   * - ``core_clk``
+     - 7,942
+     - 11
+     - 721 to 723
+   * - ``link_clk``
+     - 3,835
+     - 5
+     - 766 to 768
+
+Run 3 synthesized 11,801 flops, and the 11,777 that remain after the
+floorplan are all on these chains. ``scan_in`` and ``scan_out`` (16 bits
+each) stand in the RTL, where ``scan_out`` is tied to 0 until the chains are
+stitched. In ``shift`` both clocks run at 25 MHz, ``test_mode`` bypasses the
+reset synchronizers and the clock gates are forced on. The longest chain
+(768 flops) shifts in about 31 us.
 
 ECO provisions
 ==============
@@ -1165,3 +1361,131 @@ bit 38, and its saturating 8-bit drop counter reads at 0x07. Free sites are
 left beside the sequencer and beside the descriptor and output logic. Each
 ECO is a script on the routed database of the revision before it, and keeps
 pins, pin order, outline, macros and the clock tree.
+
+Verification
+============
+
+Testbench
+---------
+
+The self-checking testbench (tb/tarbes_evb_tb.sv) checks every packet against
+a model of the specification and has eleven runs, each chosen by
+``+test=NAME``. A reset in any run is followed by an access in the first
+cycle after it ends. All eleven pass in ``signoff run --only
+lock,design,bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - run
+     - cases
+     - result
+   * - traffic
+     - mixed frame sizes with ``m_axis_tready`` high, random and alternating
+     - pass
+   * - config
+     - every address read and written, layer maps changed under traffic, a
+       layer-map write swept across a retire with and without 16 events
+       buffered, a burst of four accesses during a long packet, a burst of
+       six under back-pressure that sets the sticky flag
+     - pass
+   * - errors
+     - bad header parity, short and long frames, the truncation bit, a late
+       frame followed at once by the on-time one, frames out of order on one
+       link, a configuration frame on link 3, a disabled link with traffic,
+       a full link buffer, every link disabled during traffic, across a link
+       reset and for a long time
+     - pass
+   * - guard
+     - header queue overflow under a long stall, with a frame lost before it
+     - pass
+   * - backpressure
+     - 16-event backlogs leaving one row a cycle, random and alternating
+       ``m_axis_tready``
+     - pass
+   * - reset_lone
+     - each reset alone and both in mid-traffic, a frame sent inside a long
+       reset, a link reset with events buffered and a packet open
+     - pass
+   * - reset_min
+     - resets of minimum length, alone and together, from a random busy
+       state and in each cycle of the crossing of a header and an access, a
+       frame right after a core reset, a core reset inside the handshake of
+       a link reset
+     - pass
+   * - reset_sweep
+     - each reset at every cycle offset around a retire and at every word of
+       a frame
+     - pass
+   * - full_load
+     - all links fully loaded at 9, 20 and 63 clusters a frame for 200
+       crossings each, with no truncation and no missing link
+     - pass
+   * - workload
+     - all links fully loaded with frames of 4 to 16 clusters, backlog
+       drained after the release of ``m_axis_tready``
+     - ``cluster_rate_msps`` 512.4 (goal at least 480)
+   * - latency
+     - 80 events with the stream idle, every event at the same latency
+     - ``latency_cycles`` 7 (goal at most 10)
+
+The mutation check of sign-off meets both of its bars (30 mutants over all
+modules and 20 more in control logic). Six mutants survive.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocol between the domains and the completion
+loop. The messages model (model/evb_messages.m) holds the frames, queue
+entries, pointer copies and handshake flags between the domains, with either
+reset in any state. The
+pipeline model (model/evb_pipeline.m) follows the transport stages, head
+buffers, statuses, retire, pops, timeout, skip counts and descriptors cycle
+by cycle. Both are built at the smallest size at which requests collide: 2
+links, header queues of depth 2, 2 descriptor slots, crossing numbers modulo
+4 and a timeout of 2 cycles. ``make model`` runs them with rumur
+(model/run_models.sh), outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 15 15
+
+   * - model
+     - checks
+     - states
+     - time
+   * - messages
+     - no entry popped unless pushed after the last reset, no pointer copy
+       used before it settles, each event takes only its own crossing's
+       frames and words, events leave in crossing order, no port accepts a
+       transfer in its own reset, deadlock (rumur's default check)
+     - 3.1 M
+     - about 211 s
+   * - pipeline
+     - every status the loop reads equals a fresh compare, no head buffer
+       overrun, skipped words belong to discarded frames, events leave in
+       crossing order with the settings of the replies before them, every
+       state can return to idle
+     - 594 k
+     - 22 s
+
+Both pass. The messages model leaves out configuration frames, frames out of
+order and the header's truncation bit, to stay under five minutes. The
+pipeline model covers the order of replies and frames out of order. The rules
+that the models settled are given in sections Crossing comparison, Completion
+rule and Restart handshake, and each counterexample on the way is a case of
+the reset_min, reset_sweep or errors run.
+
+Proofs
+------
+
+``make proofs`` runs the SBY proofs in formal/:
+
+- formal/aligner_status.sby: every status that the completion loop reads
+  equals a fresh compare of the head with B.
+- formal/header_queue_reset.sby: one header queue, with a synchronizer model
+  that resolves each changing bit to its old or new value and either reset in
+  any cycle, never pops an entry that was not pushed after the last reset.
+- formal/pointer_gray.sby: the data pointers sent between the domains change
+  by one Gray step at a time.
