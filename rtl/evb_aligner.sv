@@ -7,6 +7,7 @@ module evb_aligner (
   input  logic [5:0]  build,
   input  logic        retire,
   input  logic        pop,
+  input  logic        skip_taken,
   input  logic        flush,
   output logic        hq_pop,
   output logic        head_valid,
@@ -172,6 +173,8 @@ module evb_aligner (
   always_comb begin
     if (retire)
       skip_select = (head_leaves & (head_state_b0 != STATE_CURRENT)) ? 8'(frame_words) : 8'd0;
+    else if (skip_taken)
+      skip_select = head_leaves ? 8'(frame_words) : 8'd0;
     else
       skip_select = head_leaves ? skip_plus_frame : skip_count;
   end

@@ -13,6 +13,7 @@ module evb_link_buffer #(
 
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        both_rst_n_core,
   input  logic        core_lane_clear,
   input  logic        core_hold,
   input  logic [15:0] stage_head,     // staging head word per lane
@@ -69,8 +70,10 @@ module evb_link_buffer #(
     assign writing = hold_full[lane] && (slot == lane[0]);
 
     // holding register
-    always_ff @(posedge link_clk or negedge link_rst_n) begin
-      if (!link_rst_n) begin
+    // A frame's last word can wait here one cycle past its header push, so a
+    // lone link reset must not drop it: the core may already have taken the frame.
+    always_ff @(posedge link_clk or negedge both_rst_n_link) begin
+      if (!both_rst_n_link) begin
         hold_full[lane] <= 1'b0;
         hold_data[lane] <= '0;
       end else if (link_clear) begin
@@ -165,9 +168,15 @@ module evb_link_buffer #(
     assign head_gap    = head[lane] - fetch_ptr[lane];
     assign written_gap = written[lane] - fetch_ptr[lane];
     assign occupancy[lane] = fetch_ptr[lane] - head[lane];
-    assign jump[lane]  = !core_hold && (head_gap != 8'd0) && !head_gap[7] && (written_gap != 8'd0);
+    // The fetch pointer never runs more than the staging depth ahead of the
+    // head, so any larger distance means the head has skipped ahead of it. A
+    // skip can reach 137 words (a full ring, the holding register and the
+    // staging), more than half the pointer range.
+    logic behind;
+    assign behind = occupancy[lane] <= 8'(STAGE_DEPTH);
+    assign jump[lane]  = !core_hold && !behind && (written_gap != 8'd0);
     assign jump_to[lane] = (head_gap <= written_gap) ? head[lane] : written[lane];
-    assign eligible[lane] = !core_hold && (head_gap == 8'd0 || head_gap[7]) && (written_gap != 8'd0)
+    assign eligible[lane] = !core_hold && behind && (written_gap != 8'd0)
                             && (occupancy[lane] < 8'(STAGE_DEPTH));
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -184,8 +193,10 @@ module evb_link_buffer #(
 
     // The link side frees words by a counter that follows the fetch pointer
     // one word a cycle, so its Gray code never changes by more than one bit.
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
+    // Only a reset of both domains clears it at once: the link side still
+    // samples it during a lone core reset.
+    always_ff @(posedge core_clk or negedge both_rst_n_core) begin
+      if (!both_rst_n_core) begin
         catch_ptr[lane]      <= '0;
         read_gray_core[lane] <= '0;
       end else if (core_lane_clear) begin

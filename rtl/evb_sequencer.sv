@@ -21,6 +21,7 @@ module evb_sequencer (
   output logic [5:0]  build,
   output logic        retire,
   output logic [11:0] pop,
+  output logic        skip_taken,
   output logic        cfg_apply,
   output logic        desc_push,
   output logic [48:0] desc_data,
@@ -44,6 +45,7 @@ module evb_sequencer (
   logic [11:0] timeout_count;
   logic        timeout_expired;
   logic        post_valid;
+  logic        post_skip_only;
 
   // LINK STATES
   logic [11:0] head_current;
@@ -73,7 +75,7 @@ module evb_sequencer (
   // goes first so that it cannot wait behind a stream of events.
   // Nothing retires once the link side restarts: the lane clear that follows
   // must find every retired event already with the compactor.
-  assign retire_allowed = running & ~link_down & any_head & desc_space & cmd_ready & ~post_valid & ~cfg_waiting;
+  assign retire_allowed = running & ~link_down & any_head & desc_space & cmd_ready & ~post_valid & ~post_skip_only & ~cfg_waiting;
   assign retire = retire_allowed & (&link_resolved);
 
   // Disabled heads that are current stay through a retire, so that a popped
@@ -83,6 +85,20 @@ module evb_sequencer (
   assign retire_pop = (link_enable & (head_current | head_late)) | (~link_enable & head_valid & ~head_current);
   assign discard_pop = ({12{running}} & link_enable & head_late) | ({12{~link_down}} & ~link_enable & head_valid);
   assign pop = retire ? retire_pop : discard_pop;
+
+  // SKIP-ONLY COMMAND
+  // Words of discarded frames are normally skipped by the next event's
+  // command. While no event is forming (every link disabled, or no enabled
+  // link with a head) the skips go out in a command of their own, so that
+  // the buffers of discarding lanes do not fill up before the next event.
+  logic any_skip;
+  always_comb begin
+    any_skip = 1'b0;
+    for (int k = 0; k < 12; k++)
+      any_skip = any_skip | (skip_words[8*k +: 8] != 8'd0);
+  end
+
+  assign skip_taken = (~running | ~any_head) & ~link_down & any_skip & cmd_ready & ~post_valid & ~post_skip_only;
 
   // CONFIGURATION APPLY
   // An access applies only with no descriptor push from a retire in the same
@@ -194,6 +210,7 @@ module evb_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       post_valid <= 1'b0;
+      post_skip_only <= 1'b0;
       post_crossing <= '0;
       post_use <= '0;
       post_count <= '0;
@@ -203,6 +220,7 @@ module evb_sequencer (
       post_partial <= '0;
     end else begin
       post_valid <= retire;
+      post_skip_only <= skip_taken;
       post_crossing <= build_crossing;
       post_use <= link_use;
       post_count <= used_count;
@@ -226,10 +244,12 @@ module evb_sequencer (
   assign desc_push = post_valid | cfg_apply;
   assign desc_data = post_valid ? {1'b0, event_payload} : {1'b1, reply_payload};
 
-  assign cmd_valid = post_valid;
-  assign cmd_slot = desc_index;
-  assign cmd_use = post_use;
-  assign cmd_count = post_count;
+  // A skip-only command names the slot of the last descriptor, whose done
+  // flag is already set or set by an earlier command, and uses no link.
+  assign cmd_valid = post_valid | post_skip_only;
+  assign cmd_slot = post_skip_only ? desc_index - 4'd1 : desc_index;
+  assign cmd_use = post_skip_only ? 12'd0 : post_use;
+  assign cmd_count = post_skip_only ? 72'd0 : post_count;
   assign cmd_skip = post_skip;
   assign cmd_layer = post_layer;
 

@@ -192,6 +192,7 @@ module tarbes_evb #(
     .buf_space       (buf_space),
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n_sync),
+    .both_rst_n_core (both_rst_n_core),
     .core_lane_clear (core_lane_clear),
     .core_hold       (core_hold),
     .stage_head      (stage_head),
@@ -236,6 +237,7 @@ module tarbes_evb #(
   // ALIGNERS
   logic [5:0]          build;
   logic                retire;
+  logic                skip_taken;
   logic [LINKS-1:0]    pop;
   logic [LINKS-1:0]    head_valid;
   logic [2*LINKS-1:0]  head_state;
@@ -258,6 +260,7 @@ module tarbes_evb #(
       .build         (build),
       .retire        (retire),
       .pop           (pop[lane]),
+      .skip_taken    (skip_taken),
       .flush         (aligner_flush),
       .hq_pop        (hq_pop[lane]),
       .head_valid    (head_valid[lane]),
@@ -305,6 +308,7 @@ module tarbes_evb #(
     .build         (build),
     .retire        (retire),
     .pop           (pop),
+    .skip_taken    (skip_taken),
     .cfg_apply     (cfg_apply),
     .desc_push     (desc_push),
     .desc_data     (desc_data),

@@ -42,6 +42,7 @@ module tarbes_evb_tb;
   localparam longint CORE_START_PS = 2000;
   localparam longint LINK_START_PS = 5311;
   localparam longint RECOVERY_PS = 3_000_000;   // reset release to the first frame that must be taken
+  localparam longint BOUND_PS = 500_000;        // recovery bound of the specification, 40 link cycles
   localparam int LATENCY_LIMIT = 10;
 
   longint core_period_ps = 7143;
@@ -205,9 +206,11 @@ module tarbes_evb_tb;
   endfunction
 
   // Every word is followed by gap idle cycles, so gap = 1 loads a link fully.
+  // Clusters carry their link in bits [14:11]. A marked frame uses the unused
+  // code 15 there instead, so none of its clusters may ever reach the stream.
   function automatic bench_frame send_frame(int link, int seq, int count, int kind, int sent = -1,
                                             bit trunc_bit = 1'b0, bit bad_parity = 1'b0, int gap = 1,
-                                            int pause = 0);
+                                            int pause = 0, bit marked = 1'b0);
     bench_frame f;
     bench_lane lane;
     bit [15:0] header;
@@ -226,7 +229,7 @@ module tarbes_evb_tb;
     push_idle(link, pause);
     push_word(link, header, (count == 0) ? f.id : -1, gap);
     for (int i = 0; i < sent; i++) begin
-      payload = {4'(link), 11'(rnd())};
+      payload = {marked ? 4'hF : 4'(link), 11'(rnd())};
       if (i < count) begin
         f.clusters.push_back(payload);
       end
@@ -377,6 +380,7 @@ module tarbes_evb_tb;
   longint latency_max = 0;
   int latency_count = 0;
   bit latency_on = 1'b0;
+  int truncated_status[12];     // truncated statuses seen per link, matched or not
   int event_packet[int];
   int reply_packet[int];
   longint last_event_edge = 0;
@@ -641,6 +645,9 @@ module tarbes_evb_tb;
     end
     for (int k = 0; k < 12; k++) begin
       status[k] = header[2 * k +: 2];
+      if (status[k] == 2'b10) begin
+        truncated_status[k] = truncated_status[k] + 1;
+      end
       if (!reg_enable[k] && status[k] != 2'b00) begin
         fail($sformatf("crossing %0d: disabled link %0d has status %0d", crossing, k, status[k]));
       end
@@ -653,6 +660,10 @@ module tarbes_evb_tb;
       if (p < kept) begin
         if (!word[15]) begin
           fail($sformatf("crossing %0d position %0d lacks the cluster marker", crossing, p));
+        end
+        if (word[14:11] == 4'hF) begin
+          fail($sformatf("crossing %0d position %0d holds cluster %h of a frame that must be discarded", crossing,
+                         p, word[14:0]));
         end
         got.push_back(word[14:0]);
       end else if (word != 16'h0000) begin
@@ -690,8 +701,8 @@ module tarbes_evb_tb;
         end
       end
       if (!matched) begin
-        fail($sformatf("event of crossing %0d matches nothing sent: %s", crossing,
-                       (first_problem == "") ? "no later crossing was sent" : first_problem));
+        fail($sformatf("event of crossing %0d (kept %0d, received %0d) matches nothing sent: %s", crossing, kept,
+                       received, (first_problem == "") ? "no later crossing was sent" : first_problem));
       end
     end
     event_packet[last_seq] = packets_seen;
@@ -1329,6 +1340,7 @@ module tarbes_evb_tb;
   task automatic run_errors();
     bench_frame f;
     int seq;
+    int truncated;
     reset_both_initial(8, 8);
     ready_mode = READY_HIGH;
     settle(150);
@@ -1370,6 +1382,33 @@ module tarbes_evb_tb;
     send_crossing(KIND_USE);
     wait_quiet();
 
+    // short frames that end on a single cluster, on every link
+    align_links(12'hFFF);
+    for (int k = 0; k < 12; k++) begin
+      void'(send_frame(k, next_seq, 12, KIND_USE, 1 + 2 * (k % 5)));
+    end
+    next_seq = next_seq + 1;
+    random_counts(1, 3);
+    for (int k = 0; k < 12; k += 2) begin
+      counts[k] = 0;
+    end
+    send_crossing(KIND_USE);
+    wait_quiet();
+
+    // configuration frames on links 1 to 11 whose fields would read as an
+    // empty event frame of the next crossing are dropped
+    align_links(12'hFFF);
+    for (int k = 1; k < 12; k++) begin
+      bit [15:0] header;
+      header = {2'b11, 6'(next_seq), 7'(k % 2), 1'b0};
+      header[0] = ^header[15:1];
+      push_word(k, header, -1, 1);
+      push_word(k, 16'h0000, -1, 1);
+    end
+    random_counts(1, 4);
+    send_crossing(KIND_USE);
+    wait_quiet();
+
     // long frame on link 7, truncation bit on link 9
     random_counts(1, 4);
     align_links(12'hFFF);
@@ -1397,13 +1436,66 @@ module tarbes_evb_tb;
       end
     end
     push_idle(3, 160);
-    void'(send_frame(3, seq, 3, KIND_NEVER));
+    void'(send_frame(3, seq, 3, KIND_NEVER, -1, 1'b0, 1'b0, 1, 0, 1'b1));
     align_links(12'hFFF);
     random_counts(1, 4);
     next_seq = seq + 1;
     send_crossing(KIND_USE);
     random_counts(1, 4);
     send_crossing(KIND_USE);
+    wait_quiet();
+
+    // frames out of order on link 8: crossing s+1, then s while event s still
+    // waits, then s after event s has timed out; link 8 is missing from event
+    // s, event s+1 holds only its own frame, and both late frames are discarded
+    for (int late_after = 0; late_after < 2; late_after++) begin
+      seq = next_seq;
+      random_counts(1, 4);
+      align_links(12'hFFF);
+      for (int k = 0; k < 12; k++) begin
+        if (k != 8) begin
+          void'(send_frame(k, seq, counts[k], KIND_USE));
+        end
+      end
+      void'(send_frame(8, seq + 1, 4, KIND_USE));
+      if (late_after == 0) begin
+        void'(send_frame(8, seq, 4, KIND_NEVER, -1, 1'b0, 1'b0, 1, 0, 1'b1));
+      end
+      while (!event_packet.exists(seq) || last_seq < seq) begin
+        core_wait(4);
+      end
+      if (late_after != 0) begin
+        void'(send_frame(8, seq, 4, KIND_NEVER, -1, 1'b0, 1'b0, 1, 0, 1'b1));
+        wait_links_idle();
+      end
+      align_links(12'hFFF);
+      random_counts(1, 4);
+      for (int k = 0; k < 12; k++) begin
+        if (k != 8) begin
+          void'(send_frame(k, seq + 1, counts[k], KIND_USE));
+        end
+      end
+      next_seq = seq + 2;
+      random_counts(1, 4);
+      send_crossing(KIND_USE);
+      random_counts(1, 4);
+      send_crossing(KIND_USE);
+      wait_quiet();
+    end
+
+    // two frames of one crossing on links 1 to 11 while link 0 is late: the
+    // first is used, the second is discarded and the next crossing follows
+    // without a timeout
+    seq = next_seq;
+    align_links(12'hFFF);
+    for (int k = 1; k < 12; k++) begin
+      void'(send_frame(k, seq, rand_range(1, 4), KIND_USE));
+      void'(send_frame(k, seq, 3, KIND_NEVER, -1, 1'b0, 1'b0, 1, 0, 1'b1));
+      void'(send_frame(k, seq + 1, rand_range(1, 4), KIND_USE));
+    end
+    void'(send_frame(0, seq, rand_range(1, 4), KIND_USE, -1, 1'b0, 1'b0, 1, 60));
+    void'(send_frame(0, seq + 1, rand_range(1, 4), KIND_USE));
+    next_seq = seq + 2;
     wait_quiet();
 
     // configuration frame on link 3 is dropped
@@ -1424,6 +1516,20 @@ module tarbes_evb_tb;
       next_seq = next_seq + 1;
       pace(2);
     end
+
+    // the disabled link's frames of other crossings end with the event's last frames
+    for (int i = 0; i < 6; i++) begin
+      align_links(12'hFFF);
+      for (int k = 0; k < 12; k++) begin
+        if (k == 6) begin
+          void'(send_frame(k, next_seq + ((i % 2 == 0) ? 9 : -9), 2, KIND_NEVER, -1, 1'b0, 1'b0, 1, 0, 1'b1));
+        end else begin
+          void'(send_frame(k, next_seq, 2, KIND_USE));
+        end
+      end
+      next_seq = next_seq + 1;
+      pace(2);
+    end
     wait_quiet();
     config_write(0, 12'hFFF);
     config_wait();
@@ -1433,23 +1539,59 @@ module tarbes_evb_tb;
     end
     wait_quiet();
 
-    // full link buffer truncates frames of link 5
-    config_write(0, 12'h030);
-    config_write(1, 12'hFFF);
-    config_wait();
+    // link 5 is disabled while its frames of the build crossing and the two
+    // after it wait in its head buffer: the event shows link 5 disabled and
+    // all three frames are discarded
     seq = next_seq;
-    for (int i = 0; i < 6; i++) begin
-      void'(send_frame(5, seq + i, 63, (i < 3) ? KIND_USE : KIND_PARTIAL));
+    align_links(12'hFFF);
+    push_idle(0, 16);
+    void'(send_access(1'b1, 0, 12'hFDF, KIND_USE));
+    push_idle(0, 12);
+    void'(send_frame(0, seq, 2, KIND_USE));
+    for (int k = 1; k < 12; k++) begin
+      if (k == 5) begin
+        for (int j = 0; j < 3; j++) begin
+          void'(send_frame(5, seq + j, 1, KIND_NEVER, -1, 1'b0, 1'b0, 1, 0, 1'b1));
+        end
+      end else begin
+        void'(send_frame(k, seq, rand_range(1, 3), KIND_USE));
+      end
     end
-    wait_links_idle();
-    link_wait(80);
-    for (int i = 0; i < 6; i++) begin
-      void'(send_frame(4, seq + i, 1, KIND_USE));
-    end
-    next_seq = seq + 6;
+    next_seq = seq + 1;
     wait_quiet();
-    if (partial_short == 0) begin
-      fail("no frame was truncated by a full link buffer");
+    config_write(0, 12'hFFF);
+    config_wait();
+    for (int i = 0; i < 3; i++) begin
+      random_counts(0, 4);
+      send_crossing(KIND_USE);
+    end
+    wait_quiet();
+
+    // full link buffer truncates frames of link 5, then of link 10
+    for (int pass = 0; pass < 2; pass++) begin
+      int full_link;
+      int other_link;
+      int short_before;
+      full_link = (pass == 0) ? 5 : 10;
+      other_link = (pass == 0) ? 4 : 11;
+      config_write(0, (1 << full_link) | (1 << other_link));
+      config_write(1, 12'hFFF);
+      config_wait();
+      seq = next_seq;
+      short_before = partial_short;
+      for (int i = 0; i < 6; i++) begin
+        void'(send_frame(full_link, seq + i, 63, (i < 3) ? KIND_USE : KIND_PARTIAL));
+      end
+      wait_links_idle();
+      link_wait(80);
+      for (int i = 0; i < 6; i++) begin
+        void'(send_frame(other_link, seq + i, 1, KIND_USE));
+      end
+      next_seq = seq + 6;
+      wait_quiet();
+      if (partial_short == short_before) begin
+        fail($sformatf("no frame of link %0d was truncated by a full link buffer", full_link));
+      end
     end
     config_write(0, 12'hFFF);
     config_write(1, 150);
@@ -1496,6 +1638,52 @@ module tarbes_evb_tb;
       send_crossing(KIND_USE);
     end
     wait_quiet();
+
+    // every link disabled for a long time with traffic and no reset, then one
+    // link enabled: none of its frames may lose clusters to a full link buffer
+    config_write(0, 12'h000);
+    config_wait();
+    seq = events_seen;
+    for (int i = 0; i < 50; i++) begin
+      random_counts(4, 12);
+      align_links(12'hFFF);
+      for (int k = 0; k < 12; k++) begin
+        void'(send_frame(k, next_seq, counts[k], KIND_NEVER, -1, 1'b0, 1'b0, 1, 0, 1'b1));
+      end
+      next_seq = next_seq + 1;
+      pace(2);
+    end
+    wait_links_idle();
+    wait_ps(2_000_000);
+    if (events_seen != seq) begin
+      fail($sformatf("%0d events were sent with every link disabled", events_seen - seq));
+    end
+    request_resync();
+    config_write(0, 12'h080);
+    config_wait();
+    // The scoreboard takes these frames as possibly cut by a full buffer, so
+    // that it goes on checking order and content; the count below judges them.
+    truncated = truncated_status[7];
+    for (int i = 0; i < 10; i++) begin
+      random_counts(4, 12);
+      align_links(12'hFFF);
+      for (int k = 0; k < 12; k++) begin
+        void'(send_frame(k, next_seq, counts[k], (k == 7) ? KIND_PARTIAL : KIND_NEVER, -1, 1'b0, 1'b0, 1, 0,
+                         k != 7));
+      end
+      next_seq = next_seq + 1;
+      pace(2);
+    end
+    wait_quiet();
+    if (truncated_status[7] != truncated) begin
+      fail($sformatf("%0d of 10 frames of link 7 lost clusters to a full link buffer after every link was disabled",
+                     truncated_status[7] - truncated));
+    end
+    config_write(0, 12'hFFF);
+    config_wait();
+    random_counts(0, 5);
+    send_crossing(KIND_USE);
+    wait_quiet();
   endtask
 
   // RUN: HEADER QUEUE OVERFLOW UNDER A LONG STALL
@@ -1520,7 +1708,7 @@ module tarbes_evb_tb;
       end
       kind = (i < 16) ? KIND_USE : KIND_MAYBE;
       for (int k = 0; k < 12; k++) begin
-        void'(send_frame(k, next_seq, 4, kind, -1, 1'b0, (k == 1 && i == 3)));
+        void'(send_frame(k, next_seq, 4, kind, (k == 3 && i >= 16) ? 2 : -1, 1'b0, (k == 1 && i == 3)));
       end
       next_seq = next_seq + 1;
       pace(2);
@@ -1536,6 +1724,50 @@ module tarbes_evb_tb;
       pace(2);
     end
     wait_quiet();
+
+    // a core reset while the guard holds every lane
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 40; i++) begin
+      for (int k = 0; k < 12; k++) begin
+        void'(send_frame(k, next_seq, 4, KIND_MAYBE));
+      end
+      next_seq = next_seq + 1;
+      pace(2);
+    end
+    wait_links_idle();
+    reset_pulse(RESET_CORE, 4, 4);
+    ready_mode = READY_HIGH;
+    wait_ps(BOUND_PS);
+    for (int i = 0; i < 4; i++) begin
+      random_counts(0, 6);
+      send_crossing(KIND_USE);
+    end
+    wait_quiet();
+
+    // minimum resets swept over the release of the guard, which drains a
+    // backlog of empty events after m_axis_tready rises; the offsets span the
+    // drain, the drained report and the release of the lanes
+    for (int offset = 12; offset <= 42; offset += 3) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        ready_mode = READY_LOW;
+        fixed_counts(0);
+        for (int i = 0; i < 30; i++) begin
+          send_crossing(KIND_MAYBE);
+        end
+        wait_links_idle();
+        link_wait(4);
+        ready_mode = READY_HIGH;
+        core_wait(offset);
+        reset_pulse(kind, 4, 4);
+        // the lanes may wait for the compactor before the recovery bound starts
+        wait_ps(3 * BOUND_PS);
+        for (int i = 0; i < 2; i++) begin
+          random_counts(0, 4);
+          send_crossing(KIND_USE);
+        end
+        wait_quiet(40_000);
+      end
+    end
   endtask
 
   // RUN: BACK-PRESSURE
@@ -1684,6 +1916,7 @@ module tarbes_evb_tb;
   task automatic run_reset_min();
     bench_frame f;
     longint target;
+    longint release_ps;
     reset_both_initial(4, 4);
     ready_mode = READY_HIGH;
     settle(200);
@@ -1730,6 +1963,47 @@ module tarbes_evb_tb;
         reset_pulse(kind, 4, 4);
         recover(kind);
       end
+    end
+
+    // a frame that starts within two link cycles of the end of a minimum core
+    // reset is dropped, on one lane or on all, and the crossings sent after the
+    // recovery bound come whole
+    for (int i = 0; i < 8; i++) begin
+      wait_quiet();
+      wait_ps(longint'(rnd() % 7000));
+      reset_pulse(RESET_CORE, 4, 4);
+      release_ps = now_ps();
+      for (int k = 0; k < 12; k++) begin
+        if (i % 2 == 1 || k == (5 * i) % 12) begin
+          void'(send_frame(k, next_seq, 20, KIND_NEVER, -1, 1'b0, 1'b0, 1, (i / 2) % 2, 1'b1));
+        end
+      end
+      next_seq = next_seq + 1;
+      push_idle(0, int'((release_ps + BOUND_PS - now_ps()) / LINK_PERIOD_PS) + 1 - slots_of(0));
+      for (int j = 0; j < 2; j++) begin
+        random_counts(0, 6);
+        send_crossing(KIND_USE);
+      end
+      wait_quiet();
+    end
+
+    // a core reset inside the restart handshake of a link reset, then traffic
+    // from the recovery bound on
+    for (int offset = 0; offset <= 24; offset++) begin
+      wait_links_idle();
+      random_counts(0, 10);
+      send_crossing(KIND_MAYBE);
+      link_wait(rand_range(0, 24));
+      reset_pulse(RESET_LINK, 4, 4);
+      core_wait(offset);
+      reset_pulse(RESET_CORE, 4, 4);
+      wait_ps(BOUND_PS);
+      for (int j = 0; j < 2; j++) begin
+        random_counts(0, 6);
+        send_crossing(KIND_USE);
+      end
+      config_read(0);
+      wait_quiet(40_000);
     end
   endtask
 
