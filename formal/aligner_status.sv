@@ -42,6 +42,7 @@ module aligner_status (
   // DESIGN UNDER TEST
   logic [5:0]         build;
   logic               retire;
+  logic               skip_taken;
   logic [LINKS-1:0]   pop;
   logic [LINKS-1:0]   hq_pop;
   logic [LINKS-1:0]   head_valid;
@@ -61,6 +62,7 @@ module aligner_status (
       .build         (build),
       .retire        (retire),
       .pop           (pop[lane]),
+      .skip_taken    (skip_taken),
       .flush         (link_down),
       .hq_pop        (hq_pop[lane]),
       .head_valid    (head_valid[lane]),
@@ -95,6 +97,7 @@ module aligner_status (
     .build         (build),
     .retire        (retire),
     .pop           (pop),
+    .skip_taken    (skip_taken),
     .cfg_apply     (),
     .desc_push     (),
     .desc_data     (),

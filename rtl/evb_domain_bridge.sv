@@ -242,15 +242,17 @@ module evb_domain_bridge (
     if (!core_rst_n_sync) begin
       core_state      <= C_START;
       core_drained    <= 1'b0;
-      core_link_down  <= 1'b1;
+      core_link_down  <= 1'b0;
       core_hold       <= 1'b1;
       core_lane_clear <= 1'b0;
       core_resync     <= 1'b0;
     end else begin
       core_state      <= core_state_next;
       core_drained    <= core_state_next == C_GUARD;
-      core_link_down  <= (core_state_next == C_START) | (core_state_next == C_WAIT) |
-                         (core_state_next == C_DOWN) | (core_state_next == C_CLEAR);
+      // The read pointers are cleared only once the link side holds, which it
+      // does from the round's start; after a lone core reset the hold alone
+      // keeps the queues empty until then.
+      core_link_down  <= (core_state_next == C_DOWN) | (core_state_next == C_CLEAR);
       core_hold       <= (core_state_next == C_START) | (core_state_next == C_WAIT) |
                          (core_state_next == C_CLEAR);
       core_lane_clear <= (core_state == C_DOWN) & (core_state_next == C_CLEAR);

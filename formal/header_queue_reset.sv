@@ -1,0 +1,154 @@
+// One header queue between the link and core clocks, with its decoder, the domain bridge and the reset synchronizers.
+module header_queue_reset #(
+  parameter int DEPTH = 4
+) (
+  input  logic        core_clk,
+  input  logic        link_clk,
+  input  logic        core_rst_n,
+  input  logic        link_rst_n,
+  input  logic [15:0] link_data,
+  input  logic        link_valid,
+  input  logic        buf_space,
+  input  logic        other_overflow,
+  input  logic        core_idle,
+  input  logic        core_empty,
+  input  logic        pop,
+  input  logic [12:0] push_tag,
+  output logic        push,
+  output logic        link_taken,
+  output logic        valid,
+  output logic [12:0] data,
+  output logic        core_held,
+  output logic        core_down,
+  output logic [13*DEPTH-1:0] stored
+);
+
+  localparam int WIDTH = 13;
+
+  // RESETS
+  logic link_rst_n_sync;
+  logic core_rst_n_sync;
+  logic both_rst_n;
+  logic both_rst_n_link;
+  logic both_rst_n_core;
+
+  assign both_rst_n = core_rst_n | link_rst_n;
+
+  evb_reset_sync u_link_reset (
+    .clk       (link_clk),
+    .rst_n_in  (link_rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (link_rst_n_sync)
+  );
+
+  evb_reset_sync u_core_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (core_rst_n_sync)
+  );
+
+  evb_reset_sync u_both_reset_link (
+    .clk       (link_clk),
+    .rst_n_in  (both_rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (both_rst_n_link)
+  );
+
+  evb_reset_sync u_both_reset_core (
+    .clk       (core_clk),
+    .rst_n_in  (both_rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (both_rst_n_core)
+  );
+
+  // DOMAIN BRIDGE
+  logic link_run;
+  logic link_clear;
+  logic link_hold;
+  logic core_link_down;
+  logic core_lane_clear;
+  logic core_hold;
+  logic core_resync;
+  logic hq_overflow;
+
+  evb_domain_bridge u_bridge (
+    .link_clk        (link_clk),
+    .link_rst_n_sync (link_rst_n_sync),
+    .both_rst_n_link (both_rst_n_link),
+    .link_overflow   (hq_overflow | other_overflow),
+    .link_run        (link_run),
+    .link_clear      (link_clear),
+    .link_hold       (link_hold),
+    .core_clk        (core_clk),
+    .core_rst_n_sync (core_rst_n_sync),
+    .both_rst_n_core (both_rst_n_core),
+    .core_idle       (core_idle),
+    .core_empty      (core_empty),
+    .core_link_down  (core_link_down),
+    .core_lane_clear (core_lane_clear),
+    .core_hold       (core_hold),
+    .core_resync     (core_resync)
+  );
+
+  // DECODER
+  logic [12:0] decoded_entry;
+  logic        space;
+
+  evb_link_decoder #(
+    .LANE (1)
+  ) u_decoder (
+    .clk         (link_clk),
+    .rst_n       (link_rst_n_sync),
+    .link_data   (link_data),
+    .link_valid  (link_valid),
+    .run         (link_run),
+    .hq_space    (space),
+    .buf_space   (buf_space),
+    .cfg_space   (1'b0),
+    .wr_valid    (),
+    .wr_data     (),
+    .hq_push     (push),
+    .hq_entry    (decoded_entry),
+    .hq_overflow (hq_overflow),
+    .cfg_push    (),
+    .cfg_entry   ()
+  );
+
+  assign link_taken = u_decoder.in_valid;
+
+  // QUEUE
+  // The pushed entry is replaced by a running tag, so that the order and the
+  // age of every popped entry can be checked.
+
+  evb_header_queue #(
+    .DEPTH (DEPTH),
+    .WIDTH (WIDTH)
+  ) u_queue (
+    .wclk        (link_clk),
+    .wrst_n      (link_rst_n_sync),
+    .wboth_rst_n (both_rst_n_link),
+    .push        (push),
+    .push_data   (push_tag),
+    .space       (space),
+    .wclear      (link_clear),
+    .whold       (link_hold),
+    .rclk        (core_clk),
+    .rrst_n      (both_rst_n_core),
+    .valid       (valid),
+    .data        (data),
+    .pop         (pop),
+    .rclear      (core_link_down),
+    .rhold       (core_link_down | core_hold),
+    .test_enable (1'b0)
+  );
+
+  // The core side ignores the queue while held or while its side is in reset
+  assign core_held = core_link_down | core_hold | ~both_rst_n_core;
+  assign core_down = core_link_down;
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_stored
+    assign stored[WIDTH*k +: WIDTH] = u_queue.entry[k];
+  end
+
+endmodule

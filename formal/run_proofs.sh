@@ -1,0 +1,101 @@
+#!/usr/bin/env bash
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+work="$here/../build/formal"
+limit=${PROOF_TIME_LIMIT:-900}
+jobs=${PROOF_JOBS:-3}
+mkdir -p "$work/mutant/aligner" "$work/mutant/reset" "$work/mutant/gray"
+
+# MUTANTS
+# Each copy must differ from the RTL, or the check that it fails means nothing.
+mutate() {
+  local source=$1 target=$2 expression=$3
+  sed "$expression" "$source" > "$target"
+  if cmp -s "$source" "$target"; then
+    echo "MUTANT NOT APPLIED $target"
+    exit 1
+  fi
+}
+
+# retire after a pipe entry takes the B state instead of the B+1 state
+mutate "$here/../rtl/evb_aligner.sv" "$work/mutant/aligner/evb_aligner.sv" \
+  '0,/head_b0_select = retire ? pipe_fresh_b1 : pipe_fresh_b0;/s//head_b0_select = retire ? pipe_fresh_b0 : pipe_fresh_b1;/'
+
+# core side reads the queue while held
+mutate "$here/../rtl/evb_header_queue.sv" "$work/mutant/reset/evb_header_queue.sv" \
+  's/assign valid = ~rhold & (/assign valid = (/'
+
+# write pointer crosses in binary
+mutate "$here/../rtl/evb_header_queue.sv" "$work/mutant/gray/evb_header_queue.sv" \
+  's/wr_gray  <= to_gray(next_index(wr_index));/wr_gray  <= next_index(wr_index);/'
+
+# RUNS
+# name, task and the verdict that counts as success
+runs=(
+  "aligner_status prove PASS"
+  "aligner_status mutant FAIL"
+  "header_queue_reset depth4 PASS"
+  "header_queue_reset depth8 PASS"
+  "header_queue_reset mutant FAIL"
+  "pointer_gray queue_write PASS"
+  "pointer_gray queue_read PASS"
+  "pointer_gray buffer_write PASS"
+  "pointer_gray buffer_read PASS"
+  "pointer_gray mutant FAIL"
+)
+
+# Arguments such as pointer_gray or pointer_gray:mutant pick some runs
+if [ "$#" -gt 0 ]; then
+  picked=()
+  for entry in "${runs[@]}"; do
+    set -- $entry "$@"
+    name=$1 task=$2
+    shift 3
+    for want in "$@"; do
+      if [ "$want" = "$name" ] || [ "$want" = "$name:$task" ]; then
+        picked+=("$entry")
+        break
+      fi
+    done
+  done
+  if [ "${#picked[@]}" -eq 0 ]; then
+    echo "no run matches $*"
+    exit 1
+  fi
+  runs=("${picked[@]}")
+fi
+
+run_one() {
+  local name=$1 task=$2 expect=$3
+  local dir="$work/${name}_${task}"
+  local start=$SECONDS
+  (cd "$here" && timeout "$limit" sby -f -d "$dir" "$name.sby" "$task") > "$dir.log" 2>&1
+  local verdict
+  verdict=$(grep -o 'DONE ([A-Z]*' "$dir.log" | tail -1 | cut -c7-)
+  [ -n "$verdict" ] || verdict=TIMEOUT
+  local seconds=$((SECONDS - start))
+  if [ "$verdict" = "$expect" ]; then
+    echo "ok      $name $task: $verdict in ${seconds} s" | tee -a "$results"
+  else
+    echo "FAILED  $name $task: $verdict in ${seconds} s, expected $expect ($dir.log)" | tee -a "$results"
+  fi
+}
+
+results="$work/results.txt"
+: > "$results"
+for entry in "${runs[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    sleep 2
+  done
+  run_one $entry &
+done
+wait
+
+passed=$(grep -c '^ok' "$results")
+if [ "$passed" -eq "${#runs[@]}" ]; then
+  echo "PROOFS PASS"
+  exit 0
+fi
+echo "PROOFS FAIL ($passed of ${#runs[@]} as expected)"
+exit 1
