@@ -59,9 +59,11 @@ SBY file.
      - Retired events are finished from the SRAM, then each lane's core side
        resets its pointers and reports the lane clear before the link side
        takes frames again. After a core reset the decoders drop their frames
-       and start at the next header. Both run the same restart handshake.
+       and start at the next header. Both run the same restart round, which
+       only the link side starts.
      - ``+test=reset_lone``, ``+test=reset_min`` (minimum length, alone and
-       together), ``+test=reset_sweep`` (every offset around a retire, every
+       together, a link reset followed by a core reset inside its round),
+       ``+test=reset_sweep`` (every offset around a retire, every
        word of a frame), all checking row counts and tlast,
        model/evb_messages.m, model/evb_pipeline.m
    * - R5
@@ -72,9 +74,9 @@ SBY file.
      - No lone reset clears a pointer that the other domain samples (see
        S3). Such registers are reset directly only when both resets are
        asserted.
-     - formal/header_queue_reset.sby (each changing bit resolved old or new,
-       resets in every cycle), ``+test=reset_min``, ``+test=reset_sweep``,
-       model/evb_messages.m
+     - ``+test=reset_min``, ``+test=reset_sweep``, ``+test=reset_lone``,
+       formal/header_queue_reset.sby (each changing bit resolved old or new,
+       resets in every cycle), which is still open
    * - R6
      - serious
      - A registered ``m_axis_tready`` lets the output send a row only every
@@ -100,8 +102,12 @@ SBY file.
      - With every link disabled the AND over enabled links is always true,
        and an empty event retires every cycle.
      - The sequencer retires only while an enabled link has a visible head.
+       While no event is forming, the words of discarded frames are skipped
+       by a skip-only command, so a link enabled again finds room in its
+       buffer.
      - ``+test=errors`` (every link disabled in traffic and across a link
-       reset, no packet for 10 us, then one link enabled)
+       reset, no packet for 10 us, then one link enabled with no
+       truncation)
    * - R9
      - minor
      - A write between two retires could reach the offsets of the event just
@@ -147,9 +153,11 @@ SBY file.
      - The written pointer moves one step for every word written. The read
        pointer is sent as a catch-up counter that moves one step a core
        cycle, and skips cover only committed words.
-     - formal/pointer_gray.sby (the sent pointers change by one Gray step),
-       ``+test=full_load`` (skips past the 64th cluster in every event at 63
-       clusters a frame), the sign-off crossing check
+     - ``+test=full_load`` (skips past the 64th cluster in every event at 63
+       clusters a frame), ``+test=errors`` (skips of up to 137 words after
+       every link was disabled), the sign-off crossing check,
+       formal/pointer_gray.sby (the sent pointers change by one Gray step),
+       which is still open
    * - S2
      - serious
      - Link 3 sends crossing 10 and then 9. Event 9 times out with link 3
@@ -168,13 +176,15 @@ SBY file.
        the entry multiplexer can take a mixture of two headers, and a wrong
        count makes the packet never end. The configuration queue can apply a
        wrong layer map in the same way.
-     - A lone reset starts the restart handshake. The running domain stops
-       using its copies, and each side clears its pointers only while the
-       other ignores them. The queue pointers and handshake synchronizers are
-       reset directly only with both domains.
+     - A lone reset leads to a restart round that only the link side
+       starts, with request, acknowledge, done and kick as toggles. The
+       running domain stops using its copies, and each side clears its
+       pointers only while the other ignores them. The queue pointers, the
+       holding registers, the catch-up pointers and the round flags with
+       their synchronizers are reset directly only with both domains.
      - ``+test=reset_lone``, ``+test=reset_min`` and ``+test=reset_sweep``
-       (resets in every cycle of a transfer), formal/header_queue_reset.sby,
-       model/evb_messages.m
+       (resets in every cycle of a transfer), formal/header_queue_reset.sby
+       (open), model/evb_messages.m
    * - S4
      - serious
      - Link 1 loses crossing N+3 and the stream stalls until the queues are
@@ -186,6 +196,16 @@ SBY file.
        restarts all lanes together.
      - ``+test=guard`` (header queue overflow under a long stall with a
        lost frame), model/evb_pipeline.m
+
+R5 and S1 rest on the bench reset runs and on open proofs, not on a finished
+proof. formal/header_queue_reset.sby gives neither a proof nor a trace at
+depths 4 and 8 within its 300 s limit. For formal/pointer_gray.sby the
+queue_write task fails on a view that the watch rejects although it is a
+value the pointer held (two pushes within one core period right after a
+clear), and the queue_read, buffer_write and buffer_read tasks are undecided
+within the limit. R3 is closed by formal/aligner_status.sby, which passes
+by k-induction. model/evb_messages.m still describes the restart with level
+flags, so it does not cover the toggles of the present round.
 
 The first review also checked these and found them sound: the SRAM read-path
 margin at slow, the latency path, pin counts on every edge, routing through

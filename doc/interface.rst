@@ -169,10 +169,11 @@ Resets at the ports
 - A link reset alone cuts no packet. Every packet whose header row has left,
   or whose event was retired before the reset, ends with the row count of
   its header row.
-- In the first link cycle after a reset ends the lanes are not running yet,
-  so a frame that starts there is dropped. Lanes take frames again within the
-  recovery bounds of the specification (section Resets), and a frame that
-  starts inside the bound is taken whole or dropped whole.
+- A frame that starts during a reset or in the first link cycle after it
+  ends is dropped. After a lone core reset a lane may still take such a
+  frame, but the restart round that follows clears it. Lanes take frames
+  again within the recovery bounds of the specification (section Resets),
+  and a frame that starts inside the bound is taken whole or dropped whole.
 - In the first core cycle after a core reset ends ``m_axis_tvalid`` is still
   0, and ``m_axis_tready`` has no effect until a packet is ready.
 
@@ -273,6 +274,10 @@ follows.
      - The discard's words are skipped with the next event's command, after
        the earlier event has taken its own words. A late frame never removes
        data of an event retired before it.
+   * - a discard while no event is forming
+     - The discard's words are skipped by a skip-only command, after every
+       event retired before it. A lane that only discards never fills its
+       buffer.
    * - two frames of one lane for one crossing
      - The first is used at the retire. The second is late from then on and
        is discarded.

@@ -92,7 +92,7 @@ Units
    * - ``evb_domain_bridge``
      - 1
      - both
-     - reset, lane-clear and overflow-guard handshakes between the domains
+     - restart rounds and overflow-guard handshake between the domains
    * - wrappers
      -
      -
@@ -285,9 +285,9 @@ The cases outside a normal frame are handled as follows:
 The truncated flag of an entry is the OR of the header's truncation bit, a
 count mismatch (a frame closed early) and a buffer overflow.
 
-A lane is not running during its own link reset, while the restart
-handshakes of a reset are in progress and while the overflow guard holds
-(section Overflow guard). Every frame whose header arrives on a lane that is
+A lane is not running during its own link reset, while a restart round
+holds the link side (section Restart round) and while the overflow guard
+holds (section Overflow guard). Every frame whose header arrives on a lane that is
 not running is dropped, configuration frames included. Such a drop does not
 set the configuration overflow flag. An event frame that is open when its
 lane stops is closed at once as truncated with the clusters written so far,
@@ -466,7 +466,7 @@ following hold:
 - At least one enabled link has a visible head. With every link disabled
   nothing retires, and the sequencer returns to SYNC.
 - A descriptor entry is free and the compactor's command queue has space.
-- There was no retire in the cycle before.
+- There was no retire and no skip-only command in the cycle before.
 - No configuration access is waiting (section Configuration apply).
 - The link side is not restarting. The lane clear that follows a restart
   must find every retired event already with the compactor.
@@ -481,6 +481,14 @@ travel in the next event's compactor command, so the compactor skips them in
 their turn, after every event retired before the discard. A frame discarded
 in a retire cycle counts towards the next event's skip, because the retiring
 event's skip count is already taken.
+
+While no event is forming (the sequencer in SYNC, or no enabled link with a
+visible head) the sequencer sends the skips in a skip-only command. It uses
+no link, pushes no descriptor and names the slot of the last descriptor,
+whose done mark is already set or will be set by an earlier command. Lanes
+that only discard therefore do not fill their buffers while no event
+retires. A skip-only command is not sent in the cycle after a retire or
+another skip-only command, nor while the link side restarts.
 
 A head that is ahead waits in its queue until B reaches it. A head more than
 31 crossings ahead is seen as late and discarded.
@@ -551,6 +559,10 @@ event each lane's head moves past the event's skip words, and past the whole
 frame when none of its clusters is kept. Words still to come in such a stretch
 are skipped by the read engine, which moves its fetch pointer up to the
 staging head, never past the written pointer, and reads nothing there.
+The fetch pointer never runs more than the staging depth ahead of the head,
+so the read engine takes any larger distance as a skip ahead. A skip can
+reach 137 words (a full ring of 128, the holding register and the 8 staged
+words), more than half the range of the 8-bit pointer.
 
 Rows are written in order, one row at a time. Every lane whose clusters fall
 in the current row supplies them in the same cycle through the four-lane
@@ -643,94 +655,126 @@ synchronizers give each domain a reset that is asserted only while both pins
 are low (``both_rst_n_core``, ``both_rst_n_link``).
 
 A pointer that the other domain samples must never change by more than one
-Gray step while that domain still relies on it. The write and read pointers
-of every header queue and of the configuration queue, and the written
-pointers of the link buffers, are therefore reset only with both domains. A
-lone reset clears them through the restart handshake instead. The
-handshake's own flags are single bits, which a reset may set or clear
-directly.
+Gray step while that domain still relies on it. The following are therefore
+reset directly only with both domains:
 
-The core side of the link buffers (fetch and catch-up pointers) is the one
-exception, and a lone core reset clears it at once. The link side may sample
-the catch-up pointers in the few cycles before it sees the restart request,
-but every word that it writes in that time is cleared before it runs again.
+- the write and read pointers of every header queue and of the configuration
+  queue
+- the written pointers and holding registers of the link buffers
+- the read catch-up pointers of the link buffers
+- the four round flags of ``evb_domain_bridge`` and their synchronizers
 
-Restart handshake
------------------
+A lone reset clears these pointers through a restart round instead. The
+holding register must also outlive a lone link reset, because a frame's last
+word can wait there for one link cycle after the frame's header is pushed,
+and the core may already have taken that frame. The core's own copies of the
+written pointers and its fetch pointers are reset with the core domain, since
+the link side never samples them.
 
-Every restart runs the same sequence between the domains, after a lone link
-reset, a lone core reset or both. A core reset raises the core's request,
-and the link side answers it with its own request. A link reset raises the
-link side's request directly.
+Restart round
+-------------
 
-#. The link side raises its restart request and admits no frame on any lane.
-#. The core side sees the request and stops using its copies of the link
-   side's pointers. The header and configuration queues read as empty and
-   their core sides are cleared, the aligners drop their head buffers and
-   transport stages, and the sequencer goes to SYNC and retires nothing.
-   Events already retired go on.
-#. Once the compactor is idle and no command is being pushed, each lane's
-   core side resets its data pointers and flushes its staging, and the core
-   raises its acknowledge.
+A restart is a round that only the link side starts. Four flags cross
+between the domains, and each of them is a toggle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - flag
+     - from
+     - meaning
+   * - ``link_round``
+     - link
+     - toggles to start a round
+   * - ``core_ack``
+     - core
+     - takes the round's value once the core side has cleared
+   * - ``link_done``
+     - link
+     - takes the round's value once the link side has cleared
+   * - ``core_kick``
+     - core
+     - toggles after a core reset to ask for a round
+
+A round is pending while ``link_round`` differs from ``link_done``. The link
+side starts a round at the release of its own reset when none is pending,
+and in any later state when it sees a new kick. No lone reset changes a
+toggle, so it never leaves a stale level that the other side could take for
+an answer. Rounds never overlap, and a link reset in the middle of a round
+continues that round.
+
+#. The link side toggles the request and holds (``link_hold``). It admits no
+   frame on any lane, and its pointers keep their values.
+#. The core side sees a new round and leaves RUN for DOWN
+   (``core_link_down``). The header and configuration queues read as empty
+   and their read pointers are cleared, the aligners flush their head
+   buffers and transport stages, and the sequencer goes to SYNC and retires
+   nothing. Events already retired are finished.
+#. Once the compactor is idle and no command is being pushed, the lane clear
+   pulse (``core_lane_clear``) resets each lane's core-side data pointers and
+   staging, and the acknowledge toggles at that same edge.
 #. The link side sees the acknowledge and clears its queue write pointers,
-   written pointers and holding registers. Its request falls one link cycle
-   after the clear.
-#. The core side sees the request fall and resumes, and its acknowledge
-   falls.
-#. The link side sees the acknowledge fall, and each lane takes frames again
-   from its next good header.
+   written pointers and holding registers (``link_clear``). One link cycle
+   later it sets done, and each lane takes frames again from its next good
+   header.
+#. The core side sees done and runs. Until then it holds the queues empty.
 
-These rules hold for the handshake:
+These rules hold for a round:
 
-- The link side's request falls one link cycle after its pointers are
-  cleared, so the cleared pointers cross ahead of the flag. Otherwise the
-  core could resume on a stale copy and apply a queued configuration access
-  a second time.
-- After a core reset the core ignores its copies of the write pointers and
-  the lane data until the link side's answer (its request) has arrived, and
-  goes on ignoring them until it resumes.
-- A domain changes at most one of its outgoing handshake flags in one cycle
-  of the receiving clock. Two flags that change together may cross in either
-  order, and the receiver could miss a late return to zero.
-- A core restart replaces any link-side sequence in progress: a restart, its
-  release, or the stop of the overflow guard and its release.
+- The acknowledge changes at the edge of the lane clear, so the link side
+  cannot run ahead of that clear.
+- Done follows the link clear by one link cycle, so the cleared pointers
+  cross ahead of it. Otherwise the core could resume on a stale copy and
+  apply a queued configuration access a second time.
 - A stopped decoder still pushes its open frame a few cycles later, so the
   link side clears its pointers only after three link cycles without a run.
+- The core side clears its queue read pointers only inside a round, once
+  the link side holds, because until then the link side still reads them
+  (for example in the overflow guard). After a lone core reset the core
+  holds the queues empty (``core_hold``) until its round reaches DOWN.
+- A new kick ends the overflow guard. The link side starts a round from its
+  stop and release states as well as from RUN.
+- Each flag is a flop of its own, so no decode glitch reaches a
+  synchronizer.
 
 Link reset alone
 ----------------
 
 - The decoders drop their frames in progress and take no word.
-- The core side runs the handshake above. Frames not yet retired are
-  dropped, and queued configuration accesses get no reply.
+- At the release the link side starts a round, or continues the one in
+  progress. Frames not yet retired are dropped, and queued configuration
+  accesses get no reply.
 - Events already retired are finished from the SRAM, which keeps its
-  contents, and the written pointers keep their values until the lane clear.
-  Every packet keeps the row count of its header row and ends with
-  ``m_axis_tlast``.
+  contents. The written pointers and holding registers keep their values
+  until the link clear. Every packet keeps the row count of its header row
+  and ends with ``m_axis_tlast``.
 - The registers keep their values.
 
 Core reset alone
 ----------------
 
 - Everything in the core domain returns to reset, apart from the queue read
-  pointers, which the handshake clears, and the synchronizers of the
-  handshake flags. The registers return to their reset values. A packet in
+  pointers, the catch-up pointers and the round flags with their
+  synchronizers. The registers return to their reset values. A packet in
   flight is cut, and ``m_axis_tvalid`` is low from the assertion until the
   first event after the reset.
-- The link side sees the core's request, stops every lane and runs the
-  handshake. Frames in progress and frames queued are lost. A configuration
-  overflow mark held on the link side survives and shows in the first reply
-  after the reset.
+- At the release the core toggles the kick and holds the queues empty. The
+  link side sees the kick and starts a round, in which the core clears its
+  read pointers. Frames in progress and frames queued are lost, including
+  frames that a lane takes before the round starts. A configuration overflow
+  mark held on the link side survives and shows in the first reply after
+  the reset.
 
 Both resets
 -----------
 
 The two resets count as asserted together when they overlap for at least
 four cycles of ``core_clk``. Every flop of both domains is then cleared
-directly, both sides start from their reset state and the handshake runs
-once. A shorter overlap must also recover, either as a reset of both or as
-two lone resets, and the link side then takes frames within the longer of
-the two recovery bounds below.
+directly. The link side starts a round at its release, and the core's kick
+can add a second one. A shorter overlap must also recover, either as a reset
+of both or as two lone resets, and the link side then takes frames within
+the longer of the two recovery bounds below.
 
 Ports during reset
 ------------------
@@ -745,8 +789,9 @@ Minimum length and recovery
 A reset must be asserted for at least four cycles of its own clock while that
 clock runs. The assertion clears the domain's own flops at once, and the
 four cycles let the two-stage release of the reset synchronizer start from a
-cleared state with margin. The handshake needs no longer reset, because each
-restart request holds until it is answered.
+cleared state with margin. The rounds need no longer reset, because a lone
+reset leaves the round flags alone and every request stays until it is
+answered.
 
 .. list-table::
    :header-rows: 1
@@ -766,19 +811,28 @@ restart request holds until it is answered.
      - each its own, overlap at least 28.6 ns
      - within 40 link cycles (500 ns) of the later release
 
-The recovery bounds come from the handshake. A flag takes at most three edges
-of the receiving clock to cross and one more to act on. After a lone core
-reset the sequence takes at most 13 link cycles and 9 core cycles from the
-release, about 230 ns: the core's request and the link side's answer, the
-acknowledge, the one link cycle before the request falls, the fall and the
-fall of the acknowledge. After a lone link reset the request has crossed
-during the reset, and from the later of the release and the compactor going
-idle the rest takes at most 9 link cycles and 5 core cycles, about 150 ns. We
-give 500 ns, which leaves room for a changed state machine. The compactor is
-idle once it has written every event retired before the reset. It holds at
-most 16 events and writes one in at most 48 core cycles (a 64-cluster event
-from the two lanes of one SRAM is 33 reads), so the wait is at most 768 core
-cycles (5.4 us).
+The recovery bounds come from the rounds. A flag takes at most three edges
+of the receiving clock to cross and one more to act on. With the compactor
+idle, a round takes at most 6 core cycles and 6 link cycles from the request
+to the lanes running: the request, the lane clear with the acknowledge, the
+link clear and done.
+
+- After a lone core reset the reset synchronizer and the kick add 3 core
+  cycles and 4 link cycles, so the lanes run within 9 core cycles and 10
+  link cycles of the release, about 190 ns. A core reset inside a round
+  first lets that round finish, which gives at most 12 core cycles and 13
+  link cycles, about 250 ns.
+- After a lone link reset the round starts 3 link cycles after the release.
+  From the later of the release and the compactor going idle the lanes run
+  within 9 link cycles and 6 core cycles, about 160 ns.
+- After both resets a round for the kick can follow the first one, at most
+  16 link cycles and 12 core cycles from the later release, about 290 ns.
+
+We give 500 ns, which leaves margin. The compactor is idle once it has
+written every event retired before the reset. It holds at most 16 events
+and writes one in at most 48 core cycles (a 64-cluster event from the two
+lanes of one SRAM is 33 reads), so the wait is at most 768 core cycles
+(5.4 us).
 
 A frame whose header arrives before the release is dropped, and a frame whose
 header arrives after the bound is taken. A frame in between is either taken
@@ -1040,11 +1094,12 @@ equals the real read pointer. The link side computes its free space from that
 counter, which lags, so the free space is never overstated. Skips cover only
 words already visible to the core through the written pointer.
 
-All synchronizers are ``evb_sync`` with two flops. The restart and guard
-handshakes of ``evb_domain_bridge`` use single-bit flags (section Restart
-handshake). Each flag is a flop of its own, so no decode glitch reaches a
-synchronizer, and its synchronizer is reset only with both domains, so a lone
-reset never hides the other domain's state.
+All synchronizers are ``evb_sync`` with two flops. The restart rounds of
+``evb_domain_bridge`` use four toggles and the overflow guard two single-bit
+levels (sections Restart round and Overflow guard). Each flag is a flop of
+its own, so no decode glitch reaches a synchronizer, and its synchronizer is
+reset only with both domains, so a lone reset never hides the other domain's
+state.
 
 Every path between the domains is bounded to one core period (7.1 ns) with a
 maximum delay that ignores clock latency, and is left out of hold checks. The
@@ -1372,7 +1427,7 @@ The self-checking testbench (tb/tarbes_evb_tb.sv) checks every packet against
 a model of the specification and has eleven runs, each chosen by
 ``+test=NAME``. A reset in any run is followed by an access in the first
 cycle after it ends. All eleven pass in ``signoff run --only
-lock,design,bench``.
+lock,design,bench,mutants``.
 
 .. list-table::
    :header-rows: 1
@@ -1393,9 +1448,10 @@ lock,design,bench``.
    * - errors
      - bad header parity, short and long frames, the truncation bit, a late
        frame followed at once by the on-time one, frames out of order on one
-       link, a configuration frame on link 3, a disabled link with traffic,
-       a full link buffer, every link disabled during traffic, across a link
-       reset and for a long time
+       link (crossing s+1 then s), a configuration frame on link 3, a
+       disabled link with traffic, a full link buffer, every link disabled
+       during traffic, across a link reset and for a long time, then one
+       link enabled again with no truncation
      - pass
    * - guard
      - header queue overflow under a long stall, with a frame lost before it
@@ -1411,8 +1467,8 @@ lock,design,bench``.
    * - reset_min
      - resets of minimum length, alone and together, from a random busy
        state and in each cycle of the crossing of a header and an access, a
-       frame right after a core reset, a core reset inside the handshake of
-       a link reset
+       minimum core reset followed within two link cycles by a frame (which
+       is dropped), a link reset followed by a core reset inside its round
      - pass
    * - reset_sweep
      - each reset at every cycle offset around a retire and at every word of
@@ -1430,8 +1486,48 @@ lock,design,bench``.
      - 80 events with the stream idle, every event at the same latency
      - ``latency_cycles`` 7 (goal at most 10)
 
-The mutation check of sign-off meets both of its bars (30 mutants over all
-modules and 20 more in control logic). Six mutants survive.
+Some of these cases were added for mutants that the runs did not catch at
+first.
+
+The mutation check of sign-off meets both of its bars. Three mutants survive
+because their effect never reaches the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - mutant set
+     - caught
+     - bar
+     - survivors
+   * - all modules
+     - 28 of 30
+     - 26
+     - 2
+   * - control logic
+     - 19 of 20
+     - 14
+     - 1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - mutant
+     - why it is not visible
+   * - 22
+     - The aligner's next-entry state against B+1 is wrong for one cycle and
+       is refreshed before any retire can read it.
+   * - 92
+     - The sequencer's ``post_status`` is never reset, but it is loaded in
+       every cycle before it is used.
+   * - 106
+     - The reset value of the link buffer's ``prefer`` flag is never seen,
+       because every start passes a lane clear that sets it.
+
+Code coverage is measured by sign-off on the bench: 99.54% of lines and
+99.18% of branches. These figures were taken before the last change to
+``evb_domain_bridge`` and must be measured again.
 
 Protocol models
 ---------------
@@ -1474,18 +1570,55 @@ Both pass. The messages model leaves out configuration frames, frames out of
 order and the header's truncation bit, to stay under five minutes. The
 pipeline model covers the order of replies and frames out of order. The rules
 that the models settled are given in sections Crossing comparison, Completion
-rule and Restart handshake, and each counterexample on the way is a case of
+rule and Restart round, and each counterexample on the way is a case of
 the reset_min, reset_sweep or errors run.
 
 Proofs
 ------
 
-``make proofs`` runs the SBY proofs in formal/:
+``make proofs`` runs the SBY proofs in formal/ through formal/run_proofs.sh,
+with a limit of 300 s for each crossing proof. Every proof has a planted
+fault, which must fail. A proof that misses its verdict and is listed as
+open in signoff/pending is reported and does not fail the target, and a
+listed proof that passes fails it until its row is removed.
 
-- formal/aligner_status.sby: every status that the completion loop reads
-  equals a fresh compare of the head with B.
-- formal/header_queue_reset.sby: one header queue, with a synchronizer model
-  that resolves each changing bit to its old or new value and either reset in
-  any cycle, never pops an entry that was not pushed after the last reset.
-- formal/pointer_gray.sby: the data pointers sent between the domains change
-  by one Gray step at a time.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - proof (task)
+     - property
+     - result
+   * - aligner_status (prove)
+     - every status that the completion loop reads equals a fresh compare
+       of the head with B, with the real sequencer and twelve aligners
+     - pass by k-induction (smtbmc z3, depth 2)
+   * - header_queue_reset (depth4, depth8)
+     - one header queue with the bridge, a synchronizer model that resolves
+       each changing bit to its old or new value and either reset in any
+       cycle never pops an entry that was not pushed after the last reset
+     - open, no proof or trace within the limit
+   * - pointer_gray (queue_write)
+     - the queue write pointer seen by the core changes by one Gray step at
+       a time
+     - open, fails (see below)
+   * - pointer_gray (queue_read, buffer_write, buffer_read)
+     - the other pointers sent between the domains change by one Gray step
+       at a time
+     - open, no proof or trace within the limit
+   * - each planted fault
+     - aligner retire takes the B state, queue read while held, write
+       pointer sent in binary
+     - fails, as required
+
+The queue_write trace needs the link side to push twice within one core
+period right after a clear, which only free-running clocks reach. The watch
+then rejects a view that lands on an intermediate value that the pointer
+held, although that value is true. The watch must accept any value that the
+pointer held since the jump.
+
+So the reset rule for the header queues (section Resets) and the one-step
+rule for the crossing pointers (section Clock-domain crossings) rest on the
+reset_min, reset_sweep and reset_lone runs and on these open proofs, not on
+a finished proof. The messages model still describes the restart with level
+flags and does not cover the toggles of the present round.

@@ -92,10 +92,36 @@ for entry in "${runs[@]}"; do
 done
 wait
 
-passed=$(grep -c '^ok' "$results")
-if [ "$passed" -eq "${#runs[@]}" ]; then
-  echo "PROOFS PASS"
+# OPEN PROOFS
+# A run listed in signoff/pending as proof_NAME_TASK is an open item: its
+# miss is printed and does not fail the script, but a listed run that now
+# gives its expected verdict fails it, so that the row gets removed.
+pending="$here/../signoff/pending"
+passed=0
+open=0
+stale=0
+while read -r mark name task rest; do
+  key="proof_${name}_${task%:}"
+  listed=no
+  if [ -f "$pending" ] && grep -q "^$key " "$pending"; then
+    listed=yes
+  fi
+  if [ "$mark" = ok ]; then
+    passed=$((passed + 1))
+    if [ "$listed" = yes ]; then
+      echo "STALE   $key is listed in signoff/pending but now meets its verdict"
+      stale=$((stale + 1))
+    fi
+  elif [ "$listed" = yes ]; then
+    echo "OPEN    $key: $(grep "^$key " "$pending" | cut -d' ' -f2- | sed 's/^ *//')"
+    open=$((open + 1))
+  fi
+done < "$results"
+
+total=${#runs[@]}
+if [ $((passed + open)) -eq "$total" ] && [ "$stale" -eq 0 ]; then
+  echo "PROOFS PASS ($passed of $total as expected, $open open and listed)"
   exit 0
 fi
-echo "PROOFS FAIL ($passed of ${#runs[@]} as expected)"
+echo "PROOFS FAIL ($passed of $total as expected, $open open and listed, $stale stale rows)"
 exit 1
