@@ -40,10 +40,14 @@ FLOW_SETTINGS = flow/config.mk flow/constraints/tarbes_evb.sdc
 $(eval $(call content_stamp,synth,$(RTL_FILES) flow/config.mk,$(RTL_FILES)))
 $(eval $(call content_stamp,constraints,$(STAMPS)/synth.sha $(FLOW_SETTINGS),))
 $(eval $(call content_stamp,floorplan,$(STAMPS)/constraints.sha flow/floorplan.py flow/tapcell.tcl flow/pdn.tcl \
-        flow/make_tracks.tcl flow/fastroute.tcl flow/hooks/floorplan_pre.tcl flow/hooks/scan_replace.tcl,))
-$(eval $(call content_stamp,place,$(STAMPS)/floorplan.sha flow/hooks/scan_stitch.tcl \
-        flow/hooks/resize_pre.tcl scripts/flow_report.tcl,))
-$(eval $(call content_stamp,route,$(STAMPS)/place.sha flow/hooks/cts_post.tcl flow/hooks/global_route_pre.tcl,))
+        flow/make_tracks.tcl flow/fastroute.tcl flow/hooks/floorplan_pre.tcl flow/hooks/floorplan_post.tcl \
+        flow/hooks/scan_replace.tcl flow/hooks/regions.tcl,))
+$(eval $(call content_stamp,place,$(STAMPS)/floorplan.sha flow/hooks/global_place_pre.tcl \
+        flow/hooks/global_place_post.tcl flow/hooks/scan_stitch.tcl \
+        flow/hooks/resize_pre.tcl flow/hooks/resize_post.tcl flow/hooks/rebuffer_chains.tcl \
+        scripts/flow_report.tcl,))
+$(eval $(call content_stamp,route,$(STAMPS)/place.sha flow/hooks/detail_place_pre.tcl flow/hooks/cts_post.tcl \
+        flow/hooks/global_route_pre.tcl,))
 
 # SYNTHESIS
 # The netlist depends on the RTL and the settings. A change of the SDC alone only
@@ -69,15 +73,15 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(RESULTS)/1_synth.odb
 	$(ORFS) do-floorplan
 
 # PLACEMENT THROUGH GLOBAL PLACEMENT
-# Electrical repair (3_4) is taken along, since slack before it only shows the
-# unbuffered scan enable and reset nets.
+# Electrical and timing repair (3_4) are taken along, since slack before them
+# only shows the unbuffered scan enable and reset nets.
 place: $(RESULTS)/3_4_place_resized.odb
 
 $(RESULTS)/3_4_place_resized.odb: $(STAMPS)/place.sha $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
 	$(OPENROAD) -exit -no_init scripts/flow_report.tcl > $(REPORTS)/3_4_place_checks.log 2>&1 \
 	    || { tail -30 $(REPORTS)/3_4_place_checks.log; exit 1; }
-	grep '^REPORT' $(REPORTS)/3_4_place_checks.log
+	grep '^REPORT' $(LOGS)/3_4_place_resized.log $(REPORTS)/3_4_place_checks.log
 
 export RESULTS
 export ODB = $(RESULTS)/3_4_place_resized.odb
@@ -117,7 +121,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 3 --out build/signoff/mutants
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
@@ -133,26 +137,32 @@ cycle-model:
 	cmp -s <(tail -n +2 build/cycle_model.txt) <(tail -n +2 model/cycle_model_sweep.txt) || \
 	    { echo "cycle model output differs from model/cycle_model_sweep.txt"; exit 1; }
 
+# The crossing proofs get 300 s each here; open ones are listed in signoff/pending
 proofs:
-	formal/run_proofs.sh
+	PROOF_JOBS=3 PROOF_TIME_LIMIT=300 formal/run_proofs.sh
 
 # Murphi models run outside CI: the larger one takes several minutes
 model:
 	model/run_models.sh
 
-# Landing checks. Each step is run even when an earlier one fails, and the
-# summary line counts them.
-CI_STEPS = mutants pytest cycle-model proofs ci-flow fourstate early
+# Landing checks. Three groups run side by side (the flow on 8 cores, the
+# mutants on 3, the proofs on 3); every step runs even when another fails,
+# and the summary line counts them.
+CI_GROUPS = "ci-flow fourstate early" "mutants" "pytest cycle-model proofs"
 ci:
-	@mkdir -p build/ci; passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
-	        passed=$$((passed+1)); echo "PASS $$step"; tail -n 3 build/ci/$$step.log; \
-	    else \
-	        failed=$$((failed+1)); failures="$$failures $$step"; echo "FAIL $$step"; tail -n 40 build/ci/$$step.log; \
-	    fi; \
-	done; \
-	echo "failed steps:$$failures"; \
+	@mkdir -p build/ci; rm -f build/ci/*.result; \
+	for group in $(CI_GROUPS); do \
+	    ( for step in $$group; do \
+	          if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; \
+	          then echo PASS > build/ci/$$step.result; else echo FAIL > build/ci/$$step.result; fi; \
+	      done ) & \
+	done; wait; \
+	passed=0; failed=0; \
+	for group in $(CI_GROUPS); do for step in $$group; do \
+	    result=$$(cat build/ci/$$step.result 2>/dev/null || echo FAIL); \
+	    echo "=== $$step: $$result"; \
+	    if [ "$$result" = PASS ]; then passed=$$((passed+1)); tail -n 4 build/ci/$$step.log; \
+	    else failed=$$((failed+1)); tail -n 40 build/ci/$$step.log; fi; \
+	done; done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -27,8 +27,12 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
+# Every unit keeps its hierarchy (the wrappers, under 300 NAND2 equivalents, are
+# flattened into their units), so equal registers of the twelve lanes are never
+# merged across the die, and every cell keeps its unit's path for the placement
+# regions, the clock tree and the ECOs.
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 2000
+export SYNTH_MINIMUM_KEEP_SIZE = 300
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7143
 export REMOVE_ABC_BUFFERS = 1
@@ -45,16 +49,26 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/hooks/floorplan_pre.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/hooks/scan_replace.tcl
+# Scan flops are swapped in, then the units are fenced into their regions.
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/hooks/floorplan_post.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-# The placer's timing mode removes and reinserts buffers around the scan swap.
+# Timing-driven mode is off, the setting with which scan insertion has served on this kit.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/global_place_pre.tcl
+# The keep-outs come back, then the chains are stitched by placement.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/global_place_post.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/hooks/resize_pre.tcl
+# Setup is repaired, long nets get repeaters and setup is repaired again, with
+# margin for the clock tree and routing.
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/hooks/resize_post.tcl
+export PLACE_MAX_WIRE_LENGTH = 300
+export PLACE_SETUP_MARGIN = 0.1
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/detail_place_pre.tcl
 export SCAN_CHAINS = 16
 export SCAN_REPORT = $(WORK_HOME)/scan/chains.tsv
 

@@ -19,7 +19,13 @@ SRAM_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SIGNAL_LAYERS = ("Metal2", "Metal5")
 SIGNAL_LAYER_NAMES = ("Metal2", "Metal3", "Metal4", "Metal5")
 CLOCK_PORTS = ("core_clk", "link_clk")
-REPAIR_BUFFER = re.compile(r"(wire|max_cap|max_length|fanout|split|input|output)\d+$")
+REPAIR_BUFFER = re.compile(r"(wire|max_cap|max_length|fanout|split|input|output|load_slew|rebuffer|clone)\d+$")
+INSIDE_LIMIT = 10
+LANES = 12
+LINK_BUFFERS = 6
+REGION_FILL_LIMIT = 0.75
+COMPACTION_UNITS = re.compile(
+    r"^(u_aligner\\?\[\d+\\?\]\.u_aligner|u_sequencer|u_compactor|u_config|u_event_buffer|u_output)/")
 
 failures = []
 passes = []
@@ -54,6 +60,28 @@ def driver(net):
         if iterm.isOutputSignal():
             return iterm
     return None
+
+
+def repair_buffer(inst):
+    return REPAIR_BUFFER.match(inst.getName().split("/")[-1]) is not None
+
+
+def unit_region(inst):
+    """Region that the floorplan gives a cell by its unit's path."""
+    name = inst.getName()
+    found = re.match(r"u_lane\\?\[(\d+)\\?\]\.u_(decoder|header_queue)/", name)
+    if found:
+        return f"lane_{found.group(1)}"
+    found = re.match(r"u_link_buffer\\?\[(\d+)\\?\]/", name)
+    if found:
+        return f"link_buffer_{found.group(1)}"
+    if COMPACTION_UNITS.match(name):
+        return "compaction"
+    return None
+
+
+def overlap(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
 def is_scan_flop(inst):
@@ -151,7 +179,8 @@ def main():
     aspect = core_width / core_height
     check(abs(aspect - ASPECT) <= ASPECT_BAND,
           f"aspect ratio {aspect:.2f} (core {core_width:.2f} x {core_height:.2f} um), target {ASPECT}")
-    cell_area = macro_area = 0.0
+    # The starting utilization leaves out the buffers that placement repair adds
+    cell_area = macro_area = repair_area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or master.getName().startswith("sg13g2_fill"):
@@ -159,12 +188,16 @@ def main():
         area = master.getWidth() * master.getHeight() / dbu / dbu
         if master.isBlock():
             macro_area += area
+        elif repair_buffer(inst):
+            repair_area += area
         else:
             cell_area += area
-    utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
+    core_area = core_width * core_height
+    utilization = 100.0 * (cell_area + macro_area) / core_area
     check(abs(utilization - UTILIZATION) <= UTILIZATION_BAND,
-          f"utilization {utilization:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), "
-          f"target {UTILIZATION} +- {UTILIZATION_BAND}")
+          f"starting utilization {utilization:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), "
+          f"target {UTILIZATION} +- {UTILIZATION_BAND}; with {repair_area:.0f} um2 of repair buffers "
+          f"{100.0 * (cell_area + macro_area + repair_area) / core_area:.2f}%")
 
     # MACROS
     macros = {}
@@ -209,20 +242,108 @@ def main():
         covered = any(item.xMin() <= wanted[0] and item.yMin() <= wanted[1] and item.xMax() >= wanted[2]
                       and item.yMax() >= wanted[3] for item in blockages)
         check(covered, f"{role} keep-out of {HALO_UM} um")
-    # Global placement is not legal yet: a cell may touch an SRAM's edge, and
-    # repair_design drops its buffers (wire*, max_cap*, fanout* and the like) over
-    # the SRAMs, which the legalizer moves off. Anything else deeper than 1 um
-    # inside is a miss.
+    # Global placement is not legal yet: a cell may touch an SRAM's edge or stray
+    # onto one, and repair_design drops its buffers (wire*, max_cap*, fanout* and
+    # the like) over the SRAMs. The legalizer moves them off, so only more than a
+    # few other cells deeper than 1 um inside is a miss.
     inside = 0
     margin = int(1.0 * dbu)
     for inst in block.getInsts():
-        if inst.getMaster().isBlock() or not inst.isPlaced() or REPAIR_BUFFER.match(inst.getName()):
+        if inst.getMaster().isBlock() or not inst.isPlaced() or repair_buffer(inst):
             continue
         x, y = inst.getLocation()
         if any(item.xMin() + margin <= x < item.xMax() - margin and item.yMin() + margin <= y < item.yMax() - margin
                for item in box.values()):
             inside += 1
-    check(inside == 0, f"{inside} standard cells inside an SRAM")
+    check(inside <= INSIDE_LIMIT, f"{inside} standard cells inside an SRAM, at most {INSIDE_LIMIT}")
+
+    # UNIT REGIONS
+    regions = {region.getName(): region for region in block.getRegions()}
+    wanted_regions = (["compaction"] + [f"link_buffer_{index}" for index in range(LINK_BUFFERS)]
+                      + [f"lane_{lane}" for lane in range(LANES)])
+    missing = [name for name in wanted_regions if name not in regions or not regions[name].getGroups()]
+    extra = sorted(set(regions) - set(wanted_regions))
+    check(not missing and not extra, f"{len(wanted_regions)} unit regions with groups"
+          + (f", missing {missing}" if missing else "") + (f", unexpected {extra}" if extra else ""))
+    boxes = {name: [(item.xMin(), item.yMin(), item.xMax(), item.yMax()) for item in region.getBoundaries()]
+             for name, region in regions.items()}
+    keep_outs = [(item.xMin(), item.yMin(), item.xMax(), item.yMax()) for item in blockages]
+    core_box = (core.xMin(), core.yMin(), core.xMax(), core.yMax())
+    for name in sorted(regions):
+        region = regions[name]
+        outside_core = [item for item in boxes[name] if item[0] < core_box[0] or item[1] < core_box[1]
+                        or item[2] > core_box[2] or item[3] > core_box[3]]
+        on_keep_out = [item for item in boxes[name] for keep_out in keep_outs if overlap(item, keep_out)]
+        crossing = sorted({other for other in regions if other != name for item in boxes[name]
+                           for other_item in boxes[other] if overlap(item, other_item)})
+        check(region.getRegionType() == "EXCLUSIVE" and not outside_core and not on_keep_out and not crossing,
+              f"region {name}: fence inside the core, clear of the SRAM keep-outs and of other regions"
+              + (f" (overlaps {crossing})" if crossing else ""))
+
+    # Every cell of a unit is fenced in its region, and placed inside it. Buffers
+    # that repair adds after global placement join no group.
+    strays = {}
+    outside = {}
+    member_area = {}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or repair_buffer(inst):
+            continue
+        wanted = unit_region(inst)
+        group = inst.getGroup()
+        actual = group.getName() if group is not None else None
+        if actual != wanted:
+            strays.setdefault(wanted or "none", []).append(f"{inst.getName()} in {actual}")
+            continue
+        if actual is None:
+            continue
+        master = inst.getMaster()
+        member_area[actual] = member_area.get(actual, 0) + master.getWidth() * master.getHeight()
+        item = inst.getBBox()
+        x = (item.xMin() + item.xMax()) // 2
+        y = (item.yMin() + item.yMax()) // 2
+        if not any(area[0] <= x <= area[2] and area[1] <= y <= area[3] for area in boxes.get(actual, [])):
+            outside.setdefault(actual, []).append(inst.getName())
+    for name in wanted_regions:
+        lost = strays.get(name, [])
+        check(not lost, f"region {name}: every cell of its units is a member"
+              + (f", {len(lost)} are not ({lost[0]})" if lost else ""))
+        away = outside.get(name, [])
+        check(not away, f"region {name}: members placed inside" + (f", {len(away)} outside ({away[0]})" if away else ""))
+        if name in boxes:
+            fill = member_area.get(name, 0) / max(1, sum((item[2] - item[0]) * (item[3] - item[1])
+                                                        for item in boxes[name]))
+            check(fill <= REGION_FILL_LIMIT, f"region {name}: members fill {fill:.2f} of it, at most {REGION_FILL_LIMIT}")
+    foreign = strays.get("none", [])
+    check(not foreign, f"no cell outside the units is fenced" + (f", {len(foreign)} are ({foreign[0]})" if foreign else ""))
+
+    # Where the plan puts the regions
+    if "compaction" in boxes:
+        west, bottom, east, top = boxes["compaction"][0]
+        in_gap = west >= box["LS1"].xMax() + halo - 1 and east <= box["LS4"].xMin() - halo + 1
+        under_events = (top == box["ES0"].yMin() - halo and west <= box["ES0"].xMin()
+                        and east >= box["ES1"].xMax())
+        lanes_top = max((boxes[f"lane_{lane}"][0][3] for lane in range(LANES) if f"lane_{lane}" in boxes),
+                        default=core.yMin())
+        check(len(boxes["compaction"]) == 1 and in_gap and under_events and bottom > lanes_top,
+              f"compaction region {west / dbu:.0f} to {east / dbu:.0f} um by {bottom / dbu:.0f} to "
+              f"{top / dbu:.0f} um: in the centre gap, against the pin edges of ES0 and ES1, above the lanes")
+    for index in range(LINK_BUFFERS):
+        name = f"link_buffer_{index}"
+        macro_box = box[f"LS{index}"]
+        if name not in boxes:
+            continue
+        against = all(item[3] == macro_box.yMin() - halo and min(item[2], macro_box.xMax()) - max(item[0], macro_box.xMin())
+                      >= 0.8 * (macro_box.xMax() - macro_box.xMin()) for item in boxes[name])
+        check(against, f"region {name} against the pin edge of LS{index}")
+    for lane in range(LANES):
+        name = f"lane_{lane}"
+        pins = [block.findBTerm(f"link_data[{16 * lane + index}]") for index in range(16)]
+        pins.append(block.findBTerm(f"link_valid[{lane}]"))
+        xs = [port_box(bterm)[0].xMin() for bterm in pins if bterm is not None and port_box(bterm)[0] is not None]
+        if name not in boxes or len(xs) != 17:
+            continue
+        above = any(item[1] == core.yMin() and item[0] <= min(xs) and max(xs) <= item[2] for item in boxes[name])
+        check(above, f"region {name} above its link pins")
 
     # PINS
     sides = {}

@@ -46,7 +46,14 @@ def main():
         else:
             print(f"clock gates: {synthesized} synthesized and placed")
 
-    for line in re.findall(r"^REPORT setup_slack.*$", text, re.M):
+    # Slack after each repair step of the placement stage
+    resize_log = os.path.join(os.environ.get("FLOW_LOGS", ""), "3_4_place_resized.log")
+    stages = []
+    if os.path.isfile(resize_log):
+        stages = re.findall(r"^REPORT setup_slack_slow_ns \w+ \w+ \S+$", open(resize_log).read(), re.M)
+    if not any(" final core_clk " in line for line in stages):
+        failures.append(f"no slack after timing repair in '{resize_log}', so the repair step did not run")
+    for line in stages + re.findall(r"^REPORT setup_slack.*$", text, re.M):
         print(line)
     for failure in failures:
         print(f"FAIL {failure}")

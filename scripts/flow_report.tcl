@@ -98,6 +98,9 @@ foreach inst [$block getInsts] {
     }
 }
 puts "REPORT [expr {$unconnected ? "FAIL" : "PASS"}] supply_pins unconnected $unconnected"
+# Repair buffers inside a fence join no group, so the fences are released
+# first, as the detailed placement stage does.
+source flow/hooks/detail_place_pre.tcl
 detailed_placement
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} {

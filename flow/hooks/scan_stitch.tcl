@@ -90,7 +90,9 @@ for {set given [llength $clocks]} {$given < $chain_total} {incr given} {
 
 # ORDER BY PLACEMENT
 # Each clock's units (a flop, or a synchronizer pair) are cut into bands of equal
-# flop count from south to north. A chain runs east along the lower half of its
+# flop count from south to north. A pair that would overfill a band is left for
+# the next one and the nearest single flop takes its place, so the chains of a
+# clock differ by one flop at most. A chain runs east along the lower half of its
 # band and back west along the upper half, so both of its ends lie at the west
 # edge beside the scan ports.
 set built {}
@@ -108,19 +110,27 @@ foreach clock $clocks {
     set units [lsort -integer -index 1 $units]
     set count [dict get $chains $clock]
     set total [dict get $flops $clock]
-    set band {}
-    set stitched 0
     set bands {}
-    foreach unit $units {
-        lappend band $unit
-        incr stitched [llength [lindex $unit 2]]
-        set boundary [expr {round(double([llength $bands] + 1) * $total / $count)}]
-        if {$stitched >= $boundary && [llength $bands] < $count - 1} {
-            lappend bands $band
-            set band {}
+    for {set index 0} {$index < $count} {incr index} {
+        set size [expr {$index == $count - 1 ? $total : $total / $count + ($index < $total % $count)}]
+        set band {}
+        set filled 0
+        while {$filled < $size && [llength $units]} {
+            set pick 0
+            for {set look 0} {$look < [llength $units]} {incr look} {
+                if {$filled + [llength [lindex $units $look 2]] <= $size} {
+                    set pick $look
+                    break
+                }
+            }
+            set unit [lindex $units $pick]
+            set units [lreplace $units $pick $pick]
+            lappend band $unit
+            incr filled [llength [lindex $unit 2]]
         }
-    }
-    if {[llength $band]} {
+        if {$index == $count - 1} {
+            set band [concat $band $units]
+        }
         lappend bands $band
     }
     foreach band $bands {

@@ -1,0 +1,3 @@
+set hooks [file dirname [info script]]
+source $hooks/scan_replace.tcl
+source $hooks/regions.tcl
