@@ -3,8 +3,9 @@ Runs
 
 One row for each flow run that decided something. Slack is the worst setup
 slack at slow_1p08V_125C with ideal clocks, OCV derates and the specification's
-uncertainty, read by ``scripts/flow_report.tcl`` after ``repair_design``
-(stage 3_4). TNS sums every path group. Area is the placer's design area
+uncertainty, read by ``scripts/flow_report.tcl`` at the end of stage 3_4
+(``repair_design`` in runs 1 to 4, ``repair_design`` and timing repair from
+run 5 on). Runs 5 and 6 are in the record of run 7. TNS sums every path group. Area is the placer's design area
 (standard cells and macros) over the core.
 
 .. list-table::
@@ -54,6 +55,17 @@ uncertainty, read by ``scripts/flow_report.tcl`` after ``repair_design``
      - not routed
      - 46%
      - `run4_spread_loop.rst`_
+   * - 7
+     - 593d407
+     - global placement with repair
+     - +0.096
+     - +4.902
+     - 0
+     - n/a
+     - not routed
+     - not routed
+     - 48.2% (44.7% before repair)
+     - `run5_7_regions_repair.rst`_
 
 Run 3 was a flow bring-up run on files that were being edited at the time; it
 is not repeatable from a commit and has no record.
@@ -61,3 +73,4 @@ is not repeatable from a commit and has no record.
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
+.. _run5_7_regions_repair.rst: run5_7_regions_repair.rst
