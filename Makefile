@@ -28,9 +28,11 @@ FORCE:
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage reruns
-# on a change of content and never on a date alone.
+# on a change of content and never on a date alone. A stamp that hashes an
+# earlier stamp waits for it, or a clean build hashes a missing file once and
+# reruns the stage on the next call.
 define content_stamp
-$(STAMPS)/$(1).sha: FORCE
+$(STAMPS)/$(1).sha: FORCE $(filter $(STAMPS)/%,$(2))
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
