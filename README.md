@@ -22,18 +22,19 @@ estimated from placement, so they are not sign-off figures.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 7.143 ns (140 MHz), setup slack >= 0 | +0.096 ns after global placement and timing repair | run 7, commit 593d407 |
+| core clock, slow corner with OCV | 7.143 ns (140 MHz), setup slack >= 0 | +0.096 ns after global placement and timing repair (hold not yet repaired: -0.649 ns with ideal clocks) | run 7, commit 593d407; the same in the CI run of commit 951ba5b |
 | link clock | 12.5 ns (80 MHz) | +4.902 ns after global placement | run 7 |
 | hold at slow and fast | slack >= 0 | not measured (no clock tree yet) | |
-| sustained throughput | >= 480 M clusters/s | 512.4 M clusters/s (bench `workload`) | `make mutants`, commit f46f047 |
-| latency, last frame to first row | <= 10 core cycles | 7 cycles, the same for every event (bench `latency`) | `make mutants`, commit f46f047 |
+| sustained throughput | >= 480 M clusters/s | 512.4 M clusters/s (bench `workload`) | CI run of commit 951ba5b |
+| latency, last frame to first row | <= 10 core cycles | 7 cycles, the same for every event (bench `latency`) | CI run of commit 951ba5b |
 | outline | about 5:1, 44% starting utilization | core 4584.00 x 914.76 um (5.01:1), die 4603.20 x 929.88 um, 44.00% | run 7 |
 | pins | links south in lane order, stream north, clocks, resets and scan west | `scripts/check_floorplan.py` passes (201 items) | run 7 |
 | signal layers | Metal2 to Metal5 | set in the flow, not yet routed | |
 | static IR drop | within 3% per rail | not measured | |
 | cells | planned 62,000 (locked limit) | 51,917 synthesized, and 4,107 buffers that the flow removes | run 7 |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | commit f46f047 |
-| sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; the other checks have not run | |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | CI run of commit 951ba5b |
+| sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; the other checks have not run | CI run of commit 951ba5b |
+| CI | green, about 20 minutes | `ci: 7 passed, 0 failed` in 18.8 minutes | `bash .ci/run` on a clean clone of commit 951ba5b |
 
 The design is not signed off: no clock tree, routing or GDS exists yet.
 
