@@ -1525,9 +1525,13 @@ because their effect never reaches the ports.
      - The reset value of the link buffer's ``prefer`` flag is never seen,
        because every start passes a lane clear that sets it.
 
-Code coverage is measured by sign-off on the bench: 99.54% of lines and
-99.18% of branches. These figures were taken before the last change to
-``evb_domain_bridge`` and must be measured again.
+Code coverage is measured by sign-off on the bench (``signoff run --only
+coverage``, commit 24b5674): 99.0% of lines and 98.7% of branches, against a
+bar of 90%. What is not reached is two branches of the restart round that
+need a kick or a round to arrive in one particular state of the other side,
+the two ``default`` arms of the bridge's state machines, and the
+``test_mode`` bypass of the reset synchronizers, which the bench must hold
+low. Coverage is not yet part of CI.
 
 Protocol models
 ---------------

@@ -32,6 +32,7 @@ estimated from placement, so they are not sign-off figures.
 | signal layers | Metal2 to Metal5 | set in the flow, not yet routed | |
 | static IR drop | within 3% per rail | not measured | |
 | cells | planned 62,000 (locked limit) | 51,917 synthesized, and 4,107 buffers that the flow removes | run 7 |
+| coverage | 90% of lines and branches | 99.0% of lines, 98.7% of branches (not yet in CI) | `signoff run --only coverage`, commit 24b5674 |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | CI run of commit 951ba5b |
 | sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; the other checks have not run | CI run of commit 951ba5b |
 | CI | green, about 20 minutes | `ci: 7 passed, 0 failed` in 18.8 minutes | `bash .ci/run` on a clean clone of commit 951ba5b |
