@@ -53,7 +53,7 @@ $(eval $(call content_stamp,place,$(STAMPS)/floorplan.sha flow/hooks/global_plac
         scripts/flow_report.tcl,$(call config_section,PLACEMENT,CLOCK TREE)))
 $(eval $(call content_stamp,cts,$(STAMPS)/place.sha flow/hooks/detail_place_pre.tcl flow/hooks/cts_pre.tcl \
         flow/hooks/cts_post.tcl flow/hooks/sram_clocks.tcl flow/hooks/leaf_split.tcl scripts/clock_leaves.tcl,$(call config_section,CLOCK TREE,ROUTING)))
-$(eval $(call content_stamp,grt,$(STAMPS)/cts.sha flow/hooks/global_route_pre.tcl,$(call config_section,ROUTING,FINISH)))
+$(eval $(call content_stamp,grt,$(STAMPS)/cts.sha flow/hooks/global_route_pre.tcl flow/hooks/rebuffer_chains.tcl,$(call config_section,ROUTING,FINISH)))
 $(eval $(call content_stamp,route,$(STAMPS)/grt.sha,))
 $(eval $(call content_stamp,final,$(STAMPS)/route.sha,$(call config_section,FINISH,END)))
 
@@ -102,6 +102,8 @@ export NETLIST = $(RESULTS)/1_2_yosys.v
 # CI: SYNTHESIS TO GLOBAL PLACEMENT WITH ITS CHECKS
 ci-flow: place
 	python3 scripts/check_flow.py
+	cmp $(FLOORPLAN_DIR)/link_pin_order.csv doc/link_pin_order.csv || \
+	    { echo "doc/link_pin_order.csv differs from the floorplan's pin list"; exit 1; }
 	openroad -python -exit scripts/check_floorplan.py --odb $(RESULTS)/3_4_place_resized.odb \
 	    --config flow/config.mk --scan $(BUILD)/scan/chains.tsv
 

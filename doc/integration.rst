@@ -4,10 +4,10 @@ Tarbes-EVB integration
 
 Tarbes-EVB is a flat hard block that sits between the link deserializer row
 to the south and the uplink serializer to the north. Its outline comes from
-the synthesized netlist at 44% utilization and 5:1. In run 3 the die is
-4,657.92 x 945.00 um (core 4,638.72 x 929.88 um), and the outline is fixed at
-RTL freeze (run 4: see runs/). Its long edges face those two
-neighbours. It is delivered in three revisions with the same outline, pins,
+the synthesized netlist at 44% utilization and 5:1. For the netlist of run 9
+the die is 4,598.88 x 929.88 um (core 4,579.68 x 914.76 um), and the outline
+is fixed at RTL freeze (specification, Area and outline). Its long edges face
+those two neighbours. It is delivered in three revisions with the same outline, pins,
 macros and clock tree: the base ``tarbes_evb``, ``tarbes_evb_eco1``
 (early completion) and ``tarbes_evb_eco2`` (slot overflow bit and drop
 counter). The behaviour at the ports is given in the interface specification

@@ -58,7 +58,10 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export PLACE_DENSITY = 0.60
 # Timing-driven mode is off, the setting with which scan insertion has served on this kit.
 export GPL_TIMING_DRIVEN = 0
-export GPL_ROUTABILITY_DRIVEN = 1
+# Routability mode is off. In the compaction region, filled to 0.65, it inflated
+# the cells where the lanes' wires meet by 31% and packed the rest of the
+# compactor to 95-99%, where legalization and global routing then failed (run 10).
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/global_place_pre.tcl
 # The keep-outs come back, then the chains are stitched by placement.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/global_place_post.tcl
@@ -112,22 +115,17 @@ export SETUP_SLACK_MARGIN = 0.0
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/global_route_pre.tcl
 # Global routing ends with its overflow reported rather than stopping, so that
 # a congested layout still reaches detailed routing and sign-off, where every
-# remaining short is listed. In run 10 the overflow fell from 93,818 to 50,490
-# with the lighter adjustments, and went on falling slowly.
+# remaining short is listed. Run 11 routed globally with no overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The repairs after global routing are left out while setup misses by more than
-# a nanosecond after the tree, since they take longer there than the whole
-# routing and cannot close it.
+# The setup and hold repairs after global routing are left out. After run 11's
+# tree setup misses by 0.31 ns, and a repair at global routing takes longer
+# than the whole routing there; the last violations are left to the routed
+# database.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Antenna repair after global routing is left out too: on run 10's congested
-# routing its incremental route after the first 337 diodes ran for over 20
-# minutes on one thread. The antenna misses are listed.
-export SKIP_ANTENNA_REPAIR = 1
-# Detailed routing stops after 3 rounds, and antenna repair after it (each
+# Detailed routing stops after 20 rounds, and antenna repair after it (each
 # round of which routes again) is left out; what is not cleared by then is
-# listed rather than waited for. Antennas are still repaired after global
-# routing.
-export DETAILED_ROUTE_END_ITERATION = 3
+# listed rather than waited for. Antennas are repaired after global routing.
+export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISH
