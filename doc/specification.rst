@@ -1237,13 +1237,14 @@ south. The outline is fixed at RTL freeze.
      - 4,657.92 x 945.00 um (4.40 mm2)
      - 4,598.88 x 929.88 um
 
-Run 9 synthesized the RTL of commit 8269456. Its outline, which is to be
-fixed at RTL freeze, is a die of 4,598.88 x 929.88 um, that is 4,276,406.5 um2
-(``die_area_um2``), and a core of 4,579.68 x 914.76 um from (9.60, 7.56) um.
-RTL freeze is not declared yet, because no sign-off run on a routed layout
-has judged this RTL. The
-4,130 buffers that synthesis leaves and the floorplan removes are not
-counted.
+RTL freeze is declared on the RTL of commit 8269456, which runs 9 to 11
+synthesized, once run 11 had taken it to a routed GDS and through a full
+sign-off run in both modes. Its outline is fixed: a die of 4,598.88 x
+929.88 um, that is 4,276,406.5 um2 (``die_area_um2``), and a core of
+4,579.68 x 914.76 um from (9.60, 7.56) um. The 4,130 buffers that synthesis
+leaves and the floorplan removes are not counted. Any later change to the
+RTL needs a reason from a report, a review or a failing test, recorded in
+runs/.
 
 Bands
 -----

@@ -122,10 +122,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # than the whole routing there; the last violations are left to the routed
 # database.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Detailed routing stops after 20 rounds, and antenna repair after it (each
+# Detailed routing stops after 6 rounds, and antenna repair after it (each
 # round of which routes again) is left out; what is not cleared by then is
 # listed rather than waited for. Antennas are repaired after global routing.
-export DETAILED_ROUTE_END_ITERATION = 20
+# In run 11 the rounds took 8 to 14 minutes each on 8 threads and left 40,173,
+# 20,888, 19,801, 4,419, 2,952 and 2,334 violations, then 1,721, 1,450, 1,202,
+# 1,102 and 876 in rounds 7 to 11 of a longer trial.
+export DETAILED_ROUTE_END_ITERATION = 6
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISH

@@ -101,6 +101,17 @@ tree with propagated clocks; on the routed layout from the sign-off run. Runs 5 
      - not routed
      - 51.3% after the tree
      - `run9_10_first_pass.rst`_
+   * - 11
+     - this record's commit
+     - GDS and sign-off (run 9's netlist)
+     - -0.333 placed, -0.309 after the tree, -1.550 routed (sign-off)
+     - +5.102 placed
+     - -345.5 routed (setup, slow)
+     - -0.053 routed
+     - 0
+     - 2,334 after 6 rounds
+     - 50.9% routed
+     - `run11_routable_placement.rst`_
 
 Run 3 was a flow bring-up run on files that were being edited at the time; it
 is not repeatable from a commit and has no record.
@@ -111,3 +122,4 @@ is not repeatable from a commit and has no record.
 .. _run5_7_regions_repair.rst: run5_7_regions_repair.rst
 .. _run8_clock_tree.rst: run8_clock_tree.rst
 .. _run9_10_first_pass.rst: run9_10_first_pass.rst
+.. _run11_routable_placement.rst: run11_routable_placement.rst

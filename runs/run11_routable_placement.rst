@@ -94,3 +94,116 @@ Metal5 at 3% and 8% of their tracks, against 27% on Metal2 and 37% on Metal3.
 
 Antenna repair after global routing is back. It found 77 violations, then
 21, then none.
+
+Routing
+-------
+
+Detailed routing ran 6 rounds (``DETAILED_ROUTE_END_ITERATION``), which left
+40,173, 20,888, 19,801, 4,419, 2,952 and 2,334 violations. The rounds took
+8 to 14 minutes each and gave the same counts on 7 and on 8 threads. A
+longer trial on the same database went on to 1,721, 1,450, 1,202, 1,102 and
+876 in rounds 7 to 11 before it was stopped. Almost every violation lies in
+the compactor's core (x = 2,330 to 2,600 um, y = 410 to 580 um), where Metal2
+carries most of the shorts.
+
+.. image:: run11_final.png
+
+Sign-off
+--------
+
+``make signoff`` on the routed GDS (sign-off on 7 cores beside the own
+checks) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on run 11
+   * - design, size, structure, equiv, rtl, bench, coverage, mutants, gatesim
+     - pass
+   * - placement, macros, grid, power, ir, parasitics, corners
+     - pass
+   * - constrained, exceptions, sdc
+     - pass
+   * - crossings
+     - failed in the first run for want of ``[[crossing]]`` entries (8,160
+       crossings unlisted); with the entries of this commit,
+       ``--only crossings`` passes 6 of 6 on the same netlist
+   * - slack
+     - setup -1.550 ns at slow (975 endpoints, ``u_compactor/stage_head`` to
+       ``row_data``), recovery -0.165 ns, hold -0.053 ns (5 to 12 endpoints
+       on a lane's decoder to its header queue)
+   * - electrical
+     - 7 slew, 8 capacitance and 3 fanout misses (see signoff/pending)
+   * - clocks
+     - core_clk port skew 0.825 ns at slow, at most 0.5
+   * - antenna
+     - 18 nets, worst ratio 294.8
+   * - routing, lvs
+     - about 1,600 open violations, 72 shorts in LVS
+   * - drc
+     - still running when this record was written
+
+Every miss stands in signoff/pending with its figure and cause. The first
+run started with an empty list, so its verdict is SIGNOFF FAIL; a second
+run with the list was still running when this record was written.
+
+The project's own checks all passed on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan-shift
+     - ``SCAN PASS``, 16 chains (11 of 718 or 719 core_clk flops, 5 of 635 or
+       636 link_clk flops)
+   * - fourstate
+     - ``FOURSTATE PASS: 400 cycles without an unknown control output``
+   * - floorplan-final
+     - 104 passed, 0 failed; utilization 50.92% of the core
+   * - clock-leaves
+     - 2,469 leaves, 12,041 clock pins, 0 over limit, 0 off the trees
+   * - timing-reports
+     - runs/run11_timing (below)
+
+``scripts/timing_reports.sh`` wrote the files in run11_timing/, one corner
+a session on the final parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow_1p08V_125C
+     - fast_1p32V_m40C
+   * - setup WNS (ns)
+     - -1.233
+     - +1.795
+   * - hold WNS (ns)
+     - -0.076
+     - -0.073
+   * - worst hold at an SRAM A port (ns, R7)
+     - +0.054 (LS1, A_DIN[25])
+     - +0.020 (LS4, A_ADDR[3])
+   * - ``m_axis_tready`` to its 75 endpoints, worst setup (ns, R6)
+     - -0.331
+     - +1.795
+   * - core_clk insertion at the 75 port registers (ns)
+     - 2.074 to 2.259 (mean of all registers 2.621)
+     - 0.962 to 1.072 (mean 1.203)
+   * - link_clk insertion at the 204 port registers (ns)
+     - 2.409 to 2.701 (mean 2.619)
+     - 1.136 to 1.296 (mean 1.239)
+
+The own report reads setup 0.32 ns better than sign-off's at slow, since it
+times the flow's extraction of the same layout.
+
+New own check: ``make ci-flow`` now compares doc/link_pin_order.csv with
+the floorplan's list. With one pin's position changed by 0.48 um it failed
+(``doc/link_pin_order.csv differs from the floorplan's pin list``).
+
+Not done in this run: repair after global routing, antenna repair after
+detailed routing, and routing to zero violations. The rebuffer chains stay.
+The sign-off run was made from a copy of the checkout outside the project
+folder, so its lock check had nothing to compare; ``signoff run --only
+lock`` passes in the checkout.

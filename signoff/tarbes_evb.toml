@@ -24,6 +24,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
 
+# CLOCK-DOMAIN CROSSINGS (specification, Clock-domain crossings)
+# Synthesis merges the top bit of each binary index with its Gray pointer, so
+# wr_index and write_ptr stand for that shared bit.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane[*].u_header_queue.wr_gray", "u_lane[*].u_header_queue.rd_gray", "u_lane[*].u_header_queue.wr_index",
+        "u_link_buffer[*].write_gray", "u_link_buffer[*].write_ptr", "u_link_buffer[*].read_gray_core",
+        "u_config.u_queue.wr_gray", "u_config.u_queue.rd_gray", "u_config.u_queue.wr_index[2]",
+        "u_bridge.core_ack", "u_bridge.core_drained", "u_bridge.core_kick",
+        "u_bridge.link_done", "u_bridge.link_round", "u_bridge.link_stop"]
+reason = "Gray queue and buffer pointers, and the restart round's toggles and levels, each a flop of its own into a two-flop evb_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "link_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through evb_reset_sync in its own domain and in the both-domain synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane[*].u_header_queue.g_entry[*].stored"]
+to = ["u_aligner[*].u_aligner.pipe1_entry"]
+reason = "header queue entries are held until the synchronized write pointer shows them to the aligner"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_queue.g_entry[*].stored"]
+reason = "configuration queue entries are held until the synchronized write pointer shows them to the core side"
+
 # PORT BUDGETS THAT THE SPECIFICATION LEAVES TO THE IMPLEMENTATION
 # Scan ports are timed in both modes; shift keeps the functional budgets of the other ports.
 [[timing.port]]

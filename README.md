@@ -8,7 +8,7 @@ clusters in layer order into one event, which leaves on a 64-bit AXI4-Stream.
 The block is one flat level, `tarbes_evb`, laid out as a 5:1 strip with eight
 RM_IHPSG13_2P_256x32 SRAMs.
 
-![placed layout, run 7: regions outlined, SRAMs grey](runs/run7_placed.png)
+![routed layout of run 11, cells coloured by unit, SRAMs grey](runs/run11_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst); ports and
 registers are in [doc/interface.rst](doc/interface.rst), and notes for chip
@@ -18,43 +18,51 @@ that decided something is recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures come from the commit and run named in each row.
+Figures come from the commit and run named in each row. Run 11 is the flow of
+this commit on the RTL of commit 8269456; its sign-off figures come from
+`make signoff` on its routed GDS (runs/run11_routable_placement.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 7.143 ns (140 MHz), setup slack >= 0 | -0.054 ns after placement and repair (ideal clocks); -4.641 ns after the clock tree and its repair (propagated clocks, parasitics estimated from placement) | run 9 (commit 159feb9) and run 10 (`4_cts.odb`, commit 894c7d7) |
-| link clock | 12.5 ns (80 MHz) | +4.449 ns after placement, +4.07 ns after the tree | runs 9 and 10 |
-| hold at slow and fast | slack >= 0 | +0.106 ns slow, +0.016 ns fast after the tree (0.08 ns repair margin, 1,527 hold buffers); at the SRAM A ports at least +0.106 and +0.058 ns | run 10, `scripts/timing_reports.tcl` on `4_cts.odb` |
-| `m_axis_tready` paths (R6) | within the 3.6 ns input budget | -3.050 ns slow, +0.508 ns fast after the tree | run 10 |
-| clock leaves (R11) | at most 8 sinks, 6 in sequencer, descriptor, configuration and output | 2,545 leaves, none over its limit, after 204 were split | run 10, `scripts/clock_leaves.tcl` |
-| routing | no overflow, no DRC | global route: overflow 51,592; detailed routing not finished | run 10 |
+| core clock, slow corner with OCV | 7.143 ns (140 MHz), setup slack >= 0 | -0.333 ns after placement and repair (ideal clocks), -0.422 ns after detailed placement, -0.309 ns after the tree; -1.550 ns routed (975 endpoints) | run 11 |
+| link clock | 12.5 ns (80 MHz) | +5.102 ns after placement; the routed sign-off run reports the worst path of all clocks, which is a core_clk path | run 11 |
+| hold at slow and fast | slack >= 0 | -0.053 ns routed, 5 to 12 endpoints by corner (decoder to header queue); at the SRAM A ports at least +0.054 ns slow and +0.020 ns fast | run 11, sign-off and runs/run11_timing |
+| `m_axis_tready` paths (R6) | within the 3.6 ns input budget | -0.331 ns slow, +1.795 ns fast, routed | run 11, runs/run11_timing |
+| clock leaves (R11) | at most 8 sinks, 6 in sequencer, descriptor, configuration and output | 2,469 leaves, none over its limit; three tree buffers above the leaves drive 9 | run 11 |
+| routing | no overflow, no DRC | global route: no overflow, 6.0 m; 2,334 violations after 6 detailed rounds | run 11 |
 | sustained throughput | >= 480 M clusters/s | 512.4 M clusters/s (bench `workload`) | `make mutants` on commit 595c377 |
 | latency, last frame to first row | <= 10 core cycles | 7 cycles, the same for every event (bench `latency`) | `make mutants` on commit 595c377 |
-| outline | about 5:1, 44% starting utilization | core 4579.68 x 914.76 um (5.01:1), die 4598.88 x 929.88 um (4,276,406.5 um2), 44.00% | run 9 |
-| pins and floorplan | links south in lane order, stream north, clocks, resets and scan west | `scripts/check_floorplan.py`: 201 items pass on the placed database | run 9 |
-| static IR drop | within 3% per rail | not measured (no routed layout); feed points are set in signoff/power_sources.toml | |
+| outline | about 5:1, 44% starting utilization | core 4579.68 x 914.76 um (5.01:1), die 4598.88 x 929.88 um (4,276,406.5 um2), 44.00%; fixed at RTL freeze | run 9 |
+| utilization after routing | at most 70% | 50.92% | run 11, `scripts/check_floorplan.py --final` |
+| pins and floorplan | links south in lane order, stream north, clocks, resets and scan west | 201 items pass on the placed database, 104 on the final one | run 11 |
+| static IR drop | within 3% per rail | passes in sign-off (`ir`) | run 11 |
 | cells | planned 62,000 (locked limit) | 51,619 synthesized, and 4,130 buffers that the flow removes | run 9 |
-| coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches, now in CI | `make coverage` on commit 595c377 |
+| coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches, in CI | `make coverage` on commit 595c377 |
 | mutants | 85% of 30 and 70% of 20 caught | 96.7% (29 of 30) and 90% (18 of 20) | `make mutants` on commit 595c377 |
 | proofs | R3, R5 and the one-step pointers | 17 of 17 as expected, none open | `make proofs` on commit 23d3d5a |
-| sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants pass; `--early` passes on the placed database; the full run has not run, since no routed layout exists yet | |
+| sign-off | SIGNOFF PASS | first `make signoff` run: SIGNOFF FAIL, with the pending list still empty; the second run with every miss listed is in progress | run 11 |
 
-The design is not signed off: the first pass has reached global routing only.
+The design is not signed off. Every miss of run 11 stands in
+[signoff/pending](signoff/pending) with its figure and cause.
 
 ## State
 
+RTL freeze is declared on the RTL of commit 8269456 (specification, Area and
+outline). Later RTL changes need a reason from a report, a review or a failing
+test, recorded in runs/.
+
 Closed:
 - Full-size RTL of every unit; twelve bench runs pass in `signoff run --only lock,design,bench,mutants`, including `reset_rounds` for the two restart deadlocks that the messages model found (fixed in commit 8269456). `make bench-skew` forces the release race that the ports cannot reach.
-- Murphi models of the messages (now on the toggle rounds with a level kick) and of the sequencer pipeline, both passing (`make model`, outside CI).
-- Proofs of R3, R5 and the one-step pointers pass (`make proofs`); signoff/pending is empty.
+- Murphi models of the messages and of the sequencer pipeline, both passing (`make model`, outside CI).
+- Proofs of R3, R5 and the one-step pointers pass (`make proofs`).
 - Specification, interface, integration notes and the design review table in doc/.
-- Flow through placement on the designed floorplan with scan flops, clock gates and 16 stitched chains; the clock trees with six-sink leaves, SRAM clock pins on the register tree and the SDC read again on the tree; hold repaired at both corners after the tree.
-- Coverage in CI; four-state reset simulation; the scan shift simulation and the other own checks of `make signoff` exist and were each seen to fail on a bad input.
+- The first full pass: placement on the designed floorplan with scan flops, clock gates and 16 stitched chains, the clock trees, routing, GDS, and one `make signoff` run in both modes at every corner with the own checks (run 11).
+- Coverage in CI; four-state reset simulation; the scan shift simulation on the final netlist passes on all 16 chains.
 
-Open:
-- Routing and GDS: the global route of run 10 keeps an overflow of 51,592 at the compaction point and along the event SRAMs, and its detailed routing did not finish in the session that ran it. The full `make signoff` run, the IR drop, the routed timing reports and the scan shift on the final netlist have not run.
-- Timing: core_clk misses by 4.6 ns after the clock tree. The compactor's two lobes at the compaction point reach 95 to 99% density, and legalization and the tree turn the placed -0.054 ns into that miss (runs/run9_10_first_pass.rst). The gated branches arrive about 0.5 ns after the free registers.
-- RTL freeze is not declared; the outline of run 9 is given in the specification for it.
+Open (signoff/pending):
+- Routing: detailed routing stops after 6 rounds with 2,334 violations, nearly all in the compactor's core, so routing, LVS (72 shorts) and DRC fail. Longer routing kept converging (876 after 11 rounds).
+- Timing: setup misses by 1.55 ns on the compactor's `stage_head` to `row_data` paths after routing, recovery by 0.165 ns on the link buffers' resets, hold by 0.053 ns on one lane's decoder to header queue paths. No repair runs after global routing yet.
+- Electrical: a clock gate enable's slew, SRAM B_DOUT loads, three tree buffers that drive 9; core_clk port skew 0.83 ns at slow; 18 antenna nets.
 - Three mutant survivors (22, 92, 106) are not visible at the ports; doc/specification.rst gives the reason for each.
 - Both ECO revisions.
 
