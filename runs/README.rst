@@ -102,7 +102,7 @@ tree with propagated clocks; on the routed layout from the sign-off run. Runs 5 
      - 51.3% after the tree
      - `run9_10_first_pass.rst`_
    * - 11
-     - this record's commit
+     - 924b7cc
      - GDS and sign-off (run 9's netlist)
      - -0.333 placed, -0.309 after the tree, -1.550 routed (sign-off)
      - +5.102 placed

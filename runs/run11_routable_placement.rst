@@ -142,11 +142,13 @@ checks) gave:
    * - routing, lvs
      - about 1,600 open violations, 72 shorts in LVS
    * - drc
-     - still running when this record was written
+     - not ended: two of the kit's rule decks had run for two hours when
+       this record was written
 
 Every miss stands in signoff/pending with its figure and cause. The first
-run started with an empty list, so its verdict is SIGNOFF FAIL; a second
-run with the list was still running when this record was written.
+run started with an empty list, and a second run started with the list in
+place an hour later. Neither had ended when this record was written,
+because of drc, so no verdict was seen.
 
 The project's own checks all passed on the final database:
 
