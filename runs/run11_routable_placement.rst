@@ -142,13 +142,18 @@ checks) gave:
    * - routing, lvs
      - about 1,600 open violations, 72 shorts in LVS
    * - drc
-     - not ended: two of the kit's rule decks had run for two hours when
-       this record was written
+     - not ended: two of the kit's rule decks had run for over two hours
+       when the run was killed
+   * - goals, levels, faults, record
+     - not reached
 
 Every miss stands in signoff/pending with its figure and cause. The first
-run started with an empty list, and a second run started with the list in
-place an hour later. Neither had ended when this record was written,
-because of drc, so no verdict was seen.
+run started with an empty list. A second run with the list in place was
+started beside it, and the two (about 8.5 GB each, with the DRC decks
+beside them) ran out of the machine's 47 GB: the kernel killed the first
+run's sign-off process after its ``rtl`` check, 57 minutes in. The second run
+was still in drc when this record was written, so no verdict was seen. A
+sign-off run needs the machine to itself.
 
 The project's own checks all passed on the final database:
 

@@ -40,7 +40,7 @@ this commit on the RTL of commit 8269456; its sign-off figures come from
 | coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches, in CI | `make coverage` on commit 595c377 |
 | mutants | 85% of 30 and 70% of 20 caught | 96.7% (29 of 30) and 90% (18 of 20) | `make mutants` on commit 595c377 |
 | proofs | R3, R5 and the one-step pointers | 17 of 17 as expected, none open | `make proofs` on commit 23d3d5a |
-| sign-off | SIGNOFF PASS | not reached. The first `make signoff` run on the routed GDS ended every check but drc, whose deck had run for over two hours when this commit was made; its misses stand in signoff/pending. A second run with that list had not finished either | run 11 |
+| sign-off | SIGNOFF PASS | not reached. The first `make signoff` run on the routed GDS ended 29 of its checks, then was killed before drc, goals, levels, faults and record for want of memory while a second run had started beside it; its misses stand in signoff/pending. The second run, with that list, was still in drc after 90 minutes when this commit was made | run 11 |
 
 The design is not signed off. Every miss of run 11 stands in
 [signoff/pending](signoff/pending) with its figure and cause.
@@ -56,11 +56,11 @@ Closed:
 - Murphi models of the messages and of the sequencer pipeline, both passing (`make model`, outside CI).
 - Proofs of R3, R5 and the one-step pointers pass (`make proofs`).
 - Specification, interface, integration notes and the design review table in doc/.
-- The first full pass: placement on the designed floorplan with scan flops, clock gates and 16 stitched chains, the clock trees, routing and GDS (run 11). `make signoff` on it ran every check in both modes at every corner and the own checks; all but drc ended.
+- The first full pass: placement on the designed floorplan with scan flops, clock gates and 16 stitched chains, the clock trees, routing and GDS (run 11). `make signoff` on it ran the own checks and 29 checks of the sign-off run in both modes at every corner; drc, goals, levels, faults and record did not end.
 - Coverage in CI; four-state reset simulation; the scan shift simulation on the final netlist passes on all 16 chains.
 
 Open (signoff/pending):
-- Sign-off verdict: no `make signoff` run has ended yet with the pending list in place, because the kit's DRC deck takes over two hours on this GDS, so SIGNOFF OPEN has not been seen.
+- Sign-off verdict: no `make signoff` run has ended yet. Two of the kit's DRC rule decks ran for over two hours on this GDS without ending, and two sign-off runs side by side (about 8.5 GB each, besides the DRC) overran the machine's 47 GB, so SIGNOFF OPEN has not been seen. A sign-off run needs the machine to itself.
 - Routing: detailed routing stops after 6 rounds with 2,334 violations, nearly all in the compactor's core, so routing, LVS (72 shorts) and DRC fail. Longer routing kept converging (876 after 11 rounds).
 - Timing: setup misses by 1.55 ns on the compactor's `stage_head` to `row_data` paths after routing, recovery by 0.165 ns on the link buffers' resets, hold by 0.053 ns on one lane's decoder to header queue paths. No repair runs after global routing yet.
 - Electrical: a clock gate enable's slew, SRAM B_DOUT loads, three tree buffers that drive 9; core_clk port skew 0.83 ns at slow; 18 antenna nets.
