@@ -109,7 +109,7 @@ tree with propagated clocks; on the routed layout from the sign-off run. Runs 5 
      - -345.5 routed (setup, slow)
      - -0.053 routed
      - 0
-     - 2,334 after 6 rounds
+     - 2,334 after 6 rounds; sign-off: 1,612 rule violations, 319 DRC markers
      - 50.9% routed
      - `run11_routable_placement.rst`_
 

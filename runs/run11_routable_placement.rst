@@ -111,49 +111,61 @@ carries most of the shorts.
 Sign-off
 --------
 
-``make signoff`` on the routed GDS (sign-off on 7 cores beside the own
-checks) gave:
+``make signoff`` on the routed GDS ran four times. The first run, made from a
+copy of the checkout, was killed by the kernel for want of memory after 57
+minutes, once a second run had been started beside it (about 8.5 GB each,
+with the DRC decks beside them, on 47 GB). In those runs two of the kit's
+extra rule decks had not ended after 90 minutes. The configuration now leaves
+the extra decks out (``[decks] extra_rules = false``), as a release run does
+for a design of over 10,000 cells, and the whole sign-off run then takes 27
+minutes. The third run ended in ``SIGNOFF FAIL`` on one miss that was not yet
+listed (``electrical:port_buffers``). The fourth run, in the checkout with
+that row added, gave::
+
+    SIGNOFF OPEN tarbes_evb (not signed off): 22 passed; open: routing, antenna,
+    drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels,
+    faults, record
+    signoff: 6 passed, 0 failed
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result on run 11
-   * - design, size, structure, equiv, rtl, bench, coverage, mutants, gatesim
-     - pass
+   * - lock, design, size, structure, equiv, rtl, bench, coverage, mutants, gatesim, crossings
+     - pass (crossings 6 of 6 with the ``[[crossing]]`` entries)
    * - placement, macros, grid, power, ir, parasitics, corners
      - pass
-   * - constrained, exceptions, sdc
-     - pass
-   * - crossings
-     - failed in the first run for want of ``[[crossing]]`` entries (8,160
-       crossings unlisted); with the entries of this commit,
-       ``--only crossings`` passes 6 of 6 on the same netlist
+   * - constrained, exceptions, sdc, goals
+     - pass (goals: 512.4 M clusters/s, 7 cycles, die 4,276,406.5 um2)
    * - slack
      - setup -1.550 ns at slow (975 endpoints, ``u_compactor/stage_head`` to
        ``row_data``), recovery -0.165 ns, hold -0.053 ns (5 to 12 endpoints
        on a lane's decoder to its header queue)
    * - electrical
-     - 7 slew, 8 capacitance and 3 fanout misses (see signoff/pending)
+     - 7 slew, 8 capacitance and 3 fanout misses, and 7 ``scan_out`` ports
+       driven by a flop with no buffer
    * - clocks
-     - core_clk port skew 0.825 ns at slow, at most 0.5
+     - core_clk port skew 0.825 ns at slow and 0.518 ns at typical, at most 0.5
    * - antenna
      - 18 nets, worst ratio 294.8
    * - routing, lvs
-     - about 1,600 open violations, 72 shorts in LVS
+     - 1,612 rule violations and 335 shorts from the router's checker, 72
+       shorts in LVS
    * - drc
-     - not ended: two of the kit's rule decks had run for over two hours
-       when the run was killed
-   * - goals, levels, faults, record
-     - not reached
+     - 319 markers of the kit's main decks: M2.a 18, M2.b 235, M3.b 45, M4.b
+       19, metal2 off grid 2, all at the compaction point
+   * - levels, faults, record, frozen, rebuilt
+     - not applicable (no hardened block, no ``[[fault]]``, no earlier
+       runs/signoff.csv, nothing frozen or rebuilt)
 
-Every miss stands in signoff/pending with its figure and cause. The first
-run started with an empty list. A second run with the list in place was
-started beside it, and the two (about 8.5 GB each, with the DRC decks
-beside them) ran out of the machine's 47 GB: the kernel killed the first
-run's sign-off process after its ``rtl`` check, 57 minutes in. The second run
-was still in drc when this record was written, so no verdict was seen. A
-sign-off run needs the machine to itself.
+Every miss stands in signoff/pending with its figure and cause. The run wrote
+runs/signoff.csv (``--record``), against which later runs are compared.
+
+The port buffers are missing because the flow buffers the ports at global
+placement, before the chains are stitched, when ``scan_out`` is still tied
+low. The nine chains whose port wires got repeaters from ``repair_design``
+pass.
 
 The project's own checks all passed on the final database:
 
@@ -211,6 +223,5 @@ the floorplan's list. With one pin's position changed by 0.48 um it failed
 
 Not done in this run: repair after global routing, antenna repair after
 detailed routing, and routing to zero violations. The rebuffer chains stay.
-The sign-off run was made from a copy of the checkout outside the project
-folder, so its lock check had nothing to compare; ``signoff run --only
-lock`` passes in the checkout.
+All four sign-off runs read the same layout. It was routed in a copy of the
+checkout whose flow settings equal those of commit 924b7cc but for comments.

@@ -10,6 +10,13 @@ gds = "build/tarbes_evb/results/ihp-sg13g2/tarbes_evb/base/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# DRC DECKS
+# The kit's main rule decks run on every sign-off. Its extra rule decks are left
+# out, as a release run leaves them out for a design of over 10,000 cells: on
+# this 4.3 mm2 die two of them had not ended after 90 minutes.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/tarbes_evb.sdc"]

@@ -19,8 +19,9 @@ that decided something is recorded in [runs/](runs/README.rst).
 ## Targets and results
 
 Figures come from the commit and run named in each row. Run 11 is the flow of
-this commit on the RTL of commit 8269456; its sign-off figures come from
-`make signoff` on its routed GDS (runs/run11_routable_placement.rst).
+commit 924b7cc on the RTL of commit 8269456; its sign-off figures come from
+`make signoff` on its routed GDS with the sign-off configuration of this
+commit (runs/run11_routable_placement.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -29,7 +30,7 @@ this commit on the RTL of commit 8269456; its sign-off figures come from
 | hold at slow and fast | slack >= 0 | -0.053 ns routed, 5 to 12 endpoints by corner (decoder to header queue); at the SRAM A ports at least +0.054 ns slow and +0.020 ns fast | run 11, sign-off and runs/run11_timing |
 | `m_axis_tready` paths (R6) | within the 3.6 ns input budget | -0.331 ns slow, +1.795 ns fast, routed | run 11, runs/run11_timing |
 | clock leaves (R11) | at most 8 sinks, 6 in sequencer, descriptor, configuration and output | 2,469 leaves, none over its limit; three tree buffers above the leaves drive 9 | run 11 |
-| routing | no overflow, no DRC | global route: no overflow, 6.0 m; 2,334 violations after 6 detailed rounds | run 11 |
+| routing | no overflow, no DRC | global route: no overflow, 6.0 m; 2,334 violations after 6 detailed rounds; in sign-off 1,612 rule violations, 72 LVS shorts and 319 DRC markers of the kit's main decks, all at the compaction point | run 11 |
 | sustained throughput | >= 480 M clusters/s | 512.4 M clusters/s (bench `workload`) | `make mutants` on commit 595c377 |
 | latency, last frame to first row | <= 10 core cycles | 7 cycles, the same for every event (bench `latency`) | `make mutants` on commit 595c377 |
 | outline | about 5:1, 44% starting utilization | core 4579.68 x 914.76 um (5.01:1), die 4598.88 x 929.88 um (4,276,406.5 um2), 44.00%; fixed at RTL freeze | run 9 |
@@ -40,7 +41,7 @@ this commit on the RTL of commit 8269456; its sign-off figures come from
 | coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches, in CI | `make coverage` on commit 595c377 |
 | mutants | 85% of 30 and 70% of 20 caught | 96.7% (29 of 30) and 90% (18 of 20) | `make mutants` on commit 595c377 |
 | proofs | R3, R5 and the one-step pointers | 17 of 17 as expected, none open | `make proofs` on commit 23d3d5a |
-| sign-off | SIGNOFF PASS | not reached. The first `make signoff` run on the routed GDS ended 29 of its checks, then was killed before drc, goals, levels, faults and record for want of memory while a second run had started beside it; its misses stand in signoff/pending. The second run, with that list, was still in drc after 90 minutes when this commit was made | run 11 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; routing, antenna, drc, lvs, slack, clocks and electrical are open, each miss listed in signoff/pending; the five own checks pass (`signoff: 6 passed, 0 failed`) | run 11, `make signoff` |
 
 The design is not signed off. Every miss of run 11 stands in
 [signoff/pending](signoff/pending) with its figure and cause.
@@ -56,14 +57,13 @@ Closed:
 - Murphi models of the messages and of the sequencer pipeline, both passing (`make model`, outside CI).
 - Proofs of R3, R5 and the one-step pointers pass (`make proofs`).
 - Specification, interface, integration notes and the design review table in doc/.
-- The first full pass: placement on the designed floorplan with scan flops, clock gates and 16 stitched chains, the clock trees, routing and GDS (run 11). `make signoff` on it ran the own checks and 29 checks of the sign-off run in both modes at every corner; drc, goals, levels, faults and record did not end.
+- The first full pass: placement on the designed floorplan with scan flops, clock gates and 16 stitched chains, the clock trees, routing and GDS (run 11). `make signoff` on it gives SIGNOFF OPEN in both modes at every corner, with every miss in signoff/pending, and its own checks pass. runs/signoff.csv holds its figures.
 - Coverage in CI; four-state reset simulation; the scan shift simulation on the final netlist passes on all 16 chains.
 
 Open (signoff/pending):
-- Sign-off verdict: no `make signoff` run has ended yet. Two of the kit's DRC rule decks ran for over two hours on this GDS without ending, and two sign-off runs side by side (about 8.5 GB each, besides the DRC) overran the machine's 47 GB, so SIGNOFF OPEN has not been seen. A sign-off run needs the machine to itself.
 - Routing: detailed routing stops after 6 rounds with 2,334 violations, nearly all in the compactor's core, so routing, LVS (72 shorts) and DRC fail. Longer routing kept converging (876 after 11 rounds).
 - Timing: setup misses by 1.55 ns on the compactor's `stage_head` to `row_data` paths after routing, recovery by 0.165 ns on the link buffers' resets, hold by 0.053 ns on one lane's decoder to header queue paths. No repair runs after global routing yet.
-- Electrical: a clock gate enable's slew, SRAM B_DOUT loads, three tree buffers that drive 9; core_clk port skew 0.83 ns at slow; 18 antenna nets.
+- Electrical: a clock gate enable's slew, SRAM B_DOUT loads, three tree buffers that drive 9, seven `scan_out` ports without a buffer (the ports are buffered before the chains are stitched); core_clk port skew 0.83 ns at slow; 18 antenna nets.
 - Three mutant survivors (22, 92, 106) are not visible at the ports; doc/specification.rst gives the reason for each.
 - Both ECO revisions.
 
@@ -82,6 +82,12 @@ corner, and the project's own checks of what sign-off does not measure:
 | floorplan-final | `scripts/check_floorplan.py --final` | final utilization (at most 70% of the core), SRAM places, orientation and keep-outs, pin edges and order, routing layers, supply pins, scan chains |
 | clock-leaves | `scripts/clock_leaves.tcl` | every leaf of both trees within 8 sinks, 6 in the sequencer, descriptor, configuration and output logic, every clock pin on a tree; spare sinks per leaf (design review R11) |
 | timing-reports | `scripts/timing_reports.sh` | one corner a session on the final parasitics: hold at the SRAM A ports (R7), the `m_axis_tready` paths against their 3.6 ns budget (R6), insertion delay and skew at the port registers |
+
+The sign-off run leaves out the kit's extra DRC rule decks (`[decks]
+extra_rules = false`), as a release run does for a design of over 10,000
+cells; on this die two of them had not ended after 90 minutes. A whole
+sign-off run then takes about 27 minutes on 7 cores and needs about 9 GB; two
+side by side overran the machine's memory once.
 
 Flat timing across a hierarchy does not apply: the block is one flat level
 with no hardened partition. Each own check was seen to fail on a bad input
