@@ -53,9 +53,10 @@ $(eval $(call content_stamp,place,$(STAMPS)/floorplan.sha flow/hooks/global_plac
         scripts/flow_report.tcl,$(call config_section,PLACEMENT,CLOCK TREE)))
 $(eval $(call content_stamp,cts,$(STAMPS)/place.sha flow/hooks/detail_place_pre.tcl flow/hooks/cts_pre.tcl \
         flow/hooks/cts_post.tcl flow/hooks/sram_clocks.tcl flow/hooks/leaf_split.tcl scripts/clock_leaves.tcl,$(call config_section,CLOCK TREE,ROUTING)))
-$(eval $(call content_stamp,grt,$(STAMPS)/cts.sha flow/hooks/global_route_pre.tcl flow/hooks/rebuffer_chains.tcl,$(call config_section,ROUTING,FINISH)))
+$(eval $(call content_stamp,grt,$(STAMPS)/cts.sha flow/hooks/global_route_pre.tcl flow/hooks/rebuffer_chains.tcl,$(call config_section,ROUTING,ROUTE REPAIR)))
 $(eval $(call content_stamp,route,$(STAMPS)/grt.sha,))
-$(eval $(call content_stamp,final,$(STAMPS)/route.sha,$(call config_section,FINISH,END)))
+$(eval $(call content_stamp,repair,$(STAMPS)/route.sha flow/route_extract.tcl flow/route_repair.tcl,$(call config_section,ROUTE REPAIR,FINISH)))
+$(eval $(call content_stamp,final,$(STAMPS)/repair.sha,$(call config_section,FINISH,END)))
 
 # SYNTHESIS
 # The netlist depends on the RTL and the settings. A change of the SDC alone only
@@ -122,8 +123,21 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha $(RESULTS)/4_cts.odb
 
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sha $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_2_drt.odb: $(STAMPS)/route.sha $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $@
+
+# The extraction and the repair on the routed database run in the flow's
+# environment, each in a session of its own.
+$(RESULTS)/5_2_route.odb: $(STAMPS)/repair.sha $(RESULTS)/5_2_drt.odb
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_2_extract > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair > /dev/null
+	test -f $@ || { tail -30 $(LOGS)/5_2_repair.log; exit 1; }
+	grep -h '^REPORT\|^route_repair' $(LOGS)/5_2_repair.log
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(RESULTS)/6_final.gds
 
@@ -165,6 +179,15 @@ cycle-model:
 	python3 model/cycle_model.py > build/cycle_model.txt
 	cmp -s <(tail -n +2 build/cycle_model.txt) <(tail -n +2 model/cycle_model_sweep.txt) || \
 	    { echo "cycle model output differs from model/cycle_model_sweep.txt"; exit 1; }
+
+# ECO REVISIONS
+# Each ECO's RTL, bench and document changes are patches in eco/, applied to a
+# copy of the tracked files, so the frozen design here still builds the base.
+# The lock check needs the project folder itself, so the copies leave it out.
+.PHONY: eco1-bench eco2-bench
+eco1-bench eco2-bench: eco%-bench:
+	eco/apply.sh eco$* build/eco$*/tree
+	cd build/eco$*/tree && signoff run signoff/tarbes_evb.toml --only design,bench --out $(CURDIR)/build/signoff/eco$*_bench
 
 # The crossing proofs get 300 s each here; open ones are listed in signoff/pending
 proofs:

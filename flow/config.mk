@@ -122,14 +122,19 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # than the whole routing there; the last violations are left to the routed
 # database.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Detailed routing stops after 6 rounds, and antenna repair after it (each
-# round of which routes again) is left out; what is not cleared by then is
-# listed rather than waited for. Antennas are repaired after global routing.
-# In run 11 the rounds took 8 to 14 minutes each on 8 threads and left 40,173,
-# 20,888, 19,801, 4,419, 2,952 and 2,334 violations, then 1,721, 1,450, 1,202,
-# 1,102 and 876 in rounds 7 to 11 of a longer trial.
-export DETAILED_ROUTE_END_ITERATION = 6
+# Detailed routing stops after 12 rounds, and antenna repair after it (each
+# round of which routes again) is left out. Antennas are repaired after global
+# routing and again in the route repair. With run 15's layer adjustments the
+# rounds left 24,666, 8,275, 6,971, 855, 276, 95, 35, 21, 21 and 0 violations
+# in 54 minutes on 7 threads.
+export DETAILED_ROUTE_END_ITERATION = 12
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ROUTE REPAIR
+# flow/route_extract.tcl extracts the routed database as sign-off does, and
+# flow/route_repair.tcl repairs it on those parasitics, then routes the changed
+# nets and the remaining violations again.
+export REPAIR_ROUTE_END_ITERATION = 20
 
 # FINISH
 # Decap cells next to some cells break rule M1.b, so the filler is plain fill.

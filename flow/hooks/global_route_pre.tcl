@@ -1,10 +1,12 @@
 # ROUTING RESOURCES
-# Metal2 and Metal3 are kept a little sparser than the upper layers, because
-# crowding them slows detailed routing most. With 0.65 and 0.5 on them (and
-# 0.15 above) the overflow of run 9 stayed near 95,000 after 20 rounds, most of
-# it at the compaction point and along the event SRAMs.
-set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.2
+# Metal2 carries the cells' pin access, and the compactor's core needs room on
+# it. With 0.25 on Metal2 and 0.2 on Metal3, global routing put 192,000 of its
+# 623,000 units of demand on Metal2 and 25,000 on Metal4, and detailed routing
+# kept 2,334 shorts there after 6 rounds (run 11). With 0.65 and 0.5, the core
+# overflowed and 259 of its nets went round it, up to 1.4 mm (run 13). These
+# values move a quarter of Metal2's demand up to Metal4 and keep Metal3.
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -23,9 +25,10 @@ foreach net [[ord::get_db_block] getNets] {
 puts "global_route_pre: non-default rules taken off $ndr_nets nets"
 
 # CONGESTION ALLOWED
-# The flow's last incremental route, after power recovery, carries no
-# -allow_congestion and stops on the overflow that the first route reported,
-# so the command is wrapped to add it.
+# The flow's last incremental route, after power recovery, and the antenna
+# repair's own incremental route carry no -allow_congestion and stop on the
+# overflow that the first route reported, so both commands are wrapped to add
+# it.
 if {[info commands ::tarbes_global_route] eq ""} {
     rename ::global_route ::tarbes_global_route
     proc ::global_route {args} {
@@ -35,4 +38,12 @@ if {[info commands ::tarbes_global_route] eq ""} {
         uplevel 1 [list ::tarbes_global_route {*}$args]
     }
 }
-
+if {[info commands ::tarbes_repair_antennas] eq ""} {
+    rename ::repair_antennas ::tarbes_repair_antennas
+    proc ::repair_antennas {args} {
+        if {"-allow_congestion" ni $args} {
+            lappend args -allow_congestion
+        }
+        uplevel 1 [list ::tarbes_repair_antennas {*}$args]
+    }
+}

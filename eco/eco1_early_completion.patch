@@ -1,0 +1,504 @@
+diff --git a/doc/design_review.rst b/doc/design_review.rst
+index 8dece40..1949932 100644
+--- a/doc/design_review.rst
++++ b/doc/design_review.rst
+@@ -48,8 +48,8 @@ SBY file.
+        loop only selects by retire and pop.
+      - formal/aligner_status.sby, model/evb_pipeline.m, ``+test=errors``
+        (lost frame, late frame followed at once by the on-time one, disabled
+-       link with traffic), and a link that skips a crossing in the
+-       early-completion revision
++       link with traffic), and in the early-completion revision
++       ``+test=errors`` (links that skip one to three crossings)
+    * - R4
+      - serious
+      - Event 9 has left its header row with lane 3 present for 40 clusters.
+diff --git a/doc/interface.rst b/doc/interface.rst
+index fa68ede..8eb0faf 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -129,7 +129,11 @@ The decoder rules, the frames that are dropped and the marks of truncation
+ are those of the specification (section Decoder rules). Crossing numbers may
+ arrive in any order. A frame for a crossing that has already been built is
+ late and is discarded, and one that is up to 31 crossings ahead waits for
+-its event. No signal goes back to the links, so every loss caused by a full
++its event. While EARLY_COMPLETE is set, every link must send its crossings
++in increasing order, and it may skip crossings. An event then completes as
++soon as every enabled link has delivered its frame or shows a later
++crossing, and a frame that arrives after a later crossing of its link is
++discarded. No signal goes back to the links, so every loss caused by a full
+ queue or buffer shows only in the statuses and counts of the header rows and
+ in the configuration overflow flag.
+ 
+@@ -190,8 +194,9 @@ configuration overflow flag.
+ - LINK_ENABLE, TIMEOUT and LAYER_MAP0 to LAYER_MAP3 use all 12 bits.
+ - A write of 1 to STATUS bit 0 clears it, a write of 0 leaves it. Bits
+   [11:1] read 0.
+-- EARLY_COMPLETE (0x06), DROP_COUNT (0x07) and addresses 0x09 to 0x1F read 0
+-  and ignore writes. Their replies carry value 0 and the write bit as sent.
++- EARLY_COMPLETE (0x06) uses bit 0. Bits [11:1] read 0 and ignore writes.
++- DROP_COUNT (0x07) and addresses 0x09 to 0x1F read 0 and ignore writes.
++  Their replies carry value 0 and the write bit as sent.
+ - The registers return to their reset values at a core reset only. A link
+   reset alone leaves them. A drop mark held on the link side at a core reset
+   survives it and sets STATUS bit 0 at the first access after the reset.
+@@ -249,6 +254,11 @@ follows.
+      - The new value takes effect between two retires. Each event uses the
+        values at its own retire, so every event packet before the reply was
+        built with the old value and every one after with the new.
++   * - a write to EARLY_COMPLETE and the event being built
++     - The new value holds from the cycle after the apply, also for the
++       event being built. An event that waits only on links with an ahead
++       head retires right after the apply that sets the bit, so its packet
++       follows the reply.
+    * - a write to TIMEOUT and the running count
+      - The new value is compared from the cycle after the apply, also for
+        the event being built, without clearing the count. If the count has
+diff --git a/doc/specification.rst b/doc/specification.rst
+index b86fb5f..2f2ffce 100644
+--- a/doc/specification.rst
++++ b/doc/specification.rst
+@@ -414,7 +414,8 @@ frames on link 0. Every access gets exactly one reply.
+    * - 0x06
+      - EARLY_COMPLETE
+      - 0
+-     - reserved for the early-completion enable, reads 0, writes are ignored
++     - bit 0 lets an ahead head resolve its link as missing (section
++       Completion rule), bits [11:1] read 0
+    * - 0x07
+      - DROP_COUNT
+      - 0
+@@ -457,12 +458,20 @@ exactly one packet, in order, until the next SYNC.
+ Completion rule
+ ---------------
+ 
+-An enabled link is resolved in two cases:
++An enabled link is resolved in three cases:
+ 
+ - Its head is current. The link is then present, or truncated when the
+   entry's truncated flag is set.
+ - The timeout has run out. The link is then missing, whether it has no head
+   or an ahead head.
++- EARLY_COMPLETE is set and its head is ahead. The link is then missing.
++
++Early completion is meant for front ends that never send crossings out of
++order, so a link whose head is ahead has skipped the build crossing and
++will not deliver it. Its ahead head stays through the retire and is used
++when B reaches it. A link with no visible head still waits for the timeout.
++Should a link send a crossing after a later one while EARLY_COMPLETE is
++set, the earlier frame is late once the event has retired and is discarded.
+ 
+ A disabled link is always resolved with status disabled. The sequencer
+ retires the event in RUN when every enabled link is resolved and all of the
+@@ -1501,10 +1510,14 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
+    * - errors
+      - bad header parity, short and long frames, the truncation bit, a late
+        frame followed at once by the on-time one, frames out of order on one
+-       link (crossing s+1 then s), a configuration frame on link 3, a
+-       disabled link with traffic, a full link buffer, every link disabled
+-       during traffic, across a link reset and for a long time, then one
+-       link enabled again with no truncation
++       link (crossing s+1 then s), links that skip one to three crossings
++       with EARLY_COMPLETE clear (the event waits for the timeout) and set
++       (it leaves at the normal latency), EARLY_COMPLETE set while an event
++       waits on an ahead head, a link with no head while it is set, random
++       skips that must drain within one timeout, a configuration frame on
++       link 3, a disabled link with traffic, a full link buffer, every link
++       disabled during traffic, across a link reset and for a long time,
++       then one link enabled again with no truncation
+      - pass
+    * - guard
+      - header queue overflow under a long stall, with a frame lost before it
+diff --git a/formal/aligner_status.sv b/formal/aligner_status.sv
+index 05b45cb..5ad17b7 100644
+--- a/formal/aligner_status.sv
++++ b/formal/aligner_status.sv
+@@ -7,6 +7,7 @@ module aligner_status (
+   input  logic [11:0]  link_enable,
+   input  logic [11:0]  timeout,
+   input  logic [47:0]  layer_map,
++  input  logic         early_complete,
+   input  logic         cfg_valid,
+   input  logic [25:0]  cfg_reply,
+   input  logic         desc_space,
+@@ -87,6 +88,7 @@ module aligner_status (
+     .link_enable   (link_enable),
+     .timeout       (timeout),
+     .layer_map     (layer_map),
++    .early_complete (early_complete),
+     .cfg_valid     (cfg_valid),
+     .cfg_reply     (cfg_reply),
+     .desc_space    (desc_space),
+diff --git a/rtl/evb_config.sv b/rtl/evb_config.sv
+index 9199f14..99b68ac 100644
+--- a/rtl/evb_config.sv
++++ b/rtl/evb_config.sv
+@@ -19,13 +19,15 @@ module evb_config (
+   output logic [25:0] cfg_reply,
+   output logic [11:0] link_enable,
+   output logic [11:0] timeout,
+-  output logic [47:0] layer_map
++  output logic [47:0] layer_map,
++  output logic        early_complete
+ );
+ 
+   localparam logic [4:0] ADDR_LINK_ENABLE = 5'h00;
+   localparam logic [4:0] ADDR_TIMEOUT     = 5'h01;
+   localparam logic [4:0] ADDR_LAYER_MAP0  = 5'h02;
+   localparam logic [4:0] ADDR_LAYER_MAP3  = 5'h05;
++  localparam logic [4:0] ADDR_EARLY       = 5'h06;
+   localparam logic [4:0] ADDR_STATUS      = 5'h08;
+ 
+   // Registers 0 to 5 in address order
+@@ -106,11 +108,22 @@ module evb_config (
+       status_overflow <= status_after;
+   end
+ 
++  // EARLY COMPLETION ENABLE
++  logic early_enable;
++  always_ff @(posedge core_clk or negedge core_rst_n) begin
++    if (!core_rst_n)
++      early_enable <= 1'b0;
++    else if (cfg_apply & access_write & (access_addr == ADDR_EARLY))
++      early_enable <= access_data[0];
++  end
++
+   // REPLY
+   logic [11:0] value_after;
+   always_comb begin
+     if (access_addr <= ADDR_LAYER_MAP3)
+       value_after = access_write ? access_data : register_value[12*access_addr[2:0] +: 12];
++    else if (access_addr == ADDR_EARLY)
++      value_after = {11'd0, access_write ? access_data[0] : early_enable};
+     else if (access_addr == ADDR_STATUS)
+       value_after = {11'd0, status_after};
+     else
+@@ -123,5 +136,6 @@ module evb_config (
+   assign link_enable = register_value[12*ADDR_LINK_ENABLE +: 12];
+   assign timeout = register_value[12*ADDR_TIMEOUT +: 12];
+   assign layer_map = register_value[12*ADDR_LAYER_MAP0 +: 48];
++  assign early_complete = early_enable;
+ 
+ endmodule
+diff --git a/rtl/evb_sequencer.sv b/rtl/evb_sequencer.sv
+index 3168d2b..3313158 100644
+--- a/rtl/evb_sequencer.sv
++++ b/rtl/evb_sequencer.sv
+@@ -11,6 +11,7 @@ module evb_sequencer (
+   input  logic [11:0] link_enable,
+   input  logic [11:0] timeout,
+   input  logic [47:0] layer_map,
++  input  logic        early_complete,
+   input  logic        cfg_valid,
+   input  logic [25:0] cfg_reply,
+   input  logic        desc_space,
+@@ -35,6 +36,7 @@ module evb_sequencer (
+ 
+   localparam logic [1:0] STATE_LATE    = 2'd1;
+   localparam logic [1:0] STATE_CURRENT = 2'd2;
++  localparam logic [1:0] STATE_AHEAD   = 2'd3;
+ 
+   localparam logic [1:0] MODE_SYNC   = 2'd0;
+   localparam logic [1:0] MODE_SETTLE = 2'd1;
+@@ -50,10 +52,12 @@ module evb_sequencer (
+   // LINK STATES
+   logic [11:0] head_current;
+   logic [11:0] head_late;
++  logic [11:0] head_ahead;
+   always_comb begin
+     for (int k = 0; k < 12; k++) begin
+       head_current[k] = head_state[2*k +: 2] == STATE_CURRENT;
+       head_late[k] = head_state[2*k +: 2] == STATE_LATE;
++      head_ahead[k] = head_state[2*k +: 2] == STATE_AHEAD;
+     end
+   end
+ 
+@@ -68,7 +72,11 @@ module evb_sequencer (
+   logic [11:0] link_resolved;
+   logic        retire_allowed;
+   logic        cfg_waiting;
+-  assign link_resolved = ~link_enable | head_current | {12{timeout_expired}};
++
++  // A head that is ahead means the link skipped the build crossing, but only
++  // when its front end never sends crossings out of order. EARLY_COMPLETE
++  // declares that, and the link is then missing without the timeout.
++  assign link_resolved = ~link_enable | head_current | {12{timeout_expired}} | ({12{early_complete}} & head_ahead);
+ 
+   // A retire waits one cycle after the previous one because its descriptor
+   // and command are pushed a cycle late, and a queued configuration access
+diff --git a/rtl/tarbes_evb.sv b/rtl/tarbes_evb.sv
+index 89b526f..b3550bd 100644
+--- a/rtl/tarbes_evb.sv
++++ b/rtl/tarbes_evb.sv
+@@ -218,6 +218,7 @@ module tarbes_evb #(
+   logic [11:0] link_enable;
+   logic [11:0] timeout;
+   logic [47:0] layer_map;
++  logic        early_complete;
+ 
+   evb_config u_config (
+     .link_clk        (link_clk),
+@@ -239,7 +240,8 @@ module tarbes_evb #(
+     .cfg_reply       (cfg_reply),
+     .link_enable     (link_enable),
+     .timeout         (timeout),
+-    .layer_map       (layer_map)
++    .layer_map       (layer_map),
++    .early_complete  (early_complete)
+   );
+ 
+   // ALIGNERS
+@@ -306,6 +308,7 @@ module tarbes_evb #(
+     .link_enable   (link_enable),
+     .timeout       (timeout),
+     .layer_map     (layer_map),
++    .early_complete (early_complete),
+     .cfg_valid     (cfg_valid),
+     .cfg_reply     (cfg_reply),
+     .desc_space    (desc_space),
+diff --git a/tb/tarbes_evb_tb.sv b/tb/tarbes_evb_tb.sv
+index b78e2a4..2e39c4f 100644
+--- a/tb/tarbes_evb_tb.sv
++++ b/tb/tarbes_evb_tb.sv
+@@ -309,6 +309,7 @@ module tarbes_evb_tb;
+   bit [11:0] reg_enable = 12'hFFF;
+   bit [11:0] reg_timeout = 12'h400;
+   bit [11:0] reg_map[4] = '{12'h210, 12'h543, 12'h876, 12'hBA9};
++  bit reg_early = 1'b0;
+   bit status_flag = 1'b0;
+   bit sticky_pending = 1'b0;
+ 
+@@ -319,6 +320,7 @@ module tarbes_evb_tb;
+     reg_map[1] = 12'h543;
+     reg_map[2] = 12'h876;
+     reg_map[3] = 12'hBA9;
++    reg_early = 1'b0;
+     status_flag = 1'b0;
+     sticky_pending = 1'b0;
+   endfunction
+@@ -328,6 +330,7 @@ module tarbes_evb_tb;
+       0: return reg_enable;
+       1: return reg_timeout;
+       2, 3, 4, 5: return reg_map[address - 2];
++      6: return {11'b0, reg_early};
+       8: return {11'b0, status_flag};
+       default: return 12'h000;
+     endcase
+@@ -338,6 +341,7 @@ module tarbes_evb_tb;
+       0: reg_enable = data;
+       1: reg_timeout = data;
+       2, 3, 4, 5: reg_map[address - 2] = data;
++      6: reg_early = data[0];
+       8: if (data[0]) status_flag = 1'b0;
+       default: ;
+     endcase
+@@ -382,6 +386,7 @@ module tarbes_evb_tb;
+   bit latency_on = 1'b0;
+   int truncated_status[12];     // truncated statuses seen per link, matched or not
+   int event_packet[int];
++  longint event_edge[int];
+   int reply_packet[int];
+   longint last_event_edge = 0;
+ 
+@@ -706,6 +711,7 @@ module tarbes_evb_tb;
+       end
+     end
+     event_packet[last_seq] = packets_seen;
++    event_edge[last_seq] = header_edge;
+     last_event_edge = header_edge;
+   endfunction
+ 
+@@ -1223,6 +1229,7 @@ module tarbes_evb_tb;
+     config_wait();
+     config_write(0, 12'hFFF);
+     config_write(1, 12'h400);
++    config_write(6, 12'h000);
+     config_wait();
+ 
+     // traffic under changing layer maps
+@@ -1483,6 +1490,8 @@ module tarbes_evb_tb;
+       wait_quiet();
+     end
+ 
++    run_early_completion();
++
+     // two frames of one crossing on links 1 to 11 while link 0 is late: the
+     // first is used, the second is discarded and the next crossing follows
+     // without a timeout
+@@ -1686,6 +1695,176 @@ module tarbes_evb_tb;
+     wait_quiet();
+   endtask
+ 
++  // PART OF THE ERRORS RUN: EARLY COMPLETION
++  localparam int EARLY_TIMEOUT = 400;
++
++  task automatic wait_event(int seq);
++    longint start;
++    start = now_ps();
++    while (!event_edge.exists(seq) && now_ps() - start < 100_000_000) begin
++      core_wait(1);
++    end
++    if (!event_edge.exists(seq)) begin
++      fail($sformatf("event of crossing %0d never left", seq));
++    end
++  endtask
++
++  // Core cycles from the first edge at which the event could be seen
++  // complete to its header row. The event is complete once every other link
++  // has pushed its frame and the skipping link has pushed its later one.
++  function automatic longint event_delay(int seq, bench_frame ahead);
++    longint ready_ps;
++    ready_ps = seq_push_max[seq];
++    if (ahead != null && ahead.t_push_ps > ready_ps) begin
++      ready_ps = ahead.t_push_ps;
++    end
++    return event_edge[seq] - cycle0_edge(ready_ps);
++  endfunction
++
++  function automatic void check_delay(int seq, bench_frame ahead, bit early);
++    longint delay;
++    if (!event_edge.exists(seq)) begin
++      return;
++    end
++    delay = event_delay(seq, ahead);
++    $display("crossing %0d with EARLY_COMPLETE %0d: header row %0d cycles after the crossing was complete", seq,
++             early, delay);
++    if (early && delay > LATENCY_LIMIT) begin
++      fail($sformatf("crossing %0d left %0d cycles after it was complete, expected early completion", seq,
++                     delay));
++    end
++    if (!early && delay < EARLY_TIMEOUT / 2) begin
++      fail($sformatf("crossing %0d left %0d cycles after it was complete, before its timeout of %0d", seq,
++                     delay, EARLY_TIMEOUT));
++    end
++  endfunction
++
++  // The link sends crossing seq + skipped in place of the skipped ones, either
++  // before the other links' frames or 40 link cycles after them.
++  task automatic skip_crossings(int link, int skipped, bit ahead_last, bit early);
++    int seq;
++    bench_frame ahead;
++    seq = next_seq;
++    next_seq = seq + skipped + 1;
++    ahead = null;
++    if (!ahead_last) begin
++      align_links(12'hFFF);
++      ahead = send_frame(link, seq + skipped, rand_range(1, 4), KIND_USE);
++      wait_links_idle();
++    end
++    for (int s = seq; s < seq + skipped; s++) begin
++      align_links(12'hFFF);
++      for (int k = 0; k < 12; k++) begin
++        if (k != link) begin
++          void'(send_frame(k, s, rand_range(1, 4), KIND_USE));
++        end
++      end
++      if (ahead_last && s == seq) begin
++        ahead = send_frame(link, seq + skipped, rand_range(1, 4), KIND_USE, -1, 1'b0, 1'b0, 1, 40);
++      end
++      wait_event(s);
++      check_delay(s, ahead, early);
++    end
++    align_links(12'hFFF);
++    for (int k = 0; k < 12; k++) begin
++      if (k != link) begin
++        void'(send_frame(k, seq + skipped, rand_range(1, 4), KIND_USE));
++      end
++    end
++    wait_quiet();
++  endtask
++
++  task automatic run_early_completion();
++    int seq;
++    int skips;
++    longint start;
++    bench_frame ahead;
++    bench_access a;
++    settle(EARLY_TIMEOUT);
++
++    // enable clear: a skipped crossing waits for the timeout
++    skip_crossings(8, 1, 1'b0, 1'b0);
++    skip_crossings(2, 1, 1'b1, 1'b0);
++
++    // enable set while event seq waits on the later head of link 8
++    seq = next_seq;
++    next_seq = seq + 2;
++    align_links(12'hFFF);
++    ahead = send_frame(8, seq + 1, 2, KIND_USE);
++    for (int k = 0; k < 12; k++) begin
++      if (k != 8) begin
++        void'(send_frame(k, seq, rand_range(1, 4), KIND_USE));
++      end
++    end
++    a = send_access(1'b1, 6, 12'hFFF, KIND_USE, 0, 1'b0, 1'b0, 1, 30);
++    wait_event(seq);
++    if (!reply_packet.exists(a.tag) || reply_packet[a.tag] > event_packet[seq]) begin
++      fail($sformatf("crossing %0d left before the reply that set EARLY_COMPLETE", seq));
++    end
++    if (event_delay(seq, ahead) >= EARLY_TIMEOUT / 2) begin
++      fail($sformatf("crossing %0d waited for its timeout after EARLY_COMPLETE was set", seq));
++    end
++    align_links(12'hFFF);
++    for (int k = 0; k < 12; k++) begin
++      if (k != 8) begin
++        void'(send_frame(k, seq + 1, rand_range(1, 4), KIND_USE));
++      end
++    end
++    wait_quiet();
++
++    // enable set: one and two skipped crossings, the later head first or last
++    skip_crossings(3, 1, 1'b0, 1'b1);
++    skip_crossings(10, 2, 1'b0, 1'b1);
++    skip_crossings(0, 1, 1'b1, 1'b1);
++    skip_crossings(11, 3, 1'b1, 1'b1);
++
++    // a link without any head still waits for the timeout
++    seq = next_seq;
++    next_seq = seq + 1;
++    align_links(12'hFFF);
++    for (int k = 0; k < 12; k++) begin
++      if (k != 5) begin
++        void'(send_frame(k, seq, rand_range(1, 4), KIND_USE));
++      end
++    end
++    wait_event(seq);
++    check_delay(seq, null, 1'b0);
++    random_counts(1, 4);
++    send_crossing(KIND_USE);
++    wait_quiet();
++
++    // random skips under the longest timeout, closed by a full crossing; the
++    // stream must drain well within one timeout
++    settle(4095);
++    start = now_ps();
++    skips = 0;
++    for (int i = 0; i < 30; i++) begin
++      random_counts(1, 4);
++      align_links(12'hFFF);
++      for (int k = 0; k < 12; k++) begin
++        if (i < 29 && rand_range(0, 9) == 0) begin
++          skips = skips + 1;
++        end else begin
++          void'(send_frame(k, next_seq, counts[k], KIND_USE));
++        end
++      end
++      next_seq = next_seq + 1;
++      pace(2);
++    end
++    wait_quiet();
++    $display("early completion: %0d frames skipped, traffic drained in %0d ns", skips, (now_ps() - start) / 1000);
++    if (skips == 0 || now_ps() - start > 4095 * core_period_ps) begin
++      fail("random skips with EARLY_COMPLETE set waited for a timeout");
++    end
++
++    // enable clear again: base behaviour
++    settle(EARLY_TIMEOUT);
++    config_write(6, 12'h000);
++    config_wait();
++    skip_crossings(6, 1, 1'b1, 1'b0);
++    settle(150);
++  endtask
++
+   // RUN: HEADER QUEUE OVERFLOW UNDER A LONG STALL
+   task automatic run_guard();
+     int seq;

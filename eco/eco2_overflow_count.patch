@@ -1,0 +1,295 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 8eb0faf..960dba4 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -195,8 +195,10 @@ configuration overflow flag.
+ - A write of 1 to STATUS bit 0 clears it, a write of 0 leaves it. Bits
+   [11:1] read 0.
+ - EARLY_COMPLETE (0x06) uses bit 0. Bits [11:1] read 0 and ignore writes.
+-- DROP_COUNT (0x07) and addresses 0x09 to 0x1F read 0 and ignore writes.
+-  Their replies carry value 0 and the write bit as sent.
++- DROP_COUNT (0x07) is read only. A write leaves it, and its reply carries
++  the count and the write bit as sent. Bits [11:8] read 0.
++- Addresses 0x09 to 0x1F read 0 and ignore writes. Their replies carry
++  value 0 and the write bit as sent.
+ - The registers return to their reset values at a core reset only. A link
+   reset alone leaves them. A drop mark held on the link side at a core reset
+   survives it and sets STATUS bit 0 at the first access after the reset.
+@@ -259,6 +261,9 @@ follows.
+        event being built. An event that waits only on links with an ahead
+        head retires right after the apply that sets the bit, so its packet
+        follows the reply.
++   * - a read of DROP_COUNT and the events around it
++     - The count in the reply includes every event whose packet leaves
++       before the reply and none that leaves after it.
+    * - a write to TIMEOUT and the running count
+      - The new value is compared from the cycle after the apply, also for
+        the event being built, without clearing the count. If the count has
+diff --git a/doc/specification.rst b/doc/specification.rst
+index 2f2ffce..7ebf88e 100644
+--- a/doc/specification.rst
++++ b/doc/specification.rst
+@@ -341,7 +341,8 @@ is no TUSER, TKEEP or TSTRB.
+      - received cluster count, 0 to 756, the sum of the counts of present and
+        truncated links
+    * - [38]
+-     - overflow, reserved and 0 in the base revision
++     - overflow, set when the received count is above 64, so clusters were
++       dropped
+    * - [37:24]
+      - reserved, 0
+    * - [23:0]
+@@ -419,7 +420,8 @@ frames on link 0. Every access gets exactly one reply.
+    * - 0x07
+      - DROP_COUNT
+      - 0
+-     - reserved for the drop counter, reads 0, writes are ignored
++     - [7:0] clusters dropped by slot overflow, saturating at 255, read
++       only, bits [11:8] read 0
+    * - 0x08
+      - STATUS
+      - 0
+@@ -532,8 +534,16 @@ The kept clusters of an event are those of its present and truncated links,
+ with the links sorted by (layer, link index) ascending and each link's
+ clusters in arrival order. Only the first 64 are kept, because a slot holds
+ 16 rows of four. Clusters past the 64th are dropped, never read from the link
+-buffer, and counted only in the received count. In the base revision the
+-overflow bit of the header row stays 0.
++buffer, and counted only in the received count.
++
++An event that drops clusters sets the overflow bit of its header row, and
++DROP_COUNT adds its received count minus 64. DROP_COUNT holds at 255 once the
++sum reaches it. A write is ignored, so only a core reset clears it, and
++the readout takes the difference of two reads while the count is below 255.
++The bit and the count both come from the received count of the descriptor,
++so no flop is added per slot. The count moves in the cycle in which the
++event's descriptor is pushed, so a read of DROP_COUNT counts exactly the
++events whose packets leave before its reply.
+ 
+ The retire stage captures LINK_ENABLE and the layer map for the event. One
+ cycle after the retire the received and kept counts are summed from the
+@@ -1505,7 +1515,9 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
+      - every address read and written, layer maps changed under traffic, a
+        layer-map write swept across a retire with and without 16 events
+        buffered, a burst of four accesses during a long packet, a burst of
+-       six under back-pressure that sets the sticky flag
++       six under back-pressure that sets the sticky flag, DROP_COUNT read
++       after events of 64, 65 to 756 received clusters up to and at 255,
++       cleared by a core reset and kept through a write and a link reset
+      - pass
+    * - errors
+      - bad header parity, short and long frames, the truncation bit, a late
+diff --git a/rtl/evb_config.sv b/rtl/evb_config.sv
+index 99b68ac..05088fc 100644
+--- a/rtl/evb_config.sv
++++ b/rtl/evb_config.sv
+@@ -15,6 +15,7 @@ module evb_config (
+   input  logic        rhold,
+   input  logic        cfg_apply,
+   input  logic        test_enable,
++  input  logic [7:0]  drop_count,
+   output logic        cfg_valid,
+   output logic [25:0] cfg_reply,
+   output logic [11:0] link_enable,
+@@ -28,6 +29,7 @@ module evb_config (
+   localparam logic [4:0] ADDR_LAYER_MAP0  = 5'h02;
+   localparam logic [4:0] ADDR_LAYER_MAP3  = 5'h05;
+   localparam logic [4:0] ADDR_EARLY       = 5'h06;
++  localparam logic [4:0] ADDR_DROP_COUNT  = 5'h07;
+   localparam logic [4:0] ADDR_STATUS      = 5'h08;
+ 
+   // Registers 0 to 5 in address order
+@@ -124,6 +126,8 @@ module evb_config (
+       value_after = access_write ? access_data : register_value[12*access_addr[2:0] +: 12];
+     else if (access_addr == ADDR_EARLY)
+       value_after = {11'd0, access_write ? access_data[0] : early_enable};
++    else if (access_addr == ADDR_DROP_COUNT)
++      value_after = {4'd0, drop_count};
+     else if (access_addr == ADDR_STATUS)
+       value_after = {11'd0, status_after};
+     else
+diff --git a/rtl/evb_output.sv b/rtl/evb_output.sv
+index d91ea38..7f1dd83 100644
+--- a/rtl/evb_output.sv
++++ b/rtl/evb_output.sv
+@@ -21,12 +21,19 @@ module evb_output (
+   // HEADER AND REPLY ROWS
+   logic        head_reply;
+   logic [6:0]  head_kept;
++  logic [9:0]  head_received;
++  logic        head_overflow;
+   logic [63:0] head_row;
+   logic        head_row_last;
+   assign head_reply = desc_head[48];
+   assign head_kept = desc_head[41:35];
++  assign head_received = desc_head[34:25];
++
++  // Taken from the received count, so the descriptors need no flop for it
++  assign head_overflow = head_received > 10'd64;
++
+   assign head_row = head_reply ? {2'b11, desc_head[25:12], 36'd0, desc_head[11:0]}
+-                               : {2'b10, desc_head[47:24], 14'd0, desc_head[23:0]};
++                               : {2'b10, desc_head[47:25], head_overflow, 14'd0, desc_head[23:0]};
+   assign head_row_last = head_reply | (head_kept == 7'd0);
+ 
+   // ROW SOURCE
+diff --git a/rtl/evb_sequencer.sv b/rtl/evb_sequencer.sv
+index 3313158..3aadc07 100644
+--- a/rtl/evb_sequencer.sv
++++ b/rtl/evb_sequencer.sv
+@@ -31,7 +31,8 @@ module evb_sequencer (
+   output logic [11:0] cmd_use,
+   output logic [71:0] cmd_count,
+   output logic [95:0] cmd_skip,
+-  output logic [47:0] cmd_layer
++  output logic [47:0] cmd_layer,
++  output logic [7:0]  drop_count
+ );
+ 
+   localparam logic [1:0] STATE_LATE    = 2'd1;
+@@ -261,4 +262,20 @@ module evb_sequencer (
+   assign cmd_skip = post_skip;
+   assign cmd_layer = post_layer;
+ 
++  // DROP COUNTER
++  // The count moves with the descriptor push, so a reply always counts
++  // exactly the events queued before it.
++  logic [7:0]  drop_total;
++  logic [10:0] drop_sum;
++  assign drop_sum = 11'(drop_total) + 11'(received - 10'd64);
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n)
++      drop_total <= '0;
++    else if (post_valid & (received > 10'd64))
++      drop_total <= (drop_sum > 11'd255) ? 8'hFF : drop_sum[7:0];
++  end
++
++  assign drop_count = drop_total;
++
+ endmodule
+diff --git a/rtl/tarbes_evb.sv b/rtl/tarbes_evb.sv
+index b3550bd..0917557 100644
+--- a/rtl/tarbes_evb.sv
++++ b/rtl/tarbes_evb.sv
+@@ -219,6 +219,7 @@ module tarbes_evb #(
+   logic [11:0] timeout;
+   logic [47:0] layer_map;
+   logic        early_complete;
++  logic [7:0]  drop_count;
+ 
+   evb_config u_config (
+     .link_clk        (link_clk),
+@@ -236,6 +237,7 @@ module tarbes_evb #(
+     .rhold           (core_queue_hold),
+     .cfg_apply       (cfg_apply),
+     .test_enable     (test_enable),
++    .drop_count      (drop_count),
+     .cfg_valid       (cfg_valid),
+     .cfg_reply       (cfg_reply),
+     .link_enable     (link_enable),
+@@ -328,7 +330,8 @@ module tarbes_evb #(
+     .cmd_use       (cmd_use),
+     .cmd_count     (cmd_count),
+     .cmd_skip      (cmd_skip),
+-    .cmd_layer     (cmd_layer)
++    .cmd_layer     (cmd_layer),
++    .drop_count    (drop_count)
+   );
+ 
+   // COMPACTOR
+diff --git a/tb/tarbes_evb_tb.sv b/tb/tarbes_evb_tb.sv
+index 2e39c4f..4af24c5 100644
+--- a/tb/tarbes_evb_tb.sv
++++ b/tb/tarbes_evb_tb.sv
+@@ -310,6 +310,7 @@ module tarbes_evb_tb;
+   bit [11:0] reg_timeout = 12'h400;
+   bit [11:0] reg_map[4] = '{12'h210, 12'h543, 12'h876, 12'hBA9};
+   bit reg_early = 1'b0;
++  int drop_total = 0;
+   bit status_flag = 1'b0;
+   bit sticky_pending = 1'b0;
+ 
+@@ -321,6 +322,7 @@ module tarbes_evb_tb;
+     reg_map[2] = 12'h876;
+     reg_map[3] = 12'hBA9;
+     reg_early = 1'b0;
++    drop_total = 0;
+     status_flag = 1'b0;
+     sticky_pending = 1'b0;
+   endfunction
+@@ -331,6 +333,7 @@ module tarbes_evb_tb;
+       1: return reg_timeout;
+       2, 3, 4, 5: return reg_map[address - 2];
+       6: return {11'b0, reg_early};
++      7: return 12'(drop_total);
+       8: return {11'b0, status_flag};
+       default: return 12'h000;
+     endcase
+@@ -642,8 +645,15 @@ module tarbes_evb_tb;
+     kept = int'(header[55:49]);
+     received = int'(header[48:39]);
+     events_seen = events_seen + 1;
+-    if (header[38]) begin
+-      fail($sformatf("crossing %0d sets the overflow bit, which the base keeps at 0", crossing));
++    if (header[38] != (received > 64)) begin
++      fail($sformatf("crossing %0d has overflow bit %0d with %0d clusters received", crossing, header[38],
++                     received));
++    end
++    if (received > 64) begin
++      drop_total = drop_total + received - 64;
++      if (drop_total > 255) begin
++        drop_total = 255;
++      end
+     end
+     if (header[37:24] != 0) begin
+       fail($sformatf("crossing %0d sets reserved header bits %h", crossing, header[37:24]));
+@@ -1341,6 +1351,48 @@ module tarbes_evb_tb;
+     if (status_flag) begin
+       fail("the configuration overflow flag did not clear");
+     end
++
++    // drop counter: the 40-cluster frames above dropped more than 255
++    config_read(7);
++    config_wait();
++    if (drop_total != 255) begin
++      fail($sformatf("DROP_COUNT model at %0d after the 40-cluster frames, expected 255", drop_total));
++    end
++
++    // a core reset clears it, a write and a link reset leave it
++    first_access = 0;
++    reset_pulse(RESET_CORE, 8, 8);
++    wait_ps(RECOVERY_PS);
++    expect_drops(64, 0);
++    expect_drops(65, 1);
++    config_write(7, 12'h000);
++    config_wait();
++    reset_pulse(RESET_LINK, 8, 8);
++    wait_ps(RECOVERY_PS);
++    expect_drops(240, 177);
++    expect_drops(84, 197);
++    expect_drops(120, 253);
++    expect_drops(67, 255);
++    expect_drops(756, 255);
++    config_write(7, 12'h000);
++    config_wait();
++  endtask
++
++  // One crossing of the given cluster total, then a read of DROP_COUNT. The
++  // reply is checked against the model, and the model against the value due.
++  task automatic expect_drops(int total, int expected);
++    for (int k = 0; k < 12; k++) begin
++      counts[k] = total / 12 + ((k < total % 12) ? 1 : 0);
++    end
++    send_crossing(KIND_USE);
++    wait_quiet();
++    config_read(7);
++    config_wait();
++    $display("DROP_COUNT %0d after a crossing of %0d clusters", drop_total, total);
++    if (drop_total != expected) begin
++      fail($sformatf("DROP_COUNT model at %0d after a crossing of %0d clusters, expected %0d", drop_total, total,
++                     expected));
++    end
+   endtask
+ 
+   // RUN: ERROR CLASSES
