@@ -86,8 +86,8 @@ SBY file.
        buffer tree.
      - ``+test=backpressure`` (16-event backlog at one row a cycle, random
        and alternating ready), ``+test=traffic``, slow-corner timing report
-       of the ready paths (runs/run11_timing: -0.331 ns at slow on the routed
-       run 11, so the budget is not met yet)
+       of the ready paths (runs/run15_timing: -0.006 ns at slow on the routed
+       run 15, so the budget is not met yet)
    * - R7
      - serious
      - Hold was planned at the fast corner only. The SRAM write pins need
@@ -98,8 +98,8 @@ SBY file.
        modes with 5% OCV.
      - sign-off hold reports at slow and fast, ``func`` and ``shift``, on the
        routed database, with the worst slack at the SRAM A-port pins
-       (runs/run11_timing: at least +0.054 ns at slow and +0.020 ns at fast
-       on run 11)
+       (runs/run15_timing: at least +0.075 ns at slow and +0.051 ns at fast
+       on run 15)
    * - R8
      - minor
      - With every link disabled the AND over enabled links is always true,

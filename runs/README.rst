@@ -112,6 +112,50 @@ tree with propagated clocks; on the routed layout from the sign-off run. Runs 5 
      - 2,334 after 6 rounds; sign-off: 1,612 rule violations, 319 DRC markers
      - 50.9% routed
      - `run11_routable_placement.rst`_
+   * - 12
+     - df4785b
+     - repair on run 11's routed database (reroute stopped)
+     - -1.550 extracted, -1.081 after repair (estimate)
+     - n/a
+     - -347.7 extracted, -57.7 after repair
+     - -0.053 extracted, +0.050 after repair
+     - 0
+     - not rerouted
+     - n/a
+     - `run12_15_clean_route.rst`_
+   * - 13
+     - df4785b with 0.65, 0.5, 0.15, 0.15
+     - detailed routing
+     - -8.222 extracted
+     - n/a
+     - -387.3 extracted
+     - -0.029 extracted
+     - 43
+     - 0 after 7 rounds
+     - n/a
+     - `run12_15_clean_route.rst`_
+   * - 14
+     - df4785b with 0.45, 0.35, 0.1, 0.1
+     - route repair (stopped)
+     - -2.191 extracted, -1.550 after repair (estimate)
+     - n/a
+     - -286.8 extracted, -51.0 after repair
+     - +0.051 after repair
+     - 0
+     - 0 after 12 rounds
+     - n/a
+     - `run12_15_clean_route.rst`_
+   * - 15
+     - df4785b
+     - GDS and sign-off
+     - -2.714 extracted, -1.346 after repair (estimate), -2.701 routed (sign-off)
+     - no miss
+     - -130 routed (setup, slow)
+     - met at every corner
+     - 0
+     - 0 after 10 rounds and after the repair; sign-off routing, LVS and DRC pass
+     - 51.2% routed
+     - `run12_15_clean_route.rst`_
 
 Run 3 was a flow bring-up run on files that were being edited at the time; it
 is not repeatable from a commit and has no record.
@@ -123,3 +167,4 @@ is not repeatable from a commit and has no record.
 .. _run8_clock_tree.rst: run8_clock_tree.rst
 .. _run9_10_first_pass.rst: run9_10_first_pass.rst
 .. _run11_routable_placement.rst: run11_routable_placement.rst
+.. _run12_15_clean_route.rst: run12_15_clean_route.rst

@@ -8,7 +8,7 @@ clusters in layer order into one event, which leaves on a 64-bit AXI4-Stream.
 The block is one flat level, `tarbes_evb`, laid out as a 5:1 strip with eight
 RM_IHPSG13_2P_256x32 SRAMs.
 
-![routed layout of run 11, cells coloured by unit, SRAMs grey](runs/run11_final.png)
+![routed layout of run 15, cells coloured by unit, SRAMs grey](runs/run15_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst); ports and
 registers are in [doc/interface.rst](doc/interface.rst), and notes for chip
@@ -18,32 +18,33 @@ that decided something is recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures come from the commit and run named in each row. Run 11 is the flow of
-commit 924b7cc on the RTL of commit 8269456; its sign-off figures come from
-`make signoff` on its routed GDS with the sign-off configuration of this
-commit (runs/run11_routable_placement.rst).
+Figures come from the commit and run named in each row. Run 15 is the flow of
+commit df4785b on the RTL of commit 8269456, whose stages up to the clock tree
+are those of run 11 (runs/run11_routable_placement.rst). Its sign-off figures
+come from `signoff run` on its routed GDS with the configuration of this commit
+(runs/run12_15_clean_route.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 7.143 ns (140 MHz), setup slack >= 0 | -0.333 ns after placement and repair (ideal clocks), -0.422 ns after detailed placement, -0.309 ns after the tree; -1.550 ns routed (975 endpoints) | run 11 |
-| link clock | 12.5 ns (80 MHz) | +5.102 ns after placement; the routed sign-off run reports the worst path of all clocks, which is a core_clk path | run 11 |
-| hold at slow and fast | slack >= 0 | -0.053 ns routed, 5 to 12 endpoints by corner (decoder to header queue); at the SRAM A ports at least +0.054 ns slow and +0.020 ns fast | run 11, sign-off and runs/run11_timing |
-| `m_axis_tready` paths (R6) | within the 3.6 ns input budget | -0.331 ns slow, +1.795 ns fast, routed | run 11, runs/run11_timing |
-| clock leaves (R11) | at most 8 sinks, 6 in sequencer, descriptor, configuration and output | 2,469 leaves, none over its limit; three tree buffers above the leaves drive 9 | run 11 |
-| routing | no overflow, no DRC | global route: no overflow, 6.0 m; 2,334 violations after 6 detailed rounds; in sign-off 1,612 rule violations, 72 LVS shorts and 319 DRC markers of the kit's main decks, all at the compaction point | run 11 |
+| core clock, slow corner with OCV | 7.143 ns (140 MHz), setup slack >= 0 | -0.333 ns after placement and repair (ideal clocks), -0.309 ns after the tree; routed -2.701 ns, 326 endpoints, TNS -130 ns, all in the compactor | run 11 (placement, tree), run 15 sign-off |
+| link clock | 12.5 ns (80 MHz) | +5.102 ns after placement; no link_clk path misses in sign-off | run 11, run 15 |
+| hold at slow and fast | slack >= 0 | met at every corner in both modes; at the SRAM A ports at least +0.075 ns slow and +0.051 ns fast | run 15 sign-off, runs/run15_timing |
+| `m_axis_tready` paths (R6) | within the 3.6 ns input budget | -0.006 ns slow, +1.888 ns fast, routed | run 15, runs/run15_timing |
+| clock leaves (R11) | at most 8 sinks, 6 in sequencer, descriptor, configuration and output | 2,469 leaves, none over its limit; no tree buffer drives more than 8 | run 15 |
+| routing | no overflow, no DRC | global route: no overflow, 6.06 m; detailed routing clean after 10 rounds, and again after the route repair; routing, antenna, LVS and the kit's main DRC decks pass in sign-off (extra decks not run) | run 15 |
 | sustained throughput | >= 480 M clusters/s | 512.4 M clusters/s (bench `workload`) | `make mutants` on commit 595c377 |
 | latency, last frame to first row | <= 10 core cycles | 7 cycles, the same for every event (bench `latency`) | `make mutants` on commit 595c377 |
 | outline | about 5:1, 44% starting utilization | core 4579.68 x 914.76 um (5.01:1), die 4598.88 x 929.88 um (4,276,406.5 um2), 44.00%; fixed at RTL freeze | run 9 |
-| utilization after routing | at most 70% | 50.92% | run 11, `scripts/check_floorplan.py --final` |
-| pins and floorplan | links south in lane order, stream north, clocks, resets and scan west | 201 items pass on the placed database, 104 on the final one | run 11 |
-| static IR drop | within 3% per rail | passes in sign-off (`ir`) | run 11 |
+| utilization after routing | at most 70% | 51.17% | run 15, `scripts/check_floorplan.py --final` |
+| pins and floorplan | links south in lane order, stream north, clocks, resets and scan west | 201 items pass on the placed database, 104 on the final one | run 11, run 15 |
+| static IR drop | within 3% per rail | passes in sign-off (`ir`) | run 15 |
 | cells | planned 62,000 (locked limit) | 51,619 synthesized, and 4,130 buffers that the flow removes | run 9 |
 | coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches, in CI | `make coverage` on commit 595c377 |
 | mutants | 85% of 30 and 70% of 20 caught | 96.7% (29 of 30) and 90% (18 of 20) | `make mutants` on commit 595c377 |
 | proofs | R3, R5 and the one-step pointers | 17 of 17 as expected, none open | `make proofs` on commit 23d3d5a |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; routing, antenna, drc, lvs, slack, clocks and electrical are open, each miss listed in signoff/pending; the five own checks pass (`signoff: 6 passed, 0 failed`) | run 11, `make signoff` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, among them routing, antenna, LVS and the kit's main DRC decks; slack (setup), clocks (port skew) and electrical (slew, B_DOUT load) are open, each miss listed in signoff/pending. The five own checks pass | run 15, `make signoff` and `make signoff-run` |
 
-The design is not signed off. Every miss of run 11 stands in
+The design is not signed off. Every miss of run 15 stands in
 [signoff/pending](signoff/pending) with its figure and cause.
 
 ## State
@@ -57,15 +58,18 @@ Closed:
 - Murphi models of the messages and of the sequencer pipeline, both passing (`make model`, outside CI).
 - Proofs of R3, R5 and the one-step pointers pass (`make proofs`).
 - Specification, interface, integration notes and the design review table in doc/.
-- The first full pass: placement on the designed floorplan with scan flops, clock gates and 16 stitched chains, the clock trees, routing and GDS (run 11). `make signoff` on it gives SIGNOFF OPEN in both modes at every corner, with every miss in signoff/pending, and its own checks pass. runs/signoff.csv holds its figures.
+- The first full pass (run 11): placement on the designed floorplan with scan flops, clock gates and 16 stitched chains, the clock trees, routing and GDS, with SIGNOFF OPEN from `make signoff` and every miss listed.
+- A clean route (run 15): global-route adjustments that take a quarter of Metal2's demand to Metal4, and a repair stage on the routed database (`flow/route_extract.tcl`, `flow/route_repair.tcl`) on parasitics extracted as sign-off extracts them. Routing, antennas, LVS, the main DRC decks, hold, recovery, fanout and port buffers now pass in sign-off.
 - Coverage in CI; four-state reset simulation; the scan shift simulation on the final netlist passes on all 16 chains.
+- The RTL, bench and document changes of both ECO revisions, as patches in eco/ (`make eco1-bench`, `make eco2-bench`, each 16 of 16 bench items on its patched copy; about 11 and 86 cells by module synthesis).
 
 Open (signoff/pending):
-- Routing: detailed routing stops after 6 rounds with 2,334 violations, nearly all in the compactor's core, so routing, LVS (72 shorts) and DRC fail. Longer routing kept converging (876 after 11 rounds).
-- Timing: setup misses by 1.55 ns on the compactor's `stage_head` to `row_data` paths after routing, recovery by 0.165 ns on the link buffers' resets, hold by 0.053 ns on one lane's decoder to header queue paths. No repair runs after global routing yet.
-- Electrical: a clock gate enable's slew, SRAM B_DOUT loads, three tree buffers that drive 9, seven `scan_out` ports without a buffer (the ports are buffered before the chains are stitched); core_clk port skew 0.83 ns at slow; 18 antenna nets.
+- Setup misses by 2.70 ns at slow on 326 compactor endpoints (`g_lane` heads to `row_done` and `row_data`). The compactor's `nand4_1` and `nor4` trees drive 56 to 87 fF of wire in its core, the kit has no stronger `nand4`, and the repair on the routed database only resizes (buffering fails there, RSZ-0075). This needs a restructured netlist or placement, so a change after RTL freeze with this report as its reason.
+- 16 slew misses on compactor nets, and SRAM B_DOUT loads up to 95.7 fF (at most 64).
+- core_clk port skew 0.81 ns at slow and 0.50 at typical (at most 0.5): the gated branches of the tree arrive late at some port registers.
+- The kit's extra DRC rule decks are not run (as at release for this size).
 - Three mutant survivors (22, 92, 106) are not visible at the ports; doc/specification.rst gives the reason for each.
-- Both ECO revisions.
+- The ECO revisions on the routed database: scripts, equivalence and sign-off of `tarbes_evb_eco1` and `tarbes_evb_eco2`. Their patches are not yet run through mutants or coverage, and their timing is not checked.
 
 ## Sign-off
 
@@ -108,6 +112,7 @@ The project needs the machine's `signoff` command, OpenROAD-flow-scripts in
 | `make bench-skew` | the reset_rounds run with the both-domain reset synchronizers forced to release late (about 7 minutes, mostly the build) |
 | `make proofs` | the SBY proofs (listed open ones are printed, not failed) |
 | `make model` | the Murphi models (about 2 minutes) |
-| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow to each stage, into build/ |
+| `make eco1-bench`, `make eco2-bench` | applies the ECO patches to a copy of the tracked files (`eco/apply.sh`) and runs the bench there |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow to each stage, into build/; `make route` includes the extraction and repair on the routed database |
 
 `build/` holds every result and is rebuilt from the committed files.
