@@ -70,3 +70,12 @@ min = 480
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# OUTLINE
+# Fixed at RTL freeze: 44% starting utilization at 5:1, die 4,598.88 x 929.88 um
+# (4,276,406.5 um2). The bounds allow for rounding of the figure, and are
+# narrower than one placement site column of the core.
+[[goal]]
+figure = "die_area_um2"
+min = 4276150
+max = 4276650

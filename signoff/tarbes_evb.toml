@@ -101,9 +101,3 @@ input_ns = [0.0, 3.6]
 name = "m_axis_t*"
 modes = ["shift"]
 output_ns = [0.0, 3.2]
-
-# OUTLINE
-# 44% starting utilization at 5:1 on the netlist of run 9 (specification, Area and outline)
-[[goal]]
-figure = "die_area_um2"
-max = 4276407
