@@ -21,6 +21,7 @@ SIGNAL_LAYER_NAMES = ("Metal2", "Metal3", "Metal4", "Metal5")
 CLOCK_PORTS = ("core_clk", "link_clk")
 REPAIR_BUFFER = re.compile(r"(wire|max_cap|max_length|fanout|split|input|output|load_slew|rebuffer|clone)\d+$")
 INSIDE_LIMIT = 10
+B_DOUT_LOAD_UM = 60.0
 LANES = 12
 LINK_BUFFERS = 6
 REGION_FILL_LIMIT = 0.75
@@ -243,6 +244,30 @@ def main():
                   for iterm in signal[:50]}
         check(facing == {"south"}, f"{role} pins face south ({inst.getOrient()})")
         check(inst.getPlacementStatus() in ("FIRM", "LOCKED"), f"{role} fixed ({inst.getPlacementStatus()})")
+
+    # SRAM READ DATA
+    # The first load of every B_DOUT pin lies beside it, so that the pin drives
+    # far less than its 64 fF (about 200 um of wire).
+    far = []
+    for role, inst in sorted(macros.items()):
+        for iterm in inst.getITerms():
+            if not iterm.getMTerm().getName().startswith("B_DOUT") or iterm.getNet() is None:
+                continue
+            pin = iterm.getBBox()
+            pin_x = (pin.xMin() + pin.xMax()) / 2
+            pin_y = (pin.yMin() + pin.yMax()) / 2
+            distances = []
+            for load in iterm.getNet().getITerms():
+                if load.getInst() == inst or not load.isInputSignal():
+                    continue
+                cell = load.getInst().getBBox()
+                distances.append((abs((cell.xMin() + cell.xMax()) / 2 - pin_x)
+                                  + abs((cell.yMin() + cell.yMax()) / 2 - pin_y)) / dbu)
+            if distances and min(distances) > B_DOUT_LOAD_UM:
+                far.append((min(distances), f"{role}/{iterm.getMTerm().getName()}"))
+    far.sort(reverse=True)
+    check(not far, f"first load of every SRAM B_DOUT pin within {B_DOUT_LOAD_UM} um"
+          + (f", {len(far)} farther, worst {far[0][1]} at {far[0][0]:.1f} um" if far else ""))
 
     # KEEP-OUTS
     halo = int(HALO_UM * dbu)

@@ -95,7 +95,41 @@ for {set given [llength $clocks]} {$given < $chain_total} {incr given} {
 # clock differ by one flop at most. A chain runs east along the lower half of its
 # band and back west along the upper half, so both of its ends lie at the west
 # edge beside the scan ports.
+# BALANCED CHAIN ENDS
+# The scan ports are port paths, so a chain's first and last flops must arrive
+# within 0.5 ns of their clock's mean arrival. On core_clk two thirds of the
+# registers sit behind clock gates and the mean lies between the ungated leaves
+# (0.45 to 0.63 ns early in run 15) and the branches of the large gates (up to
+# 1 ns late). Flops behind a gate of at most 48 registers arrived within 0.37 ns
+# of it, so each end is taken from those among the nearest units to the west
+# end of its band. link_clk's port registers lay within 0.23 ns, and its ends
+# are left as they fall.
+set balanced_clocks {core_clk}
+set balanced_gate_size 48
+set end_search 40
+proc gate_size {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set source [net_driver $net]
+    if {$source eq "" || ![string match *lgcp* [[[$source getInst] getMaster] getName]]} { return 0 }
+    set size 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} { incr size }
+    }
+    return $size
+}
+proc balanced_end {units search limit} {
+    for {set index 0} {$index < min($search, [llength $units])} {incr index} {
+        set members [lindex $units $index 2]
+        if {[llength $members] != 1} { continue }
+        set size [gate_size [lindex $members 0]]
+        if {$size > 0 && $size <= $limit} { return $index }
+    }
+    return -1
+}
+
 set built {}
+set moved_ends 0
 foreach clock $clocks {
     set units {}
     dict for {inst unit_clock} $domain {
@@ -137,6 +171,20 @@ foreach clock $clocks {
         set half [expr {[llength $band] / 2}]
         set lower [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]]
         set upper [lsort -integer -decreasing -index 0 [lrange $band $half end]]
+        if {$clock in $balanced_clocks} {
+            set pick [balanced_end $lower $end_search $balanced_gate_size]
+            if {$pick > 0} {
+                set lower [concat [list [lindex $lower $pick]] [lreplace $lower $pick $pick]]
+                incr moved_ends
+            }
+            set reversed [lreverse $upper]
+            set pick [balanced_end $reversed $end_search $balanced_gate_size]
+            if {$pick > 0} {
+                set reversed [concat [list [lindex $reversed $pick]] [lreplace $reversed $pick $pick]]
+                incr moved_ends
+            }
+            set upper [lreverse $reversed]
+        }
         set order {}
         set y_sum 0.0
         foreach unit [concat $lower $upper] {
@@ -215,6 +263,7 @@ close $report
 foreach clock $clocks {
     puts "scan: $clock has [dict get $flops $clock] flops in [dict get $chains $clock] chains"
 }
+puts "scan: $moved_ends chain ends moved to flops behind gates of at most $balanced_gate_size registers"
 
 # CONSTRAINTS ON THE STITCHED PORTS
 read_sdc $::env(TARBES_SDC)
