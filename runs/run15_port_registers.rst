@@ -385,9 +385,14 @@ placement) the hook gave::
 
 The hold misses are left to the timing repair that follows the hook in
 ``cts_post.tcl``. They were not traced further, and the repair was not run.
-The new chain ends were not tried in a flow run either. Behind gates of at
-most 48 registers sit 3,480 core_clk registers, so every band should find one
-near its west end.
+The new chain ends were tried only by stitching run 15's ``3_3_place_gp.odb``
+again, whose chains were already stitched, so its synchronizer pairs were not
+recognised. There 7 of the 24 core_clk ends moved. Five ends found no flop
+behind a gate of at most 48 registers among their 40 units and stayed where
+they were: the last flops of chains 7, 11, 13 and 14 and the first of chain 8.
+Chain 13 lies among the event buffer's entries, whose gates hold 49 registers
+each. The chain end fix is therefore partial. A wider search, or a reorder of
+the chain ends after the tree is built, is still needed.
 
 SRAM read data
 --------------
