@@ -48,11 +48,11 @@ $(eval $(call content_stamp,floorplan,$(STAMPS)/constraints.sha flow/floorplan.p
         flow/make_tracks.tcl flow/fastroute.tcl flow/hooks/floorplan_pre.tcl flow/hooks/floorplan_post.tcl \
         flow/hooks/scan_replace.tcl flow/hooks/regions.tcl,$(call config_section,FLOORPLAN,PLACEMENT)))
 $(eval $(call content_stamp,place,$(STAMPS)/floorplan.sha flow/hooks/global_place_pre.tcl \
-        flow/hooks/global_place_post.tcl flow/hooks/scan_stitch.tcl \
+        flow/hooks/global_place_post.tcl flow/hooks/scan_stitch.tcl flow/hooks/sram_outputs.tcl \
         flow/hooks/resize_pre.tcl flow/hooks/resize_post.tcl flow/hooks/rebuffer_chains.tcl \
         scripts/flow_report.tcl,$(call config_section,PLACEMENT,CLOCK TREE)))
 $(eval $(call content_stamp,cts,$(STAMPS)/place.sha flow/hooks/detail_place_pre.tcl flow/hooks/cts_pre.tcl \
-        flow/hooks/cts_post.tcl flow/hooks/sram_clocks.tcl flow/hooks/leaf_split.tcl scripts/clock_leaves.tcl,$(call config_section,CLOCK TREE,ROUTING)))
+        flow/hooks/cts_post.tcl flow/hooks/sram_clocks.tcl flow/hooks/leaf_split.tcl flow/hooks/port_clocks.tcl scripts/clock_leaves.tcl,$(call config_section,CLOCK TREE,ROUTING)))
 $(eval $(call content_stamp,grt,$(STAMPS)/cts.sha flow/hooks/global_route_pre.tcl flow/hooks/rebuffer_chains.tcl,$(call config_section,ROUTING,ROUTE REPAIR)))
 $(eval $(call content_stamp,route,$(STAMPS)/grt.sha,))
 $(eval $(call content_stamp,repair,$(STAMPS)/route.sha flow/route_extract.tcl flow/route_repair.tcl,$(call config_section,ROUTE REPAIR,FINISH)))
@@ -123,18 +123,39 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha $(RESULTS)/4_cts.odb
 
 route: $(RESULTS)/5_route.odb
 
+# Detailed routing starts only with no overflow and the setup slack on the
+# calibrated global-route parasitics at or above GRT_SETUP_FLOOR. GRT_GATE=0
+# routes anyway, for a run that is recorded as routed past the gate.
+GRT_GATE ?= 1
+GRT_SETUP_FLOOR ?= 0.0
 $(RESULTS)/5_2_drt.odb: $(STAMPS)/route.sha $(RESULTS)/5_1_grt.odb
+	python3 scripts/check_grt.py --log $(LOGS)/5_1_grt.log --report $(REPORTS)/5_global_route.rpt \
+	    --setup-floor $(GRT_SETUP_FLOOR) || test "$(GRT_GATE)" = 0
 	$(ORFS) do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $@
 
 # The extraction and the repair on the routed database run in the flow's
-# environment, each in a session of its own.
+# environment, each in a session of its own. The repaired layout is extracted
+# again, and repaired once more where slew or capacitance still fail or setup
+# misses.
 $(RESULTS)/5_2_route.odb: $(STAMPS)/repair.sha $(RESULTS)/5_2_drt.odb
-	rm -f $@
+	rm -f $@ $(RESULTS)/5_2_route1.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_2_extract > /dev/null
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair > /dev/null
 	test -f $@ || { tail -30 $(LOGS)/5_2_repair.log; exit 1; }
-	grep -h '^REPORT\|^route_repair' $(LOGS)/5_2_repair.log
+	grep -h '^REPORT\|^route_repair' $(LOGS)/5_2_extract.log $(LOGS)/5_2_repair.log
+	mv $@ $(RESULTS)/5_2_route1.odb
+	ROUTE_PASS_INPUT=5_2_route1.odb ROUTE_PASS_SPEF=5_2_repair2_extracted.spef \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_2_extract2 > /dev/null
+	grep -h '^REPORT' $(LOGS)/5_2_extract2.log
+	if grep -q '^REPORT extracted .* setup -\|^REPORT extracted .* electrical [1-9]' $(LOGS)/5_2_extract2.log; then \
+	    ROUTE_PASS_INPUT=5_2_route1.odb ROUTE_PASS_SPEF=5_2_repair2_extracted.spef \
+	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair2 > /dev/null; \
+	    test -f $@ || { tail -30 $(LOGS)/5_2_repair2.log; exit 1; }; \
+	    grep -h '^REPORT\|^route_repair' $(LOGS)/5_2_repair2.log; \
+	else \
+	    cp $(RESULTS)/5_2_route1.odb $@; \
+	fi
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

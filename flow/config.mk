@@ -117,11 +117,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/global_route_pre.tcl
 # a congested layout still reaches detailed routing and sign-off, where every
 # remaining short is listed. Run 11 routed globally with no overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The setup and hold repairs after global routing are left out. After run 11's
-# tree setup misses by 0.31 ns, and a repair at global routing takes longer
-# than the whole routing there; the last violations are left to the routed
-# database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup, slew and capacitance are repaired after global routing, the last
+# stage at which the repair can still buffer. Run 15 left that repair out and
+# lost 2.4 ns between the tree and the routed layout, where only resizing was
+# possible (RSZ-0075). The hook global_route_pre.tcl sets the parasitics
+# calibrated to extraction and the margins of this repair.
+export SKIP_INCREMENTAL_REPAIR = 0
 # Detailed routing stops after 12 rounds, and antenna repair after it (each
 # round of which routes again) is left out. Antennas are repaired after global
 # routing and again in the route repair. With run 15's layer adjustments the

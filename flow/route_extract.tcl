@@ -1,5 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_drt.odb 5_1_grt.sdc
+# The first pass extracts the detailed route, the second the repaired layout.
+set input [expr {[info exists ::env(ROUTE_PASS_INPUT)] ? $::env(ROUTE_PASS_INPUT) : "5_2_drt.odb"}]
+set spef_name [expr {[info exists ::env(ROUTE_PASS_SPEF)] ? $::env(ROUTE_PASS_SPEF) : "5_2_repair_extracted.spef"}]
+load_design $input 5_1_grt.sdc
 set tech [ord::get_db_tech]
 
 # EXTRACTED PARASITICS
@@ -24,8 +27,24 @@ close $lef
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set spef $::env(RESULTS_DIR)/5_2_repair_extracted.spef
+set spef $::env(RESULTS_DIR)/$spef_name
 write_spef $spef
 foreach {corner scale} {slow 1.12 fast 0.88} {
     exec sed -e "0,/^\\*C_UNIT/s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $spef > $spef.$corner
 }
+
+# STATE OF THE EXTRACTED LAYOUT
+# The counts decide whether the repair runs again.
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef.$corner
+}
+set violations $::env(REPORTS_DIR)/[file rootname $spef_name]_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $violations
+set count 0
+set file [open $violations]
+while {[gets $file line] >= 0} {
+    if {[string match *VIOLATED* $line]} { incr count }
+}
+close $file
+puts "REPORT extracted $input setup [format %.3f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]] electrical $count"

@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_drt.odb 5_1_grt.sdc
+set input [expr {[info exists ::env(ROUTE_PASS_INPUT)] ? $::env(ROUTE_PASS_INPUT) : "5_2_drt.odb"}]
+set spef_name [expr {[info exists ::env(ROUTE_PASS_SPEF)] ? $::env(ROUTE_PASS_SPEF) : "5_2_repair_extracted.spef"}]
+load_design $input 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -13,7 +15,7 @@ proc report_state {stage} {
 # because the extractor reorders the wires at macro and port pins into shapes
 # that the detailed router then refuses (DRT-1010).
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_repair_extracted.spef.$corner
+    read_spef -corner $corner $::env(RESULTS_DIR)/$spef_name.$corner
 }
 report_state extracted
 

@@ -18,6 +18,13 @@ set ::clock_tree_built 1
 read_sdc $::env(TARBES_SDC)
 estimate_parasitics -placement
 
+# STREAM STAGE CLOCK
+# The delayed leaves move the mean arrival and the reference pins, so the SDC
+# is read again.
+source $::env(TARBES_FLOW_DIR)/hooks/port_clocks.tcl
+read_sdc $::env(TARBES_SDC)
+estimate_parasitics -placement
+
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement

@@ -5,4 +5,5 @@ foreach box $::keep_outs {
 }
 puts "keep-outs: [llength $::keep_outs] restored"
 
+source [file dirname [info script]]/sram_outputs.tcl
 source [file dirname [info script]]/scan_stitch.tcl
