@@ -56,7 +56,10 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-# Timing-driven mode is off, the setting with which scan insertion has served on this kit.
+# Timing-driven mode is off. With it the placer buffers nets as it goes, and
+# stopped first on the dont_touch clock gates (RSZ-3006) and, with those
+# released, on a reset driver and a link buffer's net (RSZ-2008, "wire step
+# options empty"), both on the netlist of run 15.
 export GPL_TIMING_DRIVEN = 0
 # Routability mode is off. In the compaction region, filled to 0.65, it inflated
 # the cells where the lanes' wires meet by 31% and packed the rest of the
