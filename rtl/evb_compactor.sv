@@ -270,9 +270,10 @@ module evb_compactor (
   logic        half [LANES];
   logic        pending [LANES];
 
-  logic [3:0]  lane_mask [LANES];
-  logic [1:0]  rotate [LANES];
-  logic [14:0] bank [LANES][4];
+  logic [LANES-1:0] share_valid;
+  logic        share_hit [LANES];     // share written in this cycle
+  logic [3:0]  hit_mask [LANES];
+  logic [14:0] hit_data [LANES][4];
 
   assign row_needed = (row == last_row) ? row_needed_last : 4'b1111;
   assign row_complete = ((row_done | write_mask) & row_needed) == row_needed;
@@ -291,7 +292,7 @@ module evb_compactor (
     logic [2:0]  row_end;
     logic [2:0]  high;
     logic [2:0]  low;
-    logic        live;
+    logic        advance;
     logic        final_row;
     logic [2:0]  count;
     logic        finish;
@@ -299,6 +300,13 @@ module evb_compactor (
     logic [1:0]  pops;
     logic [7:0]  base_step;
     logic [3:0]  span_mask;
+    logic [14:0] span_data [4];
+    logic [14:0] bank [4];
+    logic [1:0]  rotate;
+    logic        share_open;
+    logic [3:0]  share_row;            // row of the registered share
+    logic [3:0]  share_mask;
+    logic [14:0] share_data [4];       // clusters in their row positions
     logic [7:0]  after_skip;
     logic [7:0]  frame_stop;
     logic [7:0]  start;
@@ -350,16 +358,18 @@ module evb_compactor (
     for (genvar c = 0; c < 4; c++) begin : g_bank
       logic [1:0] pick;
       assign pick = base[k][2:1] + 2'(c < head_half);
-      assign bank[k][c] = entry[{pick, 1'(c / 2)}][15*(c % 2) +: 15];
+      assign bank[c] = entry[{pick, 1'(c / 2)}][15*(c % 2) +: 15];
     end
 
-    assign rotate[k] = head_half - low[1:0];
+    // clusters of this lane for the row of its next kept cluster
+    // The lane works out a share of the row ahead of the write and registers
+    // it, so only the row number reaches the lanes and a twelve-input OR
+    // comes back. A new share is taken only while the register is empty or
+    // being written, so a lane runs at most one share ahead of the row.
+    assign share_hit[k] = active && share_valid[k] && (share_row == row);
+    assign share_open   = !share_valid[k] || share_hit[k];
+    assign advance      = active && pending[k] && share_open;
 
-    // clusters of this lane in the current row
-    // The lane works out its share of the row from its own registers, as if
-    // its row were the current one. The row match, a cycle after the row
-    // changes, only enables the result.
-    assign live      = active && pending[k] && (next_pos[k][5:2] == row);
     assign final_row = next_pos[k][5:2] == lane_last[5:2];
     assign low       = {1'b0, next_pos[k][1:0]};
     assign row_end   = final_row ? {1'b0, lane_last[1:0]} + 3'd1 : 3'd4;
@@ -372,12 +382,42 @@ module evb_compactor (
     assign base_next  = base[k] + 8'd1;
     assign base_twice = {base[k][7:1] + 7'd1, base[k][0]};
     assign base_step  = finish ? frame_end : pops[1] ? base_twice : pops[0] ? base_next : base[k];
+    assign rotate     = head_half - low[1:0];
 
     always_comb begin
       for (int j = 0; j < 4; j++) begin
         span_mask[j] = (3'(j) >= low) && (3'(j) < high);
-        lane_mask[k][j] = live && span_mask[j];
+        span_data[j] = span_mask[j] ? bank[2'(2'(j) + rotate)] : 15'd0;
       end
+    end
+
+    // SHARE REGISTER
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        share_valid[k] <= 1'b0;
+      end else if (lane_clear) begin
+        share_valid[k] <= 1'b0;
+      end else if (share_open) begin
+        share_valid[k] <= advance && count != 3'd0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        share_row  <= '0;
+        share_mask <= '0;
+        share_data <= '{default: '0};
+      end else if (advance) begin
+        share_row  <= next_pos[k][5:2];
+        share_mask <= span_mask;
+        share_data <= span_data;
+      end
+    end
+
+    assign hit_mask[k] = share_hit[k] ? share_mask : 4'd0;
+    for (genvar j = 0; j < 4; j++) begin : g_hit
+      assign hit_data[k][j] = share_hit[k] ? share_data[j] : 15'd0;
     end
 
     // event start, after the words to skip, or after the whole frame when
@@ -405,10 +445,10 @@ module evb_compactor (
         pending[k]  <= keeps[k];
       end else begin
         tail[k] <= tail_next;
-        if (live) begin
+        if (advance) begin
           base[k] <= base_step;
         end
-        if (live && finish) begin
+        if (advance && finish) begin
           pending[k] <= 1'b0;
           // The read engine jumps over the unread part of the frame tail, so
           // the arrival pointer jumps with it.
@@ -416,7 +456,7 @@ module evb_compactor (
             tail[k] <= frame_end;
           end
         end
-        if (live && count != 3'd0) begin
+        if (advance && count != 3'd0) begin
           next_pos[k] <= next_pos[k] + {3'd0, count};
           half[k]     <= half_end[0];
         end
@@ -443,17 +483,17 @@ module evb_compactor (
     assign stage_head[8*k +: 8] = base[k];
   end
 
-  // ROW CROSSBAR
+  // ROW WRITE FROM THE SHARES
 
   always_comb begin
     write_mask = '0;
     for (int j = 0; j < 4; j++) begin
       cluster[j] = '0;
-      for (int k = 0; k < LANES; k++) begin
-        write_mask[j] = write_mask[j] | lane_mask[k][j];
-        for (int c = 0; c < 4; c++) begin
-          cluster[j] = cluster[j] | ({15{lane_mask[k][j] && 2'(2'(j) + rotate[k]) == 2'(c)}} & bank[k][c]);
-        end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      write_mask = write_mask | hit_mask[k];
+      for (int j = 0; j < 4; j++) begin
+        cluster[j] = cluster[j] | hit_data[k][j];
       end
     end
   end
@@ -524,6 +564,16 @@ module evb_compactor (
                           fill_data[127], fill_data[111], fill_data[95], fill_data[79],
                           fill_data[63], fill_data[47], fill_data[31], fill_data[15]};
 
-  assign idle = !a_valid && !b_valid && !active && !done_next && !slot_done;
+  assign idle = !a_valid && !b_valid && !active && !done_next && !slot_done && share_valid == '0;
+
+`ifndef SYNTHESIS
+  // A lane makes shares only of its own kept clusters, so the last row
+  // write of an event empties every share register.
+  always_ff @(posedge clk) begin
+    if (b_take && share_valid != '0) begin
+      $error("evb_compactor: share register still held at event start");
+    end
+  end
+`endif
 
 endmodule
