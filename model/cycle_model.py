@@ -17,6 +17,7 @@ COMMAND_DEPTH = 2
 OFFSET_CYCLES = 3             # offset sums of one command before the next starts
 WRITE_DELAY = 3.5 + 3         # SRAM write and written-pointer synchronizer
 RETIRE_DELAY = 5.25 + 3 + 4   # push, queue synchronizer, transport, status, retire
+SHARE_CYCLES = 1              # share register between staging and row write
 
 
 # FRAME SCHEDULE
@@ -157,7 +158,8 @@ class Model:
         for lane, info in enumerate(lanes):
             owner += [lane] * info["kept"]
         self.active = {"crossing": crossing, "slot": slot, "lanes": lanes, "total": total,
-                       "owner": owner, "written": [False] * total, "row": 0, "start": t}
+                       "owner": owner, "written": [False] * total, "row": 0, "start": t,
+                       "shared": None}
 
     def position_ready(self, position):
         lane = self.active["owner"][position]
@@ -189,22 +191,38 @@ class Model:
             event["row"] += 1
 
     def compactor(self, t):
-        if self.active is None:
-            if self.commands and self.commands[0][0] <= t:
-                # The offsets of a command are summed while the one before it
-                # is drained, so a command ready early still waits for them.
-                self.busy += 1
-                if t < self.started + OFFSET_CYCLES:
-                    return
-                self.started = t
-                self.activate(t)
-                if self.active["total"] == 0:
-                    self.finish(t)
-            return
-        self.busy += 1
-        self.write_row()
-        if self.active["row"] * 4 >= self.active["total"]:
+        if self.active is not None:
+            self.busy += 1
+            # Shares are taken here and written from their registers after
+            # SHARE_CYCLES, so the event ends that much after its last share.
+            # A lane may hold one share of a later row in the design, which
+            # this in-order model leaves out.
+            if self.active["shared"] is None:
+                self.write_row()
+                if self.active["row"] * 4 >= self.active["total"]:
+                    self.active["shared"] = t
+            if self.active["shared"] is None or t < self.active["shared"] + SHARE_CYCLES:
+                return
             self.finish(t)
+            # The next event may start with the last row write, unless it
+            # keeps no cluster.
+            if not self.commands or self.next_total() == 0:
+                return
+        elif self.commands and self.commands[0][0] <= t:
+            self.busy += 1
+        if self.commands and self.commands[0][0] <= t:
+            # The offsets of a command are summed while the one before it
+            # is drained, so a command ready early still waits for them.
+            if t < self.started + OFFSET_CYCLES:
+                return
+            self.started = t
+            self.activate(t)
+            if self.active["total"] == 0:
+                self.finish(t)
+
+    def next_total(self):
+        counts = self.table[self.commands[0][1]]
+        return min(MAX_KEPT, sum(0 if c is None else c for c in counts))
 
     def finish(self, t):
         self.done.append((self.active["crossing"], self.active["total"], t))

@@ -70,10 +70,16 @@ module evb_compactor (
   logic [6:0]       kept_total;
 
   logic             active;
+  logic [LANES-1:0] lane_quiet;        // no share left to take, none held before the last row
 
+  // The next event may start in the cycle in which the last row of an event
+  // is written. When every lane has taken its last share and holds nothing
+  // for a row before the last, this cycle's write completes the event. An
+  // event with no kept cluster still waits for idle, because its done mark
+  // would meet the one of the event before.
   assign cmd_ready = !a_valid;
   assign a_load = cmd_valid && cmd_ready;
-  assign b_take = b_valid && !b_sum && !active;
+  assign b_take = b_valid && !b_sum && (!active || (lane_quiet == '1 && kept_total != 7'd0));
   assign a_take = a_valid && (!b_valid || b_take);
 
   // layer order of every lane pair
@@ -271,7 +277,7 @@ module evb_compactor (
   logic        pending [LANES];
 
   logic [LANES-1:0] share_valid;
-  logic        share_hit [LANES];     // share written in this cycle
+  logic [LANES-1:0] share_hit;         // share written in this cycle
   logic [3:0]  hit_mask [LANES];
   logic [14:0] hit_data [LANES][4];
 
@@ -316,6 +322,7 @@ module evb_compactor (
     logic        event_clk;
     logic [7:0]  frame_end;            // lane address after the frame
     logic [5:0]  lane_last;            // event position of the last kept cluster
+    logic        ends_event;           // last kept cluster in the last row
     logic [29:0] entry [DEPTH];
 
     // Every word that arrives is staged, also the words of a frame tail that
@@ -472,14 +479,17 @@ module evb_compactor (
 
     always_ff @(posedge event_clk or negedge rst_n) begin
       if (!rst_n) begin
-        frame_end <= '0;
-        lane_last <= '0;
+        frame_end  <= '0;
+        lane_last  <= '0;
+        ends_event <= 1'b0;
       end else begin
-        frame_end <= frame_stop;
-        lane_last <= last_pos[k];
+        frame_end  <= frame_stop;
+        lane_last  <= last_pos[k];
+        ends_event <= last_pos[k][5:2] == 4'((kept_total - 7'd1) >> 2);
       end
     end
 
+    assign lane_quiet[k] = !pending[k] && !(share_valid[k] && !ends_event);
     assign stage_head[8*k +: 8] = base[k];
   end
 
@@ -552,7 +562,7 @@ module evb_compactor (
         row_mask[16*j +: 16] <= {16{write_mask[j] || (row == last_row && !row_needed_last[j])}};
       end
       done_next       <= event_end || (b_take && kept_total == 7'd0);
-      done_next_index <= b_take ? b_slot : event_slot;
+      done_next_index <= (b_take && kept_total == 7'd0) ? b_slot : event_slot;
       slot_done       <= done_next;
       slot_done_index <= done_next_index;
     end
@@ -570,8 +580,11 @@ module evb_compactor (
   // A lane makes shares only of its own kept clusters, so the last row
   // write of an event empties every share register.
   always_ff @(posedge clk) begin
-    if (b_take && share_valid != '0) begin
+    if (b_take && (share_valid & ~share_hit) != '0) begin
       $error("evb_compactor: share register still held at event start");
+    end
+    if (b_take && active && !event_end) begin
+      $error("evb_compactor: event started before the last row of the one before");
     end
   end
 `endif
