@@ -1184,7 +1184,58 @@ module tarbes_evb_tb;
       link_wait(rand_range(0, 30));
     end
     wait_quiet();
+
+    // Link 11 holds back each group of four crossings, so the other links
+    // queue theirs and the events reach the compactor back to back.
+    for (int group = 0; group < 10; group++) begin
+      align_links(12'hFFF);
+      for (int i = 0; i < 4; i++) begin
+        compactor_shape((group + i) % 5);
+        for (int k = 0; k < 12; k++) begin
+          void'(send_frame(k, next_seq, counts[k], KIND_USE, -1, 1'b0, 1'b0, 1, (k == 11 && i == 0) ? 240 : 0));
+        end
+        next_seq = next_seq + 1;
+      end
+      pace(0);
+    end
+    wait_quiet();
   endtask
+
+  // Event shapes for the compactor, link 11 short in each. An event with no
+  // kept cluster follows one with 64.
+  function automatic void compactor_shape(int shape);
+    fixed_counts(0);
+    case (shape)
+      // exactly 64 kept
+      0: begin
+        fixed_counts(6);
+        counts[10] = 4;
+        counts[11] = 0;
+      end
+      // 88 offered, the frames past the 64th skipped
+      2: begin
+        fixed_counts(8);
+        counts[11] = 0;
+      end
+      // lanes 0 and 3 drain at half rate, lanes 1 and 2 share their rows
+      3: begin
+        counts[0] = 24;
+        counts[1] = 1;
+        counts[2] = 3;
+        counts[3] = 24;
+        counts[4] = 12;
+      end
+      // one row from three lanes
+      4: begin
+        counts[5] = 1;
+        counts[7] = 2;
+        counts[11] = 1;
+      end
+      // shape 1 keeps no cluster
+      default: begin
+      end
+    endcase
+  endfunction
 
   // RUN: CONFIGURATION
   task automatic run_config();
