@@ -8,9 +8,11 @@ import sys
 
 import odb
 
-# OUTLINE TARGETS
-UTILIZATION = 0.44
-ASPECT = 5.0
+# OUTLINE
+# Fixed at RTL freeze from the netlist of run 9: 44% starting utilization at
+# 5:1 (specification, Area and outline).
+CORE_WIDTH = 4579.68
+CORE_HEIGHT = 914.76
 ROW_HEIGHT = 3.78
 SITE_WIDTH = 0.48
 MARGIN_X = 9.6
@@ -114,11 +116,10 @@ def main():
     database, block = load_block(args.odb)
     dbu = block.getDbUnitsPerMicron()
 
-    # OUTLINE FROM THE NETLIST
+    # OUTLINE
     cells, macros, cell_count, flop_count, buffer_count = netlist_area(database, block)
-    core_area = (cells + macros) / UTILIZATION
-    core_height = snap(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
-    core_width = snap(core_area / core_height, SITE_WIDTH)
+    core_height = CORE_HEIGHT
+    core_width = CORE_WIDTH
     core = (MARGIN_X, MARGIN_Y, MARGIN_X + core_width, MARGIN_Y + core_height)
     die = (0.0, 0.0, core[2] + MARGIN_X, core[3] + MARGIN_Y)
     utilization = (cells + macros) / (core_width * core_height)
