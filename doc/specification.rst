@@ -75,7 +75,7 @@ Units
      - 1
      - core
      - two-deep command queue, prefix offsets in layer order, staging of
-       8 words per lane, four-lane crossbar, masked row writes
+       8 words per lane, a registered row share per lane, masked row writes
    * - ``evb_event_buffer``
      - 1
      - core
@@ -552,8 +552,7 @@ lane, and the captured layer map. In the first stage the compactor orders
 every pair of lanes by (layer, link index) from the map. The prefix offsets
 of the lanes in layer order are then summed over three cycles, two bits of
 the counts at a time. An offset of 64 or more only sets a flag, since those
-clusters are not kept. The first row of an event is written 4 cycles after
-its command is pushed.
+clusters are not kept.
 
 Each lane has 8 words of staging at the compaction point. A word sits in the
 entry given by its lane address modulo 8, because the read engine never
@@ -569,14 +568,42 @@ so the read engine takes any larger distance as a skip ahead. A skip can
 reach 137 words (a full ring of 128, the holding register and the 8 staged
 words), more than half the range of the 8-bit pointer.
 
-Rows are written in order, one row at a time. Every lane whose clusters fall
-in the current row supplies them in the same cycle through the four-lane
-crossbar, each lane's staging being read as four banks of cluster halves. The
-compactor does not work ahead on later rows. Each row write carries a bit
-mask, so a row shared by several lanes is built in one write or over several
-cycles, and the unused positions of the last row are written as zero. The
-compactor marks the slot done after the last row write (also for an event
+Rows are written in order, at most one row a cycle. Each row write carries a
+bit mask, so a row shared by several lanes is built in one write or over
+several cycles, and the unused positions of the last row are written as zero.
+The compactor marks the slot done after the last row write (also for an event
 with no kept cluster).
+
+Each lane works out its own share of a row beside its staging and registers
+it. A share holds the row number, a mask of the four positions and the lane's
+clusters already rotated to their positions, with zero elsewhere. The staging
+is read for this as four banks of cluster halves. A share is taken for the
+row of the lane's next kept cluster, whatever row is current, and covers the
+staged clusters up to the end of that row or up to the lane's last kept
+cluster. A lane takes a share only in a cycle in which its share register is
+empty or is being written, and only then moves its staging head and position
+on. A share for a row ahead of the current one is held until the row reaches
+it. This one share per lane is the compactor's only work ahead.
+
+In each cycle the compactor writes every registered share whose row is the
+current row. The masks and clusters of those lanes are ORed into the row
+write, and the row is complete when the positions written in earlier cycles
+and in this one cover every position that the row needs (all four, or up to
+the last kept cluster in the last row of the event). Only the row number goes
+out to the lanes, and a twelve-input OR of masks and clusters comes back in
+the same cycle.
+
+The share register adds one cycle between staging and the row write, so the
+first row of an event is written 5 cycles after its command is pushed to an
+idle compactor. A lane makes shares only of its own kept clusters, which all
+lie in rows up to the last one, so every share has been written when the
+event ends. The next event may start in the cycle of that last row write.
+This is the case when every lane has taken its last share and holds none for
+a row before the last row, because the writes of that cycle then complete
+the event. The start then finds every share register empty or being written,
+and back-to-back events lose no cycle to the share register. An event that
+keeps no cluster waits until the event before has ended, because both would
+mark a slot done in the same cycle.
 
 The staging depth and the scheme come from the cycle model
 (model/cycle_model.py with its sweep, model/cycle_model_sweep.txt). With
@@ -586,12 +613,13 @@ twelve fully loaded lanes, 4 words of staging miss the event budget by about
 440 M with work-ahead. At 8 words the compactor keeps the budget at every
 frame size from 0 to 63 on 1 to 12 loaded lanes, and drains the backlog at
 519 M clusters/s in order, where work-ahead adds less than 1 M. So the
-compactor works in order, with no work-ahead.
+compactor works in order, with no work-ahead beyond one share per lane. The
+model includes the share register and leaves that share out.
 
-The compactor reports idle when it holds no command and no event and no done
-mark is pending. For the lane clear of a restart the core also waits until
-no command is being pushed in that cycle, because such a command belongs to
-an event retired before the restart began.
+The compactor reports idle when it holds no command, no event and no share,
+and no done mark is pending. For the lane clear of a restart the core also
+waits until no command is being pushed in that cycle, because such a command
+belongs to an event retired before the restart began.
 
 Configuration apply
 -------------------
@@ -1490,7 +1518,11 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
      - cases
      - result
    * - traffic
-     - mixed frame sizes with ``m_axis_tready`` high, random and alternating
+     - mixed frame sizes with ``m_axis_tready`` high, random and alternating,
+       then groups of four crossings held back by link 11 so that their
+       events reach the compactor back to back: 64 kept, none kept, 88
+       offered, two half-rate lanes sharing rows with short frames, and one
+       row from three lanes
      - pass
    * - config
      - every address read and written, layer maps changed under traffic, a

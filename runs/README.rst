@@ -160,6 +160,11 @@ tree with propagated clocks; on the routed layout from the sign-off run. Runs 5 
 Run 3 was a flow bring-up run on files that were being edited at the time; it
 is not repeatable from a commit and has no record.
 
+Run 16 changes the compactor's RTL after the freeze to remove run 15's worst
+setup loop. Its record (`run16_compactor_rows.rst`_) gives the reason and the
+bench and synthesis figures, and the flow figures join the table once the
+layout has run.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -168,3 +173,4 @@ is not repeatable from a commit and has no record.
 .. _run9_10_first_pass.rst: run9_10_first_pass.rst
 .. _run11_routable_placement.rst: run11_routable_placement.rst
 .. _run12_15_clean_route.rst: run12_15_clean_route.rst
+.. _run16_compactor_rows.rst: run16_compactor_rows.rst
