@@ -37,7 +37,7 @@ SBY file.
        staging, while 12-cluster frames give about 280 M clusters/s.
      - The workload uses frames of 4 to 16 clusters (events of 48 to 64 kept
        clusters).
-     - ``+test=workload``, ``cluster_rate_msps`` 512.4 against at least 480
+     - ``+test=workload``, ``cluster_rate_msps`` 511.5 against at least 480
    * - R3
      - serious
      - With only head against B and next against B+1, a retire without a pop

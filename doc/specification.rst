@@ -1574,7 +1574,7 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
    * - workload
      - all links fully loaded with frames of 4 to 16 clusters, backlog
        drained after the release of ``m_axis_tready``
-     - ``cluster_rate_msps`` 512.4 (goal at least 480)
+     - ``cluster_rate_msps`` 511.5 (goal at least 480)
    * - latency
      - 80 events with the stream idle, every event at the same latency
      - ``latency_cycles`` 7 (goal at most 10)
@@ -1589,8 +1589,9 @@ each both-domain synchronizer low until its clock's third edge, and runs
 reset_rounds. It fails on the earlier RTL and passes on the present one. It
 reaches inside the design, so the sign-off bench leaves it out.
 
-The mutation check of sign-off meets both of its bars. Three mutants survive
-because their effect never reaches the ports.
+The mutation check of sign-off meets both of its bars (``signoff run --only
+lock,design,bench,mutants``, commit 02fa6f4). Two mutants survive because
+their effect never reaches the ports.
 
 .. list-table::
    :header-rows: 1
@@ -1601,9 +1602,9 @@ because their effect never reaches the ports.
      - bar
      - survivors
    * - all modules
-     - 28 of 30
+     - 29 of 30
      - 26
-     - 2
+     - 1
    * - control logic
      - 19 of 20
      - 14
@@ -1615,18 +1616,15 @@ because their effect never reaches the ports.
 
    * - mutant
      - why it is not visible
-   * - 22
+   * - 23
      - The aligner's next-entry state against B+1 is wrong for one cycle and
        is refreshed before any retire can read it.
-   * - 92
-     - The sequencer's ``post_status`` is never reset, but it is loaded in
-       every cycle before it is used.
-   * - 106
+   * - 107
      - The reset value of the link buffer's ``prefer`` flag is never seen,
        because every start passes a lane clear that sets it.
 
 Code coverage is measured by sign-off on the bench (``signoff run --only
-coverage``, commit 24b5674): 99.0% of lines and 98.7% of branches, against a
+coverage``, commit 02fa6f4): 99.4% of lines and 99.0% of branches, against a
 bar of 90%. What is not reached is two branches of the restart round that
 need a kick or a round to arrive in one particular state of the other side,
 the two ``default`` arms of the bridge's state machines, and the
