@@ -75,8 +75,8 @@ module evb_compactor (
   // The next event may start in the cycle in which the last row of an event
   // is written. When every lane has taken its last share and holds nothing
   // for a row before the last, this cycle's write completes the event. An
-  // event with no kept cluster still waits for idle, because its done mark
-  // would meet the one of the event before.
+  // event with no kept cluster still waits until the event before has ended,
+  // because both done marks would fall in the same cycle.
   assign cmd_ready = !a_valid;
   assign a_load = cmd_valid && cmd_ready;
   assign b_take = b_valid && !b_sum && (!active || (lane_quiet == '1 && kept_total != 7'd0));

@@ -34,7 +34,8 @@ We moved the register to the lane side of the OR (commits 2638149 and
 
 - Each lane computes its share of a row from its own staging and registers
   it: valid, row number, 4-bit position mask and its clusters rotated to
-  their positions, zero elsewhere (69 flops a lane). The share is for the row
+  their positions, zero elsewhere (69 flops a lane, and one more for the
+  quiet term below). The share is for the row
   of the lane's next kept cluster, so a lane may hold one share ahead of the
   current row. A lane takes a new share, and moves ``base``, ``next_pos``,
   ``half``, ``pending`` and ``tail`` as before, only while its share register
@@ -61,11 +62,12 @@ start, and its sweep was regenerated. The traffic run now ends with ten groups
 of four crossings that link 11 holds back, so their events reach the compactor
 back to back: 64 kept, none kept right after 64, 88 offered with frames past
 the 64th skipped, two half-rate lanes sharing rows with short frames, and one
-row from three lanes. A probe build of the bench counted 18 early starts, 465
-rows written over more than one cycle and 1,795 writes with a share held ahead
-in that run. The case of an event without kept clusters waiting behind an
-ending event was seen 16 times in the errors run, and not in the first
-version of the traffic block.
+row from three lanes. In the traffic run a private build of the bench with a
+probe in the compactor (not committed) counted 12 early starts, 6 events
+without kept clusters held back behind an ending event, 465 row writes that
+left the row incomplete, and 1,795 writes while another lane held a share
+ahead. Of the traffic, errors and workload runs before these groups were
+added, only errors reached the held-back case.
 
 Results
 -------
@@ -121,8 +123,16 @@ compactor's 12 rows and two idle cycles then take longer than the stream's 13
 rows. The early start wins the cycle back.
 
 The compactor grows by about 2,960 cells, 850 of them flops. Added to the
-55,749 synthesized cells of run 15's sign-off this gives about 58,700, below
-the ceiling of 62,000.
+55,749 cells that run 15's sign-off counted in the synthesized netlist, this
+gives about 58,700, below the ceiling of 62,000.
+
+With the bench cases above, ``signoff run --only
+lock,design,bench,mutants -j 3`` on commit 02fa6f4 caught 29 of 30 mutants
+(bar 85%) and 19 of 20 control mutants (bar 70%). Every mutant drawn in the
+compactor was caught, and the two survivors lie in the aligner and the link
+buffer. Coverage (``signoff run --only coverage``, same commit) is 99.4% of
+lines and 99.0% of branches, with nothing missed in the compactor.
+``make pytest`` (22 passed) and ``make cycle-model`` pass.
 
 Not checked
 -----------
