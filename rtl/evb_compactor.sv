@@ -71,15 +71,19 @@ module evb_compactor (
 
   logic             active;
   logic [LANES-1:0] lane_quiet;        // no share left to take, none held before the last row
+  logic [LANES-1:0] quiet_next;        // lane_quiet of the next cycle, within the event
+  logic             all_quiet;         // every lane quiet, registered
 
   // The next event may start in the cycle in which the last row of an event
   // is written. When every lane has taken its last share and holds nothing
   // for a row before the last, this cycle's write completes the event. An
-  // event with no kept cluster still waits until the event before has ended,
-  // because both done marks would fall in the same cycle.
+  // event with no kept cluster still waits for idle, because its done mark
+  // would meet the one of the event before. Each lane works out whether it
+  // will be quiet in the next cycle and the AND of all twelve is registered,
+  // so the event start fans out to the lanes from registers.
   assign cmd_ready = !a_valid;
   assign a_load = cmd_valid && cmd_ready;
-  assign b_take = b_valid && !b_sum && (!active || (lane_quiet == '1 && kept_total != 7'd0));
+  assign b_take = b_valid && !b_sum && (!active || (all_quiet && kept_total != 7'd0));
   assign a_take = a_valid && (!b_valid || b_take);
 
   // layer order of every lane pair
@@ -490,7 +494,21 @@ module evb_compactor (
     end
 
     assign lane_quiet[k] = !pending[k] && !(share_valid[k] && !ends_event);
+    assign quiet_next[k] = !(pending[k] && !(advance && finish))
+                           && !((share_open ? advance && count != 3'd0 : share_valid[k]) && !ends_event);
     assign stage_head[8*k +: 8] = base[k];
+  end
+
+  // EVENT START
+  // An event start or a lane clear changes every lane, so the register is
+  // clear in the cycle after either.
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      all_quiet <= 1'b0;
+    end else begin
+      all_quiet <= !b_take && !lane_clear && quiet_next == '1;
+    end
   end
 
   // ROW WRITE FROM THE SHARES
@@ -585,6 +603,9 @@ module evb_compactor (
     end
     if (b_take && active && !event_end) begin
       $error("evb_compactor: event started before the last row of the one before");
+    end
+    if (active && all_quiet && lane_quiet != '1) begin
+      $error("evb_compactor: registered quiet differs from the lanes");
     end
   end
 `endif

@@ -161,7 +161,7 @@ Run 3 was a flow bring-up run on files that were being edited at the time; it
 is not repeatable from a commit and has no record.
 
 Run 16 changes the compactor's RTL after the freeze to remove run 15's worst
-setup loop. Its record (`run16_compactor_rows.rst`_) gives the reason and the
+setup loop. Its record (`run17_compactor_rows.rst`_) gives the reason and the
 bench and synthesis figures, and the flow figures join the table once the
 layout has run.
 
@@ -173,4 +173,4 @@ layout has run.
 .. _run9_10_first_pass.rst: run9_10_first_pass.rst
 .. _run11_routable_placement.rst: run11_routable_placement.rst
 .. _run12_15_clean_route.rst: run12_15_clean_route.rst
-.. _run16_compactor_rows.rst: run16_compactor_rows.rst
+.. _run17_compactor_rows.rst: run17_compactor_rows.rst

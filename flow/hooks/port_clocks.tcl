@@ -96,10 +96,10 @@ dict for {name net} $leaves {
 # its buffer's output, a few picoseconds ahead of its sinks.
 proc ::tarbes_leaf_arrival {net} {
     set pin [get_pins [[[::tarbes_leaf_driver $net] getInst] getName]/X]
-    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    return [get_property $pin arrival_max_rise]
 }
 estimate_parasitics -placement
-set mean [mean_clock_arrival $clock]
+set mean [mean_clock_arrival $clock slow]
 set before {}
 dict for {name net} $leaves { lappend before [::tarbes_leaf_arrival $net] }
 set added 0

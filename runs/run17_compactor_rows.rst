@@ -1,4 +1,4 @@
-Run 16: compactor row path after the RTL freeze
+Run 17: compactor row path after the RTL freeze
 ===============================================
 
 Cause

@@ -64,7 +64,7 @@ Closed:
 - The RTL, bench and document changes of both ECO revisions, as patches in eco/ (`make eco1-bench`, `make eco2-bench`, each 16 of 16 bench items on its patched copy; about 11 and 86 cells by module synthesis).
 
 Open (signoff/pending):
-- Setup misses by 2.70 ns at slow on 326 compactor endpoints (`g_lane` heads to `row_done` and `row_data`). The compactor's `nand4_1` and `nor4` trees drive 56 to 87 fF of wire in its core, the kit has no stronger `nand4`, and the repair on the routed database only resizes (buffering fails there, RSZ-0075). The RTL of commit 47e2275 therefore registers each lane's share of a row beside its staging, so that only the row number and a twelve-input OR cross the compaction region in a cycle (runs/run16_compactor_rows.rst). It passes the bench and awaits its layout run; every layout figure above is from run 15 on the earlier RTL.
+- Setup misses by 2.70 ns at slow on 326 compactor endpoints (`g_lane` heads to `row_done` and `row_data`). The compactor's `nand4_1` and `nor4` trees drive 56 to 87 fF of wire in its core, the kit has no stronger `nand4`, and the repair on the routed database only resizes (buffering fails there, RSZ-0075). The RTL of commit 47e2275 therefore registers each lane's share of a row beside its staging, so that only the row number and a twelve-input OR cross the compaction region in a cycle (runs/run17_compactor_rows.rst). It passes the bench and awaits its layout run; every layout figure above is from run 15 on the earlier RTL.
 - 16 slew misses on compactor nets, and SRAM B_DOUT loads up to 95.7 fF (at most 64).
 - core_clk port skew 0.81 ns at slow and 0.50 at typical (at most 0.5): the gated branches of the tree arrive late at some port registers.
 - The kit's extra DRC rule decks are not run (as at release for this size).
