@@ -217,3 +217,78 @@ margin at slow, the latency path, pin counts on every edge, routing through
 the centre gap (about 700 signals against about 3,900 tracks), Metal5 over
 the SRAMs, the average read-port load, the stream row rate at full load and
 the band heights against the macro size.
+
+Compaction with registered row shares
+-------------------------------------
+
+After run 15 the compactor's row path was changed so that each lane
+registers its share of a row beside its staging (specification,
+Compaction). The revised section was reviewed from the requirements before
+the RTL changed, by working the cases below cycle by cycle against the
+earlier RTL. Nothing was simulated in the review itself. The bench runs
+named in the last column were then run on the changed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason
+     - covered by
+   * - C1
+     - serious
+     - A share written while its lane has nothing new stays valid after its
+       row has passed, so the lane never takes another share and the event
+       never ends. Carried into the next event, its 4-bit row matches a row
+       there and corrupts it.
+     - A share is valid only with a non-zero mask, and the register clears
+       when it is written and the lane has nothing new. The row match is
+       gated by ``active``, since ``row`` wraps after row 15.
+     - ``+test=traffic`` (back-to-back events of exactly 64 kept clusters,
+       rows of 16), the compactor's assertion that no share is held at an
+       event start
+   * - C2
+     - serious
+     - The share register adds a cycle between an event's start and its
+       first row, so a 64-cluster event takes 18 cycles instead of 17 and
+       the cycle model drains 4-cluster frames at 475.5 M clusters/s, under
+       the 480 goal.
+     - The next event starts in the cycle of the last row write when every
+       lane is quiet (no share left to take, any held share in the last
+       row). Each lane's next-cycle quiet state is ANDed and registered, so
+       the start reaches the lanes from registers. An event with no kept
+       cluster still waits for the one before to end, so two done marks
+       never fall in one cycle.
+     - model/cycle_model.py (drain at 4 to 16 clusters, no point misses its
+       budget), ``+test=workload`` (511.5 M clusters/s), assertions that an
+       early start meets the last row write and that the registered quiet
+       state equals the lanes'
+   * - C3
+     - minor
+     - A lane whose share is taken for a row still ahead, while its staging
+       refills, registers a partial share. Words arriving later cannot join
+       it, so that row takes two writes instead of one.
+     - Throughput only, at most once per lane and event. Left as is; the
+       workload rate is measured with it.
+     - ``+test=workload``, ``+test=traffic`` (half-rate lanes sharing rows)
+   * - C4
+     - minor
+     - A lane clear during an event would leave a share behind.
+     - The core clears lanes only while the compactor is idle and no command
+       is pushed, and idle now also needs every share register empty. The
+       clear resets every share.
+     - ``+test=reset_lone``, ``+test=reset_sweep``, ``+test=reset_min``,
+       ``+test=guard``; no test clears a lane during an event, since the
+       ports cannot cause it
+   * - C5
+     - minor
+     - Events of 0 kept clusters, of exactly 64, and with more offered
+       (clusters past the 64th dropped), and frames skipped or kept only in
+       part, each change the share pattern at the event's edges.
+     - Shares follow the same positions as the earlier row logic, and the
+       last row's unused positions are written as zero.
+     - ``+test=traffic`` (64 kept, none kept after 64, 88 offered with frames
+       skipped, one row from three lanes), ``+test=full_load``,
+       ``+test=errors``, ``+test=latency``

@@ -15,7 +15,8 @@ on the stream.
 
 The block is flat, with one sign-off level ``tarbes_evb`` and two ECO
 revisions of it (``tarbes_evb_eco1`` and ``tarbes_evb_eco2``). It is built in
-IHP SG13G2 from standard cells (about 31,000 planned, 53,411 in run 3) and
+IHP SG13G2 from about 55,000 standard cells at ``HDR_DEPTH`` 4 (the plan's
+31,000 was low, design review R12) and
 eight two-port 256x32 SRAMs (RM_IHPSG13_2P_256x32_c2_bm_bist). It is laid out
 as a 5:1 strip between the link deserializer row to the south and the uplink
 serializer to the north.
@@ -100,18 +101,18 @@ Units
        ``evb_sync``, ``evb_reset_sync``
 
 The parameter ``NUM_LINKS`` is fixed at 12. ``HDR_DEPTH`` is even and may lie
-between 4 and 12, and it is set to bring the cell count nearest 31,000. Each
-entry costs about 600 cells over the twelve lanes, so the whole range moves
-the count by about 5,000 cells. The ceiling on cells is twice the estimate
-(62,000).
+between 4 and 12, and it was to bring the cell count nearest the plan's
+31,000. Each entry costs about 600 cells over the twelve lanes, so the whole
+range moves the count by about 5,000 cells. The ceiling on cells is twice the
+plan's estimate (62,000).
 
 ``HDR_DEPTH`` is 4. The first synthesis, with the planned depth of 8, gave
 79,914 cells, above the ceiling. The compactor was then rewritten at about
 half its size, and the depth was set to 4, the smallest allowed, because the
 count lies far above 31,000 at every depth. Run 3 gave 53,411 cells at depth 4
-(11,801 flops and 245 clock gates), without the 4,378 synthesis buffers that
-the flow removes at the floorplan. A newer count follows from the next run
-(run 4: see runs/).
+(11,801 flops and 245 clock gates), run 9 gave 51,619, and run 17, with the
+compactor's row shares, 55,041 (11,950 flops), each without the synthesis
+buffers that the flow removes at the floorplan (3,769 in run 17).
 
 Clocks and modes
 ================
@@ -1223,14 +1224,16 @@ Floorplan
 Area and outline
 ----------------
 
-The plan started the outline from estimates, and the flow now derives it from
-the synthesized netlist (flow/floorplan.py). It counts every register at the
-area of its scan twin and leaves out the synthesis buffers that the floorplan
-removes. The sum of cells and macros is divided by 0.44, the core height is
+The plan started the outline from estimates. At RTL freeze it was derived
+from the synthesized netlist of run 9, counting every register at the area of
+its scan twin and leaving out the synthesis buffers that the floorplan
+removes. The sum of cells and macros was divided by 0.44, the core height
 rounded to whole rows (3.78 um) for an aspect of 5:1, and a margin of 9.6 um
-at each side and 7.56 um at top and bottom gives the die. Utilization counts
-standard cells and macros over the core. The long edges face north and
-south. The outline is fixed at RTL freeze.
+at each side and 7.56 um at top and bottom gives the die. The outline is
+fixed from then on (flow/floorplan.py holds the core of 4,579.68 x 914.76 um),
+so the compactor's row shares raised the starting utilization to 45.74% in
+run 17. Utilization counts standard cells and macros over the core. The long
+edges face north and south.
 
 .. list-table::
    :header-rows: 1

@@ -148,3 +148,29 @@ Not checked
   OR instead of in the lane would save about 720 gates. Neither is done.
 - A lane clear during an event is not covered. The core clears lanes only
   while the compactor is idle, and a clear also empties the lane's share.
+
+Registered early start
+----------------------
+
+The first placement of this RTL (stage 3_4, ideal clocks) read -2.154 ns on
+``u_compactor/stage_head``: the twelve lanes' quiet terms were ANDed across
+the compaction region into ``b_take``, which then fanned out to every lane's
+head registers through about 4.5 ns of repeaters.
+
+.. code-block:: text
+
+   u_compactor/g_lane[2].ends_event$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)     0.430
+   u_compactor/_23193_/Y (sg13g2_nand4_1)                             2.753
+   u_compactor/fanout4783/X (sg13g2_buf_16)                           7.753
+   u_compactor/stage_head[18]$_DFFE_PN0P_/D                           8.705
+                                                                      -2.154   slack (VIOLATED)
+
+Each lane now works out whether it will be quiet in the next cycle, and the
+AND of the twelve is registered (``all_quiet``), clear in the cycle after an
+event start or a lane clear. The start then reaches the lanes from registers,
+as it did before the share registers. An assertion checks that the
+registered state equals the lanes' own whenever an event is active. With the
+register's clear on an event start removed, it fired in ``workload`` and
+``latency`` (``registered quiet differs from the lanes``), and the bench
+failed. On the present RTL ``make bench`` passes 16 of 16, at 511.5 M
+clusters/s and 7 cycles of latency.
