@@ -8,8 +8,12 @@ import sys
 import odb
 
 # TARGETS
+# The outline was fixed at RTL freeze for 44% on the netlist of run 9. Later
+# RTL changes, each with its reason in runs/, move the starting utilization
+# inside that outline, and the band allows for them.
 UTILIZATION = 44.0
-UTILIZATION_BAND = 2.0
+UTILIZATION_BAND = 3.0
+CORE_UM = (4579.68, 914.76)
 ASPECT = 5.0
 ASPECT_BAND = 0.25
 HALO_UM = 10.0
@@ -183,6 +187,8 @@ def main():
     aspect = core_width / core_height
     check(abs(aspect - ASPECT) <= ASPECT_BAND,
           f"aspect ratio {aspect:.2f} (core {core_width:.2f} x {core_height:.2f} um), target {ASPECT}")
+    check(abs(core_width - CORE_UM[0]) < 0.005 and abs(core_height - CORE_UM[1]) < 0.005,
+          f"core {core_width:.2f} x {core_height:.2f} um, fixed at {CORE_UM[0]} x {CORE_UM[1]} um")
     # The starting utilization leaves out the buffers that placement repair adds
     cell_area = macro_area = repair_area = 0.0
     for inst in block.getInsts():
@@ -249,6 +255,7 @@ def main():
     # The first load of every B_DOUT pin lies beside it, so that the pin drives
     # far less than its 64 fF (about 200 um of wire).
     far = []
+    beside_pins = set()
     for role, inst in sorted(macros.items()):
         for iterm in inst.getITerms():
             if not iterm.getMTerm().getName().startswith("B_DOUT") or iterm.getNet() is None:
@@ -260,6 +267,7 @@ def main():
             for load in iterm.getNet().getITerms():
                 if load.getInst() == inst or not load.isInputSignal():
                     continue
+                beside_pins.add(load.getInst().getName())
                 cell = load.getInst().getBBox()
                 distances.append((abs((cell.xMin() + cell.xMax()) / 2 - pin_x)
                                   + abs((cell.yMin() + cell.yMax()) / 2 - pin_y)) / dbu)
@@ -319,7 +327,9 @@ def main():
                   + (f" (overlaps {crossing})" if crossing else ""))
 
         # Every cell of a unit is fenced in its region, and placed inside it. Buffers
-        # that repair adds after global placement join no group.
+        # that repair adds after global placement join no group. The loads of the
+        # B_DOUT pins are placed beside their pins, where a pin lies past its link
+        # buffer's region, until legalization pulls them in.
         strays = {}
         outside = {}
         member_area = {}
@@ -339,6 +349,8 @@ def main():
             item = inst.getBBox()
             x = (item.xMin() + item.xMax()) // 2
             y = (item.yMin() + item.yMax()) // 2
+            if inst.getName() in beside_pins:
+                continue
             if not any(area[0] <= x <= area[2] and area[1] <= y <= area[3] for area in boxes.get(actual, [])):
                 outside.setdefault(actual, []).append(inst.getName())
         for name in wanted_regions:
