@@ -1593,7 +1593,7 @@ reset_rounds. It fails on the earlier RTL and passes on the present one. It
 reaches inside the design, so the sign-off bench leaves it out.
 
 The mutation check of sign-off meets both of its bars (``signoff run --only
-lock,design,bench,mutants``, commit 02fa6f4). Two mutants survive because
+lock,design,bench,mutants``, commit 63e450c). Two mutants survive because
 their effect never reaches the ports.
 
 .. list-table::
@@ -1622,7 +1622,7 @@ their effect never reaches the ports.
    * - 23
      - The aligner's next-entry state against B+1 is wrong for one cycle and
        is refreshed before any retire can read it.
-   * - 107
+   * - 108
      - The reset value of the link buffer's ``prefer`` flag is never seen,
        because every start passes a lane clear that sets it.
 
