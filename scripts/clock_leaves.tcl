@@ -49,11 +49,13 @@ foreach port {core_clk link_clk} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend driven [$out getNet] }
                 }
-                # a buffer that drives nothing is a dummy load of the tree builder
-                if {([string match {sg13g2_buf*} $master] || [string match {sg13g2_inv*} $master])
-                        && [llength $driven] > 0} {
+                # a buffer that drives nothing is a dummy load of the tree builder;
+                # delay cells are the stream stage's leaf delays (port_clocks.tcl)
+                set repeater [expr {[string match {sg13g2_buf*} $master] || [string match {sg13g2_inv*} $master]
+                                    || [string match {sg13g2_dlygate*} $master]}]
+                if {$repeater && [llength $driven] > 0} {
                     lappend next {*}$driven
-                } elseif {[string match {sg13g2_buf*} $master] || [string match {sg13g2_inv*} $master]} {
+                } elseif {$repeater} {
                     lappend sinks $iterm
                 } elseif {[string match *lgcp* $master] && $mterm eq "CLK"} {
                     lappend sinks $iterm
