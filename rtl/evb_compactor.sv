@@ -68,6 +68,7 @@ module evb_compactor (
   logic [5:0]       frame_words [LANES];
   logic [5:0]       last_pos [LANES];
   logic [6:0]       kept_total;
+  logic             b_keeps;           // kept_total is not zero
 
   logic             active;
   logic [LANES-1:0] lane_quiet;        // no share left to take, none held before the last row
@@ -83,7 +84,7 @@ module evb_compactor (
   // so the event start fans out to the lanes from registers.
   assign cmd_ready = !a_valid;
   assign a_load = cmd_valid && cmd_ready;
-  assign b_take = b_valid && !b_sum && (!active || (all_quiet && kept_total != 7'd0));
+  assign b_take = b_valid && !b_sum && (!active || (all_quiet && b_keeps));
   assign a_take = a_valid && (!b_valid || b_take);
 
   // layer order of every lane pair
@@ -235,6 +236,17 @@ module evb_compactor (
         b_offset[k] <= offset_next[k][5:0];
         b_over[k]   <= over_next[k];
       end
+    end
+  end
+
+  // The event start reads whether the event keeps any cluster from a flop on
+  // the free-running clock, which the sums' gated branch would reach about a
+  // nanosecond late.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_keeps <= 1'b0;
+    end else if (a_take || b_sum) begin
+      b_keeps <= total_over_next || total_next[5:0] != 6'd0;
     end
   end
 
@@ -535,7 +547,7 @@ module evb_compactor (
       row_needed_last <= '0;
       row_done        <= '0;
     end else if (b_take) begin
-      active     <= kept_total != 7'd0;
+      active     <= b_keeps;
       event_slot <= b_slot;
       row        <= '0;
       last_row   <= 4'((kept_total - 7'd1) >> 2);
@@ -579,8 +591,8 @@ module evb_compactor (
         row_data[16*j +: 16] <= {write_mask[j], cluster[j]};
         row_mask[16*j +: 16] <= {16{write_mask[j] || (row == last_row && !row_needed_last[j])}};
       end
-      done_next       <= event_end || (b_take && kept_total == 7'd0);
-      done_next_index <= (b_take && kept_total == 7'd0) ? b_slot : event_slot;
+      done_next       <= event_end || (b_take && !b_keeps);
+      done_next_index <= (b_take && !b_keeps) ? b_slot : event_slot;
       slot_done       <= done_next;
       slot_done_index <= done_next_index;
     end
@@ -603,6 +615,9 @@ module evb_compactor (
     end
     if (b_take && active && !event_end) begin
       $error("evb_compactor: event started before the last row of the one before");
+    end
+    if (b_valid && !b_sum && b_keeps != (kept_total != 7'd0)) begin
+      $error("evb_compactor: b_keeps differs from the kept total");
     end
     if (active && all_quiet && lane_quiet != '1) begin
       $error("evb_compactor: registered quiet differs from the lanes");
