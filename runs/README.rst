@@ -156,14 +156,32 @@ tree with propagated clocks; on the routed layout from the sign-off run. Runs 5 
      - 0 after 10 rounds and after the repair; sign-off routing, LVS and DRC pass
      - 51.2% routed
      - `run12_15_clean_route.rst`_
+   * - 16
+     - 8f71c3a on run 15's tree
+     - global route with repair on calibrated parasitics (gate failed)
+     - -2.220 calibrated, -1.156 after repair
+     - n/a
+     - -123.6 after repair
+     - n/a
+     - 0
+     - not routed
+     - n/a
+     - `run16_grt_repair_old_rtl.rst`_
+   * - 17
+     - 63e450c (row shares)
+     - global route with repair (stopped)
+     - +0.077 placed, -0.744 after the tree, -0.963 at global route
+     - +4.927 placed
+     - -83.7 after the tree (endpoints)
+     - n/a
+     - n/a
+     - not routed
+     - 46.4% placed
+     - `run17_compactor_rows.rst`_
 
 Run 3 was a flow bring-up run on files that were being edited at the time; it
 is not repeatable from a commit and has no record.
 
-Run 16 changes the compactor's RTL after the freeze to remove run 15's worst
-setup loop. Its record (`run17_compactor_rows.rst`_) gives the reason and the
-bench and synthesis figures, and the flow figures join the table once the
-layout has run.
 
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
@@ -173,4 +191,5 @@ layout has run.
 .. _run9_10_first_pass.rst: run9_10_first_pass.rst
 .. _run11_routable_placement.rst: run11_routable_placement.rst
 .. _run12_15_clean_route.rst: run12_15_clean_route.rst
+.. _run16_grt_repair_old_rtl.rst: run16_grt_repair_old_rtl.rst
 .. _run17_compactor_rows.rst: run17_compactor_rows.rst

@@ -174,3 +174,57 @@ register's clear on an event start removed, it fired in ``workload`` and
 ``latency`` (``registered quiet differs from the lanes``), and the bench
 failed. On the present RTL ``make bench`` passes 16 of 16, at 511.5 M
 clusters/s and 7 cycles of latency.
+
+Layout run 17
+-------------
+
+Run 17 took commit 63e450c from synthesis to global routing, with the repair
+at global routing and the outline fixed at freeze (55,041 cells, starting
+utilization 45.74% by the floorplan's count and 46.40% by the placement
+check; the compaction region starts at a fill of 0.68 against 0.61 in
+run 15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 15 (commit 8269456 RTL)
+     - run 17
+   * - placement with repair (ideal clocks)
+     - -0.333 ns
+     - +0.077 ns
+   * - after the tree, before its repair
+     - n/a
+     - -1.093 ns
+   * - after the tree and its repair
+     - -0.309 ns
+     - -0.744 ns
+   * - global route, calibrated, after repair_design
+     - -2.220 ns (run 16)
+     - -1.100 ns
+   * - global route, after repair_timing
+     - -1.156 ns (run 16)
+     - -0.963 ns (stopped after 2,270 iterations)
+
+The row loop is gone from the worst paths. What is left starts at the sums'
+registers on the gated ``b_sum_clk`` branch, which the tree clocks about
+1.2 ns after the free-running leaves, and runs through ``kept_total`` into
+the event start and its fan-out to the twelve lanes:
+
+.. code-block:: text
+
+   u_compactor/u_sum_gate.u_cell/GCLK (sg13g2_slgcp_1)                 3.127
+   u_compactor/b_total[0]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_2)             3.839
+   u_compactor/_22898_/Y (sg13g2_inv_8)                                5.665
+   u_compactor/fanout4826/X (sg13g2_buf_16)                            9.045
+   u_compactor/stage_head[71]$_DFFE_PN0P_/D                           10.065
+   u_compactor/all_quiet$_DFF_PN0_/CLK                                 9.804 (capture clock)
+                                                                      -0.839   slack (VIOLATED)
+
+Run 17 was stopped in the repair at global routing and not routed in detail.
+Commit 1b59019 keeps whether the event keeps any cluster in a flop on the
+free-running clock (``b_keeps``), written with the sums, so the start reads
+only free-running registers. An assertion holds ``b_keeps`` equal to the
+kept total's test while an event waits to start; it fired in ``reset_lone``
+and ``workload`` with the over-64 term removed, and the bench passes 16 of
+16 on the commit. Run 18 takes it through the flow.
