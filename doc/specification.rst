@@ -1593,7 +1593,7 @@ reset_rounds. It fails on the earlier RTL and passes on the present one. It
 reaches inside the design, so the sign-off bench leaves it out.
 
 The mutation check of sign-off meets both of its bars (``signoff run --only
-lock,design,bench,mutants``, commit 63e450c). Two mutants survive because
+lock,design,bench,mutants``, commit 1b59019). Two mutants survive because
 their effect never reaches the ports.
 
 .. list-table::
@@ -1622,12 +1622,12 @@ their effect never reaches the ports.
    * - 23
      - The aligner's next-entry state against B+1 is wrong for one cycle and
        is refreshed before any retire can read it.
-   * - 108
+   * - 107
      - The reset value of the link buffer's ``prefer`` flag is never seen,
        because every start passes a lane clear that sets it.
 
 Code coverage is measured by sign-off on the bench (``signoff run --only
-coverage``, commit 02fa6f4): 99.4% of lines and 99.0% of branches, against a
+coverage``, commit 1b59019): 99.4% of lines and 99.0% of branches, against a
 bar of 90%. What is not reached is two branches of the restart round that
 need a kick or a round to arrive in one particular state of the other side,
 the two ``default`` arms of the bridge's state machines, and the

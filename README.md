@@ -32,15 +32,15 @@ come from `signoff run` on its routed GDS with the configuration of this commit
 | `m_axis_tready` paths (R6) | within the 3.6 ns input budget | -0.006 ns slow, +1.888 ns fast, routed | run 15, runs/run15_timing |
 | clock leaves (R11) | at most 8 sinks, 6 in sequencer, descriptor, configuration and output | 2,469 leaves, none over its limit; no tree buffer drives more than 8 | run 15 |
 | routing | no overflow, no DRC | global route: no overflow, 6.06 m; detailed routing clean after 10 rounds, and again after the route repair; routing, antenna, LVS and the kit's main DRC decks pass in sign-off (extra decks not run) | run 15 |
-| sustained throughput | >= 480 M clusters/s | 511.5 M clusters/s (bench `workload`) | `make mutants` on commit 63e450c |
-| latency, last frame to first row | <= 10 core cycles | 7 cycles, the same for every event (bench `latency`) | `make mutants` on commit 63e450c |
+| sustained throughput | >= 480 M clusters/s | 511.5 M clusters/s (bench `workload`) | `make mutants` on commit 1b59019 |
+| latency, last frame to first row | <= 10 core cycles | 7 cycles, the same for every event (bench `latency`) | `make mutants` on commit 1b59019 |
 | outline | about 5:1, 44% starting utilization | core 4579.68 x 914.76 um (5.01:1), die 4598.88 x 929.88 um (4,276,406.5 um2), 44.00%; fixed at RTL freeze | run 9 |
 | utilization after routing | at most 70% | 51.17% | run 15, `scripts/check_floorplan.py --final` |
 | pins and floorplan | links south in lane order, stream north, clocks, resets and scan west | 201 items pass on the placed database, 104 on the final one | run 11, run 15 |
 | static IR drop | within 3% per rail | passes in sign-off (`ir`) | run 15 |
 | cells | planned 62,000 (locked limit) | 51,619 synthesized, and 4,130 buffers that the flow removes | run 9 |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches, in CI | `make coverage` on commit 02fa6f4 |
-| mutants | 85% of 30 and 70% of 20 caught | 96.7% (29 of 30) and 95% (19 of 20) | `make mutants` on commit 63e450c |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches, in CI | `make coverage` on commit 1b59019 |
+| mutants | 85% of 30 and 70% of 20 caught | 96.7% (29 of 30) and 95% (19 of 20) | `make mutants` on commit 1b59019 |
 | proofs | R3, R5 and the one-step pointers | 17 of 17 as expected, none open | `make proofs` on commit 23d3d5a |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, among them routing, antenna, LVS and the kit's main DRC decks; slack (setup), clocks (port skew) and electrical (slew, B_DOUT load) are open, each miss listed in signoff/pending. The five own checks pass | run 15, `make signoff` and `make signoff-run` |
 
@@ -68,7 +68,7 @@ Open (signoff/pending):
 - 16 slew misses on compactor nets, and SRAM B_DOUT loads up to 95.7 fF (at most 64).
 - core_clk port skew 0.81 ns at slow and 0.50 at typical (at most 0.5): the gated branches of the tree arrive late at some port registers.
 - The kit's extra DRC rule decks are not run (as at release for this size).
-- Two mutant survivors (23, 108) are not visible at the ports; doc/specification.rst gives the reason for each.
+- Two mutant survivors (23, 107) are not visible at the ports; doc/specification.rst gives the reason for each.
 - The ECO revisions on the routed database: scripts, equivalence and sign-off of `tarbes_evb_eco1` and `tarbes_evb_eco2`. Their patches are not yet run through mutants or coverage, and their timing is not checked.
 
 ## Sign-off
