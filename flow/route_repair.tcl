@@ -122,6 +122,35 @@ report_state setup
 repair_timing -hold -hold_margin 0.05
 report_state hold
 
+# BUFFERS AFTER WEAK DRIVERS
+# On a routed net the repair can only resize (RSZ-0075), and the kit has no
+# stronger nand4, nand3b or a22oi than size 1. Each gate on a path that still
+# fails and whose output slews more than 0.35 ns at slow gets a buffer beside
+# it, which takes the wire off the gate. The buffers come last, because the
+# wire's extracted parasitics stay with the gate's side of the split net until
+# the layout is extracted again, and the next pass repairs on that.
+set dbu [$block getDbUnitsPerMicron]
+set weak_nets [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.35} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[$net getSigType] ne "SIGNAL" || [dict exists $weak_nets [$net getName]]} continue
+        dict set weak_nets [$net getName] [$inst getLocation]
+    }
+}
+set weak 0
+dict for {name location} $weak_nets {
+    lassign $location x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $name -buffer_name weak_buffer_$weak \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr weak
+}
+puts "route_repair: $weak buffers after weak drivers"
+
 # LEGALIZATION OF CHANGED CELLS
 # Unchanged cells are locked, so only new and resized cells move.
 set changed {}
