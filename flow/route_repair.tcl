@@ -114,6 +114,40 @@ foreach inst [$block getInsts] {
     puts "route_repair: [[$load getInst] getName] moved from [$inst getName] to [$sibling getName]"
 }
 
+# A clock buffer whose children all lack room gives its farthest loads, eight
+# at most at a time, to a new buffer beside them, until it drives eight. Leaf
+# splits after the tree add children without looking at the parent.
+set clock_splits 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match clock_split_* [$inst getName]]} continue
+    while {[llength [loads_of $inst]] > 8} {
+        lassign [$inst getLocation] x0 y0
+        set ranked {}
+        foreach load [loads_of $inst] {
+            lassign [[$load getInst] getLocation] x y
+            lappend ranked [list [expr {abs($x - $x0) + abs($y - $y0)}] $load]
+        }
+        set count [llength $ranked]
+        set take [expr {min(8, $count - 7)}]
+        set group [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$take - 1}]]
+        set pins {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach item $group {
+            set load [lindex $item 1]
+            lappend pins [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            lassign [[$load getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clock_split_$clock_splits \
+            -location [list [expr {$sum_x / $take / $dbu}] [expr {$sum_y / $take / $dbu}]]
+        incr clock_splits
+    }
+}
+puts "route_repair: $clock_splits clock buffers added under buffers over the fanout limit"
+
 # ELECTRICAL AND TIMING REPAIR
 repair_design
 report_state electrical
