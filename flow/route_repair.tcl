@@ -148,6 +148,48 @@ foreach inst [$block getInsts] {
 }
 puts "route_repair: $clock_splits clock buffers added under buffers over the fanout limit"
 
+# REGISTERS ON BRANCH NETS
+# A register clocked straight from a branch of the tree, above the leaves,
+# arrives a leaf stage early and sees the branch's slew (212 ps at typical on
+# one chain end in run 18). It gets a leaf buffer of its own.
+set branch_leaves 0
+foreach net [$block getNets] {
+    set driver ""
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+            # dummy loads of the tree builder drive nothing
+            set output [$inst findITerm X]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                incr buffers
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} {
+            lappend registers $iterm
+        }
+    }
+    if {$driver eq "" || $buffers == 0 || [llength $registers] == 0} continue
+    if {![string match clkbuf_* [$driver getName]] || [string match *leaf* [$net getName]]} continue
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $registers {
+        lappend pins [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set count [llength $registers]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name clock_leaf_$branch_leaves \
+        -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+    puts "route_repair: $count registers on [$net getName] moved behind a leaf buffer of their own"
+    incr branch_leaves
+}
+
 # ELECTRICAL AND TIMING REPAIR
 repair_design
 report_state electrical
