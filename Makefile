@@ -267,3 +267,59 @@ ci:
 	done; done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ECO LAYOUTS
+# Each revision starts from the routed database of the level before it:
+# eco1 from the base, eco2 from eco1. The patched RTL is synthesized with the
+# flow's own settings in the revision's build folder, beside a synthesis of
+# the level before it, and flow/eco.tcl patches the start database from the
+# two netlists. The flow's final report and GDS steps then write the results.
+ECO_BASE ?= $(RESULTS)
+ECO_BASE_SCAN ?= $(BUILD)/scan/chains.tsv
+ECO_CORES = 0-3
+ECO_ORFS = taskset -c $(ECO_CORES) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=4 SKIP_REPORT_METRICS=1
+eco_home = $(CURDIR)/build/$(DESIGN)_$(1)
+eco_results = build/$(DESIGN)_$(1)/results/$(PLATFORM)/$(DESIGN)/$(2)
+
+eco1_start = $(ECO_BASE)
+eco1_scan = $(ECO_BASE_SCAN)
+eco1_previous_rtl = .
+eco2_start = $(call eco_results,eco1,eco1)
+eco2_scan = build/$(DESIGN)_eco1/scan/chains.tsv
+eco2_previous_rtl = build/eco1/tree
+
+# $(1) revision, $(2) variant, $(3) source folder whose design.json lists the RTL
+define eco_synth
+	cd $(3) && $(ECO_ORFS) WORK_HOME=$(call eco_home,$(1)) FLOW_VARIANT=$(2) \
+	    RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')" \
+	    do-yosys-canonicalize do-yosys
+	cp flow/constraints/tarbes_evb.sdc $(call eco_results,$(1),$(2))/1_2_yosys.sdc
+	$(ECO_ORFS) WORK_HOME=$(call eco_home,$(1)) FLOW_VARIANT=$(2) do-1_synth
+endef
+
+.PHONY: eco1 eco2 eco1-signoff eco2-signoff
+eco2: eco1
+eco1 eco2: eco%:
+	eco/apply.sh eco$* build/eco$*/tree
+	$(call eco_synth,eco$*,eco$*,build/eco$*/tree)
+	$(if $(filter eco1,eco$*),$(call eco_synth,eco1,reference,.))
+	ln -sf $(abspath $(eco$*_start))/6_final.odb $(call eco_results,eco$*,eco$*)/6_0_start.odb
+	cp $(eco$*_start)/6_final.sdc $(call eco_results,eco$*,eco$*)/6_0_start.sdc
+	ECO_REVISION=eco$* \
+	ECO_OLD_SYNTH=$(CURDIR)/$(if $(filter eco1,eco$*),$(call eco_results,eco1,reference),$(call eco_results,eco1,eco1))/1_synth.odb \
+	ECO_NEW_SYNTH=$(CURDIR)/$(call eco_results,eco$*,eco$*)/1_synth.odb \
+	ECO_CHANGED_MODULES="$$(for f in build/eco$*/tree/rtl/*.sv; do \
+	    cmp -s $$f $(eco$*_previous_rtl)/rtl/$$(basename $$f) || basename $$f .sv; done)" \
+	ECO_SCAN_IN=$(CURDIR)/$(eco$*_scan) ECO_SCAN_OUT=$(call eco_home,eco$*)/scan/chains.tsv \
+	    $(ECO_ORFS) WORK_HOME=$(call eco_home,eco$*) FLOW_VARIANT=eco$* \
+	    run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
+	grep -h '^eco: REPORT' build/$(DESIGN)_eco$*/logs/$(PLATFORM)/$(DESIGN)/eco$*/6_0_eco.log
+	cp $(call eco_results,eco$*,eco$*)/6_0_start.sdc $(call eco_results,eco$*,eco$*)/6_1_fill.sdc
+	cp $(call eco_results,eco$*,eco$*)/6_0_start.sdc $(call eco_results,eco$*,eco$*)/6_final.sdc
+	$(ECO_ORFS) WORK_HOME=$(call eco_home,eco$*) FLOW_VARIANT=eco$* do-6_report do-gds
+
+# Sign-off of a revision judges the patched copy's RTL and bench
+eco1-signoff eco2-signoff: eco%-signoff:
+	eco/apply.sh eco$* build/eco$*/tree
+	signoff run signoff/tarbes_evb_eco$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/tarbes_evb_eco$*
