@@ -323,12 +323,6 @@ proc changed_kind {old_net new_net inst {id reference_id}} {
     return same
 }
 
-if {[info exists ::env(ECO_DEBUG_NET)]} {
-    foreach net $::env(ECO_DEBUG_NET) {
-        puts "debug $net old [expr {[info exists drv_old($net)] ? $drv_old($net) : {none}}] new [expr {[info exists drv_new($net)] ? $drv_new($net) : {none}}]"
-        puts "debug $net ids [reference_id old $net] / [definition_id old $net] vs [definition_id new $net] values equal [expr {[net_value old $net] == [net_value new $net]}]"
-    }
-}
 # The start database's nets of one value that no buffer of that value drives
 proc copies_of {value} {
     set copies {}
