@@ -1033,36 +1033,54 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
 # FILL
-# Fill cells that no new cell covers come back by name and place, and the
-# remaining gaps get new fill.
+# The gaps are filled first, then every new fill cell that stands on a site
+# of an old one that no new cell covers gives way to the old one, which comes
+# back by name and place.
 set covered [dict create]
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} continue
     set box [$inst getBBox]
     dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
 }
-set restored 0
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set back {}
 foreach entry $fill {
     lassign $entry name master x y orient
+    set width [[$db findMaster $master] getWidth]
+    set hit 0
     if {[dict exists $covered $y]} {
-        set width [[$db findMaster $master] getWidth]
-        set hit 0
         foreach span [dict get $covered $y] {
             if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
                 set hit 1
                 break
             }
         }
-        if {$hit} continue
     }
+    if {$hit} continue
+    lappend back $entry
+    for {set site $x} {$site < $x + $width} {incr site $site_width} {
+        set taken($y,$site) 1
+    }
+}
+filler_placement $::env(FILL_CELLS)
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] || ![string match sg13g2_fill* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    for {set site [$box xMin]} {$site < [$box xMax]} {incr site $site_width} {
+        if {[info exists taken([$box yMin],$site)]} {
+            odb::dbInst_destroy $inst
+            break
+        }
+    }
+}
+foreach entry $back {
+    lassign $entry name master x y orient
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    incr restored
 }
-puts "eco: [expr {[llength $fill] - $restored}] fill cells covered, $restored kept"
-filler_placement $::env(FILL_CELLS)
+puts "eco: [expr {[llength $fill] - [llength $back]}] fill cells covered, [llength $back] kept"
 check_placement -verbose
 
 # CHANGES
