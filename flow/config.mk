@@ -56,7 +56,10 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-# Timing-driven mode is off, the setting with which scan insertion has served on this kit.
+# Timing-driven mode is off. With it the placer buffers nets as it goes, and
+# stopped first on the dont_touch clock gates (RSZ-3006) and, with those
+# released, on a reset driver and a link buffer's net (RSZ-2008, "wire step
+# options empty"), both on the netlist of run 15.
 export GPL_TIMING_DRIVEN = 0
 # Routability mode is off. In the compaction region, filled to 0.65, it inflated
 # the cells where the lanes' wires meet by 31% and packed the rest of the
@@ -117,11 +120,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/global_route_pre.tcl
 # a congested layout still reaches detailed routing and sign-off, where every
 # remaining short is listed. Run 11 routed globally with no overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The setup and hold repairs after global routing are left out. After run 11's
-# tree setup misses by 0.31 ns, and a repair at global routing takes longer
-# than the whole routing there; the last violations are left to the routed
-# database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup, slew and capacitance are repaired after global routing, the last
+# stage at which the repair can still buffer. Run 15 left that repair out and
+# lost 2.4 ns between the tree and the routed layout, where only resizing was
+# possible (RSZ-0075). The hook global_route_pre.tcl sets the parasitics
+# calibrated to extraction and the margins of this repair.
+export SKIP_INCREMENTAL_REPAIR = 0
 # Detailed routing stops after 12 rounds, and antenna repair after it (each
 # round of which routes again) is left out. Antennas are repaired after global
 # routing and again in the route repair. With run 15's layer adjustments the

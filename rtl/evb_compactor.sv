@@ -70,10 +70,20 @@ module evb_compactor (
   logic [6:0]       kept_total;
 
   logic             active;
+  logic [LANES-1:0] lane_quiet;        // no share left to take, none held before the last row
+  logic [LANES-1:0] quiet_next;        // lane_quiet of the next cycle, within the event
+  logic             all_quiet;         // every lane quiet, registered
 
+  // The next event may start in the cycle in which the last row of an event
+  // is written. When every lane has taken its last share and holds nothing
+  // for a row before the last, this cycle's write completes the event. An
+  // event with no kept cluster still waits for idle, because its done mark
+  // would meet the one of the event before. Each lane works out whether it
+  // will be quiet in the next cycle and the AND of all twelve is registered,
+  // so the event start fans out to the lanes from registers.
   assign cmd_ready = !a_valid;
   assign a_load = cmd_valid && cmd_ready;
-  assign b_take = b_valid && !b_sum && !active;
+  assign b_take = b_valid && !b_sum && (!active || (all_quiet && kept_total != 7'd0));
   assign a_take = a_valid && (!b_valid || b_take);
 
   // layer order of every lane pair
@@ -270,9 +280,10 @@ module evb_compactor (
   logic        half [LANES];
   logic        pending [LANES];
 
-  logic [3:0]  lane_mask [LANES];
-  logic [1:0]  rotate [LANES];
-  logic [14:0] bank [LANES][4];
+  logic [LANES-1:0] share_valid;
+  logic [LANES-1:0] share_hit;         // share written in this cycle
+  logic [3:0]  hit_mask [LANES];
+  logic [14:0] hit_data [LANES][4];
 
   assign row_needed = (row == last_row) ? row_needed_last : 4'b1111;
   assign row_complete = ((row_done | write_mask) & row_needed) == row_needed;
@@ -291,7 +302,7 @@ module evb_compactor (
     logic [2:0]  row_end;
     logic [2:0]  high;
     logic [2:0]  low;
-    logic        live;
+    logic        advance;
     logic        final_row;
     logic [2:0]  count;
     logic        finish;
@@ -299,6 +310,13 @@ module evb_compactor (
     logic [1:0]  pops;
     logic [7:0]  base_step;
     logic [3:0]  span_mask;
+    logic [14:0] span_data [4];
+    logic [14:0] bank [4];
+    logic [1:0]  rotate;
+    logic        share_open;
+    logic [3:0]  share_row;            // row of the registered share
+    logic [3:0]  share_mask;
+    logic [14:0] share_data [4];       // clusters in their row positions
     logic [7:0]  after_skip;
     logic [7:0]  frame_stop;
     logic [7:0]  start;
@@ -308,6 +326,7 @@ module evb_compactor (
     logic        event_clk;
     logic [7:0]  frame_end;            // lane address after the frame
     logic [5:0]  lane_last;            // event position of the last kept cluster
+    logic        ends_event;           // last kept cluster in the last row
     logic [29:0] entry [DEPTH];
 
     // Every word that arrives is staged, also the words of a frame tail that
@@ -350,16 +369,18 @@ module evb_compactor (
     for (genvar c = 0; c < 4; c++) begin : g_bank
       logic [1:0] pick;
       assign pick = base[k][2:1] + 2'(c < head_half);
-      assign bank[k][c] = entry[{pick, 1'(c / 2)}][15*(c % 2) +: 15];
+      assign bank[c] = entry[{pick, 1'(c / 2)}][15*(c % 2) +: 15];
     end
 
-    assign rotate[k] = head_half - low[1:0];
+    // clusters of this lane for the row of its next kept cluster
+    // The lane works out a share of the row ahead of the write and registers
+    // it, so only the row number reaches the lanes and a twelve-input OR
+    // comes back. A new share is taken only while the register is empty or
+    // being written, so a lane runs at most one share ahead of the row.
+    assign share_hit[k] = active && share_valid[k] && (share_row == row);
+    assign share_open   = !share_valid[k] || share_hit[k];
+    assign advance      = active && pending[k] && share_open;
 
-    // clusters of this lane in the current row
-    // The lane works out its share of the row from its own registers, as if
-    // its row were the current one. The row match, a cycle after the row
-    // changes, only enables the result.
-    assign live      = active && pending[k] && (next_pos[k][5:2] == row);
     assign final_row = next_pos[k][5:2] == lane_last[5:2];
     assign low       = {1'b0, next_pos[k][1:0]};
     assign row_end   = final_row ? {1'b0, lane_last[1:0]} + 3'd1 : 3'd4;
@@ -372,12 +393,42 @@ module evb_compactor (
     assign base_next  = base[k] + 8'd1;
     assign base_twice = {base[k][7:1] + 7'd1, base[k][0]};
     assign base_step  = finish ? frame_end : pops[1] ? base_twice : pops[0] ? base_next : base[k];
+    assign rotate     = head_half - low[1:0];
 
     always_comb begin
       for (int j = 0; j < 4; j++) begin
         span_mask[j] = (3'(j) >= low) && (3'(j) < high);
-        lane_mask[k][j] = live && span_mask[j];
+        span_data[j] = span_mask[j] ? bank[2'(2'(j) + rotate)] : 15'd0;
       end
+    end
+
+    // SHARE REGISTER
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        share_valid[k] <= 1'b0;
+      end else if (lane_clear) begin
+        share_valid[k] <= 1'b0;
+      end else if (share_open) begin
+        share_valid[k] <= advance && count != 3'd0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        share_row  <= '0;
+        share_mask <= '0;
+        share_data <= '{default: '0};
+      end else if (advance) begin
+        share_row  <= next_pos[k][5:2];
+        share_mask <= span_mask;
+        share_data <= span_data;
+      end
+    end
+
+    assign hit_mask[k] = share_hit[k] ? share_mask : 4'd0;
+    for (genvar j = 0; j < 4; j++) begin : g_hit
+      assign hit_data[k][j] = share_hit[k] ? share_data[j] : 15'd0;
     end
 
     // event start, after the words to skip, or after the whole frame when
@@ -405,10 +456,10 @@ module evb_compactor (
         pending[k]  <= keeps[k];
       end else begin
         tail[k] <= tail_next;
-        if (live) begin
+        if (advance) begin
           base[k] <= base_step;
         end
-        if (live && finish) begin
+        if (advance && finish) begin
           pending[k] <= 1'b0;
           // The read engine jumps over the unread part of the frame tail, so
           // the arrival pointer jumps with it.
@@ -416,7 +467,7 @@ module evb_compactor (
             tail[k] <= frame_end;
           end
         end
-        if (live && count != 3'd0) begin
+        if (advance && count != 3'd0) begin
           next_pos[k] <= next_pos[k] + {3'd0, count};
           half[k]     <= half_end[0];
         end
@@ -432,28 +483,45 @@ module evb_compactor (
 
     always_ff @(posedge event_clk or negedge rst_n) begin
       if (!rst_n) begin
-        frame_end <= '0;
-        lane_last <= '0;
+        frame_end  <= '0;
+        lane_last  <= '0;
+        ends_event <= 1'b0;
       end else begin
-        frame_end <= frame_stop;
-        lane_last <= last_pos[k];
+        frame_end  <= frame_stop;
+        lane_last  <= last_pos[k];
+        ends_event <= last_pos[k][5:2] == 4'((kept_total - 7'd1) >> 2);
       end
     end
 
+    assign lane_quiet[k] = !pending[k] && !(share_valid[k] && !ends_event);
+    assign quiet_next[k] = !(pending[k] && !(advance && finish))
+                           && !((share_open ? advance && count != 3'd0 : share_valid[k]) && !ends_event);
     assign stage_head[8*k +: 8] = base[k];
   end
 
-  // ROW CROSSBAR
+  // EVENT START
+  // An event start or a lane clear changes every lane, so the register is
+  // clear in the cycle after either.
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      all_quiet <= 1'b0;
+    end else begin
+      all_quiet <= !b_take && !lane_clear && quiet_next == '1;
+    end
+  end
+
+  // ROW WRITE FROM THE SHARES
 
   always_comb begin
     write_mask = '0;
     for (int j = 0; j < 4; j++) begin
       cluster[j] = '0;
-      for (int k = 0; k < LANES; k++) begin
-        write_mask[j] = write_mask[j] | lane_mask[k][j];
-        for (int c = 0; c < 4; c++) begin
-          cluster[j] = cluster[j] | ({15{lane_mask[k][j] && 2'(2'(j) + rotate[k]) == 2'(c)}} & bank[k][c]);
-        end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      write_mask = write_mask | hit_mask[k];
+      for (int j = 0; j < 4; j++) begin
+        cluster[j] = cluster[j] | hit_data[k][j];
       end
     end
   end
@@ -512,7 +580,7 @@ module evb_compactor (
         row_mask[16*j +: 16] <= {16{write_mask[j] || (row == last_row && !row_needed_last[j])}};
       end
       done_next       <= event_end || (b_take && kept_total == 7'd0);
-      done_next_index <= b_take ? b_slot : event_slot;
+      done_next_index <= (b_take && kept_total == 7'd0) ? b_slot : event_slot;
       slot_done       <= done_next;
       slot_done_index <= done_next_index;
     end
@@ -524,6 +592,22 @@ module evb_compactor (
                           fill_data[127], fill_data[111], fill_data[95], fill_data[79],
                           fill_data[63], fill_data[47], fill_data[31], fill_data[15]};
 
-  assign idle = !a_valid && !b_valid && !active && !done_next && !slot_done;
+  assign idle = !a_valid && !b_valid && !active && !done_next && !slot_done && share_valid == '0;
+
+`ifndef SYNTHESIS
+  // A lane makes shares only of its own kept clusters, so the last row
+  // write of an event empties every share register.
+  always_ff @(posedge clk) begin
+    if (b_take && (share_valid & ~share_hit) != '0) begin
+      $error("evb_compactor: share register still held at event start");
+    end
+    if (b_take && active && !event_end) begin
+      $error("evb_compactor: event started before the last row of the one before");
+    end
+    if (active && all_quiet && lane_quiet != '1) begin
+      $error("evb_compactor: registered quiet differs from the lanes");
+    end
+  end
+`endif
 
 endmodule
