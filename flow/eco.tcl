@@ -100,23 +100,42 @@ proc inputs_of {tag inst} {
 }
 
 # SIMULATION
-# Random words on the leaves give every net a value of 1024 bits. Equal values
-# serve only to find the start database's copy of a net of the synthesized
-# netlist, never to decide that logic is unchanged.
+# Random words on the leaves give every net a value of 1024 bits. Half of the
+# words lean towards 0 or 1, so that wide AND and OR terms also switch.
+# Equal values serve to find the start database's copy of a net of the
+# synthesized netlist, never to decide that logic is unchanged.
 set words 16
+set mask [expr {(1 << (64 * $words)) - 1}]
+proc random_word {} {
+    expr {(int(rand() * 4294967296) << 32) | int(rand() * 4294967296)}
+}
 proc leaf_value {key} {
     if {![info exists ::leaf($key)]} {
         set value 0
         for {set i 0} {$i < $::words} {incr i} {
-            set value [expr {($value << 64) | (int(rand() * 4294967296) << 32) | int(rand() * 4294967296)}]
+            switch [expr {$i % 8}] {
+                4 {set word [expr {[random_word] & [random_word]}]}
+                5 {set word [expr {[random_word] | [random_word]}]}
+                6 {set word [expr {[random_word] & [random_word] & [random_word]}]}
+                7 {set word [expr {[random_word] | [random_word] | [random_word]}]}
+                default {set word [random_word]}
+            }
+            set value [expr {($value << 64) | $word}]
         }
         set ::leaf($key) $value
     }
     return $::leaf($key)
 }
 
+# A value with fewer than 8 ones or zeros is too rare to name a net by
+proc rare {value} {
+    set ones [string length [string map {0 {}} [format %llb [expr {$value & $::mask}]]]]
+    expr {$ones < 8 || $ones > 64 * $::words - 8}
+}
+
 proc net_value {tag net} {
-    upvar #0 val_$tag val drv_$tag drv
+    set model [expr {[info exists ::model_of($tag)] ? $::model_of($tag) : $tag}]
+    upvar #0 val_$tag val drv_$model drv
     if {[info exists val($net)]} {
         return $val($net)
     }
@@ -126,62 +145,13 @@ proc net_value {tag net} {
         set value [leaf_value [lindex $drv($net) 1]]
     } else {
         lassign $drv($net) kind body inst
-        foreach {pin input} [inputs_of $tag $inst] {
+        foreach {pin input} [inputs_of $model $inst] {
             set v($pin) [net_value $tag $input]
         }
         set value [expr $body]
     }
     set val($net) $value
     return $value
-}
-
-# STRUCTURE
-# Two synthesized netlists are compared by structure. A net between units
-# keeps its RTL name and cuts its consumers' cones, so logic that reads a
-# changed named net stays unchanged itself once that net is driven anew.
-# Buffers are transparent.
-proc named {net} {
-    expr {![info exists ::uncut($net)] && [string first / $net] < 0 && ![regexp {^_\d+_$} $net] && [string first {$} $net] < 0 && ![regexp {^net\d+$} $net]}
-}
-
-proc intern {text} {
-    if {![info exists ::intern($text)]} {
-        set ::intern($text) [array size ::intern]
-    }
-    return $::intern($text)
-}
-
-proc reference_id {tag net} {
-    if {[named $net]} {
-        return N:$net
-    }
-    return [definition_id $tag $net]
-}
-
-proc definition_id {tag net} {
-    upvar #0 sid_$tag sid drv_$tag drv
-    if {[info exists sid($net)]} {
-        return $sid($net)
-    }
-    if {![info exists drv($net)]} {
-        set id undriven
-    } elseif {[lindex $drv($net) 0] eq "leaf"} {
-        set id L:[lindex $drv($net) 1]
-    } else {
-        lassign $drv($net) kind body inst
-        set inputs [inputs_of $tag $inst]
-        if {$body eq {$v(A)}} {
-            set id [reference_id $tag [dict get $inputs A]]
-        } else {
-            set text $body
-            foreach {pin input} [lsort -stride 2 -index 0 $inputs] {
-                append text " $pin=[reference_id $tag $input]"
-            }
-            set id [intern $text]
-        }
-    }
-    set sid($net) $id
-    return $id
 }
 
 # THE THREE NETLISTS
@@ -205,16 +175,11 @@ foreach net [array names drv_old] {
 }
 puts "eco: start and old netlist simulated"
 
-# CHANGED NAMED NETS AND REGISTER INPUTS
-# Synthesis does not repeat itself exactly, even in modules whose RTL is the
-# same, so a difference of structure alone is not a change. A named net or a
-# register input is changed when its cone differs in structure and either its
-# simulated value differs or its logic lies in a module whose RTL changed; in
-# the last case a proof decides, since a change there may show in too few
-# states for random values.
 foreach net [array names drv_new] {
     net_value new $net
 }
+
+# REGISTERS OF THE CHANGED MODULES
 set changed_modules $::env(ECO_CHANGED_MODULES)
 proc unit_module {inst} {
     set path [file dirname $inst]
@@ -310,182 +275,247 @@ if {$aliases} {
 }
 puts "eco: [array size ::alias] registers merged differently: [array get ::alias]"
 
-proc changed_kind {old_net new_net inst {id reference_id}} {
-    if {[$id new $new_net] eq [$id old $old_net]} {
-        return same
+# The first gate behind a net, through buffers
+proc gate_behind {tag net} {
+    upvar #0 drv_$tag drv cell_$tag cell
+    while {[info exists drv($net)] && [lindex $drv($net) 0] eq "gate" && [is_buffer $cell([lindex $drv($net) 2])]} {
+        set net [dict get [inputs_of $tag [lindex $drv($net) 2]] A]
     }
-    if {[net_value new $new_net] != [net_value old $old_net]} {
-        return changed
-    }
-    if {[unit_module $inst] in $::changed_modules} {
-        return unsure
-    }
-    return same
+    return $net
 }
 
-# The start database's nets of one value that no buffer of that value drives
+# Two nets driven by one function of inputs of equal values, such as a gate
+# and its clone
+proc same_gate {tag_a net_a tag_b net_b} {
+    set values {}
+    foreach tag [list $tag_a $tag_b] net [list $net_a $net_b] {
+        set net [gate_behind $tag $net]
+        if {![info exists ::drv_${tag}($net)] || [lindex [set ::drv_${tag}($net)] 0] ne "gate"} {
+            return 0
+        }
+        lassign [set ::drv_${tag}($net)] kind body inst
+        set inputs {}
+        foreach {pin input} [inputs_of $tag $inst] {
+            lappend inputs [net_value $tag $input]
+        }
+        lappend values [list $body [lsort $inputs]]
+    }
+    expr {[lindex $values 0] eq [lindex $values 1]}
+}
+
+# The start database's nets of one value that no buffer or inverter pair of
+# that value drives
 proc copies_of {value} {
     set copies {}
     foreach candidate $::start_by_value($value) {
         lassign $::drv_start($candidate) source body driver
         if {$source eq "gate" && [is_buffer $::cell_start($driver)]
             && [net_value start [dict get [inputs_of start $driver] A]] == $value} continue
+        if {$source eq "gate" && $body eq {~$v(A)}} {
+            set inner [dict get [inputs_of start $driver] A]
+            if {[info exists ::drv_start($inner)] && [lindex $::drv_start($inner) 1] eq {~$v(A)}
+                && [net_value start [dict get [inputs_of start [lindex $::drv_start($inner) 2]] A]] == $value} continue
+        }
         lappend copies $candidate
     }
     return $copies
 }
 
-# A changed named net whose old value many nets of the start database carry
-# (a constant, say) has no copy to drive anew. It stops cutting cones, and
-# the logic that reads it is compared again.
-while 1 {
-    set changed_named {}
-    set unsure {}
-    foreach net [array names drv_new] {
-        if {![named $net] || ![info exists drv_old($net)] || [lindex $drv_new($net) 0] ne "gate"} continue
-        set kind [changed_kind $net $net [lindex $drv_new($net) 2] definition_id]
-        if {$kind eq "changed"} {
-            lappend changed_named $net
-        } elseif {$kind eq "unsure"} {
-            lappend unsure [list named $net $net $net]
-        }
+# NEW REGISTERS
+# A register of the new netlist that the old one lacks, and that stands for
+# no merged register, is added.
+set new_registers {}
+foreach key [array names sink_new] {
+    if {[string match port:* $key]} continue
+    set inst [file dirname $key]
+    if {![info exists cell_old($inst)] && ![info exists ::alias($inst)] && $inst ni $new_registers} {
+        lappend new_registers $inst
     }
+}
+puts "eco: [llength $new_registers] new registers: [lsort $new_registers]"
 
-    set changed_sinks {}
-    set new_registers {}
-    foreach key [array names sink_new] {
-        set inst [expr {[string match port:* $key] ? "" : [file dirname $key]}]
-        if {$inst ne "" && ![info exists cell_old($inst)]} {
-            if {$inst ni $new_registers && ![info exists ::alias($inst)]} {
-                lappend new_registers $inst
-            }
-            continue
-        }
-        if {![info exists sink_old($key)]} {
-            error "eco: sink $key has no counterpart in the old netlist"
-        }
-        set kind [changed_kind $sink_old($key) $sink_new($key) [expr {$inst eq "" ? "port" : $inst}]]
-        if {$kind eq "changed"} {
-            lappend changed_sinks $key
-        } elseif {$kind eq "unsure"} {
-            lappend unsure [list sink $key $sink_old($key) $sink_new($key)]
+# Gates by the nets they read, in the start database and the new netlist
+proc index_readers {tag} {
+    upvar #0 cell_$tag cell drv_$tag drv readers_$tag readers outputs_$tag outputs
+    foreach key [array names cell *,inputs] {
+        set inst [string range $key 0 end-7]
+        if {[is_leaf_master $cell($inst)]} continue
+        foreach {pin input} $cell($key) {
+            lappend readers($input) $inst
         }
     }
-# PROOF OF THE UNSURE ONES
-# The old and new cones, cut at named nets and leaves, are written out as
-# Verilog and compared by Yosys, one output pair each.
-proc cut_name {key} {
-    if {![info exists ::cut($key)]} {
-        set ::cut($key) c[array size ::cut]
+    foreach {net driver} [array get drv] {
+        if {[lindex $driver 0] eq "gate"} {
+            lappend outputs([lindex $driver 2]) $net
+        }
     }
-    return $::cut($key)
+}
+index_readers start
+index_readers new
+
+proc fanout_of {tag nets} {
+    upvar #0 readers_$tag readers outputs_$tag outputs
+    set seen [dict create]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        set net [lindex $nets $i]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        if {![info exists readers($net)]} continue
+        foreach inst $readers($net) {
+            lappend nets {*}$outputs($inst)
+        }
+    }
+    return $seen
 }
 
-proc emit {tag net top} {
-    upvar #0 emitted_$tag emitted drv_$tag drv
-    if {!$top && [named $net]} {
-        return [cut_name N:$net]
+# NETS DRIVEN ANEW
+# With the new registers held at 0 the new netlist works as the old one did.
+# Forward from the new registers, the first nets whose value then equals a
+# net of the start database mark the change: those copies are driven anew
+# by the new logic, and their readers stay as they are.
+set model_of(n0) new
+foreach name $new_registers {
+    set val_n0([dict get $q_of_new $name]) 0
+}
+set roots [dict create]
+set queue [lmap name $new_registers {dict get $q_of_new $name}]
+set seen [dict create]
+for {set i 0} {$i < [llength $queue]} {incr i} {
+    set net [lindex $queue $i]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    if {[lindex $drv_new($net) 0] eq "gate"} {
+        set value [net_value n0 $net]
+        if {![rare $value] && [info exists start_by_value($value)]} {
+            set copies {}
+            foreach copy [copies_of $value] {
+                if {[lindex $drv_start($copy) 0] eq "gate"} {
+                    lappend copies $copy
+                }
+            }
+            if {[llength $copies]} {
+                dict set roots $net $copies
+                continue
+            }
+        }
     }
-    if {[info exists emitted($net)]} {
-        return $emitted($net)
+    if {[info exists readers_new($net)]} {
+        foreach inst $readers_new($net) {
+            lappend queue {*}$outputs_new($inst)
+        }
     }
-    if {![info exists drv($net)]} {
-        set wire 1'b0
-    } elseif {[lindex $drv($net) 0] eq "leaf"} {
-        set wire [cut_name L:[lindex $drv($net) 1]]
+}
+puts "eco: [dict size $roots] nets driven anew: [dict keys $roots]"
+
+# CHANGED REGISTER INPUTS
+# Each net driven anew takes a random value of its own in both netlists, so
+# that the start database's logic behind it is compared with the new one in
+# every state. Only register inputs and ports on which the start database
+# and the old netlist agree are compared (scan is not in the netlists).
+set model_of(s2) start
+set model_of(n2) new
+proc changed_sinks {} {
+    array unset ::val_s2
+    array unset ::val_n2
+    dict for {net copies} $::roots {
+        set value [leaf_value standing:$net]
+        set ::val_n2($net) $value
+        foreach copy $copies {
+            set ::val_s2($copy) $value
+        }
+    }
+    set changed {}
+    foreach key [array names ::sink_new] {
+        if {![string match port:* $key] && [file dirname $key] in $::new_registers} continue
+        if {![info exists ::sink_start($key)] || ![info exists ::sink_old($key)]} continue
+        if {[net_value start $::sink_start($key)] != [net_value old $::sink_old($key)]} continue
+        if {[net_value s2 $::sink_start($key)] != [net_value n2 $::sink_new($key)]} {
+            lappend changed $key
+        }
+    }
+    return $changed
+}
+
+# The start database's copies of a net of the new netlist before the change:
+# of its old value if the old netlist has a net of that RTL name, else of
+# its value with the new registers at 0
+proc rtl_name {net} {
+    set last [lindex [split $net /] end]
+    expr {[string first {$} $net] < 0 && ![regexp {^(_\d+_|net\d+)$} $last]}
+}
+proc counterpart {net} {
+    if {![info exists ::drv_new($net)] || [lindex $::drv_new($net) 0] ne "gate"} {
+        return {}
+    }
+    if {[rtl_name $net] && [info exists ::drv_old($net)]} {
+        set value [net_value old $net]
     } else {
-        lassign $drv($net) kind body inst
-        set map {}
-        foreach {pin input} [inputs_of $tag $inst] {
-            lappend map "\$v($pin)" [emit $tag $input 0]
-        }
-        set text [string map $map $body]
-        set text [expr {$text eq "1" ? "1'b1" : $text eq "0" ? "1'b0" : $text}]
-        set wire ${tag}_[array size emitted]
-        lappend ::lines($tag) "  wire $wire = $text;"
+        set value [net_value n0 $net]
     }
-    set emitted($net) $wire
-    return $wire
+    if {[rare $value] || ![info exists ::start_by_value($value)]} {
+        return {}
+    }
+    set copies {}
+    foreach copy [copies_of $value] {
+        if {[lindex $::drv_start($copy) 0] eq "gate" && [net_value s2 $copy] != [net_value n2 $net]} {
+            lappend copies $copy
+        }
+    }
+    return $copies
 }
 
-set proof_dir $::env(RESULTS_DIR)/eco_proof
-file mkdir $proof_dir
-set verdict [dict create]
-if {[llength $unsure]} {
-    set lines(old) {}
-    set lines(new) {}
-    set outputs {}
-    set index 0
-    foreach item $unsure {
-        lassign $item kind key old_net new_net
-        lappend lines(old) "  assign o$index = [emit old $old_net 1];"
-        lappend lines(new) "  assign o$index = [emit new $new_net 1];"
-        lappend outputs o$index
-        incr index
+proc affected {net} {
+    if {[net_value n2 $net] != [net_value n0 $net]} {
+        return 1
     }
-    set ports [concat [lsort [array names cut]] ]
-    set inputs {}
-    foreach key [array names cut] {
-        lappend inputs $cut($key)
-    }
-    set file [open $proof_dir/cones.v w]
-    foreach {module tag} {gold old gate new} {
-        puts $file "module $module (input [join $inputs {, input }], output [join $outputs {, output }]);"
-        puts $file [join $lines($tag) \n]
-        puts $file "endmodule"
-    }
-    close $file
-    exec yosys -q -p "read_verilog $proof_dir/cones.v; equiv_make gold gate equiv; hierarchy -top equiv; equiv_simple; tee -o $proof_dir/status.txt equiv_status" > $proof_dir/yosys.log 2>@1
-    set status [open $proof_dir/status.txt]
-    set unproven [dict create]
-    while {[gets $status line] >= 0} {
-        if {[regexp {Unproven .*\\(o\d+)_gold} $line -> output]} {
-            dict set unproven $output 1
-        }
-    }
-    close $status
-    set index 0
-    foreach item $unsure {
-        lassign $item kind key
-        puts "eco: unsure $kind $key: [expr {[dict exists $unproven o$index] ? {changed} : {same}}]"
-        if {[dict exists $unproven o$index]} {
-            if {$kind eq "named"} {
-                lappend changed_named $key
-            } else {
-                lappend changed_sinks $key
+    expr {[rtl_name $net] && [info exists ::drv_old($net)] && [net_value n2 $net] != [net_value old $net]}
+}
+
+# A register input that still differs moves the change towards it: of the
+# nets in its cone that have copies, the one shared by most such inputs is
+# driven anew as well. What is left gets new logic of its own.
+for {set round 0} {$round < 6} {incr round} {
+    set changed_sinks [changed_sinks]
+    puts "eco: round $round, [dict size $roots] nets driven anew, [llength $changed_sinks] register inputs differ"
+    if {![llength $changed_sinks]} break
+    set count [dict create]
+    foreach key $changed_sinks {
+        set seen [dict create]
+        set nets [list $sink_new($key)]
+        for {set i 0} {$i < [llength $nets]} {incr i} {
+            set net [lindex $nets $i]
+            if {[dict exists $seen $net] || [dict exists $roots $net]} continue
+            dict set seen $net 1
+            if {![info exists drv_new($net)] || [lindex $drv_new($net) 0] ne "gate"} continue
+            if {![affected $net]} continue
+            dict incr count $net
+            foreach {pin input} [inputs_of new [lindex $drv_new($net) 2]] {
+                lappend nets $input
             }
         }
-        incr index
     }
-    puts "eco: [llength $unsure] unsure items, [dict size $unproven] of them changed"
-}
-    set again 0
-    foreach name $changed_named {
-        set value [net_value old $name]
-        if {$value == 0 || $value == -1 || ![info exists start_by_value($value)]
-            || [llength [copies_of $value]] > 16} {
-            set ::uncut($name) 1
-            set again 1
-            puts "eco: $name has no single copy in the start database; its readers are compared instead"
+    set added_roots 0
+    foreach {net hits} [lsort -integer -decreasing -stride 2 -index 1 $count] {
+        if {$hits < 2} break
+        set copies [counterpart $net]
+        if {[info exists ::env(ECO_DEBUG)]} {
+            puts "eco: candidate $net hits $hits copies $copies rtl [rtl_name $net] rare [rare [net_value n0 $net]]"
+        }
+        if {[llength $copies]} {
+            dict set roots $net $copies
+            incr added_roots
+            puts "eco: $net driven anew for $hits register inputs"
+            break
         }
     }
-    if {!$again} break
-    array unset sid_old
-    array unset sid_new
-    array unset cut
-    array unset emitted_old
-    array unset emitted_new
-}
-puts "eco: [llength $changed_named] named nets changed: [lsort $changed_named]"
-
-foreach inst [array names cell_old] {
-    if {[string match sg13g2_dfrbp* $cell_old($inst)] && ![info exists cell_new($inst)]
-        && [lsearch -exact [array get ::alias] $inst] < 0} {
-        puts "eco: register $inst is merged away in the new netlist and stays as it is"
-    }
+    if {!$added_roots} break
 }
 puts "eco: [llength $changed_sinks] register inputs changed: [lsort $changed_sinks]"
-puts "eco: [llength $new_registers] new registers: [lsort $new_registers]"
+
+# Nothing behind a copy may feed the new logic: its function changes, and it
+# would close a loop.
+set forbidden [fanout_of start [concat {*}[dict values $roots]]]
+puts "eco: [dict size $forbidden] nets behind the nets driven anew"
 if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "compare"} {
     exit
 }
@@ -533,8 +563,6 @@ foreach inst [$block getInsts] {
 set count 0
 set added {}
 set lost_loads {}
-set redriven [dict create]
-set roots [dict create]
 
 proc new_name {path kind} {
     incr ::count
@@ -576,15 +604,18 @@ proc load_count {net} {
 }
 
 # Among the start database's nets of one value (a net and its buffered
-# copies), the one nearest to the new load with room under the fanout limit of 8
-proc pick_net {value near} {
+# copies), the one nearest to the new load with room under the fanout limit
+# of 8. Nets behind a net driven anew are left out, since their function
+# changes. A rare value must come from a clone of the new net's gate.
+proc pick_net {value near {name ""}} {
     if {![info exists ::start_by_value($value)]} {
         return ""
     }
     set best ""
-    foreach name $::start_by_value($value) {
-        if {[dict exists $::redriven $name]} continue
-        set net [$::block findNet $name]
+    foreach candidate $::start_by_value($value) {
+        if {[dict exists $::forbidden $candidate]} continue
+        if {$name ne "" && [rare $value] && ![same_gate new $name start $candidate]} continue
+        set net [$::block findNet $candidate]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
         set full [expr {[load_count $net] >= 8}]
         set place [driver_location $net]
@@ -599,14 +630,9 @@ proc pick_net {value near} {
     return [lindex $best 2]
 }
 
-# Old nets by structure, so that unchanged logic of the new netlist is found
-# in the start database through its copy in the old netlist
-foreach net [array names drv_old] {
-    set old_by_id([definition_id old $net]) $net
-}
-
-# The start database's net that carries net NAME of the new netlist.
-# Unchanged logic is taken from the database, the rest is copied gate by gate.
+# The start database's net that carries net NAME of the new netlist. A net
+# of equal value is taken as it is, one of opposite value through an
+# inverter, and the rest is copied gate by gate.
 proc build {name near} {
     if {[info exists ::built($name)]} {
         return $::built($name)
@@ -616,21 +642,25 @@ proc build {name near} {
         error "eco: new net $name has no driver"
     }
     set net ""
-    set reuse ""
     if {[lindex $drv($name) 0] eq "leaf"} {
         set key [lindex $drv($name) 1]
         if {[info exists ::new_flop_q($key)]} {
             set net $::new_flop_q($key)
         } else {
-            set reuse [leaf_value $key]
+            set net [pick_net [leaf_value $key] $near]
         }
-    } elseif {[named $name] && [info exists ::drv_old($name)] && ![dict exists $::roots $name]} {
-        set reuse [net_value old $name]
-    } elseif {![named $name] && [info exists ::old_by_id([definition_id new $name])]} {
-        set reuse [net_value old $::old_by_id([definition_id new $name])]
     }
-    if {$reuse ne ""} {
-        set net [pick_net $reuse $near]
+    if {$net eq ""} {
+        set net [pick_net [net_value new $name] $near $name]
+    }
+    if {$net eq "" && [lindex $drv($name) 0] eq "gate" && ![rare [net_value new $name]]} {
+        set source [pick_net [expr {~[net_value new $name]}] $near]
+        if {$source ne ""} {
+            set inst [add_cell sg13g2_inv_1 [new_name [file dirname [lindex $drv($name) 2]] cell]]
+            set net [odb::dbNet_create $::block [new_name [file dirname [lindex $drv($name) 2]] net]]
+            [$inst findITerm Y] connect $net
+            [$inst findITerm A] connect $source
+        }
     }
     if {$net eq ""} {
         set net [copy_gate $name $near]
@@ -677,33 +707,16 @@ foreach name $new_registers {
     set new_flop_q($name/Q) $q
 }
 
-# NAMED NETS DRIVEN ANEW
-# The start database's copies of the old net (the net itself, never its
-# buffered copies) lose their loads to the new logic. Every copy is marked
-# first, so that no new logic reads an old copy.
-foreach name $changed_named {
-    set value [net_value old $name]
-    if {![info exists start_by_value($value)]} {
-        error "eco: no net of the start database carries $name"
+# NETS DRIVEN ANEW
+dict for {name copies} $roots {
+    set target [build $name [driver_location [$block findNet [lindex $copies 0]]]]
+    foreach copy $copies {
+        move_loads [$block findNet $copy] $target
     }
-    foreach candidate [copies_of $value] {
-        if {[lindex $drv_start($candidate) 0] ne "gate"} {
-            error "eco: $name is carried by $candidate, which a leaf drives"
-        }
-        dict lappend roots $name $candidate
-        dict set redriven $candidate 1
-    }
-}
-foreach name $changed_named {
-    set first [$block findNet [lindex [dict get $roots $name] 0]]
-    set target [build $name [driver_location $first]]
-    foreach candidate [dict get $roots $name] {
-        move_loads [$block findNet $candidate] $target
-    }
-    puts "eco: $name driven anew in place of [llength [dict get $roots $name]] nets"
+    puts "eco: $name driven anew in place of [llength $copies] nets"
 }
 
-# CHANGED REGISTER INPUTS
+# REGISTER INPUTS
 foreach key $changed_sinks {
     if {[string match port:* $key]} {
         set bterm [$block findBTerm [string range $key 5 end]]
@@ -741,6 +754,7 @@ puts "eco: [llength $added] cells added"
 # Gates whose outputs no longer drive anything are removed, back through their
 # inputs. Leaves (registers, SRAMs) and cells without outputs stay.
 set removed {}
+set removed_boxes {}
 while {[llength $lost_loads]} {
     set net [$block findNet [lindex $lost_loads 0]]
     set lost_loads [lrange $lost_loads 1 end]
@@ -767,13 +781,47 @@ while {[llength $lost_loads]} {
         }
     }
     lappend removed [$driver getName]
-    odb::dbInst_destroy $driver
-    if {[llength [$net getITerms]] == 0} {
-        odb::dbNet_destroy $net
+    if {[$driver getPlacementStatus] ne "NONE"} {
+        set box [$driver getBBox]
+        lappend removed_boxes [list [$box yMin] [$box xMin] [$box xMax]]
     }
+    odb::dbInst_destroy $driver
+
+    # Antenna diodes of a net that goes go with it
+    foreach iterm [$net getITerms] {
+        set diode [$iterm getInst]
+        lappend removed [$diode getName]
+        set box [$diode getBBox]
+        lappend removed_boxes [list [$box yMin] [$box xMin] [$box xMax]]
+        odb::dbInst_destroy $diode
+    }
+    odb::dbNet_destroy $net
     lappend lost_loads {*}$inputs
 }
 puts "eco: [llength $removed] dead cells removed: $removed"
+# CHECK OF THE EDITS
+# The edited database is simulated once more on the same leaf values. Every
+# register input and port must now read as in the new netlist, where the
+# start database agreed with the old one.
+read_model patched $block
+set wrong {}
+foreach key [array names sink_new] {
+    if {![info exists sink_patched($key)]} continue
+    if {[info exists sink_start($key)] && [info exists sink_old($key)]
+        && [net_value start $sink_start($key)] != [net_value old $sink_old($key)]} continue
+    if {[net_value patched $sink_patched($key)] != [net_value new $sink_new($key)]} {
+        lappend wrong $key
+    }
+}
+if {[llength $wrong]} {
+    error "eco: [llength $wrong] register inputs differ from the new netlist after the edits: [lrange [lsort $wrong] 0 19]"
+}
+puts "eco: edited database simulated, every register input as in the new netlist"
+
+if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "edits"} {
+    puts "eco: REPORT cells added [llength $added] removed [llength $removed]"
+    exit
+}
 
 # FIRST PLACES
 # A new cell starts at the centre of the placed cells that it connects to,
@@ -1033,17 +1081,27 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
 # FILL
-# The gaps are filled first, then every new fill cell that stands on a site
-# of an old one that no new cell covers gives way to the old one, which comes
-# back by name and place.
+# Old fill cells that no new cell covers come back by name and place. The
+# free sites of the others, and those of the removed cells, get new fill.
 set covered [dict create]
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} continue
     set box [$inst getBBox]
     dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
 }
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set back {}
+proc covered_at {y x} {
+    if {[dict exists $::covered $y]} {
+        foreach span [dict get $::covered $y] {
+            if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+set gaps $removed_boxes
+set kept 0
 foreach entry $fill {
     lassign $entry name master x y orient
     set width [[$db findMaster $master] getWidth]
@@ -1056,31 +1114,53 @@ foreach entry $fill {
             }
         }
     }
-    if {$hit} continue
-    lappend back $entry
-    for {set site $x} {$site < $x + $width} {incr site $site_width} {
-        set taken($y,$site) 1
+    if {$hit} {
+        lappend gaps [list $y $x [expr {$x + $width}]]
+        continue
     }
-}
-filler_placement $::env(FILL_CELLS)
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] || ![string match sg13g2_fill* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    for {set site [$box xMin]} {$site < [$box xMax]} {incr site $site_width} {
-        if {[info exists taken([$box yMin],$site)]} {
-            odb::dbInst_destroy $inst
-            break
-        }
-    }
-}
-foreach entry $back {
-    lassign $entry name master x y orient
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    incr kept
 }
-puts "eco: [expr {[llength $fill] - [llength $back]}] fill cells covered, [llength $back] kept"
+
+foreach row [$block getRows] {
+    set row_orient([lindex [$row getOrigin] 1]) [$row getOrient]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fill_masters [lsort -decreasing -integer -index 0 [lmap name $::env(FILL_CELLS) {
+    set master [$db findMaster $name]
+    list [expr {[$master getWidth] / $site_width}] $master
+}]]
+set new_fill 0
+foreach gap $gaps {
+    lassign $gap y left right
+    set site $left
+    while {$site < $right} {
+        if {[covered_at $y $site]} {
+            incr site $site_width
+            continue
+        }
+        set free 0
+        while {$site + $free * $site_width < $right && ![covered_at $y [expr {$site + $free * $site_width}]]} {
+            incr free
+        }
+        foreach entry $fill_masters {
+            lassign $entry sites master
+            while {$free >= $sites} {
+                set inst [odb::dbInst_create $block $master [new_name . fill]]
+                $inst setOrient $row_orient($y)
+                $inst setLocation $site $y
+                $inst setPlacementStatus PLACED
+                incr new_fill
+                incr site [expr {$sites * $site_width}]
+                incr free -$sites
+            }
+        }
+    }
+}
+puts "eco: [expr {[llength $fill] - $kept}] fill cells covered, $kept kept, $new_fill new"
 check_placement -verbose
 
 # CHANGES
