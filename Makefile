@@ -319,9 +319,11 @@ define eco_synth
 	$(ECO_ORFS) WORK_HOME=$(call eco_home,$(1)) FLOW_VARIANT=$(2) do-1_synth
 endef
 
+# eco2 starts from eco1's routed database, which must be there already, so
+# that a second revision does not route the first one again.
 .PHONY: eco1 eco2 eco1-signoff eco2-signoff
-eco2: eco1
 eco1 eco2: eco%:
+	@test -f $(eco$*_start)/6_final.odb || { echo "no start database $(eco$*_start)/6_final.odb"; exit 1; }
 	eco/apply.sh eco$* build/eco$*/tree
 	$(call eco_synth,eco$*,eco$*,build/eco$*/tree)
 	$(if $(filter eco1,eco$*),$(call eco_synth,eco1,reference,.))
