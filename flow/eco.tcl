@@ -1101,6 +1101,7 @@ proc covered_at {y x} {
 }
 
 set gaps $removed_boxes
+set covered_fill {}
 set kept 0
 foreach entry $fill {
     lassign $entry name master x y orient
@@ -1116,6 +1117,7 @@ foreach entry $fill {
     }
     if {$hit} {
         lappend gaps [list $y $x [expr {$x + $width}]]
+        lappend covered_fill $name
         continue
     }
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -1176,11 +1178,30 @@ dict for {name entry} $start_cells {
         incr moved
     }
 }
+set named_new {}
 foreach inst [$block getInsts] {
     if {![dict exists $start_cells [$inst getName]] && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
         incr new_cells
+        if {![string match *${revision}_cell_* [$inst getName]]} {
+            lappend named_new [$inst getName]
+        }
     }
 }
 puts "eco: REPORT cells added $new_cells removed [llength $removed] moved $moved resized $resized"
+
+# FROZEN EXCEPTIONS
+# The revision's sign-off configuration includes this list: the new flops
+# and antenna diodes, the new gates and fill by their names, and the removed
+# gates and fill.
+set except [list {*}$named_new "*${revision}_cell_*" "${revision}_fill_*" {*}$removed {*}$covered_fill]
+set file [open $::env(RESULTS_DIR)/frozen_except.toml w]
+puts $file "# Written by flow/eco.tcl for $revision"
+puts $file "\[frozen\]"
+puts $file "except = \["
+foreach name $except {
+    puts $file "  '$name',"
+}
+puts $file "\]"
+close $file
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

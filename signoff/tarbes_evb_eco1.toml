@@ -1,4 +1,5 @@
-include = ["signoff/tarbes_evb.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/tarbes_evb.limits.toml", "signoff/power_sources.toml",
+           "build/tarbes_evb_eco1/results/ihp-sg13g2/tarbes_evb/eco1/frozen_except.toml"]
 design = "designs/tarbes_evb_eco1.json"
 patience = 4
 
@@ -10,14 +11,14 @@ synth = "build/tarbes_evb_eco1/results/ihp-sg13g2/tarbes_evb/eco1/1_2_yosys.v"
 odb = "build/tarbes_evb_eco1/results/ihp-sg13g2/tarbes_evb/eco1/6_final.odb"
 gds = "build/tarbes_evb_eco1/results/ihp-sg13g2/tarbes_evb/eco1/6_final.gds"
 
-# The revision is a patch of the level before it. New cells carry the
-# revision's name, the new flops keep their RTL names, and the patch removes
-# the gates that it leaves without loads.
+# The revision is a patch of the level before it. flow/eco.tcl writes the
+# frozen exceptions beside the database: the new flops under their RTL names,
+# the new gates and fill (named eco1_cell_* and eco1_fill_*), and the gates,
+# antenna diodes and fill cells that the patch removes.
 [frozen]
 start = "$start/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_config/early_complete*", "*/eco1_cell_*"]
-reason = "new flops of the revision join existing clock leaves; new and removed gates of the functional patch"
+reason = "The revision's new flops join existing clock leaves. The patch adds gates and removes those that it leaves without loads, with their antenna diodes. Fill makes room for the new cells and fills the sites of the removed ones."
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
