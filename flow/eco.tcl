@@ -1204,4 +1204,4 @@ foreach name $except {
 puts $file "\]"
 close $file
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
