@@ -195,33 +195,25 @@ proc unit_module {inst} {
 }
 
 # MERGED REGISTERS
-# Synthesis merges equal registers, not always the same ones. A register that
-# only one netlist has takes the leaf value of a register of both netlists
-# with the same next state, so that its readers compare equal.
+# Synthesis merges equal registers, not always the same ones. A register of
+# a synthesized netlist that the start database lacks takes the leaf value of
+# the start database's register with the same output net or, failing that,
+# the same next state, so that their readers compare equal.
 proc d_value {tag inst} {
-    upvar #0 cell_$tag cell
     set inputs [inputs_of $tag $inst]
     return [list [net_value $tag [dict get $inputs D]] [net_value $tag [dict get $inputs RESET_B]]]
 }
-set aliases 0
-proc registers_only_in {tag other} {
-    upvar #0 cell_$tag cell cell_$other other_cell
-    set only {}
-    set both [dict create]
+proc registers_of {tag} {
+    upvar #0 cell_$tag cell
+    set registers {}
     foreach inst [array names cell] {
-        if {[string match *,inputs $inst] || ![string match sg13g2_dfrbp* $cell($inst)]} continue
-        if {[info exists other_cell($inst)]} {
-            dict set both [d_value $tag $inst] $inst
-        } elseif {[unit_module $inst] ni $::changed_modules} {
-            lappend only $inst
+        if {![string match *,inputs $inst] && [string match sg13g2_*dfrbp* $cell($inst)]} {
+            lappend registers $inst
         }
     }
-    return [list $only $both]
+    return $registers
 }
-lassign [registers_only_in old new] old_only old_both
-lassign [registers_only_in new old] new_only new_both
-# A register that synthesis left without its RTL name is known by its output.
-foreach tag {old new} {
+foreach tag {start old new} {
     set q_of_$tag [dict create]
     foreach {net driver} [array get drv_$tag] {
         if {[lindex $driver 0] eq "leaf" && [string match */Q [lindex $driver 1]]} {
@@ -229,37 +221,30 @@ foreach tag {old new} {
         }
     }
 }
-set old_by_output [dict create]
-foreach inst $old_only {
-    dict set old_by_output [dict get $q_of_old $inst] $inst
-}
-foreach inst $new_only {
-    set next [d_value new $inst]
-    set output [dict get $q_of_new $inst]
-    if {[dict exists $old_by_output $output]} {
-        set ::leaf($inst/Q) [leaf_value [dict get $old_by_output $output]/Q]
-        set ::alias($inst) [dict get $old_by_output $output]
-        incr aliases
-        continue
+set start_by_next [dict create]
+set start_by_output [dict create]
+foreach inst [registers_of start] {
+    dict set start_by_next [d_value start $inst] $inst
+    if {[dict exists $q_of_start $inst]} {
+        dict set start_by_output [dict get $q_of_start $inst] $inst
     }
-    foreach table [list $new_both] {
-        if {[dict exists $table $next]} {
-            set ::leaf($inst/Q) [leaf_value [dict get $table $next]/Q]
-            set ::alias($inst) [dict get $table $next]
-            incr aliases
-            break
+}
+foreach tag {old new} {
+    foreach inst [registers_of $tag] {
+        if {[info exists cell_start($inst)] || [unit_module $inst] in $changed_modules} continue
+        set output [expr {[dict exists [set q_of_$tag] $inst] ? [dict get [set q_of_$tag] $inst] : ""}]
+        if {[dict exists $start_by_output $output]} {
+            set twin [dict get $start_by_output $output]
+        } elseif {[dict exists $start_by_next [d_value $tag $inst]]} {
+            set twin [dict get $start_by_next [d_value $tag $inst]]
+        } else {
+            continue
         }
+        set ::leaf($inst/Q) [leaf_value $twin/Q]
+        set ::alias($inst) $twin
     }
 }
-foreach inst $old_only {
-    set next [d_value old $inst]
-    if {[dict exists $old_both $next]} {
-        set ::leaf($inst/Q) [leaf_value [dict get $old_both $next]/Q]
-        set ::alias($inst) [dict get $old_both $next]
-        incr aliases
-    }
-}
-if {$aliases} {
+if {[array size ::alias]} {
     array unset val_start
     array unset val_old
     array unset val_new
@@ -328,7 +313,8 @@ set new_registers {}
 foreach key [array names sink_new] {
     if {[string match port:* $key]} continue
     set inst [file dirname $key]
-    if {![info exists cell_old($inst)] && ![info exists ::alias($inst)] && $inst ni $new_registers} {
+    if {![info exists cell_old($inst)] && ![info exists cell_start($inst)] && ![info exists ::alias($inst)]
+        && $inst ni $new_registers} {
         lappend new_registers $inst
     }
 }
@@ -462,6 +448,35 @@ proc counterpart {net} {
         }
     }
     return $copies
+}
+
+# A net driven anew whose start copies feed register inputs that then differ
+# was no copy of the old logic, only of its value. The worst of them is left
+# out until no register input behind one differs.
+foreach key [array names sink_start] {
+    lappend sinks_by_net($sink_start($key)) $key
+}
+while 1 {
+    set changed [changed_sinks]
+    if {![llength $changed]} break
+    set worst ""
+    set worst_count 0
+    dict for {net copies} $roots {
+        set behind [fanout_of start $copies]
+        set hits 0
+        foreach key $changed {
+            if {[dict exists $behind $sink_start($key)]} {
+                incr hits
+            }
+        }
+        if {$hits > $worst_count} {
+            set worst $net
+            set worst_count $hits
+        }
+    }
+    if {$worst eq ""} break
+    dict unset roots $worst
+    puts "eco: $worst left out, $worst_count register inputs behind it differed"
 }
 
 proc affected {net} {
@@ -648,6 +663,9 @@ proc build {name near} {
             set net $::new_flop_q($key)
         } else {
             set net [pick_net [leaf_value $key] $near]
+            if {$net eq ""} {
+                error "eco: no net of the start database carries $key"
+            }
         }
     }
     if {$net eq ""} {
@@ -708,8 +726,10 @@ foreach name $new_registers {
 }
 
 # NETS DRIVEN ANEW
+set targets {}
 dict for {name copies} $roots {
     set target [build $name [driver_location [$block findNet [lindex $copies 0]]]]
+    lappend targets [$target getName]
     foreach copy $copies {
         move_loads [$block findNet $copy] $target
     }
@@ -755,70 +775,214 @@ puts "eco: [llength $added] cells added"
 # inputs. Leaves (registers, SRAMs) and cells without outputs stay.
 set removed {}
 set removed_boxes {}
-while {[llength $lost_loads]} {
-    set net [$block findNet [lindex $lost_loads 0]]
-    set lost_loads [lrange $lost_loads 1 end]
-    if {$net eq "NULL"} continue
-    if {[load_count $net] > 0 || [llength [$net getBTerms]] > 0} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+proc remove_dead {} {
+    while {[llength $::lost_loads]} {
+        set net [$::block findNet [lindex $::lost_loads 0]]
+        set ::lost_loads [lrange $::lost_loads 1 end]
+        if {$net eq "NULL"} continue
+        if {[load_count $net] > 0 || [llength [$net getBTerms]] > 0} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
         }
-    }
-    if {$driver eq "" || [is_leaf_master [[$driver getMaster] getName]]} continue
-    set busy 0
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net && [load_count [$iterm getNet]] > 0} {
-            set busy 1
+        if {$driver eq "" || [is_leaf_master [[$driver getMaster] getName]]} continue
+        set busy 0
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net && [load_count [$iterm getNet]] > 0} {
+                set busy 1
+            }
         }
-    }
-    if {$busy} continue
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-            lappend inputs [[$iterm getNet] getName]
+        if {$busy} continue
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                lappend inputs [[$iterm getNet] getName]
+            }
         }
-    }
-    lappend removed [$driver getName]
-    if {[$driver getPlacementStatus] ne "NONE"} {
-        set box [$driver getBBox]
-        lappend removed_boxes [list [$box yMin] [$box xMin] [$box xMax]]
-    }
-    odb::dbInst_destroy $driver
+        if {[lsearch -exact $::added $driver] >= 0} {
+            set ::added [lsearch -all -inline -not -exact $::added $driver]
+        } else {
+            lappend ::removed [$driver getName]
+            if {[$driver getPlacementStatus] ne "NONE"} {
+                set box [$driver getBBox]
+                lappend ::removed_boxes [list [$box yMin] [$box xMin] [$box xMax]]
+            }
+        }
+        odb::dbInst_destroy $driver
 
-    # Antenna diodes of a net that goes go with it
-    foreach iterm [$net getITerms] {
-        set diode [$iterm getInst]
-        lappend removed [$diode getName]
-        set box [$diode getBBox]
-        lappend removed_boxes [list [$box yMin] [$box xMin] [$box xMax]]
-        odb::dbInst_destroy $diode
+        # Antenna diodes of a net that goes go with it
+        foreach iterm [$net getITerms] {
+            set diode [$iterm getInst]
+            lappend ::removed [$diode getName]
+            set box [$diode getBBox]
+            lappend ::removed_boxes [list [$box yMin] [$box xMin] [$box xMax]]
+            odb::dbInst_destroy $diode
+        }
+        odb::dbNet_destroy $net
+        lappend ::lost_loads {*}$inputs
     }
-    odb::dbNet_destroy $net
-    lappend lost_loads {*}$inputs
 }
+remove_dead
 puts "eco: [llength $removed] dead cells removed: $removed"
+
 # CHECK OF THE EDITS
-# The edited database is simulated once more on the same leaf values. Every
-# register input and port must now read as in the new netlist, where the
-# start database agreed with the old one.
-read_model patched $block
-set wrong {}
-foreach key [array names sink_new] {
-    if {![info exists sink_patched($key)]} continue
-    if {[info exists sink_start($key)] && [info exists sink_old($key)]
-        && [net_value start $sink_start($key)] != [net_value old $sink_old($key)]} continue
-    if {[net_value patched $sink_patched($key)] != [net_value new $sink_new($key)]} {
-        lappend wrong $key
+# The edited database is simulated once more on the same leaf values, and
+# every register input and port behind an edit is then proved equal to the
+# new netlist's by Yosys, on cones cut at registers, ports and macro pins.
+# Only register inputs and ports on which the start database and the old
+# netlist agree are compared. One that the proof finds different is driven
+# by new logic of its own, and the proof is repeated.
+proc leaf_name {key} {
+    set inst [file dirname $key]
+    if {[info exists ::alias($inst)]} {
+        set key $::alias($inst)/[file tail $key]
     }
+    if {![info exists ::cut($key)]} {
+        set ::cut($key) leaf[array size ::cut]
+    }
+    return $::cut($key)
 }
-if {[llength $wrong]} {
-    error "eco: [llength $wrong] register inputs differ from the new netlist after the edits: [lrange [lsort $wrong] 0 19]"
+
+proc emit {tag net} {
+    upvar #0 emitted_$tag emitted drv_$tag drv
+    if {[info exists emitted($net)]} {
+        return $emitted($net)
+    }
+    if {![info exists drv($net)]} {
+        set wire 1'b0
+    } elseif {[lindex $drv($net) 0] eq "leaf"} {
+        set wire [leaf_name [lindex $drv($net) 1]]
+    } else {
+        lassign $drv($net) kind body inst
+        set map {}
+        foreach {pin input} [inputs_of $tag $inst] {
+            lappend map "\$v($pin)" [emit $tag $input]
+        }
+        set text [string map $map $body]
+        set text [expr {$text eq "1" ? "1'b1" : $text eq "0" ? "1'b0" : $text}]
+        set wire ${tag}_[array size emitted]
+        lappend ::lines($tag) "  wire $wire = $text;"
+    }
+    set emitted($net) $wire
+    return $wire
 }
-puts "eco: edited database simulated, every register input as in the new netlist"
+
+proc compared {key} {
+    if {![info exists ::sink_patched($key)]} {
+        return 0
+    }
+    if {[info exists ::sink_start($key)] && [info exists ::sink_old($key)]
+        && [net_value start $::sink_start($key)] != [net_value old $::sink_old($key)]} {
+        return 0
+    }
+    return 1
+}
+
+set proof_dir $::env(RESULTS_DIR)/eco_proof
+file mkdir $proof_dir
+proc prove {keys} {
+    array unset ::cut
+    array unset ::emitted_patched
+    array unset ::emitted_new
+    set ::lines(patched) {}
+    set ::lines(new) {}
+    set outputs {}
+    set index 0
+    foreach key $keys {
+        lappend ::lines(patched) "  assign o$index = [emit patched $::sink_patched($key)];"
+        lappend ::lines(new) "  assign o$index = [emit new $::sink_new($key)];"
+        lappend outputs o$index
+        incr index
+    }
+    set inputs [lmap key [array names ::cut] {set ::cut($key)}]
+    set file [open $::proof_dir/cones.v w]
+    foreach {module tag} {gold new gate patched} {
+        puts $file "module $module (input [join $inputs {, input }], output [join $outputs {, output }]);"
+        puts $file [join $::lines($tag) \n]
+        puts $file "endmodule"
+    }
+    close $file
+    exec yosys -q -p "read_verilog $::proof_dir/cones.v; equiv_make gold gate equiv; hierarchy -top equiv; equiv_simple; tee -o $::proof_dir/status.txt equiv_status" > $::proof_dir/yosys.log 2>@1
+    set status [open $::proof_dir/status.txt]
+    set different {}
+    while {[gets $status line] >= 0} {
+        if {[regexp {Unproven .*\\o(\d+)_gold} $line -> output]} {
+            lappend different [lindex $keys $output]
+        }
+    }
+    close $status
+    return [lsort -unique $different]
+}
+
+for {set round 0} 1 {incr round} {
+    foreach name {drv_patched sink_patched cell_patched val_patched readers_patched outputs_patched} {
+        array unset $name
+    }
+    read_model patched $block
+    index_readers patched
+    set wrong {}
+    foreach key [array names sink_new] {
+        if {[compared $key] && [net_value patched $sink_patched($key)] != [net_value new $sink_new($key)]} {
+            lappend wrong $key
+        }
+    }
+    if {[llength $wrong]} {
+        error "eco: [llength $wrong] register inputs differ from the new netlist after the edits: [lrange [lsort $wrong] 0 19]"
+    }
+    set touched {}
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend touched [[$iterm getNet] getName]
+            }
+        }
+    }
+    lappend touched {*}$targets
+    set behind [fanout_of patched $touched]
+    set keys {}
+    foreach key [array names sink_new] {
+        if {![compared $key]} continue
+        if {[dict exists $behind $sink_patched($key)] || [file dirname $key] in $new_registers || $key in $changed_sinks} {
+            lappend keys $key
+        }
+    }
+    set different [prove $keys]
+    puts "eco: proof round $round: [llength $keys] register inputs behind the edits, [llength $different] different: $different"
+    if {![llength $different]} break
+    if {$round == 2} {
+        error "eco: register inputs still differ from the new netlist after the proof rounds: $different"
+    }
+    foreach key $different {
+        set name $sink_new($key)
+        unset -nocomplain ::built($name)
+        if {[string match port:* $key]} {
+            set pin [$block findBTerm [string range $key 5 end]]
+            set place ""
+        } else {
+            set inst [$block findInst [file dirname $key]]
+            set pin [$inst findITerm [file tail $key]]
+            set place [location $inst]
+        }
+        set old [$pin getNet]
+        set target [expr {[lindex $drv_new($name) 0] eq "gate" ? [copy_gate $name $place] : [build $name $place]}]
+        $pin disconnect
+        $pin connect $target
+        lappend lost_loads [$old getName]
+        lappend targets [$target getName]
+    }
+    remove_dead
+}
+puts "eco: edited database simulated and proved, every register input behind the edits as in the new netlist"
+puts "eco: [llength $removed] dead cells removed"
 
 if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "edits"} {
+    set kinds [dict create]
+    foreach inst $added {
+        dict incr kinds [file dirname [$inst getName]]:[[$inst getMaster] getName]
+    }
+    puts "eco: added by unit and master: [lsort -stride 2 -index 1 -integer -decreasing $kinds]"
     puts "eco: REPORT cells added [llength $added] removed [llength $removed]"
     exit
 }
@@ -1101,7 +1265,6 @@ proc covered_at {y x} {
 }
 
 set gaps $removed_boxes
-set covered_fill {}
 set kept 0
 foreach entry $fill {
     lassign $entry name master x y orient
@@ -1117,7 +1280,6 @@ foreach entry $fill {
     }
     if {$hit} {
         lappend gaps [list $y $x [expr {$x + $width}]]
-        lappend covered_fill $name
         continue
     }
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -1178,22 +1340,17 @@ dict for {name entry} $start_cells {
         incr moved
     }
 }
-set named_new {}
 foreach inst [$block getInsts] {
     if {![dict exists $start_cells [$inst getName]] && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
         incr new_cells
-        if {![string match *${revision}_cell_* [$inst getName]]} {
-            lappend named_new [$inst getName]
-        }
     }
 }
 puts "eco: REPORT cells added $new_cells removed [llength $removed] moved $moved resized $resized"
 
 # FROZEN EXCEPTIONS
-# The revision's sign-off configuration includes this list: the new flops
-# and antenna diodes, the new gates and fill by their names, and the removed
-# gates and fill.
-set except [list {*}$named_new "*${revision}_cell_*" "${revision}_fill_*" {*}$removed {*}$covered_fill]
+# The revision's sign-off configuration includes this list: the new flops,
+# which are new clock tree sinks, and the removed cells.
+set except [list {*}$new_registers {*}$removed]
 set file [open $::env(RESULTS_DIR)/frozen_except.toml w]
 puts $file "# Written by flow/eco.tcl for $revision"
 puts $file "\[frozen\]"

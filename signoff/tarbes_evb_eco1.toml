@@ -12,13 +12,13 @@ odb = "build/tarbes_evb_eco1/results/ihp-sg13g2/tarbes_evb/eco1/6_final.odb"
 gds = "build/tarbes_evb_eco1/results/ihp-sg13g2/tarbes_evb/eco1/6_final.gds"
 
 # The revision is a patch of the level before it. flow/eco.tcl writes the
-# frozen exceptions beside the database: the new flops under their RTL names,
-# the new gates and fill (named eco1_cell_* and eco1_fill_*), and the gates,
-# antenna diodes and fill cells that the patch removes.
+# frozen exceptions beside the database: the new flops, which are new clock
+# tree sinks, and the cells that the patch removes. Added cells and fill are
+# no change to the kept kinds.
 [frozen]
 start = "$start/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "The revision's new flops join existing clock leaves. The patch adds gates and removes those that it leaves without loads, with their antenna diodes. Fill makes room for the new cells and fills the sites of the removed ones."
+reason = "The revision's new flops join existing clock leaves. The patch removes the gates that it leaves without loads, with their antenna diodes."
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
