@@ -513,9 +513,6 @@ for {set round 0} {$round < 6} {incr round} {
     foreach {net hits} [lsort -integer -decreasing -stride 2 -index 1 $count] {
         if {$hits < 2} break
         set copies [counterpart $net]
-        if {[info exists ::env(ECO_DEBUG)]} {
-            puts "eco: candidate $net hits $hits copies $copies rtl [rtl_name $net] rare [rare [net_value n0 $net]]"
-        }
         if {[llength $copies]} {
             dict set roots $net $copies
             incr added_roots
@@ -726,13 +723,100 @@ foreach name $new_registers {
 }
 
 # NETS DRIVEN ANEW
+# Where the new net only adds ones to the old one (or only takes ones away),
+# and a net of the new netlist's cone gives exactly that difference, the old
+# net is kept and ORed (ANDed) with it: a few gates in place of the new cone.
+proc needed {name} {
+    set found [dict create]
+    set nets [list $name]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        set net [lindex $nets $i]
+        if {[dict exists $found $net] || [info exists ::built($net)]} continue
+        if {![info exists ::drv_new($net)] || [lindex $::drv_new($net) 0] ne "gate"} continue
+        set value [net_value new $net]
+        if {[pick_net $value "" $net] ne "" || (![rare $value] && [pick_net [expr {~$value}] ""] ne "")} continue
+        dict set found $net 1
+        foreach {pin input} [inputs_of new [lindex $::drv_new($net) 2]] {
+            lappend nets $input
+        }
+    }
+    return [dict size $found]
+}
+
+proc difference {name copy} {
+    set new [expr {[net_value new $name] & $::mask}]
+    set old [expr {[net_value start $copy] & $::mask}]
+    if {($old & ~$new & $::mask) == 0} {
+        set kind or
+        set must [expr {$new & ~$old & $::mask}]
+        set may $new
+    } elseif {($new & ~$old & $::mask) == 0} {
+        set kind and
+        set must $new
+        set may [expr {$new | (~$old & $::mask)}]
+    } else {
+        return ""
+    }
+    set best ""
+    set best_cost [needed $name]
+    set seen [dict create]
+    set nets [list $name]
+    for {set i 0} {$i < [llength $nets] && $i < 5000} {incr i} {
+        set net [lindex $nets $i]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        if {![info exists ::drv_new($net)] || [lindex $::drv_new($net) 0] ne "gate"} continue
+        set value [expr {[net_value new $net] & $::mask}]
+        if {$i > 0 && ($value & $must) == $must && ($value & ~$may & $::mask) == 0} {
+            set cost [expr {[needed $net] + 1}]
+            if {$cost < $best_cost} {
+                set best [list $kind $net]
+                set best_cost $cost
+            }
+        }
+        foreach {pin input} [inputs_of new [lindex $::drv_new($net) 2]] {
+            lappend nets $input
+        }
+    }
+    return $best
+}
+
 set targets {}
 dict for {name copies} $roots {
-    set target [build $name [driver_location [$block findNet [lindex $copies 0]]]]
-    lappend targets [$target getName]
-    foreach copy $copies {
-        move_loads [$block findNet $copy] $target
+    set first [lindex $copies 0]
+    set others {}
+    dict for {other other_copies} $roots {
+        if {$other ne $name} {
+            lappend others {*}$other_copies
+        }
     }
+    set change ""
+    if {![dict exists [fanout_of start $others] $first]} {
+        set change [difference $name $first]
+    }
+    if {$change ne ""} {
+        lassign $change kind part
+        set near [driver_location [$block findNet $first]]
+        set part_net [build $part $near]
+        set path [file dirname [lindex $drv_new($name) 2]]
+        set target [odb::dbNet_create $block [new_name $path net]]
+        foreach copy $copies {
+            move_loads [$block findNet $copy] $target
+        }
+        set inst [add_cell sg13g2_${kind}2_1 [new_name $path cell]]
+        [$inst findITerm A] connect [$block findNet $first]
+        [$inst findITerm B] connect $part_net
+        [$inst findITerm X] connect $target
+        set ::built($name) $target
+        set lost_loads [lsearch -all -inline -not -exact $lost_loads $first]
+        puts "eco: $name is the old net [string toupper $kind] $part"
+    } else {
+        set target [build $name [driver_location [$block findNet $first]]]
+        foreach copy $copies {
+            move_loads [$block findNet $copy] $target
+        }
+    }
+    lappend targets [$target getName]
     puts "eco: $name driven anew in place of [llength $copies] nets"
 }
 
@@ -752,6 +836,25 @@ foreach key $changed_sinks {
     set inst [$block findInst [file dirname $key]]
     set iterm [$inst findITerm [file tail $key]]
     set old [$iterm getNet]
+    set change ""
+    if {![dict exists $forbidden [$old getName]] && [info exists drv_start([$old getName])]
+        && [lindex $drv_start([$old getName]) 0] eq "gate"} {
+        set change [difference $sink_new($key) [$old getName]]
+    }
+    if {$change ne ""} {
+        lassign $change kind part
+        set part_net [build $part [location $inst]]
+        set path [file dirname [file dirname $key]]
+        set target [odb::dbNet_create $block [new_name $path net]]
+        set gate [add_cell sg13g2_${kind}2_1 [new_name $path cell]]
+        [$gate findITerm A] connect $old
+        [$gate findITerm B] connect $part_net
+        [$gate findITerm X] connect $target
+        $iterm disconnect
+        $iterm connect $target
+        puts "eco: $key reads the old net [string toupper $kind] $part"
+        continue
+    }
     set target [build $sink_new($key) [location $inst]]
     if {$old ne $target} {
         $iterm disconnect
@@ -824,8 +927,180 @@ proc remove_dead {} {
         lappend ::lost_loads {*}$inputs
     }
 }
+
+# NEW LOGIC MAPPED AGAIN
+set proof_dir $::env(RESULTS_DIR)/eco_proof
+file mkdir $proof_dir
+
+# The new gates are copies from the new netlist, where they were mapped
+# together with logic that the database already has. Written out as one
+# block, with the start database's nets that they read as inputs, they are
+# mapped again by Yosys and ABC, and the result replaces them when it has
+# fewer cells.
+proc remap_patch {} {
+    set gates {}
+    set members [dict create]
+    foreach inst $::added {
+        if {![is_leaf_master [[$inst getMaster] getName]]} {
+            lappend gates $inst
+            dict set members [$inst getName] 1
+        }
+    }
+    if {[llength $gates] < 2} return
+    set port [dict create]
+    set inputs {}
+    set outputs {}
+    set lines {}
+    foreach inst $gates {
+        set master [[$inst getMaster] getName]
+        set map {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+            set name [[$iterm getNet] getName]
+            if {![dict exists $port $name]} {
+                dict set port $name n[dict size $port]
+            }
+            if {![$iterm isOutputSignal]} {
+                lappend map "\$v([[$iterm getMTerm] getName])" [dict get $port $name]
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            set outer [expr {[llength [$net getBTerms]] > 0}]
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal] && ![dict exists $members [[$other getInst] getName]]} {
+                    set outer 1
+                }
+            }
+            if {$outer} {
+                lappend outputs [dict get $port [$net getName]] [$net getName]
+            }
+            set body [dict get $::functions $master [[$iterm getMTerm] getName]]
+            lappend lines "  assign [dict get $port [$net getName]] = [string map $map $body];"
+        }
+    }
+    set driven [dict create]
+    foreach inst $gates {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set driven [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    dict for {name wire} $port {
+        if {![dict exists $driven $name]} {
+            lappend inputs $wire $name
+        }
+    }
+    set file [open $::proof_dir/patch.v w]
+    puts $file "module patch ([join [concat [lmap {wire name} $inputs {set wire}] [lmap {wire name} $outputs {set wire}]] {, }]);"
+    foreach {wire name} $inputs {
+        puts $file "  input $wire;"
+    }
+    foreach {wire name} $outputs {
+        puts $file "  output $wire;"
+    }
+    foreach {wire name} $outputs {
+        set is_output($wire) 1
+    }
+    dict for {name wire} $port {
+        if {[dict exists $driven $name] && ![info exists is_output($wire)]} {
+            puts $file "  wire $wire;"
+        }
+    }
+    puts $file [join $lines \n]
+    puts $file "endmodule"
+    close $file
+
+    set library ""
+    foreach lib $::env(LIB_FILES) {
+        if {[string match *sg13g2_stdcell* $lib]} {
+            set library $lib
+            break
+        }
+    }
+    set dont_use [join [lmap cell $::env(DONT_USE_CELLS) {list -dont_use $cell}]]
+    exec yosys -q -p "read_verilog $::proof_dir/patch.v; synth -top patch -flatten -noabc; abc -liberty $library $dont_use; opt_clean -purge; write_verilog -noattr $::proof_dir/patch_mapped.v" > $::proof_dir/patch_yosys.log 2>@1
+    set file [open $::proof_dir/patch_mapped.v]
+    set text [read $file]
+    close $file
+    set cells [regexp -all -inline {(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);} $text]
+    set assigns [regexp -all -inline {assign\s+(\S+)\s*=\s*([^;]+);} $text]
+    if {[llength $cells] / 4 >= [llength $gates]} {
+        puts "eco: mapped again, [expr {[llength $cells] / 4}] cells for [llength $gates], kept as copied"
+        return
+    }
+    foreach {all lhs rhs} $assigns {
+        if {![regexp {^n\d+$} [string trim $rhs]]} {
+            puts "eco: mapped again, but with a constant or expression ($lhs = $rhs), kept as copied"
+            return
+        }
+    }
+
+    # The copied gates go, their output nets stay where others read them
+    set ::patch_path [file dirname [[lindex $gates 0] getName]]
+    set wire_net [dict create]
+    foreach {wire name} $inputs {
+        dict set wire_net $wire [$::block findNet $name]
+    }
+    foreach {wire name} $outputs {
+        dict set wire_net $wire [$::block findNet $name]
+    }
+    foreach inst $gates {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        set ::added [lsearch -all -inline -not -exact $::added $inst]
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            if {[lsearch -exact [dict values $wire_net] $net] < 0 && [llength [$net getITerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+    proc wire_of {wire_net name} {
+        upvar $wire_net map
+        set name [string trim $name]
+        if {![dict exists $map $name]} {
+            dict set map $name [odb::dbNet_create $::block [new_name $::patch_path net]]
+        }
+        return [dict get $map $name]
+    }
+    foreach {all lhs rhs} $assigns {
+        set from [wire_of wire_net $rhs]
+        set lhs [string trim $lhs]
+        if {![dict exists $wire_net $lhs]} {
+            dict set wire_net $lhs $from
+            continue
+        }
+        set to [dict get $wire_net $lhs]
+        foreach iterm [$to getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $from
+            }
+        }
+        foreach bterm [$to getBTerms] {
+            $bterm disconnect
+            $bterm connect $from
+        }
+    }
+    foreach {all master name pins} $cells {
+        set inst [add_cell $master [new_name $::patch_path cell]]
+        foreach {all pin wire} [regexp -all -inline {\.(\w+)\(([^)]*)\)} $pins] {
+            [$inst findITerm $pin] connect [wire_of wire_net $wire]
+        }
+    }
+    puts "eco: mapped again, [expr {[llength $cells] / 4}] cells in place of [llength $gates] copied ones"
+}
+
 remove_dead
 puts "eco: [llength $removed] dead cells removed: $removed"
+remap_patch
 
 # CHECK OF THE EDITS
 # The edited database is simulated once more on the same leaf values, and
@@ -880,8 +1155,6 @@ proc compared {key} {
     return 1
 }
 
-set proof_dir $::env(RESULTS_DIR)/eco_proof
-file mkdir $proof_dir
 proc prove {keys} {
     array unset ::cut
     array unset ::emitted_patched
