@@ -310,6 +310,8 @@ eco2_start = $(call eco_results,eco1,eco1)
 eco2_scan = build/$(DESIGN)_eco1/scan/chains.tsv
 eco2_previous_rtl = build/eco1/tree
 
+# OpenROAD reads its script as it runs, so each revision runs a copy of
+# flow/eco.tcl in its results folder.
 # $(1) revision, $(2) variant, $(3) source folder whose design.json lists the RTL
 define eco_synth
 	cd $(3) && $(ECO_ORFS) WORK_HOME=$(call eco_home,$(1)) FLOW_VARIANT=$(2) \
@@ -329,6 +331,7 @@ eco1 eco2: eco%:
 	$(if $(filter eco1,eco$*),$(call eco_synth,eco1,reference,.))
 	ln -sf $(abspath $(eco$*_start))/6_final.odb $(call eco_results,eco$*,eco$*)/6_0_start.odb
 	cp $(eco$*_start)/6_final.sdc $(call eco_results,eco$*,eco$*)/6_0_start.sdc
+	cp flow/eco.tcl $(call eco_results,eco$*,eco$*)/eco.tcl
 	ECO_REVISION=eco$* \
 	ECO_OLD_SYNTH=$(CURDIR)/$(if $(filter eco1,eco$*),$(call eco_results,eco1,reference),$(call eco_results,eco1,eco1))/1_synth.odb \
 	ECO_NEW_SYNTH=$(CURDIR)/$(call eco_results,eco$*,eco$*)/1_synth.odb \
@@ -336,7 +339,7 @@ eco1 eco2: eco%:
 	    cmp -s $$f $(eco$*_previous_rtl)/rtl/$$(basename $$f) || basename $$f .sv; done)" \
 	ECO_SCAN_IN=$(CURDIR)/$(eco$*_scan) ECO_SCAN_OUT=$(call eco_home,eco$*)/scan/chains.tsv \
 	    $(ECO_ORFS) WORK_HOME=$(call eco_home,eco$*) FLOW_VARIANT=eco$* \
-	    run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
+	    run RUN_SCRIPT=$(CURDIR)/$(call eco_results,eco$*,eco$*)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
 	grep -h '^eco: REPORT' build/$(DESIGN)_eco$*/logs/$(PLATFORM)/$(DESIGN)/eco$*/6_0_eco.log
 	cp $(call eco_results,eco$*,eco$*)/6_0_start.sdc $(call eco_results,eco$*,eco$*)/6_1_fill.sdc
 	cp $(call eco_results,eco$*,eco$*)/6_0_start.sdc $(call eco_results,eco$*,eco$*)/6_final.sdc
