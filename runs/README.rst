@@ -165,6 +165,10 @@ setup loop. Its record (`run17_compactor_rows.rst`_) gives the reason and the
 bench and synthesis figures, and the flow figures join the table once the
 layout has run.
 
+The ECO revisions were tried on a copy of run 15 before the base is run
+again. Their record (`eco_trial_run15.rst`_) gives the patch sizes and the
+partial sign-off of each revision.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -174,3 +178,4 @@ layout has run.
 .. _run11_routable_placement.rst: run11_routable_placement.rst
 .. _run12_15_clean_route.rst: run12_15_clean_route.rst
 .. _run17_compactor_rows.rst: run17_compactor_rows.rst
+.. _eco_trial_run15.rst: eco_trial_run15.rst
