@@ -70,9 +70,9 @@ repair between them about 26, report and GDS 5). The partial sign-off took
    PASS  routing      6 of 6 items passed, 510 s
 
 Sign-off counts 35 cells added, 20 removed, none moved or resized, so 55
-against the limit of 150, and 185 nets rerouted. The added cells are the new
-flop, 34 gates and 10 antenna diodes less those that sign-off does not
-count.
+against the limit of 150, and 185 nets rerouted. The script's own report
+gives 45 added, since it also counts the 10 antenna diodes of the repair,
+which sign-off leaves out: the 35 are the new flop and 34 gates.
 
 eco2 was run up to its proof on eco1's result (the script's dry mode,
 ``ECO_DRY=edits``): 8 new flops, 144 gates after the second mapping in place
