@@ -183,6 +183,10 @@ Run 3 was a flow bring-up run on files that were being edited at the time; it
 is not repeatable from a commit and has no record.
 
 
+The ECO revisions were tried on a copy of run 15 before the base is run
+again. Their record (`eco_trial_run15.rst`_) gives the patch sizes and the
+partial sign-off of each revision.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -193,3 +197,4 @@ is not repeatable from a commit and has no record.
 .. _run12_15_clean_route.rst: run12_15_clean_route.rst
 .. _run16_grt_repair_old_rtl.rst: run16_grt_repair_old_rtl.rst
 .. _run17_compactor_rows.rst: run17_compactor_rows.rst
+.. _eco_trial_run15.rst: eco_trial_run15.rst

@@ -1,0 +1,1637 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_start.odb 6_0_start.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set revision $::env(ECO_REVISION)
+interp recursionlimit {} 20000
+expr {srand(1)}
+
+# CELL FUNCTIONS
+# Liberty gives each output its function. A cell whose function reads an
+# internal state (flops, the clock gate) and a cell with no function at all
+# (SRAMs) is a leaf: its outputs start the cones.
+set functions [dict create]
+set sequential [dict create]
+foreach lib $::env(LIB_FILES) {
+    if {![string match *sg13g2_stdcell* $lib]} continue
+    set file [open $lib]
+    set cell ""
+    set pin ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+            set pin ""
+        } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+        } elseif {$cell ne "" && [regexp {^\s*function\s*:\s*"([^"]+)"} $line -> function]} {
+            if {[regexp {IQ|int_GATE} $function]} {
+                dict set sequential $cell 1
+                continue
+            }
+            set body [string map {! ~ * & + |} $function]
+            regsub -all {[A-Za-z_][A-Za-z0-9_]*} $body {$v(&)} body
+            dict set functions $cell $pin $body
+        }
+    }
+    close $file
+}
+
+proc is_leaf_master {master} {
+    expr {[dict exists $::sequential $master] || ![dict exists $::functions $master]}
+}
+
+proc is_buffer {master} {
+    expr {[dict exists $::functions $master] && [dict size [dict get $::functions $master]] == 1
+          && [lindex [dict values [dict get $::functions $master]] 0] eq {$v(A)}}
+}
+
+# NETLIST MODELS
+# Each netlist is kept as Tcl arrays: the driver of every net (a leaf, a gate
+# with its function and inputs, or nothing) and the sinks that the comparison
+# covers (register, clock gate and SRAM inputs other than clock and scan pins,
+# and output ports). The start database, the synthesized netlist it was built
+# from, and the new netlist share the leaf names of registers, ports and SRAM pins.
+set skipped_pins {CLK A_CLK B_CLK SCD SCE}
+
+proc read_model {tag block} {
+    upvar #0 drv_$tag drv sink_$tag sink cell_$tag cell
+    array unset drv
+    array unset sink
+    array unset cell
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$bterm getIoType] eq "INPUT"} {
+            set drv([$net getName]) [list leaf port:[$bterm getName]]
+        } else {
+            set sink(port:[$bterm getName]) [$net getName]
+        }
+    }
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_fill* $master]} continue
+        set name [$inst getName]
+        set leaf [is_leaf_master $master]
+        set cell($name) $master
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                if {$leaf} {
+                    set drv([$net getName]) [list leaf $name/$pin]
+                } else {
+                    set drv([$net getName]) [list gate [dict get $::functions $master $pin] $name $pin]
+                }
+            } else {
+                lappend inputs $pin [$net getName]
+                if {$leaf && $pin ni $::skipped_pins} {
+                    set sink($name/$pin) [$net getName]
+                }
+            }
+        }
+        set cell($name,inputs) $inputs
+    }
+}
+
+proc inputs_of {tag inst} {
+    upvar #0 cell_$tag cell
+    return $cell($inst,inputs)
+}
+
+# SIMULATION
+# Random words on the leaves give every net a value of 1024 bits. Half of the
+# words lean towards 0 or 1, so that wide AND and OR terms also switch.
+# Equal values serve to find the start database's copy of a net of the
+# synthesized netlist, never to decide that logic is unchanged.
+set words 16
+set mask [expr {(1 << (64 * $words)) - 1}]
+proc random_word {} {
+    expr {(int(rand() * 4294967296) << 32) | int(rand() * 4294967296)}
+}
+proc leaf_value {key} {
+    if {![info exists ::leaf($key)]} {
+        set value 0
+        for {set i 0} {$i < $::words} {incr i} {
+            switch [expr {$i % 8}] {
+                4 {set word [expr {[random_word] & [random_word]}]}
+                5 {set word [expr {[random_word] | [random_word]}]}
+                6 {set word [expr {[random_word] & [random_word] & [random_word]}]}
+                7 {set word [expr {[random_word] | [random_word] | [random_word]}]}
+                default {set word [random_word]}
+            }
+            set value [expr {($value << 64) | $word}]
+        }
+        set ::leaf($key) $value
+    }
+    return $::leaf($key)
+}
+
+# A value with fewer than 8 ones or zeros is too rare to name a net by
+proc rare {value} {
+    set ones [string length [string map {0 {}} [format %llb [expr {$value & $::mask}]]]]
+    expr {$ones < 8 || $ones > 64 * $::words - 8}
+}
+
+proc net_value {tag net} {
+    set model [expr {[info exists ::model_of($tag)] ? $::model_of($tag) : $tag}]
+    upvar #0 val_$tag val drv_$model drv
+    if {[info exists val($net)]} {
+        return $val($net)
+    }
+    if {![info exists drv($net)]} {
+        set value 0
+    } elseif {[lindex $drv($net) 0] eq "leaf"} {
+        set value [leaf_value [lindex $drv($net) 1]]
+    } else {
+        lassign $drv($net) kind body inst
+        foreach {pin input} [inputs_of $model $inst] {
+            set v($pin) [net_value $tag $input]
+        }
+        set value [expr $body]
+    }
+    set val($net) $value
+    return $value
+}
+
+# THE THREE NETLISTS
+set old_db [odb::dbDatabase_create]
+odb::read_db $old_db $::env(ECO_OLD_SYNTH)
+set old_block [[$old_db getChip] getBlock]
+set new_db [odb::dbDatabase_create]
+odb::read_db $new_db $::env(ECO_NEW_SYNTH)
+set new_block [[$new_db getChip] getBlock]
+
+read_model start $block
+read_model old $old_block
+read_model new $new_block
+puts "eco: models read: start [array size drv_start] nets, old [array size drv_old], new [array size drv_new]"
+
+foreach net [array names drv_start] {
+    lappend start_by_value([net_value start $net]) $net
+}
+foreach net [array names drv_old] {
+    net_value old $net
+}
+puts "eco: start and old netlist simulated"
+
+foreach net [array names drv_new] {
+    net_value new $net
+}
+
+# REGISTERS OF THE CHANGED MODULES
+set changed_modules $::env(ECO_CHANGED_MODULES)
+proc unit_module {inst} {
+    set path [file dirname $inst]
+    if {$path eq "."} {
+        return $::env(DESIGN_NAME)
+    }
+    set unit [lindex [split $path /] 0]
+    set modinst [$::new_block findModInst $unit]
+    if {$modinst eq "NULL"} {
+        return $::env(DESIGN_NAME)
+    }
+    return [lindex [split [[$modinst getMaster] getName] {$}] 0]
+}
+
+# MERGED REGISTERS
+# Synthesis merges equal registers, not always the same ones. A register of
+# a synthesized netlist that the start database lacks takes the leaf value of
+# the start database's register with the same output net or, failing that,
+# the same next state, so that their readers compare equal.
+proc d_value {tag inst} {
+    set inputs [inputs_of $tag $inst]
+    return [list [net_value $tag [dict get $inputs D]] [net_value $tag [dict get $inputs RESET_B]]]
+}
+proc registers_of {tag} {
+    upvar #0 cell_$tag cell
+    set registers {}
+    foreach inst [array names cell] {
+        if {![string match *,inputs $inst] && [string match sg13g2_*dfrbp* $cell($inst)]} {
+            lappend registers $inst
+        }
+    }
+    return $registers
+}
+foreach tag {start old new} {
+    set q_of_$tag [dict create]
+    foreach {net driver} [array get drv_$tag] {
+        if {[lindex $driver 0] eq "leaf" && [string match */Q [lindex $driver 1]]} {
+            dict set q_of_$tag [file dirname [lindex $driver 1]] $net
+        }
+    }
+}
+set start_by_next [dict create]
+set start_by_output [dict create]
+foreach inst [registers_of start] {
+    dict set start_by_next [d_value start $inst] $inst
+    if {[dict exists $q_of_start $inst]} {
+        dict set start_by_output [dict get $q_of_start $inst] $inst
+    }
+}
+foreach tag {old new} {
+    foreach inst [registers_of $tag] {
+        if {[info exists cell_start($inst)] || [unit_module $inst] in $changed_modules} continue
+        set output [expr {[dict exists [set q_of_$tag] $inst] ? [dict get [set q_of_$tag] $inst] : ""}]
+        if {[dict exists $start_by_output $output]} {
+            set twin [dict get $start_by_output $output]
+        } elseif {[dict exists $start_by_next [d_value $tag $inst]]} {
+            set twin [dict get $start_by_next [d_value $tag $inst]]
+        } else {
+            continue
+        }
+        set ::leaf($inst/Q) [leaf_value $twin/Q]
+        set ::alias($inst) $twin
+    }
+}
+if {[array size ::alias]} {
+    array unset val_start
+    array unset val_old
+    array unset val_new
+    array unset start_by_value
+    foreach net [array names drv_start] {
+        lappend start_by_value([net_value start $net]) $net
+    }
+    foreach tag {old new} {
+        foreach net [array names drv_$tag] {
+            net_value $tag $net
+        }
+    }
+}
+puts "eco: [array size ::alias] registers merged differently: [array get ::alias]"
+
+# The first gate behind a net, through buffers
+proc gate_behind {tag net} {
+    upvar #0 drv_$tag drv cell_$tag cell
+    while {[info exists drv($net)] && [lindex $drv($net) 0] eq "gate" && [is_buffer $cell([lindex $drv($net) 2])]} {
+        set net [dict get [inputs_of $tag [lindex $drv($net) 2]] A]
+    }
+    return $net
+}
+
+# Two nets driven by one function of inputs of equal values, such as a gate
+# and its clone
+proc same_gate {tag_a net_a tag_b net_b} {
+    set values {}
+    foreach tag [list $tag_a $tag_b] net [list $net_a $net_b] {
+        set net [gate_behind $tag $net]
+        if {![info exists ::drv_${tag}($net)] || [lindex [set ::drv_${tag}($net)] 0] ne "gate"} {
+            return 0
+        }
+        lassign [set ::drv_${tag}($net)] kind body inst
+        set inputs {}
+        foreach {pin input} [inputs_of $tag $inst] {
+            lappend inputs [net_value $tag $input]
+        }
+        lappend values [list $body [lsort $inputs]]
+    }
+    expr {[lindex $values 0] eq [lindex $values 1]}
+}
+
+# The start database's nets of one value that no buffer or inverter pair of
+# that value drives
+proc copies_of {value} {
+    set copies {}
+    foreach candidate $::start_by_value($value) {
+        lassign $::drv_start($candidate) source body driver
+        if {$source eq "gate" && [is_buffer $::cell_start($driver)]
+            && [net_value start [dict get [inputs_of start $driver] A]] == $value} continue
+        if {$source eq "gate" && $body eq {~$v(A)}} {
+            set inner [dict get [inputs_of start $driver] A]
+            if {[info exists ::drv_start($inner)] && [lindex $::drv_start($inner) 1] eq {~$v(A)}
+                && [net_value start [dict get [inputs_of start [lindex $::drv_start($inner) 2]] A]] == $value} continue
+        }
+        lappend copies $candidate
+    }
+    return $copies
+}
+
+# NEW REGISTERS
+# A register of the new netlist that the old one lacks, and that stands for
+# no merged register, is added.
+set new_registers {}
+foreach key [array names sink_new] {
+    if {[string match port:* $key]} continue
+    set inst [file dirname $key]
+    if {![info exists cell_old($inst)] && ![info exists cell_start($inst)] && ![info exists ::alias($inst)]
+        && $inst ni $new_registers} {
+        lappend new_registers $inst
+    }
+}
+puts "eco: [llength $new_registers] new registers: [lsort $new_registers]"
+
+# Gates by the nets they read, in the start database and the new netlist
+proc index_readers {tag} {
+    upvar #0 cell_$tag cell drv_$tag drv readers_$tag readers outputs_$tag outputs
+    foreach key [array names cell *,inputs] {
+        set inst [string range $key 0 end-7]
+        if {[is_leaf_master $cell($inst)]} continue
+        foreach {pin input} $cell($key) {
+            lappend readers($input) $inst
+        }
+    }
+    foreach {net driver} [array get drv] {
+        if {[lindex $driver 0] eq "gate"} {
+            lappend outputs([lindex $driver 2]) $net
+        }
+    }
+}
+index_readers start
+index_readers new
+
+proc fanout_of {tag nets} {
+    upvar #0 readers_$tag readers outputs_$tag outputs
+    set seen [dict create]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        set net [lindex $nets $i]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        if {![info exists readers($net)]} continue
+        foreach inst $readers($net) {
+            lappend nets {*}$outputs($inst)
+        }
+    }
+    return $seen
+}
+
+# NETS DRIVEN ANEW
+# With the new registers held at 0 the new netlist works as the old one did.
+# Forward from the new registers, the first nets whose value then equals a
+# net of the start database mark the change: those copies are driven anew
+# by the new logic, and their readers stay as they are.
+set model_of(n0) new
+foreach name $new_registers {
+    set val_n0([dict get $q_of_new $name]) 0
+}
+set roots [dict create]
+set queue [lmap name $new_registers {dict get $q_of_new $name}]
+set seen [dict create]
+for {set i 0} {$i < [llength $queue]} {incr i} {
+    set net [lindex $queue $i]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    if {[lindex $drv_new($net) 0] eq "gate"} {
+        set value [net_value n0 $net]
+        if {![rare $value] && [info exists start_by_value($value)]} {
+            set copies {}
+            foreach copy [copies_of $value] {
+                if {[lindex $drv_start($copy) 0] eq "gate"} {
+                    lappend copies $copy
+                }
+            }
+            if {[llength $copies]} {
+                dict set roots $net $copies
+                continue
+            }
+        }
+    }
+    if {[info exists readers_new($net)]} {
+        foreach inst $readers_new($net) {
+            lappend queue {*}$outputs_new($inst)
+        }
+    }
+}
+puts "eco: [dict size $roots] nets driven anew: [dict keys $roots]"
+
+# CHANGED REGISTER INPUTS
+# Each net driven anew takes a random value of its own in both netlists, so
+# that the start database's logic behind it is compared with the new one in
+# every state. Only register inputs and ports on which the start database
+# and the old netlist agree are compared (scan is not in the netlists).
+set model_of(s2) start
+set model_of(n2) new
+proc changed_sinks {} {
+    array unset ::val_s2
+    array unset ::val_n2
+    dict for {net copies} $::roots {
+        set value [leaf_value standing:$net]
+        set ::val_n2($net) $value
+        foreach copy $copies {
+            set ::val_s2($copy) $value
+        }
+    }
+    set changed {}
+    foreach key [array names ::sink_new] {
+        if {![string match port:* $key] && [file dirname $key] in $::new_registers} continue
+        if {![info exists ::sink_start($key)] || ![info exists ::sink_old($key)]} continue
+        if {[net_value start $::sink_start($key)] != [net_value old $::sink_old($key)]} continue
+        if {[net_value s2 $::sink_start($key)] != [net_value n2 $::sink_new($key)]} {
+            lappend changed $key
+        }
+    }
+    return $changed
+}
+
+# The start database's copies of a net of the new netlist before the change:
+# of its old value if the old netlist has a net of that RTL name, else of
+# its value with the new registers at 0
+proc rtl_name {net} {
+    set last [lindex [split $net /] end]
+    expr {[string first {$} $net] < 0 && ![regexp {^(_\d+_|net\d+)$} $last]}
+}
+proc counterpart {net} {
+    if {![info exists ::drv_new($net)] || [lindex $::drv_new($net) 0] ne "gate"} {
+        return {}
+    }
+    if {[rtl_name $net] && [info exists ::drv_old($net)]} {
+        set value [net_value old $net]
+    } else {
+        set value [net_value n0 $net]
+    }
+    if {[rare $value] || ![info exists ::start_by_value($value)]} {
+        return {}
+    }
+    set copies {}
+    foreach copy [copies_of $value] {
+        if {[lindex $::drv_start($copy) 0] eq "gate" && [net_value s2 $copy] != [net_value n2 $net]} {
+            lappend copies $copy
+        }
+    }
+    return $copies
+}
+
+# A net driven anew whose start copies feed register inputs that then differ
+# was no copy of the old logic, only of its value. The worst of them is left
+# out until no register input behind one differs.
+foreach key [array names sink_start] {
+    lappend sinks_by_net($sink_start($key)) $key
+}
+while 1 {
+    set changed [changed_sinks]
+    if {![llength $changed]} break
+    set worst ""
+    set worst_count 0
+    dict for {net copies} $roots {
+        set behind [fanout_of start $copies]
+        set hits 0
+        foreach key $changed {
+            if {[dict exists $behind $sink_start($key)]} {
+                incr hits
+            }
+        }
+        if {$hits > $worst_count} {
+            set worst $net
+            set worst_count $hits
+        }
+    }
+    if {$worst eq ""} break
+    dict unset roots $worst
+    puts "eco: $worst left out, $worst_count register inputs behind it differed"
+}
+
+proc affected {net} {
+    if {[net_value n2 $net] != [net_value n0 $net]} {
+        return 1
+    }
+    expr {[rtl_name $net] && [info exists ::drv_old($net)] && [net_value n2 $net] != [net_value old $net]}
+}
+
+# A register input that still differs moves the change towards it: of the
+# nets in its cone that have copies, the one shared by most such inputs is
+# driven anew as well. What is left gets new logic of its own.
+for {set round 0} {$round < 6} {incr round} {
+    set changed_sinks [changed_sinks]
+    puts "eco: round $round, [dict size $roots] nets driven anew, [llength $changed_sinks] register inputs differ"
+    if {![llength $changed_sinks]} break
+    set count [dict create]
+    foreach key $changed_sinks {
+        set seen [dict create]
+        set nets [list $sink_new($key)]
+        for {set i 0} {$i < [llength $nets]} {incr i} {
+            set net [lindex $nets $i]
+            if {[dict exists $seen $net] || [dict exists $roots $net]} continue
+            dict set seen $net 1
+            if {![info exists drv_new($net)] || [lindex $drv_new($net) 0] ne "gate"} continue
+            if {![affected $net]} continue
+            dict incr count $net
+            foreach {pin input} [inputs_of new [lindex $drv_new($net) 2]] {
+                lappend nets $input
+            }
+        }
+    }
+    set added_roots 0
+    foreach {net hits} [lsort -integer -decreasing -stride 2 -index 1 $count] {
+        if {$hits < 2} break
+        set copies [counterpart $net]
+        if {[llength $copies]} {
+            dict set roots $net $copies
+            incr added_roots
+            puts "eco: $net driven anew for $hits register inputs"
+            break
+        }
+    }
+    if {!$added_roots} break
+}
+puts "eco: [llength $changed_sinks] register inputs changed: [lsort $changed_sinks]"
+
+# Nothing behind a copy may feed the new logic: its function changes, and it
+# would close a loop.
+set forbidden [fanout_of start [concat {*}[dict values $roots]]]
+puts "eco: [dict size $forbidden] nets behind the nets driven anew"
+if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "compare"} {
+    exit
+}
+
+# WIRES AND FILL
+# The fill is kept by name and place, so only the cells that a new cell
+# covers are lost. The incremental global router starts before any edit.
+set fill {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill* $master]} {
+        lappend fill [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+    }
+}
+remove_fillers
+puts "eco: [llength $fill] fill cells taken out"
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+global_route -start_incremental
+set connections [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set connections [$net getName] [net_pins $net]
+    }
+}
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# EDITS
+# New cells and nets are named after the revision in their unit's path. Every
+# net of the new netlist that is built is remembered, so shared logic is
+# copied once.
+set count 0
+set added {}
+set lost_loads {}
+
+proc new_name {path kind} {
+    incr ::count
+    set prefix [expr {$path eq "." ? "" : "$path/"}]
+    return "${prefix}${::revision}_${kind}_$::count"
+}
+
+proc add_cell {master name} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    lappend ::added $inst
+    return $inst
+}
+
+proc location {inst} {
+    if {$inst eq "NULL" || [$inst getPlacementStatus] eq "NONE"} {
+        return ""
+    }
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [location [$iterm getInst]]
+        }
+    }
+    return ""
+}
+
+proc load_count {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# Among the start database's nets of one value (a net and its buffered
+# copies), the one nearest to the new load with room under the fanout limit
+# of 8. Nets behind a net driven anew are left out, since their function
+# changes. A rare value must come from a clone of the new net's gate.
+proc pick_net {value near {name ""}} {
+    if {![info exists ::start_by_value($value)]} {
+        return ""
+    }
+    set best ""
+    foreach candidate $::start_by_value($value) {
+        if {[dict exists $::forbidden $candidate]} continue
+        if {$name ne "" && [rare $value] && ![same_gate new $name start $candidate]} continue
+        set net [$::block findNet $candidate]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set full [expr {[load_count $net] >= 8}]
+        set place [driver_location $net]
+        set distance 0
+        if {$near ne "" && $place ne ""} {
+            set distance [expr {abs([lindex $near 0] - [lindex $place 0]) + abs([lindex $near 1] - [lindex $place 1])}]
+        }
+        if {$best eq "" || $full < [lindex $best 0] || ($full == [lindex $best 0] && $distance < [lindex $best 1])} {
+            set best [list $full $distance $net]
+        }
+    }
+    return [lindex $best 2]
+}
+
+# The start database's net that carries net NAME of the new netlist. A net
+# of equal value is taken as it is, one of opposite value through an
+# inverter, and the rest is copied gate by gate.
+proc build {name near} {
+    if {[info exists ::built($name)]} {
+        return $::built($name)
+    }
+    upvar #0 drv_new drv
+    if {![info exists drv($name)]} {
+        error "eco: new net $name has no driver"
+    }
+    set net ""
+    if {[lindex $drv($name) 0] eq "leaf"} {
+        set key [lindex $drv($name) 1]
+        if {[info exists ::new_flop_q($key)]} {
+            set net $::new_flop_q($key)
+        } else {
+            set net [pick_net [leaf_value $key] $near]
+            if {$net eq ""} {
+                error "eco: no net of the start database carries $key"
+            }
+        }
+    }
+    if {$net eq ""} {
+        set net [pick_net [net_value new $name] $near $name]
+    }
+    if {$net eq "" && [lindex $drv($name) 0] eq "gate" && ![rare [net_value new $name]]} {
+        set source [pick_net [expr {~[net_value new $name]}] $near]
+        if {$source ne ""} {
+            set inst [add_cell sg13g2_inv_1 [new_name [file dirname [lindex $drv($name) 2]] cell]]
+            set net [odb::dbNet_create $::block [new_name [file dirname [lindex $drv($name) 2]] net]]
+            [$inst findITerm Y] connect $net
+            [$inst findITerm A] connect $source
+        }
+    }
+    if {$net eq ""} {
+        set net [copy_gate $name $near]
+    }
+    set ::built($name) $net
+    return $net
+}
+
+proc copy_gate {name near} {
+    upvar #0 drv_new drv
+    lassign $drv($name) kind body source pin
+    set path [file dirname $source]
+    set inst [add_cell $::cell_new($source) [new_name $path cell]]
+    set output [odb::dbNet_create $::block [new_name $path net]]
+    [$inst findITerm $pin] connect $output
+    set ::built($name) $output
+    foreach {input_pin input} [inputs_of new $source] {
+        [$inst findITerm $input_pin] connect [build $input $near]
+    }
+    return $output
+}
+
+proc move_loads {from to} {
+    foreach iterm [$from getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $to
+        }
+    }
+    foreach bterm [$from getBTerms] {
+        $bterm disconnect
+        $bterm connect $to
+    }
+    lappend ::lost_loads [$from getName]
+}
+
+# NEW REGISTERS
+# Each becomes the scan twin of its synthesized flop, under its own name.
+foreach name $new_registers {
+    set master [regsub {^sg13g2_dfrbp(q?)_(\d+)$} $cell_new($name) {sg13g2_sdfrbp\1_\2}]
+    set inst [add_cell $master $name]
+    set q [odb::dbNet_create $block [new_name [file dirname $name] net]]
+    [$inst findITerm Q] connect $q
+    set new_flop_q($name/Q) $q
+}
+
+# NETS DRIVEN ANEW
+# Where the new net only adds ones to the old one (or only takes ones away),
+# and a net of the new netlist's cone gives exactly that difference, the old
+# net is kept and ORed (ANDed) with it: a few gates in place of the new cone.
+proc needed {name} {
+    set found [dict create]
+    set nets [list $name]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        set net [lindex $nets $i]
+        if {[dict exists $found $net] || [info exists ::built($net)]} continue
+        if {![info exists ::drv_new($net)] || [lindex $::drv_new($net) 0] ne "gate"} continue
+        set value [net_value new $net]
+        if {[pick_net $value "" $net] ne "" || (![rare $value] && [pick_net [expr {~$value}] ""] ne "")} continue
+        dict set found $net 1
+        foreach {pin input} [inputs_of new [lindex $::drv_new($net) 2]] {
+            lappend nets $input
+        }
+    }
+    return [dict size $found]
+}
+
+proc difference {name copy} {
+    set new [expr {[net_value new $name] & $::mask}]
+    set old [expr {[net_value start $copy] & $::mask}]
+    if {($old & ~$new & $::mask) == 0} {
+        set kind or
+        set must [expr {$new & ~$old & $::mask}]
+        set may $new
+    } elseif {($new & ~$old & $::mask) == 0} {
+        set kind and
+        set must $new
+        set may [expr {$new | (~$old & $::mask)}]
+    } else {
+        return ""
+    }
+    set best ""
+    set best_cost [needed $name]
+    set seen [dict create]
+    set nets [list $name]
+    for {set i 0} {$i < [llength $nets] && $i < 5000} {incr i} {
+        set net [lindex $nets $i]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        if {![info exists ::drv_new($net)] || [lindex $::drv_new($net) 0] ne "gate"} continue
+        set value [expr {[net_value new $net] & $::mask}]
+        if {$i > 0 && ($value & $must) == $must && ($value & ~$may & $::mask) == 0} {
+            set cost [expr {[needed $net] + 1}]
+            if {$cost < $best_cost} {
+                set best [list $kind $net]
+                set best_cost $cost
+            }
+        }
+        foreach {pin input} [inputs_of new [lindex $::drv_new($net) 2]] {
+            lappend nets $input
+        }
+    }
+    return $best
+}
+
+set targets {}
+dict for {name copies} $roots {
+    set first [lindex $copies 0]
+    set others {}
+    dict for {other other_copies} $roots {
+        if {$other ne $name} {
+            lappend others {*}$other_copies
+        }
+    }
+    set change ""
+    if {![dict exists [fanout_of start $others] $first]} {
+        set change [difference $name $first]
+    }
+    if {$change ne ""} {
+        lassign $change kind part
+        set near [driver_location [$block findNet $first]]
+        set part_net [build $part $near]
+        set path [file dirname [lindex $drv_new($name) 2]]
+        set target [odb::dbNet_create $block [new_name $path net]]
+        foreach copy $copies {
+            move_loads [$block findNet $copy] $target
+        }
+        set inst [add_cell sg13g2_${kind}2_1 [new_name $path cell]]
+        [$inst findITerm A] connect [$block findNet $first]
+        [$inst findITerm B] connect $part_net
+        [$inst findITerm X] connect $target
+        set ::built($name) $target
+        set lost_loads [lsearch -all -inline -not -exact $lost_loads $first]
+        puts "eco: $name is the old net [string toupper $kind] $part"
+    } else {
+        set target [build $name [driver_location [$block findNet $first]]]
+        foreach copy $copies {
+            move_loads [$block findNet $copy] $target
+        }
+    }
+    lappend targets [$target getName]
+    puts "eco: $name driven anew in place of [llength $copies] nets"
+}
+
+# REGISTER INPUTS
+foreach key $changed_sinks {
+    if {[string match port:* $key]} {
+        set bterm [$block findBTerm [string range $key 5 end]]
+        set target [build $sink_new($key) ""]
+        set old [$bterm getNet]
+        if {$old ne $target} {
+            $bterm disconnect
+            $bterm connect $target
+            lappend lost_loads [$old getName]
+        }
+        continue
+    }
+    set inst [$block findInst [file dirname $key]]
+    set iterm [$inst findITerm [file tail $key]]
+    set old [$iterm getNet]
+    set change ""
+    if {![dict exists $forbidden [$old getName]] && [info exists drv_start([$old getName])]
+        && [lindex $drv_start([$old getName]) 0] eq "gate"} {
+        set change [difference $sink_new($key) [$old getName]]
+    }
+    if {$change ne ""} {
+        lassign $change kind part
+        set part_net [build $part [location $inst]]
+        set path [file dirname [file dirname $key]]
+        set target [odb::dbNet_create $block [new_name $path net]]
+        set gate [add_cell sg13g2_${kind}2_1 [new_name $path cell]]
+        [$gate findITerm A] connect $old
+        [$gate findITerm B] connect $part_net
+        [$gate findITerm X] connect $target
+        $iterm disconnect
+        $iterm connect $target
+        puts "eco: $key reads the old net [string toupper $kind] $part"
+        continue
+    }
+    set target [build $sink_new($key) [location $inst]]
+    if {$old ne $target} {
+        $iterm disconnect
+        $iterm connect $target
+        lappend lost_loads [$old getName]
+    }
+}
+
+# NEW REGISTER INPUTS
+foreach name $new_registers {
+    set inst [$block findInst $name]
+    foreach {pin input} [inputs_of new $name] {
+        if {$pin eq "CLK"} continue
+        [$inst findITerm $pin] connect [build $input ""]
+    }
+}
+puts "eco: [llength $added] cells added"
+
+# DEAD LOGIC
+# Gates whose outputs no longer drive anything are removed, back through their
+# inputs. Leaves (registers, SRAMs) and cells without outputs stay.
+set removed {}
+set removed_boxes {}
+proc remove_dead {} {
+    while {[llength $::lost_loads]} {
+        set net [$::block findNet [lindex $::lost_loads 0]]
+        set ::lost_loads [lrange $::lost_loads 1 end]
+        if {$net eq "NULL"} continue
+        if {[load_count $net] > 0 || [llength [$net getBTerms]] > 0} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [is_leaf_master [[$driver getMaster] getName]]} continue
+        set busy 0
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net && [load_count [$iterm getNet]] > 0} {
+                set busy 1
+            }
+        }
+        if {$busy} continue
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                lappend inputs [[$iterm getNet] getName]
+            }
+        }
+        if {[lsearch -exact $::added $driver] >= 0} {
+            set ::added [lsearch -all -inline -not -exact $::added $driver]
+        } else {
+            lappend ::removed [$driver getName]
+            if {[$driver getPlacementStatus] ne "NONE"} {
+                set box [$driver getBBox]
+                lappend ::removed_boxes [list [$box yMin] [$box xMin] [$box xMax]]
+            }
+        }
+        odb::dbInst_destroy $driver
+
+        # Antenna diodes of a net that goes go with it
+        foreach iterm [$net getITerms] {
+            set diode [$iterm getInst]
+            lappend ::removed [$diode getName]
+            set box [$diode getBBox]
+            lappend ::removed_boxes [list [$box yMin] [$box xMin] [$box xMax]]
+            odb::dbInst_destroy $diode
+        }
+        odb::dbNet_destroy $net
+        lappend ::lost_loads {*}$inputs
+    }
+}
+
+# NEW LOGIC MAPPED AGAIN
+set proof_dir $::env(RESULTS_DIR)/eco_proof
+file mkdir $proof_dir
+
+# The new gates are copies from the new netlist, where they were mapped
+# together with logic that the database already has. Written out as one
+# block, with the start database's nets that they read as inputs, they are
+# mapped again by Yosys and ABC, and the result replaces them when it has
+# fewer cells.
+proc remap_patch {} {
+    set gates {}
+    set members [dict create]
+    foreach inst $::added {
+        if {![is_leaf_master [[$inst getMaster] getName]]} {
+            lappend gates $inst
+            dict set members [$inst getName] 1
+        }
+    }
+    if {[llength $gates] < 2} return
+    set port [dict create]
+    set inputs {}
+    set outputs {}
+    set lines {}
+    foreach inst $gates {
+        set master [[$inst getMaster] getName]
+        set map {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+            set name [[$iterm getNet] getName]
+            if {![dict exists $port $name]} {
+                dict set port $name n[dict size $port]
+            }
+            if {![$iterm isOutputSignal]} {
+                lappend map "\$v([[$iterm getMTerm] getName])" [dict get $port $name]
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            set outer [expr {[llength [$net getBTerms]] > 0}]
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal] && ![dict exists $members [[$other getInst] getName]]} {
+                    set outer 1
+                }
+            }
+            if {$outer} {
+                lappend outputs [dict get $port [$net getName]] [$net getName]
+            }
+            set body [dict get $::functions $master [[$iterm getMTerm] getName]]
+            lappend lines "  assign [dict get $port [$net getName]] = [string map $map $body];"
+        }
+    }
+    set driven [dict create]
+    foreach inst $gates {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set driven [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    dict for {name wire} $port {
+        if {![dict exists $driven $name]} {
+            lappend inputs $wire $name
+        }
+    }
+    set file [open $::proof_dir/patch.v w]
+    puts $file "module patch ([join [concat [lmap {wire name} $inputs {set wire}] [lmap {wire name} $outputs {set wire}]] {, }]);"
+    foreach {wire name} $inputs {
+        puts $file "  input $wire;"
+    }
+    foreach {wire name} $outputs {
+        puts $file "  output $wire;"
+    }
+    foreach {wire name} $outputs {
+        set is_output($wire) 1
+    }
+    dict for {name wire} $port {
+        if {[dict exists $driven $name] && ![info exists is_output($wire)]} {
+            puts $file "  wire $wire;"
+        }
+    }
+    puts $file [join $lines \n]
+    puts $file "endmodule"
+    close $file
+
+    set library ""
+    foreach lib $::env(LIB_FILES) {
+        if {[string match *sg13g2_stdcell* $lib]} {
+            set library $lib
+            break
+        }
+    }
+    set dont_use [join [lmap cell $::env(DONT_USE_CELLS) {list -dont_use $cell}]]
+    exec yosys -q -p "read_verilog $::proof_dir/patch.v; synth -top patch -flatten -noabc; abc -liberty $library $dont_use; opt_clean -purge; write_verilog -noattr $::proof_dir/patch_mapped.v" > $::proof_dir/patch_yosys.log 2>@1
+    set file [open $::proof_dir/patch_mapped.v]
+    set text [read $file]
+    close $file
+    set cells [regexp -all -inline {(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);} $text]
+    set assigns [regexp -all -inline {assign\s+(\S+)\s*=\s*([^;]+);} $text]
+    if {[llength $cells] / 4 >= [llength $gates]} {
+        puts "eco: mapped again, [expr {[llength $cells] / 4}] cells for [llength $gates], kept as copied"
+        return
+    }
+    foreach {all lhs rhs} $assigns {
+        if {![regexp {^n\d+$} [string trim $rhs]]} {
+            puts "eco: mapped again, but with a constant or expression ($lhs = $rhs), kept as copied"
+            return
+        }
+    }
+
+    # The copied gates go, their output nets stay where others read them
+    set ::patch_path [file dirname [[lindex $gates 0] getName]]
+    set wire_net [dict create]
+    foreach {wire name} $inputs {
+        dict set wire_net $wire [$::block findNet $name]
+    }
+    foreach {wire name} $outputs {
+        dict set wire_net $wire [$::block findNet $name]
+    }
+    foreach inst $gates {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        set ::added [lsearch -all -inline -not -exact $::added $inst]
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            if {[lsearch -exact [dict values $wire_net] $net] < 0 && [llength [$net getITerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+    proc wire_of {wire_net name} {
+        upvar $wire_net map
+        set name [string trim $name]
+        if {![dict exists $map $name]} {
+            dict set map $name [odb::dbNet_create $::block [new_name $::patch_path net]]
+        }
+        return [dict get $map $name]
+    }
+    foreach {all lhs rhs} $assigns {
+        set from [wire_of wire_net $rhs]
+        set lhs [string trim $lhs]
+        if {![dict exists $wire_net $lhs]} {
+            dict set wire_net $lhs $from
+            continue
+        }
+        set to [dict get $wire_net $lhs]
+        foreach iterm [$to getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $from
+            }
+        }
+        foreach bterm [$to getBTerms] {
+            $bterm disconnect
+            $bterm connect $from
+        }
+    }
+    foreach {all master name pins} $cells {
+        set inst [add_cell $master [new_name $::patch_path cell]]
+        foreach {all pin wire} [regexp -all -inline {\.(\w+)\(([^)]*)\)} $pins] {
+            [$inst findITerm $pin] connect [wire_of wire_net $wire]
+        }
+    }
+    puts "eco: mapped again, [expr {[llength $cells] / 4}] cells in place of [llength $gates] copied ones"
+}
+
+remove_dead
+puts "eco: [llength $removed] dead cells removed: $removed"
+remap_patch
+
+# CHECK OF THE EDITS
+# The edited database is simulated once more on the same leaf values, and
+# every register input and port behind an edit is then proved equal to the
+# new netlist's by Yosys, on cones cut at registers, ports and macro pins.
+# Only register inputs and ports on which the start database and the old
+# netlist agree are compared. One that the proof finds different is driven
+# by new logic of its own, and the proof is repeated.
+proc leaf_name {key} {
+    set inst [file dirname $key]
+    if {[info exists ::alias($inst)]} {
+        set key $::alias($inst)/[file tail $key]
+    }
+    if {![info exists ::cut($key)]} {
+        set ::cut($key) leaf[array size ::cut]
+    }
+    return $::cut($key)
+}
+
+proc emit {tag net} {
+    upvar #0 emitted_$tag emitted drv_$tag drv
+    if {[info exists emitted($net)]} {
+        return $emitted($net)
+    }
+    if {![info exists drv($net)]} {
+        set wire 1'b0
+    } elseif {[lindex $drv($net) 0] eq "leaf"} {
+        set wire [leaf_name [lindex $drv($net) 1]]
+    } else {
+        lassign $drv($net) kind body inst
+        set map {}
+        foreach {pin input} [inputs_of $tag $inst] {
+            lappend map "\$v($pin)" [emit $tag $input]
+        }
+        set text [string map $map $body]
+        set text [expr {$text eq "1" ? "1'b1" : $text eq "0" ? "1'b0" : $text}]
+        set wire ${tag}_[array size emitted]
+        lappend ::lines($tag) "  wire $wire = $text;"
+    }
+    set emitted($net) $wire
+    return $wire
+}
+
+proc compared {key} {
+    if {![info exists ::sink_patched($key)]} {
+        return 0
+    }
+    if {[info exists ::sink_start($key)] && [info exists ::sink_old($key)]
+        && [net_value start $::sink_start($key)] != [net_value old $::sink_old($key)]} {
+        return 0
+    }
+    return 1
+}
+
+proc prove {keys} {
+    array unset ::cut
+    array unset ::emitted_patched
+    array unset ::emitted_new
+    set ::lines(patched) {}
+    set ::lines(new) {}
+    set outputs {}
+    set index 0
+    foreach key $keys {
+        lappend ::lines(patched) "  assign o$index = [emit patched $::sink_patched($key)];"
+        lappend ::lines(new) "  assign o$index = [emit new $::sink_new($key)];"
+        lappend outputs o$index
+        incr index
+    }
+    set inputs [lmap key [array names ::cut] {set ::cut($key)}]
+    set file [open $::proof_dir/cones.v w]
+    foreach {module tag} {gold new gate patched} {
+        puts $file "module $module (input [join $inputs {, input }], output [join $outputs {, output }]);"
+        puts $file [join $::lines($tag) \n]
+        puts $file "endmodule"
+    }
+    close $file
+    exec yosys -q -p "read_verilog $::proof_dir/cones.v; equiv_make gold gate equiv; hierarchy -top equiv; equiv_simple; tee -o $::proof_dir/status.txt equiv_status" > $::proof_dir/yosys.log 2>@1
+    set status [open $::proof_dir/status.txt]
+    set different {}
+    while {[gets $status line] >= 0} {
+        if {[regexp {Unproven .*\\o(\d+)_gold} $line -> output]} {
+            lappend different [lindex $keys $output]
+        }
+    }
+    close $status
+    return [lsort -unique $different]
+}
+
+for {set round 0} 1 {incr round} {
+    foreach name {drv_patched sink_patched cell_patched val_patched readers_patched outputs_patched} {
+        array unset $name
+    }
+    read_model patched $block
+    index_readers patched
+    set wrong {}
+    foreach key [array names sink_new] {
+        if {[compared $key] && [net_value patched $sink_patched($key)] != [net_value new $sink_new($key)]} {
+            lappend wrong $key
+        }
+    }
+    if {[llength $wrong]} {
+        error "eco: [llength $wrong] register inputs differ from the new netlist after the edits: [lrange [lsort $wrong] 0 19]"
+    }
+    set touched {}
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend touched [[$iterm getNet] getName]
+            }
+        }
+    }
+    lappend touched {*}$targets
+    set behind [fanout_of patched $touched]
+    set keys {}
+    foreach key [array names sink_new] {
+        if {![compared $key]} continue
+        if {[dict exists $behind $sink_patched($key)] || [file dirname $key] in $new_registers || $key in $changed_sinks} {
+            lappend keys $key
+        }
+    }
+    set different [prove $keys]
+    puts "eco: proof round $round: [llength $keys] register inputs behind the edits, [llength $different] different: $different"
+    if {![llength $different]} break
+    if {$round == 2} {
+        error "eco: register inputs still differ from the new netlist after the proof rounds: $different"
+    }
+    foreach key $different {
+        set name $sink_new($key)
+        unset -nocomplain ::built($name)
+        if {[string match port:* $key]} {
+            set pin [$block findBTerm [string range $key 5 end]]
+            set place ""
+        } else {
+            set inst [$block findInst [file dirname $key]]
+            set pin [$inst findITerm [file tail $key]]
+            set place [location $inst]
+        }
+        set old [$pin getNet]
+        set target [expr {[lindex $drv_new($name) 0] eq "gate" ? [copy_gate $name $place] : [build $name $place]}]
+        $pin disconnect
+        $pin connect $target
+        lappend lost_loads [$old getName]
+        lappend targets [$target getName]
+    }
+    remove_dead
+}
+puts "eco: edited database simulated and proved, every register input behind the edits as in the new netlist"
+puts "eco: [llength $removed] dead cells removed"
+
+if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "edits"} {
+    set kinds [dict create]
+    foreach inst $added {
+        dict incr kinds [file dirname [$inst getName]]:[[$inst getMaster] getName]
+    }
+    puts "eco: added by unit and master: [lsort -stride 2 -index 1 -integer -decreasing $kinds]"
+    puts "eco: REPORT cells added [llength $added] removed [llength $removed]"
+    exit
+}
+
+# FIRST PLACES
+# A new cell starts at the centre of the placed cells that it connects to,
+# over nets of up to 20 pins, and legalization moves it to free sites later.
+proc neighbours {inst} {
+    set points {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 20} continue
+        foreach other [$net getITerms] {
+            set place [location [$other getInst]]
+            if {[$other getInst] ne $inst && $place ne ""} {
+                lappend points $place
+            }
+        }
+    }
+    return $points
+}
+
+set waiting $added
+while {[llength $waiting]} {
+    set next {}
+    foreach inst $waiting {
+        set points [neighbours $inst]
+        if {[llength $points] == 0} {
+            lappend next $inst
+            continue
+        }
+        set x 0
+        set y 0
+        foreach point $points {
+            incr x [lindex $point 0]
+            incr y [lindex $point 1]
+        }
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x / [llength $points] - [$master getWidth] / 2}] [expr {$y / [llength $points] - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+    }
+    if {[llength $next] == [llength $waiting]} {
+        error "eco: no placed neighbour for [llength $next] new cells"
+    }
+    set waiting $next
+}
+
+# CLOCK LEAVES OF NEW FLOPS
+# A new flop joins the nearest leaf of its own clock (the port, or the clock
+# gate, that drives its clock in the new netlist) that has room: 6 sinks in the
+# sequencer, descriptor, configuration and output logic, 8 elsewhere.
+proc clock_root {net} {
+    while 1 {
+        if {[llength [$net getBTerms]]} {
+            return port:[[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match *lgcp* $master]} {
+            return gate:[$driver getName]
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc clock_domain {net} {
+    set root [clock_root $net]
+    while {[string match gate:* $root]} {
+        set root [clock_root [[[$::block findInst [string range $root 5 end]] findITerm CLK] getNet]]
+    }
+    return $root
+}
+
+proc unit_of {name} {
+    set first [lindex [split $name /] 0]
+    regsub {\\?\[.*$} $first {} first
+    return [expr {[llength [split $name /]] == 1 ? "top" : $first}]
+}
+
+set limited_units {u_sequencer u_event_buffer u_config u_output}
+proc leaf_limit {net extra} {
+    set units [list [unit_of $extra]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend units [unit_of [[$iterm getInst] getName]]
+        }
+    }
+    foreach unit $units {
+        if {$unit in $::limited_units} {
+            return 6
+        }
+    }
+    return 8
+}
+
+proc nearest_flops {inst} {
+    lassign [location $inst] x y
+    set flops {}
+    foreach other [$::block getInsts] {
+        if {$other eq $inst || ![string match sg13g2_sdfrbp* [[$other getMaster] getName]]} continue
+        if {[dict exists $::start_cells [$other getName]] == 0} continue
+        lassign [location $other] ox oy
+        lappend flops [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+    }
+    return [lsort -integer -index 0 $flops]
+}
+
+proc driver_through_buffers {net} {
+    while 1 {
+        if {[llength [$net getBTerms]]} {
+            return [lindex [$net getBTerms] 0]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![is_buffer [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# SCAN CHAINS
+set chain_file [open $::env(ECO_SCAN_IN)]
+gets $chain_file chain_header
+set chains {}
+while {[gets $chain_file line] >= 0} {
+    if {[llength $line]} {
+        lappend chains [split $line \t]
+    }
+}
+close $chain_file
+
+foreach name $new_registers {
+    set inst [$block findInst $name]
+    set new_clock [[$new_block findInst $name] findITerm CLK]
+    set root [clock_root [$new_clock getNet]]
+    set flops [nearest_flops $inst]
+
+    set clock_leaf ""
+    foreach entry $flops {
+        set net [[[lindex $entry 1] findITerm CLK] getNet]
+        if {[clock_root $net] eq $root && [load_count $net] < [leaf_limit $net $name]} {
+            set clock_leaf $net
+            break
+        }
+    }
+    if {$clock_leaf eq ""} {
+        error "eco: no clock leaf of $root has room for $name"
+    }
+    [$inst findITerm CLK] connect $clock_leaf
+    puts "eco: $name joins clock leaf [$clock_leaf getName] ([load_count $clock_leaf] sinks)"
+
+    # The new flop goes into a chain right ahead of a nearby flop of its clock,
+    # never between the two stages of a synchronizer.
+    set domain [clock_domain $clock_leaf]
+    set follower ""
+    foreach entry $flops {
+        set flop [lindex $entry 1]
+        set scan_net [[$flop findITerm SCD] getNet]
+        if {$scan_net eq "NULL" || [clock_domain [[$flop findITerm CLK] getNet]] ne $domain} continue
+        set previous [driver_through_buffers $scan_net]
+        if {$previous eq "" || [string match *BTerm* $previous]
+            || ![string match sg13g2_sdfrbp* [[$previous getMaster] getName]]} continue
+        if {[[$previous findITerm Q] getNet] eq [[$flop findITerm D] getNet]} continue
+        set follower $flop
+        break
+    }
+    if {$follower eq ""} {
+        error "eco: no scan flop of $domain near $name"
+    }
+    set scan_in [[$follower findITerm SCD] getNet]
+    [$follower findITerm SCD] disconnect
+    [$follower findITerm SCD] connect [[$inst findITerm Q] getNet]
+    [$inst findITerm SCD] connect $scan_in
+    [$inst findITerm SCE] connect [pick_net [leaf_value port:scan_en] [location $inst]]
+
+    set walk $inst
+    while 1 {
+        set source [driver_through_buffers [[$walk findITerm SCD] getNet]]
+        if {[string match *BTerm* $source]} break
+        set walk $source
+    }
+    regexp {(\d+)\\?\]$} [$source getName] -> index
+    set row [lindex $chains $index]
+    lset row 2 [expr {[lindex $row 2] + 1}]
+    if {$walk eq $inst} {
+        lset row 3 $name
+    }
+    lset chains $index $row
+    puts "eco: $name enters scan chain $index ahead of [$follower getName]"
+}
+
+file mkdir [file dirname $::env(ECO_SCAN_OUT)]
+set chain_file [open $::env(ECO_SCAN_OUT) w]
+puts $chain_file $chain_header
+foreach row $chains {
+    puts $chain_file [join $row \t]
+}
+close $chain_file
+
+# LEGALIZATION
+# Every cell of the start stays where it is, so only new cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# Every net whose pins changed, and every net on a new cell, loses its wires
+# and is routed again.
+set nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+        dict set nets $name $net
+    }
+}
+foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [dict size $nets] nets routed again"
+global_route -end_incremental -allow_congestion
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter $::env(REPAIR_ROUTE_END_ITERATION) \
+    -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# Rerouted nets can break the antenna rules again, so repair and routing are
+# repeated until the check is clean, three rounds at most.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas -iterations 3 -ratio_margin 10 -allow_congestion
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+# FILL
+# Old fill cells that no new cell covers come back by name and place. The
+# free sites of the others, and those of the removed cells, get new fill.
+set covered [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} continue
+    set box [$inst getBBox]
+    dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc covered_at {y x} {
+    if {[dict exists $::covered $y]} {
+        foreach span [dict get $::covered $y] {
+            if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+set gaps $removed_boxes
+set kept 0
+foreach entry $fill {
+    lassign $entry name master x y orient
+    set width [[$db findMaster $master] getWidth]
+    set hit 0
+    if {[dict exists $covered $y]} {
+        foreach span [dict get $covered $y] {
+            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                set hit 1
+                break
+            }
+        }
+    }
+    if {$hit} {
+        lappend gaps [list $y $x [expr {$x + $width}]]
+        continue
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr kept
+}
+
+foreach row [$block getRows] {
+    set row_orient([lindex [$row getOrigin] 1]) [$row getOrient]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fill_masters [lsort -decreasing -integer -index 0 [lmap name $::env(FILL_CELLS) {
+    set master [$db findMaster $name]
+    list [expr {[$master getWidth] / $site_width}] $master
+}]]
+set new_fill 0
+foreach gap $gaps {
+    lassign $gap y left right
+    set site $left
+    while {$site < $right} {
+        if {[covered_at $y $site]} {
+            incr site $site_width
+            continue
+        }
+        set free 0
+        while {$site + $free * $site_width < $right && ![covered_at $y [expr {$site + $free * $site_width}]]} {
+            incr free
+        }
+        foreach entry $fill_masters {
+            lassign $entry sites master
+            while {$free >= $sites} {
+                set inst [odb::dbInst_create $block $master [new_name . fill]]
+                $inst setOrient $row_orient($y)
+                $inst setLocation $site $y
+                $inst setPlacementStatus PLACED
+                incr new_fill
+                incr site [expr {$sites * $site_width}]
+                incr free -$sites
+            }
+        }
+    }
+}
+puts "eco: [expr {[llength $fill] - $kept}] fill cells covered, $kept kept, $new_fill new"
+check_placement -verbose
+
+# CHANGES
+set moved 0
+set resized 0
+set new_cells 0
+dict for {name entry} $start_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {[[$inst getMaster] getName] ne [lindex $entry 0]} {
+        incr resized
+    } elseif {[$inst getLocation] ne [lindex $entry 1]} {
+        incr moved
+    }
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]] && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+        incr new_cells
+    }
+}
+puts "eco: REPORT cells added $new_cells removed [llength $removed] moved $moved resized $resized"
+
+# FROZEN EXCEPTIONS
+# The revision's sign-off configuration includes this list: the new flops,
+# which are new clock tree sinks, and the removed cells.
+set except [list {*}$new_registers {*}$removed]
+set file [open $::env(RESULTS_DIR)/frozen_except.toml w]
+puts $file "# Written by flow/eco.tcl for $revision"
+puts $file "\[frozen\]"
+puts $file "except = \["
+foreach name $except {
+    puts $file "  '$name',"
+}
+puts $file "\]"
+close $file
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
