@@ -178,6 +178,17 @@ tree with propagated clocks; on the routed layout from the sign-off run. Runs 5 
      - not routed
      - 46.4% placed
      - `run17_compactor_rows.rst`_
+   * - 18
+     - e8d8cc0 (RTL of 1b59019)
+     - GDS and sign-off
+     - -0.419 placed, -0.573 after the tree, -0.820 at global route, -0.342 routed (sign-off)
+     - +5.233 placed
+     - -1.87 routed (setup, slow)
+     - +0.051 routed
+     - 0
+     - 0 after 9 rounds and after each repair pass; sign-off routing, LVS and DRC pass
+     - 52.6% routed
+     - `run18_first_close.rst`_
 
 Run 3 was a flow bring-up run on files that were being edited at the time; it
 is not repeatable from a commit and has no record.
@@ -197,4 +208,5 @@ partial sign-off of each revision.
 .. _run12_15_clean_route.rst: run12_15_clean_route.rst
 .. _run16_grt_repair_old_rtl.rst: run16_grt_repair_old_rtl.rst
 .. _run17_compactor_rows.rst: run17_compactor_rows.rst
+.. _run18_first_close.rst: run18_first_close.rst
 .. _eco_trial_run15.rst: eco_trial_run15.rst

@@ -80,3 +80,63 @@ endpoints to -0.409 ns on 13.
   hung straight on a level-7 branch of core_clk, whose net also reaches a leaf
   1.1 mm away, so it arrived 0.52 ns before the mean with a branch's slew.
   Four registers sat on branches so; each now gets a leaf buffer of its own.
+
+Sign-off
+--------
+
+With the fan-out split and the branch-register leaves the route repair added
+45 and 3 clock buffers and 4 leaf buffers in its two passes; the second
+extraction read -0.539 ns and hold -0.103 ns, which the second pass repaired
+(estimate -0.384 ns, hold +0.050 ns). ``make signoff`` on commit d20b642:
+
+.. code-block:: text
+
+   OPEN  slack        38 of 39 items passed, 345 s
+           fail setup/func/slow_1p08V_125C: -0.34216 ns (at least 0), u_compactor/row[1]$_DFFE_PN0P_/Q
+                to u_compactor/row[3]$_DFFE_PN0P_/D; 15 of 24516 endpoints miss, by 1.869 ns in all
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN tarbes_evb (not signed off): 28 passed; open: slack
+   signoff: 6 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 15
+     - run 18
+   * - setup at slow (ns)
+     - -2.701 (326 endpoints)
+     - -0.342 (15 endpoints, TNS -1.87)
+   * - hold (ns)
+     - +0.021
+     - +0.051
+   * - slew and capacitance misses
+     - 16 and 9
+     - none
+   * - core_clk port skew at slow (ns)
+     - 0.814
+     - 0.459
+   * - clock-pin slew at typical (ps)
+     - within 150
+     - 102.6
+   * - ``m_axis_tready`` slack at slow, own report (ns)
+     - -0.006
+     - +0.246
+   * - final utilization
+     - 51.17%
+     - 52.57%
+   * - power (mW)
+     - 60.8
+     - 68.0
+
+What is left is setup on the compactor's twelve-lane reductions (the AND
+behind ``all_quiet`` and the row logic), built by synthesis from size-1
+``nand4``, ``nand3b`` and ``a22oi`` cells that each drive 30 to 50 fF of wire.
+The own timing report reads -0.468 ns at slow on the same layout. Not tried
+for want of time: a second register stage in the quiet AND with a prediction
+two cycles ahead, placement that keeps each reduction tree together, and a
+tree that brings the gated branches nearer the free-running leaves.

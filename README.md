@@ -8,7 +8,7 @@ clusters in layer order into one event, which leaves on a 64-bit AXI4-Stream.
 The block is one flat level, `tarbes_evb`, laid out as a 5:1 strip with eight
 RM_IHPSG13_2P_256x32 SRAMs.
 
-![routed layout of run 15, cells coloured by unit, SRAMs grey](runs/run15_final.png)
+![routed layout of run 18, cells coloured by unit, SRAMs grey](runs/run18_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst); ports and
 registers are in [doc/interface.rst](doc/interface.rst), and notes for chip
@@ -18,58 +18,60 @@ that decided something is recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures come from the commit and run named in each row. Run 15 is the flow of
-commit df4785b on the RTL of commit 8269456, whose stages up to the clock tree
-are those of run 11 (runs/run11_routable_placement.rst). Its sign-off figures
-come from `signoff run` on its routed GDS with the configuration of this commit
-(runs/run12_15_clean_route.rst).
+Figures come from the commit and run named in each row. Run 18 is the flow of
+commit e8d8cc0 on the RTL of commit 1b59019, from synthesis to
+GDS; its sign-off figures come from `make signoff` on that commit
+(runs/run18_first_close.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 7.143 ns (140 MHz), setup slack >= 0 | -0.333 ns after placement and repair (ideal clocks), -0.309 ns after the tree; routed -2.701 ns, 326 endpoints, TNS -130 ns, all in the compactor | run 11 (placement, tree), run 15 sign-off |
-| link clock | 12.5 ns (80 MHz) | +5.102 ns after placement; no link_clk path misses in sign-off | run 11, run 15 |
-| hold at slow and fast | slack >= 0 | met at every corner in both modes; at the SRAM A ports at least +0.075 ns slow and +0.051 ns fast | run 15 sign-off, runs/run15_timing |
-| `m_axis_tready` paths (R6) | within the 3.6 ns input budget | -0.006 ns slow, +1.888 ns fast, routed | run 15, runs/run15_timing |
-| clock leaves (R11) | at most 8 sinks, 6 in sequencer, descriptor, configuration and output | 2,469 leaves, none over its limit; no tree buffer drives more than 8 | run 15 |
-| routing | no overflow, no DRC | global route: no overflow, 6.06 m; detailed routing clean after 10 rounds, and again after the route repair; routing, antenna, LVS and the kit's main DRC decks pass in sign-off (extra decks not run) | run 15 |
+| core clock, slow corner with OCV | 7.143 ns (140 MHz), setup slack >= 0 | -0.419 ns after placement and repair (ideal clocks), -0.573 ns after the tree, -0.820 ns at global routing; routed -0.342 ns, 15 endpoints, TNS -1.87 ns, all in the compactor (run 15: -2.701 ns on 326) | run 18 sign-off |
+| link clock | 12.5 ns (80 MHz) | +5.233 ns after placement; no link_clk path misses in sign-off | run 18 |
+| hold at slow and fast | slack >= 0 | +0.051 ns, met at every corner in both modes; at the SRAM A ports at least +0.161 ns slow and +0.060 ns fast | run 18 sign-off |
+| `m_axis_tready` paths (R6) | within the 3.6 ns input budget | +0.246 ns slow, +1.422 ns typical, +2.118 ns fast, routed | run 18, runs/run18_timing |
+| clock leaves (R11) | at most 8 sinks, 6 in sequencer, descriptor, configuration and output | 2,757 leaves, none over its limit, no clock pin off the trees; no tree buffer drives more than 8 (sign-off fanout) | run 18 |
+| clock-pin slew and port skew | 150 ps at typical; port registers within 0.5 ns of the mean | 102.6 ps; 0.459 ns at slow on core_clk (run 15: 0.814), none of 99 core_clk and 211 link_clk port registers outside the window at any corner | run 18 sign-off |
+| routing | no overflow, no DRC | global route: no overflow, 6.11 m; detailed routing clean after 9 rounds, and after each route repair pass; routing, antenna, LVS and the kit's main DRC decks pass in sign-off (extra decks not run); 4.61 m of wire | run 18 |
+| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | all pass at every corner; every SRAM B_DOUT pin has its first load within 60 um | run 18 sign-off, `scripts/check_floorplan.py --final` |
 | sustained throughput | >= 480 M clusters/s | 511.5 M clusters/s (bench `workload`) | `make mutants` on commit 1b59019 |
 | latency, last frame to first row | <= 10 core cycles | 7 cycles, the same for every event (bench `latency`) | `make mutants` on commit 1b59019 |
-| outline | about 5:1, 44% starting utilization | core 4579.68 x 914.76 um (5.01:1), die 4598.88 x 929.88 um (4,276,406.5 um2), 44.00%; fixed at RTL freeze | run 9 |
-| utilization after routing | at most 70% | 51.17% | run 15, `scripts/check_floorplan.py --final` |
-| pins and floorplan | links south in lane order, stream north, clocks, resets and scan west | 201 items pass on the placed database, 104 on the final one | run 11, run 15 |
-| static IR drop | within 3% per rail | passes in sign-off (`ir`) | run 15 |
-| cells | planned 62,000 (locked limit) | 51,619 synthesized, and 4,130 buffers that the flow removes | run 9 |
+| outline | about 5:1, 44% starting utilization | core 4579.68 x 914.76 um (5.01:1), die 4598.88 x 929.88 um (4,276,406.5 um2), 44.00% at RTL freeze (run 9); fixed since, so the row shares raise the start to 45.74% (46.40% by the placement check) | run 9, run 18 |
+| utilization after routing | at most 70% | 52.57% | run 18, `scripts/check_floorplan.py --final` |
+| pins and floorplan | links south in lane order, stream north, clocks, resets and scan west | 203 items pass on the placed database (run 17), 106 on the final one | run 17, run 18 |
+| static IR drop | within 3% per rail | 0.11% (1.28 mV), 68.0 mW | run 18 sign-off |
+| cells | planned 62,000 (locked limit) | 55,041 synthesized, and 3,769 buffers that the flow removes | run 18 |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches, in CI | `make coverage` on commit 1b59019 |
 | mutants | 85% of 30 and 70% of 20 caught | 96.7% (29 of 30) and 95% (19 of 20) | `make mutants` on commit 1b59019 |
-| proofs | R3, R5 and the one-step pointers | 17 of 17 as expected, none open | `make proofs` on commit 23d3d5a |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, among them routing, antenna, LVS and the kit's main DRC decks; slack (setup), clocks (port skew) and electrical (slew, B_DOUT load) are open, each miss listed in signoff/pending. The five own checks pass | run 15, `make signoff` and `make signoff-run` |
+| proofs | R3, R5 and the one-step pointers | 17 of 17 as expected, none open | `make proofs` in the CI rehearsal of commit d1bb680 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, slack (setup at slow) is open and listed in signoff/pending; `signoff: 6 passed, 0 failed` with the five own checks | run 18, `make signoff` on commit d20b642 |
 
-The design is not signed off. Every miss of run 15 stands in
-[signoff/pending](signoff/pending) with its figure and cause.
+The design is not signed off. Setup at the slow corner misses on 15
+endpoints, the one row in [signoff/pending](signoff/pending).
 
 ## State
 
-RTL freeze is declared on the RTL of commit 8269456 (specification, Area and
-outline). Later RTL changes need a reason from a report, a review or a failing
-test, recorded in runs/.
+RTL freeze was declared on the RTL of commit 8269456 (specification, Area and
+outline). The compactor's row path changed after it, with run 15's routed
+timing report as the reason (runs/run17_compactor_rows.rst), reviewed
+beforehand (doc/design_review.rst, C1 to C5).
 
 Closed:
-- Full-size RTL of every unit; twelve bench runs pass in `signoff run --only lock,design,bench,mutants`, including `reset_rounds` for the two restart deadlocks that the messages model found (fixed in commit 8269456). `make bench-skew` forces the release race that the ports cannot reach.
-- Murphi models of the messages and of the sequencer pipeline, both passing (`make model`, outside CI).
-- Proofs of R3, R5 and the one-step pointers pass (`make proofs`).
+- Full-size RTL of every unit; the bench passes its 16 runs, including `reset_rounds` for the two restart deadlocks that the messages model found. `make bench-skew` forces the release race that the ports cannot reach.
+- The compactor registers each lane's share of a row beside its staging, so only the row number and a twelve-input OR cross the compaction region in a cycle; the next event starts with the last row write from registered state (runs/run17_compactor_rows.rst).
+- Murphi models of the messages and of the sequencer pipeline, both passing (`make model`, outside CI). Proofs of R3, R5 and the one-step pointers pass (`make proofs`).
 - Specification, interface, integration notes and the design review table in doc/.
-- The first full pass (run 11): placement on the designed floorplan with scan flops, clock gates and 16 stitched chains, the clock trees, routing and GDS, with SIGNOFF OPEN from `make signoff` and every miss listed.
-- A clean route (run 15): global-route adjustments that take a quarter of Metal2's demand to Metal4, and a repair stage on the routed database (`flow/route_extract.tcl`, `flow/route_repair.tcl`) on parasitics extracted as sign-off extracts them. Routing, antennas, LVS, the main DRC decks, hold, recovery, fanout and port buffers now pass in sign-off.
+- Flow: repair at global routing on parasitics calibrated to sign-off's extraction (runs/run16_grt_repair_old_rtl.rst), a gate before detailed routing (`scripts/check_grt.py`), and a route repair on extracted parasitics in two passes, which now also buffers weak gates on failing paths, splits clock buffers over the fanout limit and gives branch-clocked registers a leaf of their own. The stream stage's clock leaves are delayed to the mean arrival (`flow/hooks/port_clocks.tcl`), and the SRAM read-data loads are placed beside their pins (`flow/hooks/sram_outputs.tcl`).
+- Run 18 passes in sign-off everything but setup: hold, recovery, slew, capacitance, fanout, clock slew, port skew, port buffers, routing, antennas, LVS, the kit's main DRC decks and IR drop (figures above), and the five own checks pass.
+- The lock's outline goal is copied, and the outline is fixed in `flow/floorplan.py`.
 - Coverage in CI; four-state reset simulation; the scan shift simulation on the final netlist passes on all 16 chains.
-- The RTL, bench and document changes of both ECO revisions, as patches in eco/ (`make eco1-bench`, `make eco2-bench`, each 16 of 16 bench items on its patched copy; about 11 and 86 cells by module synthesis).
 
-Open (signoff/pending):
-- Setup misses by 2.70 ns at slow on 326 compactor endpoints (`g_lane` heads to `row_done` and `row_data`). The compactor's `nand4_1` and `nor4` trees drive 56 to 87 fF of wire in its core, the kit has no stronger `nand4`, and the repair on the routed database only resizes (buffering fails there, RSZ-0075). The RTL of commit 47e2275 therefore registers each lane's share of a row beside its staging, so that only the row number and a twelve-input OR cross the compaction region in a cycle (runs/run17_compactor_rows.rst). It passes the bench and awaits its layout run; every layout figure above is from run 15 on the earlier RTL.
-- 16 slew misses on compactor nets, and SRAM B_DOUT loads up to 95.7 fF (at most 64).
-- core_clk port skew 0.81 ns at slow and 0.50 at typical (at most 0.5): the gated branches of the tree arrive late at some port registers.
+Open:
+- Setup at slow: -0.342 ns on 15 compactor endpoints (TNS -1.87 ns) in the sign-off run of run 18. The worst paths are the twelve-lane AND behind `all_quiet` and the row logic, which cross the region through size-1 `nand4`, `nand3b` and `a22oi` cells. The global-route gate failed at -0.820 ns, and run 18 was routed past it (`GRT_GATE=0`). Three well-founded attempts on the earlier RTL missed too (runs 13 to 16).
+- Timing-driven placement stops inside the placer's own buffering (RSZ-3006, RSZ-2008), so it stays off.
+- The balanced scan chain ends moved 7 of 24 core_clk ends; the port skew passes on run 18 without the rest.
 - The kit's extra DRC rule decks are not run (as at release for this size).
 - Two mutant survivors (23, 107) are not visible at the ports; doc/specification.rst gives the reason for each.
-- The ECO revisions on the routed database: scripts, equivalence and sign-off of `tarbes_evb_eco1` and `tarbes_evb_eco2`. Their patches are not yet run through mutants or coverage, and their timing is not checked.
+- ECO revisions: `flow/eco.tcl` with `make eco1`/`make eco2` and their sign-off configurations exist. On a copy of run 15, eco1 changed 55 cells and passed equiv, frozen, routing and antenna in a sign-off subset run; eco2 comes to 183 cells by a dry run (limit 150) and was not routed (runs/eco_trial_run15.rst). On run 18's base, `make eco1` stopped with "no net of the start database carries u_compactor/_42903_/Q": the reference synthesis names the compactor's registers differently from the database. No revision has a full sign-off, hand-off views or CI early run yet, and release 1.0 is not made.
 
 ## Sign-off
 
