@@ -116,5 +116,7 @@ The project needs the machine's `signoff` command, OpenROAD-flow-scripts in
 | `make model` | the Murphi models (about 2 minutes) |
 | `make eco1-bench`, `make eco2-bench` | applies the ECO patches to a copy of the tracked files (`eco/apply.sh`) and runs the bench there |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow to each stage, into build/; `make route` includes the extraction and repair on the routed database |
+| `make route GRT_GATE=0` | routes in detail although the global-route gate (`scripts/check_grt.py`: no overflow, setup at or above `GRT_SETUP_FLOOR`, 0 ns) failed, as run 18 was |
+| `make eco1`, `make eco2`, `make eco1-signoff`, `make eco2-signoff` | the ECO revisions on the routed database of the level before (`flow/eco.tcl`) and their sign-off runs; see State for what has run |
 
 `build/` holds every result and is rebuilt from the committed files.
