@@ -590,9 +590,14 @@ In each cycle the compactor writes every registered share whose row is the
 current row. The masks and clusters of those lanes are ORed into the row
 write, and the row is complete when the positions written in earlier cycles
 and in this one cover every position that the row needs (all four, or up to
-the last kept cluster in the last row of the event). Only the row number goes
-out to the lanes, and a twelve-input OR of masks and clusters comes back in
-the same cycle.
+the last kept cluster in the last row of the event). A twelve-input OR of masks
+and clusters reaches the row write, and the row-complete decision goes back
+out to the lanes in the same cycle. Each lane registers whether its share is
+written in the next cycle, worked out from the next values of its share, the
+event state and the row, so the decision only selects among three
+precomputed hit values at each lane (event start, row complete, row held).
+An assertion compares the registered hit with the row compare in every
+cycle of every bench test.
 
 The share register adds one cycle between staging and the row write, so the
 first row of an event is written 5 cycles after its command is pushed to an

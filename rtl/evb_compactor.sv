@@ -293,13 +293,17 @@ module evb_compactor (
   logic        pending [LANES];
 
   logic [LANES-1:0] share_valid;
-  logic [LANES-1:0] share_hit;         // share written in this cycle
+  logic [LANES-1:0] share_hit;         // share written in this cycle, registered
+  logic        at_last_row;
+  logic [3:0]  row_step;
   logic [3:0]  hit_mask [LANES];
   logic [14:0] hit_data [LANES][4];
 
   assign row_needed = (row == last_row) ? row_needed_last : 4'b1111;
   assign row_complete = ((row_done | write_mask) & row_needed) == row_needed;
   assign event_end = active && row_complete && (row == last_row);
+  assign at_last_row = row == last_row;
+  assign row_step    = row + 4'd1;
 
   // STAGING AND LANE PROGRESS
 
@@ -311,6 +315,11 @@ module evb_compactor (
     logic [3:0]  staged_in;
     logic [7:0]  ahead;
     logic [4:0]  available;
+    logic        share_valid_next;
+    logic [3:0]  share_row_next;
+    logic        hit_start;            // hit after an event start
+    logic        hit_step;             // hit after a completed row
+    logic        hit_stay;             // hit while the row stays
     logic [2:0]  row_end;
     logic [2:0]  high;
     logic [2:0]  low;
@@ -389,7 +398,11 @@ module evb_compactor (
     // it, so only the row number reaches the lanes and a twelve-input OR
     // comes back. A new share is taken only while the register is empty or
     // being written, so a lane runs at most one share ahead of the row.
-    assign share_hit[k] = active && share_valid[k] && (share_row == row);
+    // share_hit is the registered value of
+    //   active && share_valid[k] && share_row == row,
+    // worked out a cycle ahead from the next values of the four, so that the
+    // row-complete decision crosses the region once, into a last select
+    // beside each lane's register, and not after the row compare.
     assign share_open   = !share_valid[k] || share_hit[k];
     assign advance      = active && pending[k] && share_open;
 
@@ -437,6 +450,34 @@ module evb_compactor (
         share_data <= span_data;
       end
     end
+
+    // next values of share_valid and share_row, as the two registers above
+    // take them, and the hit of the next cycle from them
+    assign share_valid_next = lane_clear ? 1'b0 : share_open ? advance && count != 3'd0 : share_valid[k];
+    assign share_row_next   = advance ? next_pos[k][5:2] : share_row;
+    assign hit_start = share_valid_next && b_keeps && share_row_next == 4'd0;
+    assign hit_step  = share_valid_next && active && !at_last_row && share_row_next == row_step;
+    assign hit_stay  = share_valid_next && active && share_row_next == row;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        share_hit[k] <= 1'b0;
+      end else if (b_take) begin
+        share_hit[k] <= hit_start;
+      end else if (row_complete) begin
+        share_hit[k] <= hit_step;
+      end else begin
+        share_hit[k] <= hit_stay;
+      end
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (rst_n && share_hit[k] != (active && share_valid[k] && share_row == row)) begin
+        $error("evb_compactor: registered share hit of lane %0d differs from its row compare", k);
+      end
+    end
+`endif
 
     assign hit_mask[k] = share_hit[k] ? share_mask : 4'd0;
     for (genvar j = 0; j < 4; j++) begin : g_hit
