@@ -124,10 +124,13 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 
 # Detailed routing starts only with no overflow and the setup slack on the
-# calibrated global-route parasitics at or above GRT_SETUP_FLOOR. GRT_GATE=0
-# routes anyway, for a run that is recorded as routed past the gate.
+# calibrated global-route parasitics at or above GRT_SETUP_FLOOR. The repair
+# on the routed database gained 0.48 ns over the global-route figure in run
+# 18 (-0.820 to -0.342 ns at sign-off), so a layout within 0.1 ns of zero is
+# routed. GRT_GATE=0 routes anyway, for a run that is recorded as routed past
+# the gate.
 GRT_GATE ?= 1
-GRT_SETUP_FLOOR ?= 0.0
+GRT_SETUP_FLOOR ?= -0.1
 $(RESULTS)/5_2_drt.odb: $(STAMPS)/route.sha $(RESULTS)/5_1_grt.odb
 	python3 scripts/check_grt.py --log $(LOGS)/5_1_grt.log --report $(REPORTS)/5_global_route.rpt \
 	    --setup-floor $(GRT_SETUP_FLOOR) || test "$(GRT_GATE)" = 0
