@@ -227,48 +227,89 @@ model:
 # and signoff-run passes on SIGNOFF OPEN as well, whose misses are listed in
 # signoff/pending.
 FINAL_ODB = $(RESULTS)/6_final.odb
-.PHONY: signoff signoff-run scan-shift floorplan-final clock-leaves timing-reports
+.PHONY: signoff signoff-level signoff-run scan-shift floorplan-final clock-leaves timing-reports fourstate-level
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
 # Twelve cores for sign-off, the other three for the own checks beside it
 SIGNOFF_JOBS ?= 12
+
+# LEVELS
+# base is the block as frozen, eco1 and eco2 its revisions on the routed
+# database. Each level names its results, scan table, reports and sign-off
+# configuration.
+LEVEL ?= base
+LEVELS = base eco1 eco2
+level_name = $(if $(filter base,$(1)),$(DESIGN),$(DESIGN)_$(1))
+level_results = $(if $(filter base,$(1)),$(RESULTS),$(call eco_results,$(1),$(1)))
+level_scan = $(if $(filter base,$(1)),$(BUILD)/scan/chains.tsv,build/$(DESIGN)_$(1)/scan/chains.tsv)
+level_reports = $(if $(filter base,$(1)),$(REPORTS),build/$(DESIGN)_$(1)/reports/$(PLATFORM)/$(DESIGN)/$(1))
+LEVEL_RESULTS = $(call level_results,$(LEVEL))
+LEVEL_STEPS = build/signoff/steps/$(LEVEL)
+
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/tarbes_evb
+	signoff run signoff/$(call level_name,$(LEVEL)).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    --out build/signoff/$(call level_name,$(LEVEL))
 
 scan-shift:
-	scripts/scan_shift.sh $(RESULTS)/6_final.v $(BUILD)/scan/chains.tsv
+	SCAN_BUILD=build/scan/$(LEVEL) scripts/scan_shift.sh $(LEVEL_RESULTS)/6_final.v $(call level_scan,$(LEVEL))
+
+fourstate-level:
+	FOURSTATE_BUILD=build/fourstate/$(LEVEL) scripts/fourstate_reset.sh $(LEVEL_RESULTS)/1_2_yosys.v
 
 floorplan-final:
-	openroad -python -exit scripts/check_floorplan.py --odb $(FINAL_ODB) --final \
-	    --config flow/config.mk --scan $(BUILD)/scan/chains.tsv
+	openroad -python -exit scripts/check_floorplan.py --odb $(LEVEL_RESULTS)/6_final.odb --final \
+	    --config flow/config.mk --scan $(call level_scan,$(LEVEL))
 
 clock-leaves:
-	CLOCK_LEAF_STRICT=1 CLOCK_LEAF_REPORT=$(REPORTS)/6_clock_leaves.txt ODB=$(FINAL_ODB) \
-	    openroad -exit -no_init scripts/clock_leaves_final.tcl
+	CLOCK_LEAF_STRICT=1 CLOCK_LEAF_REPORT=$(call level_reports,$(LEVEL))/6_clock_leaves.txt \
+	    ODB=$(LEVEL_RESULTS)/6_final.odb openroad -exit -no_init scripts/clock_leaves_final.tcl
 
 timing-reports:
-	RESULTS=$(RESULTS) scripts/timing_reports.sh $(FINAL_ODB) $(RESULTS)/6_final.spef build/reports
+	RESULTS=$(LEVEL_RESULTS) scripts/timing_reports.sh $(LEVEL_RESULTS)/6_final.odb $(LEVEL_RESULTS)/6_final.spef \
+	    build/reports/$(LEVEL)
 
 # The sign-off run goes on beside the own checks, which take a few minutes each.
-OWN_CHECKS = scan-shift fourstate floorplan-final clock-leaves timing-reports
-signoff: final
-	@mkdir -p build/signoff/steps; rm -f build/signoff/steps/*.result; \
+# Every step runs even when another fails, and signoff-run passes on SIGNOFF
+# OPEN as well, whose misses are listed in signoff/pending.
+OWN_CHECKS = scan-shift fourstate-level floorplan-final clock-leaves timing-reports
+signoff-level:
+	@mkdir -p $(LEVEL_STEPS); rm -f $(LEVEL_STEPS)/*.result; \
 	run_step() { \
-	    if $(MAKE) --no-print-directory $$1 > build/signoff/steps/$$1.log 2>&1; \
-	    then echo PASS > build/signoff/steps/$$1.result; else echo FAIL > build/signoff/steps/$$1.result; fi; \
+	    if $(MAKE) --no-print-directory $$1 LEVEL=$(LEVEL) > $(LEVEL_STEPS)/$$1.log 2>&1; \
+	    then echo PASS > $(LEVEL_STEPS)/$$1.result; else echo FAIL > $(LEVEL_STEPS)/$$1.result; fi; \
 	}; \
 	run_step signoff-run & \
 	for step in $(OWN_CHECKS); do run_step $$step; done; \
 	wait; \
 	passed=0; failed=0; \
 	for step in signoff-run $(OWN_CHECKS); do \
-	    result=$$(cat build/signoff/steps/$$step.result 2>/dev/null || echo FAIL); \
-	    echo "=== $$step: $$result"; tail -n 12 build/signoff/steps/$$step.log; \
+	    result=$$(cat $(LEVEL_STEPS)/$$step.result 2>/dev/null || echo FAIL); \
+	    echo "=== $(LEVEL) $$step: $$result"; tail -n 12 $(LEVEL_STEPS)/$$step.log; \
 	    if [ "$$result" = PASS ]; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	verdict=$$(grep -h '^SIGNOFF ' $(LEVEL_STEPS)/signoff-run.log | tail -1 | cut -d' ' -f1-2); \
+	echo "$(call level_name,$(LEVEL)): $${verdict:-no verdict}, own checks $$passed passed, $$failed failed" \
+	    | tee $(LEVEL_STEPS)/summary; \
 	test $$failed -eq 0
+
+# Each level is built on the one before it and signed off before the next one
+# is built. A level whose steps fail still leaves the next one to run, and
+# the last lines give one line per level.
+signoff: final
+	@status=0; mkdir -p build/signoff/steps; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=base || status=1; \
+	for level in eco1 eco2; do \
+	    if $(MAKE) --no-print-directory $$level-layout > build/signoff/steps/$$level-layout.log 2>&1; then \
+	        $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
+	    else \
+	        tail -n 30 build/signoff/steps/$$level-layout.log; mkdir -p build/signoff/steps/$$level; \
+	        echo "$(DESIGN)_$$level: no layout (build/signoff/steps/$$level-layout.log)" > build/signoff/steps/$$level/summary; \
+	        status=1; \
+	    fi; \
+	done; \
+	for level in $(LEVELS); do cat build/signoff/steps/$$level/summary 2>/dev/null || echo "$$level: no summary"; done; \
+	test $$status -eq 0
 
 # Landing checks. Three groups run side by side (the flow on 8 cores, the
 # mutants on 3, the proofs on 3); every step runs even when another fails,
@@ -352,3 +393,17 @@ eco1 eco2: eco%:
 eco1-signoff eco2-signoff: eco%-signoff:
 	eco/apply.sh eco$* build/eco$*/tree
 	signoff run signoff/tarbes_evb_eco$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/tarbes_evb_eco$*
+
+# Each revision's layout is redone when the level before it, its patch or
+# the ECO script changes.
+.PHONY: eco1-layout eco2-layout
+$(eval $(call content_stamp,eco1,$(STAMPS)/final.sha eco/apply.sh eco/eco1_early_completion.patch flow/eco.tcl,))
+$(eval $(call content_stamp,eco2,$(STAMPS)/eco1.sha eco/eco2_overflow_count.patch,))
+eco1-layout: $(call eco_results,eco1,eco1)/6_final.gds
+eco2-layout: $(call eco_results,eco2,eco2)/6_final.gds
+
+$(call eco_results,eco1,eco1)/6_final.gds: $(STAMPS)/eco1.sha $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory eco1
+
+$(call eco_results,eco2,eco2)/6_final.gds: $(STAMPS)/eco2.sha $(call eco_results,eco1,eco1)/6_final.gds
+	$(MAKE) --no-print-directory eco2

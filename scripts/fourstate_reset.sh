@@ -7,7 +7,7 @@ netlist=${1:-build/tarbes_evb/results/ihp-sg13g2/tarbes_evb/base/1_2_yosys.v}
 shift || true
 [ -f "$netlist" ] || { echo "FOURSTATE FAIL: no netlist $netlist"; exit 1; }
 
-out=build/fourstate
+out=${FOURSTATE_BUILD:-build/fourstate}
 mkdir -p $out
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
