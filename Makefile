@@ -336,9 +336,9 @@ ci:
 # ECO LAYOUTS
 # Each revision starts from the routed database of the level before it:
 # eco1 from the base, eco2 from eco1. The patched RTL is synthesized with the
-# flow's own settings in the revision's build folder, beside a synthesis of
-# the level before it, and flow/eco.tcl patches the start database from the
-# two netlists. The flow's final report and GDS steps then write the results.
+# flow's own settings in the revision's build folder, and flow/eco.tcl patches
+# the start database from that netlist and the one the start was built from.
+# The flow's final report and GDS steps then write the results.
 ECO_BASE ?= $(RESULTS)
 ECO_BASE_SCAN ?= $(BUILD)/scan/chains.tsv
 ECO_CORES = 0-3
@@ -347,11 +347,15 @@ ECO_ORFS = taskset -c $(ECO_CORES) $(MAKE) --no-print-directory -f $(FLOW_HOME)/
 eco_home = $(CURDIR)/build/$(DESIGN)_$(1)
 eco_results = build/$(DESIGN)_$(1)/results/$(PLATFORM)/$(DESIGN)/$(2)
 
+# The start database's registers carry the names of the synthesis it was
+# built from: the base's own, or those that the revision before it lists.
 eco1_start = $(ECO_BASE)
 eco1_scan = $(ECO_BASE_SCAN)
+eco1_names =
 eco1_previous_rtl = .
 eco2_start = $(call eco_results,eco1,eco1)
 eco2_scan = build/$(DESIGN)_eco1/scan/chains.tsv
+eco2_names = $(CURDIR)/$(eco2_start)/registers.tsv
 eco2_previous_rtl = build/eco1/tree
 
 # OpenROAD reads its script as it runs, so each revision runs a copy of
@@ -369,15 +373,15 @@ endef
 # that a second revision does not route the first one again.
 .PHONY: eco1 eco2 eco1-signoff eco2-signoff
 eco1 eco2: eco%:
-	@test -f $(eco$*_start)/6_final.odb || { echo "no start database $(eco$*_start)/6_final.odb"; exit 1; }
+	@for file in $(eco$*_start)/6_final.odb $(eco$*_start)/1_synth.odb $(eco$*_names); do \
+	    test -f $$file || { echo "no start file $$file"; exit 1; }; done
 	eco/apply.sh eco$* build/eco$*/tree
 	$(call eco_synth,eco$*,eco$*,build/eco$*/tree)
-	$(if $(filter eco1,eco$*),$(call eco_synth,eco1,reference,.))
 	ln -sf $(abspath $(eco$*_start))/6_final.odb $(call eco_results,eco$*,eco$*)/6_0_start.odb
 	cp $(eco$*_start)/6_final.sdc $(call eco_results,eco$*,eco$*)/6_0_start.sdc
 	cp flow/eco.tcl $(call eco_results,eco$*,eco$*)/eco.tcl
 	ECO_REVISION=eco$* \
-	ECO_OLD_SYNTH=$(CURDIR)/$(if $(filter eco1,eco$*),$(call eco_results,eco1,reference),$(call eco_results,eco1,eco1))/1_synth.odb \
+	ECO_OLD_SYNTH=$(abspath $(eco$*_start))/1_synth.odb ECO_START_NAMES=$(eco$*_names) \
 	ECO_NEW_SYNTH=$(CURDIR)/$(call eco_results,eco$*,eco$*)/1_synth.odb \
 	ECO_CHANGED_MODULES="$$(for f in build/eco$*/tree/rtl/*.sv; do \
 	    cmp -s $$f $(eco$*_previous_rtl)/rtl/$$(basename $$f) || basename $$f .sv; done)" \

@@ -51,7 +51,7 @@ proc is_buffer {master} {
 # from, and the new netlist share the leaf names of registers, ports and SRAM pins.
 set skipped_pins {CLK A_CLK B_CLK SCD SCE}
 
-proc read_model {tag block} {
+proc read_model {tag block {names {}}} {
     upvar #0 drv_$tag drv sink_$tag sink cell_$tag cell
     array unset drv
     array unset sink
@@ -69,6 +69,9 @@ proc read_model {tag block} {
         set master [[$inst getMaster] getName]
         if {[string match sg13g2_fill* $master]} continue
         set name [$inst getName]
+        if {[dict exists $names $name]} {
+            set name [dict get $names $name]
+        }
         set leaf [is_leaf_master $master]
         set cell($name) $master
         set inputs {}
@@ -162,9 +165,169 @@ set new_db [odb::dbDatabase_create]
 odb::read_db $new_db $::env(ECO_NEW_SYNTH)
 set new_block [[$new_db getChip] getBlock]
 
+# REGISTER NAMES
+# Synthesis names a few registers after a counter (u_compactor/_43049_), and
+# the count moves with changes anywhere in the design, so such a name can
+# stand for another register in the next synthesis. Registers of the two
+# netlists are therefore matched by the RTL signals that name them: the
+# instance, the output net and the next-state net, each within the
+# register's own unit path. A key that two registers of one netlist share is
+# not used, and a register whose keys lead to two registers stops the script.
+proc is_register {master} {
+    string match sg13g2_*dfrbp* $master
+}
+
+proc rtl_signal {name} {
+    regsub {\$_[A-Z0-9_]+$} $name {} name
+    set last [lindex [split $name /] end]
+    if {[regexp {^(_\d+_|net\d+)$} $last] || [string first {$} $name] >= 0} {
+        return ""
+    }
+    return $name
+}
+
+proc register_keys {block} {
+    set keys [dict create]
+    foreach inst [$block getInsts] {
+        if {![is_register [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        set path [file dirname $name]
+        set list {}
+        if {[rtl_signal $name] ne ""} {
+            lappend list "$path|[rtl_signal $name]"
+        }
+        foreach {pin kind} {Q "" D "next "} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set signal [rtl_signal [[$iterm getNet] getName]]
+            if {$signal ne ""} {
+                lappend list "$path|$kind$signal"
+            }
+        }
+        dict set keys $name [lsort -unique $list]
+    }
+    return $keys
+}
+
+proc match_registers {from to} {
+    foreach side {from to} {
+        set index_$side [dict create]
+        dict for {inst keys} [set $side] {
+            foreach key $keys {
+                dict lappend index_$side $key $inst
+            }
+        }
+    }
+    set map [dict create]
+    set taken [dict create]
+    dict for {inst keys} $from {
+        set hits {}
+        foreach key $keys {
+            if {[dict exists $index_to $key] && [llength [dict get $index_to $key]] == 1
+                && [llength [dict get $index_from $key]] == 1} {
+                lappend hits [lindex [dict get $index_to $key] 0]
+            }
+        }
+        set hits [lsort -unique $hits]
+        if {[llength $hits] > 1} {
+            error "eco: register $inst of the new netlist matches [llength $hits] registers of the old one by its keys $keys: $hits"
+        }
+        if {![llength $hits]} continue
+        set hit [lindex $hits 0]
+        if {[dict exists $taken $hit]} {
+            error "eco: registers [dict get $taken $hit] and $inst of the new netlist both match $hit of the old one"
+        }
+        dict set taken $hit $inst
+        dict set map $inst $hit
+    }
+    return $map
+}
+
+set old_keys [register_keys $old_block]
+set new_keys [register_keys $new_block]
+
+# The base keeps the register names of its own synthesis. A revision lists
+# its registers with their names in its synthesized netlist, and the next
+# revision reads that list.
+set start_registers {}
+foreach inst [$block getInsts] {
+    if {[is_register [[$inst getMaster] getName]]} {
+        lappend start_registers [$inst getName]
+    }
+}
+set synthesized_name [dict create]
+if {$::env(ECO_START_NAMES) ne ""} {
+    set file [open $::env(ECO_START_NAMES)]
+    gets $file
+    while {[gets $file line] >= 0} {
+        lassign [split $line \t] name synthesized
+        dict set synthesized_name $name $synthesized
+    }
+    close $file
+} else {
+    foreach name $start_registers {
+        dict set synthesized_name $name $name
+    }
+}
+set old_names [dict create]
+foreach name $start_registers {
+    if {![dict exists $synthesized_name $name]} {
+        error "eco: register $name of the start database is missing from $::env(ECO_START_NAMES)"
+    }
+    set synthesized [dict get $synthesized_name $name]
+    if {$synthesized eq "-"} continue
+    if {![dict exists $old_keys $synthesized]} {
+        error "eco: register $name of the start database has no register $synthesized in $::env(ECO_OLD_SYNTH)"
+    }
+    if {[dict exists $old_names $synthesized]} {
+        error "eco: registers [dict get $old_names $synthesized] and $name of the start database both stand for $synthesized"
+    }
+    dict set old_names $synthesized $name
+}
+
+# Registers of the old netlist that the flow removed, and new registers,
+# keep their names unless the start database already uses them.
+set taken_names [dict create]
+foreach inst [$block getInsts] {
+    dict set taken_names [$inst getName] 1
+}
+dict for {inst keys} $old_keys {
+    if {![dict exists $old_names $inst]} {
+        set name [expr {[dict exists $taken_names $inst] ? "$inst~old" : $inst}]
+        dict set old_names $inst $name
+        dict set taken_names $name 1
+    }
+}
+
+set new_to_old [match_registers $new_keys $old_keys]
+set new_names [dict create]
+set renamed {}
+set unnamed 0
+dict for {inst keys} $new_keys {
+    if {[dict exists $new_to_old $inst]} {
+        set name [dict get $old_names [dict get $new_to_old $inst]]
+        if {$name ne $inst} {
+            lappend renamed "$inst=$name"
+        }
+    } else {
+        if {![llength $keys]} {
+            error "eco: register $inst of the new netlist has no RTL name on its instance, output or next state, so it matches no register"
+        }
+        set name $inst
+        while {[dict exists $taken_names $name]} {
+            set name [file dirname $inst]/${revision}_register_[incr unnamed]
+        }
+    }
+    dict set new_names $inst $name
+    dict set new_instance $name $inst
+    dict set taken_names $name 1
+}
+puts "eco: registers matched: [dict size $new_to_old] of [dict size $new_keys] in the new netlist to the old one,\
+    [llength $start_registers] of the start database to the old netlist; [llength $renamed] named differently: $renamed"
+
 read_model start $block
-read_model old $old_block
-read_model new $new_block
+read_model old $old_block $old_names
+read_model new $new_block $new_names
 puts "eco: models read: start [array size drv_start] nets, old [array size drv_old], new [array size drv_new]"
 
 foreach net [array names drv_start] {
@@ -197,8 +360,9 @@ proc unit_module {inst} {
 # MERGED REGISTERS
 # Synthesis merges equal registers, not always the same ones. A register of
 # a synthesized netlist that the start database lacks takes the leaf value of
-# the start database's register with the same output net or, failing that,
-# the same next state, so that their readers compare equal.
+# the start database's register with the same next state, so that their
+# readers compare equal. Two such registers in the start database make the
+# match ambiguous and stop the script.
 proc d_value {tag inst} {
     set inputs [inputs_of $tag $inst]
     return [list [net_value $tag [dict get $inputs D]] [net_value $tag [dict get $inputs RESET_B]]]
@@ -222,24 +386,18 @@ foreach tag {start old new} {
     }
 }
 set start_by_next [dict create]
-set start_by_output [dict create]
 foreach inst [registers_of start] {
-    dict set start_by_next [d_value start $inst] $inst
-    if {[dict exists $q_of_start $inst]} {
-        dict set start_by_output [dict get $q_of_start $inst] $inst
-    }
+    dict lappend start_by_next [d_value start $inst] $inst
 }
 foreach tag {old new} {
     foreach inst [registers_of $tag] {
         if {[info exists cell_start($inst)] || [unit_module $inst] in $changed_modules} continue
-        set output [expr {[dict exists [set q_of_$tag] $inst] ? [dict get [set q_of_$tag] $inst] : ""}]
-        if {[dict exists $start_by_output $output]} {
-            set twin [dict get $start_by_output $output]
-        } elseif {[dict exists $start_by_next [d_value $tag $inst]]} {
-            set twin [dict get $start_by_next [d_value $tag $inst]]
-        } else {
-            continue
+        if {![dict exists $start_by_next [d_value $tag $inst]]} continue
+        set twins [dict get $start_by_next [d_value $tag $inst]]
+        if {[llength $twins] > 1} {
+            error "eco: register $inst of the $tag netlist has the next state of [llength $twins] registers of the start database: $twins"
         }
+        set twin [lindex $twins 0]
         set ::leaf($inst/Q) [leaf_value $twin/Q]
         set ::alias($inst) $twin
     }
@@ -1405,7 +1563,7 @@ close $chain_file
 
 foreach name $new_registers {
     set inst [$block findInst $name]
-    set new_clock [[$new_block findInst $name] findITerm CLK]
+    set new_clock [[$new_block findInst [dict get $new_instance $name]] findITerm CLK]
     set root [clock_root [$new_clock getNet]]
     set flops [nearest_flops $inst]
 
@@ -1632,6 +1790,19 @@ foreach name $except {
     puts $file "  '$name',"
 }
 puts $file "\]"
+close $file
+
+# REGISTER LIST
+# The next revision finds this database's registers in its own synthesis by
+# their names in this revision's netlist.
+set file [open $::env(RESULTS_DIR)/registers.tsv w]
+puts $file "register\tsynthesized"
+foreach inst [$block getInsts] {
+    if {[is_register [[$inst getMaster] getName]]} {
+        set name [$inst getName]
+        puts $file "$name\t[expr {[dict exists $new_instance $name] ? [dict get $new_instance $name] : "-"}]"
+    }
+}
 close $file
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
