@@ -103,7 +103,7 @@ export NETLIST = $(RESULTS)/1_2_yosys.v
 # CI: SYNTHESIS TO GLOBAL PLACEMENT WITH ITS CHECKS
 ci-flow: place
 	python3 scripts/check_flow.py
-	cmp $(FLOORPLAN_DIR)/link_pin_order.csv doc/link_pin_order.csv || \
+	cmp <(grep -v '^#' $(FLOORPLAN_DIR)/link_pin_order.csv) <(grep -v '^#' doc/link_pin_order.csv) || \
 	    { echo "doc/link_pin_order.csv differs from the floorplan's pin list"; exit 1; }
 	openroad -python -exit scripts/check_floorplan.py --odb $(RESULTS)/3_4_place_resized.odb \
 	    --config flow/config.mk --scan $(BUILD)/scan/chains.tsv
@@ -170,6 +170,17 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sha $(RESULTS)/5_route.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# LINK PIN ORDER
+# doc/link_pin_order.csv is written from the final DEF. The check compares it
+# with the final DEF of any level, whose pins are frozen.
+FINAL_DEF ?= $(LEVEL_RESULTS)/6_final.def
+.PHONY: pin-order pin-order-check
+pin-order:
+	python3 scripts/pin_order.py --def $(FINAL_DEF) --write doc/link_pin_order.csv
+
+pin-order-check:
+	python3 scripts/pin_order.py --def $(FINAL_DEF) --check doc/link_pin_order.csv
 
 # VERIFICATION
 SIGNOFF_CONFIG = signoff/tarbes_evb.toml
@@ -272,7 +283,7 @@ timing-reports:
 # The sign-off run goes on beside the own checks, which take a few minutes each.
 # Every step runs even when another fails, and signoff-run passes on SIGNOFF
 # OPEN as well, whose misses are listed in signoff/pending.
-OWN_CHECKS = scan-shift fourstate-level floorplan-final clock-leaves timing-reports
+OWN_CHECKS = scan-shift fourstate-level floorplan-final clock-leaves timing-reports pin-order-check
 signoff-level:
 	@mkdir -p $(LEVEL_STEPS); rm -f $(LEVEL_STEPS)/*.result; \
 	run_step() { \
