@@ -422,3 +422,26 @@ $(call eco_results,eco1,eco1)/6_final.gds: $(STAMPS)/eco1.sha $(RESULTS)/6_final
 
 $(call eco_results,eco2,eco2)/6_final.gds: $(STAMPS)/eco2.sha $(call eco_results,eco1,eco1)/6_final.gds
 	$(MAKE) --no-print-directory eco2
+
+# HAND-OFF VIEWS
+# Each level's views are written into build/handoff/NAME from its routed
+# results and scan table, on cores of their own. A level without a routed
+# database fails. make handoff goes on to the next level after a failure and
+# ends with one line for each.
+HANDOFF_CORES ?= 12-14
+HANDOFF_TARGETS = $(foreach level,$(LEVELS),handoff-$(call level_name,$(level)))
+handoff_level = $(if $(filter $(DESIGN),$(1)),base,$(patsubst $(DESIGN)_%,%,$(1)))
+
+.PHONY: handoff $(HANDOFF_TARGETS)
+handoff:
+	@summary=""; status=0; \
+	for target in $(HANDOFF_TARGETS); do \
+	    if $(MAKE) --no-print-directory $$target; then result=written; else result=FAILED; status=1; fi; \
+	    summary="$$summary$${target#handoff-}: $$result"$$'\n'; \
+	done; \
+	printf '%s' "$$summary"; \
+	test $$status -eq 0
+
+$(HANDOFF_TARGETS): handoff-%:
+	HANDOFF_CORES=$(HANDOFF_CORES) FLOW_HOME=$(FLOW_HOME) flow/handoff.sh $(DESIGN) $* \
+	    $(call level_results,$(call handoff_level,$*)) $(call level_scan,$(call handoff_level,$*)) build/handoff/$*
