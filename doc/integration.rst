@@ -3,15 +3,14 @@ Tarbes-EVB integration
 =======================
 
 Tarbes-EVB is a flat hard block that sits between the link deserializer row
-to the south and the uplink serializer to the north. Its outline comes from
-the synthesized netlist at 44% utilization and 5:1. For the netlist of run 9
-the die is 4,598.88 x 929.88 um (core 4,579.68 x 914.76 um), and the outline
-is fixed at RTL freeze (specification, Area and outline). Its long edges face
-those two neighbours. It is delivered in three revisions with the same outline, pins,
-macros and clock tree: the base ``tarbes_evb``, ``tarbes_evb_eco1``
-(early completion) and ``tarbes_evb_eco2`` (slot overflow bit and drop
-counter). The behaviour at the ports is given in the interface specification
-(Tarbes-EVB interface).
+to the south and the uplink serializer to the north, with its long edges
+facing those two neighbours. The die is 4,598.88 x 929.88 um (core 4,579.68
+x 914.76 um from (9.60, 7.56) um), fixed at RTL freeze (Tarbes-EVB
+specification, section Area and outline). It is delivered in three
+revisions with the same outline, pins, macros and clock tree: the base
+``tarbes_evb``, ``tarbes_evb_eco1`` (early completion) and
+``tarbes_evb_eco2`` (slot overflow bit and drop counter). The behaviour at
+the ports is given in the interface specification (Tarbes-EVB interface).
 
 Ports and budgets
 =================
@@ -48,20 +47,40 @@ Ports and budgets
    * - ``core_rst_n``, ``link_rst_n``
      - west
      - async
-     -
+     - one period of the own clock
      - active low
-   * - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - west
+     - the chain's
+     - 1.786 ns
+     - 10 ns in ``shift``
+   * - ``scan_en``, ``test_mode``
      - west
      - both
-     - ``shift`` only
-     - both held at 0 in ``func``
+     - input 1.786 ns
+     - 10 ns in ``shift``, both held at 0 in ``func``
 
-Budgets count from the mean clock arrival at the block's port registers, and
-minimum delays are 0. The budgets assume that the neighbours' registers sit
-on the same balanced chip clock, so the chip must deliver each clock to the
-block with an insertion delay that matches its neighbours. The insertion
-delay and its spread are in the hand-off timing views. Every port was
-characterized with an ``sg13g2_buf_4`` driver and a 20 fF load.
+Budgets count from the mean clock arrival at the block's port registers,
+and every minimum delay is 0 ns. The chip must meet them on its side of each
+pin:
+
+- Link words and valids reach their pins between 0 and 5.0 ns after the
+  ``link_clk`` edge that launches them.
+- ``m_axis_tready`` reaches its pin between 0 and 3.6 ns after the
+  ``core_clk`` edge that launches it.
+- From each stream output pin, the uplink serializer's path to its register
+  takes at most 3.2 ns with setup, and its hold requirement at the pin is at
+  most 0 ns.
+- Scan ports are timed on the clock of the chain behind them, and the scan
+  enable and test mode on both clocks, at a quarter of the core period
+  (1.786 ns in ``func``, 10 ns in ``shift``).
+- The reset pins are bounded to one period of their own clock inside the
+  block, so that assertion reaches every register within a cycle.
+
+The budgets assume that the neighbours' registers sit on the same balanced
+chip clock, so the chip must deliver each clock to the block with an
+insertion delay that matches its neighbours (section Clocks). Every port was
+timed with an ``sg13g2_buf_4`` driver and a 20 fF load.
 
 Clocks
 ======
@@ -83,11 +102,19 @@ Clocks
      - 40 ns (25 MHz)
      - one clock for all twelve links, decoders, link SRAM write ports
 
-The two clocks are asynchronous to each other. Setup uncertainty is 0.21 ns
-and hold uncertainty 0.05 ns in both modes. Timing is signed off at
+The two clocks are asynchronous to each other, and ``core_clk`` must be the
+faster one: between two rising edges of ``link_clk`` there must be a rising
+edge of ``core_clk`` (Tarbes-EVB specification, section Clocks and modes).
+Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns in both modes, and
+the chip's jitter on each clock must fit in them. Timing is signed off at
 slow_1p08V_125C and fast_1p32V_m40C with 5% OCV. The kit has no m40C view of
 the SRAM, so the SRAMs are timed at the fast corner with its fast_1p32V_m55C
 view, and fast-corner figures on SRAM paths are estimates.
+
+The block's clock insertion delay at each corner is given on the clock pins
+of the Liberty views (``min_clock_tree_path`` and ``max_clock_tree_path``).
+The chip's tree must place the block's registers at the same arrival as
+those of the neighbours that launch and capture across the port budgets.
 
 Resets
 ======
@@ -143,13 +170,15 @@ Supply
   on it.
 - Signals use Metal2 to Metal5 only.
 
-We judge static IR drop with feed points where the chip's TopMetal2 straps,
-assumed horizontal at a 150 um pitch, cross our TopMetal1 straps. Over the
-945 um height of run 3 that gives six or seven feed points on each TopMetal1
-strap. The
-block's own drop stays within 3% per rail. The chip grid's drop comes on top
-of it, so the chip team must keep its TopMetal2 straps at least as dense as
-assumed, or divide the budget again.
+We judge static IR drop with feed points where the chip's TopMetal2 straps
+cross our TopMetal1 straps. The chip must run horizontal TopMetal2 straps
+over the block at a pitch of 150 um or less, joined to every TopMetal1
+strap that they cross, as assumed for sign-off: six rows from y = 89.94 um,
+which give 360 feed points on VDD and 366 on VSS (Tarbes-EVB specification,
+section Power grid). The 3% limit per rail covers the block and the chip
+grid together, since their drops add. The block's own share was 0.11%
+(1.28 mV) in the run 18 sign-off, and the chip grid's drop to the feed
+points must stay within the rest.
 
 Pin order
 =========
@@ -201,39 +230,105 @@ clock, reset and scan pins (38) are on the west edge. Pins on the north and
 south edges are on Metal2, and those on the west edge on Metal3. The pins,
 their order and the outline stay the same in both ECO revisions.
 
-Hand-off
-========
+Hand-off views
+==============
 
-Each of the three revisions is handed over with these views and reports,
-all built by the Makefile from a clean checkout:
+``make handoff`` writes the views of every revision into
+build/handoff/NAME, and ``make handoff-tarbes_evb``,
+``make handoff-tarbes_evb_eco1`` and ``make handoff-tarbes_evb_eco2`` write
+one. Each revision is read from its own routed database. A revision whose
+routed database is missing fails, and ``make handoff`` still writes the
+others and ends with one line for each. The files are named after the cell,
+``tarbes_evb``, in every revision.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 40 36
 
-   * - item
+   * - file
      - contents
-   * - GDS
+     - made by
+   * - ``tarbes_evb.gds``
      - the routed layout with the SRAMs
-   * - LEF
-     - the abstract, with pins, supply straps and obstructions
-   * - Liberty
-     - timing views at slow_1p08V_125C and fast_1p32V_m40C, one corner each,
-       with SRAM paths at the fast corner as estimates
-   * - netlist
-     - the final gate netlist with scan
-   * - SPEF
-     - parasitics at each corner
-   * - SDC
-     - constraints for ``func`` and ``shift``
-   * - pin table
-     - the link pin order with each link pin's position and layer
-       (doc/link_pin_order.csv)
-   * - scan
+     - the flow's final GDS, copied
+   * - ``tarbes_evb.lef``
+     - the abstract: pins on their layers, VDD and VSS on the TopMetal1
+       straps, Metal1 to TopMetal1 obstructed over the core
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``tarbes_evb.v``
+     - the gate netlist with scan, without supplies and without fill, tap
+       and antenna cells
+     - ``write_verilog``
+   * - ``tarbes_evb_pg.v``
+     - the same with VDD and VSS and the antenna diodes
+     - ``write_verilog -include_pwr_gnd``
+   * - ``tarbes_evb_slow.spef``, ``_typical``, ``_fast``
+     - parasitics of every signal net
+     - OpenRCX with the kit's rules, the technology LEF's via resistance,
+       capacitance x 1.12, 1.00 and 0.88
+   * - ``tarbes_evb_slow.lib``, ``_typical``, ``_fast``
+     - timing model of the block
+     - ``write_timing_model`` on the layout with that corner's SPEF
+   * - ``tarbes_evb_func.sdc``, ``tarbes_evb_shift.sdc``
+     - the block's constraints of each mode as read on the layout
+     - ``write_sdc`` at the typical corner
+   * - ``link_pin_order.csv``
+     - every link pin's position and layer
+     - the pin order table, compared with the revision's DEF
+   * - ``scan_chains.tsv``
      - each chain's clock, scan ports and length
-   * - reports
-     - setup and hold in both modes at both corners, static IR drop and
-       power, DRC and LVS, the sign-off report
+     - the scan stitching step
+
+The Liberty views are read at these corners, each in an OpenROAD session of
+its own. With several corners loaded in one session the fast view gets the
+slow corner's clock-to-output, which would hide hold misses at the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - view
+     - standard cells
+     - SRAMs
+     - parasitics
+   * - slow
+     - slow_1p08V_125C
+     - slow_1p08V_125C
+     - ``tarbes_evb_slow.spef``
+   * - typical
+     - typ_1p20V_25C
+     - typ_1p20V_25C
+     - ``tarbes_evb_typical.spef``
+   * - fast
+     - fast_1p32V_m40C
+     - fast_1p32V_m55C
+     - ``tarbes_evb_fast.spef``
+
+The model is made in the implementation flow's mode, with ``test_mode`` at 0
+and ``scan_en`` free, so the scan ports carry their arcs as well as the
+functional ports. It is made without the SDC's driving cell, since the tool
+would count the clock port's driver into every arc. The tool sets the port
+delays, loads and OCV derates aside, so the views carry no derate and the
+chip applies its own. VDD and VSS appear in the views as inputs without
+arcs.
+
+The mode SDCs are the committed constraints as the block's sign-off reads
+them. Their port delays name the clock pin of the register nearest the mean
+clock arrival (``-reference_pin``), which exists only in the netlist. They
+serve to time the block flat in the chip with the netlist and SPEF. Chip
+timing on the Liberty views uses the chip's own constraints and the
+budgets above.
+
+Every view must exist and not be empty, and the link pin order must match
+the revision's DEF. The Liberty views are then read back in OpenROAD against
+the abstract: each must hold the cell ``tarbes_evb`` with exactly the
+abstract's pins and some timing arcs, and the largest clock-to-output delay
+at the smallest load must fall from slow to typical to fast.
+tests/test_handoff_check.py keeps a view with a pin missing and a fast view
+with the slow view's delays, and the check must fail on both.
+
+The setup, hold, IR drop, DRC and LVS reports of each revision come from its
+sign-off run (``make signoff``).
 
 The base revision and ``tarbes_evb_eco1`` behave alike while EARLY_COMPLETE
 is 0, its reset value. ``tarbes_evb_eco2`` sets bit 38 of the event header row
