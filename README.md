@@ -118,6 +118,6 @@ The project needs the machine's `signoff` command, OpenROAD-flow-scripts in
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow to each stage, into build/; `make route` includes the extraction and repair on the routed database |
 | `make route GRT_GATE=0` | routes in detail although the global-route gate (`scripts/check_grt.py`: no overflow, setup at or above `GRT_SETUP_FLOOR`, 0 ns) failed, as run 18 was |
 | `make eco1`, `make eco2`, `make eco1-signoff`, `make eco2-signoff` | the ECO revisions on the routed database of the level before (`flow/eco.tcl`) and their sign-off runs; see State for what has run |
-| `make handoff`, `make handoff-tarbes_evb` (and `_eco1`, `_eco2`) | the hand-off views of every revision, or of one, from its routed database into build/handoff/NAME, checked against the abstract (doc/integration.rst, Hand-off views) |
+| `make handoff`, `make handoff-tarbes_evb` (and `_eco1`, `_eco2`) | the hand-off views of every revision, or of one, from its routed database into build/handoff/NAME, checked against the abstract (Tarbes-EVB integration, section Hand-off views) |
 
 `build/` holds every result and is rebuilt from the committed files.
