@@ -150,12 +150,12 @@ Scan
 ====
 
 The block has 16 scan chains, each clocked by one of the two clocks, so no
-chain has a lockup latch. In run 3, 11 chains of 721 to 723 flops are on
-``core_clk`` and 5 chains of 766 to 768 flops on ``link_clk``. Chains are
+chain has a lockup latch. In run 19, 12 chains of 730 to 731 flops are on
+``core_clk`` and 4 chains of 794 to 795 flops on ``link_clk``. Chains are
 shifted with ``scan_en`` and ``test_mode`` at 1 and both clocks at 25 MHz,
-so a load of the longest chain takes about 31 us. A chip-level chain that
+so a load of the longest chain takes about 32 us. A chip-level chain that
 joins a ``core_clk`` chain to a ``link_clk`` chain needs its own lockup
-latch. The hand-off lists each chain with its clock, length and scan ports.
+latch. The hand-off lists each chain with its clock and length.
 
 Supply
 ======
@@ -276,7 +276,8 @@ others and ends with one line for each. The files are named after the cell,
      - every link pin's position and layer
      - the pin order table, compared with the revision's DEF
    * - ``scan_chains.tsv``
-     - each chain's clock, scan ports and length
+     - each chain's clock, length and first and last flop, chain k from
+       ``scan_in[k]`` to ``scan_out[k]``
      - the scan stitching step
 
 The Liberty views are read at these corners, each in an OpenROAD session of
