@@ -31,28 +31,43 @@ proc library_names {} {
     return $names
 }
 
-# Largest clock-to-output delay at the smallest load of the table, read from
-# the Liberty text because sta gives no access to an arc's tables
-proc clock_to_output {file} {
+# Largest clock-to-output delay at the smallest load of the table, and the
+# clock insertion range of every clock pin, read from the Liberty text because
+# sta gives no access to an arc's tables
+proc read_tables {file} {
     set channel [open $file]
-    set edge 0
     set delay ""
+    set insertion {}
+    set pin ""
+    set type ""
+    set table 0
     while {[gets $channel line] >= 0} {
-        if {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
-            set edge [expr {$type in {rising_edge falling_edge}}]
-        } elseif {[regexp {^\s*(cell_rise|cell_fall)\(} $line]} {
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        regexp {timing_type\s*:\s*(\w+)} $line -> type
+        if {[regexp {^\s*(cell_rise|cell_fall)\(} $line]} {
             set table 1
-        } elseif {$edge && [info exists table] && [regexp {values\(\s*"\s*([-0-9.eE+]+)} $line -> value]} {
+        } elseif {[regexp {^\s*\w+\(} $line] && ![regexp {^\s*(index_\d|values)\(} $line]} {
+            set table 0
+        }
+        if {!$table || ![regexp {values\(\s*"\s*([-0-9.eE+]+)} $line -> value]} {
+            continue
+        }
+        set table 0
+        if {$type in {rising_edge falling_edge}} {
             if {$delay eq "" || $value > $delay} {
                 set delay $value
             }
-            unset table
-        } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
-            catch {unset table}
+        } elseif {$type in {min_clock_tree_path max_clock_tree_path}} {
+            set range [list $value $value]
+            if {[dict exists $insertion $pin]} {
+                lassign [dict get $insertion $pin] low high
+                set range [list [expr {min($low, $value)}] [expr {max($high, $value)}]]
+            }
+            dict set insertion $pin $range
         }
     }
     close $channel
-    return $delay
+    return [list $delay $insertion]
 }
 
 # LIBERTY READ BACK
@@ -109,7 +124,7 @@ foreach file $::env(HANDOFF_LIBS) {
         }
     }
     set arcs [llength [$cell timing_arc_sets]]
-    set delay [clock_to_output $file]
+    lassign [read_tables $file] delay insertion
     if {[llength $missing] > 0 || [llength $extra] > 0} {
         puts "FAIL $file: [llength $pins] pins against the abstract's [llength $lef_pins],\
               missing {[join [lrange $missing 0 9]]}, not in the abstract {[join [lrange $extra 0 9]]}"
@@ -118,8 +133,13 @@ foreach file $::env(HANDOFF_LIBS) {
         puts "FAIL $file: $arcs timing arc sets, no clock-to-output arc"
         incr failed
     } else {
+        set clocks {}
+        dict for {clock range} $insertion {
+            lappend clocks "$clock [join $range { to }] ns"
+        }
         puts "PASS $file: library $library, cell $design with the abstract's [llength $pins] pins,\
-              $arcs timing arc sets, clock-to-output up to $delay ns at the smallest load"
+              $arcs timing arc sets, clock-to-output up to $delay ns at the smallest load,\
+              insertion [join $clocks {, }]"
         lappend delays $file $delay
     }
 }
