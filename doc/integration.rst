@@ -307,7 +307,9 @@ slow corner's clock-to-output, which would hide hold misses at the chip.
 
 The model is made in the implementation flow's mode, with ``test_mode`` at 0
 and ``scan_en`` free, so the scan ports carry their arcs as well as the
-functional ports. It is made without the SDC's driving cell, since the tool
+functional ports. ``test_mode`` therefore has no arc, and ``scan_en`` has
+hold arcs only, because the flow leaves its setup to the 40 ns of
+``shift``. It is made without the SDC's driving cell, since the tool
 would count the clock port's driver into every arc. The tool sets the port
 delays, loads and OCV derates aside, so the views carry no derate and the
 chip applies its own. VDD and VSS appear in the views as inputs without
