@@ -114,7 +114,25 @@ view, and fast-corner figures on SRAM paths are estimates.
 The block's clock insertion delay at each corner is given on the clock pins
 of the Liberty views (``min_clock_tree_path`` and ``max_clock_tree_path``).
 The chip's tree must place the block's registers at the same arrival as
-those of the neighbours that launch and capture across the port budgets.
+those of the neighbours that launch and capture across the port budgets. In
+the views of run 19 the insertion delays are:
+
+.. list-table:: Clock insertion, run 19 (ns, least to greatest)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``core_clk``
+     - 1.70 to 3.19
+     - 1.11 to 2.03
+     - 0.76 to 1.36
+   * - ``link_clk``
+     - 1.76 to 2.86
+     - 1.15 to 1.84
+     - 0.78 to 1.26
 
 Resets
 ======
@@ -253,11 +271,11 @@ others and ends with one line for each. The files are named after the cell,
      - the flow's final GDS, copied
    * - ``tarbes_evb.lef``
      - the abstract: pins on their layers, VDD and VSS on the TopMetal1
-       straps, Metal1 to TopMetal1 obstructed over the core
+       straps, Metal1 to TopMetal1 obstructed over the block
      - ``write_abstract_lef -bloat_occupied_layers``
    * - ``tarbes_evb.v``
-     - the gate netlist with scan, without supplies and without fill, tap
-       and antenna cells
+     - the gate netlist with scan, without supplies, fill cells and
+       antenna diodes
      - ``write_verilog``
    * - ``tarbes_evb_pg.v``
      - the same with VDD and VSS and the antenna diodes
@@ -329,6 +347,11 @@ abstract's pins and some timing arcs, and the largest clock-to-output delay
 at the smallest load must fall from slow to typical to fast.
 tests/test_handoff_check.py keeps a view with a pin missing and a fast view
 with the slow view's delays, and the check must fail on both.
+
+For run 19, ``make handoff-tarbes_evb`` took 111 s on three cores. Its
+check read the abstract's 311 pins (2 of them supplies) in all three views,
+each with 534 timing arc sets, and the largest clock-to-output delay at the
+smallest load was 4.302, 2.692 and 1.776 ns at slow, typical and fast.
 
 The setup, hold, IR drop, DRC and LVS reports of each revision come from its
 sign-off run (``make signoff``).
