@@ -344,9 +344,12 @@ Every view must exist and not be empty, and the link pin order must match
 the revision's DEF. The Liberty views are then read back in OpenROAD against
 the abstract: each must hold the cell ``tarbes_evb`` with exactly the
 abstract's pins and some timing arcs, and the largest clock-to-output delay
-at the smallest load must fall from slow to typical to fast.
-tests/test_handoff_check.py keeps a view with a pin missing and a fast view
-with the slow view's delays, and the check must fail on both.
+at the smallest load must fall from slow to typical to fast. The pins are
+compared both as OpenROAD reads them and as pin groups of the Liberty text,
+because the reader makes every bit of a bus from its bus type, also a bit
+whose pin group is missing. tests/test_handoff_check.py keeps a view with
+one bus bit missing and a fast view with the slow view's delays, and the
+check must fail on both.
 
 For run 19, ``make handoff-tarbes_evb`` took 111 s on three cores. Its
 check read the abstract's 311 pins (2 of them supplies) in all three views,

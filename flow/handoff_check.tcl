@@ -31,18 +31,21 @@ proc library_names {} {
     return $names
 }
 
-# Largest clock-to-output delay at the smallest load of the table, and the
-# clock insertion range of every clock pin, read from the Liberty text because
-# sta gives no access to an arc's tables
+# Pin groups, largest clock-to-output delay at the smallest load of the
+# table, and the clock insertion range of every clock pin, read from the
+# Liberty text because sta gives no access to an arc's tables
 proc read_tables {file} {
     set channel [open $file]
+    set groups {}
     set delay ""
     set insertion {}
     set pin ""
     set type ""
     set table 0
     while {[gets $channel line] >= 0} {
-        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            lappend groups $pin
+        }
         regexp {timing_type\s*:\s*(\w+)} $line -> type
         if {[regexp {^\s*(cell_rise|cell_fall)\(} $line]} {
             set table 1
@@ -67,13 +70,15 @@ proc read_tables {file} {
         }
     }
     close $channel
-    return [list $delay $insertion]
+    return [list $groups $delay $insertion]
 }
 
 # LIBERTY READ BACK
 # Each view must read, hold the block's cell with exactly the abstract's pins
-# and have timing arcs. sta escapes the brackets of a bit that stands outside
-# a bus, so names are compared without the escapes.
+# and have timing arcs. sta makes every bit of a bus from the bus type, also
+# one whose pin group is missing, so the pin groups of the text must match
+# as well. sta escapes the brackets of a bit that stands outside a bus, so
+# names are compared without the escapes.
 set delays {}
 foreach file $::env(HANDOFF_LIBS) {
     set before [library_names]
@@ -111,23 +116,23 @@ foreach file $::env(HANDOFF_LIBS) {
     }
     $iterator finish
     set pins [lsort $pins]
+    lassign [read_tables $file] groups delay insertion
     set missing {}
     foreach pin $lef_pins {
-        if {$pin ni $pins} {
+        if {$pin ni $pins || $pin ni $groups} {
             lappend missing $pin
         }
     }
     set extra {}
-    foreach pin $pins {
+    foreach pin [lsort -unique [concat $pins $groups]] {
         if {$pin ni $lef_pins} {
             lappend extra $pin
         }
     }
     set arcs [llength [$cell timing_arc_sets]]
-    lassign [read_tables $file] delay insertion
     if {[llength $missing] > 0 || [llength $extra] > 0} {
-        puts "FAIL $file: [llength $pins] pins against the abstract's [llength $lef_pins],\
-              missing {[join [lrange $missing 0 9]]}, not in the abstract {[join [lrange $extra 0 9]]}"
+        puts "FAIL $file: [llength $pins] pins and [llength $groups] pin groups against the abstract's\
+              [llength $lef_pins] pins, missing {[join [lrange $missing 0 9]]}, not in the abstract {[join [lrange $extra 0 9]]}"
         incr failed
     } elseif {$arcs == 0 || $delay eq ""} {
         puts "FAIL $file: $arcs timing arc sets, no clock-to-output arc"

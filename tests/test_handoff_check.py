@@ -29,7 +29,8 @@ def test_matching_views_pass():
 def test_view_missing_a_pin_fails():
     code, output = run_check("handoff_slow.lib", "handoff_fast_missing_pin.lib")
     assert code == 1, output
-    assert "handoff_fast_missing_pin.lib: 4 pins against the abstract's 5, missing {link_valid[0]}" in output
+    assert "handoff_fast_missing_pin.lib: 6 pins and 5 pin groups against the abstract's 6 pins, " \
+           "missing {link_valid[1]}" in output
 
 
 def test_fast_view_with_slow_delays_fails():

@@ -22,6 +22,14 @@ MACRO tarbes_evb
         RECT 10 0 10.2 0.5 ;
     END
   END link_valid[0]
+  PIN link_valid[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal2 ;
+        RECT 12 0 12.2 0.5 ;
+    END
+  END link_valid[1]
   PIN m_axis_tvalid
     DIRECTION OUTPUT ;
     USE SIGNAL ;

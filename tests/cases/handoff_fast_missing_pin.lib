@@ -18,6 +18,13 @@ library (tarbes_evb_fast) {
     variable_1 : total_output_net_capacitance;
     index_1("0.001, 0.1");
   }
+  type ("link_valid") {
+    base_type : array;
+    data_type : bit;
+    bit_width : 2;
+    bit_from : 1;
+    bit_to : 0;
+  }
   cell ("tarbes_evb") {
     area : 800;
     is_macro_cell : true;
@@ -25,6 +32,26 @@ library (tarbes_evb_fast) {
       direction : input;
       clock : true;
       capacitance : 0.02;
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : min_clock_tree_path;
+        cell_rise(scalar) {
+          values("0.4");
+        }
+        cell_fall(scalar) {
+          values("0.4");
+        }
+      }
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : max_clock_tree_path;
+        cell_rise(scalar) {
+          values("0.7");
+        }
+        cell_fall(scalar) {
+          values("0.7");
+        }
+      }
     }
     pin("m_axis_tvalid") {
       direction : output;
@@ -56,6 +83,25 @@ library (tarbes_evb_fast) {
     pin("VSS") {
       direction : input;
       capacitance : 0.0;
+    }
+    bus("link_valid") {
+      bus_type : link_valid;
+      direction : input;
+      capacitance : 0.0;
+    pin("link_valid[0]") {
+      direction : input;
+      capacitance : 0.004;
+      timing() {
+        related_pin : "core_clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("0.1");
+        }
+        fall_constraint(scalar) {
+          values("0.1");
+        }
+      }
+    }
     }
   }
 }
