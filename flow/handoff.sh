@@ -46,7 +46,7 @@ cp "$results/6_final.gds" "$out/$design.gds"
 # ABSTRACT, NETLISTS AND CORNERS
 # Each corner is extracted and modelled in a session of its own, because with
 # several corners loaded the fast view gets the slow corner's clock-to-output.
-# The three run side by side with the abstract, one core each.
+# The three run side by side with the abstract, each on one thread.
 sed '/^set_driving_cell/d' flow/constraints/tarbes_evb.sdc > "$out/logs/timing_model.sdc"
 pids=()
 session layout flow/handoff_layout.tcl &

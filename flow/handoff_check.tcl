@@ -79,6 +79,10 @@ proc read_tables {file} {
 # one whose pin group is missing, so the pin groups of the text must match
 # as well. sta escapes the brackets of a bit that stands outside a bus, so
 # names are compared without the escapes.
+if {[llength $::env(HANDOFF_LIBS)] == 0} {
+    puts "FAIL no Liberty view given"
+    incr failed
+}
 set delays {}
 foreach file $::env(HANDOFF_LIBS) {
     set before [library_names]
