@@ -193,10 +193,9 @@ cross our TopMetal1 straps. The chip must run horizontal TopMetal2 straps
 over the block at a pitch of 150 um or less, joined to every TopMetal1
 strap that they cross, as assumed for sign-off: six rows from y = 89.94 um,
 which give 360 feed points on VDD and 366 on VSS (Tarbes-EVB specification,
-section Power grid). The 3% limit per rail covers the block and the chip
-grid together, since their drops add. The block's own share was 0.11%
-(1.28 mV) in the run 18 sign-off, and the chip grid's drop to the feed
-points must stay within the rest.
+section Power grid). The block's own drop from those points was 0.11%
+(1.28 mV) in the run 18 sign-off. The chip grid's drop to the feed points
+adds to it, and the two together must stay within 3% per rail.
 
 Pin order
 =========
