@@ -190,24 +190,119 @@ foreach net [$block getNets] {
     incr branch_leaves
 }
 
+# PORT REGISTERS LATE BEHIND CLOCK GATES
+# A scan chain end behind a small clock gate hangs two buffer levels below the
+# gate, and three such ends in run 19 arrived 0.50 to 0.52 ns after core_clk's
+# mean at slow, outside the 0.5 ns port window. A core_clk port register more
+# than 0.35 ns after the mean gets a leaf buffer of its own on its gate's
+# output, which puts it near the mean. Arrivals are the late ones at slow, for
+# the register and the mean alike.
+proc clock_late {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+# the second pass must not reuse a name of the first
+proc free_name {prefix} {
+    set index 0
+    while {[llength [get_cells -quiet -hierarchical $prefix$index]]} {
+        incr index
+    }
+    return $prefix$index
+}
+set port_registers [dict create]
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {core_clk link_clk}} continue
+    if {[get_property $port direction] eq "input"} {
+        foreach end [find_timing_paths -from $port -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            if {$end eq "NULL" || [$end is_path_delay] || ![$end is_check]} continue
+            dict set port_registers [get_full_name [get_cells -of_objects [get_property $end endpoint]]] 1
+        }
+    } else {
+        foreach path [find_timing_paths -to $port -path_delay max -group_path_count 1000 -endpoint_path_count 1000] {
+            set start [get_property $path startpoint]
+            if {[catch {get_cells -of_objects $start} cell] || $cell eq ""} continue
+            dict set port_registers [get_full_name $cell] 1
+        }
+    }
+}
+set sum 0.0
+set count 0
+foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} continue
+    set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+    set arrival [clock_late $pin]
+    if {"core_clk" ni $clocks || $arrival eq "" || [string is alpha $arrival]} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+}
+set mean [expr {$sum / $count}]
+set port_leaves 0
+foreach register [dict keys $port_registers] {
+    set pin [get_pins -quiet $register/CLK]
+    if {$pin eq ""} continue
+    set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+    set arrival [clock_late $pin]
+    if {"core_clk" ni $clocks || $arrival eq "" || [string is alpha $arrival] || $arrival - $mean <= 0.35} continue
+    set iterm [[sta::sta_to_db_inst [get_cells $register]] findITerm CLK]
+    set gate_net ""
+    set net [$iterm getNet]
+    for {set level 0} {$level < 6 && $gate_net eq ""} {incr level} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq ""} break
+        if {[string match *lgcp* [[$driver getMaster] getName]]} {
+            set gate_net $net
+        } else {
+            set net [[$driver findITerm A] getNet]
+            if {$net eq "NULL"} break
+        }
+    }
+    if {$gate_net eq ""} {
+        puts "route_repair: $register arrives [format %.3f [expr {$arrival - $mean}]] ns late and has no clock gate above it"
+        continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -buffer_name [free_name port_leaf_] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    # the buffer may take its module's prefix, so it is found as the new driver
+    set leaf ""
+    foreach term [[$iterm getNet] getITerms] {
+        if {[$term isOutputSignal]} { set leaf [$term getInst] }
+    }
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $gate_net
+    puts "route_repair: $register, [format %.3f [expr {$arrival - $mean}]] ns after the mean, on a leaf of its own under [$gate_net getName]"
+    incr port_leaves
+}
+puts "route_repair: $port_leaves port registers given leaves under their clock gates (mean [format %.3f $mean] ns)"
+
 # ELECTRICAL AND TIMING REPAIR
+# Rerouting the repaired nets took 0.09 to 0.14 ns of the repair's setup
+# estimate in run 19 (+0.047 to -0.096 ns after the first pass, +0.035 to
+# -0.056 ns in sign-off after the second), so setup is repaired to 0.15 ns.
+set setup_margin 0.15
 repair_design
 report_state electrical
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 report_state setup
 repair_timing -hold -hold_margin 0.05
 report_state hold
 
 # BUFFERS AFTER WEAK DRIVERS
 # On a routed net the repair can only resize (RSZ-0075), and the kit has no
-# stronger nand4, nand3b or a22oi than size 1. Each gate on a path that still
-# fails and whose output slews more than 0.35 ns at slow gets a buffer beside
+# stronger nand4, nand3b, o21ai or a22oi than size 1. Each gate on a path still
+# under the setup margin whose output slews more than 0.35 ns at slow gets a buffer beside
 # it, which takes the wire off the gate. The buffers come last, because the
 # wire's extracted parasitics stay with the gate's side of the split net until
 # the layout is extracted again, and the next pass repairs on that.
 set dbu [$block getDbUnitsPerMicron]
 set weak_nets [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin] {
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.35} continue
@@ -221,7 +316,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_
 set weak 0
 dict for {name location} $weak_nets {
     lassign $location x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $name -buffer_name weak_buffer_$weak \
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $name -buffer_name [free_name weak_buffer_] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     incr weak
 }
