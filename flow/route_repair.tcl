@@ -195,8 +195,10 @@ foreach net [$block getNets] {
 # gate, and three such ends in run 19 arrived 0.50 to 0.52 ns after core_clk's
 # mean at slow, outside the 0.5 ns port window. A core_clk port register more
 # than 0.35 ns after the mean gets a leaf buffer of its own on its gate's
-# output, which puts it near the mean. Arrivals are the late ones at slow, for
-# the register and the mean alike.
+# output. The buffer sits beside the gate and drives the long wire itself,
+# because the size-1 gate made 0.3 ns later still with that wire on its own
+# output. Arrivals are the late ones at slow, for the register and the mean
+# alike.
 proc clock_late {pin} {
     return [get_property $pin arrival_max_rise]
 }
@@ -246,7 +248,16 @@ foreach register [dict keys $port_registers] {
     set arrival [clock_late $pin]
     if {"core_clk" ni $clocks || $arrival eq "" || [string is alpha $arrival] || $arrival - $mean <= 0.35} continue
     set iterm [[sta::sta_to_db_inst [get_cells $register]] findITerm CLK]
+    set clock_driver ""
+    foreach term [[$iterm getNet] getITerms] {
+        if {[$term isOutputSignal]} { set clock_driver [[$term getInst] getName] }
+    }
+    if {[string match *port_leaf* $clock_driver]} {
+        puts "route_repair: $register arrives [format %.3f [expr {$arrival - $mean}]] ns late on its own leaf $clock_driver"
+        continue
+    }
     set gate_net ""
+    set gate ""
     set net [$iterm getNet]
     for {set level 0} {$level < 6 && $gate_net eq ""} {incr level} {
         set driver ""
@@ -256,6 +267,7 @@ foreach register [dict keys $port_registers] {
         if {$driver eq ""} break
         if {[string match *lgcp* [[$driver getMaster] getName]]} {
             set gate_net $net
+            set gate $driver
         } else {
             set net [[$driver findITerm A] getNet]
             if {$net eq "NULL"} break
@@ -265,9 +277,9 @@ foreach register [dict keys $port_registers] {
         puts "route_repair: $register arrives [format %.3f [expr {$arrival - $mean}]] ns late and has no clock gate above it"
         continue
     }
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [$gate getLocation] x y
     set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -buffer_name [free_name port_leaf_] \
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -buffer_name [free_name port_leaf_] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     # the buffer may take its module's prefix, so it is found as the new driver
     set leaf ""
