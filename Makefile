@@ -140,9 +140,10 @@ $(RESULTS)/5_2_drt.odb: $(STAMPS)/route.sha $(RESULTS)/5_1_grt.odb
 # The extraction and the repair on the routed database run in the flow's
 # environment, each in a session of its own. The repaired layout is extracted
 # again, and repaired once more where slew or capacitance still fail or setup
-# misses.
+# misses. A third extraction decides the ECO pass, which only buffers weak
+# drivers and repairs hold.
 $(RESULTS)/5_2_route.odb: $(STAMPS)/repair.sha $(RESULTS)/5_2_drt.odb
-	rm -f $@ $(RESULTS)/5_2_route1.odb
+	rm -f $@ $(RESULTS)/5_2_route1.odb $(RESULTS)/5_2_route2.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_2_extract > /dev/null
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair > /dev/null
 	test -f $@ || { tail -30 $(LOGS)/5_2_repair.log; exit 1; }
@@ -158,6 +159,18 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/repair.sha $(RESULTS)/5_2_drt.odb
 	    grep -h '^REPORT\|^route_repair' $(LOGS)/5_2_repair2.log; \
 	else \
 	    cp $(RESULTS)/5_2_route1.odb $@; \
+	fi
+	mv $@ $(RESULTS)/5_2_route2.odb
+	ROUTE_PASS_INPUT=5_2_route2.odb ROUTE_PASS_SPEF=5_2_repair3_extracted.spef \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_2_extract3 > /dev/null
+	grep -h '^REPORT' $(LOGS)/5_2_extract3.log
+	if grep -q '^REPORT extracted .* setup -\|^REPORT extracted .* electrical [1-9]' $(LOGS)/5_2_extract3.log; then \
+	    ROUTE_PASS_INPUT=5_2_route2.odb ROUTE_PASS_SPEF=5_2_repair3_extracted.spef ROUTE_REPAIR_ECO=1 \
+	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair3 > /dev/null; \
+	    test -f $@ || { tail -30 $(LOGS)/5_2_repair3.log; exit 1; }; \
+	    grep -h '^REPORT\|^route_repair' $(LOGS)/5_2_repair3.log; \
+	else \
+	    cp $(RESULTS)/5_2_route2.odb $@; \
 	fi
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb

@@ -300,7 +300,15 @@ puts "route_repair: $port_leaves port registers given leaves under their clock g
 set setup_margin 0.15
 repair_design
 report_state electrical
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# The third pass is an ECO on a layout that nearly meets setup. It leaves the
+# resizer's setup repair out, because each of its passes moved a hundred cells
+# and lost up to 0.2 ns of its estimate to the reroute, and only buffers the
+# weak drivers below.
+set eco_pass [expr {[info exists ::env(ROUTE_REPAIR_ECO)] && $::env(ROUTE_REPAIR_ECO)}]
+if {!$eco_pass} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
 report_state setup
 repair_timing -hold -hold_margin 0.05
 report_state hold
