@@ -1,5 +1,5 @@
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index 8dece40..1949932 100644
+index 9992a13..85424e2 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
 @@ -48,8 +48,8 @@ SBY file.
@@ -55,10 +55,10 @@ index fa68ede..8eb0faf 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index b86fb5f..2f2ffce 100644
+index c65c94d..0da42b4 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -414,7 +414,8 @@ frames on link 0. Every access gets exactly one reply.
+@@ -415,7 +415,8 @@ frames on link 0. Every access gets exactly one reply.
     * - 0x06
       - EARLY_COMPLETE
       - 0
@@ -68,7 +68,7 @@ index b86fb5f..2f2ffce 100644
     * - 0x07
       - DROP_COUNT
       - 0
-@@ -457,12 +458,20 @@ exactly one packet, in order, until the next SYNC.
+@@ -458,12 +459,20 @@ exactly one packet, in order, until the next SYNC.
  Completion rule
  ---------------
  
@@ -90,7 +90,7 @@ index b86fb5f..2f2ffce 100644
  
  A disabled link is always resolved with status disabled. The sequencer
  retires the event in RUN when every enabled link is resolved and all of the
-@@ -1501,10 +1510,14 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
+@@ -1541,10 +1550,17 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
     * - errors
       - bad header parity, short and long frames, the truncation bit, a late
         frame followed at once by the on-time one, frames out of order on one
@@ -99,10 +99,13 @@ index b86fb5f..2f2ffce 100644
 -       during traffic, across a link reset and for a long time, then one
 -       link enabled again with no truncation
 +       link (crossing s+1 then s), links that skip one to three crossings
-+       with EARLY_COMPLETE clear (the event waits for the timeout) and set
-+       (it leaves at the normal latency), EARLY_COMPLETE set while an event
-+       waits on an ahead head, a link with no head while it is set, random
-+       skips that must drain within one timeout, a configuration frame on
++       with EARLY_COMPLETE clear (the event leaves at the timeout) and set
++       (it leaves at the normal latency), skips of crossings 62 and 63
++       resolved by the head of crossing 0, a disabled link with an ahead
++       head while it is set, EARLY_COMPLETE set while an event waits on an
++       ahead head and cleared in traffic before one arrives, a link with no
++       head while it is set, random skips that must drain within one
++       timeout, a configuration frame on
 +       link 3, a disabled link with traffic, a full link buffer, every link
 +       disabled during traffic, across a link reset and for a long time,
 +       then one link enabled again with no truncation
@@ -257,7 +260,7 @@ index 89b526f..b3550bd 100644
      .cfg_reply     (cfg_reply),
      .desc_space    (desc_space),
 diff --git a/tb/tarbes_evb_tb.sv b/tb/tarbes_evb_tb.sv
-index b78e2a4..2e39c4f 100644
+index 582a0b0..e098aed 100644
 --- a/tb/tarbes_evb_tb.sv
 +++ b/tb/tarbes_evb_tb.sv
 @@ -309,6 +309,7 @@ module tarbes_evb_tb;
@@ -308,7 +311,7 @@ index b78e2a4..2e39c4f 100644
      last_event_edge = header_edge;
    endfunction
  
-@@ -1223,6 +1229,7 @@ module tarbes_evb_tb;
+@@ -1274,6 +1280,7 @@ module tarbes_evb_tb;
      config_wait();
      config_write(0, 12'hFFF);
      config_write(1, 12'h400);
@@ -316,7 +319,7 @@ index b78e2a4..2e39c4f 100644
      config_wait();
  
      // traffic under changing layer maps
-@@ -1483,6 +1490,8 @@ module tarbes_evb_tb;
+@@ -1534,6 +1541,8 @@ module tarbes_evb_tb;
        wait_quiet();
      end
  
@@ -325,7 +328,7 @@ index b78e2a4..2e39c4f 100644
      // two frames of one crossing on links 1 to 11 while link 0 is late: the
      // first is used, the second is discarded and the next crossing follows
      // without a timeout
-@@ -1686,6 +1695,176 @@ module tarbes_evb_tb;
+@@ -1737,6 +1746,241 @@ module tarbes_evb_tb;
      wait_quiet();
    endtask
  
@@ -367,8 +370,8 @@ index b78e2a4..2e39c4f 100644
 +      fail($sformatf("crossing %0d left %0d cycles after it was complete, expected early completion", seq,
 +                     delay));
 +    end
-+    if (!early && delay < EARLY_TIMEOUT / 2) begin
-+      fail($sformatf("crossing %0d left %0d cycles after it was complete, before its timeout of %0d", seq,
++    if (!early && (delay < EARLY_TIMEOUT / 2 || delay > EARLY_TIMEOUT + LATENCY_LIMIT)) begin
++      fail($sformatf("crossing %0d left %0d cycles after it was complete, not at its timeout of %0d", seq,
 +                     delay, EARLY_TIMEOUT));
 +    end
 +  endfunction
@@ -452,6 +455,43 @@ index b78e2a4..2e39c4f 100644
 +    skip_crossings(0, 1, 1'b1, 1'b1);
 +    skip_crossings(11, 3, 1'b1, 1'b1);
 +
++    // later head across the crossing wrap: crossings 62 and 63 are skipped
++    // and the head of crossing 0 resolves both
++    while (next_seq % 64 != 62) begin
++      random_counts(0, 2);
++      send_crossing(KIND_USE);
++      pace(2);
++    end
++    wait_quiet();
++    skip_crossings(4, 2, 1'b1, 1'b1);
++
++    // a disabled link with an ahead head shows disabled and holds nothing
++    config_write(0, 12'hFDF);
++    config_wait();
++    seq = next_seq;
++    next_seq = seq + 2;
++    align_links(12'hFFF);
++    void'(send_frame(5, seq + 1, 2, KIND_NEVER, -1, 1'b0, 1'b0, 1, 0, 1'b1));
++    ahead = send_frame(9, seq + 1, 2, KIND_USE);
++    wait_links_idle();
++    align_links(12'hFFF);
++    for (int k = 0; k < 12; k++) begin
++      if (k != 5 && k != 9) begin
++        void'(send_frame(k, seq, rand_range(1, 4), KIND_USE));
++      end
++    end
++    wait_event(seq);
++    check_delay(seq, ahead, 1'b1);
++    align_links(12'hFFF);
++    for (int k = 0; k < 12; k++) begin
++      if (k != 5 && k != 9) begin
++        void'(send_frame(k, seq + 1, rand_range(1, 4), KIND_USE));
++      end
++    end
++    wait_quiet();
++    config_write(0, 12'hFFF);
++    config_wait();
++
 +    // a link without any head still waits for the timeout
 +    seq = next_seq;
 +    next_seq = seq + 1;
@@ -491,10 +531,38 @@ index b78e2a4..2e39c4f 100644
 +      fail("random skips with EARLY_COMPLETE set waited for a timeout");
 +    end
 +
-+    // enable clear again: base behaviour
++    // enable cleared by a frame in traffic: link 8's later head comes after
++    // the apply, so the event waits for the timeout again
 +    settle(EARLY_TIMEOUT);
-+    config_write(6, 12'h000);
-+    config_wait();
++    seq = next_seq;
++    next_seq = seq + 3;
++    random_counts(1, 4);
++    align_links(12'hFFF);
++    for (int k = 0; k < 12; k++) begin
++      void'(send_frame(k, seq, counts[k], KIND_USE));
++    end
++    align_links(12'hFFF);
++    a = send_access(1'b1, 6, 12'h000, KIND_USE);
++    for (int k = 0; k < 12; k++) begin
++      if (k != 8) begin
++        void'(send_frame(k, seq + 1, rand_range(1, 4), KIND_USE));
++      end
++    end
++    ahead = send_frame(8, seq + 2, 2, KIND_USE, -1, 1'b0, 1'b0, 1, 60);
++    wait_event(seq + 1);
++    if (!reply_packet.exists(a.tag) || reply_packet[a.tag] > event_packet[seq + 1]) begin
++      fail($sformatf("crossing %0d left before the reply that cleared EARLY_COMPLETE", seq + 1));
++    end
++    check_delay(seq + 1, ahead, 1'b0);
++    align_links(12'hFFF);
++    for (int k = 0; k < 12; k++) begin
++      if (k != 8) begin
++        void'(send_frame(k, seq + 2, rand_range(1, 4), KIND_USE));
++      end
++    end
++    wait_quiet();
++
++    // enable clear: base behaviour
 +    skip_crossings(6, 1, 1'b1, 1'b0);
 +    settle(150);
 +  endtask

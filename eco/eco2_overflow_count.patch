@@ -26,10 +26,10 @@ index 8eb0faf..960dba4 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 2f2ffce..7ebf88e 100644
+index 0da42b4..f4c1fc4 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -341,7 +341,8 @@ is no TUSER, TKEEP or TSTRB.
+@@ -342,7 +342,8 @@ is no TUSER, TKEEP or TSTRB.
       - received cluster count, 0 to 756, the sum of the counts of present and
         truncated links
     * - [38]
@@ -39,7 +39,7 @@ index 2f2ffce..7ebf88e 100644
     * - [37:24]
       - reserved, 0
     * - [23:0]
-@@ -419,7 +420,8 @@ frames on link 0. Every access gets exactly one reply.
+@@ -420,7 +421,8 @@ frames on link 0. Every access gets exactly one reply.
     * - 0x07
       - DROP_COUNT
       - 0
@@ -49,7 +49,7 @@ index 2f2ffce..7ebf88e 100644
     * - 0x08
       - STATUS
       - 0
-@@ -532,8 +534,16 @@ The kept clusters of an event are those of its present and truncated links,
+@@ -533,8 +535,16 @@ The kept clusters of an event are those of its present and truncated links,
  with the links sorted by (layer, link index) ascending and each link's
  clusters in arrival order. Only the first 64 are kept, because a slot holds
  16 rows of four. Clusters past the 64th are dropped, never read from the link
@@ -68,14 +68,16 @@ index 2f2ffce..7ebf88e 100644
  
  The retire stage captures LINK_ENABLE and the layer map for the event. One
  cycle after the retire the received and kept counts are summed from the
-@@ -1505,7 +1515,9 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
+@@ -1545,7 +1555,11 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
       - every address read and written, layer maps changed under traffic, a
         layer-map write swept across a retire with and without 16 events
         buffered, a burst of four accesses during a long packet, a burst of
 -       six under back-pressure that sets the sticky flag
 +       six under back-pressure that sets the sticky flag, DROP_COUNT read
 +       after events of 64, 65 to 756 received clusters up to and at 255,
-+       cleared by a core reset and kept through a write and a link reset
++       cleared by a core reset and kept through a write and a link reset,
++       read in the first link cycle after each reset alone (the frame may be
++       dropped with the round) and again once the lanes run
       - pass
     * - errors
       - bad header parity, short and long frames, the truncation bit, a late
@@ -199,7 +201,7 @@ index b3550bd..0917557 100644
  
    // COMPACTOR
 diff --git a/tb/tarbes_evb_tb.sv b/tb/tarbes_evb_tb.sv
-index 2e39c4f..4af24c5 100644
+index e098aed..4e0568b 100644
 --- a/tb/tarbes_evb_tb.sv
 +++ b/tb/tarbes_evb_tb.sv
 @@ -310,6 +310,7 @@ module tarbes_evb_tb;
@@ -244,7 +246,43 @@ index 2e39c4f..4af24c5 100644
      end
      if (header[37:24] != 0) begin
        fail($sformatf("crossing %0d sets reserved header bits %h", crossing, header[37:24]));
-@@ -1341,6 +1351,48 @@ module tarbes_evb_tb;
+@@ -752,6 +762,9 @@ module tarbes_evb_tb;
+     end
+     expected = reg_value(a.address);
+     reply_packet[a.tag] = packets_seen;
++    if (a.address == 7) begin
++      $display("DROP_COUNT reply %0d, tag %0d", row[11:0], a.tag);
++    end
+     if (row[61:57] != a.address || row[49] != a.write) begin
+       fail($sformatf("reply tag %0d: address %0d write %0d, expected %0d %0d", a.tag, row[61:57], row[49],
+                      a.address, a.write));
+@@ -999,6 +1012,7 @@ module tarbes_evb_tb;
+ 
+   // First access after a reset: 1 a crossing, 2 a read, either of which may be lost.
+   int first_access = 0;
++  int first_address = 1;    // register that a first-access read asks for
+   bit reset_keeps = 1'b0;   // frames already retired stay due across a link reset
+ 
+   function automatic void push_first_access();
+@@ -1008,7 +1022,7 @@ module tarbes_evb_tb;
+       end
+       next_seq = next_seq + 1;
+     end else if (first_access == 2) begin
+-      void'(send_access(1'b0, 1, 0, KIND_MAYBE));
++      void'(send_access(1'b0, first_address, 0, KIND_MAYBE));
+     end
+   endfunction
+ 
+@@ -1049,7 +1063,7 @@ module tarbes_evb_tb;
+     if (kind == RESET_CORE) begin
+       link_slots_clear();
+       if (first_access != 0) begin
+-        void'(send_access(1'b0, 1, 0, KIND_MAYBE));
++        void'(send_access(1'b0, first_address, 0, KIND_MAYBE));
+       end
+     end
+   endtask
+@@ -1392,6 +1406,62 @@ module tarbes_evb_tb;
      if (status_flag) begin
        fail("the configuration overflow flag did not clear");
      end
@@ -256,16 +294,30 @@ index 2e39c4f..4af24c5 100644
 +      fail($sformatf("DROP_COUNT model at %0d after the 40-cluster frames, expected 255", drop_total));
 +    end
 +
-+    // a core reset clears it, a write and a link reset leave it
-+    first_access = 0;
++    // a core reset clears it, a write and a link reset leave it; it is read
++    // in the first cycle after each reset and again once the lanes run
++    first_access = 2;
++    first_address = 7;
 +    reset_pulse(RESET_CORE, 8, 8);
 +    wait_ps(RECOVERY_PS);
++    config_read(7);
++    config_wait();
++    if (drop_total != 0) begin
++      fail($sformatf("DROP_COUNT model at %0d after a core reset", drop_total));
++    end
 +    expect_drops(64, 0);
 +    expect_drops(65, 1);
 +    config_write(7, 12'h000);
 +    config_wait();
 +    reset_pulse(RESET_LINK, 8, 8);
 +    wait_ps(RECOVERY_PS);
++    config_read(7);
++    config_wait();
++    if (drop_total != 1) begin
++      fail($sformatf("DROP_COUNT model at %0d after a link reset, expected 1", drop_total));
++    end
++    first_access = 0;
++    first_address = 1;
 +    expect_drops(240, 177);
 +    expect_drops(84, 197);
 +    expect_drops(120, 253);
