@@ -219,10 +219,23 @@ cycle-model:
 # Each ECO's RTL, bench and document changes are patches in eco/, applied to a
 # copy of the tracked files, so the frozen design here still builds the base.
 # The lock check needs the project folder itself, so the copies leave it out.
-.PHONY: eco1-bench eco2-bench
+.PHONY: eco1-bench eco2-bench eco1-mutants eco2-mutants eco1-coverage eco2-coverage
 eco1-bench eco2-bench: eco%-bench:
-	eco/apply.sh eco$* build/eco$*/tree
-	cd build/eco$*/tree && signoff run signoff/tarbes_evb.toml --only design,bench --out $(CURDIR)/build/signoff/eco$*_bench
+	eco/apply.sh eco$* build/eco$*/bench
+	cd build/eco$*/bench && signoff run signoff/tarbes_evb.toml --only design,bench --out $(CURDIR)/build/signoff/eco$*_bench
+
+# Mutants and coverage of a revision, with the bars of the base. Each check
+# runs in a copy of its own, so that a layout run can renew build/ecoN/tree.
+ECO_JOBS ?= 4
+eco1-mutants eco2-mutants: eco%-mutants:
+	eco/apply.sh eco$* build/eco$*/mutants
+	cd build/eco$*/mutants && signoff run signoff/tarbes_evb.toml --only design,bench,mutants -j $(ECO_JOBS) \
+	    --out $(CURDIR)/build/signoff/eco$*_mutants
+
+eco1-coverage eco2-coverage: eco%-coverage:
+	eco/apply.sh eco$* build/eco$*/coverage
+	cd build/eco$*/coverage && signoff run signoff/tarbes_evb.toml --only coverage -j $(ECO_JOBS) \
+	    --out $(CURDIR)/build/signoff/eco$*_coverage
 
 # The crossing proofs get 300 s each here; open ones are listed in signoff/pending
 proofs:
@@ -366,7 +379,7 @@ eco1_names =
 eco1_previous_rtl = .
 eco2_start = $(call eco_results,eco1,eco1)
 eco2_scan = build/$(DESIGN)_eco1/scan/chains.tsv
-eco2_names = $(CURDIR)/$(eco2_start)/registers.tsv
+eco2_names = $(abspath $(eco2_start))/registers.tsv
 eco2_previous_rtl = build/eco1/tree
 
 # OpenROAD reads its script as it runs, so each revision runs a copy of
@@ -396,7 +409,7 @@ eco1 eco2: eco%:
 	ECO_NEW_SYNTH=$(CURDIR)/$(call eco_results,eco$*,eco$*)/1_synth.odb \
 	ECO_CHANGED_MODULES="$$(for f in build/eco$*/tree/rtl/*.sv; do \
 	    cmp -s $$f $(eco$*_previous_rtl)/rtl/$$(basename $$f) || basename $$f .sv; done)" \
-	ECO_SCAN_IN=$(CURDIR)/$(eco$*_scan) ECO_SCAN_OUT=$(call eco_home,eco$*)/scan/chains.tsv \
+	ECO_SCAN_IN=$(abspath $(eco$*_scan)) ECO_SCAN_OUT=$(call eco_home,eco$*)/scan/chains.tsv \
 	    $(ECO_ORFS) WORK_HOME=$(call eco_home,eco$*) FLOW_VARIANT=eco$* \
 	    run RUN_SCRIPT=$(CURDIR)/$(call eco_results,eco$*,eco$*)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
 	grep -h '^eco: REPORT' build/$(DESIGN)_eco$*/logs/$(PLATFORM)/$(DESIGN)/eco$*/6_0_eco.log

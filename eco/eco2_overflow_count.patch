@@ -1,3 +1,15 @@
+diff --git a/design.json b/design.json
+index 4fddf39..a5152ac 100644
+--- a/design.json
++++ b/design.json
+@@ -15,6 +15,7 @@
+     "rtl/evb_compactor.sv",
+     "rtl/evb_event_buffer.sv",
+     "rtl/evb_output.sv",
++    "rtl/evb_drop_counter.sv",
+     "rtl/tarbes_evb.sv"
+   ],
+   "inc": [],
 diff --git a/doc/interface.rst b/doc/interface.rst
 index 8eb0faf..960dba4 100644
 --- a/doc/interface.rst
@@ -26,10 +38,22 @@ index 8eb0faf..960dba4 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 0da42b4..f4c1fc4 100644
+index 0da42b4..50ca5e0 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -342,7 +342,8 @@ is no TUSER, TKEEP or TSTRB.
+@@ -90,6 +90,11 @@ Units
+      - 1
+      - both
+      - four-entry configuration queue, registers, reply payload
++   * - ``evb_drop_counter``
++     - 1
++     - core
++     - DROP_COUNT from the descriptor pushes, ORed into the replies of its
++       address
+    * - ``evb_domain_bridge``
+      - 1
+      - both
+@@ -342,7 +347,8 @@ is no TUSER, TKEEP or TSTRB.
       - received cluster count, 0 to 756, the sum of the counts of present and
         truncated links
     * - [38]
@@ -39,7 +63,7 @@ index 0da42b4..f4c1fc4 100644
     * - [37:24]
       - reserved, 0
     * - [23:0]
-@@ -420,7 +421,8 @@ frames on link 0. Every access gets exactly one reply.
+@@ -420,7 +426,8 @@ frames on link 0. Every access gets exactly one reply.
     * - 0x07
       - DROP_COUNT
       - 0
@@ -49,7 +73,7 @@ index 0da42b4..f4c1fc4 100644
     * - 0x08
       - STATUS
       - 0
-@@ -533,8 +535,16 @@ The kept clusters of an event are those of its present and truncated links,
+@@ -533,8 +540,20 @@ The kept clusters of an event are those of its present and truncated links,
  with the links sorted by (layer, link index) ascending and each link's
  clusters in arrival order. Only the first 64 are kept, because a slot holds
  16 rows of four. Clusters past the 64th are dropped, never read from the link
@@ -64,11 +88,15 @@ index 0da42b4..f4c1fc4 100644
 +The bit and the count both come from the received count of the descriptor,
 +so no flop is added per slot. The count moves in the cycle in which the
 +event's descriptor is pushed, so a read of DROP_COUNT counts exactly the
-+events whose packets leave before its reply.
++events whose packets leave before its reply. The counter sits between the
++configuration block and the sequencer. The configuration block returns 0 at
++address 0x07, and the counter ORs the count into that reply on its way to the
++sequencer, which keeps the change on the routed base to a few gates beside
++the reply and descriptor nets.
  
  The retire stage captures LINK_ENABLE and the layer map for the event. One
  cycle after the retire the received and kept counts are summed from the
-@@ -1545,7 +1555,11 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
+@@ -1545,7 +1564,11 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
       - every address read and written, layer maps changed under traffic, a
         layer-map write swept across a retire with and without 16 events
         buffered, a burst of four accesses during a long packet, a burst of
@@ -81,35 +109,56 @@ index 0da42b4..f4c1fc4 100644
       - pass
     * - errors
       - bad header parity, short and long frames, the truncation bit, a late
-diff --git a/rtl/evb_config.sv b/rtl/evb_config.sv
-index 99b68ac..05088fc 100644
---- a/rtl/evb_config.sv
-+++ b/rtl/evb_config.sv
-@@ -15,6 +15,7 @@ module evb_config (
-   input  logic        rhold,
-   input  logic        cfg_apply,
-   input  logic        test_enable,
-+  input  logic [7:0]  drop_count,
-   output logic        cfg_valid,
-   output logic [25:0] cfg_reply,
-   output logic [11:0] link_enable,
-@@ -28,6 +29,7 @@ module evb_config (
-   localparam logic [4:0] ADDR_LAYER_MAP0  = 5'h02;
-   localparam logic [4:0] ADDR_LAYER_MAP3  = 5'h05;
-   localparam logic [4:0] ADDR_EARLY       = 5'h06;
-+  localparam logic [4:0] ADDR_DROP_COUNT  = 5'h07;
-   localparam logic [4:0] ADDR_STATUS      = 5'h08;
- 
-   // Registers 0 to 5 in address order
-@@ -124,6 +126,8 @@ module evb_config (
-       value_after = access_write ? access_data : register_value[12*access_addr[2:0] +: 12];
-     else if (access_addr == ADDR_EARLY)
-       value_after = {11'd0, access_write ? access_data[0] : early_enable};
-+    else if (access_addr == ADDR_DROP_COUNT)
-+      value_after = {4'd0, drop_count};
-     else if (access_addr == ADDR_STATUS)
-       value_after = {11'd0, status_after};
-     else
+diff --git a/rtl/evb_drop_counter.sv b/rtl/evb_drop_counter.sv
+new file mode 100644
+index 0000000..f89e280
+--- /dev/null
++++ b/rtl/evb_drop_counter.sv
+@@ -0,0 +1,44 @@
++// Counts the clusters that slot overflow drops and returns the count in DROP_COUNT replies.
++module evb_drop_counter (
++  input  logic        clk,
++  input  logic        rst_n,
++  input  logic        desc_push,
++  input  logic [48:0] desc_data,
++  input  logic [25:0] reply_in,
++  output logic [25:0] reply_out
++);
++
++  localparam logic [4:0] ADDR_DROP_COUNT = 5'h07;
++
++  // EVENT DESCRIPTORS
++  logic        event_push;
++  logic [9:0]  received;
++  logic        dropping;
++  assign event_push = desc_push & ~desc_data[48];
++  assign received = desc_data[34:25];
++  assign dropping = received > 10'd64;
++
++  // SATURATING COUNT
++  // An excess of 256 or more saturates on its own, so only its low byte is
++  // added.
++  logic [7:0]  count;
++  logic [9:0]  excess;
++  logic [8:0]  sum;
++  logic        saturate;
++  assign excess = received - 10'd64;
++  assign sum = 9'(count) + 9'(excess[7:0]);
++  assign saturate = (excess[9:8] != 2'd0) | sum[8];
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n)
++      count <= '0;
++    else if (event_push & dropping)
++      count <= saturate ? 8'hFF : sum[7:0];
++  end
++
++  // REPLY
++  // The configuration block returns 0 at this address, so the count is ORed
++  // into its reply on the way to the sequencer.
++  assign reply_out = reply_in | {18'd0, count & {8{reply_in[25:21] == ADDR_DROP_COUNT}}};
++
++endmodule
 diff --git a/rtl/evb_output.sv b/rtl/evb_output.sv
 index d91ea38..7f1dd83 100644
 --- a/rtl/evb_output.sv
@@ -135,71 +184,36 @@ index d91ea38..7f1dd83 100644
    assign head_row_last = head_reply | (head_kept == 7'd0);
  
    // ROW SOURCE
-diff --git a/rtl/evb_sequencer.sv b/rtl/evb_sequencer.sv
-index 3313158..3aadc07 100644
---- a/rtl/evb_sequencer.sv
-+++ b/rtl/evb_sequencer.sv
-@@ -31,7 +31,8 @@ module evb_sequencer (
-   output logic [11:0] cmd_use,
-   output logic [71:0] cmd_count,
-   output logic [95:0] cmd_skip,
--  output logic [47:0] cmd_layer
-+  output logic [47:0] cmd_layer,
-+  output logic [7:0]  drop_count
- );
- 
-   localparam logic [1:0] STATE_LATE    = 2'd1;
-@@ -261,4 +262,20 @@ module evb_sequencer (
-   assign cmd_skip = post_skip;
-   assign cmd_layer = post_layer;
- 
-+  // DROP COUNTER
-+  // The count moves with the descriptor push, so a reply always counts
-+  // exactly the events queued before it.
-+  logic [7:0]  drop_total;
-+  logic [10:0] drop_sum;
-+  assign drop_sum = 11'(drop_total) + 11'(received - 10'd64);
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n)
-+      drop_total <= '0;
-+    else if (post_valid & (received > 10'd64))
-+      drop_total <= (drop_sum > 11'd255) ? 8'hFF : drop_sum[7:0];
-+  end
-+
-+  assign drop_count = drop_total;
-+
- endmodule
 diff --git a/rtl/tarbes_evb.sv b/rtl/tarbes_evb.sv
-index b3550bd..0917557 100644
+index b3550bd..553e307 100644
 --- a/rtl/tarbes_evb.sv
 +++ b/rtl/tarbes_evb.sv
-@@ -219,6 +219,7 @@ module tarbes_evb #(
-   logic [11:0] timeout;
-   logic [47:0] layer_map;
-   logic        early_complete;
-+  logic [7:0]  drop_count;
+@@ -295,6 +295,16 @@ module tarbes_evb #(
+   logic [71:0] cmd_count;
+   logic [95:0] cmd_skip;
+   logic [47:0] cmd_layer;
++  logic [25:0] cfg_reply_counted;
++
++  evb_drop_counter u_drop_counter (
++    .clk       (core_clk),
++    .rst_n     (core_rst_n_sync),
++    .desc_push (desc_push),
++    .desc_data (desc_data),
++    .reply_in  (cfg_reply),
++    .reply_out (cfg_reply_counted)
++  );
  
-   evb_config u_config (
-     .link_clk        (link_clk),
-@@ -236,6 +237,7 @@ module tarbes_evb #(
-     .rhold           (core_queue_hold),
-     .cfg_apply       (cfg_apply),
-     .test_enable     (test_enable),
-+    .drop_count      (drop_count),
-     .cfg_valid       (cfg_valid),
-     .cfg_reply       (cfg_reply),
-     .link_enable     (link_enable),
-@@ -328,7 +330,8 @@ module tarbes_evb #(
-     .cmd_use       (cmd_use),
-     .cmd_count     (cmd_count),
-     .cmd_skip      (cmd_skip),
--    .cmd_layer     (cmd_layer)
-+    .cmd_layer     (cmd_layer),
-+    .drop_count    (drop_count)
-   );
- 
-   // COMPACTOR
+   evb_sequencer u_sequencer (
+     .clk           (core_clk),
+@@ -310,7 +320,7 @@ module tarbes_evb #(
+     .layer_map     (layer_map),
+     .early_complete (early_complete),
+     .cfg_valid     (cfg_valid),
+-    .cfg_reply     (cfg_reply),
++    .cfg_reply     (cfg_reply_counted),
+     .desc_space    (desc_space),
+     .desc_index    (desc_index),
+     .cmd_ready     (cmd_ready),
 diff --git a/tb/tarbes_evb_tb.sv b/tb/tarbes_evb_tb.sv
 index e098aed..4e0568b 100644
 --- a/tb/tarbes_evb_tb.sv

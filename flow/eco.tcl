@@ -56,6 +56,15 @@ proc read_model {tag block {names {}}} {
     array unset drv
     array unset sink
     array unset cell
+
+    # A register may take the name of another cell of this netlist, which
+    # then gets a name of its own.
+    set targets [dict create]
+    dict for {from to} $names {
+        if {$from ne $to} {
+            dict set targets $to 1
+        }
+    }
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL"} continue
@@ -71,6 +80,8 @@ proc read_model {tag block {names {}}} {
         set name [$inst getName]
         if {[dict exists $names $name]} {
             set name [dict get $names $name]
+        } elseif {[dict exists $targets $name]} {
+            set name $name~cell
         }
         set leaf [is_leaf_master $master]
         set cell($name) $master
@@ -856,9 +867,10 @@ proc copy_gate {name near} {
     return $output
 }
 
+# New cells that read the old net on purpose keep it
 proc move_loads {from to} {
     foreach iterm [$from getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && [lsearch -exact $::added [$iterm getInst]] < 0} {
             $iterm disconnect
             $iterm connect $to
         }
@@ -936,7 +948,49 @@ proc difference {name copy} {
             lappend nets $input
         }
     }
+
     return $best
+}
+
+# A copy keeps its old driver and value. Where the new logic of a net driven
+# anew reads a net of that old value (the value that the change ORs into,
+# say), it reads the copy itself, unless the copy lies behind another one.
+dict for {name copies} $roots {
+    set first [lindex $copies 0]
+    set others {}
+    dict for {other other_copies} $roots {
+        if {$other ne $name} {
+            lappend others {*}$other_copies
+        }
+    }
+    if {[dict exists [fanout_of start $others] $first]} continue
+    set old_value [net_value start $first]
+    set seen [dict create]
+    set nets [list $name]
+    for {set i 0} {$i < [llength $nets] && $i < 2000} {incr i} {
+        set net [lindex $nets $i]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        if {![info exists drv_new($net)] || [lindex $drv_new($net) 0] ne "gate"} continue
+        if {$i > 0 && [net_value new $net] == $old_value} {
+            set ::built($net) [$block findNet $first]
+            puts "eco: $net of the new netlist reads $first as it is"
+            continue
+        }
+        foreach {pin input} [inputs_of new [lindex $drv_new($net) 2]] {
+            lappend nets $input
+        }
+    }
+}
+
+# The gate that joins the old net to the part of the new logic that
+# difference found
+proc old_with_change {change old target near path} {
+    lassign $change kind part
+    set inst [add_cell sg13g2_${kind}2_1 [new_name $path cell]]
+    [$inst findITerm A] connect $old
+    [$inst findITerm B] connect [build $part $near]
+    [$inst findITerm X] connect $target
 }
 
 set targets {}
@@ -953,21 +1007,15 @@ dict for {name copies} $roots {
         set change [difference $name $first]
     }
     if {$change ne ""} {
-        lassign $change kind part
-        set near [driver_location [$block findNet $first]]
-        set part_net [build $part $near]
         set path [file dirname [lindex $drv_new($name) 2]]
         set target [odb::dbNet_create $block [new_name $path net]]
         foreach copy $copies {
             move_loads [$block findNet $copy] $target
         }
-        set inst [add_cell sg13g2_${kind}2_1 [new_name $path cell]]
-        [$inst findITerm A] connect [$block findNet $first]
-        [$inst findITerm B] connect $part_net
-        [$inst findITerm X] connect $target
+        old_with_change $change [$block findNet $first] $target [driver_location [$block findNet $first]] $path
         set ::built($name) $target
         set lost_loads [lsearch -all -inline -not -exact $lost_loads $first]
-        puts "eco: $name is the old net [string toupper $kind] $part"
+        puts "eco: $name is the old net [string toupper [lindex $change 0]] [lindex $change 1]"
     } else {
         set target [build $name [driver_location [$block findNet $first]]]
         foreach copy $copies {
@@ -1000,17 +1048,12 @@ foreach key $changed_sinks {
         set change [difference $sink_new($key) [$old getName]]
     }
     if {$change ne ""} {
-        lassign $change kind part
-        set part_net [build $part [location $inst]]
         set path [file dirname [file dirname $key]]
         set target [odb::dbNet_create $block [new_name $path net]]
-        set gate [add_cell sg13g2_${kind}2_1 [new_name $path cell]]
-        [$gate findITerm A] connect $old
-        [$gate findITerm B] connect $part_net
-        [$gate findITerm X] connect $target
+        old_with_change $change $old $target [location $inst] $path
         $iterm disconnect
         $iterm connect $target
-        puts "eco: $key reads the old net [string toupper $kind] $part"
+        puts "eco: $key reads the old net [string toupper [lindex $change 0]] [lindex $change 1]"
         continue
     }
     set target [build $sink_new($key) [location $inst]]
@@ -1644,6 +1687,27 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# REGISTER LIST
+# The next revision finds this database's registers in its own synthesis by
+# their names in this revision's netlist.
+set file [open $::env(RESULTS_DIR)/registers.tsv w]
+puts $file "register\tsynthesized"
+foreach inst [$block getInsts] {
+    if {[is_register [[$inst getMaster] getName]]} {
+        set name [$inst getName]
+        puts $file "$name\t[expr {[dict exists $new_instance $name] ? [dict get $new_instance $name] : "-"}]"
+    }
+}
+close $file
+
+# A dry run to this point leaves the placed database for the next revision's
+# dry run, without routing.
+if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "place"} {
+    puts "eco: REPORT cells added [llength $added] removed [llength $removed] (placed, not routed)"
+    write_db $::env(RESULTS_DIR)/6_0_placed.odb
+    exit
+}
+
 # ROUTING
 # Every net whose pins changed, and every net on a new cell, loses its wires
 # and is routed again.
@@ -1790,19 +1854,6 @@ foreach name $except {
     puts $file "  '$name',"
 }
 puts $file "\]"
-close $file
-
-# REGISTER LIST
-# The next revision finds this database's registers in its own synthesis by
-# their names in this revision's netlist.
-set file [open $::env(RESULTS_DIR)/registers.tsv w]
-puts $file "register\tsynthesized"
-foreach inst [$block getInsts] {
-    if {[is_register [[$inst getMaster] getName]]} {
-        set name [$inst getName]
-        puts $file "$name\t[expr {[dict exists $new_instance $name] ? [dict get $new_instance $name] : "-"}]"
-    }
-}
 close $file
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
