@@ -198,6 +198,10 @@ The ECO revisions were tried on a copy of run 15 before the base is run
 again. Their record (`eco_trial_run15.rst`_) gives the patch sizes and the
 partial sign-off of each revision.
 
+Both revisions were then built on run 19 with ``make eco1`` and ``make eco2``
+(`eco_run19.rst`_): 54 and 122 changed cells against the limit of 150, with
+frozen, equiv, placement, antenna and routing run in sign-off subsets.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -210,3 +214,4 @@ partial sign-off of each revision.
 .. _run17_compactor_rows.rst: run17_compactor_rows.rst
 .. _run18_first_close.rst: run18_first_close.rst
 .. _eco_trial_run15.rst: eco_trial_run15.rst
+.. _eco_run19.rst: eco_run19.rst

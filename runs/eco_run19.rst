@@ -1,0 +1,210 @@
+ECO revisions on run 19
+=======================
+
+Both revisions were built on run 19, the first base with the compactor's
+registered share hit (commit 1e4080f's RTL). The patches in ``eco/`` were
+regenerated against the current tracked files, the benches gained the
+missing directed cases, and ``flow/eco.tcl`` was changed until eco2 fits the
+limit of 150 changed cells.
+
+Benches, mutants and coverage
+-----------------------------
+
+Each check ran in a patched copy of the tracked files (``make eco1-bench``,
+``eco1-mutants``, ``eco1-coverage`` and the same for eco2), with the bars of
+the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - bench
+     - mutants, all modules
+     - mutants, control
+     - lines
+     - branches
+   * - eco1
+     - 16 of 16
+     - 29 of 30 (bar 26)
+     - 18 of 20 (bar 14)
+     - 99.4% (948 of 954)
+     - 99.1% (421 of 425)
+   * - eco2
+     - 16 of 16
+     - 29 of 30 (bar 26)
+     - 18 of 20 (bar 14)
+     - 99.4% (953 of 959)
+     - 99.1% (426 of 430)
+
+The lines and branches not reached are those of the base (two arms of the
+restart round, the bridge's two ``default`` arms and the ``test_mode``
+bypass of the reset synchronizers). Two mutants of the eco2 draw lie in the
+new drop counter (the saturation term and the event push), and the
+``config`` run catches both. Three mutants survive in both revisions:
+
+- 23 (24 in eco2), the aligner's next-entry state against B+1, and 108, the
+  reset value of the link buffer's ``prefer`` flag, are the base's two
+  survivors. The specification gives the reason for each.
+- 92, ``post_status`` without its reset. The sequencer loads it in every
+  cycle and reads it only with ``post_valid``, which is reset and rises a
+  cycle after a retire, so the lost reset never reaches a port.
+
+The new directed cases were seen to fail on a bad design. With the
+EARLY_COMPLETE write changed to OR into the old bit, the errors run stops at
+the clear in traffic::
+
+   BENCH FAIL at 45099 ns: crossing 100 left 7 cycles after it was complete,
+   not at its timeout of 400
+
+With the drop counter also reset by the link reset, the config run stops at
+the read after the link reset::
+
+   BENCH FAIL at 85442 ns: reply tag 41 address 7: value 000, expected 001
+
+The reads of DROP_COUNT in the first link cycle after each reset got no
+reply, which the specification allows (frames taken before the round are
+dropped). The reads once the lanes run returned 0 after the core reset and
+1 after the link reset.
+
+Cell count
+----------
+
+A dry run of eco2 on run 19's global-route database (standing in for
+``6_final.odb``, with run 19's ``1_synth.odb`` and scan table) gave 154
+added and 32 removed, 186 in all, against 183 on run 15. Three causes were
+found:
+
+- The reply value of the configuration block. Its new address was one more
+  arm of the reply multiplexer, and ABC mapped the twelve-bit multiplexer
+  anew, so seven bits were rebuilt (about 60 cells) and their old gates
+  removed.
+- The drop counter added the received count inside the sequencer, where ABC
+  merged it with the four partial sums, so no net of the routed base carried
+  the received count in the new netlist.
+- A net driven anew whose new logic reads its own old value made the copy
+  lose that reader as well when its loads were moved. The old driver then
+  went as dead logic, and the next proof round met a loop.
+
+A ``(* keep *)`` on the reply value and on the received count did not help: ABC keeps the net but
+still computes the readers from its inner nodes. The fix puts the change
+behind module ports that the hierarchical synthesis keeps.
+
+- eco2's counter is a unit of its own (``evb_drop_counter``) between the
+  configuration block and the sequencer. It counts from the descriptor
+  pushes (``desc_data[34:25]``) and ORs the count into replies for address
+  0x07, which the configuration block leaves at 0. The configuration block
+  and the sequencer are not changed.
+- The counter adds the low byte of the excess in a 9-bit sum and saturates
+  on the excess's upper bits or the carry. Alone in Yosys and ABC this
+  gave 84 cells against 104 for the 11-bit sum.
+- ``flow/eco.tcl`` lets the new logic of a net driven anew read the net's
+  old copy where the new netlist has a net of that old value, and
+  ``move_loads`` keeps new cells on the old net.
+- A register of the new netlist may take the name of a gate (run 19's
+  synthesis named some compactor registers ``_43077_``), so that gate is
+  renamed in the model. Before this, the script stopped with ``can't read
+  "v(A1)"``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, database
+     - added
+     - removed
+     - changed
+   * - eco2, dry run before the changes
+     - 154
+     - 32
+     - 186
+   * - eco2, dry run with ``evb_drop_counter`` (11-bit sum)
+     - 111
+     - 21
+     - 132
+   * - eco2, dry run with the 9-bit sum
+     - 101
+     - 21
+     - 122
+   * - eco1, dry run
+     - 38
+     - 16
+     - 54
+
+The dry runs stop after the proof (eco2) or after legalization (eco1, with
+the new ``ECO_DRY=place``, which leaves the placed database for the eco2
+dry run). The eco2 count is 8 flops and 93 gates after the second mapping.
+The removed cells are the five output registers' old inputs for header bit
+38 (16 cells) and eco1's gates at ``desc_data[0]``.
+
+Layouts
+-------
+
+``make eco1`` on run 19's ``6_final.odb`` (with ``build/tarbes_evb`` linked
+to run 19's build and run 19's scan table) took 40 minutes on four cores:
+synthesis, comparison and proof about 5, three detailed routes with two
+antenna repairs about 30, report and GDS about 5. ``make eco2`` on eco1's
+result took 52 minutes, with three detailed routes as well.
+
+.. code-block:: text
+
+   eco1  eco: REPORT cells added 46 removed 16 moved 0 resized 0
+   eco2  eco: REPORT cells added 111 removed 21 moved 0 resized 0
+
+The script's added count includes the antenna diodes of the repair (8 and
+10), which sign-off leaves out. Sign-off subsets on the two layouts
+(``signoff run signoff/tarbes_evb_ecoN.toml --only
+frozen,goals,equiv,placement``, with antenna in the first run for eco2, and
+routing and antenna in a second run for eco1 and routing for eco2) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - added
+     - removed
+     - moved, resized
+     - cells_changed
+     - nets rerouted
+     - frozen
+     - equiv
+     - placement
+     - antenna
+     - routing
+   * - eco1
+     - 38
+     - 16
+     - 0
+     - 54
+     - 151
+     - pass
+     - pass (11,940 registers)
+     - pass
+     - pass
+     - pass
+   * - eco2
+     - 101
+     - 21
+     - 0
+     - 122
+     - 358
+     - pass
+     - pass (11,948 registers)
+     - pass
+     - pass
+     - pass
+
+The goals check itself fails in these runs, because the two bench figures
+among the goals are not measured without the bench. Its ``cells_changed``
+item passes in both (54 and 122, at most 150). The new flops joined existing clock
+leaves, which have 4 to 8 sinks with them, and all nine went into scan
+chain 3.
+
+Not run
+-------
+
+- Timing, power, IR drop, DRC, LVS, gate simulation and the bench on the
+  layouts were not run on either revision, nor the own checks of
+  ``make signoff-level`` (scan shift, floorplan, clock leaves, timing
+  reports, pin order).
+- Scan chain 3 is nine flops longer than in the base. The chain balance was
+  not checked.
+- The new ``evb_drop_counter`` unit has not been through a design review.

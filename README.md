@@ -71,7 +71,7 @@ Open:
 - The balanced scan chain ends moved 7 of 24 core_clk ends; the port skew passes on run 18 without the rest.
 - The kit's extra DRC rule decks are not run (as at release for this size).
 - Two mutant survivors (23, 107) are not visible at the ports; doc/specification.rst gives the reason for each.
-- ECO revisions: `flow/eco.tcl` with `make eco1`/`make eco2` and their sign-off configurations exist. On a copy of run 15, eco1 changed 55 cells and passed equiv, frozen, routing and antenna in a sign-off subset run; eco2 comes to 183 cells by a dry run (limit 150) and was not routed (runs/eco_trial_run15.rst). On run 18's base, `make eco1` stopped with "no net of the start database carries u_compactor/_42903_/Q": the reference synthesis names the compactor's registers differently from the database. No revision has a full sign-off, hand-off views or CI early run yet, and release 1.0 is not made.
+- ECO revisions on run 19 (runs/eco_run19.rst): `make eco1` changed 54 cells and `make eco2` 122 (limit 150), and both pass frozen, equiv, placement, antenna and routing in sign-off subset runs. Their benches pass 16 of 16, mutants 29 of 30 and 18 of 20, coverage 99.4% of lines and 99.1% of branches. Neither revision has a full sign-off (timing, power, IR drop, DRC, LVS and gate simulation were not run), hand-off views or a CI early run, and release 1.0 is not made.
 
 ## Sign-off
 
@@ -114,7 +114,7 @@ The project needs the machine's `signoff` command, OpenROAD-flow-scripts in
 | `make bench-skew` | the reset_rounds run with the both-domain reset synchronizers forced to release late (about 7 minutes, mostly the build) |
 | `make proofs` | the SBY proofs (listed open ones are printed, not failed) |
 | `make model` | the Murphi models (about 2 minutes) |
-| `make eco1-bench`, `make eco2-bench` | applies the ECO patches to a copy of the tracked files (`eco/apply.sh`) and runs the bench there |
+| `make eco1-bench`, `make eco2-bench`, `make eco1-mutants`, `make eco1-coverage` (eco2 alike) | applies the ECO patches to a copy of the tracked files (`eco/apply.sh`) and runs the bench, the mutants or coverage there |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow to each stage, into build/; `make route` includes the extraction and repair on the routed database |
 | `make route GRT_GATE=0` | routes in detail although the global-route gate (`scripts/check_grt.py`: no overflow, setup at or above `GRT_SETUP_FLOOR`, 0 ns) failed, as run 18 was |
 | `make eco1`, `make eco2`, `make eco1-signoff`, `make eco2-signoff` | the ECO revisions on the routed database of the level before (`flow/eco.tcl`) and their sign-off runs; see State for what has run |
