@@ -1597,9 +1597,9 @@ each both-domain synchronizer low until its clock's third edge, and runs
 reset_rounds. It fails on the earlier RTL and passes on the present one. It
 reaches inside the design, so the sign-off bench leaves it out.
 
-The mutation check of sign-off meets both of its bars (``signoff run --only
-lock,design,bench,mutants``, commit 1b59019). Two mutants survive because
-their effect never reaches the ports.
+The mutation check of sign-off meets both of its bars (``make signoff`` of
+run 19, commit 1e4080f). Three mutants survive, and none of them changes what
+the bench sees at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -1614,9 +1614,9 @@ their effect never reaches the ports.
      - 26
      - 1
    * - control logic
-     - 19 of 20
+     - 18 of 20
      - 14
-     - 1
+     - 2
 
 .. list-table::
    :header-rows: 1
@@ -1627,17 +1627,21 @@ their effect never reaches the ports.
    * - 23
      - The aligner's next-entry state against B+1 is wrong for one cycle and
        is refreshed before any retire can read it.
-   * - 107
-     - The reset value of the link buffer's ``prefer`` flag is never seen,
-       because every start passes a lane clear that sets it.
+   * - 92
+     - The sequencer's ``post_status`` without a reset. It is loaded on every
+       cycle and read only with ``post_valid``, which is reset.
+   * - 108
+     - The link buffer's ``prefer`` flag set instead of cleared by a lane
+       clear. It only breaks a tie between two equally full halves, so the
+       order of two fetches inside the buffer changes and the stream does not.
 
-Code coverage is measured by sign-off on the bench (``signoff run --only
-coverage``, commit 1b59019): 99.4% of lines and 99.0% of branches, against a
+Code coverage is measured by sign-off on the bench (``make signoff`` of run
+19, commit 1e4080f): 99.4% of lines and 99.0% of branches, against a
 bar of 90%. What is not reached is two branches of the restart round that
 need a kick or a round to arrive in one particular state of the other side,
 the two ``default`` arms of the bridge's state machines, and the
 ``test_mode`` bypass of the reset synchronizers, which the bench must hold
-low. Coverage is not yet part of CI.
+low. ``make coverage`` runs the same measure in CI.
 
 Protocol models
 ---------------
