@@ -200,7 +200,8 @@ partial sign-off of each revision.
 
 Both revisions were then built on run 19 with ``make eco1`` and ``make eco2``
 (`eco_run19.rst`_): 54 and 122 changed cells against the limit of 150, with
-frozen, equiv, placement, antenna and routing run in sign-off subsets.
+frozen, equiv, placement, antenna and routing passing in sign-off subsets,
+and setup at slow failing in both (-2.001 and -4.406 ns).
 
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst

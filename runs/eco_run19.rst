@@ -198,11 +198,60 @@ item passes in both (54 and 122, at most 150). The new flops joined existing clo
 leaves, which have 4 to 8 sinks with them, and all nine went into scan
 chain 3.
 
+Timing
+------
+
+``signoff run ... --only slack`` on each layout, and on run 19's base for
+comparison, showed that the revisions break setup at the slow corner. Hold
+passes on all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup, func, slow (ns)
+     - endpoints under zero
+     - hold (ns)
+   * - run 19 base
+     - +0.098
+     - 0
+     - +0.051
+   * - eco1
+     - -2.001
+     - 533
+     - +0.053
+   * - eco2
+     - -4.406
+     - 632
+     - +0.052
+
+.. code-block:: text
+
+   eco1  fail setup/func/slow_1p08V_125C: -2.0013 ns (at least 0),
+         u_config/link_enable[0]$_DFF_PN1_/Q to
+         u_aligner[10].u_aligner/next_entry[5]$_DFFE_PN0P_/D
+   eco2  fail setup/func/slow_1p08V_125C: -4.4057 ns (at least 0),
+         u_config/u_queue/rd_index[1]$_DFFE_PN0P_/Q to
+         u_drop_counter.count[0]$_DFFE_PN0P_/D
+
+In eco1 the worst path runs through four new gates of the completion loop
+(``eco1_cell_138`` a22oi_1 driving 108 fF with a 1.42 ns slew, then nand4_1
+and o21ai_1), 3.4 ns in all. In eco2 a sequencer gate that now also drives
+the counter (``_1488_``, o21ai_1, 1.79 ns slew) and nine size-1 gates of the
+counter's adder take 5.4 ns. ``flow/eco.tcl`` places each new gate at the
+centre of its neighbours and never sizes or buffers it, so the new gates of
+the one-cycle completion loop drive wires across the strip with the
+smallest cells. The next step is a repair of the new cells and their
+drivers on sign-off's parasitics inside the script (``repair_design`` and
+``repair_timing`` on the changed nets, within the remaining 96 and 28
+cells of the limit), and for eco2 perhaps moving the count a stage later
+with the reply read adjusted to match. Neither was tried.
+
 Not run
 -------
 
-- Timing, power, IR drop, DRC, LVS, gate simulation and the bench on the
-  layouts were not run on either revision, nor the own checks of
+- Power, IR drop, DRC, LVS, gate simulation and the bench on the layouts
+  were not run on either revision, nor the own checks of
   ``make signoff-level`` (scan shift, floorplan, clock leaves, timing
   reports, pin order).
 - Scan chain 3 is nine flops longer than in the base. The chain balance was

@@ -71,7 +71,7 @@ Open:
 - The balanced scan chain ends moved 7 of 24 core_clk ends; the port skew passes on run 18 without the rest.
 - The kit's extra DRC rule decks are not run (as at release for this size).
 - Two mutant survivors (23, 107) are not visible at the ports; doc/specification.rst gives the reason for each.
-- ECO revisions on run 19 (runs/eco_run19.rst): `make eco1` changed 54 cells and `make eco2` 122 (limit 150), and both pass frozen, equiv, placement, antenna and routing in sign-off subset runs. Their benches pass 16 of 16, mutants 29 of 30 and 18 of 20, coverage 99.4% of lines and 99.1% of branches. Neither revision has a full sign-off (timing, power, IR drop, DRC, LVS and gate simulation were not run), hand-off views or a CI early run, and release 1.0 is not made.
+- ECO revisions on run 19 (runs/eco_run19.rst): `make eco1` changed 54 cells and `make eco2` 122 (limit 150), and both pass frozen, equiv, placement, antenna and routing in sign-off subset runs. Both fail setup at slow (eco1 -2.001 ns on 533 endpoints, eco2 -4.406 ns on 632, against +0.098 ns on run 19's base), because `flow/eco.tcl` leaves the new gates unsized and unbuffered. Their benches pass 16 of 16, mutants 29 of 30 and 18 of 20, coverage 99.4% of lines and 99.1% of branches. Neither revision has a full sign-off (power, IR drop, DRC, LVS and gate simulation were not run), hand-off views or a CI early run, and release 1.0 is not made.
 
 ## Sign-off
 
