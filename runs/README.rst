@@ -189,6 +189,17 @@ tree with propagated clocks; on the routed layout from the sign-off run. Runs 5 
      - 0 after 9 rounds and after each repair pass; sign-off routing, LVS and DRC pass
      - 52.6% routed
      - `run18_first_close.rst`_
+   * - 19
+     - 1e4080f, route repair of b36dafa and 71949db
+     - GDS and sign-off, SIGNOFF PASS
+     - +0.106 placed, -0.084 after the tree, -0.020 at global route, -0.056 routed first, +0.098 routed after the ECO pass (sign-off)
+     - met
+     - 0 routed
+     - +0.051 routed
+     - 0
+     - 0; sign-off routing, LVS and DRC pass
+     - 52.6% routed
+     - `run19_share_hit.rst`_
 
 Run 3 was a flow bring-up run on files that were being edited at the time; it
 is not repeatable from a commit and has no record.
@@ -214,5 +225,6 @@ and setup at slow failing in both (-2.001 and -4.406 ns).
 .. _run16_grt_repair_old_rtl.rst: run16_grt_repair_old_rtl.rst
 .. _run17_compactor_rows.rst: run17_compactor_rows.rst
 .. _run18_first_close.rst: run18_first_close.rst
+.. _run19_share_hit.rst: run19_share_hit.rst
 .. _eco_trial_run15.rst: eco_trial_run15.rst
 .. _eco_run19.rst: eco_run19.rst

@@ -8,7 +8,7 @@ clusters in layer order into one event, which leaves on a 64-bit AXI4-Stream.
 The block is one flat level, `tarbes_evb`, laid out as a 5:1 strip with eight
 RM_IHPSG13_2P_256x32 SRAMs.
 
-![routed layout of run 18, cells coloured by unit, SRAMs grey](runs/run18_final.png)
+![routed layout of run 19, cells coloured by unit, SRAMs grey](runs/run19_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst); ports and
 registers are in [doc/interface.rst](doc/interface.rst), and notes for chip
@@ -18,35 +18,38 @@ that decided something is recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures come from the commit and run named in each row. Run 18 is the flow of
-commit e8d8cc0 on the RTL of commit 1b59019, from synthesis to
-GDS; its sign-off figures come from `make signoff` on that commit
-(runs/run18_first_close.rst).
+Figures come from the commit and run named in each row. Run 19 is the flow of
+commit 1e4080f (RTL of commit 0ef9901) from synthesis to detailed routing, and
+the route repair of commits b36dafa and 71949db, to GDS. Its sign-off figures
+come from `make signoff-level LEVEL=base` on commit db59b7b
+(runs/run19_share_hit.rst), which gave SIGNOFF PASS.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 7.143 ns (140 MHz), setup slack >= 0 | -0.419 ns after placement and repair (ideal clocks), -0.573 ns after the tree, -0.820 ns at global routing; routed -0.342 ns, 15 endpoints, TNS -1.87 ns, all in the compactor (run 15: -2.701 ns on 326) | run 18 sign-off |
-| link clock | 12.5 ns (80 MHz) | +5.233 ns after placement; no link_clk path misses in sign-off | run 18 |
-| hold at slow and fast | slack >= 0 | +0.051 ns, met at every corner in both modes; at the SRAM A ports at least +0.161 ns slow and +0.060 ns fast | run 18 sign-off |
-| `m_axis_tready` paths (R6) | within the 3.6 ns input budget | +0.246 ns slow, +1.422 ns typical, +2.118 ns fast, routed | run 18, runs/run18_timing |
-| clock leaves (R11) | at most 8 sinks, 6 in sequencer, descriptor, configuration and output | 2,757 leaves, none over its limit, no clock pin off the trees; no tree buffer drives more than 8 (sign-off fanout) | run 18 |
-| clock-pin slew and port skew | 150 ps at typical; port registers within 0.5 ns of the mean | 102.6 ps; 0.459 ns at slow on core_clk (run 15: 0.814), none of 99 core_clk and 211 link_clk port registers outside the window at any corner | run 18 sign-off |
-| routing | no overflow, no DRC | global route: no overflow, 6.11 m; detailed routing clean after 9 rounds, and after each route repair pass; routing, antenna, LVS and the kit's main DRC decks pass in sign-off (extra decks not run); 4.61 m of wire | run 18 |
-| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | all pass at every corner; every SRAM B_DOUT pin has its first load within 60 um | run 18 sign-off, `scripts/check_floorplan.py --final` |
-| sustained throughput | >= 480 M clusters/s | 511.5 M clusters/s (bench `workload`) | `make mutants` on commit 1b59019 |
-| latency, last frame to first row | <= 10 core cycles | 7 cycles, the same for every event (bench `latency`) | `make mutants` on commit 1b59019 |
+| core clock, slow corner with OCV | 7.143 ns (140 MHz), setup slack >= 0 | +0.106 ns after placement and repair (ideal clocks), -0.084 ns after the tree, -0.020 ns at global routing; routed +0.098 ns at slow, +1.496 ns typical, +2.154 ns fast (run 18: -0.342 ns on 15 endpoints) | run 19 sign-off |
+| link clock | 12.5 ns (80 MHz) | +4.667 ns after placement; no link_clk path misses in sign-off | run 19 |
+| hold at slow and fast | slack >= 0 | +0.051 ns, met at every corner in both modes; at the SRAM A ports at least +0.093 ns slow and +0.051 ns fast | run 19 sign-off, runs/run19_timing |
+| recovery and removal | slack >= 0 | +0.497 ns recovery at slow (reset to the compactor's row data) | run 19 sign-off |
+| `m_axis_tready` paths (R6) | within the 3.6 ns input budget | +0.434 ns slow, +1.509 ns typical, +2.149 ns fast, routed | run 19, runs/run19_timing |
+| clock leaves (R11) | at most 8 sinks, 6 in sequencer, descriptor, configuration and output | 2,755 leaves, none over its limit, no clock pin off the trees; no tree buffer drives more than 8 (sign-off fanout) | run 19 |
+| clock-pin slew and port skew | 150 ps at typical; port registers within 0.5 ns of the mean | 115.8 ps; 0.435 ns at slow on core_clk (run 19 first final layout: 0.517), none of 99 core_clk and 212 link_clk port registers outside the window at any corner | run 19 sign-off |
+| routing | no overflow, no DRC | global route: no overflow; detailed routing clean, and after each of the three route repair passes; routing, antenna, LVS and the kit's main DRC decks pass in sign-off (extra decks not run); 4.66 m of wire | run 19 |
+| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | all pass at every corner; every SRAM B_DOUT pin has its first load within 60 um | run 19 sign-off, `scripts/check_floorplan.py --final` |
+| sustained throughput | >= 480 M clusters/s | 511.5 M clusters/s (bench `workload`) | run 19 sign-off (commit db59b7b) |
+| latency, last frame to first row | <= 10 core cycles | 7 cycles, the same for every event (bench `latency`) | run 19 sign-off (commit db59b7b) |
 | outline | about 5:1, 44% starting utilization | core 4579.68 x 914.76 um (5.01:1), die 4598.88 x 929.88 um (4,276,406.5 um2), 44.00% at RTL freeze (run 9); fixed since, so the row shares raise the start to 45.74% (46.40% by the placement check) | run 9, run 18 |
-| utilization after routing | at most 70% | 52.57% | run 18, `scripts/check_floorplan.py --final` |
-| pins and floorplan | links south in lane order, stream north, clocks, resets and scan west | 203 items pass on the placed database (run 17), 106 on the final one | run 17, run 18 |
-| static IR drop | within 3% per rail | 0.11% (1.28 mV), 68.0 mW | run 18 sign-off |
-| cells | planned 62,000 (locked limit) | 55,041 synthesized, and 3,769 buffers that the flow removes | run 18 |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches, in CI | `make coverage` on commit 1b59019 |
-| mutants | 85% of 30 and 70% of 20 caught | 96.7% (29 of 30) and 95% (19 of 20) | `make mutants` on commit 1b59019 |
+| utilization after routing | at most 70% | 52.58% | run 19, `scripts/check_floorplan.py --final` |
+| pins and floorplan | links south in lane order, stream north, clocks, resets and scan west | 203 items pass on the placed database (run 17), 106 on the final one; the link pin table matches the final DEF (204 pins, `scripts/pin_order.py --check`) | run 17, run 19 |
+| static IR drop | within 3% per rail | 0.08% (1.0 mV), 67.9 mW | run 19 sign-off |
+| cells | planned 62,000 (locked limit) | 58,777 synthesized, of which sign-off counts 54,975 as logic; 79,411 placed cells by its count | run 19 sign-off |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches, also in CI | run 19 sign-off |
+| mutants | 85% of 30 and 70% of 20 caught | 96.7% (29 of 30) and 90% (18 of 20) | run 19 sign-off |
 | proofs | R3, R5 and the one-step pointers | 17 of 17 as expected, none open | `make proofs` in the CI rehearsal of commit d1bb680 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, slack (setup at slow) is open and listed in signoff/pending; `signoff: 6 passed, 0 failed` with the five own checks | run 18, `make signoff` on commit d20b642 |
+| sign-off, tarbes_evb | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks 7 passed, 0 failed | run 19, `make signoff-level LEVEL=base` on commit db59b7b |
 
-The design is not signed off. Setup at the slow corner misses on 15
-endpoints, the one row in [signoff/pending](signoff/pending).
+The base level `tarbes_evb` is signed off on run 19 and
+[signoff/pending](signoff/pending) is empty. The two ECO revisions are built
+but not signed off (State), so release 1.0 is not made.
 
 ## State
 
@@ -57,21 +60,22 @@ beforehand (doc/design_review.rst, C1 to C5).
 
 Closed:
 - Full-size RTL of every unit; the bench passes its 16 runs, including `reset_rounds` for the two restart deadlocks that the messages model found. `make bench-skew` forces the release race that the ports cannot reach.
-- The compactor registers each lane's share of a row beside its staging, so only the row number and a twelve-input OR cross the compaction region in a cycle; the next event starts with the last row write from registered state (runs/run17_compactor_rows.rst).
+- The compactor registers each lane's share of a row beside its staging, and each lane's hit of the row a cycle ahead, so the row-complete loop crosses the compaction region once (runs/run17_compactor_rows.rst, runs/run19_share_hit.rst).
 - Murphi models of the messages and of the sequencer pipeline, both passing (`make model`, outside CI). Proofs of R3, R5 and the one-step pointers pass (`make proofs`).
 - Specification, interface, integration notes and the design review table in doc/.
-- Flow: repair at global routing on parasitics calibrated to sign-off's extraction (runs/run16_grt_repair_old_rtl.rst), a gate before detailed routing (`scripts/check_grt.py`), and a route repair on extracted parasitics in two passes, which now also buffers weak gates on failing paths, splits clock buffers over the fanout limit and gives branch-clocked registers a leaf of their own. The stream stage's clock leaves are delayed to the mean arrival (`flow/hooks/port_clocks.tcl`), and the SRAM read-data loads are placed beside their pins (`flow/hooks/sram_outputs.tcl`).
-- Run 18 passes in sign-off everything but setup: hold, recovery, slew, capacitance, fanout, clock slew, port skew, port buffers, routing, antennas, LVS, the kit's main DRC decks and IR drop (figures above), and the five own checks pass.
+- Flow: repair at global routing on parasitics calibrated to sign-off's extraction (runs/run16_grt_repair_old_rtl.rst), a gate before detailed routing (`scripts/check_grt.py`), and a route repair on extracted parasitics in two passes to a 0.15 ns setup margin, then a third extraction and an ECO pass that buffers weak drivers and repairs hold. The route repair also splits clock buffers over the fanout limit, gives branch-clocked registers a leaf of their own, and gives late core_clk port registers a leaf on their clock gate's output. The stream stage's clock leaves are delayed to the mean arrival (`flow/hooks/port_clocks.tcl`), and the SRAM read-data loads are placed beside their pins (`flow/hooks/sram_outputs.tcl`).
+- Base level signed off: run 19 gives SIGNOFF PASS with all 29 checks and the seven own checks (scan shift, four-state reset, final floorplan, clock leaves, timing reports, link pin order), and signoff/pending is empty.
 - The lock's outline goal is copied, and the outline is fixed in `flow/floorplan.py`.
+- Hand-off views of the base (`make handoff-tarbes_evb`: GDS, abstract LEF, netlists with and without supplies, SPEF and Liberty at three corners, func and shift SDC), described in doc/integration.rst. The link pin table is written from the final DEF and checked against it.
 - Coverage in CI; four-state reset simulation; the scan shift simulation on the final netlist passes on all 16 chains.
 
 Open:
-- Setup at slow: -0.342 ns on 15 compactor endpoints (TNS -1.87 ns) in the sign-off run of run 18. The worst paths are the twelve-lane AND behind `all_quiet` and the row logic, which cross the region through size-1 `nand4`, `nand3b` and `a22oi` cells. The global-route gate failed at -0.820 ns, and run 18 was routed past it (`GRT_GATE=0`). Three well-founded attempts on the earlier RTL missed too (runs 13 to 16).
+- The base's sign-off comes from run 19 built in stages: the route repair's first two passes on commit b36dafa, the third extraction and ECO pass with commit 71949db's commands, and sign-off on commit db59b7b. One `make signoff` from a clean checkout of the final commit has not been run.
 - Timing-driven placement stops inside the placer's own buffering (RSZ-3006, RSZ-2008), so it stays off.
-- The balanced scan chain ends moved 7 of 24 core_clk ends; the port skew passes on run 18 without the rest.
 - The kit's extra DRC rule decks are not run (as at release for this size).
-- Two mutant survivors (23, 107) are not visible at the ports; doc/specification.rst gives the reason for each.
+- Three mutant survivors (23, 92, 108) are not visible at the ports; doc/specification.rst gives the reason for each.
 - ECO revisions on run 19 (runs/eco_run19.rst): `make eco1` changed 54 cells and `make eco2` 122 (limit 150), and both pass frozen, equiv, placement, antenna and routing in sign-off subset runs. Both fail setup at slow (eco1 -2.001 ns on 533 endpoints, eco2 -4.406 ns on 632, against +0.098 ns on run 19's base), because `flow/eco.tcl` leaves the new gates unsized and unbuffered. Their benches pass 16 of 16, mutants 29 of 30 and 18 of 20, coverage 99.4% of lines and 99.1% of branches. Neither revision has a full sign-off (power, IR drop, DRC, LVS and gate simulation were not run), hand-off views or a CI early run, and release 1.0 is not made.
+- Release 1.0 is not made, because neither revision is signed off, and `signoff run --release` has not been run on any level.
 
 ## Sign-off
 
