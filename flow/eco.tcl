@@ -1504,6 +1504,50 @@ while {[llength $waiting]} {
     set waiting $next
 }
 
+# PLACES BY FAN-IN AND FAN-OUT
+# The centre of all neighbours left chains of new gates hundreds of microns
+# apart (eco1 on run 19: 108 fF on one size-1 a22oi, 1.42 ns of slew). Each
+# new cell then moves to the median of the drivers of its inputs and the loads
+# of its outputs, new cells included, for a few rounds.
+proc median {values} {
+    set values [lsort -integer $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc fan_points {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[[$iterm getMTerm] getName] in {CLK SCD SCE}} continue
+        set output [$iterm isOutputSignal]
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst || [$other isOutputSignal] == $output} continue
+            set place [location [$other getInst]]
+            if {$place eq ""} continue
+            lappend xs [lindex $place 0]
+            lappend ys [lindex $place 1]
+        }
+    }
+    return [list $xs $ys]
+}
+
+for {set round 0} {$round < 6} {incr round} {
+    set shift 0
+    foreach inst $added {
+        lassign [fan_points $inst] xs ys
+        if {![llength $xs]} continue
+        set master [$inst getMaster]
+        lassign [$inst getLocation] x0 y0
+        set x [expr {[median $xs] - [$master getWidth] / 2}]
+        set y [expr {[median $ys] - [$master getHeight] / 2}]
+        incr shift [expr {abs($x - $x0) + abs($y - $y0)}]
+        $inst setLocation $x $y
+    }
+    puts "eco: median round $round moved new cells [expr {$shift / [$block getDbUnitsPerMicron]}] um in all"
+}
+
 # CLOCK LEAVES OF NEW FLOPS
 # A new flop joins the nearest leaf of its own clock (the port, or the clock
 # gate, that drives its clock in the new netlist) that has room: 6 sinks in the
@@ -1672,6 +1716,95 @@ foreach row $chains {
 }
 close $chain_file
 
+# TIMING OF THE NEW LOGIC
+# Only new cells are sized, and buffers go only on nets that a new cell
+# reaches. The kit has no nand3, nand4, o21ai, a22oi or a221oi stronger than
+# size 1, so a gate whose net reaches a new cell and still slews over 0.25 ns
+# on a path under the margin gets a buf_4 beside it, which takes the wire off
+# the gate. The placement estimate read eco1's worst path 0.6 ns better than
+# sign-off did (-1.41 against -2.00 ns on run 19), hence the margin of 0.6 ns.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc report_timing_state {stage} {
+    puts "eco: $stage setup [format %.3f [sta::worst_slack -max]] ns, tns [format %.1f [sta::total_negative_slack -max]] ns (placement estimate)"
+}
+report_timing_state placed
+
+set new_cells [dict create]
+foreach inst $added {
+    dict set new_cells [$inst getName] $inst
+}
+
+proc output_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+set sized 0
+foreach inst $added {
+    set master [[$inst getMaster] getName]
+    if {![regsub {_1$} $master _2 stronger] || [$db findMaster $stronger] eq "NULL"} continue
+    if {[is_register $master] || [output_slew $inst] < 0.2} continue
+    $inst swapMaster [$db findMaster $stronger]
+    incr sized
+}
+estimate_parasitics -placement
+puts "eco: $sized new gates sized up"
+report_timing_state sized
+
+# A net of the start database that now feeds a new gate is routed again
+# anyway, so it may take a buffer as well.
+proc new_on {net} {
+    foreach iterm [$net getITerms] {
+        if {[dict exists $::new_cells [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set setup_margin 0.6
+set buffer_budget [expr {150 - 10 - [llength $added] - [llength $removed]}]
+set dbu [$block getDbUnitsPerMicron]
+set buffers 0
+for {set round 0} {$round < 4 && $buffers < $buffer_budget} {incr round} {
+    set weak_nets [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.25} continue
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[is_register [[$inst getMaster] getName]]} continue
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+            if {[dict exists $weak_nets [$net getName]] || ![new_on $net]} continue
+            dict set weak_nets [$net getName] [$inst getLocation]
+        }
+    }
+    if {[dict size $weak_nets] == 0} break
+    dict for {name place} $weak_nets {
+        if {$buffers >= $buffer_budget} {
+            puts "eco: buffer budget of $buffer_budget spent"
+            break
+        }
+        lassign $place x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $name -buffer_name [new_name . buffer] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr buffers
+    }
+    estimate_parasitics -placement
+    report_timing_state "buffer round $round"
+}
+puts "eco: $buffers buffers after weak new gates"
+report_timing_state buffered
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 -corner slow
+
 # LEGALIZATION
 # Every cell of the start stays where it is, so only new cells move.
 set locked {}
@@ -1686,6 +1819,8 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+estimate_parasitics -placement
+report_timing_state legalized
 
 # REGISTER LIST
 # The next revision finds this database's registers in its own synthesis by
