@@ -201,10 +201,121 @@ chain 3.
 Not run
 -------
 
-- Timing, power, IR drop, DRC, LVS, gate simulation and the bench on the
+- Power, IR drop, DRC, LVS, gate simulation and the bench on the
   layouts were not run on either revision, nor the own checks of
   ``make signoff-level`` (scan shift, floorplan, clock leaves, timing
   reports, pin order).
 - Scan chain 3 is nine flops longer than in the base. The chain balance was
   not checked.
 - The new ``evb_drop_counter`` unit has not been through a design review.
+
+Setup of the new logic
+----------------------
+
+Sign-off's slack check on these first layouts failed setup at slow: eco1
+by 2.001 ns on 533 endpoints, eco2 by 4.406 ns on 632. Every new gate was
+size 1 and sat at the centre of the old cells that it connects to, so the
+new gates of eco1's completion term were spread over the middle channel.
+The worst path ran from ``u_config/link_enable[0]`` through
+``u_sequencer/eco1_cell_138``, an a22oi_1 that drove 108 fF at 1.42 ns of
+slew, and three more size-1 gates with 0.77 to 1.04 ns of slew.
+
+``flow/eco.tcl`` now works on the new logic after the scan chains are
+stitched and before legalization, and leaves every cell of the start
+database as it is:
+
+- Each new cell moves to the median of the drivers of its inputs and the
+  loads of its outputs, new cells included, until the moves stop (three
+  rounds).
+- With placement parasitics, a new gate whose output slews more than 0.2 ns
+  takes size 2 where the kit has it.
+- On paths within 0.6 ns of failing, every gate whose output net reaches a
+  new cell and slews more than 0.25 ns gets a buf_4 beside it, in up to four
+  rounds, within a budget of 150 changed cells less 10.
+
+On the eco1 run the script reported::
+
+   eco: median round 0 moved new cells 4103 um in all
+   eco: placed setup -0.708 ns, tns -101.0 ns (placement estimate)
+   eco: 9 new gates sized up
+   eco: sized setup -0.708 ns, tns -100.9 ns (placement estimate)
+   eco: buffer round 0 setup -0.255 ns, tns -6.2 ns (placement estimate)
+   eco: 7 buffers after weak new gates
+   eco: legalized setup -0.369 ns, tns -18.7 ns (placement estimate)
+
+The same steps on the dry run's legalized database started from -1.408 ns
+(the old centre placement) and ended at -0.399 ns once legalized again. On
+the old eco1 layout, the placement estimate read -1.408 ns where sign-off
+read -2.001 ns, which sets the margin of 0.6 ns.
+
+After buffering, the worst estimated path has no gate above 0.14 ns of slew.
+It runs from ``link_enable[6]`` through four new gates and a new buffer
+(nor2b_2, buf_4, or4_1, a221oi_1, a21o_1) into ``_1546_``, and then through
+the base's fanout tree of the retire signal to every aligner, which takes
+about 3 ns of the period. What is
+left is the depth that the new term adds to a loop that had little slack in
+the base, and sizing and buffers cannot remove it.
+
+Things that did not help:
+
+- ``repair_timing -setup`` with every start cell and net set dont_touch
+  worked through 1,103 estimated violations for 14 minutes, added one buffer
+  and one pin swap, and moved the estimate only from -0.794 to -0.766 ns.
+- Sizing alone left the estimate where it was (-0.708 ns before and after).
+  A size-2 gate loads the long wire of the old driver before it.
+- Legalization costs 0.14 to 0.17 ns of the estimate, because the free
+  sites near the sequencer lie off the median points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, layout
+     - setup at slow (ns)
+     - failing endpoints
+     - added
+     - removed
+     - cells_changed
+   * - eco1, centre placement
+     - -2.001
+     - 533
+     - 38
+     - 16
+     - 54
+   * - eco1, median places, sizing and buffers
+     - -0.544
+     - 366
+     - 45
+     - 16
+     - 61
+   * - eco2, centre placement
+     - -4.406
+     - 632
+     - 101
+     - 21
+     - 122
+
+The eco1 figures after the change come from ``make eco1`` on run 19's base
+and ``signoff run signoff/tarbes_evb_eco1.toml --only slack`` and ``--only
+frozen,goals,equiv,placement`` on its layout, on four cores. The slack check
+passed 38 of its 39 items, hold included (0.051 ns at fast), and failed only
+setup at slow::
+
+   fail setup/func/slow_1p08V_125C: -0.54449 ns (at least 0),
+   u_config/link_enable[6]$_DFF_PN1_/Q to u_aligner[2].u_aligner/next_entry[0]$_DFFE_PN0P_/D;
+   366 of 24542 endpoints miss, by 97.03 ns in all
+
+Total negative slack fell from 763.5 to 97.0 ns. Frozen, equiv and placement
+passed, and the goals check passed ``cells_changed`` (61) and failed only on
+the two bench figures that these subsets do not measure. The script's own
+count (52 added) includes 7 antenna diodes. The placement estimate of
+-0.369 ns was 0.18 ns better than sign-off this time, not 0.6 ns.
+
+Not run, and open:
+
+- eco1 still misses setup by 0.544 ns. The rest of the miss is logic depth
+  in the completion loop, so closing it needs the new term moved earlier in
+  the loop (a change to the patch or the RTL), not more buffers.
+- eco2 was not run with the change, so its figures are those of the centre
+  placement. eco2 starts from eco1's layout, which has changed.
+- DRC, LVS, antenna, routing, power and IR drop were not run on the new
+  eco1 layout.
