@@ -319,3 +319,6 @@ Not run, and open:
   placement. eco2 starts from eco1's layout, which has changed.
 - DRC, LVS, antenna, routing, power and IR drop were not run on the new
   eco1 layout.
+- The new flop ``u_config/early_complete`` now sits by the sequencer and
+  joined ``clknet_leaf_581_core_clk_split`` (5 sinks) and scan chain 4, not
+  chain 3. The scan shift simulation was not run on it.
