@@ -83,7 +83,11 @@ The project's sign-off is the machine's `signoff` command, which the project
 needs; only SIGNOFF PASS is signed off. `make signoff` runs the flow from the
 checkout to GDS (each stage reruns only when the content of its inputs
 changed), then `signoff run signoff/tarbes_evb.toml` with both modes at every
-corner, and the project's own checks of what sign-off does not measure:
+corner and the project's own checks of what sign-off does not measure. It then
+builds eco1 on the base and eco2 on eco1 and signs each off the same way with
+its own configuration (`signoff/tarbes_evb_eco1.toml`, `_eco2.toml`), and
+prints one line for each level. `make signoff-level LEVEL=base` (or `eco1`,
+`eco2`) signs off one level that is already built.
 
 | step | script | what it checks |
 |---|---|---|
@@ -92,6 +96,7 @@ corner, and the project's own checks of what sign-off does not measure:
 | floorplan-final | `scripts/check_floorplan.py --final` | final utilization (at most 70% of the core), SRAM places, orientation and keep-outs, pin edges and order, routing layers, supply pins, scan chains |
 | clock-leaves | `scripts/clock_leaves.tcl` | every leaf of both trees within 8 sinks, 6 in the sequencer, descriptor, configuration and output logic, every clock pin on a tree; spare sinks per leaf (design review R11) |
 | timing-reports | `scripts/timing_reports.sh` | one corner a session on the final parasitics: hold at the SRAM A ports (R7), the `m_axis_tready` paths against their 3.6 ns budget (R6), insertion delay and skew at the port registers |
+| pin-order-check | `scripts/pin_order.py --check` | doc/link_pin_order.csv against the final DEF's south-edge link pins |
 
 The sign-off run leaves out the kit's extra DRC rule decks (`[decks]
 extra_rules = false`), as a release run does for a design of over 10,000
@@ -107,13 +112,14 @@ with no hardened partition. Each own check was seen to fail on a bad input
 
 The project needs the machine's `signoff` command, OpenROAD-flow-scripts in
 `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, OpenROAD, KLayout, rumur (for
-`make model`) and the IHP SG13G2 kit in `$PDK_ROOT`.
+`make model`), Pillow in the tools' Python (for `scripts/placement_picture.py`)
+and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
 | `bash .ci/run` | installs the packages it uses and runs `make ci` (the test command of this repository) |
 | `make ci` | in three parallel groups: the flow through global placement with its checks, the four-state reset simulation and the early sign-off run; the bench with mutants; the model tests, the cycle model, coverage and the proofs. Prints `ci: N passed, N failed` |
-| `make signoff` | the flow to GDS, the full sign-off run and the own checks above. Prints `signoff: N passed, N failed` |
+| `make signoff` | the flow to GDS, the full sign-off run and the own checks above for the base, then the same for eco1 and eco2. Prints a line `NAME: SIGNOFF VERDICT, own checks N passed, N failed` for each level |
 | `make bench` | `signoff run signoff/tarbes_evb.toml --only lock,design,bench` |
 | `make bench-skew` | the reset_rounds run with the both-domain reset synchronizers forced to release late (about 7 minutes, mostly the build) |
 | `make proofs` | the SBY proofs (listed open ones are printed, not failed) |
