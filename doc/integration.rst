@@ -126,7 +126,7 @@ the views of run 19 the insertion delays are:
      - typical
      - fast
    * - ``core_clk``
-     - 1.70 to 3.19
+     - 1.70 to 3.18
      - 1.11 to 2.03
      - 0.76 to 1.36
    * - ``link_clk``
@@ -350,10 +350,13 @@ whose pin group is missing. tests/test_handoff_check.py keeps a view with
 one bus bit missing and a fast view with the slow view's delays, and the
 check must fail on both.
 
-For run 19, ``make handoff-tarbes_evb`` took 111 s on three cores. Its
-check read the abstract's 311 pins (2 of them supplies) in all three views,
-each with 534 timing arc sets, and the largest clock-to-output delay at the
-smallest load was 4.302, 2.692 and 1.776 ns at slow, typical and fast.
+On run 19's signed-off layout, ``make handoff-tarbes_evb`` took 147 s on
+three cores beside other runs. Its check read the abstract's 311 pins (2 of
+them supplies) in all three views, each with 534 timing arc sets, and the
+largest clock-to-output delay at the smallest load was 4.301, 2.690 and
+1.774 ns at slow, typical and fast. ``make handoff-tarbes_evb_eco1`` passed
+the same check on the eco1 layout that was built before the ECO script's
+timing step. The eco2 views have not been written.
 
 The setup, hold, IR drop, DRC and LVS reports of each revision come from its
 sign-off run (``make signoff``).
