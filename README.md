@@ -75,7 +75,7 @@ Open:
 - The kit's extra DRC rule decks are not run (as at release for this size).
 - Three mutant survivors (23, 92, 108) are not visible at the ports; doc/specification.rst gives the reason for each.
 - ECO revisions (runs/eco_run19.rst): `make eco1` changes 54 cells and `make eco2` 122 (limit 150); benches 16 of 16, mutants 29 of 30 and 18 of 20, coverage 99.4% of lines and 99.1% of branches on each patched copy. eco1, built on the signed-off base with the script as it was before its timing step, gives SIGNOFF FAIL: setup at slow -1.714 ns on 522 endpoints (new size-1 gates of the completion loop, spread at the centre of their neighbours), and the RTL comparison finds 1,253 registers and 114 SRAM inputs whose next states differ from the patched RTL, a cause not yet found; frozen, equiv, hold, port skew, IR, DRC, LVS, gate simulation and the own checks pass. With the timing step now in `flow/eco.tcl` (new cells at the median of their drivers and loads, sized up, weak gates of the patch buffered), eco1 reads -0.544 ns on 366 endpoints at slow with 61 cells changed, in a slack subset run; what remains is the depth of the new completion term ahead of the retire fan-out to every aligner, which needs a change to the patch. eco2 fails setup at slow (-4.406 ns on 632 endpoints) in a subset run on run 19's first final layout, and has neither a full sign-off nor a build on the signed-off eco1. Hand-off views of eco1 were written and checked (`make handoff-tarbes_evb_eco1`); those of eco2 were not.
-- Release 1.0 is not made, because neither revision is signed off, and `signoff run --release` has not been run on any level.
+- Release 1.0 is not made, because neither revision is signed off. `signoff run signoff/tarbes_evb.toml --release` on run 19's base layout (commit afac840) gives SIGNOFF PASS with 30 checks; it has not been run on the revisions.
 
 ## Sign-off
 
