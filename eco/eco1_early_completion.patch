@@ -14,7 +14,7 @@ index 9992a13..85424e2 100644
       - serious
       - Event 9 has left its header row with lane 3 present for 40 clusters.
 diff --git a/doc/interface.rst b/doc/interface.rst
-index fa68ede..8eb0faf 100644
+index fa68ede..05a0f15 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -129,7 +129,11 @@ The decoder rules, the frames that are dropped and the marks of truncation
@@ -49,13 +49,13 @@ index fa68ede..8eb0faf 100644
 +   * - a write to EARLY_COMPLETE and the event being built
 +     - The new value holds from the cycle after the apply, also for the
 +       event being built. An event that waits only on links with an ahead
-+       head retires right after the apply that sets the bit, so its packet
-+       follows the reply.
++       head retires two cycles after the apply that sets the bit, so its
++       packet follows the reply.
     * - a write to TIMEOUT and the running count
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index c65c94d..0da42b4 100644
+index 5d44c3c..ce938a5 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -415,7 +415,8 @@ frames on link 0. Every access gets exactly one reply.
@@ -68,7 +68,7 @@ index c65c94d..0da42b4 100644
     * - 0x07
       - DROP_COUNT
       - 0
-@@ -458,12 +459,20 @@ exactly one packet, in order, until the next SYNC.
+@@ -458,12 +459,23 @@ exactly one packet, in order, until the next SYNC.
  Completion rule
  ---------------
  
@@ -80,6 +80,9 @@ index c65c94d..0da42b4 100644
  - The timeout has run out. The link is then missing, whether it has no head
    or an ahead head.
 +- EARLY_COMPLETE is set and its head is ahead. The link is then missing.
++  This case takes one cycle more than the others: once every enabled link
++  is current or ahead, the sequencer registers the timeout as run out, and
++  the retire follows in the next cycle.
 +
 +Early completion is meant for front ends that never send crossings out of
 +order, so a link whose head is ahead has skipped the build crossing and
@@ -90,7 +93,7 @@ index c65c94d..0da42b4 100644
  
  A disabled link is always resolved with status disabled. The sequencer
  retires the event in RUN when every enabled link is resolved and all of the
-@@ -1541,10 +1550,17 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
+@@ -1541,10 +1553,17 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
     * - errors
       - bad header parity, short and long frames, the truncation bit, a late
         frame followed at once by the on-time one, frames out of order on one
@@ -184,7 +187,7 @@ index 9199f14..99b68ac 100644
  
  endmodule
 diff --git a/rtl/evb_sequencer.sv b/rtl/evb_sequencer.sv
-index 3168d2b..3313158 100644
+index 3168d2b..5380444 100644
 --- a/rtl/evb_sequencer.sv
 +++ b/rtl/evb_sequencer.sv
 @@ -11,6 +11,7 @@ module evb_sequencer (
@@ -216,19 +219,33 @@ index 3168d2b..3313158 100644
      end
    end
  
-@@ -68,7 +72,11 @@ module evb_sequencer (
-   logic [11:0] link_resolved;
-   logic        retire_allowed;
-   logic        cfg_waiting;
--  assign link_resolved = ~link_enable | head_current | {12{timeout_expired}};
-+
+@@ -160,6 +164,17 @@ module evb_sequencer (
+   logic [11:0] count_step;
+   assign count_step = (any_head & (timeout_count != 12'hFFF)) ? timeout_count + 12'd1 : timeout_count;
+ 
++  // EARLY COMPLETION
 +  // A head that is ahead means the link skipped the build crossing, but only
 +  // when its front end never sends crossings out of order. EARLY_COMPLETE
-+  // declares that, and the link is then missing without the timeout.
-+  assign link_resolved = ~link_enable | head_current | {12{timeout_expired}} | ({12{early_complete}} & head_ahead);
++  // declares that. Once every enabled link is current or ahead, the timeout
++  // counts as run out from the next cycle, which resolves the ahead links as
++  // missing. The term is registered with the timeout, so that it stays out
++  // of the completion loop. A retire or an apply in the same cycle drops it,
++  // since either changes the states that it was taken from.
++  logic early_ready;
++  assign early_ready = early_complete & ~cfg_apply & (&(~link_enable | head_current | head_ahead));
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       timeout_count <= '0;
+@@ -169,7 +184,7 @@ module evb_sequencer (
+       timeout_expired <= timeout == 12'd0;
+     end else begin
+       timeout_count <= count_step;
+-      timeout_expired <= count_step >= timeout;
++      timeout_expired <= (count_step >= timeout) | early_ready;
+     end
+   end
  
-   // A retire waits one cycle after the previous one because its descriptor
-   // and command are pushed a cycle late, and a queued configuration access
 diff --git a/rtl/tarbes_evb.sv b/rtl/tarbes_evb.sv
 index 89b526f..b3550bd 100644
 --- a/rtl/tarbes_evb.sv

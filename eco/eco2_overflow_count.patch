@@ -11,7 +11,7 @@ index 4fddf39..a5152ac 100644
    ],
    "inc": [],
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 8eb0faf..960dba4 100644
+index 05a0f15..e6b7bde 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -195,8 +195,10 @@ configuration overflow flag.
@@ -29,8 +29,8 @@ index 8eb0faf..960dba4 100644
    survives it and sets STATUS bit 0 at the first access after the reset.
 @@ -259,6 +261,9 @@ follows.
         event being built. An event that waits only on links with an ahead
-        head retires right after the apply that sets the bit, so its packet
-        follows the reply.
+        head retires two cycles after the apply that sets the bit, so its
+        packet follows the reply.
 +   * - a read of DROP_COUNT and the events around it
 +     - The count in the reply includes every event whose packet leaves
 +       before the reply and none that leaves after it.
@@ -38,7 +38,7 @@ index 8eb0faf..960dba4 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 0da42b4..50ca5e0 100644
+index ce938a5..2a70be6 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -90,6 +90,11 @@ Units
@@ -73,7 +73,7 @@ index 0da42b4..50ca5e0 100644
     * - 0x08
       - STATUS
       - 0
-@@ -533,8 +540,20 @@ The kept clusters of an event are those of its present and truncated links,
+@@ -536,8 +543,20 @@ The kept clusters of an event are those of its present and truncated links,
  with the links sorted by (layer, link index) ascending and each link's
  clusters in arrival order. Only the first 64 are kept, because a slot holds
  16 rows of four. Clusters past the 64th are dropped, never read from the link
@@ -96,7 +96,7 @@ index 0da42b4..50ca5e0 100644
  
  The retire stage captures LINK_ENABLE and the layer map for the event. One
  cycle after the retire the received and kept counts are summed from the
-@@ -1545,7 +1564,11 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
+@@ -1548,7 +1567,11 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
       - every address read and written, layer maps changed under traffic, a
         layer-map write swept across a retire with and without 16 events
         buffered, a burst of four accesses during a long packet, a burst of
