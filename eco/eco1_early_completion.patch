@@ -55,7 +55,7 @@ index fa68ede..05a0f15 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 5d44c3c..ce938a5 100644
+index 5d44c3c..660bcf9 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -415,7 +415,8 @@ frames on link 0. Every access gets exactly one reply.
@@ -93,7 +93,19 @@ index 5d44c3c..ce938a5 100644
  
  A disabled link is always resolved with status disabled. The sequencer
  retires the event in RUN when every enabled link is resolved and all of the
-@@ -1541,10 +1553,17 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
+@@ -1498,8 +1510,9 @@ ECO provisions
+ 
+ The completion rule lives in ``evb_sequencer`` alone, and its statuses
+ already cover a link that stays ahead across a retire. The early-completion
+-change therefore adds one OR term (a link whose head is ahead is resolved as
+-missing) and its enable bit at 0x06. Descriptors carry the received cluster
++change therefore adds one term to the timeout register's input (every
++enabled link current or ahead) and its enable bit at 0x06, and leaves the
++completion loop as it is. Descriptors carry the received cluster
+ count, so the overflow change needs no flop per slot for the header row's
+ bit 38, and its saturating 8-bit drop counter reads at 0x07. Free sites are
+ left beside the sequencer and beside the descriptor and output logic. Each
+@@ -1541,10 +1554,17 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
     * - errors
       - bad header parity, short and long frames, the truncation bit, a late
         frame followed at once by the on-time one, frames out of order on one

@@ -38,7 +38,7 @@ index 05a0f15..e6b7bde 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index ce938a5..2a70be6 100644
+index 660bcf9..b1e22c4 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -90,6 +90,11 @@ Units
@@ -96,7 +96,7 @@ index ce938a5..2a70be6 100644
  
  The retire stage captures LINK_ENABLE and the layer map for the event. One
  cycle after the retire the received and kept counts are summed from the
-@@ -1548,7 +1567,11 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
+@@ -1549,7 +1568,11 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
       - every address read and written, layer maps changed under traffic, a
         layer-map write swept across a retire with and without 16 events
         buffered, a burst of four accesses during a long packet, a burst of
