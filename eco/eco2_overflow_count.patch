@@ -38,7 +38,7 @@ index 05a0f15..e6b7bde 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 660bcf9..b1e22c4 100644
+index 660bcf9..411afad 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -90,6 +90,11 @@ Units
@@ -73,7 +73,7 @@ index 660bcf9..b1e22c4 100644
     * - 0x08
       - STATUS
       - 0
-@@ -536,8 +543,20 @@ The kept clusters of an event are those of its present and truncated links,
+@@ -536,8 +543,21 @@ The kept clusters of an event are those of its present and truncated links,
  with the links sorted by (layer, link index) ascending and each link's
  clusters in arrival order. Only the first 64 are kept, because a slot holds
  16 rows of four. Clusters past the 64th are dropped, never read from the link
@@ -86,9 +86,10 @@ index 660bcf9..b1e22c4 100644
 +sum reaches it. A write is ignored, so only a core reset clears it, and
 +the readout takes the difference of two reads while the count is below 255.
 +The bit and the count both come from the received count of the descriptor,
-+so no flop is added per slot. The count moves in the cycle in which the
-+event's descriptor is pushed, so a read of DROP_COUNT counts exactly the
-+events whose packets leave before its reply. The counter sits between the
++so no flop is added per slot. The excess is registered in the cycle in
++which the event's descriptor is pushed and added in the next, and a reply
++reads the count with a registered excess already added, so a read of
++DROP_COUNT counts exactly the events whose packets leave before its reply. The counter sits between the
 +configuration block and the sequencer. The configuration block returns 0 at
 +address 0x07, and the counter ORs the count into that reply on its way to the
 +sequencer, which keeps the change on the routed base to a few gates beside
@@ -96,7 +97,7 @@ index 660bcf9..b1e22c4 100644
  
  The retire stage captures LINK_ENABLE and the layer map for the event. One
  cycle after the retire the received and kept counts are summed from the
-@@ -1549,7 +1568,11 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
+@@ -1549,7 +1569,11 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
       - every address read and written, layer maps changed under traffic, a
         layer-map write swept across a retire with and without 16 events
         buffered, a burst of four accesses during a long packet, a burst of
@@ -111,10 +112,10 @@ index 660bcf9..b1e22c4 100644
       - bad header parity, short and long frames, the truncation bit, a late
 diff --git a/rtl/evb_drop_counter.sv b/rtl/evb_drop_counter.sv
 new file mode 100644
-index 0000000..f89e280
+index 0000000..bf1d9a8
 --- /dev/null
 +++ b/rtl/evb_drop_counter.sv
-@@ -0,0 +1,44 @@
+@@ -0,0 +1,58 @@
 +// Counts the clusters that slot overflow drops and returns the count in DROP_COUNT replies.
 +module evb_drop_counter (
 +  input  logic        clk,
@@ -136,27 +137,41 @@ index 0000000..f89e280
 +  assign dropping = received > 10'd64;
 +
 +  // SATURATING COUNT
-+  // An excess of 256 or more saturates on its own, so only its low byte is
-+  // added.
-+  logic [7:0]  count;
++  // The excess of a dropping event is registered at its descriptor push and
++  // added in the next cycle, which keeps the adder off the descriptor's
++  // path. An excess of 256 or more is registered as 255, which saturates
++  // the count on its own.
 +  logic [9:0]  excess;
++  logic [7:0]  excess_q;
++  logic [7:0]  count;
 +  logic [8:0]  sum;
-+  logic        saturate;
++  logic [7:0]  count_next;
 +  assign excess = received - 10'd64;
-+  assign sum = 9'(count) + 9'(excess[7:0]);
-+  assign saturate = (excess[9:8] != 2'd0) | sum[8];
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n)
++      excess_q <= '0;
++    else if (event_push & dropping)
++      excess_q <= (excess[9:8] != 2'd0) ? 8'hFF : excess[7:0];
++    else
++      excess_q <= '0;
++  end
++
++  assign sum = 9'(count) + 9'(excess_q);
++  assign count_next = sum[8] ? 8'hFF : sum[7:0];
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n)
 +      count <= '0;
-+    else if (event_push & dropping)
-+      count <= saturate ? 8'hFF : sum[7:0];
++    else
++      count <= count_next;
 +  end
 +
 +  // REPLY
 +  // The configuration block returns 0 at this address, so the count is ORed
-+  // into its reply on the way to the sequencer.
-+  assign reply_out = reply_in | {18'd0, count & {8{reply_in[25:21] == ADDR_DROP_COUNT}}};
++  // into its reply on the way to the sequencer. A reply in the cycle after an
++  // event's push reads the count with that event's excess.
++  assign reply_out = reply_in | {18'd0, count_next & {8{reply_in[25:21] == ADDR_DROP_COUNT}}};
 +
 +endmodule
 diff --git a/rtl/evb_output.sv b/rtl/evb_output.sv
