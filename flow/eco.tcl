@@ -1771,8 +1771,53 @@ proc new_on {net} {
 }
 
 set setup_margin 0.6
-set buffer_budget [expr {150 - 10 - [llength $added] - [llength $removed]}]
 set dbu [$block getDbUnitsPerMicron]
+
+# LOADS ON THE START'S NETS
+# A new gate that reads a net of the start adds its pin and its wire to that
+# net. On eco1 the new completion term read each link_enable flop's output
+# directly, 60 fF of new wire on the completion loop, which took 0.45 ns
+# from the loop in sign-off. Where such a net's driver lies on a path under
+# the margin, the new loads therefore go behind a buf_2 beside the driver,
+# and the net keeps about the load that it was signed off with.
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+set isolated 0
+set seen_nets [dict create]
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        if {[$net getSigType] in {POWER GROUND CLOCK RESET SCAN}} continue
+        if {[dict exists $seen_nets [$net getName]]} continue
+        dict set seen_nets [$net getName] 1
+        set driver [driver_iterm $net]
+        if {$driver eq "" || [dict exists $new_cells [[$driver getInst] getName]]} continue
+        set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        if {$pin eq ""} continue
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack >= $setup_margin} continue
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [dict exists $new_cells [[$load getInst] getName]]} {
+                lappend loads [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            }
+        }
+        lassign [[$driver getInst] getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -buffer_name [new_name . isolate] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr isolated
+    }
+}
+estimate_parasitics -placement
+puts "eco: $isolated nets of the start under the margin give their new loads a buffer beside the driver"
+report_timing_state isolated
+
+set buffer_budget [expr {150 - 10 - [llength $added] - [llength $removed] - $isolated}]
 set buffers 0
 for {set round 0} {$round < 4 && $buffers < $buffer_budget} {incr round} {
     set weak_nets [dict create]
