@@ -268,8 +268,9 @@ FINAL_ODB = $(RESULTS)/6_final.odb
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
-# Twelve cores for sign-off, the other three for the own checks beside it
-SIGNOFF_JOBS ?= 12
+# Ten cores for sign-off; in make signoff the next level's layout takes four
+# (ECO_CORES) beside it, and the own checks the last
+SIGNOFF_JOBS ?= 10
 
 # LEVELS
 # base is the block as frozen, eco1 and eco2 its revisions on the routed
@@ -330,20 +331,31 @@ signoff-level:
 	    | tee $(LEVEL_STEPS)/summary; \
 	test $$failed -eq 0
 
-# Each level is built on the one before it and signed off before the next one
-# is built. A level whose steps fail still leaves the next one to run, and
-# the last lines give one line per level.
+# Each level is built on the one before it. A level's sign-off runs beside
+# the layout of the next level, which reads only its routed database, and
+# never beside another sign-off run (two side by side overran the memory
+# once). A level whose steps fail still leaves the next one to run, and the
+# last lines give one line per level.
 signoff: final
-	@status=0; mkdir -p build/signoff/steps; \
-	$(MAKE) --no-print-directory signoff-level LEVEL=base || status=1; \
+	@status=0; mkdir -p build/signoff/steps; rm -f build/signoff/steps/*/summary build/signoff/steps/*.status; \
+	sign() { \
+	    if $(MAKE) --no-print-directory signoff-level LEVEL=$$1 > build/signoff/steps/$$1.log 2>&1; \
+	    then echo 0 > build/signoff/steps/$$1.status; else echo 1 > build/signoff/steps/$$1.status; fi; \
+	}; \
+	sign base & running=$$!; \
 	for level in eco1 eco2; do \
 	    if $(MAKE) --no-print-directory $$level-layout > build/signoff/steps/$$level-layout.log 2>&1; then \
-	        $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
+	        wait $$running; sign $$level & running=$$!; \
 	    else \
 	        tail -n 30 build/signoff/steps/$$level-layout.log; mkdir -p build/signoff/steps/$$level; \
 	        echo "$(DESIGN)_$$level: no layout (build/signoff/steps/$$level-layout.log)" > build/signoff/steps/$$level/summary; \
-	        status=1; \
+	        echo 1 > build/signoff/steps/$$level.status; \
 	    fi; \
+	done; \
+	wait; \
+	for level in $(LEVELS); do \
+	    cat build/signoff/steps/$$level.log 2>/dev/null; \
+	    test "$$(cat build/signoff/steps/$$level.status 2>/dev/null)" = 0 || status=1; \
 	done; \
 	for level in $(LEVELS); do cat build/signoff/steps/$$level/summary 2>/dev/null || echo "$$level: no summary"; done; \
 	test $$status -eq 0
