@@ -1719,10 +1719,14 @@ close $chain_file
 # TIMING OF THE NEW LOGIC
 # Only new cells are sized, and buffers go only on nets that a new cell
 # reaches. The kit has no nand3, nand4, o21ai, a22oi or a221oi stronger than
-# size 1, so a gate whose net reaches a new cell and still slews over 0.25 ns
-# on a path under the margin gets a buf_4 beside it, which takes the wire off
-# the gate. The placement estimate read eco1's worst path 0.6 ns better than
-# sign-off did (-1.41 against -2.00 ns on run 19), hence the margin of 0.6 ns.
+# size 1, so a gate whose net reaches a new cell and still slews over
+# $weak_slew on a path under the margin gets a buf_4 beside it, which takes
+# the wire off the gate. The placement estimate read eco1's worst path 0.6 ns
+# better than sign-off did (-1.41 against -2.00 ns on run 19), hence the
+# margin of 0.6 ns. Its slews were about half of the routed ones: with a
+# bound of 0.25 ns, eco1's reply bit 0 kept four new gates whose routed
+# slews reached 0.49 ns and missed by 7 ps, hence 0.125 ns.
+set weak_slew 0.125
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -1824,7 +1828,7 @@ for {set round 0} {$round < 4 && $buffers < $buffer_budget} {incr round} {
     foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.25} continue
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $weak_slew} continue
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
             if {[is_register [[$inst getMaster] getName]]} continue
             set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
