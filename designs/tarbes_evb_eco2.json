@@ -15,6 +15,7 @@
     "build/eco2/tree/rtl/evb_compactor.sv",
     "build/eco2/tree/rtl/evb_event_buffer.sv",
     "build/eco2/tree/rtl/evb_output.sv",
+    "build/eco2/tree/rtl/evb_drop_counter.sv",
     "build/eco2/tree/rtl/tarbes_evb.sv"
   ],
   "inc": [],

@@ -1,3 +1,15 @@
+diff --git a/design.json b/design.json
+index 4fddf39..a5152ac 100644
+--- a/design.json
++++ b/design.json
+@@ -15,6 +15,7 @@
+     "rtl/evb_compactor.sv",
+     "rtl/evb_event_buffer.sv",
+     "rtl/evb_output.sv",
++    "rtl/evb_drop_counter.sv",
+     "rtl/tarbes_evb.sv"
+   ],
+   "inc": [],
 diff --git a/doc/interface.rst b/doc/interface.rst
 index 05a0f15..e6b7bde 100644
 --- a/doc/interface.rst
@@ -26,10 +38,22 @@ index 05a0f15..e6b7bde 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 660bcf9..ef00e18 100644
+index 660bcf9..ea3f54b 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -342,7 +342,8 @@ is no TUSER, TKEEP or TSTRB.
+@@ -90,6 +90,11 @@ Units
+      - 1
+      - both
+      - four-entry configuration queue, registers, reply payload
++   * - ``evb_drop_counter``
++     - 1
++     - core
++     - DROP_COUNT from the descriptor pushes, ORed into the replies of its
++       address
+    * - ``evb_domain_bridge``
+      - 1
+      - both
+@@ -342,7 +347,8 @@ is no TUSER, TKEEP or TSTRB.
       - received cluster count, 0 to 756, the sum of the counts of present and
         truncated links
     * - [38]
@@ -39,7 +63,7 @@ index 660bcf9..ef00e18 100644
     * - [37:24]
       - reserved, 0
     * - [23:0]
-@@ -420,7 +421,8 @@ frames on link 0. Every access gets exactly one reply.
+@@ -420,7 +426,8 @@ frames on link 0. Every access gets exactly one reply.
     * - 0x07
       - DROP_COUNT
       - 0
@@ -49,7 +73,7 @@ index 660bcf9..ef00e18 100644
     * - 0x08
       - STATUS
       - 0
-@@ -536,8 +538,20 @@ The kept clusters of an event are those of its present and truncated links,
+@@ -536,8 +543,22 @@ The kept clusters of an event are those of its present and truncated links,
  with the links sorted by (layer, link index) ascending and each link's
  clusters in arrival order. Only the first 64 are kept, because a slot holds
  16 rows of four. Clusters past the 64th are dropped, never read from the link
@@ -62,17 +86,19 @@ index 660bcf9..ef00e18 100644
 +sum reaches it. A write is ignored, so only a core reset clears it, and
 +the readout takes the difference of two reads while the count is below 255.
 +The bit and the count both come from the received count of the descriptor,
-+so no flop is added per slot. The counter sits in ``evb_output``: the count
-+moves in the cycle in which the event's header row is issued, and a reply
-+row of address 0x07 takes the count when it is issued. Rows are issued in
-+stream order, so a read of DROP_COUNT counts exactly the events whose
-+packets leave before its reply. The configuration block returns 0 at address
-+0x07 and the output unit ORs the count into that reply row, which keeps the
-+change on the routed base to a few gates beside the header and reply rows.
++so no flop is added per slot. The counter registers the received count
++in the cycle in which the event's descriptor is pushed and adds the excess
++in the next, and a reply reads the count with a registered excess already
++added, so a read of DROP_COUNT counts exactly the events whose packets leave
++before its reply. The counter sits between the
++configuration block and the sequencer. The configuration block returns 0 at
++address 0x07, and the counter ORs the count into that reply on its way to the
++sequencer, which keeps the change on the routed base to a few gates beside
++the reply and descriptor nets.
  
  The retire stage captures LINK_ENABLE and the layer map for the event. One
  cycle after the retire the received and kept counts are summed from the
-@@ -1549,7 +1563,11 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
+@@ -1549,7 +1570,11 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
       - every address read and written, layer maps changed under traffic, a
         layer-map write swept across a retire with and without 16 events
         buffered, a burst of four accesses during a long packet, a burst of
@@ -85,11 +111,78 @@ index 660bcf9..ef00e18 100644
       - pass
     * - errors
       - bad header parity, short and long frames, the truncation bit, a late
+diff --git a/rtl/evb_drop_counter.sv b/rtl/evb_drop_counter.sv
+new file mode 100644
+index 0000000..9baccaf
+--- /dev/null
++++ b/rtl/evb_drop_counter.sv
+@@ -0,0 +1,61 @@
++// Counts the clusters that slot overflow drops and returns the count in DROP_COUNT replies.
++module evb_drop_counter (
++  input  logic        clk,
++  input  logic        rst_n,
++  input  logic        desc_push,
++  input  logic [48:0] desc_data,
++  input  logic [25:0] reply_in,
++  output logic [25:0] reply_out
++);
++
++  localparam logic [4:0] ADDR_DROP_COUNT = 5'h07;
++
++  // EVENT DESCRIPTORS
++  // The received count of an event descriptor is registered at its push and
++  // added in the next cycle, which keeps the adder off the descriptor's
++  // path. Only the low byte is kept: an excess of 256 or more saturates the
++  // count on its own, which a flag of its own marks.
++  logic        event_push;
++  logic [9:0]  received;
++  logic        drop_pending;
++  logic        drop_large;
++  logic [7:0]  drop_low;
++  assign event_push = desc_push & ~desc_data[48];
++  assign received = desc_data[34:25];
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      drop_pending <= 1'b0;
++      drop_large <= 1'b0;
++      drop_low <= '0;
++    end else begin
++      drop_pending <= event_push & (received > 10'd64);
++      drop_large <= received >= 10'd320;
++      drop_low <= received[7:0];
++    end
++  end
++
++  // SATURATING COUNT
++  // A reply in the cycle after an event's push reads the count with that
++  // event's excess, so a read of DROP_COUNT counts every event before it.
++  logic [7:0]  count;
++  logic [7:0]  excess;
++  logic [8:0]  sum;
++  logic [7:0]  count_next;
++  assign excess = drop_low - 8'd64;
++  assign sum = 9'(count) + 9'(excess);
++  assign count_next = ~drop_pending ? count : (drop_large | sum[8]) ? 8'hFF : sum[7:0];
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n)
++      count <= '0;
++    else
++      count <= count_next;
++  end
++
++  // REPLY
++  // The configuration block returns 0 at this address, so the count is ORed
++  // into its reply on the way to the sequencer.
++  assign reply_out = reply_in | {18'd0, count_next & {8{reply_in[25:21] == ADDR_DROP_COUNT}}};
++
++endmodule
 diff --git a/rtl/evb_output.sv b/rtl/evb_output.sv
-index d91ea38..3606276 100644
+index d91ea38..7f1dd83 100644
 --- a/rtl/evb_output.sv
 +++ b/rtl/evb_output.sv
-@@ -21,12 +21,35 @@ module evb_output (
+@@ -21,12 +21,19 @@ module evb_output (
    // HEADER AND REPLY ROWS
    logic        head_reply;
    logic [6:0]  head_kept;
@@ -99,48 +192,47 @@ index d91ea38..3606276 100644
    logic        head_row_last;
    assign head_reply = desc_head[48];
    assign head_kept = desc_head[41:35];
--  assign head_row = head_reply ? {2'b11, desc_head[25:12], 36'd0, desc_head[11:0]}
--                               : {2'b10, desc_head[47:24], 14'd0, desc_head[23:0]};
 +  assign head_received = desc_head[34:25];
 +
 +  // Taken from the received count, so the descriptors need no flop for it
 +  assign head_overflow = head_received > 10'd64;
 +
-+  // DROP COUNT
-+  // An event that drops clusters adds its received count minus 64 when its
-+  // header row is issued. Rows are issued in stream order, so a reply row
-+  // reads the drops of exactly the events whose packets left before it. An
-+  // excess of 256 or more saturates on its own, so only its low byte is
-+  // added. The configuration block returns 0 at this address, and the count
-+  // is ORed into the reply row.
-+  localparam logic [4:0] ADDR_DROP_COUNT = 5'h07;
-+  logic [7:0]  drop_count;
-+  logic [9:0]  head_excess;
-+  logic [8:0]  drop_sum;
-+  logic [11:0] reply_value;
-+  assign head_excess = head_received - 10'd64;
-+  assign drop_sum = 9'(drop_count) + 9'(head_excess[7:0]);
-+  assign reply_value = desc_head[11:0] | {4'd0, drop_count & {8{desc_head[25:21] == ADDR_DROP_COUNT}}};
-+
-+  assign head_row = head_reply ? {2'b11, desc_head[25:12], 36'd0, reply_value}
+   assign head_row = head_reply ? {2'b11, desc_head[25:12], 36'd0, desc_head[11:0]}
+-                               : {2'b10, desc_head[47:24], 14'd0, desc_head[23:0]};
 +                               : {2'b10, desc_head[47:25], head_overflow, 14'd0, desc_head[23:0]};
    assign head_row_last = head_reply | (head_kept == 7'd0);
  
    // ROW SOURCE
-@@ -80,6 +103,13 @@ module evb_output (
-     end
-   end
- 
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n)
-+      drop_count <= '0;
-+    else if (issue_header & ~head_reply & head_overflow)
-+      drop_count <= ((head_excess[9:8] != 2'd0) | drop_sum[8]) ? 8'hFF : drop_sum[7:0];
-+  end
+diff --git a/rtl/tarbes_evb.sv b/rtl/tarbes_evb.sv
+index b3550bd..553e307 100644
+--- a/rtl/tarbes_evb.sv
++++ b/rtl/tarbes_evb.sv
+@@ -295,6 +295,16 @@ module tarbes_evb #(
+   logic [71:0] cmd_count;
+   logic [95:0] cmd_skip;
+   logic [47:0] cmd_layer;
++  logic [25:0] cfg_reply_counted;
 +
-   // SRAM READ PIPE
-   // B_DOUT goes into read_data alone because the read access leaves little
-   // of the period, and the row reaches its skid entry a cycle later.
++  evb_drop_counter u_drop_counter (
++    .clk       (core_clk),
++    .rst_n     (core_rst_n_sync),
++    .desc_push (desc_push),
++    .desc_data (desc_data),
++    .reply_in  (cfg_reply),
++    .reply_out (cfg_reply_counted)
++  );
+ 
+   evb_sequencer u_sequencer (
+     .clk           (core_clk),
+@@ -310,7 +320,7 @@ module tarbes_evb #(
+     .layer_map     (layer_map),
+     .early_complete (early_complete),
+     .cfg_valid     (cfg_valid),
+-    .cfg_reply     (cfg_reply),
++    .cfg_reply     (cfg_reply_counted),
+     .desc_space    (desc_space),
+     .desc_index    (desc_index),
+     .cmd_ready     (cmd_ready),
 diff --git a/tb/tarbes_evb_tb.sv b/tb/tarbes_evb_tb.sv
 index e098aed..4e0568b 100644
 --- a/tb/tarbes_evb_tb.sv
