@@ -1790,10 +1790,14 @@ proc driver_iterm {net} {
     }
     return ""
 }
+# Buffers stop at the revision's limit of 150 changed cells, less 10 for the
+# antenna repair and the weak-gate buffers below.
+set isolate_budget [expr {150 - 10 - [llength $added] - [llength $removed]}]
 set isolated 0
 set seen_nets [dict create]
 foreach inst $added {
     foreach iterm [$inst getITerms] {
+        if {$isolated >= $isolate_budget} break
         set net [$iterm getNet]
         if {![$iterm isInputSignal] || $net eq "NULL"} continue
         if {[$net getSigType] in {POWER GROUND CLOCK RESET SCAN}} continue
@@ -1816,6 +1820,9 @@ foreach inst $added {
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         incr isolated
     }
+}
+if {$isolated >= $isolate_budget} {
+    puts "eco: isolation budget of $isolate_budget spent"
 }
 estimate_parasitics -placement
 puts "eco: $isolated nets of the start under the margin give their new loads a buffer beside the driver"

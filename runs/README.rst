@@ -200,6 +200,17 @@ tree with propagated clocks; on the routed layout from the sign-off run. Runs 5 
      - 0; sign-off routing, LVS and DRC pass
      - 52.6% routed
      - `run19_share_hit.rst`_
+   * - 20
+     - ecac0ae, from a clean checkout
+     - GDS and sign-off, SIGNOFF PASS
+     - as run 19 (the same databases bit for bit), +0.098 routed (sign-off)
+     - met
+     - 0 routed
+     - +0.051 routed
+     - 0
+     - 0; sign-off routing, LVS and DRC pass
+     - 52.6% routed
+     - `run20_clean_eco.rst`_
 
 Run 3 was a flow bring-up run on files that were being edited at the time; it
 is not repeatable from a commit and has no record.
@@ -228,3 +239,4 @@ and setup at slow failing in both (-2.001 and -4.406 ns).
 .. _run19_share_hit.rst: run19_share_hit.rst
 .. _eco_trial_run15.rst: eco_trial_run15.rst
 .. _eco_run19.rst: eco_run19.rst
+.. _run20_clean_eco.rst: run20_clean_eco.rst
