@@ -1843,6 +1843,23 @@ for {set round 0} {$round < 4 && $buffers < $buffer_budget} {incr round} {
             dict set weak_nets [$net getName] [$inst getLocation]
         }
     }
+    # The thousand worst endpoints can all lie elsewhere: eco1's reply bit 0
+    # kept three new gates that slewed 0.4 to 0.5 ns at a slack of 0.39 ns
+    # in the estimate, and missed by 3 ps routed. So each new gate is also
+    # read at its own output.
+    foreach inst $added {
+        if {[is_register [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [dict exists $weak_nets [$net getName]]} continue
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} continue
+            set slack [get_property $pin slack_max]
+            if {![string is double -strict $slack] || $slack >= $setup_margin} continue
+            if {[get_property $pin slew_max] < $weak_slew} continue
+            dict set weak_nets [$net getName] [$inst getLocation]
+        }
+    }
     if {[dict size $weak_nets] == 0} break
     dict for {name place} $weak_nets {
         if {$buffers >= $buffer_budget} {
