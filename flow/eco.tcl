@@ -1837,7 +1837,10 @@ for {set round 0} {$round < 4 && $buffers < $buffer_budget} {incr round} {
             set pin [get_property $point pin]
             if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $weak_slew} continue
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {[is_register [[$inst getMaster] getName]]} continue
+            # A buffer that slews drives a long wire, and a second buffer
+            # beside it only moves the slew along: eco1 strung four on the
+            # reset of its new flop, one each round.
+            if {[is_register [[$inst getMaster] getName]] || [is_buffer [[$inst getMaster] getName]]} continue
             set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
             if {[dict exists $weak_nets [$net getName]] || ![new_on $net]} continue
             dict set weak_nets [$net getName] [$inst getLocation]
