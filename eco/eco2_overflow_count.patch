@@ -113,10 +113,10 @@ index 660bcf9..ea3f54b 100644
       - bad header parity, short and long frames, the truncation bit, a late
 diff --git a/rtl/evb_drop_counter.sv b/rtl/evb_drop_counter.sv
 new file mode 100644
-index 0000000..9baccaf
+index 0000000..5171e3a
 --- /dev/null
 +++ b/rtl/evb_drop_counter.sv
-@@ -0,0 +1,61 @@
+@@ -0,0 +1,58 @@
 +// Counts the clusters that slot overflow drops and returns the count in DROP_COUNT replies.
 +module evb_drop_counter (
 +  input  logic        clk,
@@ -130,40 +130,37 @@ index 0000000..9baccaf
 +  localparam logic [4:0] ADDR_DROP_COUNT = 5'h07;
 +
 +  // EVENT DESCRIPTORS
-+  // The received count of an event descriptor is registered at its push and
-+  // added in the next cycle, which keeps the adder off the descriptor's
-+  // path. Only the low byte is kept: an excess of 256 or more saturates the
-+  // count on its own, which a flag of its own marks.
++  // The push and the received count of an event descriptor are registered
++  // as they are and added in the next cycle, which keeps the compare and
++  // the adder off the descriptor's path.
 +  logic        event_push;
++  logic        event_seen;
 +  logic [9:0]  received;
-+  logic        drop_pending;
-+  logic        drop_large;
-+  logic [7:0]  drop_low;
 +  assign event_push = desc_push & ~desc_data[48];
-+  assign received = desc_data[34:25];
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      drop_pending <= 1'b0;
-+      drop_large <= 1'b0;
-+      drop_low <= '0;
++      event_seen <= 1'b0;
++      received <= '0;
 +    end else begin
-+      drop_pending <= event_push & (received > 10'd64);
-+      drop_large <= received >= 10'd320;
-+      drop_low <= received[7:0];
++      event_seen <= event_push;
++      received <= desc_data[34:25];
 +    end
 +  end
 +
 +  // SATURATING COUNT
-+  // A reply in the cycle after an event's push reads the count with that
-+  // event's excess, so a read of DROP_COUNT counts every event before it.
-+  logic [7:0]  count;
-+  logic [7:0]  excess;
++  // An excess of 256 or more saturates on its own, so only its low byte is
++  // added. A reply in the cycle after an event's push reads the count with
++  // that event's excess, so a read of DROP_COUNT counts every event before it.
++  logic        dropping;
++  logic [9:0]  excess;
 +  logic [8:0]  sum;
++  logic [7:0]  count;
 +  logic [7:0]  count_next;
-+  assign excess = drop_low - 8'd64;
-+  assign sum = 9'(count) + 9'(excess);
-+  assign count_next = ~drop_pending ? count : (drop_large | sum[8]) ? 8'hFF : sum[7:0];
++  assign dropping = event_seen & (received > 10'd64);
++  assign excess = received - 10'd64;
++  assign sum = 9'(count) + 9'(excess[7:0]);
++  assign count_next = ~dropping ? count : ((excess[9:8] != 2'd0) | sum[8]) ? 8'hFF : sum[7:0];
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n)
