@@ -1828,6 +1828,24 @@ estimate_parasitics -placement
 puts "eco: $isolated nets of the start under the margin give their new loads a buffer beside the driver"
 report_timing_state isolated
 
+proc weak_new_gates {known} {
+    set found [dict create]
+    foreach inst $::added {
+        if {[is_register [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [dict exists $known [$net getName]]} continue
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} continue
+            set slack [get_property $pin slack_max]
+            if {![string is double -strict $slack] || $slack >= $::setup_margin} continue
+            if {[get_property $pin slew_max] < $::weak_slew} continue
+            dict set found [$net getName] [$inst getLocation]
+        }
+    }
+    return $found
+}
+
 set buffer_budget [expr {150 - 10 - [llength $added] - [llength $removed] - $isolated}]
 set buffers 0
 for {set round 0} {$round < 4 && $buffers < $buffer_budget} {incr round} {
@@ -1850,19 +1868,7 @@ for {set round 0} {$round < 4 && $buffers < $buffer_budget} {incr round} {
     # kept three new gates that slewed 0.4 to 0.5 ns at a slack of 0.39 ns
     # in the estimate, and missed by 3 ps routed. So each new gate is also
     # read at its own output.
-    foreach inst $added {
-        if {[is_register [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL" || [dict exists $weak_nets [$net getName]]} continue
-            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-            if {$pin eq ""} continue
-            set slack [get_property $pin slack_max]
-            if {![string is double -strict $slack] || $slack >= $setup_margin} continue
-            if {[get_property $pin slew_max] < $weak_slew} continue
-            dict set weak_nets [$net getName] [$inst getLocation]
-        }
-    }
+    set weak_nets [dict merge $weak_nets [weak_new_gates $weak_nets]]
     if {[dict size $weak_nets] == 0} break
     dict for {name place} $weak_nets {
         if {$buffers >= $buffer_budget} {
@@ -1897,6 +1903,37 @@ foreach inst $locked {
 check_placement -verbose
 estimate_parasitics -placement
 report_timing_state legalized
+
+# WEAK GATES AFTER LEGALIZATION
+# Legalization moves new cells from their medians into free sites, which
+# can lengthen their wires: on eco1 the estimate flagged the reply bit's
+# weak gates only once they were legal. They get their buffers now, and
+# the new cells are legalized again.
+set late [weak_new_gates [dict create]]
+set late_buffers 0
+dict for {name place} $late {
+    if {$buffers + $late_buffers >= $buffer_budget} {
+        puts "eco: buffer budget of $buffer_budget spent"
+        break
+    }
+    lassign $place x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $name -buffer_name [new_name . buffer] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr late_buffers
+}
+if {$late_buffers > 0} {
+    foreach inst $locked {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    estimate_parasitics -placement
+}
+puts "eco: $late_buffers buffers after weak new gates once legal"
+report_timing_state "legalized again"
 
 # REGISTER LIST
 # The next revision finds this database's registers in its own synthesis by
