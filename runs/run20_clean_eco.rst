@@ -94,3 +94,121 @@ the ECO script's first stages on a routed eco1:
    * - registers the push and the received count as they are (19 flops),
        compares and adds in the next cycle
      - the final patch; its first flops read nets of the routed base
+
+The ECO script
+--------------
+
+Each eco1 layout below is ``make eco1`` on run 19's signed-off
+``6_final.odb`` (``build/tarbes_evb`` linked to run 19's build, which run 20
+showed to be the clean build) on four threads, with the new patch; the
+slack is sign-off's ``--only slack`` at slow_1p08V_125C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``flow/eco.tcl``
+     - cells added, removed
+     - setup at slow
+     - what the worst path showed
+   * - with the timing step of run 19
+     - 41, 7
+     - -0.217 ns, 95 endpoints
+     - ``link_enable[7]``'s flop drives 64 fF (15 fF in run 19): the new
+       term read each ``link_enable`` flop directly, 0.45 ns added to the
+       completion loop
+   * - new loads on a start net under the margin behind a ``buf_2`` beside
+       its driver (17 nets)
+     - 56, 7
+     - -0.007 ns, 2 endpoints
+     - reply bit 0, configuration queue to the event buffer's
+       ``value[0]``: four new size-2 gates between the configuration block
+       and the event buffer slew 0.25 to 0.49 ns, unbuffered
+   * - weak-gate slew bound 0.125 ns in place of 0.25
+     - 59, 7
+     - -0.003 ns, 2 endpoints
+     - the same gates: the thousand worst endpoints of the estimate did
+       not include them (estimated slack +0.39 ns)
+   * - every new gate also read at its own output
+     - stopped after placement
+     - estimate -0.091 ns
+     - four ``buf_4`` strung one a round on the reset of the new flop,
+       each beside the last; the same four were in the two runs above
+   * - no weak-gate buffer after a buffer
+     - stopped after placement
+     - not routed
+     - no weak-gate buffer at all: the reply bit's gates slew only once
+       legalization has moved them from their medians
+   * - weak new gates looked for again once legal, then legalized again
+     - 60, 7
+     - see below
+     - three ``buf_4`` after the reply bit's gates
+
+The script's added count includes the antenna diodes of its repair, which
+sign-off's ``cells_added`` leaves out.
+
+eco1 sign-off
+-------------
+
+The last eco1 layout (commit 584e3e5, ``make eco1`` on four threads, 35
+minutes) was signed off with ``make signoff-level LEVEL=eco1`` for the own
+checks and ``make signoff-run LEVEL=eco1 SIGNOFF_ARGS=--record`` for the
+sign-off run, which wrote eco1's rows of runs/signoff.csv (``--release``
+and ``--record`` cannot be combined):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  equiv        6 of 6 items passed
+   FAIL  rtl          4 of 6 items passed
+           fail registers: 1254 of 11957 registers' next states differ from the RTL: u_aligner[8].u_aligner.pipe1_entry[0], ...
+           fail macros: 114 of 2464 macro inputs differ from the RTL: u_link_buffer[5].u_sram.u_macro/B_ADDR[0], ...
+           note: 180 registers of the RTL have no partner: u_bridge.core_state[2], u_lane[0].u_decoder.written[5], ...
+   PASS  goals        5 of 5 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL tarbes_evb_eco1 (not signed off): 29 passed; failed: rtl; not applicable: rebuilt, levels, faults, record
+
+Figures: setup +0.098 ns at slow (the base's compactor path, now the worst
+again), +1.496 typical, +2.154 fast; hold +0.051 ns; port skew 0.435 ns;
+IR drop 0.08% (1.0 mV); 67.96 mW; cells_added 54, cells_removed 7, none
+moved or resized, 61 changed against the limit of 150; 151 nets rerouted;
+utilization 52.60%. The own checks passed (scan shift on all 16 chains,
+four-state reset, final floorplan with chains of 730 to 732 core_clk flops,
+clock leaves, timing reports, link pin order). The early-completion flop
+joined leaf ``clknet_leaf_581_core_clk_split`` (5 sinks with it) and scan
+chain 4. Timing report excerpts are in run20_eco1_timing/.
+
+The rtl failure is the one seen on run 19's eco1 with the old patch, and
+the same run proves the routed netlist equal to the resynthesized patched
+RTL (equiv), while the rtl check on that synthesized netlist passes. The
+row in signoff/pending gives it as a tool item, and ``make rtl-synth
+LEVEL=eco1`` (part of ``make signoff-level LEVEL=eco1``) runs the rtl check
+on the synthesized netlist as the stand-in. That comparison failed on the
+old patch's synthesized netlist (2,135 registers), so it is not blind to a
+difference. A ``--release`` run was not made on eco1, since an open item
+fails it.
+
+eco2 on the last eco1
+---------------------
+
+``make eco2`` with the last drop counter on that eco1 (commit f1a9a6a, 36
+minutes) gave ``cells added 131 removed 26`` in the script, with its
+isolation and weak-gate budgets spent before any buffer. A sign-off subset
+(``--only slack,frozen,goals,equiv,placement,routing,antenna``):
+
+.. code-block:: text
+
+   PASS  antenna, equiv, placement, frozen, routing
+   FAIL  slack        31 of 39 items passed
+           fail recovery/func/slow_1p08V_125C: -1.4538 ns, u_both_reset_core.stage2 to u_drop_counter.count[5] RESET_B; 24 of 10087 endpoints
+           fail setup/func/slow_1p08V_125C: -2.6462 ns, u_config/u_queue/rd_index[1] to u_event_buffer/g_entry[6].value[0]; 128 of 24580 endpoints
+           fail hold/func/slow_1p08V_125C: -0.45649 ns, u_drop_counter.event_seen to u_event_buffer/g_entry[8].value[44] SCD; 5 endpoints
+           (hold fails likewise at typical and fast, in both modes)
+   FAIL  goals        cells_changed: 151 (at most 150)
+
+The same patch on an earlier eco1 layout (the third row of the table above) had
+given 149 changed cells and the same three kinds of misses. The misses are
+rows of signoff/pending; no full sign-off run of eco2 was made. eco2 stays
+open after the attempts recorded here and in eco_run19.rst: its counter
+needs fewer cells, and the script needs buffers on the reset and scan
+connections of new flops within the limit.

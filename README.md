@@ -18,11 +18,13 @@ that decided something is recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures come from the commit and run named in each row. Run 19 is the flow of
-commit 1e4080f (RTL of commit 0ef9901) from synthesis to detailed routing, and
-the route repair of commits b36dafa and 71949db, to GDS. Its sign-off figures
-come from `make signoff-level LEVEL=base` on commit db59b7b
-(runs/run19_share_hit.rst), which gave SIGNOFF PASS.
+Figures come from the commit and run named in each row. Run 20 is `make
+signoff` in a clean clone of commit ecac0ae with an empty `build/`
+(runs/run20_clean_eco.rst): it rebuilt run 19 bit for bit (the same
+`6_final.odb`, `6_final.def` and `6_final.v`) and gave SIGNOFF PASS with 30
+checks and the seven own checks. Run 19 is the flow of commit 1e4080f (RTL of
+commit 0ef9901) from synthesis to detailed routing, and the route repair of
+commits b36dafa and 71949db, to GDS (runs/run19_share_hit.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -45,11 +47,20 @@ come from `make signoff-level LEVEL=base` on commit db59b7b
 | coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches, also in CI | run 19 sign-off |
 | mutants | 85% of 30 and 70% of 20 caught | 96.7% (29 of 30) and 90% (18 of 20) | run 19 sign-off |
 | proofs | R3, R5 and the one-step pointers | 17 of 17 as expected, none open | `make proofs` in the CI rehearsal of commit d1bb680 |
-| sign-off, tarbes_evb | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks 7 passed, 0 failed | run 19, `make signoff-level LEVEL=base` on commit db59b7b |
+| sign-off, tarbes_evb | SIGNOFF PASS | SIGNOFF PASS, 30 checks; own checks 7 passed, 0 failed; `--release`: SIGNOFF PASS, 30 checks (run 19, commit afac840) | run 20, `make signoff` from a clean checkout of commit ecac0ae |
 
-The base level `tarbes_evb` is signed off on run 19 and
-[signoff/pending](signoff/pending) is empty. The two ECO revisions are built
-but not signed off (State), so release 1.0 is not made.
+### Levels
+
+| level | layout | sign-off | setup slow / typ / fast (ns) | hold (ns) | port skew (ns) | IR drop | cells changed (limit 150) | `--release` |
+|---|---|---|---|---|---|---|---|---|
+| `tarbes_evb` | run 20 (= run 19) | SIGNOFF PASS, 30 checks, own checks 7 of 7 | +0.098 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | n/a | SIGNOFF PASS, 30 checks (run 19, commit afac840) |
+| `tarbes_evb_eco1` | `make eco1` on run 19's database, commit 584e3e5 (runs/run20_clean_eco.rst) | 29 of 30 checks pass; rtl fails on the routed netlist, a tool row in signoff/pending, with `make rtl-synth LEVEL=eco1` standing in; own checks 6 of 6 | +0.098 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | 61 (54 added, 7 removed) | not run: the open rtl row fails it |
+| `tarbes_evb_eco2` | `make eco2` on that eco1, commit f1a9a6a | open: a subset run (slack, frozen, goals, equiv, placement, routing, antenna) fails slack and goals, listed in signoff/pending; no full run | -2.646 at slow (128 endpoints); recovery -1.454 | -0.456 (scan shift into the event buffer) | n/a | n/a | 151 (over the limit) | not run |
+
+Release 1.0 is not made. Its definition is a commit whose `make signoff`
+from a clean checkout gives SIGNOFF PASS at all three levels with
+`signoff run --release` passing on each. The base meets it (run 20), eco1
+meets every figure but the rtl check, which is open as a tool row, and eco2 is open (State).
 
 ## State
 
@@ -64,18 +75,20 @@ Closed:
 - Murphi models of the messages and of the sequencer pipeline, both passing (`make model`, outside CI). Proofs of R3, R5 and the one-step pointers pass (`make proofs`).
 - Specification, interface, integration notes and the design review table in doc/.
 - Flow: repair at global routing on parasitics calibrated to sign-off's extraction (runs/run16_grt_repair_old_rtl.rst), a gate before detailed routing (`scripts/check_grt.py`), and a route repair on extracted parasitics in two passes to a 0.15 ns setup margin, then a third extraction and an ECO pass that buffers weak drivers and repairs hold. The route repair also splits clock buffers over the fanout limit, gives branch-clocked registers a leaf of their own, and gives late core_clk port registers a leaf on their clock gate's output. The stream stage's clock leaves are delayed to the mean arrival (`flow/hooks/port_clocks.tcl`), and the SRAM read-data loads are placed beside their pins (`flow/hooks/sram_outputs.tcl`).
-- Base level signed off: run 19 gives SIGNOFF PASS with all 29 checks and the seven own checks (scan shift, four-state reset, final floorplan, clock leaves, timing reports, link pin order), and signoff/pending is empty.
+- Base level signed off from a clean checkout: `make signoff` in a fresh clone of commit ecac0ae (run 20) rebuilt run 19 bit for bit in 2 hours 13 minutes on 8 cores and gave SIGNOFF PASS with 30 checks and the seven own checks (scan shift, four-state reset, final floorplan, clock leaves, timing reports, link pin order); signoff/pending holds no row for it.
 - The lock's outline goal is copied, and the outline is fixed in `flow/floorplan.py`.
-- Hand-off views of the base (`make handoff-tarbes_evb`: GDS, abstract LEF, netlists with and without supplies, SPEF and Liberty at three corners, func and shift SDC), described in doc/integration.rst. The link pin table is written from the final DEF and checked against it.
+- Hand-off views (`make handoff-tarbes_evb`, `make handoff-tarbes_evb_eco1`: GDS, abstract LEF, netlists with and without supplies, SPEF and Liberty at three corners, each corner in a session of its own, func and shift SDC), described in doc/integration.rst. The link pin table is written from the final DEF and checked against it.
 - Coverage in CI; four-state reset simulation; the scan shift simulation on the final netlist passes on all 16 chains.
+- ECO patches on the current RTL, each with its directed bench cases (16 of 16 runs): eco1 mutants 29 of 30 and 19 of 20, coverage 99.4% of lines and 99.1% of branches; eco2 mutants 29 of 30 and 18 of 20, coverage 99.4% and 99.1% (runs/run20_clean_eco.rst).
+- eco1, early completion: the patch now registers the early term with the timeout, out of the completion loop, and `flow/eco.tcl` buffers new loads on the start's nets under the margin and weak new gates once legal. Its layout on the signed-off base meets setup (+0.098 ns at slow, the base's path), hold, slew, capacitance, port skew, IR, DRC, LVS, frozen and equiv, with 61 changed cells; hand-off views written and checked.
 
 Open:
-- The base's sign-off comes from run 19 built in stages: the route repair's first two passes on commit b36dafa, the third extraction and ECO pass with commit 71949db's commands, and sign-off on commit db59b7b. One `make signoff` from a clean checkout of the final commit has not been run.
 - Timing-driven placement stops inside the placer's own buffering (RSZ-3006, RSZ-2008), so it stays off.
 - The kit's extra DRC rule decks are not run (as at release for this size).
 - Three mutant survivors (23, 92, 108) are not visible at the ports; doc/specification.rst gives the reason for each.
-- ECO revisions (runs/eco_run19.rst): `make eco1` changes 54 cells and `make eco2` 122 (limit 150); benches 16 of 16, mutants 29 of 30 and 18 of 20, coverage 99.4% of lines and 99.1% of branches on each patched copy. eco1, built on the signed-off base with the script as it was before its timing step, gives SIGNOFF FAIL: setup at slow -1.714 ns on 522 endpoints (new size-1 gates of the completion loop, spread at the centre of their neighbours), and the RTL comparison finds 1,253 registers and 114 SRAM inputs whose next states differ from the patched RTL, a cause not yet found; frozen, equiv, hold, port skew, IR, DRC, LVS, gate simulation and the own checks pass. With the timing step now in `flow/eco.tcl` (new cells at the median of their drivers and loads, sized up, weak gates of the patch buffered), eco1 reads -0.544 ns on 366 endpoints at slow with 61 cells changed, in a slack subset run; what remains is the depth of the new completion term ahead of the retire fan-out to every aligner, which needs a change to the patch. eco2 fails setup at slow (-4.406 ns on 632 endpoints) in a subset run on run 19's first final layout, and has neither a full sign-off nor a build on the signed-off eco1. Hand-off views of eco1 were written and checked (`make handoff-tarbes_evb_eco1`); those of eco2 were not.
-- Release 1.0 is not made, because neither revision is signed off. `signoff run signoff/tarbes_evb.toml --release` on run 19's base layout (commit afac840) gives SIGNOFF PASS with 30 checks; it has not been run on the revisions.
+- eco1's rtl check fails on the routed netlist (1,254 registers, 114 SRAM inputs) although equiv proves that netlist equal to the resynthesized patched RTL and the rtl check passes on the synthesized netlist; it is listed in signoff/pending as a tool row, and `make rtl-synth LEVEL=eco1` stands in. The sign-off run with the row was not repeated, so no run has printed SIGNOFF OPEN for eco1 yet.
+- eco2 (runs/run20_clean_eco.rst). Five drop counters were tried this round; the last one registers the push and the received count and adds in the next cycle. Its layout on eco1 passes frozen, equiv, placement, routing and antenna in a subset run, and fails setup at slow (-2.646 ns on 128 endpoints: the count's OR into the reply's low bits behind the configuration queue's read path), recovery (-1.454 ns: the 19 new flops share one reset buffer), hold in both modes (-0.456 ns: scan shift from a new flop) and the cell limit (151 of 150), so the script had no buffers left. These misses stand in signoff/pending; a full sign-off run of eco2 was not made. The hand-off views of this layout were written and passed their check (`make handoff-tarbes_evb_eco2`). Next: the script to buffer the reset and scan connections of new flops, and fewer new cells within the limit.
+- Release 1.0 is not made (above). The revisions were built in a clone of their own on run 19's database, which run 20 showed to equal the clean build, and not by one `make signoff` from a clean checkout. `make signoff` now runs each level's sign-off beside the next level's layout, so that a clean run of the three levels takes about the base flow, two ECO layouts and one sign-off run; it has not been run on this commit.
 
 ## Sign-off
 
@@ -86,7 +99,8 @@ changed), then `signoff run signoff/tarbes_evb.toml` with both modes at every
 corner and the project's own checks of what sign-off does not measure. It then
 builds eco1 on the base and eco2 on eco1 and signs each off the same way with
 its own configuration (`signoff/tarbes_evb_eco1.toml`, `_eco2.toml`), and
-prints one line for each level. `make signoff-level LEVEL=base` (or `eco1`,
+prints one line for each level. Each level's sign-off runs beside the next
+level's layout, one sign-off run at a time. `make signoff-level LEVEL=base` (or `eco1`,
 `eco2`) signs off one level that is already built.
 
 | step | script | what it checks |
@@ -97,6 +111,7 @@ prints one line for each level. `make signoff-level LEVEL=base` (or `eco1`,
 | clock-leaves | `scripts/clock_leaves.tcl` | every leaf of both trees within 8 sinks, 6 in the sequencer, descriptor, configuration and output logic, every clock pin on a tree; spare sinks per leaf (design review R11) |
 | timing-reports | `scripts/timing_reports.sh` | one corner a session on the final parasitics: hold at the SRAM A ports (R7), the `m_axis_tready` paths against their 3.6 ns budget (R6), insertion delay and skew at the port registers |
 | pin-order-check | `scripts/pin_order.py --check` | doc/link_pin_order.csv against the final DEF's south-edge link pins |
+| rtl-synth (eco1 only) | `make rtl-synth` | sign-off's rtl check on the revision's synthesized netlist, which equiv proves equal to the routed one; it stands in for eco1's rtl check (signoff/pending) |
 
 The sign-off run leaves out the kit's extra DRC rule decks (`[decks]
 extra_rules = false`), as a release run does for a design of over 10,000
