@@ -188,10 +188,22 @@ old patch's synthesized netlist (2,135 registers), so it is not blind to a
 difference. A ``--release`` run was not made on eco1, since an open item
 fails it.
 
+With the row in signoff/pending, ``make signoff-level LEVEL=eco1`` on commit
+a1c7d99 gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN tarbes_evb_eco1 (not signed off): 30 passed; open: rtl; not applicable: rebuilt, levels, faults
+   tarbes_evb_eco1: SIGNOFF OPEN, own checks 8 passed, 0 failed
+
+The record check compared the run with the 16 figures written before and
+passed (18 items), and ``rtl-synth`` passed (rtl, 7 of 7 items, on the
+synthesized netlist).
+
 eco2 on the last eco1
 ---------------------
 
-``make eco2`` with the last drop counter on that eco1 (commit f1a9a6a, 36
+``make eco2`` with the last drop counter on that eco1 (commit 584e3e5, 36
 minutes) gave ``cells added 131 removed 26`` in the script, with its
 isolation and weak-gate budgets spent before any buffer. A sign-off subset
 (``--only slack,frozen,goals,equiv,placement,routing,antenna``):

@@ -54,8 +54,8 @@ commits b36dafa and 71949db, to GDS (runs/run19_share_hit.rst).
 | level | layout | sign-off | setup slow / typ / fast (ns) | hold (ns) | port skew (ns) | IR drop | cells changed (limit 150) | `--release` |
 |---|---|---|---|---|---|---|---|---|
 | `tarbes_evb` | run 20 (= run 19) | SIGNOFF PASS, 30 checks, own checks 7 of 7 | +0.098 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | n/a | SIGNOFF PASS, 30 checks (run 19, commit afac840) |
-| `tarbes_evb_eco1` | `make eco1` on run 19's database, commit 584e3e5 (runs/run20_clean_eco.rst) | 29 of 30 checks pass; rtl fails on the routed netlist, a tool row in signoff/pending, with `make rtl-synth LEVEL=eco1` standing in; own checks 6 of 6 | +0.098 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | 61 (54 added, 7 removed) | not run: the open rtl row fails it |
-| `tarbes_evb_eco2` | `make eco2` on that eco1, commit f1a9a6a | open: a subset run (slack, frozen, goals, equiv, placement, routing, antenna) fails slack and goals, listed in signoff/pending; no full run | -2.646 at slow (128 endpoints); recovery -1.454 | -0.456 (scan shift into the event buffer) | n/a | n/a | 151 (over the limit) | not run |
+| `tarbes_evb_eco1` | `make eco1` on run 19's database, commit 584e3e5 (runs/run20_clean_eco.rst) | SIGNOFF OPEN, 30 passed, open: rtl (a tool row in signoff/pending); own checks 8 of 8 with `make rtl-synth` standing in for rtl (`make signoff-level LEVEL=eco1`, commit a1c7d99) | +0.098 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | 61 (54 added, 7 removed) | not run: the open rtl row fails it |
+| `tarbes_evb_eco2` | `make eco2` on that eco1, commit 584e3e5 | open: a subset run (slack, frozen, goals, equiv, placement, routing, antenna) fails slack and goals, listed in signoff/pending; no full run | -2.646 at slow (128 endpoints); recovery -1.454 | -0.456 (scan shift into the event buffer) | n/a | n/a | 151 (over the limit) | not run |
 
 Release 1.0 is not made. Its definition is a commit whose `make signoff`
 from a clean checkout gives SIGNOFF PASS at all three levels with
@@ -77,7 +77,7 @@ Closed:
 - Flow: repair at global routing on parasitics calibrated to sign-off's extraction (runs/run16_grt_repair_old_rtl.rst), a gate before detailed routing (`scripts/check_grt.py`), and a route repair on extracted parasitics in two passes to a 0.15 ns setup margin, then a third extraction and an ECO pass that buffers weak drivers and repairs hold. The route repair also splits clock buffers over the fanout limit, gives branch-clocked registers a leaf of their own, and gives late core_clk port registers a leaf on their clock gate's output. The stream stage's clock leaves are delayed to the mean arrival (`flow/hooks/port_clocks.tcl`), and the SRAM read-data loads are placed beside their pins (`flow/hooks/sram_outputs.tcl`).
 - Base level signed off from a clean checkout: `make signoff` in a fresh clone of commit ecac0ae (run 20) rebuilt run 19 bit for bit in 2 hours 13 minutes on 8 cores and gave SIGNOFF PASS with 30 checks and the seven own checks (scan shift, four-state reset, final floorplan, clock leaves, timing reports, link pin order); signoff/pending holds no row for it.
 - The lock's outline goal is copied, and the outline is fixed in `flow/floorplan.py`.
-- Hand-off views (`make handoff-tarbes_evb`, `make handoff-tarbes_evb_eco1`: GDS, abstract LEF, netlists with and without supplies, SPEF and Liberty at three corners, each corner in a session of its own, func and shift SDC), described in doc/integration.rst. The link pin table is written from the final DEF and checked against it.
+- Hand-off views of the three levels (`make handoff-tarbes_evb`, `_eco1`, `_eco2`, each written and checked on this round's layouts; eco2's layout is not signed off): GDS, abstract LEF, netlists with and without supplies, SPEF and Liberty at three corners, each corner in a session of its own, func and shift SDC), described in doc/integration.rst. The link pin table is written from the final DEF and checked against it.
 - Coverage in CI; four-state reset simulation; the scan shift simulation on the final netlist passes on all 16 chains.
 - ECO patches on the current RTL, each with its directed bench cases (16 of 16 runs): eco1 mutants 29 of 30 and 19 of 20, coverage 99.4% of lines and 99.1% of branches; eco2 mutants 29 of 30 and 18 of 20, coverage 99.4% and 99.1% (runs/run20_clean_eco.rst).
 - eco1, early completion: the patch now registers the early term with the timeout, out of the completion loop, and `flow/eco.tcl` buffers new loads on the start's nets under the margin and weak new gates once legal. Its layout on the signed-off base meets setup (+0.098 ns at slow, the base's path), hold, slew, capacitance, port skew, IR, DRC, LVS, frozen and equiv, with 61 changed cells; hand-off views written and checked.
@@ -86,7 +86,7 @@ Open:
 - Timing-driven placement stops inside the placer's own buffering (RSZ-3006, RSZ-2008), so it stays off.
 - The kit's extra DRC rule decks are not run (as at release for this size).
 - Three mutant survivors (23, 92, 108) are not visible at the ports; doc/specification.rst gives the reason for each.
-- eco1's rtl check fails on the routed netlist (1,254 registers, 114 SRAM inputs) although equiv proves that netlist equal to the resynthesized patched RTL and the rtl check passes on the synthesized netlist; it is listed in signoff/pending as a tool row, and `make rtl-synth LEVEL=eco1` stands in. The sign-off run with the row was not repeated, so no run has printed SIGNOFF OPEN for eco1 yet.
+- eco1's rtl check fails on the routed netlist (1,254 registers, 114 SRAM inputs) although equiv proves that netlist equal to the resynthesized patched RTL and the rtl check passes on the synthesized netlist; it is listed in signoff/pending as a tool row, and `make rtl-synth LEVEL=eco1` stands in. With the row, `make signoff-level LEVEL=eco1` on commit a1c7d99 gives SIGNOFF OPEN (30 passed, open: rtl) and the eight own checks pass; the rtl check on the synthesized netlist passes 7 of 7 items.
 - eco2 (runs/run20_clean_eco.rst). Five drop counters were tried this round; the last one registers the push and the received count and adds in the next cycle. Its layout on eco1 passes frozen, equiv, placement, routing and antenna in a subset run, and fails setup at slow (-2.646 ns on 128 endpoints: the count's OR into the reply's low bits behind the configuration queue's read path), recovery (-1.454 ns: the 19 new flops share one reset buffer), hold in both modes (-0.456 ns: scan shift from a new flop) and the cell limit (151 of 150), so the script had no buffers left. These misses stand in signoff/pending; a full sign-off run of eco2 was not made. The hand-off views of this layout were written and passed their check (`make handoff-tarbes_evb_eco2`). Next: the script to buffer the reset and scan connections of new flops, and fewer new cells within the limit.
 - Release 1.0 is not made (above). The revisions were built in a clone of their own on run 19's database, which run 20 showed to equal the clean build, and not by one `make signoff` from a clean checkout. `make signoff` now runs each level's sign-off beside the next level's layout, so that a clean run of the three levels takes about the base flow, two ECO layouts and one sign-off run; it has not been run on this commit.
 
