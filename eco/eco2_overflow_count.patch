@@ -38,7 +38,7 @@ index 05a0f15..e6b7bde 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 660bcf9..1603b4e 100644
+index 660bcf9..b426ae0 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -90,6 +90,11 @@ Units
@@ -73,7 +73,7 @@ index 660bcf9..1603b4e 100644
     * - 0x08
       - STATUS
       - 0
-@@ -536,8 +543,29 @@ The kept clusters of an event are those of its present and truncated links,
+@@ -536,8 +543,30 @@ The kept clusters of an event are those of its present and truncated links,
  with the links sorted by (layer, link index) ascending and each link's
  clusters in arrival order. Only the first 64 are kept, because a slot holds
  16 rows of four. Clusters past the 64th are dropped, never read from the link
@@ -89,11 +89,12 @@ index 660bcf9..1603b4e 100644
 +in the base revision, when the received count is above 64. The event buffer
 +already stores that bit, which replies use, and the output unit already
 +copies it into the header row's bit 38, so no flop is added per slot and the
-+output unit is unchanged. The counter adds the excess in the cycle in which
-+the event's descriptor is pushed, from the received count that the
-+sequencer gives ahead of its descriptor multiplexer, and a reply reads the
-+registered count. Descriptors are pushed one a cycle, so a read of
-+DROP_COUNT counts exactly the events whose packets leave before its reply.
++output unit is unchanged. In the cycle in which the event's descriptor is
++pushed, the counter registers its excess, from the received count that the
++sequencer gives ahead of its descriptor multiplexer, and it adds the excess
++in the next cycle. A reply reads the count with a registered excess
++already added, so a read of DROP_COUNT counts exactly the events whose
++packets leave before its reply.
 +The counter sits between the sequencer and the event
 +buffer. The configuration block returns 0 at address 0x07, and the counter
 +ORs the count into the reply descriptor of that address on its way to the
@@ -105,7 +106,7 @@ index 660bcf9..1603b4e 100644
  
  The retire stage captures LINK_ENABLE and the layer map for the event. One
  cycle after the retire the received and kept counts are summed from the
-@@ -1513,8 +1541,9 @@ already cover a link that stays ahead across a retire. The early-completion
+@@ -1513,8 +1542,9 @@ already cover a link that stays ahead across a retire. The early-completion
  change therefore adds one term to the timeout register's input (every
  enabled link current or ahead) and its enable bit at 0x06, and leaves the
  completion loop as it is. Descriptors carry the received cluster
@@ -117,7 +118,7 @@ index 660bcf9..1603b4e 100644
  left beside the sequencer and beside the descriptor and output logic. Each
  ECO is a script on the routed database of the revision before it, and keeps
  pins, pin order, outline, macros and the clock tree.
-@@ -1549,7 +1578,11 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
+@@ -1549,7 +1579,11 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
       - every address read and written, layer maps changed under traffic, a
         layer-map write swept across a retire with and without 16 events
         buffered, a burst of four accesses during a long packet, a burst of
@@ -132,10 +133,10 @@ index 660bcf9..1603b4e 100644
       - bad header parity, short and long frames, the truncation bit, a late
 diff --git a/rtl/evb_drop_counter.sv b/rtl/evb_drop_counter.sv
 new file mode 100644
-index 0000000..b491857
+index 0000000..9e8e259
 --- /dev/null
 +++ b/rtl/evb_drop_counter.sv
-@@ -0,0 +1,51 @@
+@@ -0,0 +1,67 @@
 +// Counts the clusters that slot overflow drops and returns the count in DROP_COUNT replies.
 +module evb_drop_counter (
 +  input  logic        clk,
@@ -149,23 +150,40 @@ index 0000000..b491857
 +
 +  localparam logic [4:0] ADDR_DROP_COUNT = 5'h07;
 +
-+  // SATURATING COUNT
-+  // The excess of an event is added in the cycle in which its descriptor is
-+  // pushed. The received count comes from the sequencer ahead of the
-+  // descriptor multiplexer, so that no configuration reply reaches the
-+  // adder. An excess of 256 or more saturates on its own, so only its low
-+  // byte is added.
++  // EXCESS OF A PUSHED EVENT
++  // In the cycle in which an event's descriptor is pushed, its received
++  // count, taken from the sequencer ahead of the descriptor multiplexer, is
++  // compared with 64 and its excess registered: the low byte, and a flag
++  // for an excess of 256 or more, which saturates on its own.
 +  logic        event_push;
-+  logic        dropping;
 +  logic [9:0]  excess;
++  logic        drop_pending;
++  logic        drop_large;
++  logic [7:0]  drop_excess;
++  assign event_push = desc_push & ~desc_data[48];
++  assign excess = event_received - 10'd64;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      drop_pending <= 1'b0;
++      drop_large <= 1'b0;
++      drop_excess <= '0;
++    end else begin
++      drop_pending <= event_push & (event_received > 10'd64);
++      drop_large <= excess[9:8] != 2'd0;
++      drop_excess <= excess[7:0];
++    end
++  end
++
++  // SATURATING COUNT
++  // The registered excess is added in the next cycle. A reply in that cycle
++  // reads the sum, so a read of DROP_COUNT counts every event pushed before
++  // it.
 +  logic [8:0]  sum;
 +  logic [7:0]  count;
 +  logic [7:0]  count_next;
-+  assign event_push = desc_push & ~desc_data[48];
-+  assign dropping = event_push & (event_received > 10'd64);
-+  assign excess = event_received - 10'd64;
-+  assign sum = 9'(count) + 9'(excess[7:0]);
-+  assign count_next = ~dropping ? count : ((excess[9:8] != 2'd0) | sum[8]) ? 8'hFF : sum[7:0];
++  assign sum = 9'(count) + 9'(drop_excess);
++  assign count_next = ~drop_pending ? count : (drop_large | sum[8]) ? 8'hFF : sum[7:0];
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n)
@@ -180,11 +198,10 @@ index 0000000..b491857
 +  // descriptor carries the value in [11:0]. Its address is taken from the
 +  // configuration block's reply, which the descriptor carries in [25:21],
 +  // ahead of the descriptor multiplexer, so that an event's received count
-+  // does not reach the compare. Descriptors are pushed one a cycle, so a
-+  // reply reads a count that holds every event pushed before it.
++  // does not reach the compare.
 +  logic reply_here;
 +  assign reply_here = desc_data[48] & (reply_addr == ADDR_DROP_COUNT);
-+  assign desc_counted = desc_data | {41'd0, count & {8{reply_here}}};
++  assign desc_counted = desc_data | {41'd0, count_next & {8{reply_here}}};
 +
 +endmodule
 diff --git a/rtl/evb_sequencer.sv b/rtl/evb_sequencer.sv

@@ -798,6 +798,20 @@ proc load_count {net} {
     return $loads
 }
 
+proc is_driven {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Among the start database's nets of one value (a net and its buffered
 # copies), the one nearest to the new load with room under the fanout limit
 # of 8. Nets behind a net driven anew are left out, since their function
@@ -827,10 +841,17 @@ proc pick_net {value near {name ""}} {
 
 # The start database's net that carries net NAME of the new netlist. A net
 # of equal value is taken as it is, one of opposite value through an
-# inverter, and the rest is copied gate by gate.
+# inverter, and the rest is copied gate by gate. Nets built are kept by
+# name: remapping and dead-gate removal destroy nets, and ODB hands a
+# destroyed net's handle to the next net created, so a kept handle could
+# name a net of another function.
 proc build {name near} {
     if {[info exists ::built($name)]} {
-        return $::built($name)
+        set net [$::block findNet $::built($name)]
+        if {$net ne "NULL" && [is_driven $net]} {
+            return $net
+        }
+        unset ::built($name)
     }
     upvar #0 drv_new drv
     if {![info exists drv($name)]} {
@@ -848,12 +869,17 @@ proc build {name near} {
             }
         }
     }
-    if {$net eq ""} {
+    set free [expr {![info exists ::no_pick($name)]}]
+    if {$net eq "" && $free} {
         set net [pick_net [net_value new $name] $near $name]
+        if {$net ne "" && [lindex $drv($name) 0] eq "gate"} {
+            set ::picked($name) [list [$net getName] 0]
+        }
     }
-    if {$net eq "" && [lindex $drv($name) 0] eq "gate" && ![rare [net_value new $name]]} {
+    if {$net eq "" && $free && [lindex $drv($name) 0] eq "gate" && ![rare [net_value new $name]]} {
         set source [pick_net [expr {~[net_value new $name]}] $near]
         if {$source ne ""} {
+            set ::picked($name) [list [$source getName] 1]
             set inst [add_cell sg13g2_inv_1 [new_name [file dirname [lindex $drv($name) 2]] cell]]
             set net [odb::dbNet_create $::block [new_name [file dirname [lindex $drv($name) 2]] net]]
             [$inst findITerm Y] connect $net
@@ -863,7 +889,7 @@ proc build {name near} {
     if {$net eq ""} {
         set net [copy_gate $name $near]
     }
-    set ::built($name) $net
+    set ::built($name) [$net getName]
     return $net
 }
 
@@ -874,7 +900,7 @@ proc copy_gate {name near} {
     set inst [add_cell $::cell_new($source) [new_name $path cell]]
     set output [odb::dbNet_create $::block [new_name $path net]]
     [$inst findITerm $pin] connect $output
-    set ::built($name) $output
+    set ::built($name) [$output getName]
     foreach {input_pin input} [inputs_of new $source] {
         [$inst findITerm $input_pin] connect [build $input $near]
     }
@@ -987,7 +1013,7 @@ dict for {name copies} $roots {
         dict set seen $net 1
         if {![info exists drv_new($net)] || [lindex $drv_new($net) 0] ne "gate"} continue
         if {$i > 0 && [net_value new $net] == $old_value} {
-            set ::built($net) [$block findNet $first]
+            set ::built($net) $first
             puts "eco: $net of the new netlist reads $first as it is"
             continue
         }
@@ -1027,7 +1053,7 @@ dict for {name copies} $roots {
             move_loads [$block findNet $copy] $target
         }
         old_with_change $change [$block findNet $first] $target [driver_location [$block findNet $first]] $path
-        set ::built($name) $target
+        set ::built($name) [$target getName]
         set lost_loads [lsearch -all -inline -not -exact $lost_loads $first]
         puts "eco: $name is the old net [string toupper [lindex $change 0]] [lindex $change 1]"
     } else {
@@ -1370,38 +1396,77 @@ proc compared {key} {
     return 1
 }
 
-proc prove {keys} {
+# Pairs of a new netlist's net and a net of model TAG, each pair with an
+# inversion flag. Returns the indices of the pairs that Yosys does not prove
+# equal.
+proc prove_nets {tag pairs} {
+    if {![llength $pairs]} {
+        return {}
+    }
     array unset ::cut
-    array unset ::emitted_patched
+    array unset ::emitted_$tag
     array unset ::emitted_new
-    set ::lines(patched) {}
+    set ::lines($tag) {}
     set ::lines(new) {}
     set outputs {}
     set index 0
-    foreach key $keys {
-        lappend ::lines(patched) "  assign o$index = [emit patched $::sink_patched($key)];"
-        lappend ::lines(new) "  assign o$index = [emit new $::sink_new($key)];"
+    foreach {new_net net invert} $pairs {
+        set gold [emit new $new_net]
+        lappend ::lines(new) "  assign o$index = [expr {$invert ? "~$gold" : $gold}];"
+        lappend ::lines($tag) "  assign o$index = [emit $tag $net];"
         lappend outputs o$index
         incr index
     }
     set inputs [lmap key [array names ::cut] {set ::cut($key)}]
+    if {![llength $inputs]} {
+        set inputs unused
+    }
     set file [open $::proof_dir/cones.v w]
-    foreach {module tag} {gold new gate patched} {
+    foreach {module lines} [list gold $::lines(new) gate $::lines($tag)] {
         puts $file "module $module (input [join $inputs {, input }], output [join $outputs {, output }]);"
-        puts $file [join $::lines($tag) \n]
+        puts $file [join $lines \n]
         puts $file "endmodule"
     }
     close $file
     exec yosys -q -p "read_verilog $::proof_dir/cones.v; equiv_make gold gate equiv; hierarchy -top equiv; equiv_simple; tee -o $::proof_dir/status.txt equiv_status" > $::proof_dir/yosys.log 2>@1
     set status [open $::proof_dir/status.txt]
     set different {}
+    set count ""
     while {[gets $status line] >= 0} {
+        regexp {Found (\d+) \$equiv cells} $line -> count
         if {[regexp {Unproven .*\\o(\d+)_gold} $line -> output]} {
-            lappend different [lindex $keys $output]
+            lappend different $output
         }
     }
     close $status
-    return [lsort -unique $different]
+    if {$count ne [llength $pairs]} {
+        error "eco: the proof read $count of [llength $pairs] outputs"
+    }
+    return [lsort -integer -unique $different]
+}
+
+proc prove {keys} {
+    set pairs {}
+    foreach key $keys {
+        lappend pairs $::sink_new($key) $::sink_patched($key) 0
+    }
+    return [lmap index [prove_nets patched $pairs] {lindex $keys $index}]
+}
+
+# The new netlist's nets in the cone of a net, back to its leaves
+proc cone_of {name} {
+    set seen [dict create]
+    set nets [list $name]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        set net [lindex $nets $i]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        if {![info exists ::drv_new($net)] || [lindex $::drv_new($net) 0] ne "gate"} continue
+        foreach {pin input} [inputs_of new [lindex $::drv_new($net) 2]] {
+            lappend nets $input
+        }
+    }
+    return [dict keys $seen]
 }
 
 for {set round 0} 1 {incr round} {
@@ -1441,6 +1506,33 @@ for {set round 0} 1 {incr round} {
     if {![llength $different]} break
     if {$round == 2} {
         error "eco: register inputs still differ from the new netlist after the proof rounds: $different"
+    }
+    # A net of the start picked by its simulated value can differ from the
+    # new net on inputs that the simulation never met (a compare that is
+    # almost always 1, say). Each such pick in a differing cone is proved,
+    # one that fails is copied gate by gate from now on, and the cone is
+    # built again.
+    set pairs {}
+    set names {}
+    foreach key $different {
+        foreach net [cone_of $sink_new($key)] {
+            if {[info exists ::picked($net)] && $net ni $names} {
+                lappend pairs $net {*}$::picked($net)
+                lappend names $net
+            }
+        }
+    }
+    set false_picks [lmap index [prove_nets start $pairs] {lindex $names $index}]
+    puts "eco: [llength $false_picks] of [llength $names] nets picked by value in the differing cones are not equal: $false_picks"
+    foreach net $false_picks {
+        set ::no_pick($net) 1
+    }
+    foreach key $different {
+        foreach net [cone_of $sink_new($key)] {
+            if {[info exists ::built($net)] && ([info exists ::no_pick($net)] || ![info exists ::drv_start($::built($net))])} {
+                unset ::built($net)
+            }
+        }
     }
     foreach key $different {
         set name $sink_new($key)
@@ -1677,6 +1769,35 @@ while {[gets $chain_file line] >= 0} {
 }
 close $chain_file
 
+# Each flop's chain, read back from the scan outputs. A new flop goes only
+# into a chain of its clock no more than one flop longer than the shortest,
+# so that the lengths stay within 2: on eco2 of run 21 all eight new flops
+# went into one chain (730 to 738 flops).
+set chain_of [dict create]
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\\?\[(\d+)\\?\]$} [$bterm getName] -> index] || [$bterm getNet] eq "NULL"} continue
+    set flop [driver_through_buffers [$bterm getNet]]
+    while {$flop ne "" && ![string match *BTerm* $flop] && [string match sg13g2_sdfrbp* [[$flop getMaster] getName]]} {
+        dict set chain_of [$flop getName] $index
+        set flop [driver_through_buffers [[$flop findITerm SCD] getNet]]
+    }
+}
+puts "eco: [dict size $chain_of] flops found on the scan chains"
+
+proc chain_room {flop} {
+    if {![dict exists $::chain_of [$flop getName]]} {
+        return 0
+    }
+    set row [lindex $::chains [dict get $::chain_of [$flop getName]]]
+    set least ""
+    foreach other $::chains {
+        if {[lindex $other 1] eq [lindex $row 1] && ($least eq "" || [lindex $other 2] < $least)} {
+            set least [lindex $other 2]
+        }
+    }
+    expr {[lindex $row 2] <= $least + 1}
+}
+
 foreach name $new_registers {
     set inst [$block findInst $name]
     set new_clock [[$new_block findInst [dict get $new_instance $name]] findITerm CLK]
@@ -1695,7 +1816,7 @@ foreach name $new_registers {
         set flop [lindex $entry 1]
         set flop_clock [[$flop findITerm CLK] getNet]
         if {[clock_root $flop_clock] ne $root || [load_count $flop_clock] >= [leaf_limit $flop_clock $name]} continue
-        if {![scan_follower $flop [clock_domain $flop_clock]]} continue
+        if {![chain_room $flop] || ![scan_follower $flop [clock_domain $flop_clock]]} continue
         set clock_leaf $flop_clock
         set follower $flop
         break
@@ -1713,7 +1834,7 @@ foreach name $new_registers {
         }
         set domain [clock_domain $clock_leaf]
         foreach entry $flops {
-            if {[scan_follower [lindex $entry 1] $domain]} {
+            if {[chain_room [lindex $entry 1]] && [scan_follower [lindex $entry 1] $domain]} {
                 set follower [lindex $entry 1]
                 break
             }
@@ -1743,7 +1864,8 @@ foreach name $new_registers {
         lset row 3 $name
     }
     lset chains $index $row
-    puts "eco: $name enters scan chain $index ahead of [$follower getName]"
+    dict set chain_of $name $index
+    puts "eco: $name enters scan chain $index ([lindex $row 2] flops) ahead of [$follower getName]"
 }
 
 # RESETS OF NEW FLOPS
@@ -1913,6 +2035,42 @@ estimate_parasitics -placement
 puts "eco: $isolated nets of the start under the margin give their new loads a buffer beside the driver"
 report_timing_state isolated
 
+# FANOUT OF NEW DRIVERS
+# The patch is mapped without the kit's fanout limit of 8, and on eco2 of
+# run 21 a weak-gate buffer below took over 16 loads of a new gate. A net
+# driven by a new cell with more than 8 loads is split by place into groups
+# of at most 8, each behind a buf_4 at the group's centre.
+set fanout_buffers 0
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] || [is_register [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[load_count $net] <= 8} continue
+        set loads {}
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || [string match *antenna* [[[$load getInst] getMaster] getName]]} continue
+            lassign [location [$load getInst]] x y
+            lappend loads [list $x $y "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {([llength $loads] + 7) / 8}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set group [lsort -integer -index 1 [lrange $loads $first [expr {$first + $size - 1}]]]
+            set x [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+            set y [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $group {get_pins [lindex $load 2]}] \
+                -buffer_name [new_name . fanout] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            incr fanout_buffers
+        }
+        puts "eco: [$net getName] of [$inst getName] split into $groups groups of [llength $loads] loads"
+    }
+}
+estimate_parasitics -placement
+puts "eco: $fanout_buffers buffers under new drivers over the fanout limit"
+report_timing_state "fanout split"
+
 proc weak_new_gates {known} {
     set found [dict create]
     foreach inst $::added {
@@ -1931,7 +2089,7 @@ proc weak_new_gates {known} {
     return $found
 }
 
-set buffer_budget [expr {150 - 10 - [llength $added] - [llength $removed] - $isolated}]
+set buffer_budget [expr {150 - 10 - [llength $added] - [llength $removed] - $isolated - $fanout_buffers}]
 set buffers 0
 for {set round 0} {$round < 4 && $buffers < $buffer_budget} {incr round} {
     set weak_nets [dict create]
