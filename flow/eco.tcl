@@ -1439,8 +1439,8 @@ proc prove_nets {tag pairs} {
         }
     }
     close $status
-    if {$count ne [llength $pairs]} {
-        error "eco: the proof read $count of [llength $pairs] outputs"
+    if {$count != [llength $pairs] / 3} {
+        error "eco: the proof read $count of [expr {[llength $pairs] / 3}] outputs"
     }
     return [lsort -integer -unique $different]
 }
