@@ -1776,13 +1776,22 @@ close $chain_file
 set chain_of [dict create]
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_out\\?\[(\d+)\\?\]$} [$bterm getName] -> index] || [$bterm getNet] eq "NULL"} continue
-    set flop [driver_through_buffers [$bterm getNet]]
+    set flop ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set flop [$iterm getInst]
+        }
+    }
+    if {$flop ne "" && [is_buffer [[$flop getMaster] getName]]} {
+        set flop [driver_through_buffers [[$flop findITerm A] getNet]]
+    }
     while {$flop ne "" && ![string match *BTerm* $flop] && [string match sg13g2_sdfrbp* [[$flop getMaster] getName]]} {
         dict set chain_of [$flop getName] $index
         set flop [driver_through_buffers [[$flop findITerm SCD] getNet]]
     }
 }
-puts "eco: [dict size $chain_of] flops found on the scan chains"
+set listed [::tcl::mathop::+ {*}[lmap row $chains {lindex $row 2}]]
+puts "eco: [dict size $chain_of] flops found on the scan chains, $listed listed"
 
 proc chain_room {flop} {
     if {![dict exists $::chain_of [$flop getName]]} {
