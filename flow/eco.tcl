@@ -1639,20 +1639,124 @@ proc fan_points {inst} {
     return [list $xs $ys]
 }
 
-for {set round 0} {$round < 6} {incr round} {
-    set shift 0
-    foreach inst $added {
-        lassign [fan_points $inst] xs ys
-        if {![llength $xs]} continue
-        set master [$inst getMaster]
-        lassign [$inst getLocation] x0 y0
-        set x [expr {[median $xs] - [$master getWidth] / 2}]
-        set y [expr {[median $ys] - [$master getHeight] / 2}]
-        incr shift [expr {abs($x - $x0) + abs($y - $y0)}]
-        $inst setLocation $x $y
+proc median_rounds {cells} {
+    for {set round 0} {$round < 6} {incr round} {
+        set shift 0
+        foreach inst $cells {
+            lassign [fan_points $inst] xs ys
+            if {![llength $xs]} continue
+            set master [$inst getMaster]
+            lassign [$inst getLocation] x0 y0
+            set x [expr {[median $xs] - [$master getWidth] / 2}]
+            set y [expr {[median $ys] - [$master getHeight] / 2}]
+            incr shift [expr {abs($x - $x0) + abs($y - $y0)}]
+            $inst setLocation $x $y
+        }
+        puts "eco: median round $round moved new cells [expr {$shift / [$::block getDbUnitsPerMicron]}] um in all"
     }
-    puts "eco: median round $round moved new cells [expr {$shift / [$block getDbUnitsPerMicron]}] um in all"
 }
+median_rounds $added
+
+# FLOP PLACES
+# A new flop is 16.8 um wide, and the free gaps beside the sequencer and the
+# event buffer are mostly shorter. Legalized together with the gates, the
+# eco2 flops of a trial landed up to 365 um from their medians and took
+# their gates along: sign-off read up to 250 fF on new nets and missed setup
+# by 1.8 ns where the placement estimate had read +0.54 ns. Each new flop
+# therefore takes the free gap nearest to its median first and is locked
+# there, and the gates move to their medians again around it.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set row_range [dict create]
+set row_orient [dict create]
+foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    dict set row_range $y [list $x [expr {$x + [$row getSiteCount] * $site_width}]]
+    dict set row_orient $y [$row getOrient]
+}
+set row_spans [dict create]
+proc occupy {box} {
+    dict for {y range} $::row_range {
+        if {$y < [$box yMax] && $y + $::row_height > [$box yMin]} {
+            dict lappend ::row_spans $y [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+set new_names [dict create]
+foreach inst $added {
+    dict set new_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]] || [$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    if {[dict exists $row_range [$box yMin]] && [$box yMax] - [$box yMin] == $row_height} {
+        dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    } else {
+        occupy $box
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        occupy [$blockage getBBox]
+    }
+}
+
+# The free gap nearest to a lower left corner, on the site grid
+proc free_gap {width tx ty} {
+    set best ""
+    set rows [lsort -integer -index 1 [lmap y [dict keys $::row_range] {list $y [expr {abs($y - $ty)}]}]]
+    foreach entry $rows {
+        lassign $entry y dy
+        if {$best ne "" && $dy >= [lindex $best 0]} break
+        lassign [dict get $::row_range $y] x0 x1
+        set spans [expr {[dict exists $::row_spans $y] ? [dict get $::row_spans $y] : {}}]
+        set left $x0
+        foreach span [concat [lsort -integer -index 0 $spans] [list [list $x1 $x1]]] {
+            lassign $span a b
+            if {$a - $left >= $width} {
+                set x [expr {min(max($tx, $left), $a - $width)}]
+                set x [expr {$x0 + (($x - $x0) / $::site_width) * $::site_width}]
+                if {$x < $left} {
+                    incr x $::site_width
+                }
+                if {$x + $width <= $a} {
+                    set cost [expr {abs($x - $tx) + $dy}]
+                    if {$best eq "" || $cost < [lindex $best 0]} {
+                        set best [list $cost $x $y]
+                    }
+                }
+            }
+            set left [expr {max($left, $b)}]
+        }
+    }
+    return $best
+}
+
+set new_flops {}
+set gates {}
+foreach inst $added {
+    if {[is_register [[$inst getMaster] getName]]} {
+        lappend new_flops $inst
+    } else {
+        lappend gates $inst
+    }
+}
+foreach inst $new_flops {
+    lassign [$inst getLocation] tx ty
+    set width [[$inst getMaster] getWidth]
+    set gap [free_gap $width $tx $ty]
+    if {$gap eq ""} {
+        error "eco: no free gap for [$inst getName]"
+    }
+    lassign $gap cost x y
+    $inst setOrient [dict get $row_orient $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    dict lappend row_spans $y [list $x [expr {$x + $width}]]
+    puts "eco: [$inst getName] placed [expr {$cost / [$block getDbUnitsPerMicron]}] um from its median"
+}
+median_rounds $gates
 
 # CLOCK LEAVES OF NEW FLOPS
 # A new flop joins the nearest leaf of its own clock (the port, or the clock
@@ -2227,7 +2331,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-foreach inst $locked {
+foreach inst [concat $locked $new_flops] {
     $inst setPlacementStatus PLACED
 }
 
