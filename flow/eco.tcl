@@ -1742,10 +1742,61 @@ foreach inst $added {
         lappend gates $inst
     }
 }
+
+# The flops go together, into the free gaps nearest to one point: the point
+# closest to the centre of their medians that has room for all of them
+# within 60 um. Each placed at the gap nearest to its own median, the eco2
+# flops of a trial ended 78 to 363 um from their medians in all directions,
+# and the counter's loop crossed those distances. The free gaps of a flop's
+# width lie mostly in bands away from the sequencer and event buffer.
+set flop_width 0
+set centre_x 0
+set centre_y 0
 foreach inst $new_flops {
-    lassign [$inst getLocation] tx ty
+    set flop_width [expr {max($flop_width, [[$inst getMaster] getWidth])}]
+    lassign [location $inst] x y
+    incr centre_x $x
+    incr centre_y $y
+}
+if {[llength $new_flops]} {
+    set centre_x [expr {$centre_x / [llength $new_flops]}]
+    set centre_y [expr {$centre_y / [llength $new_flops]}]
+}
+set flop_gaps {}
+dict for {y range} $row_range {
+    lassign $range x0 x1
+    set spans [expr {[dict exists $row_spans $y] ? [dict get $row_spans $y] : {}}]
+    set left $x0
+    foreach span [concat [lsort -integer -index 0 $spans] [list [list $x1 $x1]]] {
+        lassign $span a b
+        if {$a - $left >= $flop_width} {
+            set x [expr {($left + $a) / 2}]
+            lappend flop_gaps [list $x $y [expr {($a - $left) / $flop_width}] [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]
+        }
+        set left [expr {max($left, $b)}]
+    }
+}
+set reach [expr {60 * [$block getDbUnitsPerMicron]}]
+set anchor [list $centre_x $centre_y]
+foreach gap [lsort -integer -index 3 $flop_gaps] {
+    lassign $gap x y
+    set room 0
+    foreach other $flop_gaps {
+        if {abs([lindex $other 0] - $x) + abs([lindex $other 1] - $y) <= $reach} {
+            incr room [lindex $other 2]
+        }
+    }
+    if {$room >= [llength $new_flops]} {
+        set anchor [list $x $y]
+        break
+    }
+}
+if {[llength $new_flops]} {
+    puts "eco: new flops gather at ([expr {[lindex $anchor 0] / [$block getDbUnitsPerMicron]}], [expr {[lindex $anchor 1] / [$block getDbUnitsPerMicron]}]), [expr {(abs([lindex $anchor 0] - $centre_x) + abs([lindex $anchor 1] - $centre_y)) / [$block getDbUnitsPerMicron]}] um from the centre of their medians"
+}
+foreach inst $new_flops {
     set width [[$inst getMaster] getWidth]
-    set gap [free_gap $width $tx $ty]
+    set gap [free_gap $width [expr {[lindex $anchor 0] - $width / 2}] [lindex $anchor 1]]
     if {$gap eq ""} {
         error "eco: no free gap for [$inst getName]"
     }
@@ -1754,7 +1805,7 @@ foreach inst $new_flops {
     $inst setLocation $x $y
     $inst setPlacementStatus LOCKED
     dict lappend row_spans $y [list $x [expr {$x + $width}]]
-    puts "eco: [$inst getName] placed [expr {$cost / [$block getDbUnitsPerMicron]}] um from its median"
+    puts "eco: [$inst getName] placed [expr {$cost / [$block getDbUnitsPerMicron]}] um from that point"
 }
 median_rounds $gates
 
@@ -2149,13 +2200,14 @@ puts "eco: $isolated nets of the start under the margin give their new loads a b
 report_timing_state isolated
 
 # FANOUT OF NEW DRIVERS
-# The patch is mapped without the kit's fanout limit of 8, and on eco2 of
-# run 21 a weak-gate buffer below took over 16 loads of a new gate. A net
-# driven by a new cell with more than 8 loads is split by place into groups
-# of at most 8, each behind a buf_4 at the group's centre.
+# The patch is mapped without the kit's fanout limit of 8: on eco2 of run 21
+# a weak-gate buffer below took over 16 loads of a new gate, and on a trial
+# a new flop drove 10. A net driven by a new cell with more than 8 loads is
+# split by place into groups of at most 8, each behind a buf_4 at the
+# group's centre.
 set fanout_buffers 0
 foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] || [is_register [[$inst getMaster] getName]]} continue
+    if {[dict exists $start_cells [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
