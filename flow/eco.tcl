@@ -1968,15 +1968,21 @@ foreach name $new_registers {
     set root [clock_root [$new_clock getNet]]
     set flops [nearest_flops $inst]
 
-    # The new flop goes into a chain right ahead of a nearby flop of its clock,
-    # never between the two stages of a synchronizer. It joins that flop's
-    # clock leaf where the leaf has room, so that the shift from the new flop
-    # into its follower sees no skew: on eco2 of run 20, a follower on
-    # another leaf missed hold by 0.456 ns. Failing that, it joins the
-    # nearest leaf with room and goes ahead of the nearest flop of its domain.
+    # The new flop goes into a chain right ahead of a flop of its clock within
+    # 50 um, never between the two stages of a synchronizer. It joins that
+    # flop's clock leaf where the leaf has room, so that the shift from the
+    # new flop into its follower sees no skew: on eco2 of run 20, a follower
+    # on another leaf missed hold by 0.456 ns. Failing that, it joins the
+    # nearest leaf with room and goes ahead of the nearest flop of its chain
+    # length on a leaf of the same clock, with no clock gate between. The
+    # chain lengths can send that flop hundreds of microns away, and a new
+    # flop on that flop's leaf then drew a clock wire as long: on an eco2
+    # trial the new flops sat together and their followers were spread over
+    # nine chains.
     set clock_leaf ""
     set follower ""
     foreach entry $flops {
+        if {[lindex $entry 0] > 50 * [$block getDbUnitsPerMicron]} break
         set flop [lindex $entry 1]
         set flop_clock [[$flop findITerm CLK] getNet]
         if {[clock_root $flop_clock] ne $root || [load_count $flop_clock] >= [leaf_limit $flop_clock $name]} continue
@@ -1998,8 +2004,10 @@ foreach name $new_registers {
         }
         set domain [clock_domain $clock_leaf]
         foreach entry $flops {
-            if {[chain_room [lindex $entry 1]] && [scan_follower [lindex $entry 1] $domain]} {
-                set follower [lindex $entry 1]
+            set flop [lindex $entry 1]
+            if {[clock_root [[$flop findITerm CLK] getNet]] ne $root} continue
+            if {[chain_room $flop] && [scan_follower $flop $domain]} {
+                set follower $flop
                 break
             }
         }
