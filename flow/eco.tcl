@@ -1669,11 +1669,11 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 set row_range [dict create]
-set row_orient [dict create]
+set flop_row_orient [dict create]
 foreach row [$block getRows] {
     lassign [$row getOrigin] x y
     dict set row_range $y [list $x [expr {$x + [$row getSiteCount] * $site_width}]]
-    dict set row_orient $y [$row getOrient]
+    dict set flop_row_orient $y [$row getOrient]
 }
 set row_spans [dict create]
 proc occupy {box} {
@@ -1683,12 +1683,12 @@ proc occupy {box} {
         }
     }
 }
-set new_names [dict create]
+set added_names [dict create]
 foreach inst $added {
-    dict set new_names [$inst getName] 1
+    dict set added_names [$inst getName] 1
 }
 foreach inst [$block getInsts] {
-    if {[dict exists $new_names [$inst getName]] || [$inst getPlacementStatus] eq "NONE"} continue
+    if {[dict exists $added_names [$inst getName]] || [$inst getPlacementStatus] eq "NONE"} continue
     set box [$inst getBBox]
     if {[dict exists $row_range [$box yMin]] && [$box yMax] - [$box yMin] == $row_height} {
         dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
@@ -1801,7 +1801,7 @@ foreach inst $new_flops {
         error "eco: no free gap for [$inst getName]"
     }
     lassign $gap cost x y
-    $inst setOrient [dict get $row_orient $y]
+    $inst setOrient [dict get $flop_row_orient $y]
     $inst setLocation $x $y
     $inst setPlacementStatus LOCKED
     dict lappend row_spans $y [list $x [expr {$x + $width}]]
