@@ -242,6 +242,12 @@ Run 21 built both revisions from a clean checkout on the clean base
 and eco2 misses setup at slow by 1.308 ns, the fanout of two script buffers
 and the own check's chain balance.
 
+Run 22 (`run22_release.rst`_) rebuilt both revisions with a changed ECO
+script and eco2's registered counter: eco1 is SIGNOFF OPEN on the rtl tool
+row alone again, and eco2 is SIGNOFF OPEN on one pending row, setup at slow
+(-0.369 ns on the configuration reply path), with every other check and
+every own check passing.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -258,3 +264,4 @@ and the own check's chain balance.
 .. _eco_run19.rst: eco_run19.rst
 .. _run20_clean_eco.rst: run20_clean_eco.rst
 .. _run21_release.rst: run21_release.rst
+.. _run22_release.rst: run22_release.rst
