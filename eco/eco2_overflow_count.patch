@@ -38,7 +38,7 @@ index 05a0f15..e6b7bde 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 660bcf9..b426ae0 100644
+index 660bcf9..a4f73de 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -90,6 +90,11 @@ Units
@@ -48,8 +48,8 @@ index 660bcf9..b426ae0 100644
 +   * - ``evb_drop_counter``
 +     - 1
 +     - core
-+     - DROP_COUNT from the descriptor pushes, ORed into the reply
-+       descriptors of its address
++     - DROP_COUNT from the descriptor pushes, read by the configuration
++       block
     * - ``evb_domain_bridge``
       - 1
       - both
@@ -95,14 +95,14 @@ index 660bcf9..b426ae0 100644
 +in the next cycle. A reply reads the count with a registered excess
 +already added, so a read of DROP_COUNT counts exactly the events whose
 +packets leave before its reply.
-+The counter sits between the sequencer and the event
-+buffer. The configuration block returns 0 at address 0x07, and the counter
-+ORs the count into the reply descriptor of that address on its way to the
-+event buffer. It compares the address of the configuration block's reply,
-+ahead of the descriptor multiplexer, so that an event's received count
-+does not reach the compare. This keeps the change on the routed base to a
-+few gates on the descriptor's low byte and leaves the configuration block's
-+reply as it is.
++
++The configuration block returns the count at address 0x07 as one more case
++of its reply value, beside EARLY_COMPLETE. The count thus enters the reply
++where the other registers do, ahead of the sequencer's descriptor
++multiplexer, and the configuration reply path into the event buffer gains
++no gate after that multiplexer. An OR of the count into the reply
++descriptor after the multiplexer missed setup at the slow corner by
++0.369 ns on that path.
  
  The retire stage captures LINK_ENABLE and the layer map for the event. One
  cycle after the retire the received and kept counts are summed from the
@@ -131,36 +131,59 @@ index 660bcf9..b426ae0 100644
       - pass
     * - errors
       - bad header parity, short and long frames, the truncation bit, a late
+diff --git a/rtl/evb_config.sv b/rtl/evb_config.sv
+index 99b68ac..05088fc 100644
+--- a/rtl/evb_config.sv
++++ b/rtl/evb_config.sv
+@@ -15,6 +15,7 @@ module evb_config (
+   input  logic        rhold,
+   input  logic        cfg_apply,
+   input  logic        test_enable,
++  input  logic [7:0]  drop_count,
+   output logic        cfg_valid,
+   output logic [25:0] cfg_reply,
+   output logic [11:0] link_enable,
+@@ -28,6 +29,7 @@ module evb_config (
+   localparam logic [4:0] ADDR_LAYER_MAP0  = 5'h02;
+   localparam logic [4:0] ADDR_LAYER_MAP3  = 5'h05;
+   localparam logic [4:0] ADDR_EARLY       = 5'h06;
++  localparam logic [4:0] ADDR_DROP_COUNT  = 5'h07;
+   localparam logic [4:0] ADDR_STATUS      = 5'h08;
+ 
+   // Registers 0 to 5 in address order
+@@ -124,6 +126,8 @@ module evb_config (
+       value_after = access_write ? access_data : register_value[12*access_addr[2:0] +: 12];
+     else if (access_addr == ADDR_EARLY)
+       value_after = {11'd0, access_write ? access_data[0] : early_enable};
++    else if (access_addr == ADDR_DROP_COUNT)
++      value_after = {4'd0, drop_count};
+     else if (access_addr == ADDR_STATUS)
+       value_after = {11'd0, status_after};
+     else
 diff --git a/rtl/evb_drop_counter.sv b/rtl/evb_drop_counter.sv
 new file mode 100644
-index 0000000..9e8e259
+index 0000000..68202a4
 --- /dev/null
 +++ b/rtl/evb_drop_counter.sv
-@@ -0,0 +1,67 @@
-+// Counts the clusters that slot overflow drops and returns the count in DROP_COUNT replies.
+@@ -0,0 +1,49 @@
++// Counts the clusters that slot overflow drops, for the DROP_COUNT register.
 +module evb_drop_counter (
-+  input  logic        clk,
-+  input  logic        rst_n,
-+  input  logic        desc_push,
-+  input  logic [48:0] desc_data,
-+  input  logic [9:0]  event_received,
-+  input  logic [4:0]  reply_addr,
-+  output logic [48:0] desc_counted
++  input  logic       clk,
++  input  logic       rst_n,
++  input  logic       event_push,
++  input  logic [9:0] event_received,
++  output logic [7:0] drop_count
 +);
-+
-+  localparam logic [4:0] ADDR_DROP_COUNT = 5'h07;
 +
 +  // EXCESS OF A PUSHED EVENT
 +  // In the cycle in which an event's descriptor is pushed, its received
 +  // count, taken from the sequencer ahead of the descriptor multiplexer, is
 +  // compared with 64 and its excess registered: the low byte, and a flag
 +  // for an excess of 256 or more, which saturates on its own.
-+  logic        event_push;
-+  logic [9:0]  excess;
 +  logic        drop_pending;
 +  logic        drop_large;
 +  logic [7:0]  drop_excess;
-+  assign event_push = desc_push & ~desc_data[48];
++  logic [9:0]  excess;
 +  assign excess = event_received - 10'd64;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
@@ -176,32 +199,20 @@ index 0000000..9e8e259
 +  end
 +
 +  // SATURATING COUNT
-+  // The registered excess is added in the next cycle. A reply in that cycle
-+  // reads the sum, so a read of DROP_COUNT counts every event pushed before
-+  // it.
++  // The registered excess is added in the next cycle. The reply of an
++  // access applied in that cycle reads the sum, so a read of DROP_COUNT
++  // counts every event pushed before it.
 +  logic [8:0]  sum;
 +  logic [7:0]  count;
-+  logic [7:0]  count_next;
 +  assign sum = 9'(count) + 9'(drop_excess);
-+  assign count_next = ~drop_pending ? count : (drop_large | sum[8]) ? 8'hFF : sum[7:0];
++  assign drop_count = ~drop_pending ? count : (drop_large | sum[8]) ? 8'hFF : sum[7:0];
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n)
 +      count <= '0;
 +    else
-+      count <= count_next;
++      count <= drop_count;
 +  end
-+
-+  // REPLY
-+  // The configuration block returns 0 at this address, so the count is ORed
-+  // into the reply descriptor on its way to the event buffer. A reply
-+  // descriptor carries the value in [11:0]. Its address is taken from the
-+  // configuration block's reply, which the descriptor carries in [25:21],
-+  // ahead of the descriptor multiplexer, so that an event's received count
-+  // does not reach the compare.
-+  logic reply_here;
-+  assign reply_here = desc_data[48] & (reply_addr == ADDR_DROP_COUNT);
-+  assign desc_counted = desc_data | {41'd0, count_next & {8{reply_here}}};
 +
 +endmodule
 diff --git a/rtl/evb_sequencer.sv b/rtl/evb_sequencer.sv
@@ -242,29 +253,42 @@ index 5380444..46d9298 100644
  
  endmodule
 diff --git a/rtl/tarbes_evb.sv b/rtl/tarbes_evb.sv
-index b3550bd..d1ec5f8 100644
+index b3550bd..edfeaf4 100644
 --- a/rtl/tarbes_evb.sv
 +++ b/rtl/tarbes_evb.sv
-@@ -295,6 +295,18 @@ module tarbes_evb #(
+@@ -219,6 +219,7 @@ module tarbes_evb #(
+   logic [11:0] timeout;
+   logic [47:0] layer_map;
+   logic        early_complete;
++  logic [7:0]  drop_count;
+ 
+   evb_config u_config (
+     .link_clk        (link_clk),
+@@ -236,6 +237,7 @@ module tarbes_evb #(
+     .rhold           (core_queue_hold),
+     .cfg_apply       (cfg_apply),
+     .test_enable     (test_enable),
++    .drop_count      (drop_count),
+     .cfg_valid       (cfg_valid),
+     .cfg_reply       (cfg_reply),
+     .link_enable     (link_enable),
+@@ -295,6 +297,15 @@ module tarbes_evb #(
    logic [71:0] cmd_count;
    logic [95:0] cmd_skip;
    logic [47:0] cmd_layer;
-+  logic [48:0] desc_counted;
 +  logic [9:0]  event_received;
 +
 +  evb_drop_counter u_drop_counter (
-+    .clk          (core_clk),
-+    .rst_n        (core_rst_n_sync),
-+    .desc_push    (desc_push),
-+    .desc_data    (desc_data),
++    .clk            (core_clk),
++    .rst_n          (core_rst_n_sync),
++    .event_push     (desc_push & ~desc_data[48]),
 +    .event_received (event_received),
-+    .reply_addr   (cfg_reply[25:21]),
-+    .desc_counted (desc_counted)
++    .drop_count     (drop_count)
 +  );
  
    evb_sequencer u_sequencer (
      .clk           (core_clk),
-@@ -328,7 +340,8 @@ module tarbes_evb #(
+@@ -328,7 +339,8 @@ module tarbes_evb #(
      .cmd_use       (cmd_use),
      .cmd_count     (cmd_count),
      .cmd_skip      (cmd_skip),
@@ -274,15 +298,6 @@ index b3550bd..d1ec5f8 100644
    );
  
    // COMPACTOR
-@@ -384,7 +397,7 @@ module tarbes_evb #(
-     .clk             (core_clk),
-     .rst_n           (core_rst_n_sync),
-     .desc_push       (desc_push),
--    .desc_data       (desc_data),
-+    .desc_data       (desc_counted),
-     .row_wr          (row_wr),
-     .row_addr        (row_addr),
-     .row_data        (row_data),
 diff --git a/tb/tarbes_evb_tb.sv b/tb/tarbes_evb_tb.sv
 index e098aed..4e0568b 100644
 --- a/tb/tarbes_evb_tb.sv
