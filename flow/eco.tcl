@@ -1585,30 +1585,33 @@ proc neighbours {inst} {
     return $points
 }
 
-set waiting $added
-while {[llength $waiting]} {
-    set next {}
-    foreach inst $waiting {
-        set points [neighbours $inst]
-        if {[llength $points] == 0} {
-            lappend next $inst
-            continue
+proc first_places {cells} {
+    set waiting $cells
+    while {[llength $waiting]} {
+        set next {}
+        foreach inst $waiting {
+            set points [neighbours $inst]
+            if {[llength $points] == 0} {
+                lappend next $inst
+                continue
+            }
+            set x 0
+            set y 0
+            foreach point $points {
+                incr x [lindex $point 0]
+                incr y [lindex $point 1]
+            }
+            set master [$inst getMaster]
+            $inst setLocation [expr {$x / [llength $points] - [$master getWidth] / 2}] [expr {$y / [llength $points] - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
         }
-        set x 0
-        set y 0
-        foreach point $points {
-            incr x [lindex $point 0]
-            incr y [lindex $point 1]
+        if {[llength $next] == [llength $waiting]} {
+            error "eco: no placed neighbour for [llength $next] new cells"
         }
-        set master [$inst getMaster]
-        $inst setLocation [expr {$x / [llength $points] - [$master getWidth] / 2}] [expr {$y / [llength $points] - [$master getHeight] / 2}]
-        $inst setPlacementStatus PLACED
+        set waiting $next
     }
-    if {[llength $next] == [llength $waiting]} {
-        error "eco: no placed neighbour for [llength $next] new cells"
-    }
-    set waiting $next
 }
+first_places $added
 
 # PLACES BY FAN-IN AND FAN-OUT
 # The centre of all neighbours left chains of new gates hundreds of microns
@@ -1749,11 +1752,18 @@ foreach inst $added {
 # flops of a trial ended 78 to 363 um from their medians in all directions,
 # and the counter's loop crossed those distances. The free gaps of a flop's
 # width lie mostly in bands away from the sequencer and event buffer.
+proc reserved_width {master} {
+    set width [$master getWidth]
+    if {[regsub {_1$} [$master getName] _2 stronger] && [$::db findMaster $stronger] ne "NULL"} {
+        set width [expr {max($width, [[$::db findMaster $stronger] getWidth])}]
+    }
+    return $width
+}
 set flop_width 0
 set centre_x 0
 set centre_y 0
 foreach inst $new_flops {
-    set flop_width [expr {max($flop_width, [[$inst getMaster] getWidth])}]
+    set flop_width [expr {max($flop_width, [reserved_width [$inst getMaster]])}]
     lassign [location $inst] x y
     incr centre_x $x
     incr centre_y $y
@@ -1795,7 +1805,7 @@ if {[llength $new_flops]} {
     puts "eco: new flops gather at ([expr {[lindex $anchor 0] / [$block getDbUnitsPerMicron]}], [expr {[lindex $anchor 1] / [$block getDbUnitsPerMicron]}]), [expr {(abs([lindex $anchor 0] - $centre_x) + abs([lindex $anchor 1] - $centre_y)) / [$block getDbUnitsPerMicron]}] um from the centre of their medians"
 }
 foreach inst $new_flops {
-    set width [[$inst getMaster] getWidth]
+    set width [reserved_width [$inst getMaster]]
     set gap [free_gap $width [expr {[lindex $anchor 0] - $width / 2}] [lindex $anchor 1]]
     if {$gap eq ""} {
         error "eco: no free gap for [$inst getName]"
@@ -1807,6 +1817,16 @@ foreach inst $new_flops {
     dict lappend row_spans $y [list $x [expr {$x + $width}]]
     puts "eco: [$inst getName] placed [expr {$cost / [$block getDbUnitsPerMicron]}] um from that point"
 }
+
+# The gates start again from the centre of their placed neighbours, the
+# flops now among them. Median rounds alone left the connected gates of
+# the eco2 counter where the flops had first stood: its adder lay 400 um
+# north of its flops, and the reply path from the flops through it missed
+# setup by 0.245 ns.
+foreach inst $gates {
+    $inst setPlacementStatus NONE
+}
+first_places $gates
 median_rounds $gates
 
 # CLOCK LEAVES OF NEW FLOPS
@@ -2106,11 +2126,14 @@ proc output_slew {inst} {
     return $worst
 }
 
+# A new flop may be sized too, since its gap has room for the stronger
+# master. Its scan follower can lie hundreds of microns away: an eco2 counter
+# flop drove 129 fF and took 0.87 ns from clock to output.
 set sized 0
 foreach inst $added {
     set master [[$inst getMaster] getName]
     if {![regsub {_1$} $master _2 stronger] || [$db findMaster $stronger] eq "NULL"} continue
-    if {[is_register $master] || [output_slew $inst] < 0.2} continue
+    if {[output_slew $inst] < 0.2} continue
     $inst swapMaster [$db findMaster $stronger]
     incr sized
 }
