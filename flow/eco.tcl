@@ -1818,15 +1818,40 @@ foreach inst $new_flops {
     puts "eco: [$inst getName] placed [expr {$cost / [$block getDbUnitsPerMicron]}] um from that point"
 }
 
-# The gates start again from the centre of their placed neighbours, the
-# flops now among them. Median rounds alone left the connected gates of
-# the eco2 counter where the flops had first stood: its adder lay 400 um
-# north of its flops, and the reply path from the flops through it missed
-# setup by 0.245 ns.
+# Gates that touch no cell of the start start again from the centre of
+# their placed neighbours, the flops now among them. Median rounds alone
+# left such gates of the eco2 counter where the flops had first stood: its
+# adder lay 400 um north of its flops, and the reply path from the flops
+# through it missed setup by 0.245 ns. Gates that read or drive the start
+# keep their places, since moved with the rest in a trial, the counter's
+# excess logic followed the flops away from the sequencer's received count
+# and missed by 0.938 ns.
+proc touches_start {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        foreach other [$net getITerms] {
+            if {![dict exists $::added_names [[$other getInst] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+set inner {}
 foreach inst $gates {
+    if {![touches_start $inst]} {
+        lappend inner $inst
+    }
+}
+foreach inst $inner {
     $inst setPlacementStatus NONE
 }
-first_places $gates
+first_places $inner
+puts "eco: [llength $inner] gates that touch no cell of the start placed again"
 median_rounds $gates
 
 # CLOCK LEAVES OF NEW FLOPS
