@@ -2383,6 +2383,24 @@ if {$late_buffers > 0} {
     estimate_parasitics -placement
 }
 puts "eco: $late_buffers buffers after weak new gates once legal"
+
+# A weak new gate that legalization left on a long wire is sized up too,
+# which takes no cell of the budget: on an eco2 trial a nor3_1 drove 109 fF
+# to a gathered flop, with the budget spent, and missed setup by 0.547 ns.
+set late_sized 0
+foreach inst $added {
+    set master [[$inst getMaster] getName]
+    if {![regsub {_1$} $master _2 stronger] || [$db findMaster $stronger] eq "NULL"} continue
+    if {[output_slew $inst] < 0.2} continue
+    $inst swapMaster [$db findMaster $stronger]
+    incr late_sized
+}
+if {$late_sized > 0} {
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+}
+puts "eco: $late_sized new gates sized up once legal"
 report_timing_state "legalized again"
 report_shifted routing
 
