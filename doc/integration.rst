@@ -361,8 +361,9 @@ checkout, the three levels passed the same check: the base in 98 s (4.301,
 1.774 ns) and ``tarbes_evb_eco2`` in 100 s (4.303, 2.692 and 1.775 ns).
 On run 22's revisions the check passed again: ``tarbes_evb_eco1`` in 99 s
 (4.301, 2.691 and 1.775 ns) and ``tarbes_evb_eco2`` in 93 s (4.302, 2.691 and 1.775 ns).
-The eco2 layout is not signed off (its setup miss at slow is in the
-sign-off pending list).
+On run 23's revisions it passed once more: ``tarbes_evb_eco1`` in 102 s
+(4.301, 2.691 and 1.775 ns) and ``tarbes_evb_eco2`` in 98 s (4.301, 2.691
+and 1.775 ns).
 
 The setup, hold, IR drop, DRC and LVS reports of each revision come from its
 sign-off run (``make signoff``).

@@ -248,6 +248,12 @@ row alone again, and eco2 is SIGNOFF OPEN on one pending row, setup at slow
 (-0.369 ns on the configuration reply path), with every other check and
 every own check passing.
 
+Run 23 (`run23_release.rst`_) reads eco2's drop count in the configuration
+block's reply and changes the ECO script's gate places, sizes and cell
+budget: eco2
+meets setup at slow by 0.023 ns with 148 changed cells, and both revisions
+are SIGNOFF OPEN on the rtl check alone, a tool row for each.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -265,3 +271,4 @@ every own check passing.
 .. _run20_clean_eco.rst: run20_clean_eco.rst
 .. _run21_release.rst: run21_release.rst
 .. _run22_release.rst: run22_release.rst
+.. _run23_release.rst: run23_release.rst

@@ -16,8 +16,8 @@ tarbes_evb,timed_endpoints,69378
 tarbes_evb,wire_length_um,4.65791e+06
 tarbes_evb_eco1,bench_cluster_rate_msps,511.5
 tarbes_evb_eco1,bench_latency_cycles,7
-tarbes_evb_eco1,cell_area_um2,1.43336e+06
-tarbes_evb_eco1,cells_changed,61
+tarbes_evb_eco1,cell_area_um2,1.43337e+06
+tarbes_evb_eco1,cells_changed,62
 tarbes_evb_eco1,core_area_um2,4.18931e+06
 tarbes_evb_eco1,die_area_um2,4.27641e+06
 tarbes_evb_eco1,excepted_endpoints,64204
@@ -25,24 +25,24 @@ tarbes_evb_eco1,exceptions,12
 tarbes_evb_eco1,hold_slack_ns,0.050682
 tarbes_evb_eco1,max_delays_ns,59.643
 tarbes_evb_eco1,period_ns,7.143
-tarbes_evb_eco1,power_mw,67.9635
+tarbes_evb_eco1,power_mw,67.9629
 tarbes_evb_eco1,setup_slack_ns,0.09775
 tarbes_evb_eco1,synth_cells,59086
 tarbes_evb_eco1,timed_endpoints,69384
 tarbes_evb_eco1,wire_length_um,4.67074e+06
 tarbes_evb_eco2,bench_cluster_rate_msps,511.5
 tarbes_evb_eco2,bench_latency_cycles,7
-tarbes_evb_eco2,cell_area_um2,1.43591e+06
-tarbes_evb_eco2,cells_changed,140
+tarbes_evb_eco2,cell_area_um2,1.43577e+06
+tarbes_evb_eco2,cells_changed,148
 tarbes_evb_eco2,core_area_um2,4.18931e+06
 tarbes_evb_eco2,die_area_um2,4.27641e+06
 tarbes_evb_eco2,excepted_endpoints,64312
 tarbes_evb_eco2,exceptions,12
-tarbes_evb_eco2,hold_slack_ns,0.050761
+tarbes_evb_eco2,hold_slack_ns,0.050942
 tarbes_evb_eco2,max_delays_ns,59.643
 tarbes_evb_eco2,period_ns,7.143
-tarbes_evb_eco2,power_mw,68.1383
-tarbes_evb_eco2,setup_slack_ns,-0.36886
-tarbes_evb_eco2,synth_cells,59206
+tarbes_evb_eco2,power_mw,68.1178
+tarbes_evb_eco2,setup_slack_ns,0.023227
+tarbes_evb_eco2,synth_cells,59131
 tarbes_evb_eco2,timed_endpoints,69492
-tarbes_evb_eco2,wire_length_um,4.71031e+06
+tarbes_evb_eco2,wire_length_um,4.69545e+06

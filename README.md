@@ -55,31 +55,35 @@ route repair of commits b36dafa and 71949db, to GDS
 
 ### Levels
 
-All three rows come from run 22 (runs/run22_release.rst): `make signoff
-SIGNOFF_ARGS=--record SIGNOFF_JOBS=7` in the clean clone of run 21, brought
-to commit 214b4f6, whose layout inputs are those of this commit (the base's
-stages were up to date by content; eco1 and eco2 were built again). eco2's
-sign-off read signoff/pending as of commit ccae1ba. The `--release` row of
-the base is run 21's, on the same layout.
+All three rows come from run 23 (runs/run23_release.rst): `make signoff
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=7 ECO_CORES=4-7` in the clean clone of
+runs 21 and 22, brought to commit 25942d8, whose layout inputs are those of
+this commit (the base's stages were up to date by content; eco1 and eco2 were
+built again). eco2's sign-off failed on its rtl check, and `make
+signoff-level LEVEL=eco2` signed it off again at commit d97161c, which lists
+that check as a tool row in signoff/pending. The `--release` row of the base
+is run 21's, on the same layout.
 
 | level | layout | sign-off | setup slow / typ / fast (ns) | hold (ns) | port skew (ns) | IR drop | cells changed (limit 150) | `--release` |
 |---|---|---|---|---|---|---|---|---|
-| `tarbes_evb` | run 21 (= runs 19 and 20 bit for bit), signed off again in run 22 | SIGNOFF PASS, 30 checks, own checks 7 of 7 | +0.098 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | n/a | SIGNOFF PASS, 30 checks (run 21) |
-| `tarbes_evb_eco1` | run 22, `make eco1` on the base | SIGNOFF OPEN, 29 passed, open: rtl (a tool row in signoff/pending); own checks 8 of 8 with `make rtl-synth` standing in for rtl | +0.098 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | 61 | not run: the open rtl row fails it |
-| `tarbes_evb_eco2` | run 22, `make eco2` on that eco1 | SIGNOFF OPEN, 29 passed, open: slack (setup at slow, a row of signoff/pending); own checks 7 of 7 | -0.369 (36 endpoints) / +1.495 / +2.154 | +0.051 | 0.436 | 0.08% (1.0 mV) | 140 | not run: the open slack row fails it |
+| `tarbes_evb` | run 21 (= runs 19 and 20 bit for bit), signed off again in runs 22 and 23 | SIGNOFF PASS, 30 checks, own checks 7 of 7 | +0.098 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | n/a | SIGNOFF PASS, 30 checks (run 21) |
+| `tarbes_evb_eco1` | run 23, `make eco1` on the base | SIGNOFF OPEN, 29 passed, open: rtl (a tool row in signoff/pending); own checks 8 of 8 with `make rtl-synth` standing in for rtl | +0.098 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | 62 | not run: the open rtl row fails it |
+| `tarbes_evb_eco2` | run 23, `make eco2` on that eco1 | SIGNOFF OPEN, 29 passed, open: rtl (a tool row in signoff/pending); own checks 8 of 8 with `make rtl-synth` standing in for rtl | +0.023 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | 148 | not run: the open rtl row fails it |
 
 Release 1.0 is this commit, with open items. Its definition is a commit
 whose `make signoff` from a clean checkout gives SIGNOFF PASS at all three
 levels with `signoff run --release` passing on each. The base meets it
-(SIGNOFF PASS in runs 21 and 22, `--release` PASS in run 21). eco1 meets
-every bar but the rtl check, a tool row whose check gives opposite results
-on netlists that equiv proves equal. eco2 stays open after the attempts of
-runs 19 to 22: in run 22 every check and every own check passes but setup
-at slow, which misses by 0.369 ns on the configuration reply path into the
-event buffer, through the OR that puts the drop count into the reply
-descriptor (runs/run22_release.rst); that miss is a row of signoff/pending.
-The hand-off views of the base come from run 21's layout, and those of eco1
-and eco2 from run 22's.
+(SIGNOFF PASS in runs 21 to 23, `--release` PASS in run 21). eco1 and eco2
+meet every bar of sign-off but the rtl check, a tool row of signoff/pending
+for each: on their routed netlists the check reports the same signature
+(about 1,260 registers and 114 SRAM inputs that differ, about 180 RTL
+registers without a partner) while equiv proves those netlists equal to the
+resynthesized patched RTL, and the same check passes on the synthesized
+netlists (`make rtl-synth`, 7 of 7 items for both in run 23). eco2's setup
+miss of run 22 is closed, since the count is now read in the configuration
+block's reply (runs/run23_release.rst). `--release` was not run on the
+revisions, because an open row fails it. The hand-off views of the base
+come from run 21's layout, and those of eco1 and eco2 from run 23's.
 
 ## State
 
@@ -96,19 +100,20 @@ Closed:
 - Flow: repair at global routing on parasitics calibrated to sign-off's extraction (runs/run16_grt_repair_old_rtl.rst), a gate before detailed routing (`scripts/check_grt.py`), and a route repair on extracted parasitics in two passes to a 0.15 ns setup margin, then a third extraction and an ECO pass that buffers weak drivers and repairs hold. The route repair also splits clock buffers over the fanout limit, gives branch-clocked registers a leaf of their own, and gives late core_clk port registers a leaf on their clock gate's output. The stream stage's clock leaves are delayed to the mean arrival (`flow/hooks/port_clocks.tcl`), and the SRAM read-data loads are placed beside their pins (`flow/hooks/sram_outputs.tcl`).
 - Base level signed off from a clean checkout: `make signoff` in a fresh clone of commit ecac0ae (run 20) rebuilt run 19 bit for bit in 2 hours 13 minutes on 8 cores and gave SIGNOFF PASS with 30 checks and the seven own checks (scan shift, four-state reset, final floorplan, clock leaves, timing reports, link pin order). Run 21 rebuilt it bit for bit again (`make final` in 1 hour 36 minutes), gave SIGNOFF PASS and the seven own checks in `make signoff` at commit d846b51, and `signoff run --release` passed (30 checks); signoff/pending holds no row for it.
 - The lock's outline goal is copied, and the outline is fixed in `flow/floorplan.py`.
-- Hand-off views of the three levels (`make handoff-tarbes_evb`, `_eco1`, `_eco2`, written and checked on run 21's base and run 22's revisions; eco2's layout is not signed off): GDS, abstract LEF, netlists with and without supplies, SPEF and Liberty at three corners, each corner in a session of its own, func and shift SDC), described in doc/integration.rst. The link pin table is written from the final DEF and checked against it.
+- Hand-off views of the three levels (`make handoff-tarbes_evb`, `_eco1`, `_eco2`, written and checked on run 21's base and run 23's revisions): GDS, abstract LEF, netlists with and without supplies, SPEF and Liberty at three corners, each corner in a session of its own, func and shift SDC), described in doc/integration.rst. The link pin table is written from the final DEF and checked against it.
 - Coverage in CI; four-state reset simulation; the scan shift simulation on the final netlist passes on all 16 chains.
-- ECO patches on the current RTL, each with its directed bench cases (16 of 16 runs): eco1 mutants 29 of 30 and 19 of 20, coverage 99.4% of lines and 99.1% of branches (runs/run20_clean_eco.rst); eco2 (the registered-excess counter of commit 62413bf) mutants 29 of 30 and 18 of 20, coverage 99.38% and 99.08% (`make eco2-mutants`, `make eco2-coverage`, runs/run22_release.rst). The sign-off runs of both levels repeat bench, mutants and coverage on the patched copies and pass them.
-- eco1, early completion: the patch registers the early term with the timeout, out of the completion loop. Runs 21 and 22 built it on the clean base: in run 22 setup +0.098 / +1.496 / +2.154 ns (the base's paths), hold +0.051 ns, port skew 0.435 ns, IR drop 0.08%, 61 changed cells, and frozen, equiv, DRC, LVS and every other check pass but rtl (Open); the eight own checks pass, `rtl-synth` included; hand-off views written and checked.
-- `flow/eco.tcl`: new flops take the nearest reset copy with room once placed, and the cells of the start stay locked from the first inserted buffer through the antenna repair; a start net whose loads are all new gets no isolation buffer (runs/run21_release.rst). A net of the start picked by its simulated value in a cone that the proof finds different is proved on its own and copied gate by gate if it differs; new flops go into chains at most one flop longer than the shortest; nets of new cells over the fanout limit are split; the new flops gather at the free gaps nearest to their logic with room for all of them, before the gates are placed around them, and share a follower's clock leaf only within 50 um (runs/run22_release.rst).
+- ECO patches on the current RTL, each with its directed bench cases (16 of 16 runs): eco1 mutants 29 of 30 and 19 of 20, coverage 99.4% of lines and 99.1% of branches (runs/run20_clean_eco.rst); eco2 (the count read in the configuration reply, commit 5ed5557) mutants 29 of 30 and 19 of 20, coverage 99.38% and 99.08% (`make eco2-mutants`, `make eco2-coverage`, runs/run23_release.rst). The sign-off runs of both levels repeat bench, mutants and coverage on the patched copies and pass them.
+- eco1, early completion: the patch registers the early term with the timeout, out of the completion loop. Runs 21 to 23 built it on the clean base: in run 23 setup +0.098 / +1.496 / +2.154 ns (the base's paths), hold +0.051 ns, port skew 0.435 ns, IR drop 0.08%, 62 changed cells, and frozen, equiv, DRC, LVS and every other check pass but rtl (Open); the eight own checks pass, `rtl-synth` included; hand-off views written and checked.
+- eco2, overflow bit and drop counter: the configuration block returns the count as one more reply case, and the counter adds each event's registered excess a cycle after its push. Run 23 built it on eco1: setup +0.023 / +1.496 / +2.154 ns, hold +0.051 ns, port skew 0.435 ns, IR drop 0.08%, 148 changed cells, and frozen, equiv, DRC, LVS and every other check pass but rtl (Open); the eight own checks pass, `rtl-synth` included; hand-off views written and checked (runs/run23_release.rst).
+- `flow/eco.tcl`: new flops take the nearest reset copy with room once placed, and the cells of the start stay locked from the first inserted buffer through the antenna repair; a start net whose loads are all new gets no isolation buffer (runs/run21_release.rst). A net of the start picked by its simulated value in a cone that the proof finds different is proved on its own and copied gate by gate if it differs; new flops go into chains at most one flop longer than the shortest; nets of new cells over the fanout limit are split; the new flops gather at the free gaps nearest to their logic with room for all of them, before the gates are placed around them, and share a follower's clock leaf only within 50 um (runs/run22_release.rst). Gates that touch no cell of the start are placed again around the locked flops; new flops may be sized, with room for the stronger master kept in their gaps; new gates that still slew once legal are sized up; and the cell budget keeps no room for antenna diodes, which sign-off's change counts leave out (runs/run23_release.rst).
 
 Open:
 - Timing-driven placement stops inside the placer's own buffering (RSZ-3006, RSZ-2008), so it stays off.
 - The kit's extra DRC rule decks are not run (as at release for this size).
 - Three mutant survivors (23, 92, 108) are not visible at the ports; doc/specification.rst gives the reason for each.
-- eco1's rtl check fails on the routed netlist (1,254 registers, 114 SRAM inputs, 180 RTL registers unpartnered) although equiv proves that netlist equal to the resynthesized patched RTL and the rtl check passes on the synthesized netlist; it is listed in signoff/pending as a tool row, and `make rtl-synth LEVEL=eco1` stands in (7 of 7 items in run 21). It was tried again with signoff 1.6d, on run 21's eco1 and again at the start of run 22: the same each time. On run 21's eco2 the same check passed on the routed netlist and failed on the synthesized one with the same signature.
-- eco2 (runs/run22_release.rst): the counter registers each pushed event's excess and adds it a cycle later, the reply ORs the count into the reply descriptor after the sequencer's multiplexer, and the overflow bit is descriptor bit 24. Run 22's layout passes every sign-off check and own check but setup at slow, which misses by 0.369 ns on 36 event buffer inputs: the OR and its buffer add about 0.4 ns to the configuration reply path, which the base meets by about 0.1 ns. That miss is the row of signoff/pending. Next: take the count into the reply ahead of the sequencer's multiplexer output (a change of the patch's RTL, not tried). The new flops sit 407 um from their logic, in the nearest band with room for eighteen flops 16.8 um wide.
-- `--release` was run on the base only (run 21): an open item fails it on eco1 and eco2.
+- eco1's rtl check fails on the routed netlist (1,254 registers, 114 SRAM inputs, 180 RTL registers unpartnered) although equiv proves that netlist equal to the resynthesized patched RTL and the rtl check passes on the synthesized netlist; it is listed in signoff/pending as a tool row, and `make rtl-synth LEVEL=eco1` stands in (7 of 7 items in run 21). It was tried again with signoff 1.6d, on run 21's eco1, at the start of run 22 and on run 22's eco1 at the start of run 23: the same each time. On run 21's eco2 the same check passed on the routed netlist and failed on the synthesized one with the same signature.
+- eco2's rtl check failed on the routed netlist of run 23 with eco1's signature (1,279 registers, 114 SRAM inputs, 178 RTL registers without a partner) while equiv passed; it had passed on the routed netlists of runs 21 and 22. It is a tool row of signoff/pending, and `make rtl-synth LEVEL=eco2` stands in (7 of 7 items in run 23).
+- `--release` was run on the base only (run 21): the open rtl rows fail it on eco1 and eco2.
 
 ## Sign-off
 
@@ -131,7 +136,7 @@ level's layout, one sign-off run at a time. `make signoff-level LEVEL=base` (or 
 | clock-leaves | `scripts/clock_leaves.tcl` | every leaf of both trees within 8 sinks, 6 in the sequencer, descriptor, configuration and output logic, every clock pin on a tree; spare sinks per leaf (design review R11) |
 | timing-reports | `scripts/timing_reports.sh` | one corner a session on the final parasitics: hold at the SRAM A ports (R7), the `m_axis_tready` paths against their 3.6 ns budget (R6), insertion delay and skew at the port registers |
 | pin-order-check | `scripts/pin_order.py --check` | doc/link_pin_order.csv against the final DEF's south-edge link pins |
-| rtl-synth (eco1 only) | `make rtl-synth` | sign-off's rtl check on the revision's synthesized netlist, which equiv proves equal to the routed one; it stands in for eco1's rtl check (signoff/pending). On eco2 the rtl check passed on the routed netlist in runs 21 and 22, so it is not an eco2 check |
+| rtl-synth (eco1 and eco2) | `make rtl-synth` | sign-off's rtl check on the revision's synthesized netlist, which equiv proves equal to the routed one; it stands in for the rtl check of both revisions (signoff/pending) |
 
 The sign-off run leaves out the kit's extra DRC rule decks (`[decks]
 extra_rules = false`), as a release run does for a design of over 10,000
