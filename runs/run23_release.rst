@@ -9,11 +9,11 @@ in the clone of runs 21 and 22, brought to commit 25942d8 (the eco2 patch and
 ECO script of this record) and then to 2214514 (signoff/pending only) before
 eco2's sign-off began. Its ``build/`` is run 22's, so the base's stages were
 up to date by their content stamps and were not run again, and eco1 and eco2
-were built from the start. eco2's rtl check then failed (below), and
-``make signoff-level LEVEL=eco2 SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` signed
-eco2 off again in the same clone at commit d97161c, which lists that check as
-a tool row and runs ``make rtl-synth`` for eco2 as well. The make ran on cores 8 to 14 and the
-revisions' layouts on cores 4 to 7. Layout trials of eco2 ran before it and
+were built from the start. The make ran on cores 8 to 14 and the
+revisions' layouts on cores 4 to 7. eco2's rtl check then failed (below),
+and ``make signoff-level LEVEL=eco2 SIGNOFF_ARGS=--record SIGNOFF_JOBS=10``
+signed eco2 off again in the same clone at commit d97161c, which lists that
+check as a tool row and runs ``make rtl-synth`` for eco2 as well. Layout trials of eco2 ran before it and
 beside it, each with ``make eco2`` in a worktree of its own, on run 22's eco1
 or on a trial eco1, and were judged with ``signoff run ... --only
 slack,electrical`` (with ``clocks`` and ``frozen`` in the first ones).
@@ -29,7 +29,8 @@ Results
    SIGNOFF FAIL tarbes_evb_eco2 (not signed off): 29 passed; failed: rtl; not applicable: rebuilt, levels, faults, record
    tarbes_evb_eco2: SIGNOFF FAIL, own checks 6 passed, 1 failed
 
-and eco2 signed off again with the rtl row:
+The step that failed in eco2's first line is the sign-off run itself,
+which the own-check count includes. eco2 signed off again with the rtl row:
 
 .. code-block:: text
 
