@@ -254,6 +254,11 @@ budget: eco2
 meets setup at slow by 0.023 ns with 148 changed cells, and both revisions
 are SIGNOFF OPEN on the rtl check alone, a tool row for each.
 
+Run 24 (`run24_release_bars.rst`_) builds nothing. It runs ``signoff run
+--release`` on run 23's revisions: both fail on the rtl check alone, with
+the other 30 checks passing, and the rtl check tried again alone gives run
+23's signature on both.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -272,3 +277,4 @@ are SIGNOFF OPEN on the rtl check alone, a tool row for each.
 .. _run21_release.rst: run21_release.rst
 .. _run22_release.rst: run22_release.rst
 .. _run23_release.rst: run23_release.rst
+.. _run24_release_bars.rst: run24_release_bars.rst

@@ -62,13 +62,14 @@ this commit (the base's stages were up to date by content; eco1 and eco2 were
 built again). eco2's sign-off failed on its rtl check, and `make
 signoff-level LEVEL=eco2` signed it off again at commit d97161c, which lists
 that check as a tool row in signoff/pending. The `--release` row of the base
-is run 21's, on the same layout.
+is run 21's, on the same layout, and those of the revisions are run 24's, on
+run 23's layouts at commit 1871c1e (runs/run24_release_bars.rst).
 
 | level | layout | sign-off | setup slow / typ / fast (ns) | hold (ns) | port skew (ns) | IR drop | cells changed (limit 150) | `--release` |
 |---|---|---|---|---|---|---|---|---|
 | `tarbes_evb` | run 21 (= runs 19 and 20 bit for bit), signed off again in runs 22 and 23 | SIGNOFF PASS, 30 checks, own checks 7 of 7 | +0.098 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | n/a | SIGNOFF PASS, 30 checks (run 21) |
-| `tarbes_evb_eco1` | run 23, `make eco1` on the base | SIGNOFF OPEN, 29 passed, open: rtl (a tool row in signoff/pending); own checks 8 of 8 with `make rtl-synth` standing in for rtl | +0.098 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | 62 | not run: the open rtl row fails it |
-| `tarbes_evb_eco2` | run 23, `make eco2` on that eco1 | SIGNOFF OPEN, 29 passed, open: rtl (a tool row in signoff/pending); own checks 8 of 8 with `make rtl-synth` standing in for rtl | +0.023 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | 148 | not run: the open rtl row fails it |
+| `tarbes_evb_eco1` | run 23, `make eco1` on the base | SIGNOFF OPEN, 29 passed, open: rtl (a tool row in signoff/pending); own checks 8 of 8 with `make rtl-synth` standing in for rtl | +0.098 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | 62 | SIGNOFF FAIL, 30 passed, failed: rtl (run 24) |
+| `tarbes_evb_eco2` | run 23, `make eco2` on that eco1 | SIGNOFF OPEN, 29 passed, open: rtl (a tool row in signoff/pending); own checks 8 of 8 with `make rtl-synth` standing in for rtl | +0.023 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | 148 | SIGNOFF FAIL, 30 passed, failed: rtl (run 24) |
 
 Release 1.0 is this commit, with open items. Its definition is a commit
 whose `make signoff` from a clean checkout gives SIGNOFF PASS at all three
@@ -81,8 +82,9 @@ registers without a partner) while equiv proves those netlists equal to the
 resynthesized patched RTL, and the same check passes on the synthesized
 netlists (`make rtl-synth`, 7 of 7 items for both in run 23). eco2's setup
 miss of run 22 is closed, since the count is now read in the configuration
-block's reply (runs/run23_release.rst). `--release` was not run on the
-revisions, because an open row fails it. The hand-off views of the base
+block's reply (runs/run23_release.rst). `signoff run --release` on the
+revisions (run 24) fails on the rtl check alone, with the other 30 checks
+passing, record and goals among them. The hand-off views of the base
 come from run 21's layout, and those of eco1 and eco2 from run 23's.
 
 ## State
@@ -111,9 +113,9 @@ Open:
 - Timing-driven placement stops inside the placer's own buffering (RSZ-3006, RSZ-2008), so it stays off.
 - The kit's extra DRC rule decks are not run (as at release for this size).
 - Three mutant survivors (23, 92, 108) are not visible at the ports; doc/specification.rst gives the reason for each.
-- eco1's rtl check fails on the routed netlist (1,254 registers, 114 SRAM inputs, 180 RTL registers unpartnered) although equiv proves that netlist equal to the resynthesized patched RTL and the rtl check passes on the synthesized netlist; it is listed in signoff/pending as a tool row, and `make rtl-synth LEVEL=eco1` stands in (7 of 7 items in run 21). It was tried again with signoff 1.6d, on run 21's eco1, at the start of run 22 and on run 22's eco1 at the start of run 23: the same each time. On run 21's eco2 the same check passed on the routed netlist and failed on the synthesized one with the same signature.
-- eco2's rtl check failed on the routed netlist of run 23 with eco1's signature (1,279 registers, 114 SRAM inputs, 178 RTL registers without a partner) while equiv passed; it had passed on the routed netlists of runs 21 and 22. It is a tool row of signoff/pending, and `make rtl-synth LEVEL=eco2` stands in (7 of 7 items in run 23).
-- `--release` was run on the base only (run 21): the open rtl rows fail it on eco1 and eco2.
+- eco1's rtl check fails on the routed netlist: it pairs none of the 180 registers that synthesis merged or recoded, all of which it pairs on the base, and reports the 1,254 registers and 114 SRAM inputs that they feed as differing. equiv proves that netlist equal to the resynthesized patched RTL, and the rtl check passes on the synthesized netlist. It is a tool row of signoff/pending, and `make rtl-synth LEVEL=eco1` stands in (7 of 7 items in run 23). The result has been the same on every eco1 layout since run 20 and on every retry with signoff 1.6d, the last in run 24. On run 21's eco2 the same check passed on the routed netlist and failed on the synthesized one with the same signature.
+- eco2's rtl check failed on the routed netlist of run 23 with eco1's signature (1,279 registers, 114 SRAM inputs, 178 RTL registers without a partner) while equiv passed, and again in run 24; it had passed on the routed netlists of runs 21 and 22. It is a tool row of signoff/pending, and `make rtl-synth LEVEL=eco2` stands in (7 of 7 items in run 23).
+- `signoff run --release` fails on eco1 and eco2 on the rtl rows alone (run 24), so release 1.0 as defined is not met at the revisions.
 
 ## Sign-off
 
