@@ -259,6 +259,11 @@ Run 24 (`run24_release_bars.rst`_) builds nothing. It runs ``signoff run
 the other 30 checks passing, and the rtl check tried again alone gives run
 23's signature on both.
 
+Run 25 (`run25_clean_release.rst`_) is ``make signoff`` from a clean
+checkout of commit 4f15697. It rebuilt the three levels byte for byte as
+run 23 had them, with the same verdicts, and ``--release`` passed on the
+base.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -278,3 +283,4 @@ the other 30 checks passing, and the rtl check tried again alone gives run
 .. _run22_release.rst: run22_release.rst
 .. _run23_release.rst: run23_release.rst
 .. _run24_release_bars.rst: run24_release_bars.rst
+.. _run25_clean_release.rst: run25_clean_release.rst

@@ -51,31 +51,35 @@ route repair of commits b36dafa and 71949db, to GDS
 | coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches, also in CI | run 19 sign-off |
 | mutants | 85% of 30 and 70% of 20 caught | 96.7% (29 of 30) and 90% (18 of 20) | run 19 sign-off |
 | proofs | R3, R5 and the one-step pointers | 17 of 17 as expected, none open | `make proofs` in the CI rehearsal of commit d1bb680 |
-| sign-off, tarbes_evb | SIGNOFF PASS | SIGNOFF PASS, 30 checks; own checks 7 passed, 0 failed; `--release`: SIGNOFF PASS, 30 checks | run 21, commit d846b51 (`make signoff`, then `signoff run --release` in the same clone) |
+| sign-off, tarbes_evb | SIGNOFF PASS | SIGNOFF PASS, 30 checks; own checks 7 passed, 0 failed; `--release`: SIGNOFF PASS, 30 checks | run 21, commit d846b51, and run 25, commit 4f15697, each from a clean checkout (`make signoff`, then `signoff run --release` in the same clone) |
 
 ### Levels
 
-All three rows come from run 23 (runs/run23_release.rst): `make signoff
-SIGNOFF_ARGS=--record SIGNOFF_JOBS=7 ECO_CORES=4-7` in the clean clone of
-runs 21 and 22, brought to commit 25942d8, whose layout inputs are those of
-this commit (the base's stages were up to date by content; eco1 and eco2 were
-built again). eco2's sign-off failed on its rtl check, and `make
+Run 25 (runs/run25_clean_release.rst) ran `make signoff` from a clean
+checkout of commit 4f15697, whose layout inputs are those of this commit.
+In 2 hours 56 minutes it rebuilt the final databases of all three levels
+byte for byte as run 23 had made them, with the verdicts and own checks
+below, and `--record` left runs/signoff.csv unchanged. Run 23
+(runs/run23_release.rst) ran `make signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=7 ECO_CORES=4-7` in the clean clone of runs 21 and 22, at
+commit 25942d8. eco2's sign-off failed there on its rtl check, and `make
 signoff-level LEVEL=eco2` signed it off again at commit d97161c, which lists
 that check as a tool row in signoff/pending. The `--release` row of the base
-is run 21's, on the same layout, and those of the revisions are run 24's, on
-run 23's layouts at commit 1871c1e (runs/run24_release_bars.rst).
+is run 25's (run 21's on the same layout passed too), and those of the
+revisions are run 24's, on run 23's layouts at commit 1871c1e
+(runs/run24_release_bars.rst).
 
 | level | layout | sign-off | setup slow / typ / fast (ns) | hold (ns) | port skew (ns) | IR drop | cells changed (limit 150) | `--release` |
 |---|---|---|---|---|---|---|---|---|
-| `tarbes_evb` | run 21 (= runs 19 and 20 bit for bit), signed off again in runs 22 and 23 | SIGNOFF PASS, 30 checks, own checks 7 of 7 | +0.098 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | n/a | SIGNOFF PASS, 30 checks (run 21) |
-| `tarbes_evb_eco1` | run 23, `make eco1` on the base | SIGNOFF OPEN, 29 passed, open: rtl (a tool row in signoff/pending); own checks 8 of 8 with `make rtl-synth` standing in for rtl | +0.098 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | 62 | SIGNOFF FAIL, 30 passed, failed: rtl (run 24) |
-| `tarbes_evb_eco2` | run 23, `make eco2` on that eco1 | SIGNOFF OPEN, 29 passed, open: rtl (a tool row in signoff/pending); own checks 8 of 8 with `make rtl-synth` standing in for rtl | +0.023 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | 148 | SIGNOFF FAIL, 30 passed, failed: rtl (run 24) |
+| `tarbes_evb` | run 21 (= runs 19 and 20 bit for bit), signed off again in runs 22 and 23, rebuilt byte for byte in run 25 | SIGNOFF PASS, 30 checks, own checks 7 of 7 | +0.098 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | n/a | SIGNOFF PASS, 30 checks (runs 21 and 25) |
+| `tarbes_evb_eco1` | run 23, `make eco1` on the base, rebuilt byte for byte in run 25 | SIGNOFF OPEN, 29 passed, open: rtl (a tool row in signoff/pending); own checks 8 of 8 with `make rtl-synth` standing in for rtl | +0.098 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | 62 | SIGNOFF FAIL, 30 passed, failed: rtl (run 24) |
+| `tarbes_evb_eco2` | run 23, `make eco2` on that eco1, rebuilt byte for byte in run 25 | SIGNOFF OPEN, 29 passed, open: rtl (a tool row in signoff/pending); own checks 8 of 8 with `make rtl-synth` standing in for rtl | +0.023 / +1.496 / +2.154 | +0.051 | 0.435 | 0.08% (1.0 mV) | 148 | SIGNOFF FAIL, 30 passed, failed: rtl (run 24) |
 
 Release 1.0 is this commit, with open items. Its definition is a commit
 whose `make signoff` from a clean checkout gives SIGNOFF PASS at all three
 levels with `signoff run --release` passing on each. The base meets it
-(SIGNOFF PASS in runs 21 to 23, `--release` PASS in run 21). eco1 and eco2
-meet every bar of sign-off but the rtl check, a tool row of signoff/pending
+(SIGNOFF PASS in runs 21 to 23 and 25, `--release` PASS in runs 21 and
+25). eco1 and eco2 meet every bar of sign-off but the rtl check, a tool row of signoff/pending
 for each: on their routed netlists the check reports the same signature
 (about 1,260 registers and 114 SRAM inputs that differ, about 180 RTL
 registers without a partner) while equiv proves those netlists equal to the
@@ -100,7 +104,7 @@ Closed:
 - Murphi models of the messages and of the sequencer pipeline, both passing (`make model`, outside CI). Proofs of R3, R5 and the one-step pointers pass (`make proofs`).
 - Specification, interface, integration notes and the design review table in doc/.
 - Flow: repair at global routing on parasitics calibrated to sign-off's extraction (runs/run16_grt_repair_old_rtl.rst), a gate before detailed routing (`scripts/check_grt.py`), and a route repair on extracted parasitics in two passes to a 0.15 ns setup margin, then a third extraction and an ECO pass that buffers weak drivers and repairs hold. The route repair also splits clock buffers over the fanout limit, gives branch-clocked registers a leaf of their own, and gives late core_clk port registers a leaf on their clock gate's output. The stream stage's clock leaves are delayed to the mean arrival (`flow/hooks/port_clocks.tcl`), and the SRAM read-data loads are placed beside their pins (`flow/hooks/sram_outputs.tcl`).
-- Base level signed off from a clean checkout: `make signoff` in a fresh clone of commit ecac0ae (run 20) rebuilt run 19 bit for bit in 2 hours 13 minutes on 8 cores and gave SIGNOFF PASS with 30 checks and the seven own checks (scan shift, four-state reset, final floorplan, clock leaves, timing reports, link pin order). Run 21 rebuilt it bit for bit again (`make final` in 1 hour 36 minutes), gave SIGNOFF PASS and the seven own checks in `make signoff` at commit d846b51, and `signoff run --release` passed (30 checks); signoff/pending holds no row for it.
+- Base level signed off from a clean checkout: `make signoff` in a fresh clone of commit ecac0ae (run 20) rebuilt run 19 bit for bit in 2 hours 13 minutes on 8 cores and gave SIGNOFF PASS with 30 checks and the seven own checks (scan shift, four-state reset, final floorplan, clock leaves, timing reports, link pin order). Run 21 rebuilt it bit for bit again (`make final` in 1 hour 36 minutes), gave SIGNOFF PASS and the seven own checks in `make signoff` at commit d846b51, and `signoff run --release` passed (30 checks); signoff/pending holds no row for it. Run 25 rebuilt all three levels from a clean checkout of commit 4f15697 byte for byte, with the same verdicts and own checks, and `--release` passed on the base again (runs/run25_clean_release.rst).
 - The lock's outline goal is copied, and the outline is fixed in `flow/floorplan.py`.
 - Hand-off views of the three levels (`make handoff-tarbes_evb`, `_eco1`, `_eco2`, written and checked on run 21's base and run 23's revisions): GDS, abstract LEF, netlists with and without supplies, SPEF and Liberty at three corners, each corner in a session of its own, func and shift SDC), described in doc/integration.rst. The link pin table is written from the final DEF and checked against it.
 - Coverage in CI; four-state reset simulation; the scan shift simulation on the final netlist passes on all 16 chains.
