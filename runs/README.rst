@@ -264,6 +264,10 @@ checkout of commit 4f15697. It rebuilt the three levels byte for byte as
 run 23 had them, with the same verdicts, and ``--release`` passed on the
 base.
 
+Run 26 (`run26_rtl_retry.rst`_) builds nothing. It tries the rtl check
+alone again on run 25's eco1 and eco2 with signoff 1.6d, and gets run 23's
+signature on both.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -284,3 +288,4 @@ base.
 .. _run23_release.rst: run23_release.rst
 .. _run24_release_bars.rst: run24_release_bars.rst
 .. _run25_clean_release.rst: run25_clean_release.rst
+.. _run26_rtl_retry.rst: run26_rtl_retry.rst
