@@ -268,6 +268,10 @@ Run 26 (`run26_rtl_retry.rst`_) builds nothing. It tries the rtl check
 alone again on run 25's eco1 and eco2 with signoff 1.6d, and gets run 23's
 signature on both.
 
+Run 27 (`run27_rtl_retry.rst`_) builds nothing either. It tries the rtl
+check alone once more on the same layouts with the same signoff 1.6d
+install, and gets the same signature.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -289,3 +293,4 @@ signature on both.
 .. _run24_release_bars.rst: run24_release_bars.rst
 .. _run25_clean_release.rst: run25_clean_release.rst
 .. _run26_rtl_retry.rst: run26_rtl_retry.rst
+.. _run27_rtl_retry.rst: run27_rtl_retry.rst
