@@ -272,6 +272,9 @@ Run 27 (`run27_rtl_retry.rst`_) builds nothing either. It tries the rtl
 check alone once more on the same layouts with the same signoff 1.6d
 install, and gets the same signature.
 
+Run 28 (`run28_rtl_retry.rst`_) repeats run 27 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -294,3 +297,4 @@ install, and gets the same signature.
 .. _run25_clean_release.rst: run25_clean_release.rst
 .. _run26_rtl_retry.rst: run26_rtl_retry.rst
 .. _run27_rtl_retry.rst: run27_rtl_retry.rst
+.. _run28_rtl_retry.rst: run28_rtl_retry.rst
