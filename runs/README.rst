@@ -275,6 +275,9 @@ install, and gets the same signature.
 Run 28 (`run28_rtl_retry.rst`_) repeats run 27 with the same install and
 layouts, with the same result.
 
+Run 29 (`run29_rtl_retry.rst`_) repeats run 28 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -298,3 +301,4 @@ layouts, with the same result.
 .. _run26_rtl_retry.rst: run26_rtl_retry.rst
 .. _run27_rtl_retry.rst: run27_rtl_retry.rst
 .. _run28_rtl_retry.rst: run28_rtl_retry.rst
+.. _run29_rtl_retry.rst: run29_rtl_retry.rst
