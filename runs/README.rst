@@ -284,6 +284,9 @@ layouts, with the same result.
 Run 31 (`run31_rtl_retry.rst`_) repeats run 30 with the same install and
 layouts, with the same result.
 
+Run 32 (`run32_rtl_retry.rst`_) repeats run 31 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -310,3 +313,4 @@ layouts, with the same result.
 .. _run29_rtl_retry.rst: run29_rtl_retry.rst
 .. _run30_rtl_retry.rst: run30_rtl_retry.rst
 .. _run31_rtl_retry.rst: run31_rtl_retry.rst
+.. _run32_rtl_retry.rst: run32_rtl_retry.rst
