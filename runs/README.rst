@@ -287,6 +287,9 @@ layouts, with the same result.
 Run 32 (`run32_rtl_retry.rst`_) repeats run 31 with the same install and
 layouts, with the same result.
 
+Run 33 (`run33_rtl_retry.rst`_) repeats run 32 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -314,3 +317,4 @@ layouts, with the same result.
 .. _run30_rtl_retry.rst: run30_rtl_retry.rst
 .. _run31_rtl_retry.rst: run31_rtl_retry.rst
 .. _run32_rtl_retry.rst: run32_rtl_retry.rst
+.. _run33_rtl_retry.rst: run33_rtl_retry.rst
