@@ -290,6 +290,9 @@ layouts, with the same result.
 Run 33 (`run33_rtl_retry.rst`_) repeats run 32 with the same install and
 layouts, with the same result.
 
+Run 34 (`run34_rtl_retry.rst`_) repeats run 33 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -318,3 +321,4 @@ layouts, with the same result.
 .. _run31_rtl_retry.rst: run31_rtl_retry.rst
 .. _run32_rtl_retry.rst: run32_rtl_retry.rst
 .. _run33_rtl_retry.rst: run33_rtl_retry.rst
+.. _run34_rtl_retry.rst: run34_rtl_retry.rst
