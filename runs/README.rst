@@ -296,6 +296,9 @@ layouts, with the same result.
 Run 35 (`run35_rtl_retry.rst`_) repeats run 34 with the same install and
 layouts, with the same result.
 
+Run 36 (`run36_rtl_retry.rst`_) repeats run 35 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -326,3 +329,4 @@ layouts, with the same result.
 .. _run33_rtl_retry.rst: run33_rtl_retry.rst
 .. _run34_rtl_retry.rst: run34_rtl_retry.rst
 .. _run35_rtl_retry.rst: run35_rtl_retry.rst
+.. _run36_rtl_retry.rst: run36_rtl_retry.rst
