@@ -299,6 +299,9 @@ layouts, with the same result.
 Run 36 (`run36_rtl_retry.rst`_) repeats run 35 with the same install and
 layouts, with the same result.
 
+Run 37 (`run37_rtl_retry.rst`_) repeats run 36 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -330,3 +333,4 @@ layouts, with the same result.
 .. _run34_rtl_retry.rst: run34_rtl_retry.rst
 .. _run35_rtl_retry.rst: run35_rtl_retry.rst
 .. _run36_rtl_retry.rst: run36_rtl_retry.rst
+.. _run37_rtl_retry.rst: run37_rtl_retry.rst
