@@ -302,6 +302,9 @@ layouts, with the same result.
 Run 37 (`run37_rtl_retry.rst`_) repeats run 36 with the same install and
 layouts, with the same result.
 
+Run 38 (`run38_rtl_retry.rst`_) repeats run 37 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -334,3 +337,4 @@ layouts, with the same result.
 .. _run35_rtl_retry.rst: run35_rtl_retry.rst
 .. _run36_rtl_retry.rst: run36_rtl_retry.rst
 .. _run37_rtl_retry.rst: run37_rtl_retry.rst
+.. _run38_rtl_retry.rst: run38_rtl_retry.rst
