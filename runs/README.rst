@@ -305,6 +305,9 @@ layouts, with the same result.
 Run 38 (`run38_rtl_retry.rst`_) repeats run 37 with the same install and
 layouts, with the same result.
 
+Run 39 (`run39_rtl_retry.rst`_) repeats run 38 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -338,3 +341,4 @@ layouts, with the same result.
 .. _run36_rtl_retry.rst: run36_rtl_retry.rst
 .. _run37_rtl_retry.rst: run37_rtl_retry.rst
 .. _run38_rtl_retry.rst: run38_rtl_retry.rst
+.. _run39_rtl_retry.rst: run39_rtl_retry.rst
