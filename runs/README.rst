@@ -308,6 +308,9 @@ layouts, with the same result.
 Run 39 (`run39_rtl_retry.rst`_) repeats run 38 with the same install and
 layouts, with the same result.
 
+Run 40 (`run40_rtl_retry.rst`_) repeats run 39 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -342,3 +345,4 @@ layouts, with the same result.
 .. _run37_rtl_retry.rst: run37_rtl_retry.rst
 .. _run38_rtl_retry.rst: run38_rtl_retry.rst
 .. _run39_rtl_retry.rst: run39_rtl_retry.rst
+.. _run40_rtl_retry.rst: run40_rtl_retry.rst
