@@ -311,6 +311,9 @@ layouts, with the same result.
 Run 40 (`run40_rtl_retry.rst`_) repeats run 39 with the same install and
 layouts, with the same result.
 
+Run 41 (`run41_rtl_retry.rst`_) repeats run 40 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -346,3 +349,4 @@ layouts, with the same result.
 .. _run38_rtl_retry.rst: run38_rtl_retry.rst
 .. _run39_rtl_retry.rst: run39_rtl_retry.rst
 .. _run40_rtl_retry.rst: run40_rtl_retry.rst
+.. _run41_rtl_retry.rst: run41_rtl_retry.rst
