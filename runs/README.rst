@@ -314,6 +314,9 @@ layouts, with the same result.
 Run 41 (`run41_rtl_retry.rst`_) repeats run 40 with the same install and
 layouts, with the same result.
 
+Run 42 (`run42_rtl_retry.rst`_) repeats run 41 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -350,3 +353,4 @@ layouts, with the same result.
 .. _run39_rtl_retry.rst: run39_rtl_retry.rst
 .. _run40_rtl_retry.rst: run40_rtl_retry.rst
 .. _run41_rtl_retry.rst: run41_rtl_retry.rst
+.. _run42_rtl_retry.rst: run42_rtl_retry.rst
