@@ -320,6 +320,9 @@ layouts, with the same result.
 Run 43 (`run43_rtl_retry.rst`_) repeats run 42 with the same install and
 layouts, with the same result.
 
+Run 44 (`run44_rtl_retry.rst`_) repeats run 43 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -358,3 +361,4 @@ layouts, with the same result.
 .. _run41_rtl_retry.rst: run41_rtl_retry.rst
 .. _run42_rtl_retry.rst: run42_rtl_retry.rst
 .. _run43_rtl_retry.rst: run43_rtl_retry.rst
+.. _run44_rtl_retry.rst: run44_rtl_retry.rst
