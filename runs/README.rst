@@ -326,6 +326,9 @@ layouts, with the same result.
 Run 45 (`run45_rtl_retry.rst`_) repeats run 44 with the same install and
 layouts, with the same result.
 
+Run 46 (`run46_rtl_retry.rst`_) repeats run 45 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -366,3 +369,4 @@ layouts, with the same result.
 .. _run43_rtl_retry.rst: run43_rtl_retry.rst
 .. _run44_rtl_retry.rst: run44_rtl_retry.rst
 .. _run45_rtl_retry.rst: run45_rtl_retry.rst
+.. _run46_rtl_retry.rst: run46_rtl_retry.rst
