@@ -341,6 +341,9 @@ layouts, with the same result.
 Run 50 (`run50_rtl_retry.rst`_) repeats run 49 with the same install and
 layouts, with the same result.
 
+Run 51 (`run51_rtl_retry.rst`_) repeats run 50 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -386,3 +389,4 @@ layouts, with the same result.
 .. _run48_rtl_retry.rst: run48_rtl_retry.rst
 .. _run49_rtl_retry.rst: run49_rtl_retry.rst
 .. _run50_rtl_retry.rst: run50_rtl_retry.rst
+.. _run51_rtl_retry.rst: run51_rtl_retry.rst
