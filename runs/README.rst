@@ -344,6 +344,9 @@ layouts, with the same result.
 Run 51 (`run51_rtl_retry.rst`_) repeats run 50 with the same install and
 layouts, with the same result.
 
+Run 52 (`run52_rtl_retry.rst`_) repeats run 51 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -390,3 +393,4 @@ layouts, with the same result.
 .. _run49_rtl_retry.rst: run49_rtl_retry.rst
 .. _run50_rtl_retry.rst: run50_rtl_retry.rst
 .. _run51_rtl_retry.rst: run51_rtl_retry.rst
+.. _run52_rtl_retry.rst: run52_rtl_retry.rst
