@@ -347,6 +347,9 @@ layouts, with the same result.
 Run 52 (`run52_rtl_retry.rst`_) repeats run 51 with the same install and
 layouts, with the same result.
 
+Run 53 (`run53_rtl_retry.rst`_) repeats run 52 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -394,3 +397,4 @@ layouts, with the same result.
 .. _run50_rtl_retry.rst: run50_rtl_retry.rst
 .. _run51_rtl_retry.rst: run51_rtl_retry.rst
 .. _run52_rtl_retry.rst: run52_rtl_retry.rst
+.. _run53_rtl_retry.rst: run53_rtl_retry.rst
