@@ -350,6 +350,9 @@ layouts, with the same result.
 Run 53 (`run53_rtl_retry.rst`_) repeats run 52 with the same install and
 layouts, with the same result.
 
+Run 54 (`run54_rtl_retry.rst`_) repeats run 53 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -398,3 +401,4 @@ layouts, with the same result.
 .. _run51_rtl_retry.rst: run51_rtl_retry.rst
 .. _run52_rtl_retry.rst: run52_rtl_retry.rst
 .. _run53_rtl_retry.rst: run53_rtl_retry.rst
+.. _run54_rtl_retry.rst: run54_rtl_retry.rst
