@@ -371,6 +371,9 @@ layouts, with the same result.
 Run 60 (`run60_rtl_retry.rst`_) repeats run 59 with the same install and
 layouts, with the same result.
 
+Run 61 (`run61_rtl_retry.rst`_) repeats run 60 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -426,3 +429,4 @@ layouts, with the same result.
 .. _run58_rtl_retry.rst: run58_rtl_retry.rst
 .. _run59_rtl_retry.rst: run59_rtl_retry.rst
 .. _run60_rtl_retry.rst: run60_rtl_retry.rst
+.. _run61_rtl_retry.rst: run61_rtl_retry.rst
