@@ -383,6 +383,9 @@ layouts, with the same result.
 Run 64 (`run64_rtl_retry.rst`_) repeats run 63 with the same install and
 layouts, with the same result.
 
+Run 65 (`run65_rtl_retry.rst`_) repeats run 64 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -442,3 +445,4 @@ layouts, with the same result.
 .. _run62_rtl_retry.rst: run62_rtl_retry.rst
 .. _run63_rtl_retry.rst: run63_rtl_retry.rst
 .. _run64_rtl_retry.rst: run64_rtl_retry.rst
+.. _run65_rtl_retry.rst: run65_rtl_retry.rst
