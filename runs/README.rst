@@ -401,6 +401,9 @@ layouts, with the same result.
 Run 70 (`run70_rtl_retry.rst`_) repeats run 69 with the same install and
 layouts, with the same result.
 
+Run 71 (`run71_rtl_retry.rst`_) repeats run 70 with the same install and
+layouts, with the same result.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -466,3 +469,4 @@ layouts, with the same result.
 .. _run68_rtl_retry.rst: run68_rtl_retry.rst
 .. _run69_rtl_retry.rst: run69_rtl_retry.rst
 .. _run70_rtl_retry.rst: run70_rtl_retry.rst
+.. _run71_rtl_retry.rst: run71_rtl_retry.rst

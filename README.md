@@ -117,8 +117,8 @@ Open:
 - Timing-driven placement stops inside the placer's own buffering (RSZ-3006, RSZ-2008), so it stays off.
 - The kit's extra DRC rule decks are not run (as at release for this size).
 - Three mutant survivors (23, 92, 108) are not visible at the ports; doc/specification.rst gives the reason for each.
-- eco1's rtl check fails on the routed netlist: it pairs none of the 180 registers that synthesis merged or recoded, all of which it pairs on the base, and reports the 1,254 registers and 114 SRAM inputs that they feed as differing. equiv proves that netlist equal to the resynthesized patched RTL, and the rtl check passes on the synthesized netlist. It is a tool row of signoff/pending, and `make rtl-synth LEVEL=eco1` stands in (7 of 7 items in run 23). The result has been the same on every eco1 layout since run 20 and on every retry with signoff 1.6d, the last in run 70 on run 25's layout (runs/run70_rtl_retry.rst). On run 21's eco2 the same check passed on the routed netlist and failed on the synthesized one with the same signature.
-- eco2's rtl check failed on the routed netlist of run 23 with eco1's signature (1,279 registers, 114 SRAM inputs, 178 RTL registers without a partner) while equiv passed, and again in runs 24 and 26 to 70; it had passed on the routed netlists of runs 21 and 22. It is a tool row of signoff/pending, and `make rtl-synth LEVEL=eco2` stands in (7 of 7 items in run 23).
+- eco1's rtl check fails on the routed netlist: it pairs none of the 180 registers that synthesis merged or recoded, all of which it pairs on the base, and reports the 1,254 registers and 114 SRAM inputs that they feed as differing. equiv proves that netlist equal to the resynthesized patched RTL, and the rtl check passes on the synthesized netlist. It is a tool row of signoff/pending, and `make rtl-synth LEVEL=eco1` stands in (7 of 7 items in run 23). The result has been the same on every eco1 layout since run 20 and on every retry with signoff 1.6d, the last in run 71 on run 25's layout (runs/run71_rtl_retry.rst). On run 21's eco2 the same check passed on the routed netlist and failed on the synthesized one with the same signature.
+- eco2's rtl check failed on the routed netlist of run 23 with eco1's signature (1,279 registers, 114 SRAM inputs, 178 RTL registers without a partner) while equiv passed, and again in runs 24 and 26 to 71; it had passed on the routed netlists of runs 21 and 22. It is a tool row of signoff/pending, and `make rtl-synth LEVEL=eco2` stands in (7 of 7 items in run 23).
 - `signoff run --release` fails on eco1 and eco2 on the rtl rows alone (run 24), so release 1.0 as defined is not met at the revisions.
 
 ## Sign-off
