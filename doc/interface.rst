@@ -194,11 +194,12 @@ configuration overflow flag.
   and ignore writes. Their replies carry value 0 and the write bit as sent.
 - The registers return to their reset values at a core reset only. A link
   reset alone leaves them. A drop mark held on the link side at a core reset
-  survives it and sets STATUS bit 0 at the first access after the reset.
+  survives it and sets STATUS bit 0 at the first access after the reset. A
+  link reset alone clears it.
 
 A configuration frame that arrives while the configuration queue (four
 entries) is full is dropped, gets no reply and sets a sticky mark in the link
-domain. The next admitted configuration frame carries the mark, and its
+domain. The next configuration frame that is queued carries the mark, and its
 apply sets STATUS bit 0, so its reply is the first to show bit 48 set. Up to
 four configuration frames may be outstanding, counted from the header on
 link 0 to the transfer of the reply, and such frames are never dropped for

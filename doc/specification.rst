@@ -504,8 +504,8 @@ Timeout
 
 The timeout counter is cleared at every retire and whenever the sequencer is
 not in RUN. It counts one in
-each core cycle in which at least one enabled link has a visible head and
-holds otherwise, saturating at 4095. The timeout has run out when the count
+each core cycle in which at least one enabled link has a head registered in
+its aligner (cycle 3 of the planned latency) and holds otherwise, saturating at 4095. The timeout has run out when the count
 is at least TIMEOUT. With TIMEOUT = 0 an event retires as soon as an enabled
 link has a visible head, and every link without a current head is missing.
 
@@ -541,8 +541,11 @@ The event buffer holds 16 descriptors in a queue of flops. An event's slot is
 the index of its descriptor, and its rows sit at address slot x 16 + row. A
 reply takes a descriptor entry and no rows. The output unit sends the header
 row as soon as the descriptor is at the head of the queue and the cluster
-rows once the slot is done. The entry is freed after the packet's last row
-has been transferred.
+rows once the slot is done. The entry is freed when the output unit takes
+the packet's last row into its four-row buffer. The output register holds
+one more row, so a stalled stream holds up to five rows beyond the 16
+descriptors. With only accesses arriving, 25 are answered before the first
+reply leaves (16 in descriptors, five in the output unit and four queued).
 
 Compaction
 ----------
@@ -807,7 +810,7 @@ Core reset alone
   pointers, the catch-up pointers and the round flags with their
   synchronizers. The registers return to their reset values. A packet in
   flight is cut, and ``m_axis_tvalid`` is low from the assertion until the
-  first event after the reset.
+  first packet after the reset.
 - At the release the core raises the kick and holds the queues empty. The
   link side sees the kick and starts a round, in which the core clears its
   read pointers. Frames in progress and frames queued are lost, including
@@ -907,8 +910,15 @@ high:
 It is measured on events in which every enabled link is present or truncated
 and whose previous packet has left before cycle 0. Events whose t_push lies
 within 0.1 ns of a core edge are left out, because the first synchronizer
-stage may take the pointer at that edge or the next. The latency is the same
-for every event and must be at most 10.
+stage may take the pointer at that edge or the next. Every event must leave
+within 10 cycles.
+
+The latency is 7 cycles for most events. It is 8 or 9 cycles when a frame is
+discarded just before the retire, that is, when a disabled link's frame ends
+one or two link edges before the event's last frame, or when a late frame
+lies just ahead of the current one on an enabled link. The first event after
+a SYNC whose frames become visible in one cycle takes 9 cycles, because the
+B load and the settle cycle come first.
 
 .. list-table:: Planned latency
    :header-rows: 1
@@ -932,8 +942,8 @@ for every event and must be at most 10.
    * - 7
      - header row transferred
 
-This leaves 3 of the 10 cycles, and the latency run measures exactly this
-(section Verification). From E0 to the header row the block takes 37.5 ns,
+This leaves 3 of the 10 cycles, and the latency run measures 7 cycles on
+events without such discards (section Verification). From E0 to the header row the block takes 37.5 ns,
 then one to two core periods to cycle 0, then 50 ns, about 95 to 102 ns in
 all.
 
@@ -1031,7 +1041,7 @@ compactor needs at least ceil(kept / 4) cycles an event and at least the
 busiest port's word count. A lane delivers only one word (two clusters) a
 cycle, so a compactor that drains one lane at a time takes longer than the
 budget from about n = 9. The compactor must meet 3.5(n + 1) cycles at every
-n, and the cycle model sets its staging depth and scheme from that (section
+n and under every layer map, and the cycle model sets its staging depth and scheme from that (section
 Compaction).
 
 When a backlog drains, the stream needs 17 rows for a 64-cluster event and
@@ -1584,7 +1594,7 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
        drained after the release of ``m_axis_tready``
      - ``cluster_rate_msps`` 511.5 (goal at least 480)
    * - latency
-     - 80 events with the stream idle, every event at the same latency
+     - 80 events with the stream idle and every link enabled
      - ``latency_cycles`` 7 (goal at most 10)
 
 Some of these cases were added for mutants that the runs did not catch at

@@ -14,7 +14,7 @@ index 9992a13..85424e2 100644
       - serious
       - Event 9 has left its header row with lane 3 present for 40 clusters.
 diff --git a/doc/interface.rst b/doc/interface.rst
-index fa68ede..05a0f15 100644
+index 82be1fb..f69d38f 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -129,7 +129,11 @@ The decoder rules, the frames that are dropped and the marks of truncation
@@ -41,8 +41,8 @@ index fa68ede..05a0f15 100644
 +  Their replies carry value 0 and the write bit as sent.
  - The registers return to their reset values at a core reset only. A link
    reset alone leaves them. A drop mark held on the link side at a core reset
-   survives it and sets STATUS bit 0 at the first access after the reset.
-@@ -249,6 +254,11 @@ follows.
+   survives it and sets STATUS bit 0 at the first access after the reset. A
+@@ -250,6 +255,11 @@ follows.
       - The new value takes effect between two retires. Each event uses the
         values at its own retire, so every event packet before the reply was
         built with the old value and every one after with the new.
@@ -55,7 +55,7 @@ index fa68ede..05a0f15 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 5d44c3c..660bcf9 100644
+index 0efbf05..de8a0e6 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -415,7 +415,8 @@ frames on link 0. Every access gets exactly one reply.
@@ -93,7 +93,7 @@ index 5d44c3c..660bcf9 100644
  
  A disabled link is always resolved with status disabled. The sequencer
  retires the event in RUN when every enabled link is resolved and all of the
-@@ -1498,8 +1510,9 @@ ECO provisions
+@@ -1508,8 +1520,9 @@ ECO provisions
  
  The completion rule lives in ``evb_sequencer`` alone, and its statuses
  already cover a link that stays ahead across a retire. The early-completion
@@ -105,7 +105,7 @@ index 5d44c3c..660bcf9 100644
  count, so the overflow change needs no flop per slot for the header row's
  bit 38, and its saturating 8-bit drop counter reads at 0x07. Free sites are
  left beside the sequencer and beside the descriptor and output logic. Each
-@@ -1541,10 +1554,17 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
+@@ -1551,10 +1564,17 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
     * - errors
       - bad header parity, short and long frames, the truncation bit, a late
         frame followed at once by the on-time one, frames out of order on one

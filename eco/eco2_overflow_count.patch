@@ -11,7 +11,7 @@ index 4fddf39..a5152ac 100644
    ],
    "inc": [],
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 05a0f15..e6b7bde 100644
+index f69d38f..9894169 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -195,8 +195,10 @@ configuration overflow flag.
@@ -26,8 +26,8 @@ index 05a0f15..e6b7bde 100644
 +  value 0 and the write bit as sent.
  - The registers return to their reset values at a core reset only. A link
    reset alone leaves them. A drop mark held on the link side at a core reset
-   survives it and sets STATUS bit 0 at the first access after the reset.
-@@ -259,6 +261,9 @@ follows.
+   survives it and sets STATUS bit 0 at the first access after the reset. A
+@@ -260,6 +262,9 @@ follows.
         event being built. An event that waits only on links with an ahead
         head retires two cycles after the apply that sets the bit, so its
         packet follows the reply.
@@ -38,7 +38,7 @@ index 05a0f15..e6b7bde 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 660bcf9..a4f73de 100644
+index de8a0e6..f045d05 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -90,6 +90,11 @@ Units
@@ -106,7 +106,7 @@ index 660bcf9..a4f73de 100644
  
  The retire stage captures LINK_ENABLE and the layer map for the event. One
  cycle after the retire the received and kept counts are summed from the
-@@ -1513,8 +1542,9 @@ already cover a link that stays ahead across a retire. The early-completion
+@@ -1523,8 +1552,9 @@ already cover a link that stays ahead across a retire. The early-completion
  change therefore adds one term to the timeout register's input (every
  enabled link current or ahead) and its enable bit at 0x06, and leaves the
  completion loop as it is. Descriptors carry the received cluster
@@ -118,7 +118,7 @@ index 660bcf9..a4f73de 100644
  left beside the sequencer and beside the descriptor and output logic. Each
  ECO is a script on the routed database of the revision before it, and keeps
  pins, pin order, outline, macros and the clock tree.
-@@ -1549,7 +1579,11 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
+@@ -1559,7 +1589,11 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
       - every address read and written, layer maps changed under traffic, a
         layer-map write swept across a retire with and without 16 events
         buffered, a burst of four accesses during a long packet, a burst of

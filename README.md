@@ -42,7 +42,7 @@ route repair of commits b36dafa and 71949db, to GDS
 | routing | no overflow, no DRC | global route: no overflow; detailed routing clean, and after each of the three route repair passes; routing, antenna, LVS and the kit's main DRC decks pass in sign-off (extra decks not run); 4.66 m of wire | run 19 |
 | slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | all pass at every corner; every SRAM B_DOUT pin has its first load within 60 um | run 19 sign-off, `scripts/check_floorplan.py --final` |
 | sustained throughput | >= 480 M clusters/s | 511.5 M clusters/s (bench `workload`) | run 19 sign-off (commit db59b7b) |
-| latency, last frame to first row | <= 10 core cycles | 7 cycles, the same for every event (bench `latency`) | run 19 sign-off (commit db59b7b) |
+| latency, last frame to first row | <= 10 core cycles | 7 cycles on every event of the bench's `latency` run; 8 or 9 after a discard just before the retire, and 9 for the first event after a SYNC (specification, Latency) | run 19 sign-off (commit db59b7b) |
 | outline | about 5:1, 44% starting utilization | core 4579.68 x 914.76 um (5.01:1), die 4598.88 x 929.88 um (4,276,406.5 um2), 44.00% at RTL freeze (run 9); fixed since, so the row shares raise the start to 45.74% (46.40% by the placement check) | run 9, run 18 |
 | utilization after routing | at most 70% | 52.58% | run 19, `scripts/check_floorplan.py --final` |
 | pins and floorplan | links south in lane order, stream north, clocks, resets and scan west | 203 items pass on the placed database (run 17), 106 on the final one; the link pin table matches the final DEF (204 pins, `scripts/pin_order.py --check`) | run 17, run 19 |
