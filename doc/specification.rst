@@ -1737,7 +1737,7 @@ listed at present.
    * - aligner_status (prove)
      - every status that the completion loop reads equals a fresh compare
        of the head with B, with the real sequencer and twelve aligners
-     - pass by k-induction (smtbmc z3, depth 2)
+     - pass by k-induction (smtbmc yices, depth 2)
    * - header_queue_reset (bridge)
      - the handshake rules of the restart round that the other tasks assume
      - pass (abc pdr)
