@@ -488,9 +488,11 @@ their turn, after every event retired before the discard. A frame discarded
 in a retire cycle counts towards the next event's skip, because the retiring
 event's skip count is already taken.
 
-While no event is forming (the sequencer in SYNC, or no enabled link with a
-visible head) the sequencer sends the skips in a skip-only command. It uses
-no link, pushes no descriptor and names the slot of the last descriptor,
+While no event is forming, that is while no enabled link has a visible head
+(also with every link disabled), the sequencer sends the skips in a skip-only
+command. This leaves out the B load and settle cycles, whose discards are
+skipped by the first event's command. A skip-only command uses no link,
+pushes no descriptor and names the slot of the last descriptor,
 whose done mark is already set or will be set by an earlier command. Lanes
 that only discard therefore do not fill their buffers while no event
 retires. A skip-only command is not sent in the cycle after a retire or
@@ -1584,8 +1586,12 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
        drained after the release of ``m_axis_tready``
      - ``cluster_rate_msps`` 511.5 (goal at least 480)
    * - latency
-     - 80 events with the stream idle, every event at the same latency
-     - ``latency_cycles`` 7 (goal at most 10)
+     - 80 events with the stream idle, every event at the same latency, then
+       16 first events after a SYNC with links 3, 6 and 11 disabled, whose
+       discarded frames end 4 or 2 link edges before the event's last frames,
+       with them or 2 edges after, over the four phases of the link edge
+     - ``latency_cycles`` 7 (goal at most 10), 9 for the first event after
+       a SYNC
 
 Some of these cases were added for mutants that the runs did not catch at
 first. On the earlier RTL the reset_rounds run fails twice (the stream never

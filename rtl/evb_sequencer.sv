@@ -91,6 +91,8 @@ module evb_sequencer (
   // command. While no event is forming (every link disabled, or no enabled
   // link with a head) the skips go out in a command of their own, so that
   // the buffers of discarding lanes do not fill up before the next event.
+  // The B load and settle cycles already have the event's heads and send
+  // none, since the command would hold the first retire for two cycles.
   logic any_skip;
   always_comb begin
     any_skip = 1'b0;
@@ -98,7 +100,7 @@ module evb_sequencer (
       any_skip = any_skip | (skip_words[8*k +: 8] != 8'd0);
   end
 
-  assign skip_taken = (~running | ~any_head) & ~link_down & any_skip & cmd_ready & ~post_valid & ~post_skip_only;
+  assign skip_taken = ~any_head & ~link_down & any_skip & cmd_ready & ~post_valid & ~post_skip_only;
 
   // CONFIGURATION APPLY
   // An access applies only with no descriptor push from a retire in the same

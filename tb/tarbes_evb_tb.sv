@@ -2369,6 +2369,94 @@ module tarbes_evb_tb;
     end
   endtask
 
+  // PART OF THE LATENCY RUN: FIRST EVENT AFTER SYNC
+  // LINK_ENABLE goes to 0 and then to SYNC_MASK, so the sequencer loads B
+  // from the next crossing. Every enabled link ends its frame on one link
+  // edge, and each disabled link ends a discarded frame 4 or 2 edges before
+  // it, on it or 2 edges after it. The trials sweep these ends and the four
+  // phases of that edge against the core clock.
+  localparam int SYNC_MASK = 12'h7B7;
+  localparam int SYNC_END_SLOT = 10;
+
+  task automatic latency_after_sync();
+    int ends[4] = '{-4, -2, 0, 2};
+    int disabled[$];
+    int seen[longint];
+    int count;
+    int phase;
+    int end_slot;
+    longint push_max;
+    longint latency;
+    bench_frame used[$];
+    string disabled_ends;
+    string summary;
+    for (int k = 0; k < 12; k++) begin
+      if (!SYNC_MASK[k]) begin
+        disabled.push_back(k);
+      end
+    end
+
+    for (int trial = 0; trial < 16; trial++) begin
+      config_write(0, 12'h000);
+      config_write(0, SYNC_MASK);
+      config_wait();
+
+      // Slots pushed just after a link edge are driven from the next one on,
+      // so the last words are taken exactly SYNC_END_SLOT + 1 edges later.
+      phase = trial % 4;
+      @(posedge link_clk);
+      while ((now_ps() - LINK_START_PS) / LINK_PERIOD_PS % 4 != phase) begin
+        @(posedge link_clk);
+      end
+      used = {};
+      for (int k = 0; k < 12; k++) begin
+        if (SYNC_MASK[k]) begin
+          count = rand_range(0, 3);
+          used.push_back(send_frame(k, next_seq, count, KIND_USE, -1, 1'b0, 1'b0, 1, SYNC_END_SLOT - 2 * count));
+        end
+      end
+      disabled_ends = "";
+      foreach (disabled[j]) begin
+        end_slot = SYNC_END_SLOT + ends[(j + trial / 4) % 4];
+        count = rand_range(1, 3);
+        void'(send_frame(disabled[j], next_seq + rand_range(-1, 1), count, KIND_NEVER, -1, 1'b0, 1'b0, 1,
+                         end_slot - 2 * count, 1'b1));
+        disabled_ends = $sformatf("%s %0d", disabled_ends, end_slot - SYNC_END_SLOT);
+      end
+      next_seq = next_seq + 1;
+      wait_quiet();
+
+      if (last_seq != next_seq - 1) begin
+        fail($sformatf("crossing %0d after SYNC did not leave", next_seq - 1));
+        continue;
+      end
+      push_max = 0;
+      foreach (used[i]) begin
+        if (used[i].t_push_ps > push_max) begin
+          push_max = used[i].t_push_ps;
+        end
+      end
+      latency = last_event_edge - cycle0_edge(push_max);
+      if (seen.exists(latency)) begin
+        seen[latency] = seen[latency] + 1;
+      end else begin
+        seen[latency] = 1;
+      end
+      if (latency > LATENCY_LIMIT) begin
+        fail($sformatf("crossing %0d after SYNC: latency %0d cycles exceeds %0d (edge phase %0d, disabled ends%s)",
+                       last_seq, latency, LATENCY_LIMIT, (phase + SYNC_END_SLOT + 1) % 4, disabled_ends));
+      end
+    end
+
+    config_write(0, 12'hFFF);
+    config_wait();
+    summary = "";
+    foreach (seen[cycles]) begin
+      summary = $sformatf("%s, %0d cycles %0d times", summary, cycles, seen[cycles]);
+    end
+    $display("latency of the first event after SYNC%s", summary);
+  endtask
+
   // RUN: LATENCY
   task automatic run_latency();
     int last;
@@ -2404,6 +2492,7 @@ module tarbes_evb_tb;
         fail($sformatf("latency %0d cycles exceeds %0d", latency_max, LATENCY_LIMIT));
       end
     end
+    latency_after_sync();
   endtask
 
   // MAIN
