@@ -1189,13 +1189,17 @@ word is read only after the written pointer that covers it has crossed, and
 is overwritten only after the catch-up pointer has passed it. An event row is
 read only after its slot is done.
 
-Port A of a link buffer takes lane 2k in even link cycles and lane 2k+1 in odd
-ones. Each lane has a one-word holding register, and a decoder never issues
-two words less than four link cycles apart, so a word waits at most one
-cycle for its slot. The read engine on port B reads one word a cycle for
-either lane, up to 8 words ahead of the lane's staging head, which covers
-the round trip to staging. The lane with fewer words staged goes first, and
-the two take turns on a tie.
+Port A of a link buffer takes lane 2k in even link cycles and lane 2k+1 in
+odd ones. Each lane has a one-word holding register, and a decoder issues
+words at least two link cycles apart, so a word waits at most one cycle for
+its slot. Pair words come at least four cycles apart, but the single last
+word of a frame with an odd count follows the word before it by two. Because
+the space flag (``buf_space``) is registered, its count includes the word in
+the decoder's output register as well as the holding register and the
+written words. The read engine on port B reads one word a cycle for either
+lane, up to 8 words ahead of the lane's staging head, which covers the round
+trip to staging. The lane with fewer words staged goes first, and the two
+take turns on a tie.
 
 B_DOUT goes straight into a register beside the macro pins. The read path
 margin at the slow corner follows from the kit's Liberty view.

@@ -109,7 +109,11 @@ module evb_link_buffer #(
     );
 
     assign read_ptr_link[lane] = from_gray(read_gray_link[lane]);
-    assign used_link[lane] = write_ptr[lane] - read_ptr_link[lane] + {7'd0, hold_full[lane]};
+
+    // The word in the decoder's output register is counted too, because the
+    // single last word of an odd-count frame comes two link cycles after it.
+    assign used_link[lane] = write_ptr[lane] - read_ptr_link[lane] + {7'd0, hold_full[lane]}
+                             + {7'd0, wr_valid[lane]};
 
     always_ff @(posedge link_clk or negedge link_rst_n) begin
       if (!link_rst_n) begin

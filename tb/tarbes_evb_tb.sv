@@ -1388,6 +1388,121 @@ module tarbes_evb_tb;
   endtask
 
   // RUN: ERROR CLASSES
+
+  // Link 11 holds back crossing x while link 2 sends x to x+4 at full rate.
+  // Frames x to x+3, less the 8 words staged from x, leave room for exactly
+  // the pair words of x+4, whose odd last word follows the word before it by
+  // two link cycles. That word must be dropped (x+4 truncated), never written
+  // over the unread words of x.
+  task automatic last_word_full_buffer();
+    int sizes[2][6] = '{'{0, 63, 63, 63, 63, 17}, '{55, 59, 59, 43, 60, 49}};
+    int written_last[2] = '{16, 48};
+    bench_frame f;
+    bench_frame first;
+    bit [11:0] timeout;
+    bit [63:0] rows[$];
+    bit [63:0] first_rows[$];
+    bit [63:0] last_rows[$];
+    bit [63:0] header;
+    bit [15:0] word;
+    int rows_left;
+    int seq;
+    int wrong;
+    int position;
+    longint start;
+    timeout = reg_timeout;
+    config_write(1, 12'h400);
+    config_wait();
+    for (int pass = 0; pass < 2; pass++) begin
+
+      // lead crossing, complete
+      fixed_counts(0);
+      counts[2] = sizes[pass][0];
+      send_crossing(KIND_USE);
+      wait_quiet();
+
+      // link 11 skips crossing x, the others end each crossing with link 2
+      seq = next_seq;
+      align_links(12'hFFF);
+      for (int i = 0; i < 5; i++) begin
+        f = send_frame(2, seq + i, sizes[pass][i + 1], (i < 4) ? KIND_USE : KIND_PARTIAL);
+        if (i == 0) begin
+          first = f;
+        end
+        for (int k = 0; k < 12; k++) begin
+          if (k != 2 && (k != 11 || i > 0)) begin
+            void'(send_frame(k, seq + i, 0, KIND_USE, -1, 1'b0, 1'b0, 1, slots_of(2) - slots_of(k) - 2));
+          end
+        end
+      end
+      next_seq = seq + 5;
+
+      // packets of crossings x and x+4
+      rows_left = 0;
+      first_rows = {};
+      last_rows = {};
+      start = now_ps();
+      while (last_rows.size() == 0 && now_ps() - start < 100_000_000) begin
+        @(negedge core_clk);
+        wait_ps(1000);
+        if (m_axis_tvalid && m_axis_tready) begin
+          if (rows_left == 0) begin
+            rows = {};
+            rows_left = (m_axis_tdata[63:62] == 2'b10) ? 1 + (int'(m_axis_tdata[55:49]) + 3) / 4 : 1;
+          end
+          rows.push_back(m_axis_tdata);
+          rows_left = rows_left - 1;
+          if (rows_left == 0 && rows[0][63:62] == 2'b10) begin
+            if (rows[0][61:56] == 6'(seq)) begin
+              first_rows = rows;
+            end
+            if (rows[0][61:56] == 6'(seq + 4)) begin
+              last_rows = rows;
+            end
+          end
+        end
+      end
+      if (first_rows.size() == 0 || last_rows.size() == 0) begin
+        fail($sformatf("events of crossings %0d and %0d did not both leave", seq % 64, (seq + 4) % 64));
+        continue;
+      end
+
+      // crossing x keeps its own clusters
+      header = first_rows[0];
+      if (header[5:4] != 2'b01 || header[23:22] != 2'b11 || int'(header[48:39]) != sizes[pass][1]) begin
+        fail($sformatf("crossing %0d: link 2 status %0d, link 11 status %0d, %0d clusters, expected 1, 3, %0d",
+                       seq % 64, header[5:4], header[23:22], header[48:39], sizes[pass][1]));
+      end
+      wrong = 0;
+      position = -1;
+      for (int c = 0; c < first.clusters.size(); c++) begin
+        word = (1 + c / 4 < first_rows.size()) ? first_rows[1 + c / 4][16 * (c % 4) +: 16] : 16'h0000;
+        if (word != {1'b1, first.clusters[c]}) begin
+          wrong = wrong + 1;
+          if (position < 0) begin
+            position = c;
+          end
+        end
+      end
+      if (wrong != 0) begin
+        fail($sformatf("crossing %0d: %0d clusters of link 2 differ from those sent, the first at position %0d",
+                       seq % 64, wrong, position));
+      end
+
+      // crossing x+4 loses its last word
+      header = last_rows[0];
+      $display("last word at a full link buffer: crossing %0d link 2 status %0d with %0d of %0d clusters",
+               (seq + 4) % 64, header[5:4], header[48:39], sizes[pass][5]);
+      if (header[5:4] != 2'b10 || int'(header[48:39]) != written_last[pass]) begin
+        fail($sformatf("crossing %0d: link 2 status %0d with %0d clusters, expected truncated with %0d",
+                       (seq + 4) % 64, header[5:4], header[48:39], written_last[pass]));
+      end
+      wait_quiet();
+    end
+    config_write(1, timeout);
+    config_wait();
+  endtask
+
   task automatic run_errors();
     bench_frame f;
     int seq;
@@ -1650,6 +1765,8 @@ module tarbes_evb_tb;
     random_counts(1, 4);
     send_crossing(KIND_USE);
     wait_quiet();
+
+    last_word_full_buffer();
 
     // every link disabled during traffic, then a link reset, then one link enabled
     background_kind = KIND_USE;
