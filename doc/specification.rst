@@ -555,6 +555,17 @@ of the lanes in layer order are then summed over three cycles, two bits of
 the counts at a time. An offset of 64 or more only sets a flag, since those
 clusters are not kept.
 
+The queue has space while either entry is empty. A command moves on from
+the first entry when the second is empty or starts its event in that cycle.
+A command whose used counts are all zero (an event that keeps no cluster, or
+a skip-only command) needs no sums, and its event can start in the cycle
+after it enters the second entry. Such commands pass at one every other
+cycle, the highest rate of retires. With frames of no cluster at full load
+the events queued behind one that waited for its timeout therefore retire
+two cycles apart and win back 1.5 cycles a crossing. A command with
+clusters stays at least three cycles in the second entry, and its sums
+overlap the rows of the event before.
+
 Each lane has 8 words of staging at the compaction point. A word sits in the
 entry given by its lane address modulo 8, because the read engine never
 fetches more than 8 words ahead of the lane's staging head. Every word that
@@ -1577,7 +1588,10 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
      - pass
    * - full_load
      - all links fully loaded at 9, 20 and 63 clusters a frame for 200
-       crossings each, with no truncation and no missing link
+       crossings each, with no truncation and no missing link, then frames
+       of no cluster in which one link leaves out every third crossing under
+       a timeout of 4 cycles, with no crossing lost and the events queued
+       behind a retire leaving two cycles apart
      - pass
    * - workload
      - all links fully loaded with frames of 4 to 16 clusters, backlog

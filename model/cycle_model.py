@@ -13,8 +13,10 @@ WORD_CYCLES = 3.5             # one link word every other 80 MHz cycle
 FETCH_LATENCY = 5             # fetch decision to staged word, in core cycles
 HEAD_LATENCY = 2              # compactor pointers to read engine decision
 COMMAND_LATENCY = 3           # command queue to offsets ready
+ZERO_LATENCY = 1              # command queue to the start of an event with no used count
 COMMAND_DEPTH = 2
 OFFSET_CYCLES = 3             # offset sums of one command before the next starts
+RETIRE_SPACING = 2            # a retire is followed by a cycle without one
 WRITE_DELAY = 3.5 + 3         # SRAM write and written-pointer synchronizer
 RETIRE_DELAY = 5.25 + 3 + 4   # push, queue synchronizer, transport, status, retire
 SHARE_CYCLES = 1              # share register between staging and row write
@@ -81,6 +83,7 @@ class Model:
         self.active = None
         self.started = -OFFSET_CYCLES
         self.retired = 0
+        self.last_retire = -RETIRE_SPACING
         self.outstanding = []
         self.busy = 0
         self.done = []
@@ -212,8 +215,9 @@ class Model:
             self.busy += 1
         if self.commands and self.commands[0][0] <= t:
             # The offsets of a command are summed while the one before it
-            # is drained, so a command ready early still waits for them.
-            if t < self.started + OFFSET_CYCLES:
+            # is drained, so a command ready early still waits for them. A
+            # command with no used count needs no sums.
+            if t < self.started + (OFFSET_CYCLES if self.next_total() else 1):
                 return
             self.started = t
             self.activate(t)
@@ -238,11 +242,14 @@ class Model:
             return
         if self.header[self.retired] > t or len(self.commands) >= COMMAND_DEPTH:
             return
-        if len(self.outstanding) >= SLOTS:
+        if len(self.outstanding) >= SLOTS or t < self.last_retire + RETIRE_SPACING:
             return
-        self.commands.append((t + 1 + COMMAND_LATENCY, self.retired, self.retired % SLOTS))
+        zero = sum(0 if c is None else c for c in self.table[self.retired]) == 0
+        latency = ZERO_LATENCY if zero else COMMAND_LATENCY
+        self.commands.append((t + 1 + latency, self.retired, self.retired % SLOTS))
         self.outstanding.append({"crossing": self.retired, "retire": t, "header_sent": False})
         self.retired += 1
+        self.last_retire = t
 
     def output(self, t):
         # one stream row a cycle, header row first, cluster rows once the slot is done

@@ -41,6 +41,7 @@ module evb_compactor (
   logic             a_load;
   logic             a_take;
   logic             a_clk;
+  logic             a_zero;            // every used count is zero
   logic [3:0]       a_slot;
   logic [5:0]       a_used [LANES];
   logic [7:0]       a_skip [LANES];
@@ -75,6 +76,13 @@ module evb_compactor (
   logic [LANES-1:0] quiet_next;        // lane_quiet of the next cycle, within the event
   logic             all_quiet;         // every lane quiet, registered
 
+  // The queue has space while either stage is empty. A command pushed in the
+  // next cycle then finds the command stage empty, because a held command
+  // moves on at once into an empty offset stage. Space is taken from the two
+  // valid flops alone, since it gates the retire in the completion loop.
+  assign cmd_ready = !a_valid || !b_valid;
+  assign a_load = cmd_valid && !a_valid;
+
   // The next event may start in the cycle in which the last row of an event
   // is written. When every lane has taken its last share and holds nothing
   // for a row before the last, this cycle's write completes the event. An
@@ -82,18 +90,26 @@ module evb_compactor (
   // would meet the one of the event before. Each lane works out whether it
   // will be quiet in the next cycle and the AND of all twelve is registered,
   // so the event start fans out to the lanes from registers.
-  assign cmd_ready = !a_valid;
-  assign a_load = cmd_valid && cmd_ready;
   assign b_take = b_valid && !b_sum && (!active || (all_quiet && b_keeps));
   assign a_take = a_valid && (!b_valid || b_take);
 
   // layer order of every lane pair
   logic [PAIRS-1:0] cmd_order;
+  logic             cmd_zero;
 
   always_comb begin
     for (int k = 1; k < LANES; k++) begin
       for (int j = 0; j < k; j++) begin
         cmd_order[pair(j, k)] = cmd_layer[4*j +: 4] <= cmd_layer[4*k +: 4];
+      end
+    end
+  end
+
+  always_comb begin
+    cmd_zero = 1'b1;
+    for (int k = 0; k < LANES; k++) begin
+      if (cmd_use[k] && cmd_count[6*k +: 6] != 6'd0) begin
+        cmd_zero = 1'b0;
       end
     end
   end
@@ -117,6 +133,7 @@ module evb_compactor (
 
   always_ff @(posedge a_clk or negedge rst_n) begin
     if (!rst_n) begin
+      a_zero  <= 1'b1;
       a_slot  <= '0;
       a_order <= '0;
       for (int k = 0; k < LANES; k++) begin
@@ -124,6 +141,7 @@ module evb_compactor (
         a_skip[k] <= '0;
       end
     end else begin
+      a_zero  <= cmd_zero;
       a_slot  <= cmd_slot;
       a_order <= cmd_order;
       for (int k = 0; k < LANES; k++) begin
@@ -137,7 +155,9 @@ module evb_compactor (
   // The offsets are summed over three cycles, two count bits at a time and
   // high bits first: the top slice as the command moves on, then one slice a
   // cycle. Every step is one carry-save sum per lane. Only offsets below 64
-  // are kept exactly, larger ones set a flag.
+  // are kept exactly, larger ones set a flag. A command with no used count
+  // has all its sums at zero once it moves on, so it skips the two further
+  // steps and its event may start in the next cycle.
 
   logic [PAIRS-1:0] order;
   logic [1:0]       slice [LANES];
@@ -193,7 +213,7 @@ module evb_compactor (
       b_last  <= 1'b0;
     end else if (a_take) begin
       b_valid <= 1'b1;
-      b_sum   <= 1'b1;
+      b_sum   <= !a_zero;
       b_last  <= 1'b0;
     end else if (b_take) begin
       b_valid <= 1'b0;
@@ -651,6 +671,9 @@ module evb_compactor (
   // A lane makes shares only of its own kept clusters, so the last row
   // write of an event empties every share register.
   always_ff @(posedge clk) begin
+    if (rst_n && cmd_valid && a_valid) begin
+      $error("evb_compactor: command pushed while the command stage is held");
+    end
     if (b_take && (share_valid & ~share_hit) != '0) begin
       $error("evb_compactor: share register still held at event start");
     end

@@ -2284,6 +2284,78 @@ module tarbes_evb_tb;
     $display("full load at %0d clusters a frame: %0d crossings delivered", size, crossings);
   endtask
 
+  // PART OF THE FULL LOAD RUN: EVENTS QUEUED BEHIND A TIMEOUT
+  // Frames of no cluster on every link at full load, and every third
+  // crossing one link leaves its frame out and stays idle for its two link
+  // cycles. The event of that crossing retires at the timeout of 4 cycles,
+  // and the complete events queued behind it must then retire every other
+  // cycle, or the header queues fill and the guard drops crossings. An event
+  // that keeps no cluster has one header row, which the output sends after
+  // the done mark of the event before, so from the second event behind the
+  // timeout on the rows follow the retires two cycles apart.
+  task automatic full_load_timeouts();
+    int first;
+    int skipped[int];
+    longint header_at[int];
+    int seen;
+    bit watching;
+    int paired;
+    longint bound;
+    settle(4);
+    first = next_seq;
+    seen = last_seq;
+    paired = 0;
+    watching = 1'b1;
+
+    // header rows two cycles apart while events are queued
+    fork
+      while (watching) begin
+        @(posedge core_clk);
+        if (last_seq != seen) begin
+          seen = last_seq;
+          header_at[seen] = last_event_edge;
+          if (header_at.exists(seen - 1) && !skipped.exists(seen) && !skipped.exists(seen - 1)) begin
+            bound = cycle0_edge(seq_push_max[seen]) + LATENCY_LIMIT;
+            if (header_at[seen - 1] + 2 >= bound) begin
+              bound = header_at[seen - 1] + 2;
+              paired = paired + 1;
+            end
+            if (header_at[seen] > bound) begin
+              fail($sformatf("crossing %0d left %0d cycles after crossing %0d, although it was complete",
+                             seen, header_at[seen] - header_at[seen - 1], seen - 1));
+            end
+          end
+        end
+      end
+    join_none
+
+    for (int i = 0; i < 90; i++) begin
+      for (int k = 0; k < 12; k++) begin
+        if (i % 3 == 1 && k == (i / 3) % 12) begin
+          skipped[next_seq] = k;
+          push_idle(k, 2);
+        end else begin
+          void'(send_frame(k, next_seq, 0, KIND_USE));
+        end
+      end
+      next_seq = next_seq + 1;
+      pace(2);
+    end
+    wait_quiet();
+    watching = 1'b0;
+
+    for (int s = first; s < next_seq; s++) begin
+      if (!header_at.exists(s)) begin
+        fail($sformatf("full load with timeouts: crossing %0d never left", s));
+      end
+    end
+    $display("full load with timeouts: %0d crossings, %0d left out by one link, %0d events queued behind a retire",
+             next_seq - first, skipped.size(), paired);
+    if (paired == 0) begin
+      fail("full load with timeouts queued no event behind a retire");
+    end
+  endtask
+
   task automatic run_full_load();
     int size;
     reset_both_initial(8, 8);
@@ -2301,6 +2373,7 @@ module tarbes_evb_tb;
     if (missing_seen != 0 || truncated_seen != 0) begin
       fail($sformatf("full load gave %0d missing and %0d truncated frames", missing_seen, truncated_seen));
     end
+    full_load_timeouts();
   endtask
 
   // RUN: WORKLOAD
