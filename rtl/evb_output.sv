@@ -41,6 +41,7 @@ module evb_output (
   logic       issue_header;
   logic       issue_row;
   logic       finish_empty;
+  logic       head_complete;
   logic       last_row;
 
   // Every row in flight holds a skid entry from its issue, so a row read
@@ -55,9 +56,11 @@ module evb_output (
   // idle, which keeps the event latency at its planned value.
   assign bypass = issue_header & ~out_valid & (skid_count == 3'd0);
 
-  // An event without rows keeps its descriptor until the compactor marks it
-  // done, so a late done can never mark the slot of a later event.
-  assign desc_pop = (issue_header & head_reply) | (issue_row & last_row) | finish_empty;
+  // An event without rows pops with its header row when its slot is already
+  // done. Otherwise it keeps its descriptor until the compactor marks it done,
+  // so a late done can never mark the slot of a later event.
+  assign head_complete = head_row_last & (head_reply | desc_head_done);
+  assign desc_pop = (issue_header & head_complete) | (issue_row & last_row) | finish_empty;
   assign rd_en = issue_row;
   assign rd_addr = {desc_head_index, row_index};
 
@@ -68,7 +71,7 @@ module evb_output (
       row_index <= '0;
       row_last <= '0;
     end else if (issue_header) begin
-      header_sent <= ~head_reply;
+      header_sent <= ~head_complete;
       has_rows <= ~head_row_last;
       row_index <= '0;
       row_last <= 4'((head_kept - 7'd1) >> 2);

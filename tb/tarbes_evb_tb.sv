@@ -1821,6 +1821,61 @@ module tarbes_evb_tb;
     end
   endtask
 
+  // SHORT PACKET BACKLOG
+  // Backlogs of header-only events, of events of 0 and 1 cluster in turn and
+  // of replies and header-only events in turn are released with ready held
+  // high, and every ready cycle up to the last row must transfer a row.
+  task automatic short_packet_backlog();
+    int rows;
+    int cycles;
+    int transfers;
+    ready_mode = READY_HIGH;
+    settle(3000);
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      wait_quiet();
+      ready_mode = READY_LOW;
+      rows = 0;
+      for (int i = 0; i < 16; i++) begin
+        fixed_counts(0);
+        if (pattern == 1 && i % 2 == 1) begin
+          counts[i % 12] = 1;
+        end
+        if (pattern == 2 && i % 2 == 0) begin
+          config_read(1);
+          rows = rows + 1;
+        end else begin
+          send_crossing(KIND_USE);
+          rows = rows + rows_of_counts();
+        end
+      end
+      wait_links_idle();
+      core_wait(1000);
+
+      // ready rises at the next falling edge, where the count starts
+      wait_ps(1000);
+      ready_mode = READY_HIGH;
+      cycles = 0;
+      transfers = 0;
+      while (transfers < rows && cycles < 4 * rows) begin
+        @(negedge core_clk);
+        wait_ps(1000);
+        if (m_axis_tready) begin
+          cycles = cycles + 1;
+          if (m_axis_tvalid) begin
+            transfers = transfers + 1;
+          end
+        end
+      end
+      $display("short packet backlog %0d: %0d rows in %0d cycles", pattern, transfers, cycles);
+      if (transfers != rows || cycles != rows) begin
+        fail($sformatf("short packet backlog %0d: %0d of %0d rows left in %0d cycles, expected one a cycle",
+                       pattern, transfers, rows, cycles));
+      end
+    end
+    wait_quiet();
+    settle(12'h400);
+  endtask
+
   // RUN: BACK-PRESSURE
   task automatic run_backpressure();
     int rows;
@@ -1867,6 +1922,7 @@ module tarbes_evb_tb;
       pace(2);
     end
     wait_quiet();
+    short_packet_backlog();
   endtask
 
   // RUN: EACH RESET ALONE IN MID-TRAFFIC
