@@ -138,8 +138,9 @@ Resets
 ======
 
 Both resets are asynchronous and active low, and each is released through a
-synchronizer in its own domain. Each must be held for at least four cycles of
-its own clock with that clock running.
+synchronizer in its own domain. The link reset is also asserted through its
+synchronizer, two or three ``link_clk`` edges after the pin falls. Each must
+be held for at least four cycles of its own clock with that clock running.
 
 .. list-table::
    :header-rows: 1

@@ -163,7 +163,10 @@ and no row is lost or repeated.
 Resets at the ports
 ===================
 
-- ``link_valid`` and ``link_data`` are ignored while ``link_rst_n`` is low.
+- ``link_valid`` and ``link_data`` are ignored from the fall of ``link_rst_n``
+  until it rises. The link side enters its reset two or three link edges
+  after the fall, so a frame whose last word came two or more link edges
+  before the fall still has its entry pushed.
 - ``m_axis_tvalid`` and ``m_axis_tlast`` are 0 while ``core_rst_n`` is low.
   A packet in flight at a core reset is cut without ``m_axis_tlast``.
 - A link reset alone cuts no packet. Every packet whose header row has left,

@@ -133,8 +133,10 @@ Clocks and modes
        ``core_clk``
    * - ``core_rst_n``, ``link_rst_n``
      - asynchronous resets, active low
-     - asserted asynchronously, released through ``evb_reset_sync`` in their
-       own domain, bypassed while ``test_mode`` is 1
+     - ``core_rst_n`` asserted asynchronously and released through
+       ``evb_reset_sync``, ``link_rst_n`` asserted and released through a
+       two-stage ``evb_sync`` on ``link_clk``, both bypassed while
+       ``test_mode`` is 1
    * - ``func``
      - sign-off mode
      - ``scan_en`` = 0, ``test_mode`` = 0
@@ -687,15 +689,22 @@ guard have no packet.
 Resets
 ======
 
-Each domain has its own reset. ``evb_reset_sync`` asserts its output
-asynchronously and releases it after two edges of its own clock, and in
-``test_mode`` it passes the pin straight through. Two more reset
-synchronizers give each domain a reset that is asserted only while both pins
-are low (``both_rst_n_core``, ``both_rst_n_link``). A domain's own reset is
-the AND of its own synchronizer and its both-domain synchronizer, so a domain
-never leaves its own reset ahead of the reset of both. The two synchronizers
-of one common release can resolve a cycle apart, and the round would then
-start while its flags were still held in reset (section Protocol models).
+Each domain has its own reset. In the core domain ``evb_reset_sync`` asserts
+it asynchronously and releases it after two edges of ``core_clk``. The link
+domain's reset passes through a two-stage ``evb_sync`` on ``link_clk``, so it
+is asserted as well as released at the second link edge after the pin
+changes, or at the third when the first stage resolves late. The link
+registers that a lone link reset clears feed the state that outlives it (the
+list below and the SRAM writes), and an asynchronous clear between two edges
+could tear that state. The ``evb_sync`` is cleared directly when both pins
+are low, and in ``test_mode`` both domains take the pin straight through.
+Two more reset synchronizers give each domain a reset that is asserted only
+while both pins are low (``both_rst_n_core``, ``both_rst_n_link``). A
+domain's own reset is the AND of its own synchronizer and its both-domain
+synchronizer, so a domain never leaves its own reset ahead of the reset of
+both. The two synchronizers of one common release can resolve a cycle apart,
+and the round would then start while its flags were still held in reset
+(section Protocol models).
 
 A pointer that the other domain samples must never change by more than one
 Gray step while that domain still relies on it. The following are therefore
@@ -829,18 +838,22 @@ Ports during reset
 ------------------
 
 No port accepts a transfer while the logic behind it is in reset.
-``link_valid`` is ignored during ``link_rst_n``, and ``m_axis_tvalid`` is 0
-during ``core_rst_n``.
+``m_axis_tvalid`` is 0 during ``core_rst_n``. The link side enters its reset
+at the second or third link edge after ``link_rst_n`` falls, and no word
+taken after the fall joins a pushed entry, so ``link_valid`` is ignored from
+the fall on. A frame whose last word came two or more link edges before the
+fall still has its entry pushed, and one whose last word came at the last
+edge before the fall may have it pushed or not.
 
 Minimum length and recovery
 ---------------------------
 
 A reset must be asserted for at least four cycles of its own clock while that
-clock runs. The assertion clears the domain's own flops at once, and the
-four cycles let the two-stage release of the reset synchronizer start from a
-cleared state with margin. The rounds need no longer reset, because a lone
-reset leaves the round flags alone and every request stays until it is
-answered.
+clock runs. The core reset clears the core domain's flops at once and the
+link reset at its second or third link edge, and the four cycles let the
+two-stage release of the reset synchronizer start from a cleared state with
+margin. The rounds need no longer reset, because a lone reset leaves the
+round flags alone and every request stays until it is answered.
 
 .. list-table::
    :header-rows: 1
@@ -1555,7 +1568,10 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
      - pass
    * - reset_lone
      - each reset alone and both in mid-traffic, a frame sent inside a long
-       reset, a link reset with events buffered and a packet open
+       reset, a link reset with events buffered and a packet open, a link
+       reset falling one or two link edges ahead of a crossing's push at
+       both phases of the buffers' write slot, after which the crossing's
+       event must still come whole
      - pass
    * - reset_min
      - resets of minimum length, alone and together, from a random busy
@@ -1735,19 +1751,25 @@ listed at present.
      - one header queue with the bridge, a synchronizer model that resolves
        each changing bit to its old or new value and either reset in any
        cycle never pops an entry that was not pushed after the last reset,
-       and pops the entries it takes fresh and in order
+       and pops the entries it takes fresh and in order. The queue write
+       pointers, the round toggles and the entry clock gates see their
+       inputs change only at a link edge or in a reset of both domains.
      - pass by k-induction (smtbmc yices, depth 3)
    * - pointer_gray (bridge_round, bridge_write, bridge_read)
      - the handshake rules that the pointer tasks assume
      - pass (abc pdr)
    * - pointer_gray (queue_write, queue_read, buffer_write, buffer_read)
      - every pointer seen across the domains holds a value that the pointer
-       held since its last jump, and the receiver ignores it at each jump
+       held since its last jump, and the receiver ignores it at each jump.
+       The queue and buffer write pointers, the holding registers and the
+       enable and address of SRAM port A see their inputs change only at a
+       link edge or in a reset of both domains.
      - pass by k-induction (smtbmc yices, depth 3)
    * - each planted fault
      - aligner retire takes the B state, queue read while held, queue and
        buffer pointers sent in binary, catch-up pointer in binary, done in
-       the same cycle as the link clear
+       the same cycle as the link clear, a link reset asserted at once in
+       either harness
      - fails, as required
 
 The header queue scoreboard follows one freely chosen push and the push
@@ -1755,9 +1777,24 @@ after it, so that it holds for any number of pushes since a reset. The
 handshake rules are proved once (the bridge tasks) and assumed by the other
 tasks of the same file, and run_proofs.sh requires both to pass. The pointer
 models leave out the decoders, the staging and the SRAM data, and take
-pushes, buffer writes and staging heads as free inputs. The header queue
+pushes, buffer writes and staging heads as free inputs, the first two
+through registers that the link domain's own reset clears. The header queue
 harness allows frames of 0 or 1 cluster, the pointer tasks run at a queue
 depth of 4, and the configuration queue is not covered.
+
+formal/torn_registers.v maps every register that outlives a lone link reset
+so that, when its input changes between two link edges, it takes each bit's
+old or new value at the next edge. Within the link domain only the
+asynchronous assertion of a reset can cause such a change. The induction
+tasks assert that it never happens outside a reset of both domains, and the
+planted faults with a link reset asserted at once show what it leads to. In
+the header queue harness the decoder's push falls between two edges, the
+write pointer's Gray code advances while its index does not, and the core
+pops an entry that was never written. In the pointer harness port A of the
+SRAM changes its address while enabled. The model covers the write sides of
+one header queue and one link buffer, and the round toggles. It leaves out
+the written data words, runt pulses of a clock gate, and the registers of
+the core domain that outlive a lone core reset.
 
 The buffer_write task holds only where the link clock is the slower one (80
 against 140 MHz): after a rising edge of ``link_clk`` a rising edge of

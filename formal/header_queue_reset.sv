@@ -31,6 +31,8 @@ module header_queue_reset #(
   output logic [2:0]  admitted,                 // open frame, closing frame and push
   output logic [34:0] write_sync,               // synchronizer stages of both pointers
   output logic [34:0] read_sync,
+  output logic        both_rst_n_link,
+  output logic [DEPTH-1:0] entry_enable,      // clock gate enables of the entries
   output logic        resets_ok,
   output logic        codes_ok
 );
@@ -38,19 +40,21 @@ module header_queue_reset #(
   localparam int WIDTH = 3;
 
   // RESETS
+  logic link_rst_n_own;
   logic core_rst_n_sync;
   logic both_rst_n;
-  logic both_rst_n_link;
   logic both_rst_n_core;
 
   assign both_rst_n = core_rst_n | link_rst_n;
 
-  evb_reset_sync u_link_reset (
-    .clk       (link_clk),
-    .rst_n_in  (link_rst_n),
-    .test_mode (1'b0),
-    .rst_n_out (link_rst_n_sync)
+  evb_sync u_link_reset (
+    .clk   (link_clk),
+    .rst_n (both_rst_n),
+    .d     (link_rst_n),
+    .q     (link_rst_n_own)
   );
+
+  assign link_rst_n_sync = link_rst_n_own & both_rst_n_link;
 
   evb_reset_sync u_core_reset (
     .clk       (core_clk),
@@ -153,14 +157,13 @@ module header_queue_reset #(
   assign link_held = link_hold | ~link_rst_n_sync;
   assign settle    = u_bridge.settle;
 
-  // A reset synchronizer never has its second stage released ahead of its
-  // first, and the reset of both domains is released no later than either.
-  assign resets_ok = (u_link_reset.stage1 | ~u_link_reset.stage2) &
-                     (u_core_reset.stage1 | ~u_core_reset.stage2) &
+  // A reset synchronizer that asserts at once never has its second stage
+  // released ahead of its first, and the reset of both domains is released
+  // no later than the core reset. The link reset is ANDed with it, as in the
+  // RTL.
+  assign resets_ok = (u_core_reset.stage1 | ~u_core_reset.stage2) &
                      (u_both_reset_link.stage1 | ~u_both_reset_link.stage2) &
                      (u_both_reset_core.stage1 | ~u_both_reset_core.stage2) &
-                     (u_both_reset_link.stage1 | ~u_link_reset.stage1) &
-                     (u_both_reset_link.stage2 | ~u_link_reset.stage2) &
                      (u_both_reset_core.stage1 | ~u_core_reset.stage1) &
                      (u_both_reset_core.stage2 | ~u_core_reset.stage2);
 
@@ -185,6 +188,7 @@ module header_queue_reset #(
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_stored
     assign stored[WIDTH*k +: WIDTH] = u_queue.entry[k];
+    assign entry_enable[k] = u_queue.g_entry[k].u_gate.enable;
   end
 
 endmodule

@@ -33,6 +33,8 @@ module header_queue_reset_check (
   wire [2:0]          admitted;
   wire [34:0]         write_sync;
   wire [34:0]         read_sync;
+  wire                both_rst_n_link;
+  wire [`DEPTH-1:0]   entry_enable;
   wire                resets_ok;
   wire                codes_ok;
   wire [2:0]          push_tag;
@@ -67,6 +69,8 @@ module header_queue_reset_check (
     .admitted        (admitted),
     .write_sync      (write_sync),
     .read_sync       (read_sync),
+    .both_rst_n_link (both_rst_n_link),
+    .entry_enable    (entry_enable),
     .resets_ok       (resets_ok),
     .codes_ok        (codes_ok)
   );
@@ -430,10 +434,22 @@ module header_queue_reset_check (
      (rd == next_index(a_index) && ((b_in && rd == b_at) || (pushed == 2'd1 && !push_event && wr == rd)))) &&
     (!(a_now && cleared_since_close) || !stale);
 
+  // ENTRY CLOCK GATES
+  // A gate's latch takes its enable before a link edge, so the enable may
+  // change only at one, unless the reset of both domains clears the link side.
+  reg [`DEPTH-1:0] entry_enable_past = 0;
+
+  always @($global_clock) begin
+    entry_enable_past <= entry_enable;
+  end
+
+  wire gates_ok = (link_clk && !link_clk_past) || !both_rst_n_link || entry_enable == entry_enable_past;
+
   always @* begin
     assert (pop_ok);
     assert (resets_ok);
     assert (codes_ok);
+    assert (gates_ok);
     assert (w_tags_ok);
     assert (r_tags_ok);
     assert (w_order_ok);

@@ -43,22 +43,26 @@ module pointer_gray #(
   output logic        link_rst_n_sync,
   output logic        link_run,
   output logic [1:0]  settle,
+  output logic        both_rst_n_link,
+  output logic [8:0]  port_a,                     // SRAM port A enable and address
   output logic        resets_ok,
   output logic        codes_ok
 );
 
   // RESETS
   logic both_rst_n;
-  logic both_rst_n_link;
+  logic link_rst_n_own;
 
   assign both_rst_n = core_rst_n | link_rst_n;
 
-  evb_reset_sync u_link_reset (
-    .clk       (link_clk),
-    .rst_n_in  (link_rst_n),
-    .test_mode (1'b0),
-    .rst_n_out (link_rst_n_sync)
+  evb_sync u_link_reset (
+    .clk   (link_clk),
+    .rst_n (both_rst_n),
+    .d     (link_rst_n),
+    .q     (link_rst_n_own)
   );
+
+  assign link_rst_n_sync = link_rst_n_own & both_rst_n_link;
 
   evb_reset_sync u_core_reset (
     .clk       (core_clk),
@@ -102,10 +106,25 @@ module pointer_gray #(
     .core_resync     ()
   );
 
-  // HEADER QUEUE
+  // DECODER OUTPUTS
   // Pushes, buffer writes and the staging heads are free. Any pattern of
   // them moves a pointer by single steps, so the decoders and the staging
-  // are left out, and so is the SRAM data.
+  // are left out, and so is the SRAM data. Pushes and buffer writes come
+  // from registers that the link domain's own reset clears, as in a decoder.
+  logic       push_out;
+  logic [1:0] wr_valid_out;
+
+  always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
+    if (!link_rst_n_sync) begin
+      push_out     <= 1'b0;
+      wr_valid_out <= 2'd0;
+    end else begin
+      push_out     <= push;
+      wr_valid_out <= wr_valid;
+    end
+  end
+
+  // HEADER QUEUE
   logic valid;
 
   evb_header_queue #(
@@ -115,7 +134,7 @@ module pointer_gray #(
     .wclk        (link_clk),
     .wrst_n      (link_rst_n_sync),
     .wboth_rst_n (both_rst_n_link),
-    .push        (push),
+    .push        (push_out),
     .push_data   (1'b0),
     .space       (),
     .wclear      (link_clear),
@@ -137,7 +156,7 @@ module pointer_gray #(
     .link_clk        (link_clk),
     .link_rst_n      (link_rst_n_sync),
     .both_rst_n_link (both_rst_n_link),
-    .wr_valid        (wr_valid),
+    .wr_valid        (wr_valid_out),
     .wr_data         (64'd0),
     .link_clear      (link_clear),
     .link_hold       (link_hold),
@@ -167,6 +186,7 @@ module pointer_gray #(
 
   assign buffer_write_ignored = core_hold | ~core_rst_n_sync;
   assign buffer_read_ignored  = link_hold | link_clear | ~link_rst_n_sync;
+  assign port_a               = {u_buffer.a_en, u_buffer.a_addr};
 
   // The synchronizer stages go out as {reset, edge, changed, before, last,
   // stage1, stage2}, in their Gray code.
@@ -210,14 +230,13 @@ module pointer_gray #(
   end
 
   // STATE FOR THE INVARIANTS
-  // A reset synchronizer never has its second stage released ahead of its
-  // first, and the reset of both domains is released no later than either.
-  assign resets_ok = (u_link_reset.stage1 | ~u_link_reset.stage2) &
-                     (u_core_reset.stage1 | ~u_core_reset.stage2) &
+  // A reset synchronizer that asserts at once never has its second stage
+  // released ahead of its first, and the reset of both domains is released
+  // no later than the core reset. The link reset is ANDed with it, as in the
+  // RTL.
+  assign resets_ok = (u_core_reset.stage1 | ~u_core_reset.stage2) &
                      (u_both_reset_link.stage1 | ~u_both_reset_link.stage2) &
                      (u_both_reset_core.stage1 | ~u_both_reset_core.stage2) &
-                     (u_both_reset_link.stage1 | ~u_link_reset.stage1) &
-                     (u_both_reset_link.stage2 | ~u_link_reset.stage2) &
                      (u_both_reset_core.stage1 | ~u_core_reset.stage1) &
                      (u_both_reset_core.stage2 | ~u_core_reset.stage2);
 

@@ -43,6 +43,8 @@ module pointer_gray_check (
   wire        link_rst_n_sync;
   wire        link_run;
   wire [1:0]  settle;
+  wire        both_rst_n_link;
+  wire [8:0]  port_a;
   wire        resets_ok;
   wire        codes_ok;
 
@@ -88,6 +90,8 @@ module pointer_gray_check (
     .link_rst_n_sync      (link_rst_n_sync),
     .link_run             (link_run),
     .settle               (settle),
+    .both_rst_n_link      (both_rst_n_link),
+    .port_a               (port_a),
     .resets_ok            (resets_ok),
     .codes_ok             (codes_ok)
   );
@@ -251,6 +255,22 @@ module pointer_gray_check (
 `elsif WATCH_BUFFER_READ
     assert (read_edges <= 3'd3);
 `endif
+  end
+`endif
+
+`ifdef WATCH_BUFFER_WRITE
+  // SRAM PORT A
+  // The SRAM takes its enable and address at a link edge, so they may change
+  // only at one, unless the port stays disabled or the reset of both domains
+  // clears the link side.
+  reg [8:0] port_a_past = 9'd0;
+
+  always @($global_clock) begin
+    port_a_past <= port_a;
+  end
+
+  always @* begin
+    assert (link_rise || !both_rst_n_link || port_a == port_a_past || !(port_a[8] || port_a_past[8]));
   end
 `endif
 

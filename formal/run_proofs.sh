@@ -6,7 +6,8 @@ work="$here/../build/formal"
 limit=${PROOF_TIME_LIMIT:-900}
 jobs=${PROOF_JOBS:-3}
 mkdir -p "$work/mutant/aligner" "$work/mutant/reset" "$work/mutant/gray" \
-  "$work/mutant/buffer_write" "$work/mutant/buffer_read" "$work/mutant/bridge"
+  "$work/mutant/buffer_write" "$work/mutant/buffer_read" "$work/mutant/bridge" \
+  "$work/mutant/torn"
 
 # MUTANTS
 # Each copy must differ from the RTL, or the check that it fails means nothing.
@@ -41,6 +42,12 @@ mutate "$here/../rtl/evb_link_buffer.sv" "$work/mutant/buffer_read/evb_link_buff
 mutate "$here/../rtl/evb_domain_bridge.sv" "$work/mutant/bridge/evb_domain_bridge.sv" \
   's/      if (link_state == L_DONE)/      if (link_state == L_CLEAR)/'
 
+# harnesses whose link reset is asserted at once instead of at a link edge
+for harness in header_queue_reset pointer_gray; do
+  mutate "$here/$harness.sv" "$work/mutant/torn/$harness.sv" \
+    "s/    .rst_n (both_rst_n),/    .rst_n (link_rst_n),/;s/    .d     (link_rst_n),/    .d     (1'b1),/"
+done
+
 # RUNS
 # name, task and the verdict that counts as success. A bridge task proves the
 # rules that the tasks after it in its file assume, so each needs the other.
@@ -51,6 +58,7 @@ runs=(
   "header_queue_reset depth4 PASS"
   "header_queue_reset depth8 PASS"
   "header_queue_reset mutant FAIL"
+  "header_queue_reset torn_mutant FAIL"
   "pointer_gray bridge_round PASS"
   "pointer_gray bridge_write PASS"
   "pointer_gray bridge_read PASS"
@@ -62,6 +70,7 @@ runs=(
   "pointer_gray write_mutant FAIL"
   "pointer_gray read_mutant FAIL"
   "pointer_gray bridge_mutant FAIL"
+  "pointer_gray torn_mutant FAIL"
 )
 
 # Arguments such as pointer_gray or pointer_gray:mutant pick some runs

@@ -33,6 +33,7 @@ module tarbes_evb #(
   // RESETS
   logic link_rst_n_sync;
   logic core_rst_n_sync;
+  logic link_rst_n_clocked;
   logic link_rst_n_own;
   logic core_rst_n_own;
   logic both_rst_n;
@@ -42,12 +43,19 @@ module tarbes_evb #(
   // Low only while both domains are in reset
   assign both_rst_n = core_rst_n | link_rst_n;
 
-  evb_reset_sync u_link_reset (
-    .clk       (link_clk),
-    .rst_n_in  (link_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (link_rst_n_own)
+  // The link domain's own reset is asserted at a link_clk edge, not at once.
+  // The queue write pointers, written pointers, holding registers and SRAM
+  // writes outlive a lone link reset but take their next values from
+  // registers that it clears, which must therefore change only at an edge.
+  evb_sync u_link_reset (
+    .clk   (link_clk),
+    .rst_n (both_rst_n),
+    .d     (link_rst_n),
+    .q     (link_rst_n_clocked)
   );
+
+  // Scan takes the reset straight from the pin so that the tester controls it
+  assign link_rst_n_own = test_mode ? link_rst_n : link_rst_n_clocked;
 
   evb_reset_sync u_core_reset (
     .clk       (core_clk),

@@ -58,7 +58,7 @@ reason = "Gray queue and buffer pointers, and the restart round's toggles and le
 scheme = "reset"
 from = ["core_rst_n", "link_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through evb_reset_sync in its own domain and in the both-domain synchronizers"
+reason = "core_rst_n is asserted asynchronously and released through evb_reset_sync, link_rst_n is asserted and released through a two-flop evb_sync on link_clk, and both reach the both-domain synchronizers"
 
 [[crossing]]
 scheme = "qualified"

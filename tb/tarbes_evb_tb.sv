@@ -1911,6 +1911,48 @@ module tarbes_evb_tb;
     wait_quiet();
   endtask
 
+  // A lone link reset acts two link edges after link_rst_n falls, so a
+  // crossing whose entries are pushed at the first or second edge after the
+  // fall is still built whole. Each case runs with the last words on an even
+  // and on an odd link edge, counted from the release of the link reset
+  // before, since that release sets the phase of the buffers' write slot. In
+  // one of the four runs the odd lanes hold their last words through the
+  // reset.
+  task automatic link_reset_at_push();
+    bench_frame f;
+    longint release_ps;
+    int pad;
+    first_access = 1;
+    wait_quiet();
+    reset_pulse(RESET_LINK, 4, 4);
+    release_ps = now_ps();
+    wait_ps(RECOVERY_PS);
+    for (int step = 0; step < 4; step++) begin
+      wait_quiet();
+      fixed_counts(3);
+      @(posedge link_clk);
+      pad = int'(((now_ps() + LINK_PERIOD_PS / 2 - release_ps) / LINK_PERIOD_PS + 6 + step) % 2);
+      for (int k = 0; k < 12; k++) begin
+        push_idle(k, pad);
+      end
+      for (int k = 0; k < 11; k++) begin
+        void'(send_frame(k, next_seq, counts[k], KIND_USE));
+      end
+      f = send_frame(11, next_seq, counts[11], KIND_USE);
+      next_seq = next_seq + 1;
+      while (f.t_push_ps == 0) begin
+        @(negedge link_clk);
+      end
+      wait_ps(f.t_push_ps - LINK_PERIOD_PS / 2 - (step / 2) * LINK_PERIOD_PS - now_ps());
+      reset_keeps = 1'b1;
+      reset_pulse(RESET_LINK, 4, 4);
+      reset_keeps = 1'b0;
+      release_ps = now_ps();
+      wait_ps(RECOVERY_PS);
+      wait_quiet(20_000);
+    end
+  endtask
+
   task automatic run_reset_lone();
     reset_both_initial(8, 8);
     ready_mode = READY_HIGH;
@@ -1949,6 +1991,7 @@ module tarbes_evb_tb;
       pace(2);
     end
     wait_quiet();
+    link_reset_at_push();
   endtask
 
   // Recovery after a reset in a sweep: a crossing and an access that must be taken.
