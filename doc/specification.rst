@@ -1556,7 +1556,7 @@ The self-checking testbench (tb/tarbes_evb_tb.sv) checks every packet against
 a model of the specification and has twelve runs, each chosen by
 ``+test=NAME``. A reset in any run is followed by an access in the first
 cycle after it ends. All twelve pass in ``signoff run --only
-lock,design,bench,mutants``, in 6.9 s of simulation together.
+lock,design,bench,mutants``, in about 12 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -1582,15 +1582,19 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
      - bad header parity, short and long frames, the truncation bit, a late
        frame followed at once by the on-time one, frames out of order on one
        link (crossing s+1 then s), a configuration frame on link 3, a
-       disabled link with traffic, a full link buffer, every link disabled
-       during traffic, across a link reset and for a long time, then one
-       link enabled again with no truncation
+       disabled link with traffic, a full link buffer, the single last word
+       of an odd-count frame meeting a full link buffer while an event waits
+       for its timeout, every link disabled during traffic, across a link
+       reset and for a long time, then one link enabled again with no
+       truncation
      - pass
    * - guard
      - header queue overflow under a long stall, with a frame lost before it
      - pass
    * - backpressure
-     - 16-event backlogs leaving one row a cycle, random and alternating
+     - 16-event backlogs leaving one row a cycle, also backlogs of
+       header-only events, of events with 0 and 1 cluster in turn and of
+       replies between header-only events, random and alternating
        ``m_axis_tready``
      - pass
    * - reset_lone

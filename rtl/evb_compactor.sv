@@ -74,7 +74,7 @@ module evb_compactor (
   logic             active;
   logic [LANES-1:0] lane_quiet;        // no share left to take, none held before the last row
   logic [LANES-1:0] quiet_next;        // lane_quiet of the next cycle, within the event
-  logic             all_quiet;         // every lane quiet, registered
+  logic             all_quiet;         // every lane quiet, from registers
 
   // The queue has space while either stage is empty. A command pushed in the
   // next cycle then finds the command stage empty, because a held command
@@ -573,16 +573,25 @@ module evb_compactor (
   end
 
   // EVENT START
-  // An event start or a lane clear changes every lane, so the register is
-  // clear in the cycle after either.
+  // An event start or a lane clear changes every lane, so all_quiet is clear
+  // in the cycle after either. The lanes' AND and the start term go into
+  // registers of their own, so that synthesis cannot fold the event start
+  // into the twelve lane terms and send it across the region and back.
+
+  logic lanes_quiet;                   // every lane quiet next, registered
+  logic start_free;                    // no event start and no lane clear, registered
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      all_quiet <= 1'b0;
+      lanes_quiet <= 1'b0;
+      start_free  <= 1'b0;
     end else begin
-      all_quiet <= !b_take && !lane_clear && quiet_next == '1;
+      lanes_quiet <= quiet_next == '1;
+      start_free  <= !b_take && !lane_clear;
     end
   end
+
+  assign all_quiet = lanes_quiet && start_free;
 
   // ROW WRITE FROM THE SHARES
 

@@ -55,6 +55,15 @@ dict for {inst clock} $domain {
         if {[string match sg13g2_tie* [[$source_inst getMaster] getName]]} {
             set foreign 1
         }
+
+        # The flow buffers every input port, so a port reaches a first stage
+        # through its input buffer
+        if {[string match sg13g2_buf* [[$source_inst getMaster] getName]]} {
+            set buffer_in [[$source_inst findITerm A] getNet]
+            if {$buffer_in ne "NULL" && [llength [$buffer_in getBTerms]] > 0} {
+                set foreign 1
+            }
+        }
     }
     if {$foreign} {
         dict set second_stage $inst $next
