@@ -1651,9 +1651,11 @@ each both-domain synchronizer low until its clock's third edge, and runs
 reset_rounds. It fails on the earlier RTL and passes on the present one. It
 reaches inside the design, so the sign-off bench leaves it out.
 
-The mutation check of sign-off meets both of its bars (``make signoff`` of
-run 19, commit 1e4080f). Three mutants survive, and none of them changes what
-the bench sees at the ports.
+The mutation check of sign-off meets both of its bars (``make mutants`` at
+commit 82c71c3). Two mutants survive, and neither changes what the bench
+sees at the ports. Mutant 92 (``post_status`` of the sequencer without a
+reset) is proved equivalent, because the register is loaded on every cycle
+and read only with ``post_valid``, which is reset.
 
 .. list-table::
    :header-rows: 1
@@ -1668,9 +1670,9 @@ the bench sees at the ports.
      - 26
      - 1
    * - control logic
-     - 18 of 20
+     - 19 of 20
      - 14
-     - 2
+     - 1
 
 .. list-table::
    :header-rows: 1
@@ -1681,21 +1683,20 @@ the bench sees at the ports.
    * - 23
      - The aligner's next-entry state against B+1 is wrong for one cycle and
        is refreshed before any retire can read it.
-   * - 92
-     - The sequencer's ``post_status`` without a reset. It is loaded on every
-       cycle and read only with ``post_valid``, which is reset.
    * - 108
      - The link buffer's ``prefer`` flag set instead of cleared by a lane
        clear. It only breaks a tie between two equally full halves, so the
        order of two fetches inside the buffer changes and the stream does not.
 
-Code coverage is measured by sign-off on the bench (``make signoff`` of run
-19, commit 1e4080f): 99.4% of lines and 99.0% of branches, against a
-bar of 90%. What is not reached is two branches of the restart round that
-need a kick or a round to arrive in one particular state of the other side,
-the two ``default`` arms of the bridge's state machines, and the
-``test_mode`` bypass of the reset synchronizers, which the bench must hold
-low. ``make coverage`` runs the same measure in CI.
+Code coverage is measured by sign-off on the bench (``make coverage`` at
+commit 82c71c3): 99.4% of lines and 98.6% of branches, against a bar of
+90%. What is not reached is one branch of the restart round that needs a
+round to arrive in one particular state of the other side, the two
+``default`` arms of the bridge's state machines, the ``test_mode`` bypass of
+both domains' resets, which the bench must hold low, and an aligner's skip
+for a head that leaves in the cycle of a skip-only command. That needs a
+discard on one lane in the cycle after a discard on another while no enabled
+link has a head, and no run arranges it. ``make coverage`` runs the same measure in CI.
 
 Protocol models
 ---------------

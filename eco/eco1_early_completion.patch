@@ -14,7 +14,7 @@ index 9992a13..85424e2 100644
       - serious
       - Event 9 has left its header row with lane 3 present for 40 clusters.
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 82be1fb..f69d38f 100644
+index e39a757..856a417 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -129,7 +129,11 @@ The decoder rules, the frames that are dropped and the marks of truncation
@@ -30,7 +30,7 @@ index 82be1fb..f69d38f 100644
  queue or buffer shows only in the statuses and counts of the header rows and
  in the configuration overflow flag.
  
-@@ -190,8 +194,9 @@ configuration overflow flag.
+@@ -193,8 +197,9 @@ configuration overflow flag.
  - LINK_ENABLE, TIMEOUT and LAYER_MAP0 to LAYER_MAP3 use all 12 bits.
  - A write of 1 to STATUS bit 0 clears it, a write of 0 leaves it. Bits
    [11:1] read 0.
@@ -42,7 +42,7 @@ index 82be1fb..f69d38f 100644
  - The registers return to their reset values at a core reset only. A link
    reset alone leaves them. A drop mark held on the link side at a core reset
    survives it and sets STATUS bit 0 at the first access after the reset. A
-@@ -250,6 +255,11 @@ follows.
+@@ -253,6 +258,11 @@ follows.
       - The new value takes effect between two retires. Each event uses the
         values at its own retire, so every event packet before the reply was
         built with the old value and every one after with the new.
@@ -55,10 +55,10 @@ index 82be1fb..f69d38f 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 0efbf05..de8a0e6 100644
+index 9832491..af9f82f 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -415,7 +415,8 @@ frames on link 0. Every access gets exactly one reply.
+@@ -417,7 +417,8 @@ frames on link 0. Every access gets exactly one reply.
     * - 0x06
       - EARLY_COMPLETE
       - 0
@@ -68,7 +68,7 @@ index 0efbf05..de8a0e6 100644
     * - 0x07
       - DROP_COUNT
       - 0
-@@ -458,12 +459,23 @@ exactly one packet, in order, until the next SYNC.
+@@ -460,12 +461,23 @@ exactly one packet, in order, until the next SYNC.
  Completion rule
  ---------------
  
@@ -93,7 +93,7 @@ index 0efbf05..de8a0e6 100644
  
  A disabled link is always resolved with status disabled. The sequencer
  retires the event in RUN when every enabled link is resolved and all of the
-@@ -1508,8 +1520,9 @@ ECO provisions
+@@ -1538,8 +1550,9 @@ ECO provisions
  
  The completion rule lives in ``evb_sequencer`` alone, and its statuses
  already cover a link that stays ahead across a retire. The early-completion
@@ -105,14 +105,16 @@ index 0efbf05..de8a0e6 100644
  count, so the overflow change needs no flop per slot for the header row's
  bit 38, and its saturating 8-bit drop counter reads at 0x07. Free sites are
  left beside the sequencer and beside the descriptor and output logic. Each
-@@ -1551,10 +1564,17 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
+@@ -1581,12 +1594,19 @@ lock,design,bench,mutants``, in about 12 s of simulation together.
     * - errors
       - bad header parity, short and long frames, the truncation bit, a late
         frame followed at once by the on-time one, frames out of order on one
 -       link (crossing s+1 then s), a configuration frame on link 3, a
--       disabled link with traffic, a full link buffer, every link disabled
--       during traffic, across a link reset and for a long time, then one
--       link enabled again with no truncation
+-       disabled link with traffic, a full link buffer, the single last word
+-       of an odd-count frame meeting a full link buffer while an event waits
+-       for its timeout, every link disabled during traffic, across a link
+-       reset and for a long time, then one link enabled again with no
+-       truncation
 +       link (crossing s+1 then s), links that skip one to three crossings
 +       with EARLY_COMPLETE clear (the event leaves at the timeout) and set
 +       (it leaves at the normal latency), skips of crossings 62 and 63
@@ -121,9 +123,11 @@ index 0efbf05..de8a0e6 100644
 +       ahead head and cleared in traffic before one arrives, a link with no
 +       head while it is set, random skips that must drain within one
 +       timeout, a configuration frame on
-+       link 3, a disabled link with traffic, a full link buffer, every link
-+       disabled during traffic, across a link reset and for a long time,
-+       then one link enabled again with no truncation
++       link 3, a disabled link with traffic, a full link buffer, the single
++       last word of an odd-count frame meeting a full link buffer while an
++       event waits for its timeout, every link disabled during traffic,
++       across a link reset and for a long time, then one link enabled again
++       with no truncation
       - pass
     * - guard
       - header queue overflow under a long stall, with a frame lost before it
@@ -199,7 +203,7 @@ index 9199f14..99b68ac 100644
  
  endmodule
 diff --git a/rtl/evb_sequencer.sv b/rtl/evb_sequencer.sv
-index 3168d2b..5380444 100644
+index 5953d82..feb6182 100644
 --- a/rtl/evb_sequencer.sv
 +++ b/rtl/evb_sequencer.sv
 @@ -11,6 +11,7 @@ module evb_sequencer (
@@ -231,7 +235,7 @@ index 3168d2b..5380444 100644
      end
    end
  
-@@ -160,6 +164,17 @@ module evb_sequencer (
+@@ -162,6 +166,17 @@ module evb_sequencer (
    logic [11:0] count_step;
    assign count_step = (any_head & (timeout_count != 12'hFFF)) ? timeout_count + 12'd1 : timeout_count;
  
@@ -249,7 +253,7 @@ index 3168d2b..5380444 100644
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        timeout_count <= '0;
-@@ -169,7 +184,7 @@ module evb_sequencer (
+@@ -171,7 +186,7 @@ module evb_sequencer (
        timeout_expired <= timeout == 12'd0;
      end else begin
        timeout_count <= count_step;
@@ -259,10 +263,10 @@ index 3168d2b..5380444 100644
    end
  
 diff --git a/rtl/tarbes_evb.sv b/rtl/tarbes_evb.sv
-index 89b526f..b3550bd 100644
+index 4792a08..d90d732 100644
 --- a/rtl/tarbes_evb.sv
 +++ b/rtl/tarbes_evb.sv
-@@ -218,6 +218,7 @@ module tarbes_evb #(
+@@ -226,6 +226,7 @@ module tarbes_evb #(
    logic [11:0] link_enable;
    logic [11:0] timeout;
    logic [47:0] layer_map;
@@ -270,7 +274,7 @@ index 89b526f..b3550bd 100644
  
    evb_config u_config (
      .link_clk        (link_clk),
-@@ -239,7 +240,8 @@ module tarbes_evb #(
+@@ -247,7 +248,8 @@ module tarbes_evb #(
      .cfg_reply       (cfg_reply),
      .link_enable     (link_enable),
      .timeout         (timeout),
@@ -280,7 +284,7 @@ index 89b526f..b3550bd 100644
    );
  
    // ALIGNERS
-@@ -306,6 +308,7 @@ module tarbes_evb #(
+@@ -314,6 +316,7 @@ module tarbes_evb #(
      .link_enable   (link_enable),
      .timeout       (timeout),
      .layer_map     (layer_map),
@@ -289,7 +293,7 @@ index 89b526f..b3550bd 100644
      .cfg_reply     (cfg_reply),
      .desc_space    (desc_space),
 diff --git a/tb/tarbes_evb_tb.sv b/tb/tarbes_evb_tb.sv
-index 582a0b0..e098aed 100644
+index 8bc6a1c..cba1443 100644
 --- a/tb/tarbes_evb_tb.sv
 +++ b/tb/tarbes_evb_tb.sv
 @@ -309,6 +309,7 @@ module tarbes_evb_tb;
@@ -348,7 +352,7 @@ index 582a0b0..e098aed 100644
      config_wait();
  
      // traffic under changing layer maps
-@@ -1534,6 +1541,8 @@ module tarbes_evb_tb;
+@@ -1649,6 +1656,8 @@ module tarbes_evb_tb;
        wait_quiet();
      end
  
@@ -357,7 +361,7 @@ index 582a0b0..e098aed 100644
      // two frames of one crossing on links 1 to 11 while link 0 is late: the
      // first is used, the second is discarded and the next crossing follows
      // without a timeout
-@@ -1737,6 +1746,241 @@ module tarbes_evb_tb;
+@@ -1854,6 +1863,241 @@ module tarbes_evb_tb;
      wait_quiet();
    endtask
  

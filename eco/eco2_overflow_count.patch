@@ -11,10 +11,10 @@ index 4fddf39..a5152ac 100644
    ],
    "inc": [],
 diff --git a/doc/interface.rst b/doc/interface.rst
-index f69d38f..9894169 100644
+index 856a417..cbd2359 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -195,8 +195,10 @@ configuration overflow flag.
+@@ -198,8 +198,10 @@ configuration overflow flag.
  - A write of 1 to STATUS bit 0 clears it, a write of 0 leaves it. Bits
    [11:1] read 0.
  - EARLY_COMPLETE (0x06) uses bit 0. Bits [11:1] read 0 and ignore writes.
@@ -27,7 +27,7 @@ index f69d38f..9894169 100644
  - The registers return to their reset values at a core reset only. A link
    reset alone leaves them. A drop mark held on the link side at a core reset
    survives it and sets STATUS bit 0 at the first access after the reset. A
-@@ -260,6 +262,9 @@ follows.
+@@ -263,6 +265,9 @@ follows.
         event being built. An event that waits only on links with an ahead
         head retires two cycles after the apply that sets the bit, so its
         packet follows the reply.
@@ -38,7 +38,7 @@ index f69d38f..9894169 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index de8a0e6..f045d05 100644
+index af9f82f..f13c26c 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -90,6 +90,11 @@ Units
@@ -53,7 +53,7 @@ index de8a0e6..f045d05 100644
     * - ``evb_domain_bridge``
       - 1
       - both
-@@ -342,7 +347,8 @@ is no TUSER, TKEEP or TSTRB.
+@@ -344,7 +349,8 @@ is no TUSER, TKEEP or TSTRB.
       - received cluster count, 0 to 756, the sum of the counts of present and
         truncated links
     * - [38]
@@ -63,7 +63,7 @@ index de8a0e6..f045d05 100644
     * - [37:24]
       - reserved, 0
     * - [23:0]
-@@ -420,7 +426,8 @@ frames on link 0. Every access gets exactly one reply.
+@@ -422,7 +428,8 @@ frames on link 0. Every access gets exactly one reply.
     * - 0x07
       - DROP_COUNT
       - 0
@@ -73,7 +73,7 @@ index de8a0e6..f045d05 100644
     * - 0x08
       - STATUS
       - 0
-@@ -536,8 +543,30 @@ The kept clusters of an event are those of its present and truncated links,
+@@ -540,8 +547,30 @@ The kept clusters of an event are those of its present and truncated links,
  with the links sorted by (layer, link index) ascending and each link's
  clusters in arrival order. Only the first 64 are kept, because a slot holds
  16 rows of four. Clusters past the 64th are dropped, never read from the link
@@ -106,7 +106,7 @@ index de8a0e6..f045d05 100644
  
  The retire stage captures LINK_ENABLE and the layer map for the event. One
  cycle after the retire the received and kept counts are summed from the
-@@ -1523,8 +1552,9 @@ already cover a link that stays ahead across a retire. The early-completion
+@@ -1553,8 +1582,9 @@ already cover a link that stays ahead across a retire. The early-completion
  change therefore adds one term to the timeout register's input (every
  enabled link current or ahead) and its enable bit at 0x06, and leaves the
  completion loop as it is. Descriptors carry the received cluster
@@ -118,7 +118,7 @@ index de8a0e6..f045d05 100644
  left beside the sequencer and beside the descriptor and output logic. Each
  ECO is a script on the routed database of the revision before it, and keeps
  pins, pin order, outline, macros and the clock tree.
-@@ -1559,7 +1589,11 @@ lock,design,bench,mutants``, in 6.9 s of simulation together.
+@@ -1589,7 +1619,11 @@ lock,design,bench,mutants``, in about 12 s of simulation together.
       - every address read and written, layer maps changed under traffic, a
         layer-map write swept across a retire with and without 16 events
         buffered, a burst of four accesses during a long packet, a burst of
@@ -216,7 +216,7 @@ index 0000000..68202a4
 +
 +endmodule
 diff --git a/rtl/evb_sequencer.sv b/rtl/evb_sequencer.sv
-index 5380444..46d9298 100644
+index feb6182..38b969a 100644
 --- a/rtl/evb_sequencer.sv
 +++ b/rtl/evb_sequencer.sv
 @@ -31,7 +31,8 @@ module evb_sequencer (
@@ -229,7 +229,7 @@ index 5380444..46d9298 100644
  );
  
    localparam logic [1:0] STATE_LATE    = 2'd1;
-@@ -252,8 +253,13 @@ module evb_sequencer (
+@@ -254,8 +255,13 @@ module evb_sequencer (
    logic [47:0] event_payload;
    logic [47:0] reply_payload;
    assign received = 10'(post_partial[7:0]) + 10'(post_partial[15:8]) + 10'(post_partial[23:16]) + 10'(post_partial[31:24]);
@@ -245,7 +245,7 @@ index 5380444..46d9298 100644
    assign reply_payload = {22'd0, cfg_reply};
  
    assign desc_push = post_valid | cfg_apply;
-@@ -267,5 +273,6 @@ module evb_sequencer (
+@@ -269,5 +275,6 @@ module evb_sequencer (
    assign cmd_count = post_skip_only ? 72'd0 : post_count;
    assign cmd_skip = post_skip;
    assign cmd_layer = post_layer;
@@ -253,10 +253,10 @@ index 5380444..46d9298 100644
  
  endmodule
 diff --git a/rtl/tarbes_evb.sv b/rtl/tarbes_evb.sv
-index b3550bd..edfeaf4 100644
+index d90d732..b6ba599 100644
 --- a/rtl/tarbes_evb.sv
 +++ b/rtl/tarbes_evb.sv
-@@ -219,6 +219,7 @@ module tarbes_evb #(
+@@ -227,6 +227,7 @@ module tarbes_evb #(
    logic [11:0] timeout;
    logic [47:0] layer_map;
    logic        early_complete;
@@ -264,7 +264,7 @@ index b3550bd..edfeaf4 100644
  
    evb_config u_config (
      .link_clk        (link_clk),
-@@ -236,6 +237,7 @@ module tarbes_evb #(
+@@ -244,6 +245,7 @@ module tarbes_evb #(
      .rhold           (core_queue_hold),
      .cfg_apply       (cfg_apply),
      .test_enable     (test_enable),
@@ -272,7 +272,7 @@ index b3550bd..edfeaf4 100644
      .cfg_valid       (cfg_valid),
      .cfg_reply       (cfg_reply),
      .link_enable     (link_enable),
-@@ -295,6 +297,15 @@ module tarbes_evb #(
+@@ -303,6 +305,15 @@ module tarbes_evb #(
    logic [71:0] cmd_count;
    logic [95:0] cmd_skip;
    logic [47:0] cmd_layer;
@@ -288,7 +288,7 @@ index b3550bd..edfeaf4 100644
  
    evb_sequencer u_sequencer (
      .clk           (core_clk),
-@@ -328,7 +339,8 @@ module tarbes_evb #(
+@@ -336,7 +347,8 @@ module tarbes_evb #(
      .cmd_use       (cmd_use),
      .cmd_count     (cmd_count),
      .cmd_skip      (cmd_skip),
@@ -299,7 +299,7 @@ index b3550bd..edfeaf4 100644
  
    // COMPACTOR
 diff --git a/tb/tarbes_evb_tb.sv b/tb/tarbes_evb_tb.sv
-index e098aed..4e0568b 100644
+index cba1443..ebe0d7c 100644
 --- a/tb/tarbes_evb_tb.sv
 +++ b/tb/tarbes_evb_tb.sv
 @@ -310,6 +310,7 @@ module tarbes_evb_tb;

@@ -404,6 +404,11 @@ layouts, with the same result.
 Run 71 (`run71_rtl_retry.rst`_) repeats run 70 with the same install and
 layouts, with the same result.
 
+Runs 72 to 75 (`run72_75_mended_rtl.rst`_) build the mended RTL from
+synthesis. With the compactor's command-rate mend, placement missed by
+1.35 ns on ``all_quiet`` until that register was taken from two registers of
+its own (run 75: +0.102 ns placed, +0.050 ns at the global-route gate).
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -470,3 +475,4 @@ layouts, with the same result.
 .. _run69_rtl_retry.rst: run69_rtl_retry.rst
 .. _run70_rtl_retry.rst: run70_rtl_retry.rst
 .. _run71_rtl_retry.rst: run71_rtl_retry.rst
+.. _run72_75_mended_rtl.rst: run72_75_mended_rtl.rst

@@ -18,6 +18,16 @@ that decided something is recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
+The RTL of this commit carries five design mends made after the layouts in
+the tables below (State lists them), so every level has to be built from
+synthesis again. That build is run 75 (runs/run72_75_mended_rtl.rst): after
+placement it reads +0.102 ns at slow, and at the global-route gate +0.050 ns
+with no overflow; it has not yet been routed to the end or signed off. Until
+it is, the layout, timing, power and sign-off figures below are those of the
+layouts of runs 19 to 25, built from the RTL of commit 4f15697 before the
+mends, and are not true of this commit's RTL. The throughput, latency,
+coverage, mutant and proof rows are of this commit's RTL.
+
 Figures come from the commit and run named in each row. Run 21
 (runs/run21_release.rst) is a fresh clone with an empty `build/`: `make final`
 at commit 7246adf, then `make signoff SIGNOFF_ARGS=--record` at commit
@@ -41,16 +51,16 @@ route repair of commits b36dafa and 71949db, to GDS
 | clock-pin slew and port skew | 150 ps at typical; port registers within 0.5 ns of the mean | 115.8 ps; 0.435 ns at slow on core_clk (run 19 first final layout: 0.517), none of 99 core_clk and 212 link_clk port registers outside the window at any corner | run 19 sign-off |
 | routing | no overflow, no DRC | global route: no overflow; detailed routing clean, and after each of the three route repair passes; routing, antenna, LVS and the kit's main DRC decks pass in sign-off (extra decks not run); 4.66 m of wire | run 19 |
 | slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | all pass at every corner; every SRAM B_DOUT pin has its first load within 60 um | run 19 sign-off, `scripts/check_floorplan.py --final` |
-| sustained throughput | >= 480 M clusters/s | 511.5 M clusters/s (bench `workload`) | run 19 sign-off (commit db59b7b) |
-| latency, last frame to first row | <= 10 core cycles | 7 cycles on every event of the bench's `latency` run; 8 or 9 after a discard just before the retire, and 9 for the first event after a SYNC (specification, Latency) | run 19 sign-off (commit db59b7b) |
+| sustained throughput | >= 480 M clusters/s | 511.5 M clusters/s (bench `workload`) | `signoff run --only lock,design,bench` at commit 82c71c3 |
+| latency, last frame to first row | <= 10 core cycles | 7 cycles on every event of the bench's `latency` run; 8 or 9 after a discard just before the retire, and 9 for the first event after a SYNC (specification, Latency); the first event after a SYNC 9 cycles in all 16 cases of the `latency` run | `signoff run --only lock,design,bench` at commit 82c71c3 |
 | outline | about 5:1, 44% starting utilization | core 4579.68 x 914.76 um (5.01:1), die 4598.88 x 929.88 um (4,276,406.5 um2), 44.00% at RTL freeze (run 9); fixed since, so the row shares raise the start to 45.74% (46.40% by the placement check) | run 9, run 18 |
 | utilization after routing | at most 70% | 52.58% | run 19, `scripts/check_floorplan.py --final` |
 | pins and floorplan | links south in lane order, stream north, clocks, resets and scan west | 203 items pass on the placed database (run 17), 106 on the final one; the link pin table matches the final DEF (204 pins, `scripts/pin_order.py --check`) | run 17, run 19 |
 | static IR drop | within 3% per rail | 0.08% (1.0 mV), 67.9 mW | run 19 sign-off |
 | cells | planned 62,000 (locked limit) | 58,777 synthesized, of which sign-off counts 54,975 as logic; 79,411 placed cells by its count | run 19 sign-off |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches, also in CI | run 19 sign-off |
-| mutants | 85% of 30 and 70% of 20 caught | 96.7% (29 of 30) and 90% (18 of 20) | run 19 sign-off |
-| proofs | R3, R5 and the one-step pointers | 17 of 17 as expected, none open | `make proofs` in the CI rehearsal of commit d1bb680 |
+| coverage | 90% of lines and branches | 99.37% of lines (950 of 956), 98.59% of branches (420 of 426), also in CI | `make coverage` at commit 82c71c3 |
+| mutants | 85% of 30 and 70% of 20 caught | 96.7% (29 of 30) and 95% (19 of 20) | `make mutants` at commit 82c71c3 |
+| proofs | R3, R5, the one-step pointers and the state that outlives a lone link reset | 19 of 19 as expected, none open | `make proofs` at commit 82c71c3 |
 | sign-off, tarbes_evb | SIGNOFF PASS | SIGNOFF PASS, 30 checks; own checks 7 passed, 0 failed; `--release`: SIGNOFF PASS, 30 checks | run 21, commit d846b51, and run 25, commit 4f15697, each from a clean checkout (`make signoff`, then `signoff run --release` in the same clone) |
 
 ### Levels
@@ -99,6 +109,7 @@ timing report as the reason (runs/run17_compactor_rows.rst), reviewed
 beforehand (doc/design_review.rst, C1 to C5).
 
 Closed:
+- Five mends of the base RTL, each with a bench case that fails on the RTL before it: the link buffer counts the word in the decoder's output register, so the single last word of an odd-count frame no longer overwrites an unread word (`errors`); the link reset is asserted through a two-stage synchronizer on `link_clk`, so state that outlives a lone link reset changes only at a clock edge (`reset_lone`, and the torn-register proofs of `header_queue_reset` and `pointer_gray`, whose planted faults with the reset asserted at once fail); the compactor takes a command every other cycle, so events queued behind a timed-out one retire two cycles apart (`full_load`); a header-only packet pops its descriptor with its header row, so a stalled backlog leaves one row a cycle (`backpressure`); and the sequencer sends no skip-only command in the B load and settle cycles, so the first event after a SYNC leaves at 9 cycles (`latency`). The ECO patches are rebased on them, and `make eco1-bench` and `make eco2-bench` pass.
 - Full-size RTL of every unit; the bench passes its 16 runs, including `reset_rounds` for the two restart deadlocks that the messages model found. `make bench-skew` forces the release race that the ports cannot reach.
 - The compactor registers each lane's share of a row beside its staging, and each lane's hit of the row a cycle ahead, so the row-complete loop crosses the compaction region once (runs/run17_compactor_rows.rst, runs/run19_share_hit.rst).
 - Murphi models of the messages and of the sequencer pipeline, both passing (`make model`, outside CI). Proofs of R3, R5 and the one-step pointers pass (`make proofs`).
@@ -116,7 +127,9 @@ Closed:
 Open:
 - Timing-driven placement stops inside the placer's own buffering (RSZ-3006, RSZ-2008), so it stays off.
 - The kit's extra DRC rule decks are not run (as at release for this size).
-- Three mutant survivors (23, 92, 108) are not visible at the ports; doc/specification.rst gives the reason for each.
+- The mended RTL is not yet laid out to the end or signed off at any level (run 75 is routing); the tables above are of the layouts before the mends. eco1 and eco2 are rebuilt by the same flow/eco.tcl and patches, rebased on the mended RTL, so no ECO script or patch of the earlier layouts is left unused.
+- The eco1 bench has no case of its own for the early-completion input that first showed the compactor's command rate (links skipping crossings at full load with EARLY_COMPLETE set); the base bench's `full_load` case covers the same compactor path with EARLY_COMPLETE clear.
+- Two mutant survivors (23, 108) are not visible at the ports; doc/specification.rst gives the reason for each.
 - eco1's rtl check fails on the routed netlist: it pairs none of the 180 registers that synthesis merged or recoded, all of which it pairs on the base, and reports the 1,254 registers and 114 SRAM inputs that they feed as differing. equiv proves that netlist equal to the resynthesized patched RTL, and the rtl check passes on the synthesized netlist. It is a tool row of signoff/pending, and `make rtl-synth LEVEL=eco1` stands in (7 of 7 items in run 23). The result has been the same on every eco1 layout since run 20 and on every retry with signoff 1.6d, the last in run 71 on run 25's layout (runs/run71_rtl_retry.rst). On run 21's eco2 the same check passed on the routed netlist and failed on the synthesized one with the same signature.
 - eco2's rtl check failed on the routed netlist of run 23 with eco1's signature (1,279 registers, 114 SRAM inputs, 178 RTL registers without a partner) while equiv passed, and again in runs 24 and 26 to 71; it had passed on the routed netlists of runs 21 and 22. It is a tool row of signoff/pending, and `make rtl-synth LEVEL=eco2` stands in (7 of 7 items in run 23).
 - `signoff run --release` fails on eco1 and eco2 on the rtl rows alone (run 24), so release 1.0 as defined is not met at the revisions.
