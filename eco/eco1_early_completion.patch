@@ -55,7 +55,7 @@ index e39a757..856a417 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 9832491..af9f82f 100644
+index 32f1297..2a970e5 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -417,7 +417,8 @@ frames on link 0. Every access gets exactly one reply.
@@ -105,7 +105,7 @@ index 9832491..af9f82f 100644
  count, so the overflow change needs no flop per slot for the header row's
  bit 38, and its saturating 8-bit drop counter reads at 0x07. Free sites are
  left beside the sequencer and beside the descriptor and output logic. Each
-@@ -1581,12 +1594,19 @@ lock,design,bench,mutants``, in about 12 s of simulation together.
+@@ -1581,12 +1594,21 @@ lock,design,bench,mutants``, in about 12 s of simulation together.
     * - errors
       - bad header parity, short and long frames, the truncation bit, a late
         frame followed at once by the on-time one, frames out of order on one
@@ -122,7 +122,9 @@ index 9832491..af9f82f 100644
 +       head while it is set, EARLY_COMPLETE set while an event waits on an
 +       ahead head and cleared in traffic before one arrives, a link with no
 +       head while it is set, random skips that must drain within one
-+       timeout, a configuration frame on
++       timeout, frames of no cluster at full load with 2% of them left out,
++       never two in a row on a link, while it is set (no crossing lost,
++       queued events two cycles apart), a configuration frame on
 +       link 3, a disabled link with traffic, a full link buffer, the single
 +       last word of an odd-count frame meeting a full link buffer while an
 +       event waits for its timeout, every link disabled during traffic,
@@ -293,7 +295,7 @@ index 4792a08..d90d732 100644
      .cfg_reply     (cfg_reply),
      .desc_space    (desc_space),
 diff --git a/tb/tarbes_evb_tb.sv b/tb/tarbes_evb_tb.sv
-index 8bc6a1c..cba1443 100644
+index 8bc6a1c..3f0b5ed 100644
 --- a/tb/tarbes_evb_tb.sv
 +++ b/tb/tarbes_evb_tb.sv
 @@ -309,6 +309,7 @@ module tarbes_evb_tb;
@@ -361,7 +363,7 @@ index 8bc6a1c..cba1443 100644
      // two frames of one crossing on links 1 to 11 while link 0 is late: the
      // first is used, the second is discarded and the next crossing follows
      // without a timeout
-@@ -1854,6 +1863,241 @@ module tarbes_evb_tb;
+@@ -1854,6 +1863,305 @@ module tarbes_evb_tb;
      wait_quiet();
    endtask
  
@@ -442,6 +444,69 @@ index 8bc6a1c..cba1443 100644
 +      end
 +    end
 +    wait_quiet();
++  endtask
++
++  // Frames of no cluster on every link at full load, and each link leaves
++  // out a crossing with a chance of 2% and stays idle for its two link
++  // cycles. The event then completes once the link's next header is in, and
++  // the complete events queued behind it must retire every other cycle. A
++  // link never leaves out two crossings in a row here, because the event
++  // would then wait for a header two crossings later, longer than the header
++  // queues can hold at this load.
++  task automatic early_completion_load();
++    int first;
++    int skips;
++    int paired;
++    longint bound;
++    bit skipped[int];
++    bit left_out[12];
++    bit left_before[12];
++    config_write(6, 12'h001);
++    settle(4000);
++    first = next_seq;
++    skips = 0;
++    left_out = '{default: 1'b0};
++    for (int i = 0; i < 200; i++) begin
++      left_before = left_out;
++      for (int k = 0; k < 12; k++) begin
++        left_out[k] = i < 199 && !left_before[k] && rand_range(0, 99) < 2;
++        if (left_out[k]) begin
++          skipped[next_seq] = 1'b1;
++          skips = skips + 1;
++          push_idle(k, 2);
++        end else begin
++          void'(send_frame(k, next_seq, 0, KIND_USE));
++        end
++      end
++      next_seq = next_seq + 1;
++      pace(2);
++    end
++    wait_quiet();
++
++    // every crossing left, queued events two cycles apart
++    paired = 0;
++    for (int s = first; s < next_seq; s++) begin
++      if (!event_edge.exists(s)) begin
++        fail($sformatf("early completion at full load: crossing %0d never left", s));
++      end else if (s > first && event_edge.exists(s - 1) && !skipped.exists(s) && !skipped.exists(s - 1)) begin
++        bound = cycle0_edge(seq_push_max[s]) + LATENCY_LIMIT;
++        if (event_edge[s - 1] + 2 >= bound) begin
++          bound = event_edge[s - 1] + 2;
++          paired = paired + 1;
++        end
++        if (event_edge[s] > bound) begin
++          fail($sformatf("crossing %0d left %0d cycles after crossing %0d, although it was complete", s,
++                         event_edge[s] - event_edge[s - 1], s - 1));
++        end
++      end
++    end
++    $display("early completion at full load: %0d crossings, %0d frames left out, %0d events queued behind a retire",
++             next_seq - first, skips, paired);
++    if (paired == 0) begin
++      fail("early completion at full load queued no event behind a retire");
++    end
++    config_write(6, 12'h000);
++    settle(EARLY_TIMEOUT);
 +  endtask
 +
 +  task automatic run_early_completion();
@@ -594,6 +659,7 @@ index 8bc6a1c..cba1443 100644
 +      end
 +    end
 +    wait_quiet();
++    early_completion_load();
 +
 +    // enable clear: base behaviour
 +    skip_crossings(6, 1, 1'b1, 1'b0);

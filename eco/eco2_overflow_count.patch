@@ -38,7 +38,7 @@ index 856a417..cbd2359 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index af9f82f..f13c26c 100644
+index 2a970e5..43ff170 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -90,6 +90,11 @@ Units
@@ -299,7 +299,7 @@ index d90d732..b6ba599 100644
  
    // COMPACTOR
 diff --git a/tb/tarbes_evb_tb.sv b/tb/tarbes_evb_tb.sv
-index cba1443..ebe0d7c 100644
+index 3f0b5ed..4aba8f6 100644
 --- a/tb/tarbes_evb_tb.sv
 +++ b/tb/tarbes_evb_tb.sv
 @@ -310,6 +310,7 @@ module tarbes_evb_tb;

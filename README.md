@@ -109,7 +109,7 @@ timing report as the reason (runs/run17_compactor_rows.rst), reviewed
 beforehand (doc/design_review.rst, C1 to C5).
 
 Closed:
-- Five mends of the base RTL, each with a bench case that fails on the RTL before it: the link buffer counts the word in the decoder's output register, so the single last word of an odd-count frame no longer overwrites an unread word (`errors`); the link reset is asserted through a two-stage synchronizer on `link_clk`, so state that outlives a lone link reset changes only at a clock edge (`reset_lone`, and the torn-register proofs of `header_queue_reset` and `pointer_gray`, whose planted faults with the reset asserted at once fail); the compactor takes a command every other cycle, so events queued behind a timed-out one retire two cycles apart (`full_load`); a header-only packet pops its descriptor with its header row, so a stalled backlog leaves one row a cycle (`backpressure`); and the sequencer sends no skip-only command in the B load and settle cycles, so the first event after a SYNC leaves at 9 cycles (`latency`). The ECO patches are rebased on them, and `make eco1-bench` and `make eco2-bench` pass.
+- Five mends of the base RTL, each with a bench case that fails on the RTL before it: the link buffer counts the word in the decoder's output register, so the single last word of an odd-count frame no longer overwrites an unread word (`errors`); the link reset is asserted through a two-stage synchronizer on `link_clk`, so state that outlives a lone link reset changes only at a clock edge (`reset_lone`, and the torn-register proofs of `header_queue_reset` and `pointer_gray`, whose planted faults with the reset asserted at once fail); the compactor takes a command every other cycle, so events queued behind a timed-out one retire two cycles apart (`full_load`); a header-only packet pops its descriptor with its header row, so a stalled backlog leaves one row a cycle (`backpressure`); and the sequencer sends no skip-only command in the B load and settle cycles, so the first event after a SYNC leaves at 9 cycles (`latency`). The ECO patches are rebased on them, eco1's `errors` run has an early-completion load case (frames of no cluster at full load, 2% of them left out with EARLY_COMPLETE set) that fails on the compactor before its mend, and `make eco1-bench` and `make eco2-bench` pass.
 - Full-size RTL of every unit; the bench passes its 16 runs, including `reset_rounds` for the two restart deadlocks that the messages model found. `make bench-skew` forces the release race that the ports cannot reach.
 - The compactor registers each lane's share of a row beside its staging, and each lane's hit of the row a cycle ahead, so the row-complete loop crosses the compaction region once (runs/run17_compactor_rows.rst, runs/run19_share_hit.rst).
 - Murphi models of the messages and of the sequencer pipeline, both passing (`make model`, outside CI). Proofs of R3, R5 and the one-step pointers pass (`make proofs`).
@@ -128,7 +128,8 @@ Open:
 - Timing-driven placement stops inside the placer's own buffering (RSZ-3006, RSZ-2008), so it stays off.
 - The kit's extra DRC rule decks are not run (as at release for this size).
 - The mended RTL is not yet laid out to the end or signed off at any level (run 75 is routing); the tables above are of the layouts before the mends. eco1 and eco2 are rebuilt by the same flow/eco.tcl and patches, rebased on the mended RTL, so no ECO script or patch of the earlier layouts is left unused.
-- The eco1 bench has no case of its own for the early-completion input that first showed the compactor's command rate (links skipping crossings at full load with EARLY_COMPLETE set); the base bench's `full_load` case covers the same compactor path with EARLY_COMPLETE clear.
+- With EARLY_COMPLETE set, frames of no cluster at full load and a link that leaves out two crossings in a row, the event waits about 10 cycles for that link's next header and the header queues overflow whatever the compactor does, so crossings are still lost on the mended eco1 (a directed run: link 0 missing in crossing 128). eco1's load case therefore never leaves out two crossings in a row on a link, and fails before the compactor mend on the spacing of the queued events, not on a loss.
+- The header queues hold only about 5 to 6 cycles of retire delay at full load with frames of no cluster (TIMEOUT 8 with one crossing left out trips the guard, TIMEOUT 6 does not), less than the specification's fill-time sentence in Timeout gives for n = 0. The sentence has not been checked further.
 - Two mutant survivors (23, 108) are not visible at the ports; doc/specification.rst gives the reason for each.
 - eco1's rtl check fails on the routed netlist: it pairs none of the 180 registers that synthesis merged or recoded, all of which it pairs on the base, and reports the 1,254 registers and 114 SRAM inputs that they feed as differing. equiv proves that netlist equal to the resynthesized patched RTL, and the rtl check passes on the synthesized netlist. It is a tool row of signoff/pending, and `make rtl-synth LEVEL=eco1` stands in (7 of 7 items in run 23). The result has been the same on every eco1 layout since run 20 and on every retry with signoff 1.6d, the last in run 71 on run 25's layout (runs/run71_rtl_retry.rst). On run 21's eco2 the same check passed on the routed netlist and failed on the synthesized one with the same signature.
 - eco2's rtl check failed on the routed netlist of run 23 with eco1's signature (1,279 registers, 114 SRAM inputs, 178 RTL registers without a partner) while equiv passed, and again in runs 24 and 26 to 71; it had passed on the routed netlists of runs 21 and 22. It is a tool row of signoff/pending, and `make rtl-synth LEVEL=eco2` stands in (7 of 7 items in run 23).
