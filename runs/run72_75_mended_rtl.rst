@@ -92,3 +92,44 @@ routing ended with no overflow and the gate read:
    check_grt: setup slack 0.050 ns on global-route parasitics, floor -0.100
 
 Run 19 read -0.020 ns at the same gate.
+
+Detailed routing ended with no violation, and so did the rerouting after
+each of the three route repair passes. The passes read:
+
+.. code-block:: text
+
+   REPORT setup setup 0.143 tns 0.0 hold 0.042
+   REPORT hold setup 0.143 tns 0.0 hold 0.052
+   REPORT extracted 5_2_route1.odb setup -0.278 tns -2.1 hold -0.027 electrical 0
+   REPORT hold setup 0.137 tns 0.0 hold 0.051
+   REPORT extracted 5_2_route2.odb setup -0.024 tns -0.1 hold 0.049 electrical 0
+   route_repair: 21 buffers after weak drivers
+
+The clone was then brought to commit 21e793c, whose changes since 82c71c3
+are none of the base's inputs, and ran ``make signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=7 ECO_CORES=8-11``, which took the routed base as built. The six
+own checks of the base passed (scan shift, four-state reset, final
+floorplan, clock leaves, timing reports, link pin order). In the sign-off
+run these checks had passed when this record was written, after about 65
+minutes on a loaded machine:
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6 items passed, 694 s
+   PASS  equiv        6 of 6 items passed, 2064 s
+   PASS  electrical   19 of 19 items passed, 2414 s
+   PASS  slack        39 of 39 items passed, 2426 s
+   PASS  lvs          10 of 10 items passed, 3086 s
+   PASS  ir           2 of 2 items passed, 3816 s
+
+with lock, design, size, structure, parasitics, corners, bench, coverage,
+drc, antenna, power, placement, exceptions, clocks, constrained, sdc, grid,
+gatesim, macros, routing and mutants passing too. The rtl, goals, faults,
+levels and record checks had not ended, so the run has no verdict here, and
+eco1's layout was still being built beside it. The own timing report reads
+the flow's extraction and is more pessimistic than sign-off's, as in run 19:
+setup -0.068 ns at slow, hold +0.007 ns typical and -0.011 ns fast on its
+own parasitics, against sign-off's slack check passing every item.
+
+Open after run 75: the base's sign-off verdict, eco1 and eco2 built on this
+base and signed off, and the hand-off views of all three.
