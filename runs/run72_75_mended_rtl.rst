@@ -110,8 +110,7 @@ are none of the base's inputs, and ran ``make signoff SIGNOFF_ARGS=--record
 SIGNOFF_JOBS=7 ECO_CORES=8-11``, which took the routed base as built. The six
 own checks of the base passed (scan shift, four-state reset, final
 floorplan, clock leaves, timing reports, link pin order). In the sign-off
-run these checks had passed when this record was written, after about 65
-minutes on a loaded machine:
+run these checks passed, among others:
 
 .. code-block:: text
 
@@ -124,12 +123,21 @@ minutes on a loaded machine:
 
 with lock, design, size, structure, parasitics, corners, bench, coverage,
 drc, antenna, power, placement, exceptions, clocks, constrained, sdc, grid,
-gatesim, macros, routing and mutants passing too. The rtl, goals, faults,
-levels and record checks had not ended, so the run has no verdict here, and
-eco1's layout was still being built beside it. The own timing report reads
+gatesim, macros, routing and mutants passing too. The run ended in 72
+minutes, beside eco1's layout:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 4290 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tarbes_evb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures that ``--record`` wrote stay in that clone, because eco1 and
+eco2 have not been signed off on this base yet. The own timing report reads
 the flow's extraction and is more pessimistic than sign-off's, as in run 19:
 setup -0.068 ns at slow, hold +0.007 ns typical and -0.011 ns fast on its
 own parasitics, against sign-off's slack check passing every item.
 
-Open after run 75: the base's sign-off verdict, eco1 and eco2 built on this
-base and signed off, and the hand-off views of all three.
+Open after run 75: eco1 and eco2 built on this base and signed off, the
+hand-off views of all three, and ``--release`` on the base.

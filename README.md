@@ -24,12 +24,9 @@ synthesis again. Run 75 (runs/run72_75_mended_rtl.rst) built the base level
 from it: the flow of commit 82c71c3 to GDS, then `make signoff` at commit
 21e793c, whose changes are none of the base's inputs. Placement read
 +0.102 ns at slow, the global-route gate +0.050 ns with no overflow, and
-detailed routing and each route repair pass ended with no violation. In its
-sign-off run every check that had ended when these figures were taken passed
-(slack 39 of 39 items at every corner in both modes, DRC, LVS, antenna, IR,
-crossings, equiv, gatesim, bench, mutants, coverage and the others), with the
-rtl, goals, faults, levels and record checks still running and no verdict
-yet, and the six own checks passed. eco1 and eco2 have not yet been rebuilt
+detailed routing and each route repair pass ended with no violation. Its sign-off
+run gave SIGNOFF PASS with 29 checks (slack 39 of 39 items at every corner in
+both modes), and the six own checks passed. eco1 and eco2 have not yet been rebuilt
 on it and signed off. The other layout, timing, power and sign-off figures
 below are those of the layouts of runs 19 to 25, built from the RTL of commit
 4f15697 before the mends, and are not true of this commit's RTL. The
@@ -134,7 +131,7 @@ Closed:
 Open:
 - Timing-driven placement stops inside the placer's own buffering (RSZ-3006, RSZ-2008), so it stays off.
 - The kit's extra DRC rule decks are not run (as at release for this size).
-- The mended RTL has no signed-off level yet: run 75's base sign-off had passed every check that had ended, without a verdict yet, and eco1 and eco2 are not rebuilt on it; the tables above are of the layouts before the mends. eco1 and eco2 are rebuilt by the same flow/eco.tcl and patches, rebased on the mended RTL, so no ECO script or patch of the earlier layouts is left unused.
+- eco1 and eco2 are not yet rebuilt on run 75's mended base (SIGNOFF PASS) and signed off, and the hand-off views are not yet written from it; the tables above are of the layouts before the mends, and run 75's result stands in the paragraph that opens Targets and results. `--release` has not been run on run 75's base. eco1 and eco2 are rebuilt by the same flow/eco.tcl and patches, rebased on the mended RTL, so no ECO script or patch of the earlier layouts is left unused.
 - With EARLY_COMPLETE set, frames of no cluster at full load and a link that leaves out two crossings in a row, the event waits about 10 cycles for that link's next header and the header queues overflow whatever the compactor does, so crossings are still lost on the mended eco1 (a directed run: link 0 missing in crossing 128). eco1's load case therefore never leaves out two crossings in a row on a link, and fails before the compactor mend on the spacing of the queued events, not on a loss.
 - The header queues hold only about 5 to 6 cycles of retire delay at full load with frames of no cluster (TIMEOUT 8 with one crossing left out trips the guard, TIMEOUT 6 does not), less than the specification's fill-time sentence in Timeout gives for n = 0. The sentence has not been checked further.
 - Two mutant survivors (23, 108) are not visible at the ports; doc/specification.rst gives the reason for each.
