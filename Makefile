@@ -199,7 +199,7 @@ pin-order-check:
 SIGNOFF_CONFIG = signoff/tarbes_evb.toml
 PLACED_ODB = $(RESULTS)/3_4_place_resized.odb
 
-.PHONY: bench bench-skew coverage mutants early fourstate model proofs pytest cycle-model signoff ci
+.PHONY: bench bench-skew bench-room coverage mutants early fourstate model proofs pytest cycle-model signoff ci
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -207,6 +207,12 @@ bench:
 # The restart case with the both-domain synchronizers forced to release late
 bench-skew:
 	scripts/bench_skew.sh
+
+# The lane room at full load against the specification's Timeout bound, and
+# the crossings lost after two crossings left out in a row (about 40 minutes,
+# mostly the two builds)
+bench-room:
+	scripts/bench_room.sh
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage

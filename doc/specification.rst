@@ -513,13 +513,17 @@ its aligner (cycle 3 of the planned latency) and holds otherwise, saturating at 
 is at least TIMEOUT. With TIMEOUT = 0 an event retires as soon as an enabled
 link has a visible head, and every link without a current head is missing.
 
-Note that a lane holds ``HDR_DEPTH`` + 2 frames (queue and head buffer).
-While an event waits for a missing link, the other links must not run out of
-that room before the timeout, or the overflow guard stops every lane. At full
-load with frames of n clusters a lane fills in
-(``HDR_DEPTH`` + 2) x (n + 1) x 25 ns, which is 1.5 us at n = 9 and a depth
-of 4, so TIMEOUT must be set below about 210 core cycles there. The reset
-value (1024 cycles) suits low rates.
+Note that a lane holds ``HDR_DEPTH`` + 2 frames (queue and head buffer),
+but a frame's queue entry stays taken from its push until the read pointer
+has come back to the link side, so an event that waits has less room than
+that. While an event waits for a missing link, the other links must not run
+out of room before the timeout, or the overflow guard stops every lane. At
+``HDR_DEPTH`` 4 and full load with frames of n clusters (a frame every
+(n + 1) x 25 ns), the longest TIMEOUT that loses no crossing while one link
+leaves out a crossing is 17.5 n + 7 core cycles, rounded down: 7 at n = 0,
+164 at n = 9 (1.17 us) and 357 at n = 20, which is one frame and 10.5 cycles
+less than the ``HDR_DEPTH`` + 2 frames give (``scripts/bench_room.sh``
+measures it). The reset value (1024 cycles) suits low rates.
 
 Layer order and slot overflow
 -----------------------------

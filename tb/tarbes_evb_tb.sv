@@ -2784,6 +2784,99 @@ module tarbes_evb_tb;
     latency_after_sync();
   endtask
 
+  // MEASUREMENTS OUTSIDE THE SIGN-OFF RUNS (scripts/bench_room.sh)
+  // lane_room: frames of +n= clusters on every link at full load, link 5
+  // leaves out one crossing, TIMEOUT +tmo=; prints how many of the 40
+  // crossings have no packet (the overflow guard drops crossings when a lane
+  // runs out of room before the timeout).
+  task automatic run_lane_room();
+    int first;
+    int lost;
+    int n;
+    int tmo;
+    n = 0;
+    tmo = 8;
+    void'($value$plusargs("n=%d", n));
+    void'($value$plusargs("tmo=%d", tmo));
+    reset_both_initial(8, 8);
+    ready_mode = READY_HIGH;
+    settle(150);
+    settle(tmo);
+    align_links(12'hFFF);
+    first = next_seq;
+    for (int i = 0; i < 40; i++) begin
+      for (int k = 0; k < 12; k++) begin
+        if (!(k == 5 && i == 20)) begin
+          void'(send_frame(k, next_seq, n, KIND_USE));
+        end
+      end
+      align_links(12'hFFF);
+      next_seq = next_seq + 1;
+      pace(2);
+    end
+    wait_links_idle();
+    core_wait(tmo + 3000);
+    lost = 0;
+    for (int s = first; s < next_seq; s++) begin
+      if (!event_packet.exists(s)) begin
+        lost = lost + 1;
+      end
+    end
+    $display("FIGURE lane_room n=%0d timeout=%0d lost=%0d", n, tmo, lost);
+    $finish;
+  endtask
+
+  // double_skip (on eco1 and eco2): EARLY_COMPLETE 1, TIMEOUT 4000, frames
+  // of no cluster on every link at full load, 800 crossings, and each link
+  // leaves out each crossing with probability +pct= percent, also two in a
+  // row; prints the crossings without a packet.
+  task automatic run_double_skip();
+    int first;
+    int skips;
+    int doubles;
+    int lost;
+    int pct;
+    bit left_out[12];
+    bit left_before[12];
+    pct = 2;
+    void'($value$plusargs("pct=%d", pct));
+    reset_both_initial(8, 8);
+    ready_mode = READY_HIGH;
+    settle(150);
+    config_write(6, 12'h001);
+    settle(4000);
+    first = next_seq;
+    skips = 0;
+    doubles = 0;
+    left_out = '{default: 1'b0};
+    for (int i = 0; i < 800; i++) begin
+      left_before = left_out;
+      for (int k = 0; k < 12; k++) begin
+        left_out[k] = i < 799 && rand_range(0, 99) < pct;
+        if (left_out[k]) begin
+          skips = skips + 1;
+          doubles = doubles + int'(left_before[k]);
+          push_idle(k, 2);
+        end else begin
+          void'(send_frame(k, next_seq, 0, KIND_USE));
+        end
+      end
+      next_seq = next_seq + 1;
+      pace(2);
+    end
+    wait_links_idle();
+    core_wait(6000);
+    lost = 0;
+    for (int s = first; s < next_seq; s++) begin
+      if (!event_packet.exists(s)) begin
+        lost = lost + 1;
+      end
+    end
+    $display("FIGURE double_skip pct=%0d crossings=%0d left_out=%0d twice_in_a_row=%0d lost=%0d", pct,
+             next_seq - first, skips, doubles, lost);
+    $finish;
+  endtask
+
   // MAIN
   initial begin : main
     int seed;
@@ -2846,6 +2939,14 @@ module tarbes_evb_tb;
       "latency": begin
         run_limit_ps = 500_000_000;
         run_latency();
+      end
+      "lane_room": begin
+        run_limit_ps = 200_000_000;
+        run_lane_room();
+      end
+      "double_skip": begin
+        run_limit_ps = 500_000_000;
+        run_double_skip();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
