@@ -1469,6 +1469,14 @@ proc cone_of {name} {
     return [dict keys $seen]
 }
 
+# Register inputs that read a new register in the new netlist are proved as
+# well, whether or not an edit lies in front of them. The simulation holds
+# its random words on every leaf, so a change that shows only in a rare state
+# (the reply of one configuration address) can pass it unseen; on eco1 of
+# run 76 a net driven anew was left out that way, and the early-completion
+# bit never reached the reply.
+set behind_new_registers [fanout_of new [lmap name $new_registers {dict get $q_of_new $name}]]
+
 for {set round 0} 1 {incr round} {
     foreach name {drv_patched sink_patched cell_patched val_patched readers_patched outputs_patched} {
         array unset $name
@@ -1497,12 +1505,13 @@ for {set round 0} 1 {incr round} {
     set keys {}
     foreach key [array names sink_new] {
         if {![compared $key]} continue
-        if {[dict exists $behind $sink_patched($key)] || [file dirname $key] in $new_registers || $key in $changed_sinks} {
+        if {[dict exists $behind $sink_patched($key)] || [file dirname $key] in $new_registers || $key in $changed_sinks
+            || [dict exists $behind_new_registers $sink_new($key)]} {
             lappend keys $key
         }
     }
     set different [prove $keys]
-    puts "eco: proof round $round: [llength $keys] register inputs behind the edits, [llength $different] different: $different"
+    puts "eco: proof round $round: [llength $keys] register inputs behind the edits or the new registers, [llength $different] different: $different"
     if {![llength $different]} break
     if {$round == 2} {
         error "eco: register inputs still differ from the new netlist after the proof rounds: $different"
@@ -1554,7 +1563,7 @@ for {set round 0} 1 {incr round} {
     }
     remove_dead
 }
-puts "eco: edited database simulated and proved, every register input behind the edits as in the new netlist"
+puts "eco: edited database simulated and proved, every register input behind the edits or the new registers as in the new netlist"
 puts "eco: [llength $removed] dead cells removed"
 
 if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "edits"} {
@@ -2214,15 +2223,22 @@ foreach inst [$block getInsts] {
 # on the reply path drove 46 fF and missed setup by 0.045 ns.
 set cell_limit 148
 set isolate_budget [expr {$cell_limit - 6 - [llength $added] - [llength $removed]}]
+# A net of the start that the new loads take over the fanout limit of 8 is
+# isolated in any case, beyond the budget, and when its own loads are 8
+# already, those of them with the most setup slack go behind the buffer
+# too: on eco1 of run 76, a ninth load on a reply bit of the configuration
+# queue failed sign-off's fanout check.
 set isolated 0
+set over_limit 0
 set seen_nets [dict create]
 foreach inst $added {
     foreach iterm [$inst getITerms] {
-        if {$isolated >= $isolate_budget} break
         set net [$iterm getNet]
         if {![$iterm isInputSignal] || $net eq "NULL"} continue
         if {[$net getSigType] in {POWER GROUND CLOCK RESET SCAN}} continue
         if {[dict exists $seen_nets [$net getName]]} continue
+        set over [expr {[load_count $net] > 8}]
+        if {!$over && $isolated >= $isolate_budget} continue
         dict set seen_nets [$net getName] 1
         set driver [driver_iterm $net]
         if {$driver eq "" || [dict exists $new_cells [[$driver getInst] getName]]} continue
@@ -2241,17 +2257,35 @@ foreach inst $added {
         set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
         if {$pin eq ""} continue
         set slack [get_property $pin slack_max]
-        if {![string is double -strict $slack] || $slack >= $setup_margin} continue
+        if {!$over && (![string is double -strict $slack] || $slack >= $setup_margin)} continue
         set loads {}
+        set old_pins {}
         foreach load [$net getITerms] {
-            if {[$load isInputSignal] && [dict exists $new_cells [[$load getInst] getName]]} {
-                lappend loads [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            if {![$load isInputSignal] || [string match *antenna* [[[$load getInst] getMaster] getName]]} continue
+            set load_pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            if {[dict exists $new_cells [[$load getInst] getName]]} {
+                lappend loads $load_pin
+            } else {
+                set load_slack [get_property $load_pin slack_max]
+                if {![string is double -strict $load_slack]} {
+                    set load_slack 1e9
+                }
+                lappend old_pins [list $load_slack $load_pin]
             }
+        }
+        if {$over && $old_loads > 7} {
+            set moved [lrange [lsort -real -decreasing -index 0 $old_pins] 0 [expr {$old_loads - 8}]]
+            lappend loads {*}[lmap item $moved {lindex $item 1}]
+            puts "eco: [$net getName] over the fanout limit, [llength $moved] of its own loads go behind the buffer too"
         }
         lassign [[$driver getInst] getLocation] x y
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -buffer_name [new_name . isolate] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        incr isolated
+        if {$over} {
+            incr over_limit
+        } else {
+            incr isolated
+        }
     }
 }
 if {$isolated >= $isolate_budget} {
@@ -2259,6 +2293,7 @@ if {$isolated >= $isolate_budget} {
 }
 estimate_parasitics -placement
 puts "eco: $isolated nets of the start under the margin give their new loads a buffer beside the driver"
+puts "eco: $over_limit nets of the start over the fanout limit give their new loads a buffer beside the driver"
 report_timing_state isolated
 
 # FANOUT OF NEW DRIVERS
