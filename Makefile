@@ -296,11 +296,12 @@ signoff-run:
 	    --out build/signoff/$(call level_name,$(LEVEL))
 
 # The rtl check on the revision's synthesized netlist, which equiv proves
-# equal to the routed one in the same sign-off run. It stands in for the rtl
-# check of eco1 and eco2, which fails on the routed netlist although both
-# proofs hold (signoff/pending). On eco2 the check has gone both ways: it
-# passed on the routed netlists of runs 21 and 22, failed on run 21's
-# synthesized one, and failed on run 23's routed one.
+# equal to the routed one in the same sign-off run. The rtl check of eco1
+# and eco2 fails on the routed netlists with a tool signature (signoff/pending);
+# this step passed on the synthesized netlists of the layouts before the
+# mends and stood in for it, but on run 76's eco1 it fails with the same
+# signature, so it stands in no more and is kept as a step that is run and
+# listed.
 rtl-synth:
 	@mkdir -p build/signoff; \
 	signoff run signoff/$(call level_name,$(LEVEL)).toml --only rtl -j 4 -D netlist=$(LEVEL_RESULTS)/1_synth.odb \

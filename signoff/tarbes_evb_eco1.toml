@@ -6,7 +6,7 @@ patience = 4
 [vars]
 start = "build/tarbes_evb/results/ihp-sg13g2/tarbes_evb/base"
 # The routed database; make rtl-synth LEVEL=eco1 sets it to the synthesized
-# netlist for the RTL comparison that stands in for the rtl check (pending).
+# netlist for the RTL comparison of that netlist (signoff/pending).
 netlist = "build/tarbes_evb_eco1/results/ihp-sg13g2/tarbes_evb/eco1/6_final.odb"
 
 [files]

@@ -6,7 +6,7 @@ patience = 4
 [vars]
 start = "build/tarbes_evb_eco1/results/ihp-sg13g2/tarbes_evb/eco1"
 # The routed database; make rtl-synth LEVEL=eco2 can set it to the synthesized
-# netlist for the RTL comparison (an own check of eco1 only).
+# netlist for the RTL comparison of that netlist (signoff/pending).
 netlist = "build/tarbes_evb_eco2/results/ihp-sg13g2/tarbes_evb/eco2/6_final.odb"
 
 [files]
