@@ -411,9 +411,9 @@ its own (run 75: +0.102 ns placed, +0.050 ns at the global-route gate).
 Run 75 routed the base with no violation and gave SIGNOFF PASS with its six
 own checks passing; eco1 and eco2 are not built on it yet.
 
-Runs 76 and 77 (`run76_77_mended_levels.rst`_) sign off run 75's base again
-(SIGNOFF PASS; ``--release`` failed on the rtl check alone, which passed in
-the ordinary run on the same netlist) and build eco1 and eco2 on it. Run
+Runs 76 to 78 (`run76_77_mended_levels.rst`_) sign off run 75's base again
+(SIGNOFF PASS; ``--release`` failed on the rtl check alone in run 76 beside
+other runs and passed in run 78) and build eco1 and eco2 on it. Run
 76's eco1 failed sign-off: the ECO script had left the early-completion bit
 out of the reply while its proof passed, and hung a ninth load on a reply
 bit. Its eco2 misses setup at slow by 0.520 ns on the reply path. Run 77

@@ -1,9 +1,10 @@
-Runs 76 and 77: the three levels on the mended base
-===================================================
+Runs 76 to 78: the three levels on the mended base
+==================================================
 
 Run 76 signs off the base that run 75 built from the mended RTL, builds eco1
 on it and eco2 on eco1, and signs both off. Run 77 builds eco1 again with
-the ECO script that run 76's eco1 showed wrong.
+the ECO script that run 76's eco1 showed wrong. Run 78 runs ``--release``
+on the base again.
 
 Run 76
 ------
@@ -184,3 +185,23 @@ failed with the tool row's signature on every eco1 layout from run 20 to
 run 76, passed on this one, so eco1's row is taken out of signoff/pending. Open: the full
 sign-off of this eco1, the script's buffer for a weak start driver whose
 loads are all new, and eco2 on this eco1 with its reply path within timing.
+
+Run 78
+------
+
+``signoff run signoff/tarbes_evb.toml --release -j 10`` in run 76's clone
+(commit 4b0d49c, its runs/signoff.csv as ``--record`` had written it), with
+only an eco1 layout on 4 other cores beside it, passed (excerpt in
+run78_release/):
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 1905 s
+   PASS  rtl          7 of 7 items passed, 3502 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tarbes_evb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+So the base's rtl check passed in three runs on this netlist (the ordinary
+sign-off, alone, and this release run) and failed in one, the release run
+of run 76 that shared the machine with eco1's sign-off run and eco2's
+layout.

@@ -53,7 +53,7 @@ list), mend the ECO script, and change records, pending rows and text.
 | coverage | 90% of lines and branches | 99.37% of lines (950 of 956), 98.59% of branches (420 of 426), also in CI | `make coverage` at commit 82c71c3 |
 | mutants | 85% of 30 and 70% of 20 caught | 96.7% (29 of 30) and 95% (19 of 20) | `make mutants` at commit 82c71c3 |
 | proofs | R3, R5, the one-step pointers and the state that outlives a lone link reset | 19 of 19 as expected, none open | `make proofs` at commit 82c71c3 |
-| sign-off, tarbes_evb | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks 7 passed, 0 failed (the summary line counts the sign-off step with the six own checks); `--release`: SIGNOFF FAIL on rtl alone (29 passed) | run 76, commit 4b0d49c (`make signoff`, then `signoff run --release` in the same clone) |
+| sign-off, tarbes_evb | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks 7 passed, 0 failed (the summary line counts the sign-off step with the six own checks); `--release`: SIGNOFF PASS, 30 checks (run 78; run 76's release run, beside two other runs, had failed on the rtl check alone) | run 76 and run 78, commit 4b0d49c (`make signoff`, then `signoff run --release` in the same clone) |
 
 ### Levels
 
@@ -74,15 +74,15 @@ the mends.
 
 | level | layout | sign-off | setup slow / typ / fast (ns) | hold (ns) | port skew (ns) | IR drop | cells changed (limit 150) | `--release` |
 |---|---|---|---|---|---|---|---|---|
-| `tarbes_evb` | run 75, the flow of commit 82c71c3 | run 76: SIGNOFF PASS, 29 checks, own checks 7 of 7 | +0.107 / +1.422 / +2.119 | +0.051 | 0.432 | 0.08% (0.98 mV) | n/a | SIGNOFF FAIL, 29 passed, failed: rtl (run 76), the check that passed 7 of 7 in the ordinary run on the same netlist |
+| `tarbes_evb` | run 75, the flow of commit 82c71c3 | run 76: SIGNOFF PASS, 29 checks, own checks 7 of 7 | +0.107 / +1.422 / +2.119 | +0.051 | 0.432 | 0.08% (0.98 mV) | n/a | SIGNOFF PASS, 30 checks (run 78; run 76's failed on rtl alone) |
 | `tarbes_evb_eco1` | run 77, `make eco1` with the ECO script of commit c6c0175 (104 cells added, 12 removed) | not signed off: a sign-off run of frozen, electrical, slack, equiv, gatesim and rtl (run 77) gives frozen and electrical PASS, slack FAIL (one endpoint at slow), equiv ERROR (6 compactor registers undecided), gatesim PASS (24 of 24) and rtl PASS (7 of 7); the six own checks pass. Run 76's eco1 (the earlier script): SIGNOFF FAIL on equiv, gatesim and electrical | -0.017 / +1.422 / +2.119 | +0.031 | not run | not run | 116 by the script | not run |
 | `tarbes_evb_eco2` | run 76, `make eco2` on run 76's eco1 (to be built again on run 77's) | SIGNOFF FAIL, 27 passed, failed: slack, electrical, open: rtl (a tool row in signoff/pending); own checks 6 of 8 (the sign-off step and `make rtl-synth` fail) | -0.520 / +1.418 / +2.116 | +0.051 | 0.432 | 0.08% (0.98 mV) | 148 | not run |
 
 Release 1.0 is defined as a commit whose `make signoff` from a clean
 checkout gives SIGNOFF PASS at all three levels with `signoff run
 --release` passing on each. It is not met on the mended layouts: the base
-is signed off (SIGNOFF PASS), but its `--release` run failed on the rtl
-check alone; eco1 and eco2 are not signed off (above). The layouts before
+meets it (SIGNOFF PASS in run 76, `--release` SIGNOFF PASS with 30 checks in
+run 78), but eco1 and eco2 are not signed off (above). The layouts before
 the mends met it at the base (runs 21 and 25) and failed it on the
 revisions' rtl check alone (run 24). The hand-off views of the base are
 written from run 75's layout (`make handoff-tarbes_evb`, checked);
@@ -103,7 +103,7 @@ Closed:
 - Murphi models of the messages and of the sequencer pipeline, both passing (`make model`, outside CI). Proofs of R3, R5 and the one-step pointers pass (`make proofs`).
 - Specification, interface, integration notes and the design review table in doc/.
 - Flow: repair at global routing on parasitics calibrated to sign-off's extraction (runs/run16_grt_repair_old_rtl.rst), a gate before detailed routing (`scripts/check_grt.py`), and a route repair on extracted parasitics in two passes to a 0.15 ns setup margin, then a third extraction and an ECO pass that buffers weak drivers and repairs hold. The route repair also splits clock buffers over the fanout limit, gives branch-clocked registers a leaf of their own, and gives late core_clk port registers a leaf on their clock gate's output. The stream stage's clock leaves are delayed to the mean arrival (`flow/hooks/port_clocks.tcl`), and the SRAM read-data loads are placed beside their pins (`flow/hooks/sram_outputs.tcl`).
-- Base level on the mended RTL: run 75 built it in a fresh clone from synthesis (the flow of commit 82c71c3: placement +0.102 ns, global-route gate +0.050 ns with no overflow, detailed routing and every route repair pass clean), and run 76 signed it off at commit 4b0d49c: SIGNOFF PASS with 29 checks and the six own checks (scan shift, four-state reset, final floorplan, clock leaves, timing reports, link pin order).
+- Base level on the mended RTL: run 75 built it in a fresh clone from synthesis (the flow of commit 82c71c3: placement +0.102 ns, global-route gate +0.050 ns with no overflow, detailed routing and every route repair pass clean), and run 76 signed it off at commit 4b0d49c: SIGNOFF PASS with 29 checks and the six own checks (scan shift, four-state reset, final floorplan, clock leaves, timing reports, link pin order); `signoff run --release` on it passed with 30 checks in run 78.
 - The lock's outline goal is copied, and the outline is fixed in `flow/floorplan.py`.
 - Hand-off views of the base from run 75's layout (`make handoff-tarbes_evb`, written and checked in run 76): GDS, abstract LEF, netlists with and without supplies, SPEF and Liberty at three corners, each corner in a session of its own, func and shift SDC, described in doc/integration.rst. The link pin table is written from the final DEF and checked against it.
 - Coverage in CI; four-state reset simulation; the scan shift simulation on the final netlist passes on all 16 chains.
@@ -116,7 +116,7 @@ Open:
 - The kit's extra DRC rule decks are not run (as at release for this size).
 - eco1 on the mended base is not signed off. Run 77's layout (the script of commit c6c0175) carries the early-completion bit into the reply and keeps every net within the fanout limit (electrical passes), but misses setup at slow by 0.017 ns on one endpoint: `u_config/_340_`, a nand2_1 of the start whose loads are now all new, drives 100 fF to the copied reply cone (0.79 ns), and the script buffers only weak new gates. Its equiv ended with 6 compactor registers (`b_offset`) undecided while two other runs shared the machine. The full sign-off, the hand-off views, and eco2 on this eco1 are still to run.
 - eco2 of run 76, built on run 76's eco1 (141 cells added, 12 removed), misses setup at slow by 0.520 ns on the configuration reply path into the descriptor entries (30 endpoints, from `u_config/u_queue/rd_index[1]`) and keeps eco1's ninth load on `cfg_reply[13]`; its equiv passes. It has to be built again on run 77's eco1, with the reply path's timing mended in the eco2 patch or the script, and signed off; its hand-off views are not written.
-- The base's `signoff run --release` (run 76) failed on the rtl check alone, which passed 7 of 7 on the same netlist in the ordinary sign-off run; the rtl check alone on the same netlist afterwards passed 7 of 7 (`signoff run --only rtl -j 3`, 1,212 s). The release run had shared the machine with two other runs; `--release` is to be run again on a machine without other runs.
+- The base's `signoff run --release` failed on the rtl check alone in run 76, beside two other runs, and passed in run 78 (30 checks) with only a 4-core layout beside it; the same netlist passed the rtl check in the ordinary run and alone.
 - With EARLY_COMPLETE set, TIMEOUT 4000 and frames of no cluster at full load, a link that leaves out two crossings in a row makes the overflow guard drop crossings on eco1 and eco2. `make bench-room` (runs/run76_room/bench_room.txt) leaves out each crossing on each link with 1% or 2% probability over 800 crossings: seeds 1 to 3 give 1 to 7 such pairs and lose 325 to 694 crossings. The event waits for the link's next header about 7 cycles, which is all the room a lane has at n = 0 (TIMEOUT 7 in the specification's Timeout section), so a header queue overflows; and since the overflowing lane's frame is dropped, the guard lasts until that crossing's event has timed out (4000 cycles, 28.6 us). eco1's load case in `errors` therefore never leaves out two crossings in a row on a link. A larger `HDR_DEPTH` (the architecture allows 4 to 12) would give each lane more room; it has not been built.
 - In eco2's sign-off run (run 76) control mutant 92 (`u_sequencer.post_status` without its reset) survived and was not proved equivalent, where the base's runs prove it equivalent; the run shared the machine with two others. No test was added for it.
 - Two mutant survivors (23, 108) are not visible at the ports; doc/specification.rst gives the reason for each.
@@ -153,7 +153,7 @@ sign-off run then needs about 9 GB; on 7 cores beside the next level's layout
 it took 81 minutes for the base and 92 for eco1 in run 76. Two side by side
 overran the machine's memory once. In run 76 the rtl check failed on the
 base's netlist in a `--release` run that shared the machine with two other
-runs, and passed on it alone, and eco1's equiv left compactor registers
+runs, and passed on it alone and in run 78's `--release` run, and eco1's equiv left compactor registers
 undecided beside other runs in run 77, so a sign-off run is best given the
 machine to itself.
 
