@@ -2348,6 +2348,35 @@ proc weak_new_gates {known} {
             dict set found [$net getName] [$inst getLocation]
         }
     }
+    # A gate of the start whose loads are now all new is read the same way:
+    # on eco1 of run 77 a nand2_1 of the start drove 100 fF to the copied
+    # reply cone once legal, and missed setup by 0.017 ns.
+    foreach inst $::added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [dict exists $known [$net getName]]
+                || [dict exists $found [$net getName]]} continue
+            if {[$net getSigType] in {POWER GROUND CLOCK RESET SCAN}} continue
+            set driver [driver_iterm $net]
+            if {$driver eq "" || [dict exists $::new_cells [[$driver getInst] getName]]} continue
+            set master [[[$driver getInst] getMaster] getName]
+            if {[is_register $master] || [is_buffer $master] || [llength [$net getBTerms]]} continue
+            set all_new 1
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![dict exists $::new_cells [[$load getInst] getName]]
+                    && ![string match *antenna* [[[$load getInst] getMaster] getName]]} {
+                    set all_new 0
+                }
+            }
+            if {!$all_new} continue
+            set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+            if {$pin eq ""} continue
+            set slack [get_property $pin slack_max]
+            if {![string is double -strict $slack] || $slack >= $::setup_margin} continue
+            if {[get_property $pin slew_max] < $::weak_slew} continue
+            dict set found [$net getName] [[$driver getInst] getLocation]
+        }
+    }
     return $found
 }
 

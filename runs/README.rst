@@ -411,7 +411,7 @@ its own (run 75: +0.102 ns placed, +0.050 ns at the global-route gate).
 Run 75 routed the base with no violation and gave SIGNOFF PASS with its six
 own checks passing; eco1 and eco2 are not built on it yet.
 
-Runs 76 to 78 (`run76_77_mended_levels.rst`_) sign off run 75's base again
+Runs 76 to 79 (`run76_77_mended_levels.rst`_) sign off run 75's base again
 (SIGNOFF PASS; ``--release`` failed on the rtl check alone in run 76 beside
 other runs and passed in run 78) and build eco1 and eco2 on it. Run
 76's eco1 failed sign-off: the ECO script had left the early-completion bit
@@ -419,8 +419,9 @@ out of the reply while its proof passed, and hung a ninth load on a reply
 bit. Its eco2 misses setup at slow by 0.520 ns on the reply path. Run 77
 built eco1 again with the mended script: frozen, electrical, gatesim and
 rtl pass, setup at slow misses by 0.017 ns on one endpoint, and equiv left
-6 compactor registers undecided beside other runs; the full sign-off is
-still to run.
+6 compactor registers undecided beside other runs. Run 79 built it with
+the script's buffer for a weak gate of the start: frozen, electrical and
+slack pass (+0.008 ns at slow); the full sign-off is still to run.
 
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst

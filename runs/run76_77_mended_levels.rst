@@ -1,10 +1,11 @@
-Runs 76 to 78: the three levels on the mended base
+Runs 76 to 79: the three levels on the mended base
 ==================================================
 
 Run 76 signs off the base that run 75 built from the mended RTL, builds eco1
 on it and eco2 on eco1, and signs both off. Run 77 builds eco1 again with
 the ECO script that run 76's eco1 showed wrong. Run 78 runs ``--release``
-on the base again.
+on the base again, and run 79 builds eco1 once more with the script's
+buffer for a weak gate of the start.
 
 Run 76
 ------
@@ -205,3 +206,25 @@ So the base's rtl check passed in three runs on this netlist (the ordinary
 sign-off, alone, and this release run) and failed in one, the release run
 of run 76 that shared the machine with eco1's sign-off run and eco2's
 layout.
+
+Run 79
+------
+
+``flow/eco.tcl`` now reads a gate of the start whose loads are all new as it
+reads a weak new gate: on a path under the margin and slewing over
+``weak_slew``, it gets a buf_4 beside it, also after legalization. ``make
+eco1-layout`` in run 77's clone with that script (4 cores, beside run 78)
+added 89 cells and removed 12; the proof rounds read as in run 77, and the
+script placed 10 buffers after weak gates and 2 more once legal. A sign-off
+run of three checks, ``--only frozen,electrical,slack -j 4``, gave:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 203 s
+   PASS  electrical   19 of 19 items passed, 343 s
+   PASS  slack        39 of 39 items passed, 344 s
+
+Setup is +0.008 ns at slow (``u_config/u_queue/rd_index[1]`` to
+``u_event_buffer/g_entry[7].value[2]``), +1.422 ns typical and +2.119 ns
+fast, hold +0.033 ns at fast. The other checks, the own checks and the
+hand-off views of this eco1 have not run; eco2 is to be built on it.

@@ -26,8 +26,8 @@ synthesis to the routed, repaired base and its GDS. Run 76
 whose changes since 82c71c3 are none of the base's inputs, and ran `make
 signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=7 ECO_CORES=8-11 FLOW_CORES=0-7`:
 the base was taken as built and signed off again, and eco1 and eco2 were
-built on it and failed sign-off (Levels). Run 77 built eco1 again with the
-ECO script of commit c6c0175. The commits after 4b0d49c change none of the
+built on it and failed sign-off (Levels). Runs 77 and 79 built eco1 again with
+the mended ECO script. The commits after 4b0d49c change none of the
 base's inputs: they add the lane-room and double-skip measurements
 (`scripts/bench_room.sh` and two bench cases outside the sign-off's run
 list), mend the ECO script, and change records, pending rows and text.
@@ -64,19 +64,20 @@ and eco2 by `make eco2` on that eco1, each signed off. eco1's sign-off
 failed: the ECO script of that commit had left the early-completion bit out
 of the configuration reply (equiv: 16 descriptor entries differ; gatesim:
 address 6 reads 0) and hung a ninth load on a reply bit. The script is
-mended at commit c6c0175, and run 77 built eco1 again with it. eco2 of run
+mended (commit c6c0175 and this commit), and runs 77 and 79 built eco1 again
+with it. eco2 of run
 76 stands on run 76's eco1; its own proof took the reply path, so equiv
 passes on it, but it misses setup at slow on the reply path into the
 descriptor entries and inherits the fanout miss. It is to be built again on
-run 77's eco1 once its reply path meets timing. runs/signoff.csv holds the base's figures of
+run 79's eco1 once its reply path meets timing. runs/signoff.csv holds the base's figures of
 run 76 (`--record`) and still the revisions' of run 23, the layouts before
 the mends.
 
 | level | layout | sign-off | setup slow / typ / fast (ns) | hold (ns) | port skew (ns) | IR drop | cells changed (limit 150) | `--release` |
 |---|---|---|---|---|---|---|---|---|
 | `tarbes_evb` | run 75, the flow of commit 82c71c3 | run 76: SIGNOFF PASS, 29 checks, own checks 7 of 7 | +0.107 / +1.422 / +2.119 | +0.051 | 0.432 | 0.08% (0.98 mV) | n/a | SIGNOFF PASS, 30 checks (run 78; run 76's failed on rtl alone) |
-| `tarbes_evb_eco1` | run 77, `make eco1` with the ECO script of commit c6c0175 (104 cells added, 12 removed) | not signed off: a sign-off run of frozen, electrical, slack, equiv, gatesim and rtl (run 77) gives frozen and electrical PASS, slack FAIL (one endpoint at slow), equiv ERROR (6 compactor registers undecided), gatesim PASS (24 of 24) and rtl PASS (7 of 7); the six own checks pass. Run 76's eco1 (the earlier script): SIGNOFF FAIL on equiv, gatesim and electrical | -0.017 / +1.422 / +2.119 | +0.031 | not run | not run | 116 by the script | not run |
-| `tarbes_evb_eco2` | run 76, `make eco2` on run 76's eco1 (to be built again on run 77's) | SIGNOFF FAIL, 27 passed, failed: slack, electrical, open: rtl (a tool row in signoff/pending); own checks 6 of 8 (the sign-off step and `make rtl-synth` fail) | -0.520 / +1.418 / +2.116 | +0.051 | 0.432 | 0.08% (0.98 mV) | 148 | not run |
+| `tarbes_evb_eco1` | run 79, `make eco1` with the ECO script of this commit (89 cells added, 12 removed) | not signed off: frozen, electrical and slack PASS (run 79, a run of those three); run 77's layout, with the script before its weak-start-driver buffer, passed gatesim (24 of 24) and rtl (7 of 7) too. Run 76's eco1 (the script before c6c0175): SIGNOFF FAIL on equiv, gatesim and electrical | +0.008 / +1.422 / +2.119 | +0.033 | not run | not run | 101 | not run |
+| `tarbes_evb_eco2` | run 76, `make eco2` on run 76's eco1 (to be built again on run 79's) | SIGNOFF FAIL, 27 passed, failed: slack, electrical, open: rtl (a tool row in signoff/pending); own checks 6 of 8 (the sign-off step and `make rtl-synth` fail) | -0.520 / +1.418 / +2.116 | +0.051 | 0.432 | 0.08% (0.98 mV) | 148 | not run |
 
 Release 1.0 is defined as a commit whose `make signoff` from a clean
 checkout gives SIGNOFF PASS at all three levels with `signoff run
@@ -109,13 +110,13 @@ Closed:
 - Coverage in CI; four-state reset simulation; the scan shift simulation on the final netlist passes on all 16 chains.
 - ECO patches on the current RTL, each with its directed bench cases: in run 76's sign-off runs on the patched copies, eco1 passes bench (16 of 16), mutants 29 of 30 and 19 of 20, coverage 99.38% of lines and 98.84% of branches; eco2 passes bench (16 of 16), mutants 29 of 30 and 18 of 20, coverage 99.39% and 98.86%. `make eco1-bench` and `make eco2-bench` pass.
 - `flow/eco.tcl`: new flops take the nearest reset copy with room once placed, and the cells of the start stay locked from the first inserted buffer through the antenna repair; a start net whose loads are all new gets no isolation buffer (runs/run21_release.rst). A net of the start picked by its simulated value in a cone that the proof finds different is proved on its own and copied gate by gate if it differs; new flops go into chains at most one flop longer than the shortest; nets of new cells over the fanout limit are split; the new flops gather at the free gaps nearest to their logic with room for all of them, before the gates are placed around them, and share a follower's clock leaf only within 50 um (runs/run22_release.rst). Gates that touch no cell of the start are placed again around the locked flops; new flops may be sized, with room for the stronger master kept in their gaps; new gates that still slew once legal are sized up; and the cell budget keeps no room for antenna diodes, which sign-off's change counts leave out (runs/run23_release.rst).
-- `flow/eco.tcl` (commit c6c0175): the proof also takes every register input that reads a new register, so a change that the random simulation does not meet is proved and, where it differs, copied gate by gate; and a net of the start that the new loads take over the fanout limit of 8 is isolated beyond the budget, with one of its own loads when it had 8 (runs/run76_77_mended_levels.rst). On run 76's eco1 the proof of the old script covered 3 register inputs and passed while 16 descriptor entries differed; run 77's proof found the 16 and copied their cone.
+- `flow/eco.tcl` (commit c6c0175): the proof also takes every register input that reads a new register, so a change that the random simulation does not meet is proved and, where it differs, copied gate by gate; and a net of the start that the new loads take over the fanout limit of 8 is isolated beyond the budget, with one of its own loads when it had 8 (runs/run76_77_mended_levels.rst). On run 76's eco1 the proof of the old script covered 3 register inputs and passed while 16 descriptor entries differed; run 77's proof found the 16 and copied their cone. A gate of the start whose loads are all new and that slews on a path under the margin gets a buffer as a weak new gate does (run 79: the miss of 0.017 ns on run 77's eco1 became +0.008 ns).
 
 Open:
 - Timing-driven placement stops inside the placer's own buffering (RSZ-3006, RSZ-2008), so it stays off.
 - The kit's extra DRC rule decks are not run (as at release for this size).
-- eco1 on the mended base is not signed off. Run 77's layout (the script of commit c6c0175) carries the early-completion bit into the reply and keeps every net within the fanout limit (electrical passes), but misses setup at slow by 0.017 ns on one endpoint: `u_config/_340_`, a nand2_1 of the start whose loads are now all new, drives 100 fF to the copied reply cone (0.79 ns), and the script buffers only weak new gates. Its equiv ended with 6 compactor registers (`b_offset`) undecided while two other runs shared the machine. The full sign-off, the hand-off views, and eco2 on this eco1 are still to run.
-- eco2 of run 76, built on run 76's eco1 (141 cells added, 12 removed), misses setup at slow by 0.520 ns on the configuration reply path into the descriptor entries (30 endpoints, from `u_config/u_queue/rd_index[1]`) and keeps eco1's ninth load on `cfg_reply[13]`; its equiv passes. It has to be built again on run 77's eco1, with the reply path's timing mended in the eco2 patch or the script, and signed off; its hand-off views are not written.
+- eco1 on the mended base is not signed off. Run 79's layout (the script of this commit) carries the early-completion bit into the reply, keeps every net within the fanout limit and meets setup (+0.008 ns at slow), in a sign-off run of frozen, electrical and slack only. Run 77's layout, with the script of c6c0175, missed setup at slow by 0.017 ns where `u_config/_340_`, a nand2_1 of the start whose loads had become all new, drove 100 fF; the script now buffers such a start gate as it does a weak new gate. On run 77's layout equiv ended with 6 compactor registers (`b_offset`) undecided beside two other runs, while gatesim and rtl passed. The full sign-off of run 79's eco1, its hand-off views, and eco2 on it are still to run.
+- eco2 of run 76, built on run 76's eco1 (141 cells added, 12 removed), misses setup at slow by 0.520 ns on the configuration reply path into the descriptor entries (30 endpoints, from `u_config/u_queue/rd_index[1]`) and keeps eco1's ninth load on `cfg_reply[13]`; its equiv passes. It has to be built again on run 79's eco1, with the reply path's timing mended in the eco2 patch or the script, and signed off; its hand-off views are not written.
 - The base's `signoff run --release` failed on the rtl check alone in run 76, beside two other runs, and passed in run 78 (30 checks) with only a 4-core layout beside it; the same netlist passed the rtl check in the ordinary run and alone.
 - With EARLY_COMPLETE set, TIMEOUT 4000 and frames of no cluster at full load, a link that leaves out two crossings in a row makes the overflow guard drop crossings on eco1 and eco2. `make bench-room` (runs/run76_room/bench_room.txt) leaves out each crossing on each link with 1% or 2% probability over 800 crossings: seeds 1 to 3 give 1 to 7 such pairs and lose 325 to 694 crossings. The event waits for the link's next header about 7 cycles, which is all the room a lane has at n = 0 (TIMEOUT 7 in the specification's Timeout section), so a header queue overflows; and since the overflowing lane's frame is dropped, the guard lasts until that crossing's event has timed out (4000 cycles, 28.6 us). eco1's load case in `errors` therefore never leaves out two crossings in a row on a link. A larger `HDR_DEPTH` (the architecture allows 4 to 12) would give each lane more room; it has not been built.
 - In eco2's sign-off run (run 76) control mutant 92 (`u_sequencer.post_status` without its reset) survived and was not proved equivalent, where the base's runs prove it equivalent; the run shared the machine with two others. No test was added for it.
