@@ -14,23 +14,31 @@ index 9992a13..85424e2 100644
       - serious
       - Event 9 has left its header row with lane 3 present for 40 clusters.
 diff --git a/doc/interface.rst b/doc/interface.rst
-index e39a757..856a417 100644
+index e39a757..2e7c3cb 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -129,7 +129,11 @@ The decoder rules, the frames that are dropped and the marks of truncation
+@@ -129,9 +129,17 @@ The decoder rules, the frames that are dropped and the marks of truncation
  are those of the specification (section Decoder rules). Crossing numbers may
  arrive in any order. A frame for a crossing that has already been built is
  late and is discarded, and one that is up to 31 crossings ahead waits for
 -its event. No signal goes back to the links, so every loss caused by a full
+-queue or buffer shows only in the statuses and counts of the header rows and
+-in the configuration overflow flag.
 +its event. While EARLY_COMPLETE is set, every link must send its crossings
 +in increasing order, and it may skip crossings. An event then completes as
 +soon as every enabled link has delivered its frame or shows a later
 +crossing, and a frame that arrives after a later crossing of its link is
-+discarded. No signal goes back to the links, so every loss caused by a full
- queue or buffer shows only in the statuses and counts of the header rows and
- in the configuration overflow flag.
++discarded. At full load and ``HDR_DEPTH`` 4 a link may leave out at most
++one crossing in a row with frames of no cluster, three with frames of one
++or two clusters and four with frames of 3 to 63 clusters (specification,
++Completion rule); a longer gap overflows a header queue and starts the
++overflow guard, which drops crossings. No signal goes back to the links, so
++every loss caused by a full queue or buffer shows only in the statuses and
++counts of the header rows and in the configuration overflow flag.
  
-@@ -193,8 +197,9 @@ configuration overflow flag.
+ Stream
+ ======
+@@ -193,8 +201,9 @@ configuration overflow flag.
  - LINK_ENABLE, TIMEOUT and LAYER_MAP0 to LAYER_MAP3 use all 12 bits.
  - A write of 1 to STATUS bit 0 clears it, a write of 0 leaves it. Bits
    [11:1] read 0.
@@ -42,7 +50,7 @@ index e39a757..856a417 100644
  - The registers return to their reset values at a core reset only. A link
    reset alone leaves them. A drop mark held on the link side at a core reset
    survives it and sets STATUS bit 0 at the first access after the reset. A
-@@ -253,6 +258,11 @@ follows.
+@@ -253,6 +262,11 @@ follows.
       - The new value takes effect between two retires. Each event uses the
         values at its own retire, so every event packet before the reply was
         built with the old value and every one after with the new.
@@ -55,7 +63,7 @@ index e39a757..856a417 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 32f1297..2a970e5 100644
+index d3b88db..b2bedd8 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -417,7 +417,8 @@ frames on link 0. Every access gets exactly one reply.
@@ -68,7 +76,7 @@ index 32f1297..2a970e5 100644
     * - 0x07
       - DROP_COUNT
       - 0
-@@ -460,12 +461,23 @@ exactly one packet, in order, until the next SYNC.
+@@ -460,12 +461,33 @@ exactly one packet, in order, until the next SYNC.
  Completion rule
  ---------------
  
@@ -90,10 +98,20 @@ index 32f1297..2a970e5 100644
 +when B reaches it. A link with no visible head still waits for the timeout.
 +Should a link send a crossing after a later one while EARLY_COMPLETE is
 +set, the earlier frame is late once the event has retired and is discarded.
++
++A link that leaves out crossings keeps the first event that it leaves out
++waiting until the header of its next frame is visible, about one frame time
++for each crossing left out, while the other lanes take their frames into
++the room of section Timeout. At full load and ``HDR_DEPTH`` 4 that room covers one crossing
++left out in a row with frames of no cluster, three with frames of one or
++two clusters and four with frames of 3 to 63 clusters. One more, and a
++header queue overflows and the overflow guard drops crossings (section
++Overflow guard). ``scripts/bench_room.sh`` measures these limits for every
++n from 0 to 63.
  
  A disabled link is always resolved with status disabled. The sequencer
  retires the event in RUN when every enabled link is resolved and all of the
-@@ -1538,8 +1550,9 @@ ECO provisions
+@@ -1542,8 +1564,9 @@ ECO provisions
  
  The completion rule lives in ``evb_sequencer`` alone, and its statuses
  already cover a link that stays ahead across a retire. The early-completion
@@ -105,7 +123,7 @@ index 32f1297..2a970e5 100644
  count, so the overflow change needs no flop per slot for the header row's
  bit 38, and its saturating 8-bit drop counter reads at 0x07. Free sites are
  left beside the sequencer and beside the descriptor and output logic. Each
-@@ -1581,12 +1594,21 @@ lock,design,bench,mutants``, in about 12 s of simulation together.
+@@ -1585,12 +1608,21 @@ lock,design,bench,mutants``, in about 12 s of simulation together.
     * - errors
       - bad header parity, short and long frames, the truncation bit, a late
         frame followed at once by the on-time one, frames out of order on one
@@ -295,7 +313,7 @@ index 4792a08..d90d732 100644
      .cfg_reply     (cfg_reply),
      .desc_space    (desc_space),
 diff --git a/tb/tarbes_evb_tb.sv b/tb/tarbes_evb_tb.sv
-index 8bc6a1c..3f0b5ed 100644
+index 962188e..041ec9e 100644
 --- a/tb/tarbes_evb_tb.sv
 +++ b/tb/tarbes_evb_tb.sv
 @@ -309,6 +309,7 @@ module tarbes_evb_tb;

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Lane room and double skips, two measurements outside the sign-off bench runs.
+# Lane room, crossings left out in a row and double skips: measurements
+# outside the sign-off bench runs.
 #
 # lane_room: on the base RTL, frames of n clusters on every link at full load
 # and one crossing left out on link 5. The specification (Timeout) gives the
@@ -7,13 +8,19 @@
 # rounded down, at HDR_DEPTH 4. The script fails unless that TIMEOUT loses
 # none and one cycle more loses some, for every n in ROOM_SIZES.
 #
+# skips in a row: on eco1, EARLY_COMPLETE set, TIMEOUT 4000, frames of n
+# clusters at full load, and link 5 leaving out k crossings in a row. The
+# script fails unless the longest k that loses no crossing is the figure of
+# the interface's Links section, for every n from 0 to 63.
+#
 # double_skip: on eco1, EARLY_COMPLETE set, frames of no cluster at full
 # load, each crossing left out on each link with 1% or 2% probability, also
-# twice in a row. Its figures are printed, not judged: crossings are lost
-# after a link leaves out two in a row (README, Open).
+# twice in a row. Its figures are printed, not judged: at n = 0 a link may
+# leave out only one crossing in a row, so the pairs lose crossings.
 #
 # Usage: scripts/bench_room.sh [ROOM_SIZES]   (default "0 1 2 4 9 20")
-# ROOM_FORMULA_OFFSET adds cycles to the bound, to see the check fail.
+# ROOM_FORMULA_OFFSET adds cycles to the bound, and SKIP_LIMIT_OFFSET
+# crossings to the limits of crossings in a row, to see the checks fail.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -64,6 +71,45 @@ for n in $sizes; do
     printf '%-4s %-8s %-12s %-12s %s\n' $n $bound $at $above $verdict
 done
 
+# CROSSINGS LEFT OUT IN A ROW
+# On eco1, EARLY_COMPLETE set, TIMEOUT 4000, frames of n clusters for every
+# n from 0 to 63: link 5 leaves out k crossings in a row, starting at the
+# 21st or the 22nd crossing (a frame's two phases against the core clock).
+# The longest k that loses no crossing at either start is judged against
+# the figures of the interface's Links section (SKIP_LIMITS, "first-last:k"
+# ranges of n); the check fails unless that k loses none and k + 1 loses
+# some. SKIP_LIMIT_OFFSET adds to every figure, to see it fail.
+skip_limits=${SKIP_LIMITS:-"0-0:1 1-2:3 3-63:4"}
+skip_offset=${SKIP_LIMIT_OFFSET:-0}
+skip_sizes=${SKIP_SIZES:-$(seq 0 63)}
+skip_lost() {
+    local n=$1 k=$2 at=$3 log=$out/skip_n$1_k$2_at$3.log line
+    $out/eco1_obj/bench +test=lane_room +n=$n +tmo=4000 +skip=$k +at=$at +early=1 > $log 2>&1 || true
+    line=$(grep '^FIGURE lane_room ' $log) || { echo "BENCH ROOM FAIL: no figure in $log" >&2; return 1; }
+    echo "${line##*lost=}"
+}
+printf '%-4s %-8s %-16s %-16s %s\n' n "in a row" "lost at it" "lost at +1" verdict
+for n in $skip_sizes; do
+    limit=""
+    for range in $skip_limits; do
+        span=${range%%:*}
+        if [ "$n" -ge "${span%%-*}" ] && [ "$n" -le "${span##*-}" ]; then
+            limit=$(( ${range##*:} + skip_offset ))
+        fi
+    done
+    [ -n "$limit" ] || { echo "BENCH ROOM FAIL: no limit of crossings in a row given for n = $n"; exit 1; }
+    at_20=$(skip_lost $n $limit 20) || exit 1
+    at_21=$(skip_lost $n $limit 21) || exit 1
+    above_20=$(skip_lost $n $((limit + 1)) 20) || exit 1
+    above_21=$(skip_lost $n $((limit + 1)) 21) || exit 1
+    if [ "$at_20" -eq 0 ] && [ "$at_21" -eq 0 ] && [ $((above_20 + above_21)) -gt 0 ]; then
+        verdict=PASS
+    else
+        verdict=FAIL; failed=1
+    fi
+    printf '%-4s %-8s %-16s %-16s %s\n' $n $limit "$at_20 / $at_21" "$above_20 / $above_21" $verdict
+done
+
 # DOUBLE SKIPS
 for pct in 1 2; do
     for seed in 1 2 3; do
@@ -75,7 +121,7 @@ for pct in 1 2; do
 done
 
 if [ $failed -ne 0 ]; then
-    echo "BENCH ROOM FAIL: a lane's room differs from 17.5 n + 7 cycles"
+    echo "BENCH ROOM FAIL: a lane's room differs from 17.5 n + 7 cycles, or the crossings left out in a row from the given limits"
     exit 1
 fi
 echo "BENCH ROOM PASS"

@@ -2786,27 +2786,41 @@ module tarbes_evb_tb;
 
   // MEASUREMENTS OUTSIDE THE SIGN-OFF RUNS (scripts/bench_room.sh)
   // lane_room: frames of +n= clusters on every link at full load, link 5
-  // leaves out one crossing, TIMEOUT +tmo=; prints how many of the 40
-  // crossings have no packet (the overflow guard drops crossings when a lane
-  // runs out of room before the timeout).
+  // leaves out +skip= crossings in a row (one unless given) from the +at=
+  // of 40 (the 21st unless given), TIMEOUT +tmo=,
+  // EARLY_COMPLETE set with +early=1 (eco1 and eco2); prints how many of the
+  // 40 crossings have no packet (the overflow guard drops crossings when a
+  // lane runs out of room before the event completes).
   task automatic run_lane_room();
     int first;
     int lost;
     int n;
     int tmo;
+    int skip;
+    int at;
+    int early;
     n = 0;
     tmo = 8;
+    skip = 1;
+    at = 20;
+    early = 0;
     void'($value$plusargs("n=%d", n));
     void'($value$plusargs("tmo=%d", tmo));
+    void'($value$plusargs("skip=%d", skip));
+    void'($value$plusargs("at=%d", at));
+    void'($value$plusargs("early=%d", early));
     reset_both_initial(8, 8);
     ready_mode = READY_HIGH;
     settle(150);
+    if (early != 0) begin
+      config_write(6, 12'h001);
+    end
     settle(tmo);
     align_links(12'hFFF);
     first = next_seq;
     for (int i = 0; i < 40; i++) begin
       for (int k = 0; k < 12; k++) begin
-        if (!(k == 5 && i == 20)) begin
+        if (!(k == 5 && i >= at && i < at + skip)) begin
           void'(send_frame(k, next_seq, n, KIND_USE));
         end
       end
@@ -2822,7 +2836,8 @@ module tarbes_evb_tb;
         lost = lost + 1;
       end
     end
-    $display("FIGURE lane_room n=%0d timeout=%0d lost=%0d", n, tmo, lost);
+    $display("FIGURE lane_room n=%0d timeout=%0d skip=%0d at=%0d early=%0d lost=%0d", n, tmo, skip, at,
+             early, lost);
     $finish;
   endtask
 

@@ -28,9 +28,11 @@ signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=7 ECO_CORES=8-11 FLOW_CORES=0-7`:
 the base was taken as built and signed off again, and eco1 and eco2 were
 built on it and failed sign-off (Levels). Runs 77 and 79 built eco1 again with
 the mended ECO script. The commits after 4b0d49c change none of the
-base's inputs: they add the lane-room and double-skip measurements
+base's inputs: they add the lane-room, gap and double-skip measurements
 (`scripts/bench_room.sh` and two bench cases outside the sign-off's run
-list), mend the ECO script, and change records, pending rows and text.
+list), mend the ECO script, change eco1's patch in its document hunks only
+(its RTL is that of the eco1 layouts below), and change records, pending
+rows and text.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -98,7 +100,8 @@ beforehand (doc/design_review.rst, C1 to C5).
 
 Closed:
 - Five mends of the base RTL, each with a bench case that fails on the RTL before it: the link buffer counts the word in the decoder's output register, so the single last word of an odd-count frame no longer overwrites an unread word (`errors`); the link reset is asserted through a two-stage synchronizer on `link_clk`, so state that outlives a lone link reset changes only at a clock edge (`reset_lone`, and the torn-register proofs of `header_queue_reset` and `pointer_gray`, whose planted faults with the reset asserted at once fail); the compactor takes a command every other cycle, so events queued behind a timed-out one retire two cycles apart (`full_load`); a header-only packet pops its descriptor with its header row, so a stalled backlog leaves one row a cycle (`backpressure`); and the sequencer sends no skip-only command in the B load and settle cycles, so the first event after a SYNC leaves at 9 cycles (`latency`). The ECO patches are rebased on them, eco1's `errors` run has an early-completion load case (frames of no cluster at full load, 2% of them left out with EARLY_COMPLETE set) that fails on the compactor before its mend, and `make eco1-bench` and `make eco2-bench` pass.
-- The lane room in the specification's Timeout section is the measured one: at `HDR_DEPTH` 4 and full load with frames of n clusters, the longest TIMEOUT that loses no crossing while a link leaves one out is 17.5 n + 7 cycles (7 at n = 0, 164 at n = 9), and one cycle more loses crossings, for n = 0, 1, 2, 4, 9 and 20 (`make bench-room`, runs/run76_room/; with the bound raised by one cycle the script fails).
+- The lane room in the specification's Timeout section is the measured one: at `HDR_DEPTH` 4 and full load with frames of n clusters, the longest TIMEOUT that loses no crossing while a link leaves one out is 17.5 n + 7 cycles (7 at n = 0, 164 at n = 9), and one cycle more loses crossings, for n = 0, 1, 2, 4, 9 and 20 (`make bench-room`, runs/run80_room/; with the bound raised by one cycle the script fails, runs/run76_room/).
+- With EARLY_COMPLETE set (eco1 and eco2), the interface's Links section and the specification's Completion rule state how many crossings in a row a link may leave out at full load and `HDR_DEPTH` 4: one with frames of no cluster, three with one or two clusters and four with 3 to 63 clusters. `make bench-room` runs eco1's RTL with TIMEOUT 4000 for every n from 0 to 63, the gap starting at either phase of a frame, and fails unless that many lose no crossing and one more loses some (runs/run80_room/bench_room.txt; with the limits raised by one it fails, runs/run80_room/bench_room_skip_offset1.txt). A longer gap overflows a header queue and the overflow guard drops crossings: the same script's random case (each crossing left out with 1% or 2% probability, so that a link now and then leaves out two in a row at n = 0) loses 325 to 694 of 800 crossings at seeds 1 to 3, and eco1's load case in `errors` leaves out no two crossings in a row on a link. A larger `HDR_DEPTH` (the architecture allows 4 to 12) would give each lane more room; it has not been built.
 - Full-size RTL of every unit; the bench passes its 16 runs, including `reset_rounds` for the two restart deadlocks that the messages model found. `make bench-skew` forces the release race that the ports cannot reach.
 - The compactor registers each lane's share of a row beside its staging, and each lane's hit of the row a cycle ahead, so the row-complete loop crosses the compaction region once (runs/run17_compactor_rows.rst, runs/run19_share_hit.rst).
 - Murphi models of the messages and of the sequencer pipeline, both passing (`make model`, outside CI). Proofs of R3, R5 and the one-step pointers pass (`make proofs`).
@@ -118,7 +121,6 @@ Open:
 - eco1 on the mended base is not signed off. Run 79's layout (the script of this commit) carries the early-completion bit into the reply, keeps every net within the fanout limit and meets setup (+0.008 ns at slow), in a sign-off run of frozen, electrical and slack only. Run 77's layout, with the script of c6c0175, missed setup at slow by 0.017 ns where `u_config/_340_`, a nand2_1 of the start whose loads had become all new, drove 100 fF; the script now buffers such a start gate as it does a weak new gate. On run 77's layout equiv ended with 6 compactor registers (`b_offset`) undecided beside two other runs, while gatesim and rtl passed. The full sign-off of run 79's eco1, its hand-off views, and eco2 on it are still to run.
 - eco2 of run 76, built on run 76's eco1 (141 cells added, 12 removed), misses setup at slow by 0.520 ns on the configuration reply path into the descriptor entries (30 endpoints, from `u_config/u_queue/rd_index[1]`) and keeps eco1's ninth load on `cfg_reply[13]`; its equiv passes. It has to be built again on run 79's eco1, with the reply path's timing mended in the eco2 patch or the script, and signed off; its hand-off views are not written.
 - The base's `signoff run --release` failed on the rtl check alone in run 76, beside two other runs, and passed in run 78 (30 checks) with only a 4-core layout beside it; the same netlist passed the rtl check in the ordinary run and alone.
-- With EARLY_COMPLETE set, TIMEOUT 4000 and frames of no cluster at full load, a link that leaves out two crossings in a row makes the overflow guard drop crossings on eco1 and eco2. `make bench-room` (runs/run76_room/bench_room.txt) leaves out each crossing on each link with 1% or 2% probability over 800 crossings: seeds 1 to 3 give 1 to 7 such pairs and lose 325 to 694 crossings. The event waits for the link's next header about 7 cycles, which is all the room a lane has at n = 0 (TIMEOUT 7 in the specification's Timeout section), so a header queue overflows; and since the overflowing lane's frame is dropped, the guard lasts until that crossing's event has timed out (4000 cycles, 28.6 us). eco1's load case in `errors` therefore never leaves out two crossings in a row on a link. A larger `HDR_DEPTH` (the architecture allows 4 to 12) would give each lane more room; it has not been built.
 - In eco2's sign-off run (run 76) control mutant 92 (`u_sequencer.post_status` without its reset) survived and was not proved equivalent, where the base's runs prove it equivalent; the run shared the machine with two others. No test was added for it.
 - Two mutant survivors (23, 108) are not visible at the ports; doc/specification.rst gives the reason for each.
 - The rtl check of eco1 and eco2 failed with the same signature on every layout from run 20 to run 76 (except eco2 in runs 21 and 22) (about 1,260 registers and 114 SRAM inputs reported as differing, about 180 RTL registers that synthesis merged or recoded without a partner, `u_bridge.core_state` among them), while equiv proves the routed netlist equal to the synthesized one. It is a tool row of signoff/pending for each. On the layouts before the mends the check passed on the synthesized netlists (`make rtl-synth`) and stood in; on run 76's eco1 it fails there too (1,261 registers, 174 RTL registers without a partner), so it stands in no more. On run 77's eco1 the rtl check passed 7 of 7 on the routed netlist (a run of six checks), and it passed alone on the base's netlist after failing there in a `--release` run: it has failed in runs that shared the machine with others and passed in these, so eco1's row is taken out of signoff/pending and eco2's stays until eco2 is built again. Whether the failures follow the machine's load is not shown.
