@@ -426,6 +426,14 @@ eco2_start = $(call eco_results,eco1,eco1)
 eco2_scan = build/$(DESIGN)_eco1/scan/chains.tsv
 eco2_names = $(abspath $(eco2_start))/registers.tsv
 eco2_previous_rtl = build/eco1/tree
+# The reference netlist that sign-off's equiv check compares each revision
+# with takes the modules that the patch leaves alone from the start's own
+# reference (scripts/eco_equiv_netlist.py gives the reason): the base's
+# synthesis for eco1, eco1's reference for eco2.
+eco1_equiv_start = $(ECO_BASE)/1_2_yosys.v
+eco2_equiv_start = $(call eco_results,eco1,eco1)/1_2_equiv.v
+eco_changed = $$(for f in build/eco$(1)/tree/rtl/*.sv; do \
+    cmp -s $$f $(eco$(1)_previous_rtl)/rtl/$$(basename $$f) || basename $$f .sv; done)
 
 # OpenROAD reads its script as it runs, so each revision runs a copy of
 # flow/eco.tcl in its results folder.
@@ -446,14 +454,14 @@ eco1 eco2: eco%:
 	    test -f $$file || { echo "no start file $$file"; exit 1; }; done
 	eco/apply.sh eco$* build/eco$*/tree
 	$(call eco_synth,eco$*,eco$*,build/eco$*/tree)
+	$(MAKE) --no-print-directory eco$*-equiv-netlist
 	ln -sf $(abspath $(eco$*_start))/6_final.odb $(call eco_results,eco$*,eco$*)/6_0_start.odb
 	cp $(eco$*_start)/6_final.sdc $(call eco_results,eco$*,eco$*)/6_0_start.sdc
 	cp flow/eco.tcl $(call eco_results,eco$*,eco$*)/eco.tcl
 	ECO_REVISION=eco$* \
 	ECO_OLD_SYNTH=$(abspath $(eco$*_start))/1_synth.odb ECO_START_NAMES=$(eco$*_names) \
 	ECO_NEW_SYNTH=$(CURDIR)/$(call eco_results,eco$*,eco$*)/1_synth.odb \
-	ECO_CHANGED_MODULES="$$(for f in build/eco$*/tree/rtl/*.sv; do \
-	    cmp -s $$f $(eco$*_previous_rtl)/rtl/$$(basename $$f) || basename $$f .sv; done)" \
+	ECO_CHANGED_MODULES="$(call eco_changed,$*)" \
 	ECO_SCAN_IN=$(abspath $(eco$*_scan)) ECO_SCAN_OUT=$(call eco_home,eco$*)/scan/chains.tsv \
 	    $(ECO_ORFS) WORK_HOME=$(call eco_home,eco$*) FLOW_VARIANT=eco$* \
 	    run RUN_SCRIPT=$(CURDIR)/$(call eco_results,eco$*,eco$*)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
@@ -461,6 +469,19 @@ eco1 eco2: eco%:
 	cp $(call eco_results,eco$*,eco$*)/6_0_start.sdc $(call eco_results,eco$*,eco$*)/6_1_fill.sdc
 	cp $(call eco_results,eco$*,eco$*)/6_0_start.sdc $(call eco_results,eco$*,eco$*)/6_final.sdc
 	$(ECO_ORFS) WORK_HOME=$(call eco_home,eco$*) FLOW_VARIANT=eco$* do-6_report do-gds
+
+# The equiv reference of a revision, from its synthesis and the start's
+# reference; it needs the revision's synthesis and, for eco2, eco1's
+# reference.
+.PHONY: eco1-equiv-netlist eco2-equiv-netlist
+eco1-equiv-netlist eco2-equiv-netlist: eco%-equiv-netlist:
+	@for file in $(call eco_results,eco$*,eco$*)/1_2_yosys.v $(eco$*_equiv_start); do \
+	    test -f $$file || { echo "no file $$file"; exit 1; }; done
+	python3 scripts/eco_equiv_netlist.py --new $(call eco_results,eco$*,eco$*)/1_2_yosys.v \
+	    --start $(eco$*_equiv_start) --new-rtl build/eco$*/tree/rtl --start-rtl $(eco$*_previous_rtl)/rtl \
+	    --changed "$(call eco_changed,$*)" --out $(call eco_results,eco$*,eco$*)/1_2_equiv.v \
+	    > $(call eco_results,eco$*,eco$*)/1_2_equiv.log
+	tail -n 1 $(call eco_results,eco$*,eco$*)/1_2_equiv.log
 
 # Sign-off of a revision judges the patched copy's RTL and bench
 eco1-signoff eco2-signoff: eco%-signoff:

@@ -10,7 +10,12 @@ start = "build/tarbes_evb_eco1/results/ihp-sg13g2/tarbes_evb/eco1"
 netlist = "build/tarbes_evb_eco2/results/ihp-sg13g2/tarbes_evb/eco2/6_final.odb"
 
 [files]
-synth = "build/tarbes_evb_eco2/results/ihp-sg13g2/tarbes_evb/eco2/1_2_yosys.v"
+# The revision's synthesis with the modules that the patch leaves alone
+# taken from the start's reference (scripts/eco_equiv_netlist.py): the
+# routed netlist keeps the start's structure there, and on eco1 of run 80
+# the equiv check left six compactor registers undecided against a
+# synthesis of its own.
+synth = "build/tarbes_evb_eco2/results/ihp-sg13g2/tarbes_evb/eco2/1_2_equiv.v"
 odb = "$netlist"
 gds = "build/tarbes_evb_eco2/results/ihp-sg13g2/tarbes_evb/eco2/6_final.gds"
 
