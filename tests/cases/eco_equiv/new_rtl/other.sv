@@ -1,0 +1,6 @@
+module other (
+  input  logic a,
+  output logic y
+);
+  assign y = ~a;
+endmodule

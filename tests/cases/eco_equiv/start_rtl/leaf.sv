@@ -1,0 +1,6 @@
+module leaf (
+  input  logic a,
+  output logic y
+);
+  assign y = ~a;
+endmodule
