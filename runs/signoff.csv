@@ -16,20 +16,20 @@ tarbes_evb,timed_endpoints,69389
 tarbes_evb,wire_length_um,4.64985e+06
 tarbes_evb_eco1,bench_cluster_rate_msps,511.5
 tarbes_evb_eco1,bench_latency_cycles,7
-tarbes_evb_eco1,cell_area_um2,1.43337e+06
-tarbes_evb_eco1,cells_changed,62
+tarbes_evb_eco1,cell_area_um2,1.44271e+06
+tarbes_evb_eco1,cells_changed,101
 tarbes_evb_eco1,core_area_um2,4.18931e+06
 tarbes_evb_eco1,die_area_um2,4.27641e+06
-tarbes_evb_eco1,excepted_endpoints,64204
+tarbes_evb_eco1,excepted_endpoints,64224
 tarbes_evb_eco1,exceptions,12
-tarbes_evb_eco1,hold_slack_ns,0.050682
+tarbes_evb_eco1,hold_slack_ns,0.032731
 tarbes_evb_eco1,max_delays_ns,59.643
 tarbes_evb_eco1,period_ns,7.143
-tarbes_evb_eco1,power_mw,67.9629
-tarbes_evb_eco1,setup_slack_ns,0.09775
-tarbes_evb_eco1,synth_cells,59086
-tarbes_evb_eco1,timed_endpoints,69384
-tarbes_evb_eco1,wire_length_um,4.67074e+06
+tarbes_evb_eco1,power_mw,68.206
+tarbes_evb_eco1,setup_slack_ns,0.008396
+tarbes_evb_eco1,synth_cells,59853
+tarbes_evb_eco1,timed_endpoints,69395
+tarbes_evb_eco1,wire_length_um,4.67492e+06
 tarbes_evb_eco2,bench_cluster_rate_msps,511.5
 tarbes_evb_eco2,bench_latency_cycles,7
 tarbes_evb_eco2,cell_area_um2,1.43577e+06
