@@ -423,12 +423,12 @@ rtl pass, setup at slow misses by 0.017 ns on one endpoint, and equiv left
 the script's buffer for a weak gate of the start: frozen, electrical and
 slack pass (+0.008 ns at slow); the full sign-off is still to run.
 
-Runs 80 and 81 (`run80_81_revisions.rst`_) sign off run 79's eco1 and build
+Runs 80 to 82 (`run80_81_revisions.rst`_) sign off run 79's eco1 and build
 eco2 on it. In run 80 every check of eco1 passed but equiv, which left six
 compactor registers undecided against eco1's own synthesis, and record.
 With an equiv reference that takes the modules that the patch leaves alone
-from the base's synthesis, run 81 gave SIGNOFF PASS with ``--record``, and
-eco1's hand-off views were written. Run 80's eco2 misses setup at slow by
+from the base's synthesis, run 81 gave SIGNOFF PASS with ``--record``, run 82's ``--release`` passed
+with 31 checks, and eco1's hand-off views were written. Run 80's eco2 misses setup at slow by
 about 0.55 ns in the own timing reports, on the reply path that eco1 meets
 by 0.008 ns.
 

@@ -1,9 +1,9 @@
-Runs 80 and 81: eco1 signed off, eco2 built on it
-===================================================
+Runs 80 to 82: eco1 signed off, eco2 built on it
+==================================================
 
 Run 80 runs the full sign-off of run 79's eco1 and builds eco2 on that eco1
 beside it. Run 81 signs eco1 off again with the equiv reference that run
-80's equiv check showed to be needed.
+80's equiv check showed to be needed, and run 82 runs ``--release`` on it.
 
 Run 80
 ------
@@ -128,3 +128,17 @@ rows of runs/signoff.csv.
 
 ``make handoff-tarbes_evb_eco1`` in the same clone, beside the sign-off run,
 wrote and checked eco1's hand-off views in 234 s.
+
+Run 82
+------
+
+``signoff run signoff/tarbes_evb_eco1.toml --release -j 10 --out
+build/signoff/eco1_release`` in the same clone (commit 09c92a9 with the
+runs/signoff.csv that run 81's ``--record`` wrote, as committed in 776902c),
+alone on the machine, gave in 64 minutes (excerpt in run82_release/):
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 3801 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tarbes_evb_eco1: 31 passed; not applicable: rebuilt, levels, faults

@@ -28,8 +28,9 @@ signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=7 ECO_CORES=8-11 FLOW_CORES=0-7`:
 the base was taken as built and signed off again, and eco1 and eco2 were
 built on it and failed sign-off (Levels). Runs 77 and 79 built eco1 again with
 the mended ECO script, run 80 built eco2 on run 79's eco1, and run 81
-(runs/run80_81_revisions.rst) signed off run 79's eco1 at commit 09c92a9.
-The commits after 4b0d49c change none of the base's inputs: they add the lane-room, gap and double-skip measurements
+(runs/run80_81_revisions.rst) signed off run 79's eco1 at commit 09c92a9,
+and run 82 passed `--release` on it. The commits after 4b0d49c change none
+of the base's inputs: they add the lane-room, gap and double-skip measurements
 (`scripts/bench_room.sh` and two bench cases outside the sign-off's run
 list), mend the ECO script, add the equiv reference of a revision
 (`scripts/eco_equiv_netlist.py`), change eco1's patch in its document hunks
@@ -84,15 +85,15 @@ mends.
 | level | layout | sign-off | setup slow / typ / fast (ns) | hold (ns) | port skew (ns) | IR drop | cells changed (limit 150) | `--release` |
 |---|---|---|---|---|---|---|---|---|
 | `tarbes_evb` | run 75, the flow of commit 82c71c3 | run 76: SIGNOFF PASS, 29 checks, own checks 7 of 7 | +0.107 / +1.422 / +2.119 | +0.051 | 0.432 | 0.08% (0.98 mV) | n/a | SIGNOFF PASS, 30 checks (run 78; run 76's failed on rtl alone) |
-| `tarbes_evb_eco1` | run 79, `make eco1` with the ECO script of commit 89a5df9 (89 cells added, 12 removed) | run 81, commit 09c92a9: SIGNOFF PASS, 30 checks; own checks 7 of 8 (`make rtl-synth` fails, a listed step). Run 80 at 89a5df9: failed equiv (6 registers undecided) and record (stale rows), the other 29 passed | +0.008 / +1.422 / +2.119 | +0.033 | 0.434 | 0.08% (0.98 mV) | 101 | not run |
+| `tarbes_evb_eco1` | run 79, `make eco1` with the ECO script of commit 89a5df9 (89 cells added, 12 removed) | run 81, commit 09c92a9: SIGNOFF PASS, 30 checks; own checks 7 of 8 (`make rtl-synth` fails, a listed step). Run 80 at 89a5df9: failed equiv (6 registers undecided) and record (stale rows), the other 29 passed | +0.008 / +1.422 / +2.119 | +0.033 | 0.434 | 0.08% (0.98 mV) | 101 | SIGNOFF PASS, 31 checks (run 82) |
 | `tarbes_evb_eco2` | run 80, `make eco2` on run 79's eco1 (147 cells added by the script, 9 removed) | not signed off; the own timing reports (flow extraction, not sign-off's) give setup -0.553 ns at slow, 77 endpoints under 0 (Open). Run 76's eco2 on run 76's eco1: SIGNOFF FAIL on slack (-0.520 ns) and electrical | -0.553 / +1.458 / +2.127 (own reports) | +0.047 slow, -0.014 fast at scan_in inputs (own reports; eco1's give -0.012 there, its sign-off +0.033) | 0.434 (own reports) | not run | not counted by sign-off | not run |
 
 Release 1.0 is defined as a commit whose `make signoff` from a clean
 checkout gives SIGNOFF PASS at all three levels with `signoff run
 --release` passing on each. It is not met on the mended layouts: the base
 meets it (SIGNOFF PASS in run 76, `--release` SIGNOFF PASS with 30 checks in
-run 78), eco1 is signed off (run 81) but `--release` has not run on it, and
-eco2 is not signed off (above). The layouts before
+run 78), eco1 meets it (SIGNOFF PASS in run 81, `--release` SIGNOFF PASS
+with 31 checks in run 82), and eco2 is not signed off (above). The layouts before
 the mends met it at the base (runs 21 and 25) and failed it on the
 revisions' rtl check alone (run 24). The hand-off views of the base are
 written from run 75's layout (`make handoff-tarbes_evb`, checked), and
@@ -123,13 +124,12 @@ Closed:
 - ECO patches on the current RTL, each with its directed bench cases: in run 76's sign-off runs on the patched copies, eco1 passes bench (16 of 16), mutants 29 of 30 and 19 of 20, coverage 99.38% of lines and 98.84% of branches; eco2 passes bench (16 of 16), mutants 29 of 30 and 18 of 20, coverage 99.39% and 98.86%. `make eco1-bench` and `make eco2-bench` pass.
 - `flow/eco.tcl`: new flops take the nearest reset copy with room once placed, and the cells of the start stay locked from the first inserted buffer through the antenna repair; a start net whose loads are all new gets no isolation buffer (runs/run21_release.rst). A net of the start picked by its simulated value in a cone that the proof finds different is proved on its own and copied gate by gate if it differs; new flops go into chains at most one flop longer than the shortest; nets of new cells over the fanout limit are split; the new flops gather at the free gaps nearest to their logic with room for all of them, before the gates are placed around them, and share a follower's clock leaf only within 50 um (runs/run22_release.rst). Gates that touch no cell of the start are placed again around the locked flops; new flops may be sized, with room for the stronger master kept in their gaps; new gates that still slew once legal are sized up; and the cell budget keeps no room for antenna diodes, which sign-off's change counts leave out (runs/run23_release.rst).
 - `flow/eco.tcl` (commit c6c0175): the proof also takes every register input that reads a new register, so a change that the random simulation does not meet is proved and, where it differs, copied gate by gate; and a net of the start that the new loads take over the fanout limit of 8 is isolated beyond the budget, with one of its own loads when it had 8 (runs/run76_77_mended_levels.rst). On run 76's eco1 the proof of the old script covered 3 register inputs and passed while 16 descriptor entries differed; run 77's proof found the 16 and copied their cone. A gate of the start whose loads are all new and that slews on a path under the margin gets a buffer as a weak new gate does (run 79: the miss of 0.017 ns on run 77's eco1 became +0.008 ns).
-- eco1 on the mended base: run 79's layout signed off in run 81 (SIGNOFF PASS, 30 checks: setup +0.008 / +1.422 / +2.119 ns, hold +0.033 ns, IR drop 0.08%, 101 cells changed, gatesim 24 of 24, rtl 7 of 7; own checks pass but the listed `make rtl-synth`), with runs/signoff.csv's eco1 rows renewed (`--record`, excerpt in runs/run81_signoff/); its hand-off views written and checked (`make handoff-tarbes_evb_eco1`).
+- eco1 on the mended base: run 79's layout signed off in run 81 (SIGNOFF PASS, 30 checks: setup +0.008 / +1.422 / +2.119 ns, hold +0.033 ns, IR drop 0.08%, 101 cells changed, gatesim 24 of 24, rtl 7 of 7; own checks pass but the listed `make rtl-synth`), with runs/signoff.csv's eco1 rows renewed (`--record`, excerpt in runs/run81_signoff/); `signoff run --release` on it passed with 31 checks in run 82 (runs/run82_release/); its hand-off views written and checked (`make handoff-tarbes_evb_eco1`).
 - The equiv reference of a revision (`scripts/eco_equiv_netlist.py`, run by `make eco1` and `make eco2`, and `make eco1-equiv-netlist` alone): the revision's synthesis with each module that the patch leaves alone (RTL unchanged, same ports, same instance statement in its parent) taken from the start's reference. Yosys built eco1's unchanged compactor in another structure than the base's, and sign-off's equiv check left six of its registers undecided against it (run 80); against the reference it passes (run 81). The rtl check compares the routed netlist with the RTL itself. `make pytest` runs the script on a small hierarchy and fails with its instance-statement guard taken out.
 
 Open:
 - Timing-driven placement stops inside the placer's own buffering (RSZ-3006, RSZ-2008), so it stays off.
 - The kit's extra DRC rule decks are not run (as at release for this size).
-- `signoff run --release` has not run on run 79's eco1, which run 81 signed off.
 - eco2 is not signed off. Run 80 built it on run 79's eco1 (`make eco2`: the script added 147 cells, antenna diodes among them, and removed 9; its own proof passed, 54 of 57 modules of its equiv reference come from the base's synthesis). The own timing reports (flow extraction, about 0.17 ns worse than sign-off on eco1) give setup -0.553 ns at slow with 77 endpoints under 0, where run 79's eco1 has 24 (runs/run80_eco2_timing/): 24 reply bits of the descriptor entries from `u_config/u_queue/rd_index` (eco1: 2), worst -0.553 ns, where the new DROP_COUNT term adds two gate levels and two weak-gate buffers after the start's reply multiplexer; 16 entries of bit 24, the new overflow bit, from `u_sequencer/post_partial` (worst -0.360 ns); and 26 endpoints from `u_config/link_enable` (eco1: 5). The reply path has no margin to take a level: run 79's eco1 meets setup there by 0.008 ns in sign-off (-0.011 ns in the own reports), and the ECO script sizes and buffers only new cells, so the start's fanout buffers of size 1 on that path stay. A fix needs either the start's reply-path drivers sized in the ECO or a new term that adds no level there; none is built, and eco2's sign-off, hand-off views and `--release` have not run on a mended layout. Run 76's eco2, on run 76's eco1, failed sign-off the same way (-0.520 ns).
 - The base's `signoff run --release` failed on the rtl check alone in run 76, beside two other runs, and passed in run 78 (30 checks) with only a 4-core layout beside it; the same netlist passed the rtl check in the ordinary run and alone.
 - In eco2's sign-off run (run 76) control mutant 92 (`u_sequencer.post_status` without its reset) survived and was not proved equivalent, where the base's runs prove it equivalent; the run shared the machine with two others. No test was added for it.
