@@ -11,10 +11,10 @@ index 4fddf39..a5152ac 100644
    ],
    "inc": [],
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 856a417..cbd2359 100644
+index 2e7c3cb..2ddb3c3 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -198,8 +198,10 @@ configuration overflow flag.
+@@ -202,8 +202,10 @@ configuration overflow flag.
  - A write of 1 to STATUS bit 0 clears it, a write of 0 leaves it. Bits
    [11:1] read 0.
  - EARLY_COMPLETE (0x06) uses bit 0. Bits [11:1] read 0 and ignore writes.
@@ -27,7 +27,7 @@ index 856a417..cbd2359 100644
  - The registers return to their reset values at a core reset only. A link
    reset alone leaves them. A drop mark held on the link side at a core reset
    survives it and sets STATUS bit 0 at the first access after the reset. A
-@@ -263,6 +265,9 @@ follows.
+@@ -267,6 +269,9 @@ follows.
         event being built. An event that waits only on links with an ahead
         head retires two cycles after the apply that sets the bit, so its
         packet follows the reply.
@@ -38,7 +38,7 @@ index 856a417..cbd2359 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 2a970e5..43ff170 100644
+index b2bedd8..2827906 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -90,6 +90,11 @@ Units
@@ -48,8 +48,8 @@ index 2a970e5..43ff170 100644
 +   * - ``evb_drop_counter``
 +     - 1
 +     - core
-+     - DROP_COUNT from the descriptor pushes, read by the configuration
-+       block
++     - DROP_COUNT from the header rows that the output unit issues, read
++       into reply rows to 0x07
     * - ``evb_domain_bridge``
       - 1
       - both
@@ -73,7 +73,7 @@ index 2a970e5..43ff170 100644
     * - 0x08
       - STATUS
       - 0
-@@ -540,8 +547,30 @@ The kept clusters of an event are those of its present and truncated links,
+@@ -554,8 +561,22 @@ The kept clusters of an event are those of its present and truncated links,
  with the links sorted by (layer, link index) ascending and each link's
  clusters in arrival order. Only the first 64 are kept, because a slot holds
  16 rows of four. Clusters past the 64th are dropped, never read from the link
@@ -85,40 +85,20 @@ index 2a970e5..43ff170 100644
 +DROP_COUNT adds its received count minus 64. DROP_COUNT holds at 255 once the
 +sum reaches it. A write is ignored, so only a core reset clears it, and
 +the readout takes the difference of two reads while the count is below 255.
-+The sequencer sets bit 24 of the event's descriptor, which is 0 for events
-+in the base revision, when the received count is above 64. The event buffer
-+already stores that bit, which replies use, and the output unit already
-+copies it into the header row's bit 38, so no flop is added per slot and the
-+output unit is unchanged. In the cycle in which the event's descriptor is
-+pushed, the counter registers its excess, from the received count that the
-+sequencer gives ahead of its descriptor multiplexer, and it adds the excess
-+in the next cycle. A reply reads the count with a registered excess
-+already added, so a read of DROP_COUNT counts exactly the events whose
++The output unit sets the overflow bit from the received count that the
++descriptor carries, as it issues the header row, so no flop is added per slot
++and bit 24 of an event's descriptor stays 0. In the cycle in which the output
++unit issues the header row of an event that dropped clusters,
++``evb_drop_counter`` registers the event's excess, and it adds the excess in
++the next cycle. The configuration block replies 0 for address 0x07, and the
++output unit ORs the count, with a registered excess already added, into the
++value of a reply row to 0x07 as it issues that row. Rows leave in the order in
++which they are issued, so a read of DROP_COUNT counts exactly the events whose
 +packets leave before its reply.
-+
-+The configuration block returns the count at address 0x07 as one more case
-+of its reply value, beside EARLY_COMPLETE. The count thus enters the reply
-+where the other registers do, ahead of the sequencer's descriptor
-+multiplexer, and the configuration reply path into the event buffer gains
-+no gate after that multiplexer. An OR of the count into the reply
-+descriptor after the multiplexer missed setup at the slow corner by
-+0.369 ns on that path.
  
  The retire stage captures LINK_ENABLE and the layer map for the event. One
  cycle after the retire the received and kept counts are summed from the
-@@ -1553,8 +1582,9 @@ already cover a link that stays ahead across a retire. The early-completion
- change therefore adds one term to the timeout register's input (every
- enabled link current or ahead) and its enable bit at 0x06, and leaves the
- completion loop as it is. Descriptors carry the received cluster
--count, so the overflow change needs no flop per slot for the header row's
--bit 38, and its saturating 8-bit drop counter reads at 0x07. Free sites are
-+count and a bit 24 that events leave at 0 and the header row copies into
-+its bit 38, so the overflow change sets that bit and needs no flop per slot,
-+and its saturating 8-bit drop counter reads at 0x07. Free sites are
- left beside the sequencer and beside the descriptor and output logic. Each
- ECO is a script on the routed database of the revision before it, and keeps
- pins, pin order, outline, macros and the clock tree.
-@@ -1589,7 +1619,11 @@ lock,design,bench,mutants``, in about 12 s of simulation together.
+@@ -1603,7 +1624,11 @@ lock,design,bench,mutants``, in about 12 s of simulation together.
       - every address read and written, layer maps changed under traffic, a
         layer-map write swept across a retire with and without 16 events
         buffered, a burst of four accesses during a long packet, a burst of
@@ -131,38 +111,9 @@ index 2a970e5..43ff170 100644
       - pass
     * - errors
       - bad header parity, short and long frames, the truncation bit, a late
-diff --git a/rtl/evb_config.sv b/rtl/evb_config.sv
-index 99b68ac..05088fc 100644
---- a/rtl/evb_config.sv
-+++ b/rtl/evb_config.sv
-@@ -15,6 +15,7 @@ module evb_config (
-   input  logic        rhold,
-   input  logic        cfg_apply,
-   input  logic        test_enable,
-+  input  logic [7:0]  drop_count,
-   output logic        cfg_valid,
-   output logic [25:0] cfg_reply,
-   output logic [11:0] link_enable,
-@@ -28,6 +29,7 @@ module evb_config (
-   localparam logic [4:0] ADDR_LAYER_MAP0  = 5'h02;
-   localparam logic [4:0] ADDR_LAYER_MAP3  = 5'h05;
-   localparam logic [4:0] ADDR_EARLY       = 5'h06;
-+  localparam logic [4:0] ADDR_DROP_COUNT  = 5'h07;
-   localparam logic [4:0] ADDR_STATUS      = 5'h08;
- 
-   // Registers 0 to 5 in address order
-@@ -124,6 +126,8 @@ module evb_config (
-       value_after = access_write ? access_data : register_value[12*access_addr[2:0] +: 12];
-     else if (access_addr == ADDR_EARLY)
-       value_after = {11'd0, access_write ? access_data[0] : early_enable};
-+    else if (access_addr == ADDR_DROP_COUNT)
-+      value_after = {4'd0, drop_count};
-     else if (access_addr == ADDR_STATUS)
-       value_after = {11'd0, status_after};
-     else
 diff --git a/rtl/evb_drop_counter.sv b/rtl/evb_drop_counter.sv
 new file mode 100644
-index 0000000..68202a4
+index 0000000..5668e4d
 --- /dev/null
 +++ b/rtl/evb_drop_counter.sv
 @@ -0,0 +1,49 @@
@@ -170,16 +121,16 @@ index 0000000..68202a4
 +module evb_drop_counter (
 +  input  logic       clk,
 +  input  logic       rst_n,
-+  input  logic       event_push,
++  input  logic       drop_event,
 +  input  logic [9:0] event_received,
 +  output logic [7:0] drop_count
 +);
 +
-+  // EXCESS OF A PUSHED EVENT
-+  // In the cycle in which an event's descriptor is pushed, its received
-+  // count, taken from the sequencer ahead of the descriptor multiplexer, is
-+  // compared with 64 and its excess registered: the low byte, and a flag
-+  // for an excess of 256 or more, which saturates on its own.
++  // EXCESS OF AN EVENT
++  // In the cycle in which the output unit issues the header row of an event
++  // that dropped clusters, its received count is taken from the descriptor
++  // and its excess over 64 registered: the low byte, and a flag for an
++  // excess of 256 or more, which saturates on its own.
 +  logic        drop_pending;
 +  logic        drop_large;
 +  logic [7:0]  drop_excess;
@@ -192,16 +143,16 @@ index 0000000..68202a4
 +      drop_large <= 1'b0;
 +      drop_excess <= '0;
 +    end else begin
-+      drop_pending <= event_push & (event_received > 10'd64);
++      drop_pending <= drop_event;
 +      drop_large <= excess[9:8] != 2'd0;
 +      drop_excess <= excess[7:0];
 +    end
 +  end
 +
 +  // SATURATING COUNT
-+  // The registered excess is added in the next cycle. The reply of an
-+  // access applied in that cycle reads the sum, so a read of DROP_COUNT
-+  // counts every event pushed before it.
++  // The registered excess is added in the next cycle. A reply row issued in
++  // that cycle reads the sum, so a read of DROP_COUNT counts every event
++  // whose header row was issued before its reply row.
 +  logic [8:0]  sum;
 +  logic [7:0]  count;
 +  assign sum = 9'(count) + 9'(drop_excess);
@@ -215,91 +166,91 @@ index 0000000..68202a4
 +  end
 +
 +endmodule
-diff --git a/rtl/evb_sequencer.sv b/rtl/evb_sequencer.sv
-index feb6182..38b969a 100644
---- a/rtl/evb_sequencer.sv
-+++ b/rtl/evb_sequencer.sv
-@@ -31,7 +31,8 @@ module evb_sequencer (
-   output logic [11:0] cmd_use,
-   output logic [71:0] cmd_count,
-   output logic [95:0] cmd_skip,
--  output logic [47:0] cmd_layer
-+  output logic [47:0] cmd_layer,
-+  output logic [9:0]  event_received
- );
+diff --git a/rtl/evb_output.sv b/rtl/evb_output.sv
+index c07d043..f9303c6 100644
+--- a/rtl/evb_output.sv
++++ b/rtl/evb_output.sv
+@@ -8,6 +8,9 @@ module evb_output (
+   input  logic [3:0]  desc_head_index,
+   input  logic [63:0] rd_data,
+   input  logic        m_axis_tready,
++  input  logic [7:0]  drop_count,
++  output logic        drop_event,
++  output logic [9:0]  event_received,
+   output logic        desc_pop,
+   output logic        rd_en,
+   output logic [7:0]  rd_addr,
+@@ -23,10 +26,19 @@ module evb_output (
+   logic [6:0]  head_kept;
+   logic [63:0] head_row;
+   logic        head_row_last;
++  logic        head_overflow;
++  logic        head_drop_read;
++  logic [11:0] head_value;
+   assign head_reply = desc_head[48];
+   assign head_kept = desc_head[41:35];
+-  assign head_row = head_reply ? {2'b11, desc_head[25:12], 36'd0, desc_head[11:0]}
+-                               : {2'b10, desc_head[47:24], 14'd0, desc_head[23:0]};
++  // The overflow bit comes from the received count that the descriptor
++  // carries. A reply to DROP_COUNT (0x07), whose value the configuration
++  // block leaves at 0, takes the count as its header row is issued.
++  assign head_overflow = desc_head[34:25] > 10'd64;
++  assign head_drop_read = head_reply & (desc_head[25:21] == 5'h07);
++  assign head_value = {desc_head[11:8], desc_head[7:0] | (head_drop_read ? drop_count : 8'd0)};
++  assign head_row = head_reply ? {2'b11, desc_head[25:12], 36'd0, head_value}
++                               : {2'b10, desc_head[47:25], head_overflow, 14'd0, desc_head[23:0]};
+   assign head_row_last = head_reply | (head_kept == 7'd0);
  
-   localparam logic [1:0] STATE_LATE    = 2'd1;
-@@ -254,8 +255,13 @@ module evb_sequencer (
-   logic [47:0] event_payload;
-   logic [47:0] reply_payload;
-   assign received = 10'(post_partial[7:0]) + 10'(post_partial[15:8]) + 10'(post_partial[23:16]) + 10'(post_partial[31:24]);
--  assign kept = (received > 10'd64) ? 7'd64 : received[6:0];
--  assign event_payload = {post_crossing, kept, received, 1'b0, post_status};
-+  // Bit 24 of an event's descriptor, which the event buffer stores for
-+  // replies, is the overflow bit that the output unit copies into the header
-+  // row's bit 38.
-+  logic        overflow;
-+  assign overflow = received > 10'd64;
-+  assign kept = overflow ? 7'd64 : received[6:0];
-+  assign event_payload = {post_crossing, kept, received, overflow, post_status};
-   assign reply_payload = {22'd0, cfg_reply};
+   // ROW SOURCE
+@@ -64,6 +76,12 @@ module evb_output (
+   assign rd_en = issue_row;
+   assign rd_addr = {desc_head_index, row_index};
  
-   assign desc_push = post_valid | cfg_apply;
-@@ -269,5 +275,6 @@ module evb_sequencer (
-   assign cmd_count = post_skip_only ? 72'd0 : post_count;
-   assign cmd_skip = post_skip;
-   assign cmd_layer = post_layer;
-+  assign event_received = received;
- 
- endmodule
++  // DROP COUNTER INPUTS
++  // An event's header row is issued once, so the counter adds each event
++  // that dropped clusters once, in the order in which the packets leave.
++  assign drop_event = issue_header & ~head_reply & head_overflow;
++  assign event_received = desc_head[34:25];
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       header_sent <= 1'b0;
 diff --git a/rtl/tarbes_evb.sv b/rtl/tarbes_evb.sv
-index d90d732..b6ba599 100644
+index d90d732..eae9ca8 100644
 --- a/rtl/tarbes_evb.sv
 +++ b/rtl/tarbes_evb.sv
-@@ -227,6 +227,7 @@ module tarbes_evb #(
-   logic [11:0] timeout;
-   logic [47:0] layer_map;
-   logic        early_complete;
-+  logic [7:0]  drop_count;
+@@ -412,6 +412,19 @@ module tarbes_evb #(
+     .rd_data         (rd_data)
+   );
  
-   evb_config u_config (
-     .link_clk        (link_clk),
-@@ -244,6 +245,7 @@ module tarbes_evb #(
-     .rhold           (core_queue_hold),
-     .cfg_apply       (cfg_apply),
-     .test_enable     (test_enable),
-+    .drop_count      (drop_count),
-     .cfg_valid       (cfg_valid),
-     .cfg_reply       (cfg_reply),
-     .link_enable     (link_enable),
-@@ -303,6 +305,15 @@ module tarbes_evb #(
-   logic [71:0] cmd_count;
-   logic [95:0] cmd_skip;
-   logic [47:0] cmd_layer;
-+  logic [9:0]  event_received;
++  // DROP COUNTER
++  logic       drop_event;
++  logic [9:0] event_received;
++  logic [7:0] drop_count;
 +
 +  evb_drop_counter u_drop_counter (
 +    .clk            (core_clk),
 +    .rst_n          (core_rst_n_sync),
-+    .event_push     (desc_push & ~desc_data[48]),
++    .drop_event     (drop_event),
 +    .event_received (event_received),
 +    .drop_count     (drop_count)
 +  );
- 
-   evb_sequencer u_sequencer (
-     .clk           (core_clk),
-@@ -336,7 +347,8 @@ module tarbes_evb #(
-     .cmd_use       (cmd_use),
-     .cmd_count     (cmd_count),
-     .cmd_skip      (cmd_skip),
--    .cmd_layer     (cmd_layer)
-+    .cmd_layer     (cmd_layer),
-+    .event_received (event_received)
-   );
- 
-   // COMPACTOR
++
+   // STREAM OUTPUT
+   evb_output u_output (
+     .clk             (core_clk),
+@@ -422,6 +435,9 @@ module tarbes_evb #(
+     .desc_head_index (desc_head_index),
+     .rd_data         (rd_data),
+     .m_axis_tready   (m_axis_tready),
++    .drop_count      (drop_count),
++    .drop_event      (drop_event),
++    .event_received  (event_received),
+     .desc_pop        (desc_pop),
+     .rd_en           (rd_en),
+     .rd_addr         (rd_addr),
 diff --git a/tb/tarbes_evb_tb.sv b/tb/tarbes_evb_tb.sv
-index 3f0b5ed..4aba8f6 100644
+index 041ec9e..e931c86 100644
 --- a/tb/tarbes_evb_tb.sv
 +++ b/tb/tarbes_evb_tb.sv
 @@ -310,6 +310,7 @@ module tarbes_evb_tb;
