@@ -38,7 +38,7 @@ index 2e7c3cb..2ddb3c3 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index b2bedd8..2827906 100644
+index b2bedd8..50ec9e3 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -90,6 +90,11 @@ Units
@@ -48,8 +48,8 @@ index b2bedd8..2827906 100644
 +   * - ``evb_drop_counter``
 +     - 1
 +     - core
-+     - DROP_COUNT from the header rows that the output unit issues, read
-+       into reply rows to 0x07
++     - DROP_COUNT and the header row's overflow bit, between the event
++       buffer's head descriptor and the output unit
     * - ``evb_domain_bridge``
       - 1
       - both
@@ -73,7 +73,7 @@ index b2bedd8..2827906 100644
     * - 0x08
       - STATUS
       - 0
-@@ -554,8 +561,22 @@ The kept clusters of an event are those of its present and truncated links,
+@@ -554,8 +561,25 @@ The kept clusters of an event are those of its present and truncated links,
  with the links sorted by (layer, link index) ascending and each link's
  clusters in arrival order. Only the first 64 are kept, because a slot holds
  16 rows of four. Clusters past the 64th are dropped, never read from the link
@@ -85,20 +85,23 @@ index b2bedd8..2827906 100644
 +DROP_COUNT adds its received count minus 64. DROP_COUNT holds at 255 once the
 +sum reaches it. A write is ignored, so only a core reset clears it, and
 +the readout takes the difference of two reads while the count is below 255.
-+The output unit sets the overflow bit from the received count that the
-+descriptor carries, as it issues the header row, so no flop is added per slot
-+and bit 24 of an event's descriptor stays 0. In the cycle in which the output
-+unit issues the header row of an event that dropped clusters,
-+``evb_drop_counter`` registers the event's excess, and it adds the excess in
-+the next cycle. The configuration block replies 0 for address 0x07, and the
-+output unit ORs the count, with a registered excess already added, into the
-+value of a reply row to 0x07 as it issues that row. Rows leave in the order in
-+which they are issued, so a read of DROP_COUNT counts exactly the events whose
-+packets leave before its reply.
++``evb_drop_counter`` stands between the event buffer's head descriptor and
++the output unit, so no flop is added per slot and the output unit copies
++bit 24 of the descriptor into the header row's bit 38 as in the base
++revision. Events leave bit 24 at 0 in the event buffer, and the counter sets
++it in the head descriptor that the output unit reads when the received count
++is above 64; a reply's descriptor passes unchanged. In the cycle in which the
++output unit issues the header row of an event that dropped clusters, the
++counter registers the event's excess, and it adds the excess in the next
++cycle. The configuration block replies 0 for address 0x07, and the counter
++ORs the count, with a registered excess already added, into the value of a
++head descriptor that is a reply to 0x07. The output unit issues rows in the
++order in which they leave, so a read of DROP_COUNT counts exactly the events
++whose packets leave before its reply.
  
  The retire stage captures LINK_ENABLE and the layer map for the event. One
  cycle after the retire the received and kept counts are summed from the
-@@ -1603,7 +1624,11 @@ lock,design,bench,mutants``, in about 12 s of simulation together.
+@@ -1603,7 +1627,11 @@ lock,design,bench,mutants``, in about 12 s of simulation together.
       - every address read and written, layer maps changed under traffic, a
         layer-map write swept across a retire with and without 16 events
         buffered, a burst of four accesses during a long packet, a burst of
@@ -113,29 +116,45 @@ index b2bedd8..2827906 100644
       - bad header parity, short and long frames, the truncation bit, a late
 diff --git a/rtl/evb_drop_counter.sv b/rtl/evb_drop_counter.sv
 new file mode 100644
-index 0000000..5668e4d
+index 0000000..a79ad75
 --- /dev/null
 +++ b/rtl/evb_drop_counter.sv
-@@ -0,0 +1,49 @@
-+// Counts the clusters that slot overflow drops, for the DROP_COUNT register.
+@@ -0,0 +1,73 @@
++// DROP_COUNT and the header row's overflow bit, between the event buffer's
++// head descriptor and the output unit.
 +module evb_drop_counter (
 +  input  logic       clk,
 +  input  logic       rst_n,
-+  input  logic       drop_event,
-+  input  logic [9:0] event_received,
-+  output logic [7:0] drop_count
++  input  logic       header_issue,
++  input  logic [48:0] desc_entry,
++  output logic       head_overflow,
++  output logic [7:0] head_value
 +);
++
++  logic       entry_reply;
++  logic [9:0] entry_received;
++  logic [4:0] entry_address;
++  assign entry_reply = desc_entry[48];
++  assign entry_received = desc_entry[34:25];
++  assign entry_address = desc_entry[25:21];
++
++  // OVERFLOW BIT
++  // Bit 24 of an event's descriptor is 0, and the output unit copies it into
++  // the header row's bit 38. An event whose received count is above 64 sets
++  // it here. A reply's descriptor passes unchanged.
++  logic entry_overflow;
++  assign entry_overflow = ~entry_reply & (entry_received > 10'd64);
++  assign head_overflow = desc_entry[24] | entry_overflow;
 +
 +  // EXCESS OF AN EVENT
 +  // In the cycle in which the output unit issues the header row of an event
-+  // that dropped clusters, its received count is taken from the descriptor
-+  // and its excess over 64 registered: the low byte, and a flag for an
-+  // excess of 256 or more, which saturates on its own.
++  // that dropped clusters, its excess over 64 is registered: the low byte,
++  // and a flag for an excess of 256 or more, which saturates on its own.
 +  logic        drop_pending;
 +  logic        drop_large;
 +  logic [7:0]  drop_excess;
 +  logic [9:0]  excess;
-+  assign excess = event_received - 10'd64;
++  assign excess = entry_received - 10'd64;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -143,7 +162,7 @@ index 0000000..5668e4d
 +      drop_large <= 1'b0;
 +      drop_excess <= '0;
 +    end else begin
-+      drop_pending <= drop_event;
++      drop_pending <= header_issue & entry_overflow;
 +      drop_large <= excess[9:8] != 2'd0;
 +      drop_excess <= excess[7:0];
 +    end
@@ -155,6 +174,7 @@ index 0000000..5668e4d
 +  // whose header row was issued before its reply row.
 +  logic [8:0]  sum;
 +  logic [7:0]  count;
++  logic [7:0]  drop_count;
 +  assign sum = 9'(count) + 9'(drop_excess);
 +  assign drop_count = ~drop_pending ? count : (drop_large | sum[8]) ? 8'hFF : sum[7:0];
 +
@@ -165,87 +185,83 @@ index 0000000..5668e4d
 +      count <= drop_count;
 +  end
 +
++  // REPLY VALUE
++  // The configuration block replies 0 for DROP_COUNT (0x07), and the count
++  // is ORed into that reply's value as the output unit reads it.
++  logic drop_read;
++  assign drop_read = entry_reply & (entry_address == 5'h07);
++  assign head_value = desc_entry[7:0] | (drop_read ? drop_count : 8'd0);
++
 +endmodule
 diff --git a/rtl/evb_output.sv b/rtl/evb_output.sv
-index c07d043..f9303c6 100644
+index c07d043..07137a0 100644
 --- a/rtl/evb_output.sv
 +++ b/rtl/evb_output.sv
-@@ -8,6 +8,9 @@ module evb_output (
+@@ -8,6 +8,7 @@ module evb_output (
    input  logic [3:0]  desc_head_index,
    input  logic [63:0] rd_data,
    input  logic        m_axis_tready,
-+  input  logic [7:0]  drop_count,
-+  output logic        drop_event,
-+  output logic [9:0]  event_received,
++  output logic        header_issue,
    output logic        desc_pop,
    output logic        rd_en,
    output logic [7:0]  rd_addr,
-@@ -23,10 +26,19 @@ module evb_output (
-   logic [6:0]  head_kept;
-   logic [63:0] head_row;
-   logic        head_row_last;
-+  logic        head_overflow;
-+  logic        head_drop_read;
-+  logic [11:0] head_value;
-   assign head_reply = desc_head[48];
-   assign head_kept = desc_head[41:35];
--  assign head_row = head_reply ? {2'b11, desc_head[25:12], 36'd0, desc_head[11:0]}
--                               : {2'b10, desc_head[47:24], 14'd0, desc_head[23:0]};
-+  // The overflow bit comes from the received count that the descriptor
-+  // carries. A reply to DROP_COUNT (0x07), whose value the configuration
-+  // block leaves at 0, takes the count as its header row is issued.
-+  assign head_overflow = desc_head[34:25] > 10'd64;
-+  assign head_drop_read = head_reply & (desc_head[25:21] == 5'h07);
-+  assign head_value = {desc_head[11:8], desc_head[7:0] | (head_drop_read ? drop_count : 8'd0)};
-+  assign head_row = head_reply ? {2'b11, desc_head[25:12], 36'd0, head_value}
-+                               : {2'b10, desc_head[47:25], head_overflow, 14'd0, desc_head[23:0]};
-   assign head_row_last = head_reply | (head_kept == 7'd0);
- 
-   // ROW SOURCE
-@@ -64,6 +76,12 @@ module evb_output (
+@@ -63,6 +64,7 @@ module evb_output (
+   assign desc_pop = (issue_header & head_complete) | (issue_row & last_row) | finish_empty;
    assign rd_en = issue_row;
    assign rd_addr = {desc_head_index, row_index};
++  assign header_issue = issue_header;
  
-+  // DROP COUNTER INPUTS
-+  // An event's header row is issued once, so the counter adds each event
-+  // that dropped clusters once, in the order in which the packets leave.
-+  assign drop_event = issue_header & ~head_reply & head_overflow;
-+  assign event_received = desc_head[34:25];
-+
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-       header_sent <= 1'b0;
 diff --git a/rtl/tarbes_evb.sv b/rtl/tarbes_evb.sv
-index d90d732..eae9ca8 100644
+index d90d732..41e7d9f 100644
 --- a/rtl/tarbes_evb.sv
 +++ b/rtl/tarbes_evb.sv
-@@ -412,6 +412,19 @@ module tarbes_evb #(
+@@ -380,6 +380,7 @@ module tarbes_evb #(
+ 
+   // EVENT BUFFER
+   logic        desc_valid;
++  logic [48:0] desc_entry;
+   logic [48:0] desc_head;
+   logic        desc_head_done;
+   logic [3:0]  desc_head_index;
+@@ -406,12 +407,30 @@ module tarbes_evb #(
+     .desc_space      (desc_space),
+     .desc_index      (desc_index),
+     .desc_valid      (desc_valid),
+-    .desc_head       (desc_head),
++    .desc_head       (desc_entry),
+     .desc_head_done  (desc_head_done),
+     .desc_head_index (desc_head_index),
      .rd_data         (rd_data)
    );
  
 +  // DROP COUNTER
-+  logic       drop_event;
-+  logic [9:0] event_received;
-+  logic [7:0] drop_count;
++  // The output unit reads the head descriptor with the header row's overflow
++  // bit and a DROP_COUNT reply's value filled in.
++  logic       header_issue;
++  logic       head_overflow;
++  logic [7:0] head_value;
 +
 +  evb_drop_counter u_drop_counter (
-+    .clk            (core_clk),
-+    .rst_n          (core_rst_n_sync),
-+    .drop_event     (drop_event),
-+    .event_received (event_received),
-+    .drop_count     (drop_count)
++    .clk           (core_clk),
++    .rst_n         (core_rst_n_sync),
++    .header_issue  (header_issue),
++    .desc_entry    (desc_entry),
++    .head_overflow (head_overflow),
++    .head_value    (head_value)
 +  );
++
++  assign desc_head = {desc_entry[48:25], head_overflow, desc_entry[23:8], head_value};
 +
    // STREAM OUTPUT
    evb_output u_output (
      .clk             (core_clk),
-@@ -422,6 +435,9 @@ module tarbes_evb #(
+@@ -422,6 +441,7 @@ module tarbes_evb #(
      .desc_head_index (desc_head_index),
      .rd_data         (rd_data),
      .m_axis_tready   (m_axis_tready),
-+    .drop_count      (drop_count),
-+    .drop_event      (drop_event),
-+    .event_received  (event_received),
++    .header_issue    (header_issue),
      .desc_pop        (desc_pop),
      .rd_en           (rd_en),
      .rd_addr         (rd_addr),
