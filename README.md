@@ -78,7 +78,8 @@ modules that the patch leaves alone taken from the base's synthesis) run
 81's `make signoff-level LEVEL=eco1 SIGNOFF_ARGS=--record` gave SIGNOFF
 PASS. Run 80 also built eco2 on run 79's eco1 (`make eco2`, 4 cores beside
 the sign-off): it misses setup at slow on the configuration reply path
-(Open). runs/signoff.csv holds the base's figures of run 76 and eco1's of
+(Open). eco2's patch was changed for it in commit 8f450a4, and run 84 builds
+eco2 with that patch on run 79's eco1 (runs/run83_86_eco2.rst). runs/signoff.csv holds the base's figures of run 76 and eco1's of
 run 81 (`--record`), and still eco2's of run 23, the layout before the
 mends.
 
@@ -121,7 +122,7 @@ Closed:
 - The lock's outline goal is copied, and the outline is fixed in `flow/floorplan.py`.
 - Hand-off views of the base from run 75's layout (`make handoff-tarbes_evb`, written and checked in run 76): GDS, abstract LEF, netlists with and without supplies, SPEF and Liberty at three corners, each corner in a session of its own, func and shift SDC, described in doc/integration.rst. The link pin table is written from the final DEF and checked against it.
 - Coverage in CI; four-state reset simulation; the scan shift simulation on the final netlist passes on all 16 chains.
-- ECO patches on the current RTL, each with its directed bench cases: in run 76's sign-off runs on the patched copies, eco1 passes bench (16 of 16), mutants 29 of 30 and 19 of 20, coverage 99.38% of lines and 98.84% of branches; eco2 passes bench (16 of 16), mutants 29 of 30 and 18 of 20, coverage 99.39% and 98.86%. `make eco1-bench` and `make eco2-bench` pass.
+- ECO patches on the current RTL, each with its directed bench cases: in run 76's sign-off runs on the patched copies, eco1 passes bench (16 of 16), mutants 29 of 30 and 19 of 20, coverage 99.38% of lines and 98.84% of branches; eco2 passes bench (16 of 16), mutants 29 of 30 and 18 of 20, coverage 99.39% and 98.86%. `make eco1-bench` and `make eco2-bench` pass. eco2's patch of commit 8f450a4 puts the drop counter between the event buffer's head descriptor and the output unit (specification of eco2, Layer order and slot overflow): `signoff run --only design,bench,mutants` on its patched copy passes bench 16 of 16 and mutants 29 of 30 and 19 of 20, with mutant 92 proved equivalent.
 - `flow/eco.tcl`: new flops take the nearest reset copy with room once placed, and the cells of the start stay locked from the first inserted buffer through the antenna repair; a start net whose loads are all new gets no isolation buffer (runs/run21_release.rst). A net of the start picked by its simulated value in a cone that the proof finds different is proved on its own and copied gate by gate if it differs; new flops go into chains at most one flop longer than the shortest; nets of new cells over the fanout limit are split; the new flops gather at the free gaps nearest to their logic with room for all of them, before the gates are placed around them, and share a follower's clock leaf only within 50 um (runs/run22_release.rst). Gates that touch no cell of the start are placed again around the locked flops; new flops may be sized, with room for the stronger master kept in their gaps; new gates that still slew once legal are sized up; and the cell budget keeps no room for antenna diodes, which sign-off's change counts leave out (runs/run23_release.rst).
 - `flow/eco.tcl` (commit c6c0175): the proof also takes every register input that reads a new register, so a change that the random simulation does not meet is proved and, where it differs, copied gate by gate; and a net of the start that the new loads take over the fanout limit of 8 is isolated beyond the budget, with one of its own loads when it had 8 (runs/run76_77_mended_levels.rst). On run 76's eco1 the proof of the old script covered 3 register inputs and passed while 16 descriptor entries differed; run 77's proof found the 16 and copied their cone. A gate of the start whose loads are all new and that slews on a path under the margin gets a buffer as a weak new gate does (run 79: the miss of 0.017 ns on run 77's eco1 became +0.008 ns).
 - eco1 on the mended base: run 79's layout signed off in run 81 (SIGNOFF PASS, 30 checks: setup +0.008 / +1.422 / +2.119 ns, hold +0.033 ns, IR drop 0.08%, 101 cells changed, gatesim 24 of 24, rtl 7 of 7; own checks pass but the listed `make rtl-synth`), with runs/signoff.csv's eco1 rows renewed (`--record`, excerpt in runs/run81_signoff/); `signoff run --release` on it passed with 31 checks in run 82 (runs/run82_release/); its hand-off views written and checked (`make handoff-tarbes_evb_eco1`).
@@ -130,10 +131,10 @@ Closed:
 Open:
 - Timing-driven placement stops inside the placer's own buffering (RSZ-3006, RSZ-2008), so it stays off.
 - The kit's extra DRC rule decks are not run (as at release for this size).
-- eco2 is not signed off. Run 80 built it on run 79's eco1 (`make eco2`: the script added 147 cells, antenna diodes among them, and removed 9; its own proof passed, 54 of 57 modules of its equiv reference come from the base's synthesis). The own timing reports (flow extraction, about 0.17 ns worse than sign-off on eco1) give setup -0.553 ns at slow with 77 endpoints under 0, where run 79's eco1 has 24 (runs/run80_eco2_timing/): 24 reply bits of the descriptor entries from `u_config/u_queue/rd_index` (eco1: 2), worst -0.553 ns, where the new DROP_COUNT term adds two gate levels and two weak-gate buffers after the start's reply multiplexer; 16 entries of bit 24, the new overflow bit, from `u_sequencer/post_partial` (worst -0.360 ns); and 26 endpoints from `u_config/link_enable` (eco1: 5). The reply path has no margin to take a level: run 79's eco1 meets setup there by 0.008 ns in sign-off (-0.011 ns in the own reports), and the ECO script sizes and buffers only new cells, so the start's fanout buffers of size 1 on that path stay. A fix needs either the start's reply-path drivers sized in the ECO or a new term that adds no level there; none is built, and eco2's sign-off, hand-off views and `--release` have not run on a mended layout. Run 76's eco2, on run 76's eco1, failed sign-off the same way (-0.520 ns).
+- eco2 is not signed off. Run 80 built it on run 79's eco1 with the patch before commit 8f450a4, which added the DROP_COUNT term to the configuration block's reply and the overflow comparison to the sequencer's descriptor, ahead of the descriptor multiplexer into the event buffer. The own timing reports (flow extraction, about 0.17 ns worse than sign-off on eco1) give it setup -0.553 ns at slow with 77 endpoints under 0, where run 79's eco1 has 24 (runs/run80_eco2_timing/): 24 reply bits of the descriptor entries from `u_config/u_queue/rd_index`, where the new term adds two gate levels and two weak-gate buffers after the start's reply multiplexer; 16 entries of bit 24 from `u_sequencer/post_partial` (worst -0.360 ns); and 26 endpoints from `u_config/link_enable`. The patch of commit 8f450a4 leaves the configuration block and the sequencer as in eco1 and puts both changes between the event buffer's head descriptor and the output unit, whose paths had 0.64 ns or more of slack on eco1 in the same listing. With the logic inside the output unit (commit 6faa928, run 83) the ECO script drove 40 register inputs anew and changed 287 cells before any buffer, over the limit of 150; with it in a module of its own (run 84) it drives 8 nets anew, and its proof passed. Run 84's layout was not finished at this commit; eco2's sign-off, hand-off views and `--release` have not run on a mended layout. Run 84's ECO log is interleaved with that of a stray process of run 83 that ran beside it until 19:21 (runs/run83_86_eco2.rst).
 - The base's `signoff run --release` failed on the rtl check alone in run 76, beside two other runs, and passed in run 78 (30 checks) with only a 4-core layout beside it; the same netlist passed the rtl check in the ordinary run and alone.
-- In eco2's sign-off run (run 76) control mutant 92 (`u_sequencer.post_status` without its reset) survived and was not proved equivalent, where the base's runs prove it equivalent; the run shared the machine with two others. No test was added for it.
-- Two mutant survivors (23, 108) are not visible at the ports; doc/specification.rst gives the reason for each.
+- In eco2's sign-off run (run 76) control mutant 92 (`u_sequencer.post_status` without its reset) survived and was not proved equivalent, where the base's runs prove it equivalent; the run shared the machine with two others. On eco2's patch of commit 8f450a4 the mutants check proves it equivalent (Closed); a full sign-off of eco2 has not run on that patch. No test was added for it.
+- Two mutant survivors (23, 108) are not visible at the ports; doc/specification.rst gives the reason for each. In eco2's draw on the patch of commit 8f450a4 the same aligner mutant is number 24.
 - The rtl check of eco1 and eco2 failed with the same signature on every layout from run 20 to run 76 (except eco2 in runs 21 and 22) (about 1,260 registers and 114 SRAM inputs reported as differing, about 180 RTL registers that synthesis merged or recoded without a partner, `u_bridge.core_state` among them), while equiv proves the routed netlist equal to the synthesized one. It is a tool row of signoff/pending for each. On the layouts before the mends the check passed on the synthesized netlists (`make rtl-synth`) and stood in; on run 76's eco1 it fails there too (1,261 registers, 174 RTL registers without a partner), so it stands in no more. On eco1's routed netlists the rtl check passed 7 of 7 in run 77 (a run of six checks) and in the full sign-off runs 80 and 81, and it passed alone on the base's netlist after failing there in a `--release` run: it has failed in runs that shared the machine with others and passed in these, so eco1's row is out of signoff/pending and eco2's stays until eco2 is signed off again. Whether the failures follow the machine's load is not shown.
 - Release 1.0 (Levels) is not met on the mended layouts.
 
