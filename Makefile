@@ -297,11 +297,11 @@ signoff-run:
 
 # The rtl check on the revision's synthesized netlist, which equiv proves
 # equal to the routed one in the same sign-off run. The rtl check of eco1
-# and eco2 fails on the routed netlists with a tool signature (signoff/pending);
-# this step passed on the synthesized netlists of the layouts before the
-# mends and stood in for it, but on run 76's eco1 it fails with the same
-# signature, so it stands in no more and is kept as a step that is run and
-# listed.
+# and eco2 failed on the routed netlists with a tool signature on the layouts
+# up to run 76 and passes on eco1's of run 79 and eco2's of run 84; this step
+# passed on the synthesized netlists of the layouts before the mends and
+# stood in for it, but on run 76's eco1 it failed with the same signature, so
+# it stands in for nothing and is kept as a step that is run and listed.
 rtl-synth:
 	@mkdir -p build/signoff; \
 	signoff run signoff/$(call level_name,$(LEVEL)).toml --only rtl -j 4 -D netlist=$(LEVEL_RESULTS)/1_synth.odb \

@@ -432,11 +432,15 @@ with 31 checks, and eco1's hand-off views were written. Run 80's eco2 misses set
 about 0.55 ns in the own timing reports, on the reply path that eco1 meets
 by 0.008 ns.
 
-Runs 83 to 86 (`run83_86_eco2.rst`_) build eco2 on run 79's eco1 with the
+Runs 83 to 85 (`run83_85_eco2.rst`_) build eco2 on run 79's eco1 with the
 drop counter moved next to the output unit. With the logic inside the output
 unit (run 83) the ECO script changed 287 cells before any buffer, over the
 limit of 150; with the logic in a module of its own between the event
-buffer and the output unit (run 84) it drives 8 nets anew.
+buffer and the output unit (run 84) it drives 8 nets anew, and changes 148
+cells. Run 85's sign-off passes every check but slack: setup at slow misses
+by 0.581 ns on 7 endpoints of the new logic, from the new flops' placement
+and the overflow bit's copied cones. The rtl check passes on eco2's routed
+netlist.
 
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
@@ -507,4 +511,4 @@ buffer and the output unit (run 84) it drives 8 nets anew.
 .. _run72_75_mended_rtl.rst: run72_75_mended_rtl.rst
 .. _run76_77_mended_levels.rst: run76_77_mended_levels.rst
 .. _run80_81_revisions.rst: run80_81_revisions.rst
-.. _run83_86_eco2.rst: run83_86_eco2.rst
+.. _run83_85_eco2.rst: run83_85_eco2.rst

@@ -29,12 +29,16 @@ the base was taken as built and signed off again, and eco1 and eco2 were
 built on it and failed sign-off (Levels). Runs 77 and 79 built eco1 again with
 the mended ECO script, run 80 built eco2 on run 79's eco1, and run 81
 (runs/run80_81_revisions.rst) signed off run 79's eco1 at commit 09c92a9,
-and run 82 passed `--release` on it. The commits after 4b0d49c change none
+and run 82 passed `--release` on it. Run 84 built eco2 on run 79's eco1 with
+eco2's patch of commit 8f450a4, and run 85 (runs/run83_85_eco2.rst) ran `make
+signoff-level LEVEL=eco2 SIGNOFF_ARGS=--record SIGNOFF_JOBS=11` on it at
+commit 96bfe67. The commits after 4b0d49c change none
 of the base's inputs: they add the lane-room, gap and double-skip measurements
 (`scripts/bench_room.sh` and two bench cases outside the sign-off's run
 list), mend the ECO script, add the equiv reference of a revision
 (`scripts/eco_equiv_netlist.py`), change eco1's patch in its document hunks
-only (its RTL is that of the eco1 layouts below), and change records,
+only (its RTL is that of the eco1 layouts below), change eco2's patch (its
+layout is run 84's), and change records,
 pending rows and text.
 
 | target | specification | measured | source |
@@ -78,29 +82,29 @@ modules that the patch leaves alone taken from the base's synthesis) run
 81's `make signoff-level LEVEL=eco1 SIGNOFF_ARGS=--record` gave SIGNOFF
 PASS. Run 80 also built eco2 on run 79's eco1 (`make eco2`, 4 cores beside
 the sign-off): it misses setup at slow on the configuration reply path
-(Open). eco2's patch was changed for it in commit 8f450a4, and run 84 builds
-eco2 with that patch on run 79's eco1 (runs/run83_86_eco2.rst). runs/signoff.csv holds the base's figures of run 76 and eco1's of
-run 81 (`--record`), and still eco2's of run 23, the layout before the
-mends.
+(Open). eco2's patch was changed for it in commit 8f450a4, run 84 built eco2
+with that patch on run 79's eco1, and run 85 signed it off at commit 96bfe67
+(runs/run83_85_eco2.rst): SIGNOFF FAIL on setup at slow alone (Open). runs/signoff.csv holds the base's figures of run 76 and eco1's of
+run 81 (`--record`), and eco2's of run 85 (`--record`, a failing run).
 
 | level | layout | sign-off | setup slow / typ / fast (ns) | hold (ns) | port skew (ns) | IR drop | cells changed (limit 150) | `--release` |
 |---|---|---|---|---|---|---|---|---|
 | `tarbes_evb` | run 75, the flow of commit 82c71c3 | run 76: SIGNOFF PASS, 29 checks, own checks 7 of 7 | +0.107 / +1.422 / +2.119 | +0.051 | 0.432 | 0.08% (0.98 mV) | n/a | SIGNOFF PASS, 30 checks (run 78; run 76's failed on rtl alone) |
 | `tarbes_evb_eco1` | run 79, `make eco1` with the ECO script of commit 89a5df9 (89 cells added, 12 removed) | run 81, commit 09c92a9: SIGNOFF PASS, 30 checks; own checks 7 of 8 (`make rtl-synth` fails, a listed step). Run 80 at 89a5df9: failed equiv (6 registers undecided) and record (stale rows), the other 29 passed | +0.008 / +1.422 / +2.119 | +0.033 | 0.434 | 0.08% (0.98 mV) | 101 | SIGNOFF PASS, 31 checks (run 82) |
-| `tarbes_evb_eco2` | run 80, `make eco2` on run 79's eco1 (147 cells added by the script, 9 removed) | not signed off; the own timing reports (flow extraction, not sign-off's) give setup -0.553 ns at slow, 77 endpoints under 0 (Open). Run 76's eco2 on run 76's eco1: SIGNOFF FAIL on slack (-0.520 ns) and electrical | -0.553 / +1.458 / +2.127 (own reports) | +0.047 slow, -0.014 fast at scan_in inputs (own reports; eco1's give -0.012 there, its sign-off +0.033) | 0.434 (own reports) | not run | not counted by sign-off | not run |
+| `tarbes_evb_eco2` | run 84, `make eco2` with the patch of commit 8f450a4 on run 79's eco1 (the script's count: 155 cells added, antenna diodes among them, 11 removed) | run 85, commit 96bfe67: SIGNOFF FAIL, 29 passed, failed: slack alone (equiv 6 of 6, rtl 7 of 7, gatesim 24 of 24, mutants with 92 proved equivalent); own checks 8 of 8, `make rtl-synth` among them. Run 80's eco2 (patch before 8f450a4): not signed off, -0.553 ns in the own reports | -0.581 (7 endpoints, TNS -1.635) / +1.440 / +2.128 | +0.033 | 0.433 (own reports) | 0.08% (0.98 mV) | 148 (137 added, 11 removed) | not run |
 
 Release 1.0 is defined as a commit whose `make signoff` from a clean
 checkout gives SIGNOFF PASS at all three levels with `signoff run
 --release` passing on each. It is not met on the mended layouts: the base
 meets it (SIGNOFF PASS in run 76, `--release` SIGNOFF PASS with 30 checks in
 run 78), eco1 meets it (SIGNOFF PASS in run 81, `--release` SIGNOFF PASS
-with 31 checks in run 82), and eco2 is not signed off (above). The layouts before
+with 31 checks in run 82), and eco2 is not signed off (run 85 fails on setup at slow, above). The layouts before
 the mends met it at the base (runs 21 and 25) and failed it on the
 revisions' rtl check alone (run 24). The hand-off views of the base are
 written from run 75's layout (`make handoff-tarbes_evb`, checked), and
 eco1's from run 79's layout (`make handoff-tarbes_evb_eco1`, written and
-checked in 234 s in run 81's clone); eco2's are not written from a mended
-layout.
+checked in 234 s in run 81's clone); eco2's are written from run 84's
+layout and checked (176 s, beside run 85), a layout that is not signed off.
 
 ## State
 
@@ -131,11 +135,11 @@ Closed:
 Open:
 - Timing-driven placement stops inside the placer's own buffering (RSZ-3006, RSZ-2008), so it stays off.
 - The kit's extra DRC rule decks are not run (as at release for this size).
-- eco2 is not signed off. Run 80 built it on run 79's eco1 with the patch before commit 8f450a4, which added the DROP_COUNT term to the configuration block's reply and the overflow comparison to the sequencer's descriptor, ahead of the descriptor multiplexer into the event buffer. The own timing reports (flow extraction, about 0.17 ns worse than sign-off on eco1) give it setup -0.553 ns at slow with 77 endpoints under 0, where run 79's eco1 has 24 (runs/run80_eco2_timing/): 24 reply bits of the descriptor entries from `u_config/u_queue/rd_index`, where the new term adds two gate levels and two weak-gate buffers after the start's reply multiplexer; 16 entries of bit 24 from `u_sequencer/post_partial` (worst -0.360 ns); and 26 endpoints from `u_config/link_enable`. The patch of commit 8f450a4 leaves the configuration block and the sequencer as in eco1 and puts both changes between the event buffer's head descriptor and the output unit, whose paths had 0.64 ns or more of slack on eco1 in the same listing. With the logic inside the output unit (commit 6faa928, run 83) the ECO script drove 40 register inputs anew and changed 287 cells before any buffer, over the limit of 150; with it in a module of its own (run 84) it drives 8 nets anew, and its proof passed. Run 84's layout was not finished at this commit; eco2's sign-off, hand-off views and `--release` have not run on a mended layout. Run 84's ECO log is interleaved with that of a stray process of run 83 that ran beside it until 19:21 (runs/run83_86_eco2.rst).
+- eco2 is not signed off. Run 80 built it on run 79's eco1 with the patch before commit 8f450a4, which added the DROP_COUNT term to the configuration block's reply and the overflow comparison to the sequencer's descriptor, ahead of the descriptor multiplexer into the event buffer; the own timing reports give it -0.553 ns at slow on those paths (runs/run80_eco2_timing/). The patch of commit 8f450a4 leaves the configuration block and the sequencer as in eco1 and puts both changes in `evb_drop_counter`, between the event buffer's head descriptor and the output unit (run 83 had them inside the output unit, where the ECO script changed 287 cells before any buffer). Run 84 built eco2 with it, and run 85's sign-off (runs/run83_85_eco2.rst, runs/run85_signoff/) fails on setup at slow alone: -0.581 ns, 7 of 24,583 endpoints, TNS -1.635 ns, all new logic: `u_drop_counter.drop_large` (-0.581 ns) and `drop_pending` (-0.248 ns), whose input logic drives flops that the script gathered about 570 um from it (`eco2_cell_259`, nand3b_1, on 0.126 pF), and the overflow bit's register inputs `u_output/skid_data[38]`, `[166]`, `[230]` and the rest (-0.240 ns and better), whose cones the script copied behind an isolation buffer on 0.163 pF. The configuration reply path is as on eco1. A fix needs the counter's flops placed by their logic (or the counter's inputs registered where the descriptor leaves the event buffer) and the overflow bit's cone kept short; the script's count (155 added with diodes, 11 removed) leaves little room for buffers. eco2's hand-off views were written from run 84's layout and checked (`make handoff-tarbes_evb_eco2`, 176 s), but the layout is not signed off; `--release` has not run on it. Run 84's ECO log is interleaved with that of a stray process of run 83 (runs/run83_85_eco2.rst).
 - The base's `signoff run --release` failed on the rtl check alone in run 76, beside two other runs, and passed in run 78 (30 checks) with only a 4-core layout beside it; the same netlist passed the rtl check in the ordinary run and alone.
-- In eco2's sign-off run (run 76) control mutant 92 (`u_sequencer.post_status` without its reset) survived and was not proved equivalent, where the base's runs prove it equivalent; the run shared the machine with two others. On eco2's patch of commit 8f450a4 the mutants check proves it equivalent (Closed); a full sign-off of eco2 has not run on that patch. No test was added for it.
+- In eco2's sign-off run (run 76) control mutant 92 (`u_sequencer.post_status` without its reset) survived and was not proved equivalent, where the base's runs prove it equivalent; the run shared the machine with two others. On eco2's patch of commit 8f450a4 the mutants check proves it equivalent, in the patched copy's run and in run 85's sign-off. No test was added for it.
 - Two mutant survivors (23, 108) are not visible at the ports; doc/specification.rst gives the reason for each. In eco2's draw on the patch of commit 8f450a4 the same aligner mutant is number 24.
-- The rtl check of eco1 and eco2 failed with the same signature on every layout from run 20 to run 76 (except eco2 in runs 21 and 22) (about 1,260 registers and 114 SRAM inputs reported as differing, about 180 RTL registers that synthesis merged or recoded without a partner, `u_bridge.core_state` among them), while equiv proves the routed netlist equal to the synthesized one. It is a tool row of signoff/pending for each. On the layouts before the mends the check passed on the synthesized netlists (`make rtl-synth`) and stood in; on run 76's eco1 it fails there too (1,261 registers, 174 RTL registers without a partner), so it stands in no more. On eco1's routed netlists the rtl check passed 7 of 7 in run 77 (a run of six checks) and in the full sign-off runs 80 and 81, and it passed alone on the base's netlist after failing there in a `--release` run: it has failed in runs that shared the machine with others and passed in these, so eco1's row is out of signoff/pending and eco2's stays until eco2 is signed off again. Whether the failures follow the machine's load is not shown.
+- The rtl check of eco1 and eco2 failed with the same signature on every layout from run 20 to run 76 (except eco2 in runs 21 and 22) (about 1,260 registers and 114 SRAM inputs reported as differing, about 180 RTL registers that synthesis merged or recoded without a partner, `u_bridge.core_state` among them), while equiv proves the routed netlist equal to the synthesized one. It is a tool row of signoff/pending for each. On the layouts before the mends the check passed on the synthesized netlists (`make rtl-synth`) and stood in; on run 76's eco1 it fails there too (1,261 registers, 174 RTL registers without a partner), so it stands in no more. On eco1's routed netlists the rtl check passed 7 of 7 in run 77 (a run of six checks) and in the full sign-off runs 80 and 81, and it passed alone on the base's netlist after failing there in a `--release` run: it has failed in runs that shared the machine with others and passed in these, so eco1's row went out of signoff/pending; on run 84's eco2 it passed 7 of 7 in run 85, so eco2's row is out too. Whether the failures follow the machine's load is not shown.
 - Release 1.0 (Levels) is not met on the mended layouts.
 
 ## Sign-off
@@ -159,7 +163,7 @@ level's layout, one sign-off run at a time. `make signoff-level LEVEL=base` (or 
 | clock-leaves | `scripts/clock_leaves.tcl` | every leaf of both trees within 8 sinks, 6 in the sequencer, descriptor, configuration and output logic, every clock pin on a tree; spare sinks per leaf (design review R11) |
 | timing-reports | `scripts/timing_reports.sh` | one corner a session on the final parasitics: hold at the SRAM A ports (R7), the `m_axis_tready` paths against their 3.6 ns budget (R6), insertion delay and skew at the port registers |
 | pin-order-check | `scripts/pin_order.py --check` | doc/link_pin_order.csv against the final DEF's south-edge link pins |
-| rtl-synth (eco1 and eco2) | `make rtl-synth` | sign-off's rtl check on the revision's synthesized netlist; it stood in for the rtl check of both revisions on the layouts before the mends, and fails on eco1's synthesized netlists in runs 76 to 81 with the signature of eco2's tool row in signoff/pending, so it stands in for nothing and is kept as a listed step |
+| rtl-synth (eco1 and eco2) | `make rtl-synth` | sign-off's rtl check on the revision's synthesized netlist; it stood in for the rtl check of both revisions on the layouts before the mends, and failed on eco1's synthesized netlists in runs 76 to 81 with the signature described under State, and passed on eco2's in run 85; it stands in for nothing and is kept as a listed step |
 
 The sign-off run leaves out the kit's extra DRC rule decks (`[decks]
 extra_rules = false`), as a release run does for a design of over 10,000
