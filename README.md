@@ -91,7 +91,7 @@ run 81 (`--record`), and eco2's of run 85 (`--record`, a failing run).
 |---|---|---|---|---|---|---|---|---|
 | `tarbes_evb` | run 75, the flow of commit 82c71c3 | run 76: SIGNOFF PASS, 29 checks, own checks 7 of 7 | +0.107 / +1.422 / +2.119 | +0.051 | 0.432 | 0.08% (0.98 mV) | n/a | SIGNOFF PASS, 30 checks (run 78; run 76's failed on rtl alone) |
 | `tarbes_evb_eco1` | run 79, `make eco1` with the ECO script of commit 89a5df9 (89 cells added, 12 removed) | run 81, commit 09c92a9: SIGNOFF PASS, 30 checks; own checks 7 of 8 (`make rtl-synth` fails, a listed step). Run 80 at 89a5df9: failed equiv (6 registers undecided) and record (stale rows), the other 29 passed | +0.008 / +1.422 / +2.119 | +0.033 | 0.434 | 0.08% (0.98 mV) | 101 | SIGNOFF PASS, 31 checks (run 82) |
-| `tarbes_evb_eco2` | run 84, `make eco2` with the patch of commit 8f450a4 on run 79's eco1 (the script's count: 155 cells added, antenna diodes among them, 11 removed) | run 85, commit 96bfe67: SIGNOFF FAIL, 29 passed, failed: slack alone (equiv 6 of 6, rtl 7 of 7, gatesim 24 of 24, mutants with 92 proved equivalent); own checks 8 of 8, `make rtl-synth` among them. Run 80's eco2 (patch before 8f450a4): not signed off, -0.553 ns in the own reports | -0.581 (7 endpoints, TNS -1.635) / +1.440 / +2.128 | +0.033 | 0.433 (own reports) | 0.08% (0.98 mV) | 148 (137 added, 11 removed) | not run |
+| `tarbes_evb_eco2` | run 84, `make eco2` with the patch of commit 8f450a4 on run 79's eco1 (the script's own count: 155 cells added, 11 removed) | run 85, commit 96bfe67: SIGNOFF FAIL, 29 passed, failed: slack alone (equiv 6 of 6, rtl 7 of 7, gatesim 24 of 24, mutants with 92 proved equivalent); own checks 7 of 7, `make rtl-synth` among them. Run 80's eco2 (patch before 8f450a4): not signed off, -0.553 ns in the own reports | -0.581 (7 endpoints, TNS -1.635) / +1.440 / +2.128 | +0.033 | 0.433 (own reports) | 0.08% (0.98 mV) | 148 (137 added, 11 removed) | not run |
 
 Release 1.0 is defined as a commit whose `make signoff` from a clean
 checkout gives SIGNOFF PASS at all three levels with `signoff run
@@ -135,7 +135,7 @@ Closed:
 Open:
 - Timing-driven placement stops inside the placer's own buffering (RSZ-3006, RSZ-2008), so it stays off.
 - The kit's extra DRC rule decks are not run (as at release for this size).
-- eco2 is not signed off. Run 80 built it on run 79's eco1 with the patch before commit 8f450a4, which added the DROP_COUNT term to the configuration block's reply and the overflow comparison to the sequencer's descriptor, ahead of the descriptor multiplexer into the event buffer; the own timing reports give it -0.553 ns at slow on those paths (runs/run80_eco2_timing/). The patch of commit 8f450a4 leaves the configuration block and the sequencer as in eco1 and puts both changes in `evb_drop_counter`, between the event buffer's head descriptor and the output unit (run 83 had them inside the output unit, where the ECO script changed 287 cells before any buffer). Run 84 built eco2 with it, and run 85's sign-off (runs/run83_85_eco2.rst, runs/run85_signoff/) fails on setup at slow alone: -0.581 ns, 7 of 24,583 endpoints, TNS -1.635 ns, all new logic: `u_drop_counter.drop_large` (-0.581 ns) and `drop_pending` (-0.248 ns), whose input logic drives flops that the script gathered about 570 um from it (`eco2_cell_259`, nand3b_1, on 0.126 pF), and the overflow bit's register inputs `u_output/skid_data[38]`, `[166]`, `[230]` and the rest (-0.240 ns and better), whose cones the script copied behind an isolation buffer on 0.163 pF. The configuration reply path is as on eco1. A fix needs the counter's flops placed by their logic (or the counter's inputs registered where the descriptor leaves the event buffer) and the overflow bit's cone kept short; the script's count (155 added with diodes, 11 removed) leaves little room for buffers. eco2's hand-off views were written from run 84's layout and checked (`make handoff-tarbes_evb_eco2`, 176 s), but the layout is not signed off; `--release` has not run on it. Run 84's ECO log is interleaved with that of a stray process of run 83 (runs/run83_85_eco2.rst).
+- eco2 is not signed off. Run 80 built it on run 79's eco1 with the patch before commit 8f450a4, which added the DROP_COUNT term to the configuration block's reply and the overflow comparison to the sequencer's descriptor, ahead of the descriptor multiplexer into the event buffer; the own timing reports give it -0.553 ns at slow on those paths (runs/run80_eco2_timing/). The patch of commit 8f450a4 leaves the configuration block and the sequencer as in eco1 and puts both changes in `evb_drop_counter`, between the event buffer's head descriptor and the output unit (run 83 had them inside the output unit, where the ECO script changed 287 cells before any buffer). Run 84 built eco2 with it, and run 85's sign-off (runs/run83_85_eco2.rst, runs/run85_signoff/) fails on setup at slow alone: -0.581 ns, 7 of 24,583 endpoints, TNS -1.635 ns, all new logic: `u_drop_counter.drop_large` (-0.581 ns) and `drop_pending` (-0.248 ns), whose input logic drives flops that the script gathered about 570 um from it (`eco2_cell_259`, nand3b_1, on 0.126 pF), and the overflow bit's register inputs `u_output/skid_data[38]`, `[166]`, `[230]` and the rest (-0.240 ns and better), whose cones the script copied behind an isolation buffer on 0.163 pF. The configuration reply path is as on eco1. A fix needs the counter's flops placed by their logic (or the counter's inputs registered where the descriptor leaves the event buffer) and the overflow bit's cone kept short; sign-off's count (148 of 150) leaves two cells of room for buffers. eco2's hand-off views were written from run 84's layout and checked (`make handoff-tarbes_evb_eco2`, 176 s), but the layout is not signed off; `--release` has not run on it. Run 84's ECO log is interleaved with that of a stray process of run 83 (runs/run83_85_eco2.rst).
 - The base's `signoff run --release` failed on the rtl check alone in run 76, beside two other runs, and passed in run 78 (30 checks) with only a 4-core layout beside it; the same netlist passed the rtl check in the ordinary run and alone.
 - In eco2's sign-off run (run 76) control mutant 92 (`u_sequencer.post_status` without its reset) survived and was not proved equivalent, where the base's runs prove it equivalent; the run shared the machine with two others. On eco2's patch of commit 8f450a4 the mutants check proves it equivalent, in the patched copy's run and in run 85's sign-off. No test was added for it.
 - Two mutant survivors (23, 108) are not visible at the ports; doc/specification.rst gives the reason for each. In eco2's draw on the patch of commit 8f450a4 the same aligner mutant is number 24.
