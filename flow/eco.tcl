@@ -1680,14 +1680,27 @@ median_rounds $added
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
+# Macros cut the rows beside them into several rows at one height (three
+# beside the event buffer's SRAMs: left of them, between them, right of
+# them). A height's range runs from the first row's start to the last row's
+# end, and the breaks between its rows are occupied, so the gap search sees
+# every row at that height.
 set row_range [dict create]
+set row_segments [dict create]
 set flop_row_orient [dict create]
 foreach row [$block getRows] {
     lassign [$row getOrigin] x y
-    dict set row_range $y [list $x [expr {$x + [$row getSiteCount] * $site_width}]]
+    dict lappend row_segments $y [list $x [expr {$x + [$row getSiteCount] * $site_width}]]
     dict set flop_row_orient $y [$row getOrient]
 }
 set row_spans [dict create]
+dict for {y segments} $row_segments {
+    set segments [lsort -integer -index 0 $segments]
+    dict set row_range $y [list [lindex $segments 0 0] [lindex $segments end 1]]
+    for {set i 1} {$i < [llength $segments]} {incr i} {
+        dict lappend row_spans $y [list [lindex $segments [expr {$i - 1}] 1] [lindex $segments $i 0]]
+    }
+}
 proc occupy {box} {
     dict for {y range} $::row_range {
         if {$y < [$box yMax] && $y + $::row_height > [$box yMin]} {
