@@ -14,10 +14,10 @@ index 9992a13..85424e2 100644
       - serious
       - Event 9 has left its header row with lane 3 present for 40 clusters.
 diff --git a/doc/interface.rst b/doc/interface.rst
-index e39a757..2e7c3cb 100644
+index e39a757..a93052b 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -129,9 +129,17 @@ The decoder rules, the frames that are dropped and the marks of truncation
+@@ -129,9 +129,19 @@ The decoder rules, the frames that are dropped and the marks of truncation
  are those of the specification (section Decoder rules). Crossing numbers may
  arrive in any order. A frame for a crossing that has already been built is
  late and is discarded, and one that is up to 31 crossings ahead waits for
@@ -28,17 +28,19 @@ index e39a757..2e7c3cb 100644
 +in increasing order, and it may skip crossings. An event then completes as
 +soon as every enabled link has delivered its frame or shows a later
 +crossing, and a frame that arrives after a later crossing of its link is
-+discarded. At full load and ``HDR_DEPTH`` 4 a link may leave out at most
-+one crossing in a row with frames of no cluster, three with frames of one
-+or two clusters and four with frames of 3 to 63 clusters (specification,
-+Completion rule); a longer gap overflows a header queue and starts the
-+overflow guard, which drops crossings. No signal goes back to the links, so
++discarded. At full load and ``HDR_DEPTH`` 4, whatever the phase of each
++link's frames, a link may leave out at most one crossing in a row with
++frames of no cluster, two with one cluster, three with 2 to 52 clusters and
++two with 53 to 63 clusters (specification, Completion rule). A longer gap
++overflows a header queue, so that the overflow guard drops crossings, or
++fills the link buffers, so that frames are truncated. No signal goes back
++to the links, so
 +every loss caused by a full queue or buffer shows only in the statuses and
 +counts of the header rows and in the configuration overflow flag.
  
  Stream
  ======
-@@ -193,8 +201,9 @@ configuration overflow flag.
+@@ -193,8 +203,9 @@ configuration overflow flag.
  - LINK_ENABLE, TIMEOUT and LAYER_MAP0 to LAYER_MAP3 use all 12 bits.
  - A write of 1 to STATUS bit 0 clears it, a write of 0 leaves it. Bits
    [11:1] read 0.
@@ -50,7 +52,7 @@ index e39a757..2e7c3cb 100644
  - The registers return to their reset values at a core reset only. A link
    reset alone leaves them. A drop mark held on the link side at a core reset
    survives it and sets STATUS bit 0 at the first access after the reset. A
-@@ -253,6 +262,11 @@ follows.
+@@ -253,6 +264,11 @@ follows.
       - The new value takes effect between two retires. Each event uses the
         values at its own retire, so every event packet before the reply was
         built with the old value and every one after with the new.
@@ -63,7 +65,7 @@ index e39a757..2e7c3cb 100644
       - The new value is compared from the cycle after the apply, also for
         the event being built, without clearing the count. If the count has
 diff --git a/doc/specification.rst b/doc/specification.rst
-index d3b88db..b2bedd8 100644
+index d3b88db..4dc18ce 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -417,7 +417,8 @@ frames on link 0. Every access gets exactly one reply.
@@ -76,7 +78,7 @@ index d3b88db..b2bedd8 100644
     * - 0x07
       - DROP_COUNT
       - 0
-@@ -460,12 +461,33 @@ exactly one packet, in order, until the next SYNC.
+@@ -460,12 +461,39 @@ exactly one packet, in order, until the next SYNC.
  Completion rule
  ---------------
  
@@ -102,16 +104,22 @@ index d3b88db..b2bedd8 100644
 +A link that leaves out crossings keeps the first event that it leaves out
 +waiting until the header of its next frame is visible, about one frame time
 +for each crossing left out, while the other lanes take their frames into
-+the room of section Timeout. At full load and ``HDR_DEPTH`` 4 that room covers one crossing
-+left out in a row with frames of no cluster, three with frames of one or
-+two clusters and four with frames of 3 to 63 clusters. One more, and a
-+header queue overflows and the overflow guard drops crossings (section
-+Overflow guard). ``scripts/bench_room.sh`` measures these limits for every
-+n from 0 to 63.
++the room of section Timeout. The links are independent sources: at full
++load each sends a word every other link cycle, but its frames start at its
++own link edge, so the frames of the link that leaves crossings out may fall
++anywhere from 0 to 2(n + 1) - 1 link cycles behind those of the others,
++and the room that is left depends on that phase. At full load and
++``HDR_DEPTH`` 4, whatever the phase of each link's frames, a link may leave
++out at most one crossing in a row with frames of no cluster, two with one
++cluster, three with 2 to 52 clusters and two with 53 to 63 clusters. A
++longer gap overflows a header queue, so that the overflow guard drops
++crossings (section Overflow guard), or fills the link buffers while the
++first event left out waits, so that frames of the other links are
++truncated.
  
  A disabled link is always resolved with status disabled. The sequencer
  retires the event in RUN when every enabled link is resolved and all of the
-@@ -1542,8 +1564,9 @@ ECO provisions
+@@ -1542,8 +1570,9 @@ ECO provisions
  
  The completion rule lives in ``evb_sequencer`` alone, and its statuses
  already cover a link that stays ahead across a retire. The early-completion
@@ -123,7 +131,7 @@ index d3b88db..b2bedd8 100644
  count, so the overflow change needs no flop per slot for the header row's
  bit 38, and its saturating 8-bit drop counter reads at 0x07. Free sites are
  left beside the sequencer and beside the descriptor and output logic. Each
-@@ -1585,12 +1608,21 @@ lock,design,bench,mutants``, in about 12 s of simulation together.
+@@ -1585,12 +1614,21 @@ lock,design,bench,mutants``, in about 12 s of simulation together.
     * - errors
       - bad header parity, short and long frames, the truncation bit, a late
         frame followed at once by the on-time one, frames out of order on one

@@ -9,9 +9,13 @@
 # none and one cycle more loses some, for every n in ROOM_SIZES.
 #
 # skips in a row: on eco1, EARLY_COMPLETE set, TIMEOUT 4000, frames of n
-# clusters at full load, and link 5 leaving out k crossings in a row. The
-# script fails unless the longest k that loses no crossing is the figure of
-# the interface's Links section, for every n from 0 to 63.
+# clusters at full load, and link 5 leaving out k crossings in a row, its
+# frames in step with those of the other links. The script fails unless the
+# longest k that loses no crossing is the figure given here for links in
+# step, for every n from 0 to 63. It counts lost crossings only, not
+# truncated frames, and keeps every link in step, so it does not measure the
+# limits of the interface's Links section, which hold whatever the phase of
+# each link's frames and are lower.
 #
 # double_skip: on eco1, EARLY_COMPLETE set, frames of no cluster at full
 # load, each crossing left out on each link with 1% or 2% probability, also
@@ -75,10 +79,11 @@ done
 # On eco1, EARLY_COMPLETE set, TIMEOUT 4000, frames of n clusters for every
 # n from 0 to 63: link 5 leaves out k crossings in a row, starting at the
 # 21st or the 22nd crossing (a frame's two phases against the core clock).
-# The longest k that loses no crossing at either start is judged against
-# the figures of the interface's Links section (SKIP_LIMITS, "first-last:k"
-# ranges of n); the check fails unless that k loses none and k + 1 loses
-# some. SKIP_LIMIT_OFFSET adds to every figure, to see it fail.
+# Every link's frames start together. The longest k that loses no crossing
+# at either start is judged against the figures for links in step
+# (SKIP_LIMITS, "first-last:k" ranges of n); the check fails unless that k
+# loses none and k + 1 loses some. SKIP_LIMIT_OFFSET adds to every figure,
+# to see it fail.
 skip_limits=${SKIP_LIMITS:-"0-0:1 1-2:3 3-63:4"}
 skip_offset=${SKIP_LIMIT_OFFSET:-0}
 skip_sizes=${SKIP_SIZES:-$(seq 0 63)}
@@ -121,7 +126,7 @@ for pct in 1 2; do
 done
 
 if [ $failed -ne 0 ]; then
-    echo "BENCH ROOM FAIL: a lane's room differs from 17.5 n + 7 cycles, or the crossings left out in a row from the given limits"
+    echo "BENCH ROOM FAIL: a lane's room differs from 17.5 n + 7 cycles, or the crossings left out in a row from the figures for links in step"
     exit 1
 fi
 echo "BENCH ROOM PASS"

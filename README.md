@@ -116,7 +116,7 @@ beforehand (doc/design_review.rst, C1 to C5).
 Closed:
 - Five mends of the base RTL, each with a bench case that fails on the RTL before it: the link buffer counts the word in the decoder's output register, so the single last word of an odd-count frame no longer overwrites an unread word (`errors`); the link reset is asserted through a two-stage synchronizer on `link_clk`, so state that outlives a lone link reset changes only at a clock edge (`reset_lone`, and the torn-register proofs of `header_queue_reset` and `pointer_gray`, whose planted faults with the reset asserted at once fail); the compactor takes a command every other cycle, so events queued behind a timed-out one retire two cycles apart (`full_load`); a header-only packet pops its descriptor with its header row, so a stalled backlog leaves one row a cycle (`backpressure`); and the sequencer sends no skip-only command in the B load and settle cycles, so the first event after a SYNC leaves at 9 cycles (`latency`). The ECO patches are rebased on them, eco1's `errors` run has an early-completion load case (frames of no cluster at full load, 2% of them left out with EARLY_COMPLETE set) that fails on the compactor before its mend, and `make eco1-bench` and `make eco2-bench` pass.
 - The lane room in the specification's Timeout section is the measured one: at `HDR_DEPTH` 4 and full load with frames of n clusters, the longest TIMEOUT that loses no crossing while a link leaves one out is 17.5 n + 7 cycles (7 at n = 0, 164 at n = 9), and one cycle more loses crossings, for n = 0, 1, 2, 4, 9 and 20 (`make bench-room`, runs/run80_room/; with the bound raised by one cycle the script fails, runs/run76_room/).
-- With EARLY_COMPLETE set (eco1 and eco2), the interface's Links section and the specification's Completion rule state how many crossings in a row a link may leave out at full load and `HDR_DEPTH` 4: one with frames of no cluster, three with one or two clusters and four with 3 to 63 clusters. `make bench-room` runs eco1's RTL with TIMEOUT 4000 for every n from 0 to 63, the gap starting at either phase of a frame, and fails unless that many lose no crossing and one more loses some (runs/run80_room/bench_room.txt; with the limits raised by one it fails, runs/run80_room/bench_room_skip_offset1.txt). A longer gap overflows a header queue and the overflow guard drops crossings: the same script's random case (each crossing left out with 1% or 2% probability, so that a link now and then leaves out two in a row at n = 0) loses 325 to 694 of 800 crossings at seeds 1 to 3, and eco1's load case in `errors` leaves out no two crossings in a row on a link. A larger `HDR_DEPTH` (the architecture allows 4 to 12) would give each lane more room; it has not been built.
+- With EARLY_COMPLETE set (eco1 and eco2), the interface's Links section and the specification's Completion rule state how many crossings in a row a link may leave out at full load and `HDR_DEPTH` 4, whatever the phase of each link's frames: one with frames of no cluster, two with one cluster, three with 2 to 52 clusters and two with 53 to 63 clusters; a longer gap overflows a header queue, so that the overflow guard drops crossings, or fills the link buffers, so that frames are truncated. No script of the project measures these limits over the phases. `make bench-room` keeps every link in step and counts lost crossings only: it runs eco1's RTL with TIMEOUT 4000 for every n from 0 to 63, the gap starting at either phase of a frame against the core clock, and fails unless the longest gap without a lost crossing equals the script's own figures for links in step, `SKIP_LIMITS` in the script (runs/run80_room/bench_room.txt; with those figures raised by one it fails, runs/run80_room/bench_room_skip_offset1.txt). Those figures are not limits of the block: with the link that leaves crossings out behind the others, or with truncated frames counted, fewer crossings in a row lose data. The same script's random case (each crossing left out with 1% or 2% probability, so that a link now and then leaves out two in a row at n = 0) loses 325 to 694 of 800 crossings at seeds 1 to 3, and eco1's load case in `errors` leaves out no two crossings in a row on a link. A larger `HDR_DEPTH` (the architecture allows 4 to 12) would give each lane more room; it has not been built.
 - Full-size RTL of every unit; the bench passes its 16 runs, including `reset_rounds` for the two restart deadlocks that the messages model found. `make bench-skew` forces the release race that the ports cannot reach.
 - The compactor registers each lane's share of a row beside its staging, and each lane's hit of the row a cycle ahead, so the row-complete loop crosses the compaction region once (runs/run17_compactor_rows.rst, runs/run19_share_hit.rst).
 - Murphi models of the messages and of the sequencer pipeline, both passing (`make model`, outside CI). Proofs of R3, R5 and the one-step pointers pass (`make proofs`).
@@ -140,6 +140,7 @@ Open:
 - In eco2's sign-off run (run 76) control mutant 92 (`u_sequencer.post_status` without its reset) survived and was not proved equivalent, where the base's runs prove it equivalent; the run shared the machine with two others. On eco2's patch of commit 8f450a4 the mutants check proves it equivalent, in the patched copy's run and in run 85's sign-off. No test was added for it.
 - Two mutant survivors (23, 108) are not visible at the ports; doc/specification.rst gives the reason for each. In eco2's draw on the patch of commit 8f450a4 the same aligner mutant is number 24.
 - The rtl check of eco1 and eco2 failed with the same signature on every layout from run 20 to run 76 (except eco2 in runs 21 and 22) (about 1,260 registers and 114 SRAM inputs reported as differing, about 180 RTL registers that synthesis merged or recoded without a partner, `u_bridge.core_state` among them), while equiv proves the routed netlist equal to the synthesized one. It is a tool row of signoff/pending for each. On the layouts before the mends the check passed on the synthesized netlists (`make rtl-synth`) and stood in; on run 76's eco1 it fails there too (1,261 registers, 174 RTL registers without a partner), so it stands in no more. On eco1's routed netlists the rtl check passed 7 of 7 in run 77 (a run of six checks) and in the full sign-off runs 80 and 81, and it passed alone on the base's netlist after failing there in a `--release` run: it has failed in runs that shared the machine with others and passed in these, so eco1's row went out of signoff/pending; on run 84's eco2 it passed 7 of 7 in run 85, so eco2's row is out too. Whether the failures follow the machine's load is not shown.
+- The limits of crossings left out in a row (interface, Links; specification, Completion rule) are not measured by any script of the project over the phases of the links' frames or with truncated frames counted; `make bench-room` measures links in step and lost crossings only. The lane room of the specification's Timeout section (17.5 n + 7 cycles) was measured in the same way, with the link that leaves a crossing out in step with the others and lost crossings counted; it has not been measured at other phases.
 - Release 1.0 (Levels) is not met on the mended layouts.
 
 ## Sign-off
@@ -198,7 +199,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | the flow to GDS, the full sign-off run and the own checks above for the base, then the same for eco1 and eco2. Prints a line `NAME: SIGNOFF VERDICT, own checks N passed, N failed` for each level |
 | `make bench` | `signoff run signoff/tarbes_evb.toml --only lock,design,bench` |
 | `make bench-skew` | the reset_rounds run with the both-domain reset synchronizers forced to release late (about 7 minutes, mostly the build) |
-| `make bench-room` | the lane room at full load against the specification's Timeout bound (fails when they differ), and the crossings lost on eco1 after a link leaves out two crossings in a row (printed; about 40 minutes, mostly two builds) |
+| `make bench-room` | the lane room at full load against the specification's Timeout bound (fails when they differ), the longest gap of crossings left out in a row on eco1 that loses no crossing with every link in step, against the script's figures for links in step (fails when they differ; these are not the interface's limits, which hold at any phase), and the crossings lost on eco1 after a link leaves out two crossings in a row (printed; about 40 minutes, mostly two builds) |
 | `make proofs` | the SBY proofs (listed open ones are printed, not failed) |
 | `make model` | the Murphi models (about 2 minutes) |
 | `make eco1-bench`, `make eco2-bench`, `make eco1-mutants`, `make eco1-coverage` (eco2 alike) | applies the ECO patches to a copy of the tracked files (`eco/apply.sh`) and runs the bench, the mutants or coverage there |
