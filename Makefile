@@ -446,6 +446,19 @@ define eco_synth
 	$(ECO_ORFS) WORK_HOME=$(call eco_home,$(1)) FLOW_VARIANT=$(2) do-1_synth
 endef
 
+# A revision with a trim stage (flow/eco_trim.tcl) removes, after flow/eco.tcl,
+# the script's buffers that end beside their single load once legal. eco1
+# was signed off without it and keeps its layout; eco2 runs it.
+eco1_trim =
+eco2_trim = flow/eco_trim.tcl
+define eco_trim_stage
+mv $(call eco_results,$(1),$(1))/6_1_fill.odb $(call eco_results,$(1),$(1))/6_1_eco.odb
+	cp flow/eco_trim.tcl $(call eco_results,$(1),$(1))/eco_trim.tcl
+	ECO_REVISION=$(1) $(ECO_ORFS) WORK_HOME=$(call eco_home,$(1)) FLOW_VARIANT=$(1) \
+	    run RUN_SCRIPT=$(CURDIR)/$(call eco_results,$(1),$(1))/eco_trim.tcl RUN_LOG_NAME_STEM=6_1_trim > /dev/null
+	grep -h '^trim: ' build/$(DESIGN)_$(1)/logs/$(PLATFORM)/$(DESIGN)/$(1)/6_1_trim.log
+endef
+
 # eco2 starts from eco1's routed database, which must be there already, so
 # that a second revision does not route the first one again.
 .PHONY: eco1 eco2 eco1-signoff eco2-signoff
@@ -466,6 +479,7 @@ eco1 eco2: eco%:
 	    $(ECO_ORFS) WORK_HOME=$(call eco_home,eco$*) FLOW_VARIANT=eco$* \
 	    run RUN_SCRIPT=$(CURDIR)/$(call eco_results,eco$*,eco$*)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
 	grep -h '^eco: REPORT' build/$(DESIGN)_eco$*/logs/$(PLATFORM)/$(DESIGN)/eco$*/6_0_eco.log
+	$(if $(eco$*_trim),$(call eco_trim_stage,eco$*))
 	cp $(call eco_results,eco$*,eco$*)/6_0_start.sdc $(call eco_results,eco$*,eco$*)/6_1_fill.sdc
 	cp $(call eco_results,eco$*,eco$*)/6_0_start.sdc $(call eco_results,eco$*,eco$*)/6_final.sdc
 	$(ECO_ORFS) WORK_HOME=$(call eco_home,eco$*) FLOW_VARIANT=eco$* do-6_report do-gds
@@ -492,7 +506,7 @@ eco1-signoff eco2-signoff: eco%-signoff:
 # the ECO script changes.
 .PHONY: eco1-layout eco2-layout
 $(eval $(call content_stamp,eco1,$(STAMPS)/final.sha eco/apply.sh eco/eco1_early_completion.patch flow/eco.tcl,))
-$(eval $(call content_stamp,eco2,$(STAMPS)/eco1.sha eco/eco2_overflow_count.patch,))
+$(eval $(call content_stamp,eco2,$(STAMPS)/eco1.sha eco/eco2_overflow_count.patch flow/eco_trim.tcl,))
 eco1-layout: $(call eco_results,eco1,eco1)/6_final.gds
 eco2-layout: $(call eco_results,eco2,eco2)/6_final.gds
 
