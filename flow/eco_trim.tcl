@@ -82,6 +82,18 @@ foreach name $trimmed {
     set box [[$block findInst $name] getBBox]
     lappend sites [list [$box xMin] [$box yMin] [$box xMax]]
 }
+# As in flow/eco.tcl, the fill goes out before the incremental global
+# router starts (with the fill in, it stops on GRT-0703 here), and comes
+# back by name and place.
+set fill {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill* $master]} {
+        lappend fill [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+    }
+}
+remove_fillers
+puts "trim: [llength $fill] fill cells taken out"
 global_route -start_incremental
 if {[llength $trimmed]} {
     remove_buffers {*}$trimmed
@@ -120,7 +132,16 @@ if {$violations} {
 }
 
 # FILL
-# The sites of each removed buffer get fill of the widest cells first.
+# The old fill comes back by name and place, and the sites of each removed
+# buffer get new fill of the widest cells first.
+foreach entry $fill {
+    lassign $entry name master x y orient
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+puts "trim: [llength $fill] fill cells put back"
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach row [$block getRows] {
     set row_orient([lindex [$row getOrigin] 1]) [$row getOrient]
