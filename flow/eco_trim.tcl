@@ -75,8 +75,6 @@ foreach inst [$block getInsts] {
 puts "trim: [llength $trimmed] buffers to remove: $trimmed"
 
 # EDITS
-# remove_buffers strips every buffer when it is given no instance, so it is
-# called only with names that were found.
 set sites {}
 foreach name $trimmed {
     set box [[$block findInst $name] getBBox]
@@ -95,8 +93,34 @@ foreach inst [$block getInsts] {
 remove_fillers
 puts "trim: [llength $fill] fill cells taken out"
 global_route -start_incremental
-if {[llength $trimmed]} {
-    remove_buffers {*}$trimmed
+# Each buffer is taken out in the database: its load (and any antenna diode
+# on its output) moves to the buffer's input net, and the output net goes.
+# The resizer's remove_buffers stopped here on GRT-0703 with the incremental
+# router running.
+foreach name $trimmed {
+    set inst [$block findInst $name]
+    set in ""
+    set out ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set in [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            set out [$iterm getNet]
+        }
+    }
+    foreach net [list $in $out] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    foreach iterm [$out getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $in
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
 }
 foreach name $trimmed {
     if {[$block findInst $name] ne "NULL"} {
