@@ -442,6 +442,14 @@ by 0.581 ns on 7 endpoints of the new logic, from the new flops' placement
 and the overflow bit's copied cones. The rtl check passes on eco2's routed
 netlist.
 
+Runs 86 to 92 (`run86_92_eco2.rst`_) mend the ECO script's gap search,
+which saw only one row at each height beside the SRAMs, so eco2's drop
+counter gathers in the channel between the event buffer's SRAMs (run 86);
+eco1 built again with the mended script is run 79's layout (run 87). A trim
+stage removes two of the script's buffers that ended beside their loads
+(run 89), and run 91 signs eco2 off: SIGNOFF PASS, 30 checks, setup +0.008
+ns at slow, 146 cells changed. ``--release`` has not run on it.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -512,3 +520,4 @@ netlist.
 .. _run76_77_mended_levels.rst: run76_77_mended_levels.rst
 .. _run80_81_revisions.rst: run80_81_revisions.rst
 .. _run83_85_eco2.rst: run83_85_eco2.rst
+.. _run86_92_eco2.rst: run86_92_eco2.rst

@@ -32,17 +32,17 @@ tarbes_evb_eco1,timed_endpoints,69395
 tarbes_evb_eco1,wire_length_um,4.67492e+06
 tarbes_evb_eco2,bench_cluster_rate_msps,511.5
 tarbes_evb_eco2,bench_latency_cycles,7
-tarbes_evb_eco2,cell_area_um2,1.44521e+06
-tarbes_evb_eco2,cells_changed,148
+tarbes_evb_eco2,cell_area_um2,1.44512e+06
+tarbes_evb_eco2,cells_changed,146
 tarbes_evb_eco2,core_area_um2,4.18931e+06
 tarbes_evb_eco2,die_area_um2,4.27641e+06
 tarbes_evb_eco2,excepted_endpoints,64332
 tarbes_evb_eco2,exceptions,12
-tarbes_evb_eco2,hold_slack_ns,0.032744
+tarbes_evb_eco2,hold_slack_ns,0.030874
 tarbes_evb_eco2,max_delays_ns,59.643
 tarbes_evb_eco2,period_ns,7.143
-tarbes_evb_eco2,power_mw,68.3508
-tarbes_evb_eco2,setup_slack_ns,-0.581069
+tarbes_evb_eco2,power_mw,68.341
+tarbes_evb_eco2,setup_slack_ns,0.007854
 tarbes_evb_eco2,synth_cells,59968
 tarbes_evb_eco2,timed_endpoints,69503
-tarbes_evb_eco2,wire_length_um,4.71432e+06
+tarbes_evb_eco2,wire_length_um,4.69796e+06
