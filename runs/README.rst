@@ -442,13 +442,20 @@ by 0.581 ns on 7 endpoints of the new logic, from the new flops' placement
 and the overflow bit's copied cones. The rtl check passes on eco2's routed
 netlist.
 
-Runs 86 to 92 (`run86_92_eco2.rst`_) mend the ECO script's gap search,
+Runs 86 to 91 (`run86_91_eco2.rst`_) mend the ECO script's gap search,
 which saw only one row at each height beside the SRAMs, so eco2's drop
 counter gathers in the channel between the event buffer's SRAMs (run 86);
 eco1 built again with the mended script is run 79's layout (run 87). A trim
 stage removes two of the script's buffers that ended beside their loads
 (run 89), and run 91 signs eco2 off: SIGNOFF PASS, 30 checks, setup +0.008
-ns at slow, 146 cells changed. ``--release`` has not run on it.
+ns at slow, 146 cells changed.
+
+Runs 93 to 95 (`run93_95_clean_levels.rst`_) build the three levels from an
+empty build folder at commit 7d890d9 with ``make eco2-layout``, in 2 hours 55
+minutes: the base gives run 75's log lines, eco1 run 79's files byte for
+byte, and eco2 the ECO script's and trim stage's lines of runs 86 and 89.
+eco2's hand-off views are written from it (run 94), and ``signoff run
+--release`` passes on eco2 with 31 checks and run 91's figures (run 95).
 
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
@@ -520,4 +527,5 @@ ns at slow, 146 cells changed. ``--release`` has not run on it.
 .. _run76_77_mended_levels.rst: run76_77_mended_levels.rst
 .. _run80_81_revisions.rst: run80_81_revisions.rst
 .. _run83_85_eco2.rst: run83_85_eco2.rst
-.. _run86_92_eco2.rst: run86_92_eco2.rst
+.. _run86_91_eco2.rst: run86_91_eco2.rst
+.. _run93_95_clean_levels.rst: run93_95_clean_levels.rst

@@ -1,4 +1,4 @@
-Runs 86 to 92: eco2 with the flop gaps beside the SRAMs and the trim stage
+Runs 86 to 91: eco2 with the flop gaps beside the SRAMs and the trim stage
 ==========================================================================
 
 Run 85 signed off run 84's eco2 with setup at slow -0.581 ns on the drop
@@ -162,9 +162,10 @@ added, 11 removed, none moved or resized) of 150. The own timing reports
 slow, as eco1's read -0.158 ns against +0.008 ns in sign-off. ``--record``
 wrote eco2's rows of runs/signoff.csv.
 
-Run 92, ``signoff run signoff/tarbes_evb_eco2.toml --release`` on this
-layout, and ``make handoff-tarbes_evb_eco2`` on it have not been run: the
-session's time ran out after run 91.
+``signoff run signoff/tarbes_evb_eco2.toml --release`` and ``make
+handoff-tarbes_evb_eco2`` were not run on this layout. They ran on eco2
+built again from a clean build folder with a single ``make eco2-layout``
+(runs 93 to 95, run93_95_clean_levels.rst).
 
 run89_eco2_final.png is drawn from the trimmed eco2's final database by
 ``scripts/placement_picture.py``; the drop counter's cells are the grey

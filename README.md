@@ -21,25 +21,20 @@ that decided something is recorded in [runs/](runs/README.rst).
 Figures come from the commit and run named in each row. The layouts are
 built from the RTL of this commit, with its five design mends (State). Run
 75 (runs/run72_75_mended_rtl.rst) is the flow of commit 82c71c3 from
-synthesis to the routed, repaired base and its GDS. Run 76
-(runs/run76_77_mended_levels.rst) brought that clone to commit 4b0d49c,
-whose changes since 82c71c3 are none of the base's inputs, and ran `make
-signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=7 ECO_CORES=8-11 FLOW_CORES=0-7`:
-the base was taken as built and signed off again, and eco1 and eco2 were
-built on it and failed sign-off (Levels). Runs 77 and 79 built eco1 again with
-the mended ECO script, run 80 built eco2 on run 79's eco1, and run 81
-(runs/run80_81_revisions.rst) signed off run 79's eco1 at commit 09c92a9,
-and run 82 passed `--release` on it. Run 84 built eco2 on run 79's eco1 with
-eco2's patch of commit 8f450a4, and run 85 (runs/run83_85_eco2.rst) ran `make
-signoff-level LEVEL=eco2 SIGNOFF_ARGS=--record SIGNOFF_JOBS=11` on it at
-commit 96bfe67. The commits after 4b0d49c change none
-of the base's inputs: they add the lane-room, gap and double-skip measurements
-(`scripts/bench_room.sh` and two bench cases outside the sign-off's run
-list), mend the ECO script, add the equiv reference of a revision
-(`scripts/eco_equiv_netlist.py`), change eco1's patch in its document hunks
-only (its RTL is that of the eco1 layouts below), change eco2's patch (its
-layout is run 84's), and change records,
-pending rows and text.
+synthesis to the routed, repaired base and its GDS, and run 76
+(runs/run76_77_mended_levels.rst) signed it off at commit 4b0d49c, whose
+changes since 82c71c3 are none of the base's inputs. The commits after
+4b0d49c change none of the base's inputs either: they mend the ECO script,
+add the trim stage that eco2 runs and the equiv reference of a revision
+(`scripts/eco_equiv_netlist.py`), change the ECO patches, add the lane-room,
+gap and double-skip measurements (`scripts/bench_room.sh` and two bench
+cases outside the sign-off's run list), and change records, pending rows
+and text. Run 93 (runs/run93_95_clean_levels.rst) built all three levels
+again from an empty build folder at commit 7d890d9 with `make
+eco2-layout`: the base gives run 75's log lines, eco1 run 79's DEF and
+netlist byte for byte, and eco2 the log lines of runs 86 and 89 and, in
+run 95's release run, the sign-off figures of run 91. Levels names the
+runs of each revision.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -81,29 +76,33 @@ rows were still run 23's. With the equiv reference of commit 09c92a9 (the
 modules that the patch leaves alone taken from the base's synthesis) run
 81's `make signoff-level LEVEL=eco1 SIGNOFF_ARGS=--record` gave SIGNOFF
 PASS. Run 80 also built eco2 on run 79's eco1 (`make eco2`, 4 cores beside
-the sign-off): it misses setup at slow on the configuration reply path
-(Open). eco2's patch was changed for it in commit 8f450a4, run 84 built eco2
+the sign-off): it misses setup at slow on the configuration reply path. eco2's patch was changed for it in commit 8f450a4, run 84 built eco2
 with that patch on run 79's eco1, and run 85 signed it off at commit 96bfe67
-(runs/run83_85_eco2.rst): SIGNOFF FAIL on setup at slow alone, on the drop counter's flops, which the ECO script had gathered 567 um from their logic. With the script's gap search mended (commit 0c875ab), run 86 built eco2 again on run 79's eco1 (`make eco2`), and the trim stage of commit 7f21de2 with the flow's report and GDS steps (run 89, the commands of `make eco2`'s recipe run on run 86's database) removed two of the script's buffers; run 91 (`make signoff-level LEVEL=eco2 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`, commit 7f21de2) gave SIGNOFF PASS (runs/run86_92_eco2.rst). runs/signoff.csv holds the base's figures of run 76, eco1's of run 81 and eco2's of run 91 (`--record`).
+(runs/run83_85_eco2.rst): SIGNOFF FAIL on setup at slow alone, on the drop counter's flops, which the ECO script had gathered 567 um from their logic. With the script's gap search mended (commit 0c875ab), run 86 built eco2 again on run 79's eco1 (`make eco2`), and the trim stage of commit 7f21de2 with the flow's report and GDS steps (run 89, the commands of `make eco2`'s recipe run on run 86's database) removed two of the script's buffers; run 91 (`make signoff-level LEVEL=eco2 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`, commit 7f21de2) gave SIGNOFF PASS (runs/run86_91_eco2.rst). Run 93 then built the three levels from an empty build folder at commit 7d890d9 with a single `make eco2-layout` (the trim stage is in `make eco2`'s recipe): eco2 gives the ECO script's and trim stage's lines of runs 86 and 89, and `signoff run --release` on it (run 95) passed with 31 checks and run 91's figures to the last digit (runs/run93_95_clean_levels.rst). runs/signoff.csv holds the base's figures of run 76, eco1's of run 81 and eco2's of run 91 (`--record`).
 
 | level | layout | sign-off | setup slow / typ / fast (ns) | hold (ns) | port skew (ns) | IR drop | cells changed (limit 150) | `--release` |
 |---|---|---|---|---|---|---|---|---|
 | `tarbes_evb` | run 75, the flow of commit 82c71c3 | run 76: SIGNOFF PASS, 29 checks, own checks 7 of 7 | +0.107 / +1.422 / +2.119 | +0.051 | 0.432 | 0.08% (0.98 mV) | n/a | SIGNOFF PASS, 30 checks (run 78; run 76's failed on rtl alone) |
 | `tarbes_evb_eco1` | run 79, `make eco1` with the ECO script of commit 89a5df9 (89 cells added, 12 removed) | run 81, commit 09c92a9: SIGNOFF PASS, 30 checks; own checks 7 of 8 (`make rtl-synth` fails, a listed step). Run 80 at 89a5df9: failed equiv (6 registers undecided) and record (stale rows), the other 29 passed | +0.008 / +1.422 / +2.119 | +0.033 | 0.434 | 0.08% (0.98 mV) | 101 | SIGNOFF PASS, 31 checks (run 82) |
-| `tarbes_evb_eco2` | run 86, `make eco2` with the ECO script of commit 0c875ab and the patch of commit 8f450a4 on run 79's eco1, then run 89, the trim stage of commit 7f21de2 (2 buffers removed), report and GDS | run 91, commit 7f21de2: SIGNOFF PASS, 30 checks; own checks 8 of 8, `make rtl-synth` among them. Run 85 on run 84's layout: SIGNOFF FAIL on setup at slow alone (-0.581 ns) | +0.008 / +1.422 / +2.115 | +0.031 | 0.434 (own reports) | 0.10% (1.16 mV) | 146 (135 added, 11 removed) | not run |
+| `tarbes_evb_eco2` | run 86, `make eco2` with the ECO script of commit 0c875ab and the patch of commit 8f450a4 on run 79's eco1, then run 89, the trim stage of commit 7f21de2 (2 buffers removed), report and GDS; run 93, a single `make eco2-layout` at commit 7d890d9 from an empty build folder, gives the same log lines and sign-off figures | run 91, commit 7f21de2: SIGNOFF PASS, 30 checks; own checks 8 of 8, `make rtl-synth` among them. Run 85 on run 84's layout: SIGNOFF FAIL on setup at slow alone (-0.581 ns) | +0.008 / +1.422 / +2.115 | +0.031 | 0.434 (own reports) | 0.10% (1.16 mV) | 146 (135 added, 11 removed) | SIGNOFF PASS, 31 checks (run 95, on run 93's layout) |
 
 Release 1.0 is defined as a commit whose `make signoff` from a clean
 checkout gives SIGNOFF PASS at all three levels with `signoff run
---release` passing on each. It is not met on the mended layouts: the base
-meets it (SIGNOFF PASS in run 76, `--release` SIGNOFF PASS with 30 checks in
-run 78), eco1 meets it (SIGNOFF PASS in run 81, `--release` SIGNOFF PASS
-with 31 checks in run 82), and eco2 is signed off (SIGNOFF PASS in run 91) but `--release` has not run on it, so Release 1.0 is not met. The layouts before
-the mends met it at the base (runs 21 and 25) and failed it on the
-revisions' rtl check alone (run 24). The hand-off views of the base are
-written from run 75's layout (`make handoff-tarbes_evb`, checked), and
-eco1's from run 79's layout (`make handoff-tarbes_evb_eco1`, written and
-checked in 234 s in run 81's clone); eco2's were written from run 84's
-layout and have not been written from run 89's signed-off layout.
+--release` passing on each. On the mended layouts each level has passed
+both: the base SIGNOFF PASS in run 76 and `--release` with 30 checks in run
+78, eco1 SIGNOFF PASS in run 81 and `--release` with 31 checks in run 82,
+and eco2 SIGNOFF PASS in run 91 and `--release` with 31 checks in run 95.
+They passed in separate runs at the commits named, not in one `make
+signoff` from a clean checkout at one commit (Open); run 93 built the three
+layouts from an empty build folder at commit 7d890d9 and gave the same
+layouts (eco1 byte for byte, the base and eco2 by their log lines and
+eco2's sign-off figures). The layouts before the mends met the definition
+at the base (runs 21 and 25) and failed it on the revisions' rtl check
+alone (run 24). The hand-off views of the base are written from run 75's
+layout (`make handoff-tarbes_evb`, checked), eco1's from run 79's layout
+(`make handoff-tarbes_evb_eco1`, written and checked in 234 s in run 81's
+clone), and eco2's from run 93's layout (`make handoff-tarbes_evb_eco2`,
+written and checked in 110 s, run 94).
 
 ## State
 
@@ -128,21 +127,22 @@ Closed:
 - ECO patches on the current RTL, each with its directed bench cases: in run 76's sign-off runs on the patched copies, eco1 passes bench (16 of 16), mutants 29 of 30 and 19 of 20, coverage 99.38% of lines and 98.84% of branches; eco2 passes bench (16 of 16), mutants 29 of 30 and 18 of 20, coverage 99.39% and 98.86%. `make eco1-bench` and `make eco2-bench` pass. eco2's patch of commit 8f450a4 puts the drop counter between the event buffer's head descriptor and the output unit (specification of eco2, Layer order and slot overflow): `signoff run --only design,bench,mutants` on its patched copy passes bench 16 of 16 and mutants 29 of 30 and 19 of 20, with mutant 92 proved equivalent.
 - `flow/eco.tcl`: new flops take the nearest reset copy with room once placed, and the cells of the start stay locked from the first inserted buffer through the antenna repair; a start net whose loads are all new gets no isolation buffer (runs/run21_release.rst). A net of the start picked by its simulated value in a cone that the proof finds different is proved on its own and copied gate by gate if it differs; new flops go into chains at most one flop longer than the shortest; nets of new cells over the fanout limit are split; the new flops gather at the free gaps nearest to their logic with room for all of them, before the gates are placed around them, and share a follower's clock leaf only within 50 um (runs/run22_release.rst). Gates that touch no cell of the start are placed again around the locked flops; new flops may be sized, with room for the stronger master kept in their gaps; new gates that still slew once legal are sized up; and the cell budget keeps no room for antenna diodes, which sign-off's change counts leave out (runs/run23_release.rst).
 - `flow/eco.tcl` (commit c6c0175): the proof also takes every register input that reads a new register, so a change that the random simulation does not meet is proved and, where it differs, copied gate by gate; and a net of the start that the new loads take over the fanout limit of 8 is isolated beyond the budget, with one of its own loads when it had 8 (runs/run76_77_mended_levels.rst). On run 76's eco1 the proof of the old script covered 3 register inputs and passed while 16 descriptor entries differed; run 77's proof found the 16 and copied their cone. A gate of the start whose loads are all new and that slews on a path under the margin gets a buffer as a weak new gate does (run 79: the miss of 0.017 ns on run 77's eco1 became +0.008 ns).
-- `flow/eco.tcl` (commit 0c875ab): the flop gap search takes every row at a height that the SRAMs cut into several, where it kept only the last, so the channel between the event buffer's two SRAMs is offered to new flops; eco2's drop counter gathers there (run 86), 251 um from its logic in place of 567 um. eco1 built again with it (run 87) gives run 79's DEF, netlist and extraction byte for byte and the same GDS geometry (runs/run86_92_eco2.rst).
+- `flow/eco.tcl` (commit 0c875ab): the flop gap search takes every row at a height that the SRAMs cut into several, where it kept only the last, so the channel between the event buffer's two SRAMs is offered to new flops; eco2's drop counter gathers there (run 86), 251 um from its logic in place of 567 um. eco1 built again with it (run 87) gives run 79's DEF, netlist and extraction byte for byte and the same GDS geometry (runs/run86_91_eco2.rst).
 - `flow/eco_trim.tcl` (commit 7f21de2), run by `make eco2` after `flow/eco.tcl`: removes each buffer that the ECO script added with a single load whose driver ends within 30 um of that load once legal, reroutes the merged nets and fills the freed sites, touching no cell of the start. On eco2 it removes two, one of which gave 0.165 ns of each of run 86's five setup misses at slow. eco1 was signed off without it and `make eco1` does not run it.
 - eco1 on the mended base: run 79's layout signed off in run 81 (SIGNOFF PASS, 30 checks: setup +0.008 / +1.422 / +2.119 ns, hold +0.033 ns, IR drop 0.08%, 101 cells changed, gatesim 24 of 24, rtl 7 of 7; own checks pass but the listed `make rtl-synth`), with runs/signoff.csv's eco1 rows renewed (`--record`, excerpt in runs/run81_signoff/); `signoff run --release` on it passed with 31 checks in run 82 (runs/run82_release/); its hand-off views written and checked (`make handoff-tarbes_evb_eco1`).
+- eco2 on eco1: run 86's `make eco2` with run 89's trim stage signed off in run 91 (SIGNOFF PASS, 30 checks: setup +0.008 / +1.422 / +2.115 ns, hold +0.031 ns, IR drop 0.10%, 146 cells changed, gatesim 24 of 24, rtl 7 of 7; own checks 8 of 8), with runs/signoff.csv's eco2 rows renewed (`--record`, excerpt in runs/run91_signoff/). The same layout built by a single `make eco2-layout` from an empty build folder (run 93) passed `signoff run --release` with 31 checks in run 95 (runs/run95_release/), and its hand-off views were written and checked (`make handoff-tarbes_evb_eco2`, run 94). Setup at slow is +0.008 ns on eco1's configuration reply path and +0.078 ns on the overflow bit's skid entry. Runs 80, 84 and 85 (runs/run80_81_revisions.rst, runs/run83_85_eco2.rst) are the earlier eco2 layouts that missed setup.
+- The base was not changed by an ECO or a metal change: it was built again from synthesis on the mended RTL (run 75), so no ECO script or patch of the base is left over. eco1's and eco2's patches were rebased on the mended RTL in place; their versions for the layouts before the mends run at commit 4f15697 (run 25).
 - The equiv reference of a revision (`scripts/eco_equiv_netlist.py`, run by `make eco1` and `make eco2`, and `make eco1-equiv-netlist` alone): the revision's synthesis with each module that the patch leaves alone (RTL unchanged, same ports, same instance statement in its parent) taken from the start's reference. Yosys built eco1's unchanged compactor in another structure than the base's, and sign-off's equiv check left six of its registers undecided against it (run 80); against the reference it passes (run 81). The rtl check compares the routed netlist with the RTL itself. `make pytest` runs the script on a small hierarchy and fails with its instance-statement guard taken out.
 
 Open:
 - Timing-driven placement stops inside the placer's own buffering (RSZ-3006, RSZ-2008), so it stays off.
 - The kit's extra DRC rule decks are not run (as at release for this size).
-- eco2's `signoff run --release` and its hand-off views (`make handoff-tarbes_evb_eco2`) have not run on run 89's layout, which run 91 signed off (SIGNOFF PASS). Its layout comes from run 86's `make eco2` (ECO script of commit 0c875ab, unchanged since) and run 89's trim, report and GDS steps run by hand with the recipe's commands at commit 7f21de2; a single `make eco2` at that commit has not been run. Setup at slow is +0.008 ns on eco1's configuration reply path, and +0.078 ns on the overflow bit's skid entry. Runs 80, 84 and 85 (runs/run80_81_revisions.rst, runs/run83_85_eco2.rst) are the earlier eco2 layouts that missed setup.
 - The base's `signoff run --release` failed on the rtl check alone in run 76, beside two other runs, and passed in run 78 (30 checks) with only a 4-core layout beside it; the same netlist passed the rtl check in the ordinary run and alone.
 - In eco2's sign-off run (run 76) control mutant 92 (`u_sequencer.post_status` without its reset) survived and was not proved equivalent, where the base's runs prove it equivalent; the run shared the machine with two others. On eco2's patch of commit 8f450a4 the mutants check proves it equivalent, in the patched copy's run and in run 85's sign-off. No test was added for it.
 - Two mutant survivors (23, 108) are not visible at the ports; doc/specification.rst gives the reason for each. In eco2's draw on the patch of commit 8f450a4 the same aligner mutant is number 24.
 - The rtl check of eco1 and eco2 failed with the same signature on every layout from run 20 to run 76 (except eco2 in runs 21 and 22) (about 1,260 registers and 114 SRAM inputs reported as differing, about 180 RTL registers that synthesis merged or recoded without a partner, `u_bridge.core_state` among them), while equiv proves the routed netlist equal to the synthesized one. It is a tool row of signoff/pending for each. On the layouts before the mends the check passed on the synthesized netlists (`make rtl-synth`) and stood in; on run 76's eco1 it fails there too (1,261 registers, 174 RTL registers without a partner), so it stands in no more. On eco1's routed netlists the rtl check passed 7 of 7 in run 77 (a run of six checks) and in the full sign-off runs 80 and 81, and it passed alone on the base's netlist after failing there in a `--release` run: it has failed in runs that shared the machine with others and passed in these, so eco1's row went out of signoff/pending; on run 84's eco2 it passed 7 of 7 in run 85, so eco2's row is out too. Whether the failures follow the machine's load is not shown.
 - The limits of crossings left out in a row (interface, Links; specification, Completion rule) are not measured by any script of the project over the phases of the links' frames or with truncated frames counted; `make bench-room` measures links in step and lost crossings only. The lane room of the specification's Timeout section (17.5 n + 7 cycles) was measured in the same way, with the link that leaves a crossing out in step with the others and lost crossings counted; it has not been measured at other phases.
-- Release 1.0 (Levels) is not met on the mended layouts.
+- Release 1.0 (Levels) is met level by level on the mended layouts, each level's sign-off and release runs at the commits named, but not by one `make signoff` from a clean checkout at one commit; that run (about 3 hours of layout and three sign-off runs of 40 to 80 minutes each) has not been made.
 
 ## Sign-off
 
