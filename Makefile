@@ -53,9 +53,10 @@ $(eval $(call content_stamp,place,$(STAMPS)/floorplan.sha flow/hooks/global_plac
         scripts/flow_report.tcl,$(call config_section,PLACEMENT,CLOCK TREE)))
 $(eval $(call content_stamp,cts,$(STAMPS)/place.sha flow/hooks/detail_place_pre.tcl flow/hooks/cts_pre.tcl \
         flow/hooks/cts_post.tcl flow/hooks/sram_clocks.tcl flow/hooks/leaf_split.tcl flow/hooks/port_clocks.tcl scripts/clock_leaves.tcl,$(call config_section,CLOCK TREE,ROUTING)))
-$(eval $(call content_stamp,grt,$(STAMPS)/cts.sha flow/hooks/global_route_pre.tcl flow/hooks/rebuffer_chains.tcl,$(call config_section,ROUTING,ROUTE REPAIR)))
+$(eval $(call content_stamp,grt,$(STAMPS)/cts.sha flow/hooks/global_route_pre.tcl flow/hooks/global_route_post.tcl \
+        flow/sram_diodes.tcl flow/hooks/rebuffer_chains.tcl,$(call config_section,ROUTING,ROUTE REPAIR)))
 $(eval $(call content_stamp,route,$(STAMPS)/grt.sha,))
-$(eval $(call content_stamp,repair,$(STAMPS)/route.sha flow/route_extract.tcl flow/route_repair.tcl,$(call config_section,ROUTE REPAIR,FINISH)))
+$(eval $(call content_stamp,repair,$(STAMPS)/route.sha flow/route_extract.tcl flow/route_repair.tcl flow/sram_diodes.tcl,$(call config_section,ROUTE REPAIR,FINISH)))
 $(eval $(call content_stamp,final,$(STAMPS)/repair.sha,$(call config_section,FINISH,END)))
 
 # SYNTHESIS
@@ -326,10 +327,23 @@ timing-reports:
 	RESULTS=$(LEVEL_RESULTS) scripts/timing_reports.sh $(LEVEL_RESULTS)/6_final.odb $(LEVEL_RESULTS)/6_final.spef \
 	    build/reports/$(LEVEL)
 
+# Antenna diodes at the SRAMs on the final database, and the antenna rules on
+# the final GDS with the metal and gates inside the SRAMs, a driver or diode
+# counting only from the layer whose metal joins it (scripts/antenna_gds.sh;
+# half an hour or more on four threads).
+.PHONY: sram-diodes antenna-gds
+sram-diodes:
+	ODB=$(LEVEL_RESULTS)/6_final.odb openroad -exit -no_init scripts/check_sram_diodes.tcl
+
+ANTENNA_THREADS ?= 4
+antenna-gds:
+	scripts/antenna_gds.sh $(LEVEL_RESULTS)/6_final.gds $(DESIGN) build/antenna/$(LEVEL) $(ANTENNA_THREADS)
+
 # The sign-off run goes on beside the own checks, which take a few minutes each.
 # Every step runs even when another fails, and signoff-run passes on SIGNOFF
 # OPEN as well, whose misses are listed in signoff/pending.
-OWN_CHECKS = scan-shift fourstate-level floorplan-final clock-leaves timing-reports pin-order-check
+OWN_CHECKS = scan-shift fourstate-level floorplan-final clock-leaves timing-reports pin-order-check \
+             sram-diodes antenna-gds
 LEVEL_CHECKS = $(OWN_CHECKS) $(if $(filter eco1 eco2,$(LEVEL)),rtl-synth)
 signoff-level:
 	@mkdir -p $(LEVEL_STEPS); rm -f $(LEVEL_STEPS)/*.result; \
@@ -505,7 +519,8 @@ eco1-signoff eco2-signoff: eco%-signoff:
 # Each revision's layout is redone when the level before it, its patch or
 # the ECO script changes.
 .PHONY: eco1-layout eco2-layout
-$(eval $(call content_stamp,eco1,$(STAMPS)/final.sha eco/apply.sh eco/eco1_early_completion.patch flow/eco.tcl,))
+$(eval $(call content_stamp,eco1,$(STAMPS)/final.sha eco/apply.sh eco/eco1_early_completion.patch flow/eco.tcl \
+        flow/sram_diodes.tcl,))
 $(eval $(call content_stamp,eco2,$(STAMPS)/eco1.sha eco/eco2_overflow_count.patch flow/eco_trim.tcl,))
 eco1-layout: $(call eco_results,eco1,eco1)/6_final.gds
 eco2-layout: $(call eco_results,eco2,eco2)/6_final.gds

@@ -116,6 +116,9 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/global_route_pre.tcl
+# Every input of an SRAM and every gate that an SRAM output drives gets an
+# antenna diode once the stage's repairs are done (flow/sram_diodes.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/global_route_post.tcl
 # Global routing ends with its overflow reported rather than stopping, so that
 # a congested layout still reaches detailed routing and sign-off, where every
 # remaining short is listed. Run 11 routed globally with no overflow.

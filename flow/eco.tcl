@@ -2508,6 +2508,18 @@ if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "place"} {
     exit
 }
 
+# ANTENNA DIODES AT THE SRAMS
+# A pin of an SRAM whose net the revision changed, or a new gate that an
+# SRAM output drives, gets its diode as in the base (flow/sram_diodes.tcl),
+# legalized with the cells of the start locked.
+source $::env(TARBES_FLOW_DIR)/sram_diodes.tcl
+set sram_diodes [tarbes_sram_diodes add ${revision}_sram_diode]
+if {$sram_diodes > 0} {
+    detailed_placement
+    check_placement -verbose
+}
+puts "eco: $sram_diodes diodes added at the SRAMs"
+
 # ROUTING
 # Every net whose pins changed, and every net on a new cell, loses its wires
 # and is routed again.
@@ -2540,6 +2552,9 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+if {[tarbes_sram_diodes_report eco] > 0} {
+    error "eco: pins of the SRAMs without a diode in reach"
+}
 foreach inst [concat $locked $new_flops] {
     $inst setPlacementStatus PLACED
 }

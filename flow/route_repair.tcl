@@ -342,6 +342,13 @@ dict for {name location} $weak_nets {
 }
 puts "route_repair: $weak buffers after weak drivers"
 
+# ANTENNA DIODES AT THE SRAMS
+# A buffer that the repair put before an SRAM input, or after an SRAM
+# output, leaves a pin without a diode in reach (flow/sram_diodes.tcl); it
+# gets one, legalized with the other new cells.
+source $::env(TARBES_FLOW_DIR)/sram_diodes.tcl
+puts "route_repair: [tarbes_sram_diodes add] diodes added at the SRAMs"
+
 # LEGALIZATION OF CHANGED CELLS
 # Unchanged cells are locked, so only new and resized cells move.
 set changed {}
@@ -406,5 +413,8 @@ if {[check_antennas]} {
     detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_repair_antennas.log
+if {[tarbes_sram_diodes_report route_repair] > 0} {
+    error "route_repair: pins of the SRAMs without a diode in reach"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -1,0 +1,26 @@
+# ANTENNA DIODES AT THE SRAMS
+# After the repairs of this stage the netlist stands until detailed routing,
+# so every input of an SRAM and every gate that an SRAM output drives gets
+# its diode here (flow/sram_diodes.tcl). The diodes are legalized, their nets
+# routed again, and the guides written anew for the detailed router. A pin
+# whose diode the legalizer put out of reach gets another, up to three
+# rounds.
+source $::env(TARBES_FLOW_DIR)/sram_diodes.tcl
+global_route -start_incremental
+set added 0
+for {set round 0} {$round < 3} {incr round} {
+    set new [tarbes_sram_diodes add]
+    if {$new == 0} break
+    incr added $new
+    detailed_placement
+}
+check_placement -verbose
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_sram_diodes.rpt
+puts "global_route_post: $added diodes added at the SRAMs in $round rounds"
+if {[tarbes_sram_diodes_report global_route] > 0} {
+    error "global_route_post: pins of the SRAMs without a diode in reach after legalization"
+}
+estimate_parasitics -global_routing
+puts "REPORT global_route_post setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+write_guides $::env(RESULTS_DIR)/route.guide

@@ -1,0 +1,195 @@
+# ANTENNA DIODES AT THE SRAMS
+#
+# The technology LEF limits the metal area of a net, summed over the layers
+# up to each layer, to 200 times the gate area that it joins, where no driver
+# or diode is joined by the metal up to that layer. The SRAM's LEF gives its
+# pins' gate area, but check_antennas and repair_antennas do not add the
+# metal inside the SRAM: an address pin's own wire is 16.4 um2 on 0.2 um2 of
+# gate, 41% of the limit before any route is drawn. A route that climbs to
+# Metal3 or Metal4 on its way to the pin joins its driver only at that layer,
+# so the wire up to there counts against the SRAM's gate.
+#
+# Every signal input of a hardened block (CLASS BLOCK: the SRAMs) therefore
+# gets a diode of its own just outside the block's keep-out, opposite the
+# pin, and every gate that a block's output drives gets a diode beside it,
+# whatever the route. A driver's diffusion protects as a diode does, so an
+# input whose driver already stands in reach of the pin needs none: the tie
+# cells of the SRAMs' constant inputs (an output diffusion of 0.30 um2 on
+# Metal1, over the rule's 0.16 um2), which the floorplan places beside the
+# pins they tie. Both are placed before detailed routing, so the router
+# joins the diode by the short wire to the pin; a later stage that changes
+# the netlist calls the procedure again, and only pins without a diode in
+# reach get one.
+#
+# tarbes_sram_diodes add PREFIX   adds the missing diodes (placed, not yet
+#                                 legal) and returns their count
+# tarbes_sram_diodes check        returns the pins without a diode in reach,
+#                                 one line each
+# tarbes_sram_diodes_report       prints one REPORT line of the pins, those
+#                                 that their driver serves, those without a
+#                                 diode in reach and the farthest diode, and
+#                                 returns the count without
+
+namespace eval tarbes_diodes {
+    variable master_name sg13g2_antennanp
+    # Keep-out around the SRAMs (flow/floorplan.py)
+    variable halo 10.0
+    # A block pin's diode lies within 60 um of the pin (Manhattan, to the
+    # diode's centre). The wire that joins the two, 0.2 um wide, adds about
+    # 1 to the ratio per micron on the SRAM's 0.2 um2 of gate, so the pin's
+    # side of the net stays under 82 + 60 of the 200 until the diode joins.
+    # A load's diode lies within 40 um of the load's pin, about 73 on the
+    # smallest register input (0.11 um2): the band beside the SRAMs is
+    # packed with the read-data registers and the drivers of the SRAM
+    # inputs, and a legalized diode ends up to 40 um from its register.
+    variable pin_reach 60.0
+    variable load_reach 40.0
+}
+
+proc tarbes_diodes::is_diode {inst} {
+    return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
+
+proc tarbes_diodes::centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Pins that need a diode: {kind net x y label target_x target_y reach
+# driver}, in database units. The target is where a new diode starts before
+# legalization; driver is the instance of an input's driver that protects
+# the pin in reach as a diode does ("" for a load, whose driver is the
+# block).
+proc tarbes_diodes::needs {block} {
+    variable halo
+    variable pin_reach
+    variable load_reach
+    variable master_name
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $master_name]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set needs {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set macro [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set label "[$inst getName]/[[$iterm getMTerm] getName]"
+            lassign [centre [$iterm getBBox]] x y
+            if {[$iterm isInputSignal]} {
+                if {$y - [$macro yMin] < [$macro yMax] - $y} {
+                    set ty [expr {[$macro yMin] - round($halo * $dbu) - $height}]
+                } else {
+                    set ty [expr {[$macro yMax] + round($halo * $dbu)}]
+                }
+                set driver ""
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+                        set driver [$other getInst]
+                    }
+                }
+                lappend needs [list input $net $x $y $label [expr {$x - $width / 2}] $ty \
+                    [expr {round($pin_reach * $dbu)}] $driver]
+            } elseif {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    set gate [$load getInst]
+                    if {$gate eq $inst || ![$load isInputSignal] || [is_diode $gate]
+                        || [[$gate getMaster] isBlock]} continue
+                    lassign [centre [$load getBBox]] lx ly
+                    set box [$gate getBBox]
+                    lappend needs [list load $net $lx $ly \
+                        "[$gate getName]/[[$load getMTerm] getName] (from $label)" \
+                        [expr {$lx - $width / 2}] [$box yMin] [expr {round($load_reach * $dbu)}] ""]
+                }
+            }
+        }
+    }
+    return $needs
+}
+
+# The nearest diode on NET to (x, y), or DRIVER if it is nearer, as
+# {distance inst}, or {} if none
+proc tarbes_diodes::nearest {net x y {driver ""}} {
+    set best {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {!([is_diode $inst] || $inst eq $driver) || [$inst getPlacementStatus] eq "NONE"} continue
+        lassign [centre [$inst getBBox]] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $inst]
+        }
+    }
+    return $best
+}
+
+proc tarbes_sram_diodes {mode {prefix sram_diode}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::tarbes_diodes::master_name]
+    if {$master eq "NULL"} {
+        error "sram_diodes: no master $::tarbes_diodes::master_name"
+    }
+    set needs [tarbes_diodes::needs $block]
+    if {[llength $needs] == 0} {
+        error "sram_diodes: no input of a hardened block and no gate that one drives was found"
+    }
+    set added 0
+    set missing {}
+    set count 0
+    foreach need $needs {
+        lassign $need kind net x y label tx ty reach driver
+        set best [tarbes_diodes::nearest $net $x $y $driver]
+        if {$best ne {} && [lindex $best 0] <= $reach} continue
+        if {$mode eq "check"} {
+            set dbu [$block getDbUnitsPerMicron]
+            lappend missing [format "%s %s: nearest diode %s" $kind $label \
+                [expr {$best eq {} ? "none" : [format "%.1f um" [expr {[lindex $best 0] / double($dbu)}]]}]]
+            continue
+        }
+        while {[$block findInst "${prefix}_$count"] ne "NULL"} {
+            incr count
+        }
+        set inst [odb::dbInst_create $block $master "${prefix}_$count"]
+        [$inst findITerm A] connect $net
+        $inst setLocation $tx $ty
+        $inst setPlacementStatus PLACED
+        incr added
+    }
+    if {$mode eq "check"} {
+        return $missing
+    }
+    if {$added > 0} {
+        global_connect
+    }
+    return $added
+}
+
+# One line of the pins served, the pins without a diode in reach and the
+# farthest diode from the pin that it serves
+proc tarbes_sram_diodes_report {stage} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inputs 0
+    set loads 0
+    set by_driver 0
+    set farthest 0
+    foreach need [tarbes_diodes::needs $block] {
+        lassign $need kind net x y label tx ty reach driver
+        incr [expr {$kind eq "input" ? "inputs" : "loads"}]
+        set best [tarbes_diodes::nearest $net $x $y $driver]
+        if {$best ne {} && [lindex $best 1] eq $driver} {
+            incr by_driver
+        }
+        if {$best ne {}} {
+            set farthest [expr {max($farthest, [lindex $best 0])}]
+        }
+    }
+    set missing [tarbes_sram_diodes check]
+    puts [format "REPORT sram_diodes %s block inputs %d gates driven %d served by their driver %d without a diode in reach %d farthest %.1f um" \
+        $stage $inputs $loads $by_driver [llength $missing] [expr {$farthest / double($dbu)}]]
+    foreach line [lrange $missing 0 19] {
+        puts "sram_diodes: missing $line"
+    }
+    return [llength $missing]
+}
