@@ -2552,9 +2552,9 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-if {[tarbes_sram_diodes_report eco] > 0} {
-    error "eco: pins of the SRAMs without a diode in reach"
-}
+# A pin still without a diode in reach is listed; the final check fails
+# on it (make sram-diodes).
+tarbes_sram_diodes_report eco
 foreach inst [concat $locked $new_flops] {
     $inst setPlacementStatus PLACED
 }

@@ -151,12 +151,10 @@ global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/6_1_trim_drc.rpt -droute_end_iter $::env(REPAIR_ROUTE_END_ITERATION) \
     -verbose 1 -drc_report_iter_step 5
 # A removed buffer never stood at an SRAM pin, so every pin of an SRAM keeps
-# its diode in reach (flow/sram_diodes.tcl); the check stops the stage
-# otherwise.
+# its diode in reach (flow/sram_diodes.tcl); a pin without one is listed,
+# and the final check fails on it (make sram-diodes).
 source $::env(TARBES_FLOW_DIR)/sram_diodes.tcl
-if {[tarbes_sram_diodes_report trim] > 0} {
-    error "trim: pins of the SRAMs without a diode in reach"
-}
+tarbes_sram_diodes_report trim
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/6_1_trim_antennas.log]
 if {$violations} {
     error "trim: $violations antenna violations after routing"

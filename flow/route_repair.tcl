@@ -413,8 +413,8 @@ if {[check_antennas]} {
     detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_repair_antennas.log
-if {[tarbes_sram_diodes_report route_repair] > 0} {
-    error "route_repair: pins of the SRAMs without a diode in reach"
-}
+# A pin still without a diode in reach is listed; the final check fails
+# on it (make sram-diodes).
+tarbes_sram_diodes_report route_repair
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -28,6 +28,8 @@ test -f "$gds" || { echo "antenna_gds: no GDS $gds" >&2; exit 1; }
 test -f "$deck_dir/antenna.drc" || { echo "antenna_gds: no deck $deck_dir/antenna.drc" >&2; exit 1; }
 command -v klayout > /dev/null || { echo "antenna_gds: klayout not found" >&2; exit 1; }
 mkdir -p "$out"
+# KLayout reads a relative report path from the GDS's folder
+out=$(realpath "$out")
 rm -f "$out/antenna.lyrdb" "$out/antenna.log"
 
 # The three edits: no net-wide diode flag, each layer's evaluation sees the

@@ -1,10 +1,12 @@
 # ANTENNA DIODES AT THE SRAMS
-# After the repairs of this stage the netlist stands until detailed routing,
-# so every input of an SRAM and every gate that an SRAM output drives gets
-# its diode here (flow/sram_diodes.tcl). The diodes are legalized, their nets
-# routed again, and the guides written anew for the detailed router. A pin
-# whose diode the legalizer put out of reach gets another, up to three
-# rounds.
+# The diodes were placed with the cells before legalization
+# (detail_place_pre.tcl). After the repairs of this stage the netlist stands
+# until detailed routing, so a pin of an SRAM or a gate that an SRAM output
+# drives that a repair left without a diode in reach gets one here
+# (flow/sram_diodes.tcl). The diodes are legalized, their nets routed again,
+# and the guides written anew for the detailed router. A pin whose diode the
+# legalizer put out of reach gets another, up to three rounds. A pin still
+# without one is listed and fails the final check (make sram-diodes).
 source $::env(TARBES_FLOW_DIR)/sram_diodes.tcl
 global_route -start_incremental
 set added 0
@@ -18,9 +20,7 @@ check_placement -verbose
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_sram_diodes.rpt
 puts "global_route_post: $added diodes added at the SRAMs in $round rounds"
-if {[tarbes_sram_diodes_report global_route] > 0} {
-    error "global_route_post: pins of the SRAMs without a diode in reach after legalization"
-}
+tarbes_sram_diodes_report global_route
 estimate_parasitics -global_routing
 puts "REPORT global_route_post setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
 write_guides $::env(RESULTS_DIR)/route.guide
