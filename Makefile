@@ -53,7 +53,7 @@ $(eval $(call content_stamp,place,$(STAMPS)/floorplan.sha flow/hooks/global_plac
         scripts/flow_report.tcl,$(call config_section,PLACEMENT,CLOCK TREE)))
 $(eval $(call content_stamp,cts,$(STAMPS)/place.sha flow/hooks/detail_place_pre.tcl flow/hooks/cts_pre.tcl \
         flow/hooks/cts_post.tcl flow/hooks/sram_clocks.tcl flow/hooks/leaf_split.tcl flow/hooks/port_clocks.tcl scripts/clock_leaves.tcl \
-        flow/sram_diodes.tcl,$(call config_section,CLOCK TREE,ROUTING)))
+        flow/hooks/detail_place_post.tcl flow/sram_diodes.tcl,$(call config_section,CLOCK TREE,ROUTING)))
 $(eval $(call content_stamp,grt,$(STAMPS)/cts.sha flow/hooks/global_route_pre.tcl flow/hooks/global_route_post.tcl \
         flow/sram_diodes.tcl flow/hooks/rebuffer_chains.tcl,$(call config_section,ROUTING,ROUTE REPAIR)))
 $(eval $(call content_stamp,route,$(STAMPS)/grt.sha,))

@@ -79,6 +79,9 @@ export SCAN_CHAINS = 16
 export SCAN_REPORT = $(WORK_HOME)/scan/chains.tsv
 
 # CLOCK TREE
+# Detailed placement runs with the clock tree stage; its hook places the
+# antenna diodes of the SRAMs.
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/detail_place_post.tcl
 # The kit's fanout limit of 8 binds the leaves too, and the plan allows 6 sinks a
 # leaf in the sequencer, descriptor, configuration and output logic so that flops
 # added later can join a leaf. The tree builder takes one cluster size, so every

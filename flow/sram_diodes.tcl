@@ -10,19 +10,21 @@
 # so the wire up to there counts against the SRAM's gate.
 #
 # Every signal input of a hardened block (CLASS BLOCK: the SRAMs) therefore
-# gets a diode of its own just outside the block's keep-out, opposite the
-# pin, and every gate that a block's output drives gets a diode beside it,
+# gets a diode of its own in the free sites nearest to the pin, outside the
+# block's keep-out, and every gate that a block's output drives gets a diode beside it,
 # whatever the route. A driver's diffusion protects as a diode does, so an
-# input whose driver already stands in reach of the pin needs none: the tie
-# cells of the SRAMs' constant inputs (an output diffusion of 0.30 um2 on
-# Metal1, over the rule's 0.16 um2), which the floorplan places beside the
-# pins they tie. Both are placed before detailed routing, so the router
+# input whose driver already stands in reach of the pin needs none: most of
+# the tie cells of the SRAMs' constant inputs (an output diffusion of 0.30
+# um2 on Metal1, over the rule's 0.16 um2) are placed within 40 um of the
+# pins that they tie. Both are placed before detailed routing, so the router
 # joins the diode by the short wire to the pin; a later stage that changes
 # the netlist calls the procedure again, and only pins without a diode in
 # reach get one.
 #
-# tarbes_sram_diodes add PREFIX   adds the missing diodes (placed, not yet
-#                                 legal) and returns their count
+# tarbes_sram_diodes add PREFIX   adds the missing diodes, each in the free
+#                                 span nearest to its pin (one with none in
+#                                 reach starts beside its pin for the
+#                                 caller's legalizer), and returns their count
 # tarbes_sram_diodes check        returns the pins without a diode in reach,
 #                                 one line each
 # tarbes_sram_diodes_report       prints one REPORT line of the pins, those
@@ -124,6 +126,103 @@ proc tarbes_diodes::nearest {net x y {driver ""}} {
     return $best
 }
 
+# FREE SITES
+# A new diode takes the free span of the rows nearest to the pin that it
+# serves, legal as placed: the legalizer, given a single target, put some
+# diodes beside the event buffer's SRAMs 60 to 87 um from their pins while
+# nearer rows still had room (run 97). Rows are indexed by height and by
+# buckets of 20 um; every placed cell, macro and placement blockage is busy.
+proc tarbes_diodes::index {block} {
+    variable rows {}
+    variable busy [dict create]
+    variable bucket [expr {20 * [$block getDbUnitsPerMicron]}]
+    variable row_height 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set site [$row getSite]
+        set row_height [$site getHeight]
+        lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$site getWidth] [$row getOrient]]
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE"} continue
+        set box [$inst getBBox]
+        mark $box
+    }
+    foreach blockage [$block getBlockages] {
+        mark [$blockage getBBox]
+    }
+}
+
+proc tarbes_diodes::mark {box} {
+    variable busy
+    variable bucket
+    variable row_height
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    foreach row $::tarbes_diodes::rows {
+        set ry [lindex $row 0]
+        if {$ry >= $y1 || $ry + $row_height <= $y0} continue
+        for {set b [expr {$x0 / $bucket}]} {$b <= ($x1 - 1) / $bucket} {incr b} {
+            dict lappend busy "$ry,$b" [list $x0 $x1]
+        }
+    }
+}
+
+proc tarbes_diodes::mark_span {ry x0 x1} {
+    variable busy
+    variable bucket
+    for {set b [expr {$x0 / $bucket}]} {$b <= ($x1 - 1) / $bucket} {incr b} {
+        dict lappend busy "$ry,$b" [list $x0 $x1]
+    }
+}
+
+# The free span nearest to (px, py) that holds WIDTH, with its centre within
+# REACH (Manhattan), as {distance x y orient}, or {} if none
+proc tarbes_diodes::free_spot {px py width reach} {
+    variable rows
+    variable busy
+    variable bucket
+    variable row_height
+    set best {}
+    foreach row $rows {
+        lassign $row ry rx0 rx1 site orient
+        set dy [expr {abs($ry + $row_height / 2 - $py)}]
+        if {$dy > $reach || ($best ne {} && $dy >= [lindex $best 0])} continue
+        set w0 [expr {max($rx0, $px - $reach - $width)}]
+        set w1 [expr {min($rx1, $px + $reach + $width)}]
+        if {$w1 - $w0 < $width} continue
+        set taken {}
+        for {set b [expr {$w0 / $bucket}]} {$b <= ($w1 - 1) / $bucket} {incr b} {
+            if {[dict exists $busy "$ry,$b"]} {
+                lappend taken {*}[dict get $busy "$ry,$b"]
+            }
+        }
+        set taken [lsort -integer -index 0 $taken]
+        set edge $w0
+        lappend taken [list $w1 $w1]
+        foreach span $taken {
+            lassign $span s0 s1
+            if {$s0 > $edge} {
+                # free from edge to s0: site-aligned positions only
+                set lo [expr {$rx0 + (($edge - $rx0 + $site - 1) / $site) * $site}]
+                set hi [expr {$rx0 + (($s0 - $width - $rx0) / $site) * $site}]
+                if {$hi >= $lo} {
+                    set x [expr {$rx0 + (($px - $width / 2 - $rx0) / $site) * $site}]
+                    set x [expr {min(max($x, $lo), $hi)}]
+                    set distance [expr {abs($x + $width / 2 - $px) + $dy}]
+                    if {$distance <= $reach && ($best eq {} || $distance < [lindex $best 0])} {
+                        set best [list $distance $x $ry $orient]
+                    }
+                }
+            }
+            set edge [expr {max($edge, $s1)}]
+        }
+    }
+    return $best
+}
+
 proc tarbes_sram_diodes {mode {prefix sram_diode}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::tarbes_diodes::master_name]
@@ -137,6 +236,11 @@ proc tarbes_sram_diodes {mode {prefix sram_diode}} {
     set added 0
     set missing {}
     set count 0
+    if {$mode eq "add"} {
+        tarbes_diodes::index $block
+        set ::tarbes_diodes::unplaced 0
+    }
+    set width [$master getWidth]
     foreach need $needs {
         lassign $need kind net x y label tx ty reach driver
         set best [tarbes_diodes::nearest $net $x $y $driver]
@@ -152,7 +256,18 @@ proc tarbes_sram_diodes {mode {prefix sram_diode}} {
         }
         set inst [odb::dbInst_create $block $master "${prefix}_$count"]
         [$inst findITerm A] connect $net
-        $inst setLocation $tx $ty
+        # The nearest free span in reach of the pin, else the target beside
+        # it, which the caller's legalizer then resolves
+        set spot [tarbes_diodes::free_spot $x $y $width $reach]
+        if {$spot ne {}} {
+            lassign $spot distance sx sy orient
+            $inst setOrient $orient
+            $inst setLocation $sx $sy
+            tarbes_diodes::mark_span $sy $sx [expr {$sx + $width}]
+        } else {
+            $inst setLocation $tx $ty
+            incr ::tarbes_diodes::unplaced
+        }
         $inst setPlacementStatus PLACED
         incr added
     }
@@ -161,6 +276,9 @@ proc tarbes_sram_diodes {mode {prefix sram_diode}} {
     }
     if {$added > 0} {
         global_connect
+    }
+    if {$::tarbes_diodes::unplaced > 0} {
+        puts "sram_diodes: $::tarbes_diodes::unplaced diodes found no free span in reach and start beside their pins for the legalizer"
     }
     return $added
 }
@@ -178,7 +296,7 @@ proc tarbes_sram_diodes_report {stage} {
         lassign $need kind net x y label tx ty reach driver
         incr [expr {$kind eq "input" ? "inputs" : "loads"}]
         set best [tarbes_diodes::nearest $net $x $y $driver]
-        if {$best ne {} && [lindex $best 1] eq $driver} {
+        if {$best ne {} && [lindex $best 1] eq $driver && [lindex $best 0] <= $reach} {
             incr by_driver
         }
         if {$best ne {}} {

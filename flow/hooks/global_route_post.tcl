@@ -1,25 +1,19 @@
 # ANTENNA DIODES AT THE SRAMS
-# The diodes were placed with the cells before legalization
-# (detail_place_pre.tcl). After the repairs of this stage the netlist stands
-# until detailed routing, so a pin of an SRAM or a gate that an SRAM output
-# drives that a repair left without a diode in reach gets one here
-# (flow/sram_diodes.tcl). The diodes are legalized, their nets routed again,
-# and the guides written anew for the detailed router. A pin whose diode the
-# legalizer put out of reach gets another, up to three rounds. A pin still
-# without one is listed and fails the final check (make sram-diodes).
+# The diodes were placed once the cells were legal (detail_place_post.tcl).
+# After the repairs of this stage the netlist stands until detailed
+# routing, so a pin of an SRAM or a gate that an SRAM output drives that a
+# repair left without a diode in reach gets one here (flow/sram_diodes.tcl),
+# in the nearest free sites; their nets are routed again and the guides
+# written anew for the detailed router. A pin still without one is listed
+# and fails the final check (make sram-diodes).
 source $::env(TARBES_FLOW_DIR)/sram_diodes.tcl
 global_route -start_incremental
-set added 0
-for {set round 0} {$round < 3} {incr round} {
-    set new [tarbes_sram_diodes add]
-    if {$new == 0} break
-    incr added $new
-    detailed_placement
-}
+set added [tarbes_sram_diodes add]
+detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_sram_diodes.rpt
-puts "global_route_post: $added diodes added at the SRAMs in $round rounds"
+puts "global_route_post: $added diodes added at the SRAMs"
 tarbes_sram_diodes_report global_route
 estimate_parasitics -global_routing
 puts "REPORT global_route_post setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
