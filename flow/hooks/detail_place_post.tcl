@@ -3,7 +3,7 @@
 # diode once the cells are legal (flow/sram_diodes.tcl), in the free sites
 # nearest to its pin, before the clock tree and the repairs fill the band
 # along the SRAMs: after the clock tree, the band beside the event buffer's
-# SRAMs had no free span of three sites within reach of 13 pins (run 97's
+# SRAMs had no free span of three sites within reach of 13 pins (run 96's
 # database). The global-route stage adds a diode where a repair left a pin
 # without one.
 source $::env(TARBES_FLOW_DIR)/sram_diodes.tcl

@@ -12,13 +12,3 @@ foreach region [$block getRegions] {
     incr released
 }
 puts "regions: $released fences released"
-
-# ANTENNA DIODES AT THE SRAMS
-# Every input of an SRAM and every gate that an SRAM output drives gets its
-# diode before legalization (flow/sram_diodes.tcl), so the diodes take their
-# sites beside the pins with the other cells. The band along the event
-# buffer's SRAMs has no free sites left once the clock tree and the repairs
-# have filled it. The global-route stage adds a diode where a repair left a
-# pin without one.
-source $::env(TARBES_FLOW_DIR)/sram_diodes.tcl
-puts "detail_place_pre: [tarbes_sram_diodes add] diodes added at the SRAMs"
