@@ -57,7 +57,8 @@ $(eval $(call content_stamp,cts,$(STAMPS)/place.sha flow/hooks/detail_place_pre.
 $(eval $(call content_stamp,grt,$(STAMPS)/cts.sha flow/hooks/global_route_pre.tcl flow/hooks/global_route_post.tcl \
         flow/sram_diodes.tcl flow/hooks/rebuffer_chains.tcl,$(call config_section,ROUTING,ROUTE REPAIR)))
 $(eval $(call content_stamp,route,$(STAMPS)/grt.sha,))
-$(eval $(call content_stamp,repair,$(STAMPS)/route.sha flow/route_extract.tcl flow/route_repair.tcl flow/sram_diodes.tcl,$(call config_section,ROUTE REPAIR,FINISH)))
+$(eval $(call content_stamp,repair,$(STAMPS)/route.sha flow/route_extract.tcl flow/route_repair.tcl flow/sram_diodes.tcl \
+        flow/sram_diode_reuse.tcl,$(call config_section,ROUTE REPAIR,FINISH)))
 $(eval $(call content_stamp,final,$(STAMPS)/repair.sha,$(call config_section,FINISH,END)))
 
 # SYNTHESIS
@@ -521,7 +522,7 @@ eco1-signoff eco2-signoff: eco%-signoff:
 # the ECO script changes.
 .PHONY: eco1-layout eco2-layout
 $(eval $(call content_stamp,eco1,$(STAMPS)/final.sha eco/apply.sh eco/eco1_early_completion.patch flow/eco.tcl \
-        flow/sram_diodes.tcl,))
+        flow/sram_diodes.tcl flow/sram_diode_reuse.tcl,))
 $(eval $(call content_stamp,eco2,$(STAMPS)/eco1.sha eco/eco2_overflow_count.patch flow/eco_trim.tcl,))
 eco1-layout: $(call eco_results,eco1,eco1)/6_final.gds
 eco2-layout: $(call eco_results,eco2,eco2)/6_final.gds

@@ -2513,6 +2513,10 @@ if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "place"} {
 # SRAM output drives, gets its diode as in the base (flow/sram_diodes.tcl),
 # legalized with the cells of the start locked.
 source $::env(TARBES_FLOW_DIR)/sram_diodes.tcl
+source $::env(TARBES_FLOW_DIR)/sram_diode_reuse.tcl
+puts "eco: [tarbes_reuse_diodes] stranded diodes moved to SRAM pins"
+puts "eco: [tarbes_retie] tied SRAM pins moved to a tie cell in reach"
+puts "eco: [tarbes_tie_room ${revision}_sram_diode] diodes placed in the sites of tie cells"
 set sram_diodes [tarbes_sram_diodes add ${revision}_sram_diode]
 if {$sram_diodes > 0} {
     detailed_placement
