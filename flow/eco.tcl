@@ -2511,12 +2511,14 @@ if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "place"} {
 # ANTENNA DIODES AT THE SRAMS
 # A pin of an SRAM whose net the revision changed, or a new gate that an
 # SRAM output drives, gets its diode as in the base (flow/sram_diodes.tcl),
-# legalized with the cells of the start locked.
+# legalized with the cells of the start locked: a stranded diode of the set
+# in reach first (flow/sram_diode_reuse.tcl), which keeps its place, else a
+# new one. The tie cells of the start stay as they are, so the revision
+# neither moves a tied pin nor takes a tie cell's sites (either would change
+# a cell that sign-off's frozen check holds).
 source $::env(TARBES_FLOW_DIR)/sram_diodes.tcl
 source $::env(TARBES_FLOW_DIR)/sram_diode_reuse.tcl
 puts "eco: [tarbes_reuse_diodes] stranded diodes moved to SRAM pins"
-puts "eco: [tarbes_retie] tied SRAM pins moved to a tie cell in reach"
-puts "eco: [tarbes_tie_room ${revision}_sram_diode] diodes placed in the sites of tie cells"
 set sram_diodes [tarbes_sram_diodes add ${revision}_sram_diode]
 if {$sram_diodes > 0} {
     detailed_placement
