@@ -52,14 +52,12 @@ $(eval $(call content_stamp,place,$(STAMPS)/floorplan.sha flow/hooks/global_plac
         flow/hooks/resize_pre.tcl flow/hooks/resize_post.tcl flow/hooks/rebuffer_chains.tcl \
         scripts/flow_report.tcl,$(call config_section,PLACEMENT,CLOCK TREE)))
 $(eval $(call content_stamp,cts,$(STAMPS)/place.sha flow/hooks/detail_place_pre.tcl flow/hooks/cts_pre.tcl \
-        flow/hooks/cts_post.tcl flow/hooks/sram_clocks.tcl flow/hooks/leaf_split.tcl flow/hooks/port_clocks.tcl scripts/clock_leaves.tcl \
-        flow/hooks/detail_place_post.tcl flow/sram_diodes.tcl,$(call config_section,CLOCK TREE,ROUTING)))
-$(eval $(call content_stamp,grt,$(STAMPS)/cts.sha flow/hooks/global_route_pre.tcl flow/hooks/global_route_post.tcl \
-        flow/sram_diodes.tcl flow/hooks/rebuffer_chains.tcl,$(call config_section,ROUTING,ROUTE REPAIR)))
+        flow/hooks/cts_post.tcl flow/hooks/sram_clocks.tcl flow/hooks/leaf_split.tcl flow/hooks/port_clocks.tcl scripts/clock_leaves.tcl,$(call config_section,CLOCK TREE,ROUTING)))
+$(eval $(call content_stamp,grt,$(STAMPS)/cts.sha flow/hooks/global_route_pre.tcl flow/hooks/rebuffer_chains.tcl,$(call config_section,ROUTING,ROUTE REPAIR)))
 $(eval $(call content_stamp,route,$(STAMPS)/grt.sha,))
-$(eval $(call content_stamp,repair,$(STAMPS)/route.sha flow/route_extract.tcl flow/route_repair.tcl flow/sram_diodes.tcl \
-        flow/sram_diode_reuse.tcl,$(call config_section,ROUTE REPAIR,FINISH)))
-$(eval $(call content_stamp,final,$(STAMPS)/repair.sha,$(call config_section,FINISH,END)))
+$(eval $(call content_stamp,repair,$(STAMPS)/route.sha flow/route_extract.tcl flow/route_repair.tcl,$(call config_section,ROUTE REPAIR,FINISH)))
+$(eval $(call content_stamp,diodes,$(STAMPS)/repair.sha flow/route_diodes.tcl flow/sram_diodes.tcl,))
+$(eval $(call content_stamp,final,$(STAMPS)/diodes.sha,$(call config_section,FINISH,END)))
 
 # SYNTHESIS
 # The netlist depends on the RTL and the settings. A change of the SDC alone only
@@ -145,36 +143,53 @@ $(RESULTS)/5_2_drt.odb: $(STAMPS)/route.sha $(RESULTS)/5_1_grt.odb
 # again, and repaired once more where slew or capacitance still fail or setup
 # misses. A third extraction decides the ECO pass, which only buffers weak
 # drivers and repairs hold.
-$(RESULTS)/5_2_route.odb: $(STAMPS)/repair.sha $(RESULTS)/5_2_drt.odb
-	rm -f $@ $(RESULTS)/5_2_route1.odb $(RESULTS)/5_2_route2.odb
+ROUTE_PASS_OUT = $(RESULTS)/5_2_route.odb
+$(RESULTS)/5_2_repaired.odb: $(STAMPS)/repair.sha $(RESULTS)/5_2_drt.odb
+	rm -f $@ $(ROUTE_PASS_OUT) $(RESULTS)/5_2_route1.odb $(RESULTS)/5_2_route2.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_2_extract > /dev/null
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair > /dev/null
-	test -f $@ || { tail -30 $(LOGS)/5_2_repair.log; exit 1; }
+	test -f $(ROUTE_PASS_OUT) || { tail -30 $(LOGS)/5_2_repair.log; exit 1; }
 	grep -h '^REPORT\|^route_repair' $(LOGS)/5_2_extract.log $(LOGS)/5_2_repair.log
-	mv $@ $(RESULTS)/5_2_route1.odb
+	mv $(ROUTE_PASS_OUT) $(RESULTS)/5_2_route1.odb
 	ROUTE_PASS_INPUT=5_2_route1.odb ROUTE_PASS_SPEF=5_2_repair2_extracted.spef \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_2_extract2 > /dev/null
 	grep -h '^REPORT' $(LOGS)/5_2_extract2.log
 	if grep -q '^REPORT extracted .* setup -\|^REPORT extracted .* electrical [1-9]' $(LOGS)/5_2_extract2.log; then \
 	    ROUTE_PASS_INPUT=5_2_route1.odb ROUTE_PASS_SPEF=5_2_repair2_extracted.spef \
 	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair2 > /dev/null; \
-	    test -f $@ || { tail -30 $(LOGS)/5_2_repair2.log; exit 1; }; \
+	    test -f $(ROUTE_PASS_OUT) || { tail -30 $(LOGS)/5_2_repair2.log; exit 1; }; \
 	    grep -h '^REPORT\|^route_repair' $(LOGS)/5_2_repair2.log; \
 	else \
-	    cp $(RESULTS)/5_2_route1.odb $@; \
+	    cp $(RESULTS)/5_2_route1.odb $(ROUTE_PASS_OUT); \
 	fi
-	mv $@ $(RESULTS)/5_2_route2.odb
+	mv $(ROUTE_PASS_OUT) $(RESULTS)/5_2_route2.odb
 	ROUTE_PASS_INPUT=5_2_route2.odb ROUTE_PASS_SPEF=5_2_repair3_extracted.spef \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_2_extract3 > /dev/null
 	grep -h '^REPORT' $(LOGS)/5_2_extract3.log
 	if grep -q '^REPORT extracted .* setup -\|^REPORT extracted .* electrical [1-9]' $(LOGS)/5_2_extract3.log; then \
 	    ROUTE_PASS_INPUT=5_2_route2.odb ROUTE_PASS_SPEF=5_2_repair3_extracted.spef ROUTE_REPAIR_ECO=1 \
 	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair3 > /dev/null; \
-	    test -f $@ || { tail -30 $(LOGS)/5_2_repair3.log; exit 1; }; \
+	    test -f $(ROUTE_PASS_OUT) || { tail -30 $(LOGS)/5_2_repair3.log; exit 1; }; \
 	    grep -h '^REPORT\|^route_repair' $(LOGS)/5_2_repair3.log; \
 	else \
-	    cp $(RESULTS)/5_2_route2.odb $@; \
+	    cp $(RESULTS)/5_2_route2.odb $(ROUTE_PASS_OUT); \
 	fi
+	mv $(ROUTE_PASS_OUT) $@
+
+# ANTENNA DIODES AT THE SRAMS
+# On the repaired, routed database, every signal input of an SRAM and every
+# gate that an SRAM output drives gets an antenna diode within reach
+# (flow/sram_diodes.tcl), placed in free sites, or in the sites of cells
+# that step aside, and joined to its net by an incremental route; the
+# diodes' nets are extracted again and the slack is reported.
+$(RESULTS)/5_2_route.odb: $(STAMPS)/diodes.sha $(RESULTS)/5_2_repaired.odb
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_diodes.tcl RUN_LOG_NAME_STEM=5_2_diodes > /dev/null
+	test -f $@ || { tail -30 $(LOGS)/5_2_diodes.log; exit 1; }
+	grep -h '^REPORT\|^route_diodes' $(LOGS)/5_2_diodes.log
+	ROUTE_PASS_INPUT=5_2_route.odb ROUTE_PASS_SPEF=5_2_diodes_extracted.spef \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_2_extract_diodes > /dev/null
+	grep -h '^REPORT' $(LOGS)/5_2_extract_diodes.log
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -79,9 +79,6 @@ export SCAN_CHAINS = 16
 export SCAN_REPORT = $(WORK_HOME)/scan/chains.tsv
 
 # CLOCK TREE
-# Detailed placement runs with the clock tree stage; its hook places the
-# antenna diodes of the SRAMs.
-export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/detail_place_post.tcl
 # The kit's fanout limit of 8 binds the leaves too, and the plan allows 6 sinks a
 # leaf in the sequencer, descriptor, configuration and output logic so that flops
 # added later can join a leaf. The tree builder takes one cluster size, so every
@@ -119,9 +116,6 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/global_route_pre.tcl
-# Every input of an SRAM and every gate that an SRAM output drives gets an
-# antenna diode once the stage's repairs are done (flow/sram_diodes.tcl).
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/global_route_post.tcl
 # Global routing ends with its overflow reported rather than stopping, so that
 # a congested layout still reaches detailed routing and sign-off, where every
 # remaining short is listed. Run 11 routed globally with no overflow.

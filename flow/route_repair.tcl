@@ -342,21 +342,6 @@ dict for {name location} $weak_nets {
 }
 puts "route_repair: $weak buffers after weak drivers"
 
-# ANTENNA DIODES AT THE SRAMS
-# A repair of this stage or of the global-route stage that buffered a net of
-# an SRAM pin can leave the pin without a diode in reach (flow/sram_diodes.tcl),
-# and the legalizers of the clock tree and global-route stages moved diodes
-# away to make room. Such a pin takes a stranded diode in reach, a tied pin
-# a tie cell in reach, or a diode in the sites of a tie cell that hands its
-# pins to a neighbour (flow/sram_diode_reuse.tcl); only then is a new
-# diode placed, legalized with the other new cells.
-source $::env(TARBES_FLOW_DIR)/sram_diodes.tcl
-source $::env(TARBES_FLOW_DIR)/sram_diode_reuse.tcl
-puts "route_repair: [tarbes_reuse_diodes] stranded diodes moved to SRAM pins"
-puts "route_repair: [tarbes_retie] tied SRAM pins moved to a tie cell in reach"
-puts "route_repair: [tarbes_tie_room] diodes placed in the sites of tie cells"
-puts "route_repair: [tarbes_sram_diodes add] diodes added at the SRAMs"
-
 # LEGALIZATION OF CHANGED CELLS
 # Unchanged cells are locked, so only new and resized cells move.
 set changed {}
@@ -421,8 +406,5 @@ if {[check_antennas]} {
     detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_repair_antennas.log
-# A pin still without a diode in reach is listed; the final check fails
-# on it (make sram-diodes).
-tarbes_sram_diodes_report route_repair
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

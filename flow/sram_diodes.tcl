@@ -11,20 +11,27 @@
 #
 # Every signal input of a hardened block (CLASS BLOCK: the SRAMs) therefore
 # gets a diode of its own in the free sites nearest to the pin, outside the
-# block's keep-out, and every gate that a block's output drives gets a diode beside it,
-# whatever the route. A driver's diffusion protects as a diode does, so an
-# input whose driver already stands in reach of the pin needs none: most of
-# the tie cells of the SRAMs' constant inputs (an output diffusion of 0.30
-# um2 on Metal1, over the rule's 0.16 um2) are placed within 40 um of the
-# pins that they tie. Both are placed before detailed routing, so the router
-# joins the diode by the short wire to the pin; a later stage that changes
-# the netlist calls the procedure again, and only pins without a diode in
-# reach get one.
+# block's keep-out, and every gate that a block's output drives gets a
+# diode beside it, whatever the route. A driver's diffusion protects as a
+# diode does, so an input whose driver already stands in reach of the pin
+# needs none: most of the tie cells of the SRAMs' constant inputs (an output
+# diffusion of 0.30 um2 on Metal1, over the rule's 0.16 um2) are placed
+# within 40 um of the pins that they tie. The diodes are placed on the
+# routed, repaired database (flow/route_diodes.tcl), so that no repair
+# buffers a pin's net behind its diode or legalizes the diode away; the
+# ECO script calls the procedure again for the nets that a revision
+# changes, and only pins without a diode in reach get one.
 #
 # tarbes_sram_diodes add PREFIX   adds the missing diodes, each in the free
 #                                 span nearest to its pin (one with none in
 #                                 reach starts beside its pin for the
 #                                 caller's legalizer), and returns their count
+#                                 (::tarbes_diodes::unplaced_insts lists
+#                                 those: {inst x y reach})
+# tarbes_sram_diodes_room         moves each diode that found no free span
+#                                 onto the span in reach whose cells can
+#                                 step aside at least cost, and returns
+#                                 the cells that must step aside
 # tarbes_sram_diodes check        returns the pins without a diode in reach,
 #                                 one line each
 # tarbes_sram_diodes_report       prints one REPORT line of the pins, those
@@ -128,10 +135,9 @@ proc tarbes_diodes::nearest {net x y {driver ""}} {
 
 # FREE SITES
 # A new diode takes the free span of the rows nearest to the pin that it
-# serves, legal as placed: the legalizer, given a single target, put some
-# diodes beside the event buffer's SRAMs 60 to 87 um from their pins while
-# nearer rows still had room (run 97). Rows are indexed by height and by
-# buckets of 20 um; every placed cell, macro and placement blockage is busy.
+# serves, legal as placed, so that no legalizer moves it out of reach.
+# Rows are indexed by height and by buckets of 20 um; every placed cell,
+# macro and placement blockage is busy.
 proc tarbes_diodes::index {block} {
     variable rows {}
     variable busy [dict create]
@@ -239,6 +245,7 @@ proc tarbes_sram_diodes {mode {prefix sram_diode}} {
     if {$mode eq "add"} {
         tarbes_diodes::index $block
         set ::tarbes_diodes::unplaced 0
+        set ::tarbes_diodes::unplaced_insts {}
     }
     set width [$master getWidth]
     foreach need $needs {
@@ -267,6 +274,7 @@ proc tarbes_sram_diodes {mode {prefix sram_diode}} {
         } else {
             $inst setLocation $tx $ty
             incr ::tarbes_diodes::unplaced
+            lappend ::tarbes_diodes::unplaced_insts [list $inst $x $y $reach]
         }
         $inst setPlacementStatus PLACED
         incr added
@@ -310,4 +318,132 @@ proc tarbes_sram_diodes_report {stage} {
         puts "sram_diodes: missing $line"
     }
     return [llength $missing]
+}
+
+# ROOM FOR A DIODE WITHOUT A FREE SPAN
+# On a routed layout the band along the event buffer's SRAMs can be full
+# within reach of a pin. Such a diode then takes a span of three sites in
+# reach whose cells can step aside: any placed, unfixed standard cell but a
+# diode, a tie cell and a cell that drives a clock net. Moving a cell costs
+# its width, four times over for a register and eight times for a cell on a
+# net of an SRAM pin (the SRAMs' drivers and read-data loads stand beside
+# their pins on purpose). The span in reach of least cost wins, then the
+# one nearest to the pin. The diode is locked there; the caller legalizes
+# the listed cells around it and routes their nets again.
+proc tarbes_diodes::move_weight {inst sram_nets} {
+    if {[$inst getPlacementStatus] ne "PLACED"} { return -1 }
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match sg13g2_tie* [$master getName]]
+        || [string match *lgcp* [$master getName]]} { return -1 }
+    # the clock tree's cells, should the database not mark their nets
+    foreach pattern {clkbuf_* clkload* clock_* *port_leaf_* port_delay_*} {
+        if {[string match $pattern [$inst getName]]} { return -1 }
+    }
+    set weight 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { return -1 }
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set weight [expr {max($weight, 4)}] }
+        if {[dict exists $sram_nets [$net getName]]} { set weight 8 }
+    }
+    return $weight
+}
+
+proc tarbes_sram_diodes_room {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::tarbes_diodes::master_name]
+    set width [$master getWidth]
+    set sram_nets [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} { dict set sram_nets [$net getName] 1 }
+        }
+    }
+    # cells by row and bucket of 20 um, as {x0 x1 inst}
+    set bucket [expr {20 * [$block getDbUnitsPerMicron]}]
+    set cells [dict create]
+    set rows {}
+    set row_height 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_height [[$row getSite] getHeight]
+        lappend rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+    }
+    set pending [dict create]
+    foreach item $::tarbes_diodes::unplaced_insts {
+        dict set pending [lindex $item 0] 1
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE" || [dict exists $pending $inst]} continue
+        set box [$inst getBBox]
+        foreach row $rows {
+            set ry [lindex $row 0]
+            if {$ry >= [$box yMax] || $ry + $row_height <= [$box yMin]} continue
+            for {set b [expr {[$box xMin] / $bucket}]} {$b <= ([$box xMax] - 1) / $bucket} {incr b} {
+                dict lappend cells "$ry,$b" [list [$box xMin] [$box xMax] $inst]
+            }
+        }
+    }
+    set movers [dict create]
+    set fixed {}
+    foreach item $::tarbes_diodes::unplaced_insts {
+        lassign $item diode px py reach
+        set best {}
+        foreach row $rows {
+            lassign $row ry rx0 rx1 site orient
+            set dy [expr {abs($ry + $row_height / 2 - $py)}]
+            if {$dy > $reach} continue
+            set span [expr {$reach - $dy}]
+            set first [expr {$rx0 + max(0, ($px - $span - $width / 2 - $rx0 + $site - 1) / $site) * $site}]
+            set last [expr {min($rx1 - $width, $px + $span - $width / 2)}]
+            for {set x $first} {$x <= $last} {incr x $site} {
+                set x1 [expr {$x + $width}]
+                set cost 0
+                set take {}
+                set seen [dict create]
+                for {set b [expr {$x / $bucket}]} {$b <= ($x1 - 1) / $bucket && $cost >= 0} {incr b} {
+                    if {![dict exists $cells "$ry,$b"]} continue
+                    foreach cell [dict get $cells "$ry,$b"] {
+                        lassign $cell c0 c1 inst
+                        if {$c0 >= $x1 || $c1 <= $x || [dict exists $seen $inst]} continue
+                        dict set seen $inst 1
+                        set weight [tarbes_diodes::move_weight $inst $sram_nets]
+                        if {[dict exists $movers $inst] || $weight < 0} {
+                            set cost -1
+                            break
+                        }
+                        incr cost [expr {$weight * ($c1 - $c0)}]
+                        lappend take $inst
+                    }
+                }
+                if {$cost < 0} continue
+                set distance [expr {abs($x + $width / 2 - $px) + $dy}]
+                if {$best eq {} || $cost < [lindex $best 0]
+                    || ($cost == [lindex $best 0] && $distance < [lindex $best 1])} {
+                    set best [list $cost $distance $x $ry $orient $take]
+                }
+            }
+        }
+        if {$best eq {}} {
+            puts "sram_diodes: no span in reach of [$diode getName] has cells that can step aside"
+            continue
+        }
+        lassign $best cost distance x ry orient take
+        $diode setOrient $orient
+        $diode setLocation $x $ry
+        $diode setPlacementStatus LOCKED
+        lappend fixed $diode
+        foreach inst $take {
+            dict set movers $inst 1
+        }
+        set box [$diode getBBox]
+        foreach b [list [expr {[$box xMin] / $bucket}] [expr {([$box xMax] - 1) / $bucket}]] {
+            dict lappend cells "$ry,$b" [list [$box xMin] [$box xMax] $diode]
+        }
+    }
+    set ::tarbes_diodes::room_diodes $fixed
+    return [dict keys $movers]
 }

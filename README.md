@@ -165,6 +165,8 @@ level's layout, one sign-off run at a time. `make signoff-level LEVEL=base` (or 
 | clock-leaves | `scripts/clock_leaves.tcl` | every leaf of both trees within 8 sinks, 6 in the sequencer, descriptor, configuration and output logic, every clock pin on a tree; spare sinks per leaf (design review R11) |
 | timing-reports | `scripts/timing_reports.sh` | one corner a session on the final parasitics: hold at the SRAM A ports (R7), the `m_axis_tready` paths against their 3.6 ns budget (R6), insertion delay and skew at the port registers |
 | pin-order-check | `scripts/pin_order.py --check` | doc/link_pin_order.csv against the final DEF's south-edge link pins |
+| sram-diodes | `scripts/check_sram_diodes.tcl` with `flow/sram_diodes.tcl` | on the final database, every signal input of an SRAM has an antenna diode, or its own driver, within 60 um, and every gate that an SRAM output drives has a diode within 40 um; fails on a pin without one, or when no SRAM pin is found |
+| antenna-gds | `scripts/antenna_gds.sh`, `scripts/check_antenna_gds.py` | the kit's antenna deck, copied at run time into build/antenna/LEVEL with three edits so that a diode or driver counts at a layer only when the metal up to that layer joins it, on the final GDS with the SRAMs' own metal and gates; the cumulative metal ratio is held to the technology LEF's 200. Fails on any marker, on a rule missing from the report, on an unread report, or when an edit no longer matches the kit's deck |
 | rtl-synth (eco1 and eco2) | `make rtl-synth` | sign-off's rtl check on the revision's synthesized netlist; it stood in for the rtl check of both revisions on the layouts before the mends, and failed on eco1's synthesized netlists in runs 76 to 81 with the signature described under State, and passed on eco2's in run 85; it stands in for nothing and is kept as a listed step |
 
 The sign-off run leaves out the kit's extra DRC rule decks (`[decks]
