@@ -2521,7 +2521,28 @@ source $::env(TARBES_FLOW_DIR)/sram_diode_reuse.tcl
 puts "eco: [tarbes_reuse_diodes] stranded diodes moved to SRAM pins"
 set sram_diodes [tarbes_sram_diodes add ${revision}_sram_diode]
 if {$sram_diodes > 0} {
+    # A diode without a free span in reach takes a span whose new cells
+    # step aside (the cells of the start are locked, so none of them is
+    # chosen); the diodes in free spans are locked while the rest is
+    # legalized, so that no new cell pushes one out of reach.
+    set movers [tarbes_sram_diodes_room]
+    puts "eco: [llength $::tarbes_diodes::room_diodes] diodes take spans whose new cells step aside, [llength $movers] cells to move"
+    set pending [dict create]
+    foreach item $::tarbes_diodes::unplaced_insts {
+        dict set pending [lindex $item 0] 1
+    }
+    set held $::tarbes_diodes::room_diodes
+    foreach inst [$block getInsts] {
+        if {[string match ${revision}_sram_diode_* [$inst getName]] && ![dict exists $pending $inst]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
     detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
 }
 puts "eco: $sram_diodes diodes added at the SRAMs"
