@@ -2574,8 +2574,20 @@ detailed_route {*}$route_args
 # repeated until the check is clean, three rounds at most. The diodes are
 # legalized with the cells of the start still locked: on eco2, unlocked,
 # three diodes moved two flops and a clock buffer of the start.
+# The revision's own cells are locked too while repair_antennas legalizes
+# its diodes, so that no diode of an SRAM pin is moved out of reach.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
     repair_antennas -iterations 3 -ratio_margin 10 -allow_congestion
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
     detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log

@@ -124,8 +124,21 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_diodes_drc.rpt -droute_
 detailed_route {*}$route_args
 
 # ANTENNAS
+# repair_antennas legalizes its own diodes; every other cell is locked
+# meanwhile, or the legalizer moves diodes of the SRAM pins out of reach
+# (a trial of this stage left two A_BM pins 86 and 103 um from theirs).
 if {[check_antennas]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     repair_antennas -iterations 3 -ratio_margin 10 -allow_congestion
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_diodes_antennas.log
