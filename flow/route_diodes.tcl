@@ -35,41 +35,50 @@ foreach net [$block getNets] {
     }
 }
 
-set added [tarbes_sram_diodes add]
-puts "route_diodes: $added diodes added at the SRAMs, $::tarbes_diodes::unplaced without a free span in reach"
-set movers [tarbes_sram_diodes_room]
-puts "route_diodes: [llength $::tarbes_diodes::room_diodes] diodes take spans whose cells step aside, [llength $movers] cells to move"
-
 # LEGALIZATION
 # The cells that step aside, and any new diode left without a span, are
 # legalized around every other cell, locked: the diodes in free spans are
 # legal as placed, and a cell that steps aside would otherwise take the
-# span of one of them.
-set locked {}
-set free [dict create]
-foreach inst $movers {
-    dict set free $inst 1
-}
-foreach item $::tarbes_diodes::unplaced_insts {
-    dict set free [lindex $item 0] 1
-}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $inst]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# span of one of them. No cell on a net of an SRAM steps aside, since an
+# input's driver may serve its pin as a diode does, and a read-data load
+# has its diode beside it; a second round gives a diode to any pin that a
+# moved cell still leaves without one.
+proc diode_round {block round} {
+    set added [tarbes_sram_diodes add]
+    puts "route_diodes: round $round: $added diodes added at the SRAMs, $::tarbes_diodes::unplaced without a free span in reach"
+    if {$added == 0} {
+        return 0
     }
+    set movers [tarbes_sram_diodes_room]
+    puts "route_diodes: round $round: [llength $::tarbes_diodes::room_diodes] diodes take spans whose cells step aside, [llength $movers] cells to move"
+    set locked {}
+    set free [dict create]
+    foreach inst $movers {
+        dict set free $inst 1
+    }
+    foreach item $::tarbes_diodes::unplaced_insts {
+        dict set free [lindex $item 0] 1
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set legal [expr {![catch {detailed_placement} message]}]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $::tarbes_diodes::room_diodes {
+        $inst setPlacementStatus PLACED
+    }
+    if {!$legal} {
+        error "route_diodes: legalization failed: $message"
+    }
+    check_placement -verbose
+    return $added
 }
-set legal [expr {![catch {detailed_placement} message]}]
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-foreach inst $::tarbes_diodes::room_diodes {
-    $inst setPlacementStatus PLACED
-}
-if {!$legal} {
-    error "route_diodes: legalization failed: $message"
-}
-check_placement -verbose
+for {set round 1} {$round <= 3 && [diode_round $block $round] > 0} {incr round} {}
 
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
