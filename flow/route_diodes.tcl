@@ -39,10 +39,10 @@ foreach net [$block getNets] {
 # The cells that step aside, and any new diode left without a span, are
 # legalized around every other cell, locked: the diodes in free spans are
 # legal as placed, and a cell that steps aside would otherwise take the
-# span of one of them. No cell on a net of an SRAM steps aside, since an
-# input's driver may serve its pin as a diode does, and a read-data load
-# has its diode beside it; a second round gives a diode to any pin that a
-# moved cell still leaves without one.
+# span of one of them. A cell that steps aside may be an input's driver
+# that served its pin as a diode does, or a read-data load with its diode
+# beside it, so a further round gives a diode to any pin left without one,
+# three rounds at most.
 proc diode_round {block round} {
     set added [tarbes_sram_diodes add]
     puts "route_diodes: round $round: $added diodes added at the SRAMs, $::tarbes_diodes::unplaced without a free span in reach"

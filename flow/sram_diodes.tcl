@@ -324,10 +324,13 @@ proc tarbes_sram_diodes_report {stage} {
 # On a routed layout the band along the event buffer's SRAMs can be full
 # within reach of a pin. Such a diode then takes a span of three sites in
 # reach whose cells can step aside: any placed, unfixed standard cell but a
-# diode, a tie cell, a cell that drives a clock net and a cell on a net of
-# an SRAM pin (an input's driver may serve its pin as a diode does, and a
-# read-data load has its diode beside it). Moving a cell costs its width,
-# four times over for a register. The span in reach of least cost wins, then the
+# diode, a tie cell and a cell that drives a clock net. Moving a cell costs
+# its width, four times over for a register and eight times for a cell on a
+# net of an SRAM pin (the band along the event buffer's SRAMs holds little
+# else, so these must move at times; an input's driver may have served its
+# pin as a diode does, and a read-data load has its diode beside it, so the
+# caller adds diodes again once they have moved). The span in reach of least
+# cost wins, then the
 # one nearest to the pin. The diode is locked there; the caller legalizes
 # the listed cells around it and routes their nets again.
 proc tarbes_diodes::move_weight {inst sram_nets} {
@@ -345,7 +348,7 @@ proc tarbes_diodes::move_weight {inst sram_nets} {
         if {$net eq "NULL"} continue
         if {[$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { return -1 }
         if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set weight [expr {max($weight, 4)}] }
-        if {[dict exists $sram_nets [$net getName]]} { return -1 }
+        if {[dict exists $sram_nets [$net getName]]} { set weight 8 }
     }
     return $weight
 }
