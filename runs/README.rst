@@ -457,6 +457,17 @@ byte, and eco2 the ECO script's and trim stage's lines of runs 86 and 89.
 eco2's hand-off views are written from it (run 94), and ``signoff run
 --release`` passes on eco2 with 31 checks and run 91's figures (run 95).
 
+Runs 96 to 102 (`run96_sram_diodes.rst`_) give the SRAMs' inputs and the
+gates that their outputs drive antenna diodes. Runs 96 to 98 placed them
+before detailed routing and lost pins to later repairs; run 98 passed the
+strict antenna deck but its sign-off (run 99) failed on setup, slew and
+the check ``sram-diodes``. The diodes then moved to a stage on the
+repaired, routed base (run 100; two pins left unserved by a driver that
+stepped aside). Run 101 shows the base without diodes failing
+``antenna-gds`` (five nets, ratios 200.7 to 253.2) and ``sram-diodes``
+(583 pins). Run 102 places the diodes in rounds with every pin served,
+signed off (SIGNOFF PASS, 29 checks, own checks 8 of 9, ``antenna-gds`` failing on one net outside the SRAMs at 200.7); eco1 and eco2 are not yet built on it.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -529,3 +540,4 @@ eco2's hand-off views are written from it (run 94), and ``signoff run
 .. _run83_85_eco2.rst: run83_85_eco2.rst
 .. _run86_91_eco2.rst: run86_91_eco2.rst
 .. _run93_95_clean_levels.rst: run93_95_clean_levels.rst
+.. _run96_sram_diodes.rst: run96_sram_diodes.rst

@@ -1,19 +1,19 @@
 name,figure,value
 tarbes_evb,bench_cluster_rate_msps,511.5
 tarbes_evb,bench_latency_cycles,7
-tarbes_evb,cell_area_um2,1.44159e+06
+tarbes_evb,cell_area_um2,1.44463e+06
 tarbes_evb,core_area_um2,4.18931e+06
 tarbes_evb,die_area_um2,4.27641e+06
 tarbes_evb,excepted_endpoints,64214
 tarbes_evb,exceptions,12
-tarbes_evb,hold_slack_ns,0.050746
+tarbes_evb,hold_slack_ns,0.05058
 tarbes_evb,max_delays_ns,59.643
 tarbes_evb,period_ns,7.143
-tarbes_evb,power_mw,68.1856
-tarbes_evb,setup_slack_ns,0.107176
+tarbes_evb,power_mw,68.2287
+tarbes_evb,setup_slack_ns,0.103316
 tarbes_evb,synth_cells,59843
 tarbes_evb,timed_endpoints,69389
-tarbes_evb,wire_length_um,4.64985e+06
+tarbes_evb,wire_length_um,4.65674e+06
 tarbes_evb_eco1,bench_cluster_rate_msps,511.5
 tarbes_evb_eco1,bench_latency_cycles,7
 tarbes_evb_eco1,cell_area_um2,1.44271e+06

@@ -8,7 +8,7 @@ clusters in layer order into one event, which leaves on a 64-bit AXI4-Stream.
 The block is one flat level, `tarbes_evb`, laid out as a 5:1 strip with eight
 RM_IHPSG13_2P_256x32 SRAMs.
 
-![routed layout of run 75, the base on the mended RTL, cells coloured by unit, SRAMs grey](runs/run75_final.png)
+![routed layout of run 102, the base with its antenna diodes at the SRAMs, cells coloured by unit, SRAMs grey](runs/run102_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst); ports and
 registers are in [doc/interface.rst](doc/interface.rst), and notes for chip
@@ -19,32 +19,25 @@ that decided something is recorded in [runs/](runs/README.rst).
 ## Targets and results
 
 Figures come from the commit and run named in each row. The layouts are
-built from the RTL of this commit, with its five design mends (State). Run
-75 (runs/run72_75_mended_rtl.rst) is the flow of commit 82c71c3 from
-synthesis to the routed, repaired base and its GDS, and run 76
-(runs/run76_77_mended_levels.rst) signed it off at commit 4b0d49c, whose
-changes since 82c71c3 are none of the base's inputs. The commits after
-4b0d49c change none of the base's inputs either: they mend the ECO script,
-add the trim stage that eco2 runs and the equiv reference of a revision
-(`scripts/eco_equiv_netlist.py`), change the ECO patches, add the lane-room,
-gap and double-skip measurements (`scripts/bench_room.sh` and two bench
-cases outside the sign-off's run list), and change records, pending rows
-and text. Run 93 (runs/run93_95_clean_levels.rst) built all three levels
-again from an empty build folder at commit 7d890d9 with `make
-eco2-layout`: the base gives run 75's log lines, eco1 run 79's DEF and
-netlist byte for byte, and eco2 the log lines of runs 86 and 89 and, in
-run 95's release run, the sign-off figures of run 91. Levels names the
-runs of each revision.
+built from the RTL of this commit, with its five design mends (State). The
+base is run 102's (runs/run96_sram_diodes.rst): the flow of commit 7d890d9
+from synthesis to the repaired, routed database, which is run 75's layout
+(runs/run72_75_mended_rtl.rst), then the diode stage of commit 4bb7cbb,
+fill and GDS, signed off in run 102 at that commit. Rows that name run 75
+or 76 are figures of run 75's layout before the diode stage, which run 102
+did not measure again; rows with a bench, coverage, mutants or proofs come
+from the RTL and are the same for both. Levels names the revisions.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 7.143 ns (140 MHz), setup slack >= 0 | +0.102 ns after placement and repair (ideal clocks), +0.050 ns at the global-route gate; routed +0.107 ns at slow, +1.422 ns typical, +2.119 ns fast | run 75 flow, run 76 sign-off |
+| core clock, slow corner with OCV | 7.143 ns (140 MHz), setup slack >= 0 | +0.102 ns after placement and repair (ideal clocks), +0.050 ns at the global-route gate; routed with diodes +0.103 ns at slow, +1.427 ns typical, +2.121 ns fast | run 75 flow, run 102 sign-off |
 | link clock | 12.5 ns (80 MHz) | +4.355 ns after placement; no link_clk path is among the worst of sign-off's setup items | run 75, run 76 sign-off |
 | hold at slow and fast | slack >= 0 | +0.051 ns, met at every corner in both modes; at the SRAM A ports at least +0.125 ns slow and +0.042 ns fast on the flow's extraction | run 76 sign-off, runs/run76_timing |
 | recovery and removal | slack >= 0 | +0.481 ns recovery at slow (reset to a compactor staging entry), removal +0.581 ns at fast | run 76 sign-off |
 | `m_axis_tready` paths (R6) | within the 3.6 ns input budget | +0.273 ns slow, +1.461 ns typical, +2.129 ns fast on the flow's extraction; sign-off's worst typical and fast setup paths start at `m_axis_tready` (+1.422 ns, +2.119 ns) | run 76, runs/run76_timing |
 | clock leaves (R11) | at most 8 sinks, 6 in sequencer, descriptor, configuration and output | 2,757 leaves and 12,992 clock pins, none over its limit, no clock pin off the trees; no tree buffer drives more than 8 (sign-off fanout) | run 76 |
 | clock-pin slew and port skew | 150 ps at typical; port registers within 0.5 ns of the mean | 112.2 ps; 0.432 ns at slow on core_clk, none of 99 core_clk and 211 link_clk port registers outside the window at any corner | run 76 sign-off |
+| antenna at the SRAMs | the kit's rule with the SRAMs' metal and gates, cumulative ratio at most 200 | every SRAM input and driven gate with a diode or its driver in reach (`sram-diodes` PASS); `antenna-gds` FAIL on one net outside the SRAMs (200.7); without diodes five nets of 200.7 to 253.2 and 583 pins unserved | run 102, run 101 |
 | routing | no overflow, no DRC | global route: no overflow; detailed routing clean, and after each of the three route repair passes; routing, antenna, LVS and the kit's main DRC decks pass in sign-off (extra decks not run); 4.65 m of wire | run 75, run 76 sign-off |
 | slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | all pass at every corner; every SRAM B_DOUT pin has its first load within 60 um | run 76 sign-off, `scripts/check_floorplan.py --final` |
 | sustained throughput | >= 480 M clusters/s | 511.5 M clusters/s (bench `workload`) | `signoff run --only lock,design,bench` at commit 82c71c3 |
@@ -57,52 +50,53 @@ runs of each revision.
 | coverage | 90% of lines and branches | 99.37% of lines (950 of 956), 98.59% of branches (420 of 426), also in CI | `make coverage` at commit 82c71c3 |
 | mutants | 85% of 30 and 70% of 20 caught | 96.7% (29 of 30) and 95% (19 of 20) | `make mutants` at commit 82c71c3 |
 | proofs | R3, R5, the one-step pointers and the state that outlives a lone link reset | 19 of 19 as expected, none open | `make proofs` at commit 82c71c3 |
-| sign-off, tarbes_evb | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks 7 passed, 0 failed (the summary line counts the sign-off step with the six own checks); `--release`: SIGNOFF PASS, 30 checks (run 78; run 76's release run, beside two other runs, had failed on the rtl check alone) | run 76 and run 78, commit 4b0d49c (`make signoff`, then `signoff run --release` in the same clone) |
+| sign-off, tarbes_evb | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks 8 passed, 1 failed (`antenna-gds`); `--release` not run on this layout | run 102, commit 4bb7cbb (`make signoff-level LEVEL=base SIGNOFF_ARGS=--record`) |
 
 ### Levels
 
-Run 76 (runs/run76_77_mended_levels.rst) is `make signoff
-SIGNOFF_ARGS=--record SIGNOFF_JOBS=7 ECO_CORES=8-11 FLOW_CORES=0-7` in run
-75's clone at commit 4b0d49c: the base as built, eco1 by `make eco1` on it
-and eco2 by `make eco2` on that eco1, each signed off. eco1's sign-off
-failed: the ECO script of that commit had left the early-completion bit out
-of the configuration reply (equiv: 16 descriptor entries differ; gatesim:
-address 6 reads 0) and hung a ninth load on a reply bit. The script is
-mended (commits c6c0175 and 89a5df9), and run 79 built eco1 again with it.
-Run 80 (runs/run80_81_revisions.rst) signed off run 79's eco1 in a fresh
-clone at 89a5df9: every check passed but equiv, which left six compactor
-registers undecided against eco1's own synthesis, and record, whose eco1
-rows were still run 23's. With the equiv reference of commit 09c92a9 (the
-modules that the patch leaves alone taken from the base's synthesis) run
-81's `make signoff-level LEVEL=eco1 SIGNOFF_ARGS=--record` gave SIGNOFF
-PASS. Run 80 also built eco2 on run 79's eco1 (`make eco2`, 4 cores beside
-the sign-off): it misses setup at slow on the configuration reply path. eco2's patch was changed for it in commit 8f450a4, run 84 built eco2
-with that patch on run 79's eco1, and run 85 signed it off at commit 96bfe67
-(runs/run83_85_eco2.rst): SIGNOFF FAIL on setup at slow alone, on the drop counter's flops, which the ECO script had gathered 567 um from their logic. With the script's gap search mended (commit 0c875ab), run 86 built eco2 again on run 79's eco1 (`make eco2`), and the trim stage of commit 7f21de2 with the flow's report and GDS steps (run 89, the commands of `make eco2`'s recipe run on run 86's database) removed two of the script's buffers; run 91 (`make signoff-level LEVEL=eco2 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`, commit 7f21de2) gave SIGNOFF PASS (runs/run86_91_eco2.rst). Run 93 then built the three levels from an empty build folder at commit 7d890d9 with a single `make eco2-layout` (the trim stage is in `make eco2`'s recipe): eco2 gives the ECO script's and trim stage's lines of runs 86 and 89, and `signoff run --release` on it (run 95) passed with 31 checks and run 91's figures to the last digit (runs/run93_95_clean_levels.rst). runs/signoff.csv holds the base's figures of run 76, eco1's of run 81 and eco2's of run 91 (`--record`).
+Every SRAM input, and every gate that an SRAM output drives, needs an
+antenna diode or its own driver within reach, since the flow's antenna
+check and repair see no metal or gate inside a hardened block and sign-off's
+antenna check counts a driver that only a higher metal joins (the own
+checks `sram-diodes` and `antenna-gds`, Sign-off). The base therefore
+changed after its sign-off of run 76: run 102 (runs/run96_sram_diodes.rst)
+is the flow of commit 7d890d9 from synthesis to the repaired, routed
+database, which gives run 75's layout again, followed by the diode stage
+(`flow/route_diodes.tcl`, commit 4bb7cbb), and its sign-off. The
+revisions are built on that base by the same ECO script and patches as
+before, with the diodes of the nets that they change.
 
-| level | layout | sign-off | setup slow / typ / fast (ns) | hold (ns) | port skew (ns) | IR drop | cells changed (limit 150) | `--release` |
+| level | layout | sign-off | setup slow / typ / fast (ns) | hold (ns) | IR drop | cells changed (limit 150) | `antenna-gds` | `--release` |
 |---|---|---|---|---|---|---|---|---|
-| `tarbes_evb` | run 75, the flow of commit 82c71c3 | run 76: SIGNOFF PASS, 29 checks, own checks 7 of 7 | +0.107 / +1.422 / +2.119 | +0.051 | 0.432 | 0.08% (0.98 mV) | n/a | SIGNOFF PASS, 30 checks (run 78; run 76's failed on rtl alone) |
-| `tarbes_evb_eco1` | run 79, `make eco1` with the ECO script of commit 89a5df9 (89 cells added, 12 removed) | run 81, commit 09c92a9: SIGNOFF PASS, 30 checks; own checks 7 of 8 (`make rtl-synth` fails, a listed step). Run 80 at 89a5df9: failed equiv (6 registers undecided) and record (stale rows), the other 29 passed | +0.008 / +1.422 / +2.119 | +0.033 | 0.434 | 0.08% (0.98 mV) | 101 | SIGNOFF PASS, 31 checks (run 82) |
-| `tarbes_evb_eco2` | run 86, `make eco2` with the ECO script of commit 0c875ab and the patch of commit 8f450a4 on run 79's eco1, then run 89, the trim stage of commit 7f21de2 (2 buffers removed), report and GDS; run 93, a single `make eco2-layout` at commit 7d890d9 from an empty build folder, gives the same log lines and sign-off figures | run 91, commit 7f21de2: SIGNOFF PASS, 30 checks; own checks 8 of 8, `make rtl-synth` among them. Run 85 on run 84's layout: SIGNOFF FAIL on setup at slow alone (-0.581 ns) | +0.008 / +1.422 / +2.115 | +0.031 | 0.434 (own reports) | 0.10% (1.16 mV) | 146 (135 added, 11 removed) | SIGNOFF PASS, 31 checks (run 95, on run 93's layout) |
+| `tarbes_evb` | run 102, `make final` at commit 4bb7cbb | run 102, commit 4bb7cbb: SIGNOFF PASS, 29 checks; own checks 8 of 9 (`antenna-gds` fails on one net) | +0.103 / +1.427 / +2.121 | +0.051 | runs/run102_signoff | n/a | FAIL: one net, ratio 200.7 on Metal3 against 200, at a gate outside the SRAMs with no diode, which the diode stage does not cover (the same net and ratio in run 101); the four SRAM nets of run 101 pass | not run |
+| `tarbes_evb_eco1` | run 102, `make eco1-layout` on run 102's base, still in the ECO script when this commit was written (no diode added: the revision changes no SRAM net) | not run on this layout | not measured | | | not counted | not run | not run |
+| `tarbes_evb_eco2` | not built on run 102's base | not run | | | | | | not run |
+
+The last layouts of all three levels that finished and were signed off are
+those of run 93 (built at commit 7d890d9, `make eco2-layout`): the base of
+run 75, signed off in run 76 (SIGNOFF PASS, 29 checks) and with
+`--release` in run 78; eco1 equal to run 79's, signed off in run 81 and
+with `--release` in run 82; and eco2 of runs 86 and 89, signed off in run
+91 and with `--release` in run 95 (runs/run93_95_clean_levels.rst and the
+records that it names). Their GDS fails the kit's antenna rule on SRAM
+nets: on that base, rebuilt from run 100's repaired database with the same
+DEF and netlist (run 101), `antenna-gds` finds five nets with ratios of
+253.2, 241.5, 228.8, 216.9 and 200.7 on Metal3 against the limit of 200
+(four at address inputs inside SRAMs of the event buffer and of link
+buffers 1 and 2, one at a gate that an SRAM output drives), and
+`sram-diodes` 583 pins without a diode in reach. Its eco1 and eco2 were not
+measured; the ECO script reroutes only the nets that a revision changes, so
+they keep the base's wires on the nets that it does not change.
+runs/signoff.csv holds the base's figures of run 102 (`--record`), and
+eco1's of run 81 and eco2's of run 91, which are those of the earlier
+layouts.
 
 Release 1.0 is defined as a commit whose `make signoff` from a clean
 checkout gives SIGNOFF PASS at all three levels with `signoff run
---release` passing on each. On the mended layouts each level has passed
-both: the base SIGNOFF PASS in run 76 and `--release` with 30 checks in run
-78, eco1 SIGNOFF PASS in run 81 and `--release` with 31 checks in run 82,
-and eco2 SIGNOFF PASS in run 91 and `--release` with 31 checks in run 95.
-They passed in separate runs at the commits named, not in one `make
-signoff` from a clean checkout at one commit (Open); run 93 built the three
-layouts from an empty build folder at commit 7d890d9 and gave the same
-layouts (eco1 byte for byte, the base and eco2 by their log lines and
-eco2's sign-off figures). The layouts before the mends met the definition
-at the base (runs 21 and 25) and failed it on the revisions' rtl check
-alone (run 24). The hand-off views of the base are written from run 75's
-layout (`make handoff-tarbes_evb`, checked), eco1's from run 79's layout
-(`make handoff-tarbes_evb_eco1`, written and checked in 234 s in run 81's
-clone), and eco2's from run 93's layout (`make handoff-tarbes_evb_eco2`,
-written and checked in 110 s, run 94).
+--release` passing on each. It is not met: the layouts that passed both
+(runs 76 to 95) fail the antenna rule above, and the layouts with the
+diodes are signed off at the base only. The hand-off views in
+doc/integration.rst are written by `make handoff`; those of the base were written from run 75's layout, eco1's from run 79's and eco2's from run 93's, all without diodes, and have not been written from run 102's base.
 
 ## State
 
@@ -119,22 +113,22 @@ Closed:
 - The compactor registers each lane's share of a row beside its staging, and each lane's hit of the row a cycle ahead, so the row-complete loop crosses the compaction region once (runs/run17_compactor_rows.rst, runs/run19_share_hit.rst).
 - Murphi models of the messages and of the sequencer pipeline, both passing (`make model`, outside CI). Proofs of R3, R5 and the one-step pointers pass (`make proofs`).
 - Specification, interface, integration notes and the design review table in doc/.
-- Flow: repair at global routing on parasitics calibrated to sign-off's extraction (runs/run16_grt_repair_old_rtl.rst), a gate before detailed routing (`scripts/check_grt.py`), and a route repair on extracted parasitics in two passes to a 0.15 ns setup margin, then a third extraction and an ECO pass that buffers weak drivers and repairs hold. The route repair also splits clock buffers over the fanout limit, gives branch-clocked registers a leaf of their own, and gives late core_clk port registers a leaf on their clock gate's output. The stream stage's clock leaves are delayed to the mean arrival (`flow/hooks/port_clocks.tcl`), and the SRAM read-data loads are placed beside their pins (`flow/hooks/sram_outputs.tcl`).
-- Base level on the mended RTL: run 75 built it in a fresh clone from synthesis (the flow of commit 82c71c3: placement +0.102 ns, global-route gate +0.050 ns with no overflow, detailed routing and every route repair pass clean), and run 76 signed it off at commit 4b0d49c: SIGNOFF PASS with 29 checks and the six own checks (scan shift, four-state reset, final floorplan, clock leaves, timing reports, link pin order); `signoff run --release` on it passed with 30 checks in run 78.
+- Flow: repair at global routing on parasitics calibrated to sign-off's extraction (runs/run16_grt_repair_old_rtl.rst), a gate before detailed routing (`scripts/check_grt.py`), and a route repair on extracted parasitics in two passes to a 0.15 ns setup margin, then a third extraction and an ECO pass that buffers weak drivers and repairs hold. The route repair also splits clock buffers over the fanout limit, gives branch-clocked registers a leaf of their own, and gives late core_clk port registers a leaf on their clock gate's output. The stream stage's clock leaves are delayed to the mean arrival (`flow/hooks/port_clocks.tcl`), and the SRAM read-data loads are placed beside their pins (`flow/hooks/sram_outputs.tcl`). On the repaired, routed database the diode stage (`flow/route_diodes.tcl` with `flow/sram_diodes.tcl`) gives every SRAM input and every gate that an SRAM output drives an antenna diode in the free span nearest its pin, or in a span whose cells step aside (every other cell locked), adds diodes again for a pin that a moved cell leaves without one, reroutes the changed nets and extracts them again.
+- Base level with antenna diodes at the SRAMs: run 102 built it from synthesis at commit 4bb7cbb (`make final`): run 75's layout up to the repaired database, then the diode stage, 557 diodes in three rounds, 19 cells stepped aside (the farthest by 68.1 um), every one of the 2,464 SRAM inputs and 244 driven gates served (`sram-diodes` PASS). Sign-off: SIGNOFF PASS with 29 checks (setup +0.103 / +1.427 / +2.121 ns, hold +0.051 ns; excerpt in runs/run102_signoff/), own checks 8 of 9: `antenna-gds` fails on one net (Open).
 - The lock's outline goal is copied, and the outline is fixed in `flow/floorplan.py`.
-- Hand-off views of the base from run 75's layout (`make handoff-tarbes_evb`, written and checked in run 76): GDS, abstract LEF, netlists with and without supplies, SPEF and Liberty at three corners, each corner in a session of its own, func and shift SDC, described in doc/integration.rst. The link pin table is written from the final DEF and checked against it.
+- Hand-off views (`make handoff-tarbes_evb`, eco1 and eco2 alike): GDS, abstract LEF, netlists with and without supplies, SPEF and Liberty at three corners, each corner in a session of its own, func and shift SDC, described in doc/integration.rst; written and checked from the layouts without diodes (runs 76, 81 and 94), not from run 102's base. The link pin table is written from the final DEF and checked against it.
 - Coverage in CI; four-state reset simulation; the scan shift simulation on the final netlist passes on all 16 chains.
 - ECO patches on the current RTL, each with its directed bench cases: in run 76's sign-off runs on the patched copies, eco1 passes bench (16 of 16), mutants 29 of 30 and 19 of 20, coverage 99.38% of lines and 98.84% of branches; eco2 passes bench (16 of 16), mutants 29 of 30 and 18 of 20, coverage 99.39% and 98.86%. `make eco1-bench` and `make eco2-bench` pass. eco2's patch of commit 8f450a4 puts the drop counter between the event buffer's head descriptor and the output unit (specification of eco2, Layer order and slot overflow): `signoff run --only design,bench,mutants` on its patched copy passes bench 16 of 16 and mutants 29 of 30 and 19 of 20, with mutant 92 proved equivalent.
 - `flow/eco.tcl`: new flops take the nearest reset copy with room once placed, and the cells of the start stay locked from the first inserted buffer through the antenna repair; a start net whose loads are all new gets no isolation buffer (runs/run21_release.rst). A net of the start picked by its simulated value in a cone that the proof finds different is proved on its own and copied gate by gate if it differs; new flops go into chains at most one flop longer than the shortest; nets of new cells over the fanout limit are split; the new flops gather at the free gaps nearest to their logic with room for all of them, before the gates are placed around them, and share a follower's clock leaf only within 50 um (runs/run22_release.rst). Gates that touch no cell of the start are placed again around the locked flops; new flops may be sized, with room for the stronger master kept in their gaps; new gates that still slew once legal are sized up; and the cell budget keeps no room for antenna diodes, which sign-off's change counts leave out (runs/run23_release.rst).
 - `flow/eco.tcl` (commit c6c0175): the proof also takes every register input that reads a new register, so a change that the random simulation does not meet is proved and, where it differs, copied gate by gate; and a net of the start that the new loads take over the fanout limit of 8 is isolated beyond the budget, with one of its own loads when it had 8 (runs/run76_77_mended_levels.rst). On run 76's eco1 the proof of the old script covered 3 register inputs and passed while 16 descriptor entries differed; run 77's proof found the 16 and copied their cone. A gate of the start whose loads are all new and that slews on a path under the margin gets a buffer as a weak new gate does (run 79: the miss of 0.017 ns on run 77's eco1 became +0.008 ns).
 - `flow/eco.tcl` (commit 0c875ab): the flop gap search takes every row at a height that the SRAMs cut into several, where it kept only the last, so the channel between the event buffer's two SRAMs is offered to new flops; eco2's drop counter gathers there (run 86), 251 um from its logic in place of 567 um. eco1 built again with it (run 87) gives run 79's DEF, netlist and extraction byte for byte and the same GDS geometry (runs/run86_91_eco2.rst).
 - `flow/eco_trim.tcl` (commit 7f21de2), run by `make eco2` after `flow/eco.tcl`: removes each buffer that the ECO script added with a single load whose driver ends within 30 um of that load once legal, reroutes the merged nets and fills the freed sites, touching no cell of the start. On eco2 it removes two, one of which gave 0.165 ns of each of run 86's five setup misses at slow. eco1 was signed off without it and `make eco1` does not run it.
-- eco1 on the mended base: run 79's layout signed off in run 81 (SIGNOFF PASS, 30 checks: setup +0.008 / +1.422 / +2.119 ns, hold +0.033 ns, IR drop 0.08%, 101 cells changed, gatesim 24 of 24, rtl 7 of 7; own checks pass but the listed `make rtl-synth`), with runs/signoff.csv's eco1 rows renewed (`--record`, excerpt in runs/run81_signoff/); `signoff run --release` on it passed with 31 checks in run 82 (runs/run82_release/); its hand-off views written and checked (`make handoff-tarbes_evb_eco1`).
-- eco2 on eco1: run 86's `make eco2` with run 89's trim stage signed off in run 91 (SIGNOFF PASS, 30 checks: setup +0.008 / +1.422 / +2.115 ns, hold +0.031 ns, IR drop 0.10%, 146 cells changed, gatesim 24 of 24, rtl 7 of 7; own checks 8 of 8), with runs/signoff.csv's eco2 rows renewed (`--record`, excerpt in runs/run91_signoff/). The same layout built by a single `make eco2-layout` from an empty build folder (run 93) passed `signoff run --release` with 31 checks in run 95 (runs/run95_release/), and its hand-off views were written and checked (`make handoff-tarbes_evb_eco2`, run 94). Setup at slow is +0.008 ns on eco1's configuration reply path and +0.078 ns on the overflow bit's skid entry. Runs 80, 84 and 85 (runs/run80_81_revisions.rst, runs/run83_85_eco2.rst) are the earlier eco2 layouts that missed setup.
-- The base was not changed by an ECO or a metal change: it was built again from synthesis on the mended RTL (run 75), so no ECO script or patch of the base is left over. eco1's and eco2's patches were rebased on the mended RTL in place; their versions for the layouts before the mends run at commit 4f15697 (run 25).
+- The base is built from synthesis on the mended RTL, with the diode stage as a stage of the flow; no ECO script or patch of the base is left over. eco1's and eco2's patches were rebased on the mended RTL in place; their versions for the layouts before the mends run at commit 4f15697 (run 25). The diode hooks of the placement and global-route stages that runs 96 to 98 used (`flow/hooks/detail_place_post.tcl`, `flow/hooks/global_route_post.tcl`), and the tie-cell steps of `flow/sram_diode_reuse.tcl`, run at commit 634b029; none of them is used now.
 - The equiv reference of a revision (`scripts/eco_equiv_netlist.py`, run by `make eco1` and `make eco2`, and `make eco1-equiv-netlist` alone): the revision's synthesis with each module that the patch leaves alone (RTL unchanged, same ports, same instance statement in its parent) taken from the start's reference. Yosys built eco1's unchanged compactor in another structure than the base's, and sign-off's equiv check left six of its registers undecided against it (run 80); against the reference it passes (run 81). The rtl check compares the routed netlist with the RTL itself. `make pytest` runs the script on a small hierarchy and fails with its instance-statement guard taken out.
 
 Open:
+- `antenna-gds` fails on run 102's base on one net: two gate polygons at (2611.1, 629.6) and (2611.1, 628.2) um, outside every SRAM, with a cumulative ratio of 200.7 on Metal3 against 200 (Metal2 9.8) and no diode. The net was not traced to a name; `sram-diodes` finds every SRAM input and driven gate served, so it is not among the pins that the diode stage covers, and the flow's `check_antennas` passes it. It fails with the same ratio on the base without diodes (run 101).
+- eco1 and eco2 on the base with diodes: eco1 was being built on run 102's base when this commit was written and eco2 was not started; neither has a sign-off, `sram-diodes` or `antenna-gds` run on the base with diodes. The layouts of both revisions that were signed off (runs 79 to 95) are built on the base without diodes, whose GDS fails the antenna rule (Levels); eco1's figures of run 81 and eco2's of run 91 in runs/signoff.csv and in Levels' earlier text are of those layouts. Commit 7d890d9 builds them (runs/run93_95_clean_levels.rst).
 - Timing-driven placement stops inside the placer's own buffering (RSZ-3006, RSZ-2008), so it stays off.
 - The kit's extra DRC rule decks are not run (as at release for this size).
 - The base's `signoff run --release` failed on the rtl check alone in run 76, beside two other runs, and passed in run 78 (30 checks) with only a 4-core layout beside it; the same netlist passed the rtl check in the ordinary run and alone.
@@ -142,7 +136,7 @@ Open:
 - Two mutant survivors (23, 108) are not visible at the ports; doc/specification.rst gives the reason for each. In eco2's draw on the patch of commit 8f450a4 the same aligner mutant is number 24.
 - The rtl check of eco1 and eco2 failed with the same signature on every layout from run 20 to run 76 (except eco2 in runs 21 and 22) (about 1,260 registers and 114 SRAM inputs reported as differing, about 180 RTL registers that synthesis merged or recoded without a partner, `u_bridge.core_state` among them), while equiv proves the routed netlist equal to the synthesized one. It is a tool row of signoff/pending for each. On the layouts before the mends the check passed on the synthesized netlists (`make rtl-synth`) and stood in; on run 76's eco1 it fails there too (1,261 registers, 174 RTL registers without a partner), so it stands in no more. On eco1's routed netlists the rtl check passed 7 of 7 in run 77 (a run of six checks) and in the full sign-off runs 80 and 81, and it passed alone on the base's netlist after failing there in a `--release` run: it has failed in runs that shared the machine with others and passed in these, so eco1's row went out of signoff/pending; on run 84's eco2 it passed 7 of 7 in run 85, so eco2's row is out too. Whether the failures follow the machine's load is not shown.
 - The limits of crossings left out in a row (interface, Links; specification, Completion rule) are not measured by any script of the project over the phases of the links' frames or with truncated frames counted; `make bench-room` measures links in step and lost crossings only. The lane room of the specification's Timeout section (17.5 n + 7 cycles) was measured in the same way, with the link that leaves a crossing out in step with the others and lost crossings counted; it has not been measured at other phases.
-- Release 1.0 (Levels) is met level by level on the mended layouts, each level's sign-off and release runs at the commits named, but not by one `make signoff` from a clean checkout at one commit; that run (about 3 hours of layout and three sign-off runs of 40 to 80 minutes each) has not been made.
+- Release 1.0 (Levels) is not met: the layouts that passed each level's sign-off and release runs fail the antenna rule, and on the base with diodes only the base has been signed off. One `make signoff` from a clean checkout at one commit (about 3 hours of layout and three sign-off runs of 40 to 80 minutes each) has not been made.
 
 ## Sign-off
 
@@ -186,7 +180,11 @@ results), with which eco1 passes (run 81).
 
 Flat timing across a hierarchy does not apply: the block is one flat level
 with no hardened partition. Each own check was seen to fail on a bad input
-(recorded in [runs/run9_10_first_pass.rst](runs/run9_10_first_pass.rst)).
+(recorded in [runs/run9_10_first_pass.rst](runs/run9_10_first_pass.rst));
+`sram-diodes` and `antenna-gds` fail on the base without diodes (run 101,
+[runs/run96_sram_diodes.rst](runs/run96_sram_diodes.rst)), and
+`tests/test_antenna_gds.py` runs the antenna check on small GDS cases and
+broken reports.
 
 ## Running it
 
@@ -206,7 +204,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make proofs` | the SBY proofs (listed open ones are printed, not failed) |
 | `make model` | the Murphi models (about 2 minutes) |
 | `make eco1-bench`, `make eco2-bench`, `make eco1-mutants`, `make eco1-coverage` (eco2 alike) | applies the ECO patches to a copy of the tracked files (`eco/apply.sh`) and runs the bench, the mutants or coverage there |
-| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow to each stage, into build/; `make route` includes the extraction and repair on the routed database |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow to each stage, into build/; `make route` includes the extraction and repair on the routed database and the diode stage |
 | `make route GRT_GATE=0` | routes in detail although the global-route gate (`scripts/check_grt.py`: no overflow, setup at or above `GRT_SETUP_FLOOR`, 0 ns) failed, as run 18 was |
 | `make eco1`, `make eco2`, `make eco1-signoff`, `make eco2-signoff` | the ECO revisions on the routed database of the level before (`flow/eco.tcl`) and their sign-off runs; see State for what has run |
 | `make handoff`, `make handoff-tarbes_evb` (and `_eco1`, `_eco2`) | the hand-off views of every revision, or of one, from its routed database into build/handoff/NAME, checked against the abstract (Tarbes-EVB integration, section Hand-off views) |
