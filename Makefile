@@ -56,7 +56,7 @@ $(eval $(call content_stamp,cts,$(STAMPS)/place.sha flow/hooks/detail_place_pre.
 $(eval $(call content_stamp,grt,$(STAMPS)/cts.sha flow/hooks/global_route_pre.tcl flow/hooks/rebuffer_chains.tcl,$(call config_section,ROUTING,ROUTE REPAIR)))
 $(eval $(call content_stamp,route,$(STAMPS)/grt.sha,))
 $(eval $(call content_stamp,repair,$(STAMPS)/route.sha flow/route_extract.tcl flow/route_repair.tcl,$(call config_section,ROUTE REPAIR,FINISH)))
-$(eval $(call content_stamp,diodes,$(STAMPS)/repair.sha flow/route_diodes.tcl flow/sram_diodes.tcl,))
+$(eval $(call content_stamp,diodes,$(STAMPS)/repair.sha flow/route_diodes.tcl flow/sram_diodes.tcl scripts/antenna_near.py,))
 $(eval $(call content_stamp,final,$(STAMPS)/diodes.sha,$(call config_section,FINISH,END)))
 
 # SYNTHESIS
@@ -176,12 +176,13 @@ $(RESULTS)/5_2_repaired.odb: $(STAMPS)/repair.sha $(RESULTS)/5_2_drt.odb
 	fi
 	mv $(ROUTE_PASS_OUT) $@
 
-# ANTENNA DIODES AT THE SRAMS
-# On the repaired, routed database, every signal input of an SRAM and every
-# gate that an SRAM output drives gets an antenna diode within reach
-# (flow/sram_diodes.tcl), placed in free sites, or in the sites of cells
-# that step aside, and joined to its net by an incremental route; the
-# diodes' nets are extracted again and the slack is reported.
+# ANTENNA DIODES
+# On the repaired, routed database, every signal input of an SRAM, every
+# gate that an SRAM output drives and every gate within a tenth of the
+# cumulative antenna limit by OpenROAD's estimate gets an antenna diode
+# within reach (flow/sram_diodes.tcl), placed in free sites, or in the sites
+# of cells that step aside, and joined to its net by an incremental route;
+# the diodes' nets are extracted again and the slack is reported.
 $(RESULTS)/5_2_route.odb: $(STAMPS)/diodes.sha $(RESULTS)/5_2_repaired.odb
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_diodes.tcl RUN_LOG_NAME_STEM=5_2_diodes > /dev/null
@@ -292,8 +293,9 @@ FINAL_ODB = $(RESULTS)/6_final.odb
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
-# Ten cores for sign-off; in make signoff the next level's layout takes four
-# (ECO_CORES) beside it, and the own checks the last
+# Ten jobs for sign-off; in make signoff a sign-off beside the next level's
+# layout (ECO_CORES) takes seven cores of its own and seven jobs, and the
+# last one all fifteen cores and fourteen jobs
 SIGNOFF_JOBS ?= 10
 
 # LEVELS
@@ -383,20 +385,28 @@ signoff-level:
 	test $$failed -eq 0
 
 # Each level is built on the one before it. A level's sign-off runs beside
-# the layout of the next level, which reads only its routed database, and
-# never beside another sign-off run (two side by side overran the memory
-# once). A level whose steps fail still leaves the next one to run, and the
-# last lines give one line per level.
+# the layout of the next level, which reads only its routed database, on
+# cores of its own (SIGNOFF_SIDE_CORES), and never beside another sign-off
+# run (two side by side overran the memory once); the last level's sign-off
+# has the machine. A level whose steps fail still leaves the next one to
+# run, and the last lines give one line per level.
+SIGNOFF_SIDE_CORES = 8-14
+SIGNOFF_SIDE_JOBS = 7
+SIGNOFF_LAST_CORES = 0-14
+SIGNOFF_LAST_JOBS = 14
 signoff: final
 	@status=0; mkdir -p build/signoff/steps; rm -f build/signoff/steps/*/summary build/signoff/steps/*.status; \
 	sign() { \
-	    if $(MAKE) --no-print-directory signoff-level LEVEL=$$1 > build/signoff/steps/$$1.log 2>&1; \
+	    if taskset -c $$2 $(MAKE) --no-print-directory signoff-level LEVEL=$$1 SIGNOFF_JOBS=$$3 \
+	        > build/signoff/steps/$$1.log 2>&1; \
 	    then echo 0 > build/signoff/steps/$$1.status; else echo 1 > build/signoff/steps/$$1.status; fi; \
 	}; \
-	sign base & running=$$!; \
+	sign base $(SIGNOFF_SIDE_CORES) $(SIGNOFF_SIDE_JOBS) & running=$$!; \
 	for level in eco1 eco2; do \
 	    if $(MAKE) --no-print-directory $$level-layout > build/signoff/steps/$$level-layout.log 2>&1; then \
-	        wait $$running; sign $$level & running=$$!; \
+	        wait $$running; \
+	        if [ $$level = eco2 ]; then sign $$level $(SIGNOFF_LAST_CORES) $(SIGNOFF_LAST_JOBS) & running=$$!; \
+	        else sign $$level $(SIGNOFF_SIDE_CORES) $(SIGNOFF_SIDE_JOBS) & running=$$!; fi; \
 	    else \
 	        tail -n 30 build/signoff/steps/$$level-layout.log; mkdir -p build/signoff/steps/$$level; \
 	        echo "$(DESIGN)_$$level: no layout (build/signoff/steps/$$level-layout.log)" > build/signoff/steps/$$level/summary; \
@@ -441,9 +451,12 @@ ci:
 # The flow's final report and GDS steps then write the results.
 ECO_BASE ?= $(RESULTS)
 ECO_BASE_SCAN ?= $(BUILD)/scan/chains.tsv
-ECO_CORES = 0-3
+# A revision's layout takes eight threads on eight cores; its results
+# depend on the thread count, which is fixed here.
+ECO_CORES = 0-7
+ECO_THREADS = 8
 ECO_ORFS = taskset -c $(ECO_CORES) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=4 SKIP_REPORT_METRICS=1
+           DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(ECO_THREADS) SKIP_REPORT_METRICS=1
 eco_home = $(CURDIR)/build/$(DESIGN)_$(1)
 eco_results = build/$(DESIGN)_$(1)/results/$(PLATFORM)/$(DESIGN)/$(2)
 
@@ -537,7 +550,7 @@ eco1-signoff eco2-signoff: eco%-signoff:
 # the ECO script changes.
 .PHONY: eco1-layout eco2-layout
 $(eval $(call content_stamp,eco1,$(STAMPS)/final.sha eco/apply.sh eco/eco1_early_completion.patch flow/eco.tcl \
-        flow/sram_diodes.tcl flow/sram_diode_reuse.tcl,))
+        flow/sram_diodes.tcl flow/sram_diode_reuse.tcl scripts/antenna_near.py,))
 $(eval $(call content_stamp,eco2,$(STAMPS)/eco1.sha eco/eco2_overflow_count.patch flow/eco_trim.tcl,))
 eco1-layout: $(call eco_results,eco1,eco1)/6_final.gds
 eco2-layout: $(call eco_results,eco2,eco2)/6_final.gds

@@ -2569,6 +2569,56 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end
     -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
 
+# GATES NEAR THE LIMIT
+# As in the base's diode stage (flow/route_diodes.tcl): a gate on a net that
+# the revision routed again, whose cumulative antenna ratio by OpenROAD's
+# estimate is above a tenth under the limit on a layer where no diffusion is
+# joined, gets a diode within reach. The new diodes are legalized with every
+# other cell locked, and their nets are routed again.
+set near [tarbes_near_limit $::env(REPORTS_DIR)/6_0_eco_near.rpt $nets]
+puts "eco: $near gates over $::tarbes_diodes::near_fraction of the cumulative limit on the nets routed again"
+if {[llength [tarbes_sram_diodes check]] > 0} {
+    global_route -start_incremental
+    set near_connections [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set near_connections [$net getName] [net_pins $net]
+        }
+    }
+    set near_diodes [tarbes_sram_diodes add ${revision}_sram_diode]
+    set held {}
+    set pending [dict create]
+    foreach item $::tarbes_diodes::unplaced_insts {
+        dict set pending [lindex $item 0] 1
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $pending $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set near_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $near_connections $name] || [dict get $near_connections $name] ne [net_pins $net]} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            dict set nets $name $net
+            incr near_nets
+        }
+    }
+    puts "eco: $near_diodes diodes added at gates near the limit, $near_nets nets routed again"
+    global_route -end_incremental -allow_congestion
+    detailed_route {*}$route_args
+}
+
 # ANTENNAS
 # Rerouted nets can break the antenna rules again, so repair and routing are
 # repeated until the check is clean, three rounds at most. The diodes are

@@ -155,6 +155,10 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_1_trim_drc.rpt -droute_end_iter
 # and the final check fails on it (make sram-diodes).
 source $::env(TARBES_FLOW_DIR)/sram_diodes.tcl
 tarbes_sram_diodes_report trim
+# Gates of the merged nets near the cumulative limit by OpenROAD's estimate
+# are counted, not given diodes (the stage has no free sites: fill is in);
+# the strict check of the GDS (make antenna-gds) judges them.
+puts "trim: [tarbes_near_limit $::env(REPORTS_DIR)/6_1_trim_near.rpt $nets] gates over $::tarbes_diodes::near_fraction of the cumulative limit on the nets routed again, without a new diode"
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/6_1_trim_antennas.log]
 if {$violations} {
     error "trim: $violations antenna violations after routing"

@@ -53,6 +53,11 @@ namespace eval tarbes_diodes {
     # inputs, and a legalized diode ends up to 40 um from its register.
     variable pin_reach 60.0
     variable load_reach 40.0
+    # Gates near the limit by OpenROAD's own estimate (tarbes_near_limit):
+    # {inst mterm layer ratio}, each served by a diode within near_reach
+    variable near_pins {}
+    variable near_fraction 0.9
+    variable near_reach 20.0
 }
 
 proc tarbes_diodes::is_diode {inst} {
@@ -113,6 +118,19 @@ proc tarbes_diodes::needs {block} {
                 }
             }
         }
+    }
+    variable near_pins
+    variable near_reach
+    foreach item $near_pins {
+        lassign $item inst_name mterm_name layer ratio
+        set gate [$block findInst $inst_name]
+        if {$gate eq "NULL"} continue
+        set iterm [$gate findITerm $mterm_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lassign [centre [$iterm getBBox]] lx ly
+        lappend needs [list near [$iterm getNet] $lx $ly \
+            "$inst_name/$mterm_name ($layer [format %.1f $ratio])" \
+            [expr {$lx - $width / 2}] [[$gate getBBox] yMin] [expr {round($near_reach * $dbu)}] ""]
     }
     return $needs
 }
@@ -298,11 +316,12 @@ proc tarbes_sram_diodes_report {stage} {
     set dbu [$block getDbUnitsPerMicron]
     set inputs 0
     set loads 0
+    set near 0
     set by_driver 0
     set farthest 0
     foreach need [tarbes_diodes::needs $block] {
         lassign $need kind net x y label tx ty reach driver
-        incr [expr {$kind eq "input" ? "inputs" : "loads"}]
+        incr [dict get {input inputs load loads near near} $kind]
         set best [tarbes_diodes::nearest $net $x $y $driver]
         if {$best ne {} && [lindex $best 1] eq $driver && [lindex $best 0] <= $reach} {
             incr by_driver
@@ -312,8 +331,8 @@ proc tarbes_sram_diodes_report {stage} {
         }
     }
     set missing [tarbes_sram_diodes check]
-    puts [format "REPORT sram_diodes %s block inputs %d gates driven %d served by their driver %d without a diode in reach %d farthest %.1f um" \
-        $stage $inputs $loads $by_driver [llength $missing] [expr {$farthest / double($dbu)}]]
+    puts [format "REPORT sram_diodes %s block inputs %d gates driven %d near-limit gates %d served by their driver %d without a diode in reach %d farthest %.1f um" \
+        $stage $inputs $loads $near $by_driver [llength $missing] [expr {$farthest / double($dbu)}]]
     foreach line [lrange $missing 0 19] {
         puts "sram_diodes: missing $line"
     }
@@ -449,4 +468,70 @@ proc tarbes_sram_diodes_room {} {
     }
     set ::tarbes_diodes::room_diodes $fixed
     return [dict keys $movers]
+}
+
+# GATES NEAR THE LIMIT
+# OpenROAD's antenna check counts a net's routed metal from Metal2 up and
+# leaves out the metal of the cells' own pins, which the strict check of the
+# GDS (make antenna-gds) counts: on run 102's base the input A of
+# u_event_buffer/fanout9415 (net u_event_buffer/_1431_, driven by an
+# inverter that the net joins only on Metal4) read 199.98 on Metal3 in
+# OpenROAD and 200.7 in the GDS (Metal1 0.7, Metal2 9.8, Metal3 190.2),
+# against the limit of 200, and got no diode.
+# repair_antennas -ratio_margin does not lower the cumulative limit, the only
+# metal rule of the technology LEF (on a routed test block a margin of 95
+# added no diode where cumulative ratios reached 59), so the margin is taken
+# here: every gate whose cumulative ratio on a layer where no diffusion is
+# joined is above near_fraction of the limit gets a diode of its own within
+# near_reach (scripts/antenna_near.py reads check_antennas -verbose).
+#
+# tarbes_near_limit REPORT ?NETS?   sets ::tarbes_diodes::near_pins to those
+#                                   gates (on the nets named as keys of the
+#                                   dict NETS only, when given) and returns
+#                                   their count
+proc tarbes_near_limit {report {nets all}} {
+    set limits {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING" || ![$layer hasDefaultAntennaRule]} continue
+        set car [[$layer getDefaultAntennaRule] getCAR]
+        if {$car > 0 && $car ni $limits} {
+            lappend limits $car
+        }
+    }
+    if {[llength $limits] != 1} {
+        error "near_limit: expected one cumulative limit on the routing layers, found {$limits}"
+    }
+    check_antennas -verbose -report_file $report
+    set script [file join $::env(TARBES_PROJECT_DIR) scripts antenna_near.py]
+    if {[catch {exec python3 $script $report --limit [lindex $limits 0] \
+            --fraction $::tarbes_diodes::near_fraction 2> $report.near.log} lines]} {
+        error "near_limit: $script failed: $lines [exec cat $report.near.log]"
+    }
+    puts [exec cat $report.near.log]
+    set block [ord::get_db_block]
+    set ::tarbes_diodes::near_pins {}
+    foreach line [split $lines "\n"] {
+        if {$line eq ""} continue
+        # split, not list parsing: a name keeps its backslashes
+        set fields [split $line " "]
+        if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 3]]} {
+            error "near_limit: unparsed line: $line"
+        }
+        lassign $fields inst_name mterm_name layer ratio
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "near_limit: no instance $inst_name"
+        }
+        if {[$inst getMaster] ne "NULL" && [[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm $mterm_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "near_limit: no pin $inst_name/$mterm_name on a net"
+        }
+        if {$nets ne "all" && ![dict exists $nets [[$iterm getNet] getName]]} continue
+        lappend ::tarbes_diodes::near_pins [list $inst_name $mterm_name $layer $ratio]
+    }
+    foreach item [lrange $::tarbes_diodes::near_pins 0 9] {
+        puts "near_limit: [join $item]"
+    }
+    return [llength $::tarbes_diodes::near_pins]
 }
