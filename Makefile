@@ -2,7 +2,10 @@ SHELL = /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM = ihp-sg13g2
 DESIGN = tarbes_evb
-FLOW_CORES = 0-7
+# The layout runs eight threads on the first eight CPUs that make may use
+# (scripts/cores.py); the thread count is fixed, since results depend on it
+CORES = python3 $(CURDIR)/scripts/cores.py
+FLOW_CORES := $(shell $(CORES) flow)
 NUM_CORES = 8
 
 BUILD ?= build/$(DESIGN)
@@ -293,9 +296,8 @@ FINAL_ODB = $(RESULTS)/6_final.odb
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
-# Ten jobs for sign-off; in make signoff a sign-off beside the next level's
-# layout (ECO_CORES) takes seven cores of its own and seven jobs, and the
-# last one all fifteen cores and fourteen jobs
+# Ten jobs for sign-off; in make signoff the jobs follow the CPUs that each
+# sign-off is given (see SIGNOFF_SIDE_CORES below)
 SIGNOFF_JOBS ?= 10
 
 # LEVELS
@@ -385,15 +387,17 @@ signoff-level:
 	test $$failed -eq 0
 
 # Each level is built on the one before it. A level's sign-off runs beside
-# the layout of the next level, which reads only its routed database, on
-# cores of its own (SIGNOFF_SIDE_CORES), and never beside another sign-off
-# run (two side by side overran the memory once); the last level's sign-off
-# has the machine. A level whose steps fail still leaves the next one to
-# run, and the last lines give one line per level.
-SIGNOFF_SIDE_CORES = 8-14
-SIGNOFF_SIDE_JOBS = 7
-SIGNOFF_LAST_CORES = 0-14
-SIGNOFF_LAST_JOBS = 14
+# the layout of the next level, which reads only its routed database, on the
+# CPUs that the layout leaves (SIGNOFF_SIDE_CORES, all of them on a machine
+# with fewer than ten), and never beside another sign-off run (two side by
+# side overran the memory once); the last level's sign-off has every CPU. A
+# level whose steps fail still leaves the next one to run, and the last lines
+# give one line per level. On fifteen CPUs: 8-14 with seven jobs beside a
+# layout on 0-7, and 0-14 with fourteen jobs for the last.
+SIGNOFF_SIDE_CORES := $(shell $(CORES) side)
+SIGNOFF_SIDE_JOBS := $(shell $(CORES) side-jobs)
+SIGNOFF_LAST_CORES := $(shell $(CORES) last)
+SIGNOFF_LAST_JOBS := $(shell $(CORES) last-jobs)
 signoff: final
 	@status=0; mkdir -p build/signoff/steps; rm -f build/signoff/steps/*/summary build/signoff/steps/*.status; \
 	sign() { \
@@ -451,9 +455,9 @@ ci:
 # The flow's final report and GDS steps then write the results.
 ECO_BASE ?= $(RESULTS)
 ECO_BASE_SCAN ?= $(BUILD)/scan/chains.tsv
-# A revision's layout takes eight threads on eight cores; its results
-# depend on the thread count, which is fixed here.
-ECO_CORES = 0-7
+# A revision's layout takes eight threads on the layout's eight CPUs; its
+# results depend on the thread count, which is fixed here.
+ECO_CORES = $(FLOW_CORES)
 ECO_THREADS = 8
 ECO_ORFS = taskset -c $(ECO_CORES) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(ECO_THREADS) SKIP_REPORT_METRICS=1
@@ -566,7 +570,7 @@ $(call eco_results,eco2,eco2)/6_final.gds: $(STAMPS)/eco2.sha $(call eco_results
 # results and scan table, on cores of their own. A level without a routed
 # database fails. make handoff goes on to the next level after a failure and
 # ends with one line for each.
-HANDOFF_CORES ?= 12-14
+HANDOFF_CORES ?= $(shell $(CORES) side)
 HANDOFF_TARGETS = $(foreach level,$(LEVELS),handoff-$(call level_name,$(level)))
 handoff_level = $(if $(filter $(DESIGN),$(1)),base,$(patsubst $(DESIGN)_%,%,$(1)))
 
