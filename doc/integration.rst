@@ -115,9 +115,10 @@ The block's clock insertion delay at each corner is given on the clock pins
 of the Liberty views (``min_clock_tree_path`` and ``max_clock_tree_path``).
 The chip's tree must place the block's registers at the same arrival as
 those of the neighbours that launch and capture across the port budgets. In
-the views of run 19 the insertion delays are:
+the base's views of run 105 the insertion delays are (each revision's views
+give its own, within 0.02 ns of these):
 
-.. list-table:: Clock insertion, run 19 (ns, least to greatest)
+.. list-table:: Clock insertion, base of run 105 (ns, least to greatest)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -126,13 +127,13 @@ the views of run 19 the insertion delays are:
      - typical
      - fast
    * - ``core_clk``
-     - 1.70 to 3.18
-     - 1.11 to 2.03
-     - 0.76 to 1.36
+     - 1.63 to 2.96
+     - 1.06 to 1.87
+     - 0.73 to 1.25
    * - ``link_clk``
-     - 1.76 to 2.86
-     - 1.15 to 1.84
-     - 0.78 to 1.26
+     - 1.71 to 2.70
+     - 1.13 to 1.77
+     - 0.78 to 1.22
 
 Resets
 ======
@@ -169,7 +170,7 @@ Scan
 ====
 
 The block has 16 scan chains, each clocked by one of the two clocks, so no
-chain has a lockup latch. In run 19, 12 chains of 730 to 731 flops are on
+chain has a lockup latch. In run 105's base, 12 chains of 730 to 731 flops are on
 ``core_clk`` and 4 chains of 794 to 795 flops on ``link_clk``. Chains are
 shifted with ``scan_en`` and ``test_mode`` at 1 and both clocks at 25 MHz,
 so a load of the longest chain takes about 32 us. A chip-level chain that
@@ -194,8 +195,8 @@ cross our TopMetal1 straps. The chip must run horizontal TopMetal2 straps
 over the block at a pitch of 150 um or less, joined to every TopMetal1
 strap that they cross, as assumed for sign-off: six rows from y = 89.94 um,
 which give 360 feed points on VDD and 366 on VSS (Tarbes-EVB specification,
-section Power grid). The block's own drop from those points was 0.11%
-(1.28 mV) in the run 18 sign-off. The chip grid's drop to the feed points
+section Power grid). The block's own drop from those points was 0.08%
+(0.98 mV) in the base's sign-off of run 105. The chip grid's drop to the feed points
 adds to it, and the two together must stay within 3% per rail.
 
 Pin order
@@ -351,20 +352,32 @@ whose pin group is missing. tests/test_handoff_check.py keeps a view with
 one bus bit missing and a fast view with the slow view's delays, and the
 check must fail on both.
 
-On run 19's signed-off layout, ``make handoff-tarbes_evb`` took 147 s on
-three cores beside other runs, and 102 s on the same layout rebuilt from a
-clean checkout (run 20). Its check read the abstract's 311 pins (2 of
-them supplies) in all three views, each with 534 timing arc sets, and the
-largest clock-to-output delay at the smallest load was 4.301, 2.690 and
-1.774 ns at slow, typical and fast. On run 21's layouts, built from a clean
-checkout, the three levels passed the same check: the base in 98 s (4.301,
-2.690 and 1.774 ns), ``tarbes_evb_eco1`` in 95 s (4.301, 2.690 and
-1.774 ns) and ``tarbes_evb_eco2`` in 100 s (4.303, 2.692 and 1.775 ns).
-On run 22's revisions the check passed again: ``tarbes_evb_eco1`` in 99 s
-(4.301, 2.691 and 1.775 ns) and ``tarbes_evb_eco2`` in 93 s (4.302, 2.691 and 1.775 ns).
-On run 23's revisions it passed once more: ``tarbes_evb_eco1`` in 102 s
-(4.301, 2.691 and 1.775 ns) and ``tarbes_evb_eco2`` in 98 s (4.301, 2.691
-and 1.775 ns).
+The views of all three levels were written and checked from run 105's
+layouts (the base and its revisions with their antenna diodes). The check
+read the abstract's 311 pins (2 of them supplies) in all three views of each
+level, each with 534 timing arc sets (``make handoff-tarbes_evb`` and its
+revisions' targets, 161, 223 and 143 s on three CPUs beside sign-off runs);
+the largest clock-to-output delay at the smallest load was:
+
+.. list-table:: Hand-off check, run 105 (clock-to-output at slow, typical and fast, ns)
+   :header-rows: 1
+
+   * - level
+     - slow
+     - typical
+     - fast
+   * - ``tarbes_evb``
+     - 4.365
+     - 2.688
+     - 1.736
+   * - ``tarbes_evb_eco1``
+     - 4.373
+     - 2.693
+     - 1.740
+   * - ``tarbes_evb_eco2``
+     - 4.400
+     - 2.709
+     - 1.748
 
 The setup, hold, IR drop, DRC and LVS reports of each revision come from its
 sign-off run (``make signoff``).

@@ -468,6 +468,17 @@ stepped aside). Run 101 shows the base without diodes failing
 (583 pins). Run 102 places the diodes in rounds with every pin served,
 signed off (SIGNOFF PASS, 29 checks, own checks 8 of 9, ``antenna-gds`` failing on one net outside the SRAMs at 200.7); eco1 and eco2 are not yet built on it.
 
+Runs 103 to 106 (`run103_near_limit.rst`_) trace run 102's last antenna
+marker to a gate that OpenROAD puts at 199.98 and the GDS at 200.7 (run
+103), give every gate over 0.9 of the cumulative limit a diode in the diode
+stage and in the ECO script, and build the three levels with one ``make
+signoff`` from an empty build folder (run 105): SIGNOFF PASS at all three
+levels, ``antenna-gds`` and ``sram-diodes`` passing at each, eco1's
+``rtl-synth`` step failing with its old signature. Run 104 was
+the same command at commit 64d09a3, ended with its session. Run 106 rebuilds
+the layouts before the mend and finds ``antenna-gds`` failing on eco1 and
+eco2 as on the base.
+
 .. _run1_floating_rails.rst: run1_floating_rails.rst
 .. _run2_first_timing.rst: run2_first_timing.rst
 .. _run4_spread_loop.rst: run4_spread_loop.rst
@@ -541,3 +552,4 @@ signed off (SIGNOFF PASS, 29 checks, own checks 8 of 9, ``antenna-gds`` failing 
 .. _run86_91_eco2.rst: run86_91_eco2.rst
 .. _run93_95_clean_levels.rst: run93_95_clean_levels.rst
 .. _run96_sram_diodes.rst: run96_sram_diodes.rst
+.. _run103_near_limit.rst: run103_near_limit.rst

@@ -4,7 +4,8 @@
     scripts/antenna_excerpt.py build/antenna/LEVEL/antenna.lyrdb [RULE] > FILE
 
 Prints, for each marker of RULE (default Ant.b_Metal3), its gate polygon,
-the ratios m1, m1 + m2 and m1 + m2 + m3 from the report's values and the
+the ratios m1, m1 + m2, m1 + m2 + m3 (and up to Metal4 and Metal5 where the
+report gives them) from the report's values and the
 has_diode flag, then the marker count of every rule, or 'no marker'. It
 judges nothing: the verdict is scripts/check_antenna_gds.py's. A file that is not a
 report database, or a marker without those values, fails.
@@ -38,8 +39,10 @@ def main(argv):
                 name, number = text[2:].split("]", 1)
                 values[name] = float(number.split(":", 1)[1])
         try:
-            line = (f"{rule}  gate {polygon}  ratio up to Metal1 {values['m1_ratio']:.1f}, "
-                    f"Metal2 {values['sum_m1_m2']:.1f}, Metal3 {values['sum_m1_m3']:.1f} "
+            sums = [f"Metal1 {values['m1_ratio']:.1f}", f"Metal2 {values['sum_m1_m2']:.1f}",
+                    f"Metal3 {values['sum_m1_m3']:.1f}"]
+            sums += [f"Metal{n} {values[f'sum_m1_m{n}']:.1f}" for n in (4, 5) if f"sum_m1_m{n}" in values]
+            line = (f"{rule}  gate {polygon}  ratio up to {', '.join(sums)} "
                     f"(limit 200), has_diode {values['has_diode']:.0f}")
         except KeyError as missing:
             print(f"antenna_excerpt: marker without {missing}", file=sys.stderr)

@@ -23,10 +23,11 @@ def test_markers_and_ratios():
     assert "Ant.b_Metal4: 1 markers" in lines
 
 
-def test_other_rule():
+def test_other_rule_gives_its_layer():
     result = excerpt(CASES / "report.lyrdb", "Ant.b_Metal4")
     assert result.returncode == 0, result.stderr
     assert result.stdout.startswith("Ant.b_Metal4  gate ")
+    assert "Metal3 253.2, Metal4 253.2 (limit 200)" in result.stdout.splitlines()[0]
 
 
 def test_marker_without_values_fails():

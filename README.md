@@ -8,7 +8,7 @@ clusters in layer order into one event, which leaves on a 64-bit AXI4-Stream.
 The block is one flat level, `tarbes_evb`, laid out as a 5:1 strip with eight
 RM_IHPSG13_2P_256x32 SRAMs.
 
-![routed layout of run 102, the base with its antenna diodes at the SRAMs, cells coloured by unit, SRAMs grey](runs/run102_final.png)
+![routed layout of run 105, the base with its antenna diodes, cells coloured by unit, SRAMs grey](runs/run105_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst); ports and
 registers are in [doc/interface.rst](doc/interface.rst), and notes for chip
@@ -20,83 +20,71 @@ that decided something is recorded in [runs/](runs/README.rst).
 
 Figures come from the commit and run named in each row. The layouts are
 built from the RTL of this commit, with its five design mends (State). The
-base is run 102's (runs/run96_sram_diodes.rst): the flow of commit 7d890d9
-from synthesis to the repaired, routed database, which is run 75's layout
-(runs/run72_75_mended_rtl.rst), then the diode stage of commit 4bb7cbb,
-fill and GDS, signed off in run 102 at that commit. Rows that name run 75
-or 76 are figures of run 75's layout before the diode stage, which run 102
-did not measure again; rows with a bench, coverage, mutants or proofs come
-from the RTL and are the same for both. Levels names the revisions.
+three levels are run 105's (runs/run103_near_limit.rst): `make signoff
+SIGNOFF_ARGS=--record` from an empty build folder at commit 61b1b67. Its
+flow up to the repaired, routed database gives run 75's layout again
+(runs/run72_75_mended_rtl.rst: the same placement, global-route and repair
+lines), followed by the diode stage, fill and GDS; eco1 is built on that
+base and eco2 on eco1. Rows that name run 75 give figures of that flow
+before the diode stage; rows with a bench, coverage, mutants or proofs come
+from the RTL. The rows give the base; Levels gives the revisions.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 7.143 ns (140 MHz), setup slack >= 0 | +0.102 ns after placement and repair (ideal clocks), +0.050 ns at the global-route gate; routed with diodes +0.103 ns at slow, +1.427 ns typical, +2.121 ns fast | run 75 flow, run 102 sign-off |
-| link clock | 12.5 ns (80 MHz) | +4.355 ns after placement; no link_clk path is among the worst of sign-off's setup items | run 75, run 76 sign-off |
-| hold at slow and fast | slack >= 0 | +0.051 ns, met at every corner in both modes; at the SRAM A ports at least +0.125 ns slow and +0.042 ns fast on the flow's extraction | run 76 sign-off, runs/run76_timing |
-| recovery and removal | slack >= 0 | +0.481 ns recovery at slow (reset to a compactor staging entry), removal +0.581 ns at fast | run 76 sign-off |
-| `m_axis_tready` paths (R6) | within the 3.6 ns input budget | +0.273 ns slow, +1.461 ns typical, +2.129 ns fast on the flow's extraction; sign-off's worst typical and fast setup paths start at `m_axis_tready` (+1.422 ns, +2.119 ns) | run 76, runs/run76_timing |
-| clock leaves (R11) | at most 8 sinks, 6 in sequencer, descriptor, configuration and output | 2,757 leaves and 12,992 clock pins, none over its limit, no clock pin off the trees; no tree buffer drives more than 8 (sign-off fanout) | run 76 |
-| clock-pin slew and port skew | 150 ps at typical; port registers within 0.5 ns of the mean | 112.2 ps; 0.432 ns at slow on core_clk, none of 99 core_clk and 211 link_clk port registers outside the window at any corner | run 76 sign-off |
-| antenna at the SRAMs | the kit's rule with the SRAMs' metal and gates, cumulative ratio at most 200 | every SRAM input and driven gate with a diode or its driver in reach (`sram-diodes` PASS); `antenna-gds` FAIL on one net outside the SRAMs (200.7); without diodes five nets of 200.7 to 253.2 and 583 pins unserved | run 102, run 101 |
-| routing | no overflow, no DRC | global route: no overflow; detailed routing clean, and after each of the three route repair passes; routing, antenna, LVS and the kit's main DRC decks pass in sign-off (extra decks not run); 4.65 m of wire | run 75, run 76 sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | all pass at every corner; every SRAM B_DOUT pin has its first load within 60 um | run 76 sign-off, `scripts/check_floorplan.py --final` |
+| core clock, slow corner with OCV | 7.143 ns (140 MHz), setup slack >= 0 | +0.102 ns after placement and repair (ideal clocks), +0.050 ns at the global-route gate; routed with diodes +0.093 ns at slow, +1.426 ns typical, +2.121 ns fast | run 75 flow, run 105 sign-off |
+| link clock | 12.5 ns (80 MHz) | +4.355 ns after placement; no link_clk path is among the worst of sign-off's setup items | run 75, run 105 sign-off |
+| hold at slow and fast | slack >= 0 | +0.051 ns, met at every corner in both modes; at the SRAM A ports at least +0.117 ns slow and +0.044 ns fast on the flow's extraction | run 105 sign-off, runs/run105_timing |
+| recovery and removal | slack >= 0 | +0.484 ns recovery at slow (reset to a compactor staging entry), removal +0.581 ns at fast | run 105 sign-off |
+| `m_axis_tready` paths (R6) | within the 3.6 ns input budget | +0.274 ns slow, +1.461 ns typical, +2.129 ns fast on the flow's extraction; sign-off's worst typical and fast setup paths start at `m_axis_tready` (+1.426 ns, +2.121 ns) | run 105, runs/run105_timing |
+| clock leaves (R11) | at most 8 sinks, 6 in sequencer, descriptor, configuration and output | 2,757 leaves and 12,992 clock pins, none over its limit, no clock pin off the trees; no tree buffer drives more than 8 (sign-off fanout) | run 105 |
+| clock-pin slew and port skew | 150 ps at typical; port registers within 0.5 ns of the mean | 109.2 ps; 0.430 ns at slow on core_clk, none of 99 core_clk and 211 link_clk port registers outside the window at any corner | run 105 sign-off |
+| antenna (kit rule, with the SRAMs) | the kit's rule with the SRAMs' metal and gates, cumulative ratio at most 200 | `antenna-gds` PASS (28 rules, no marker) and `sram-diodes` PASS on the final GDS and database of all three levels; the layouts before the diode stage fail `antenna-gds`: the base and eco1 on five nets of 200.7 to 253.2 on Metal3, eco2 on the same five and one of 200.6 on Metal4 (runs 101 and 106) | run 105; runs 101 and 106 before the diode stage |
+| routing | no overflow, no DRC | global route: no overflow; detailed routing clean after each of the three route repair passes and after the diode stage; routing, antenna, LVS and the kit's main DRC decks pass in sign-off (extra decks not run); 4.66 m of wire | run 75 flow, run 105 |
+| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | all pass at every corner; every SRAM B_DOUT pin has its first load within 60 um | run 105 sign-off, `scripts/check_floorplan.py --final` |
 | sustained throughput | >= 480 M clusters/s | 511.5 M clusters/s (bench `workload`) | `signoff run --only lock,design,bench` at commit 82c71c3 |
 | latency, last frame to first row | <= 10 core cycles | 7 cycles on every event of the bench's `latency` run; 8 or 9 after a discard just before the retire, and 9 for the first event after a SYNC (specification, Latency); the first event after a SYNC 9 cycles in all 16 cases of the `latency` run | `signoff run --only lock,design,bench` at commit 82c71c3 |
 | outline | about 5:1, 44% starting utilization | core 4579.68 x 914.76 um (5.01:1), die 4598.88 x 929.88 um (4,276,406.5 um2), 44.00% at RTL freeze (run 9); fixed since, so the row shares raise the start to 45.74% (46.40% by the placement check) | run 9, run 18 |
-| utilization after routing | at most 70% | 52.79% | run 76, `scripts/check_floorplan.py --final` |
-| pins and floorplan | links south in lane order, stream north, clocks, resets and scan west | 203 items pass on the placed database (run 17), 106 on the final one; the link pin table matches the final DEF (204 pins, `scripts/pin_order.py --check`) | run 17, run 76 |
-| static IR drop | within 3% per rail | 0.08% (0.98 mV), 68.2 mW | run 76 sign-off |
-| cells | planned 62,000 (locked limit) | 59,843 synthesized, of which sign-off counts 56,038 (buffers and ties aside) | run 76 sign-off |
+| utilization after routing | at most 70% | 52.87% | run 105, `scripts/check_floorplan.py --final` |
+| pins and floorplan | links south in lane order, stream north, clocks, resets and scan west | 203 items pass on the placed database (run 17), 106 on the final one; the link pin table matches the final DEF (204 pins, `scripts/pin_order.py --check`) | run 17, run 105 |
+| static IR drop | within 3% per rail | 0.08% (0.98 mV), 68.2 mW | run 105 sign-off |
+| cells | planned 62,000 (locked limit) | 59,843 synthesized, of which sign-off counts 56,038 (buffers and ties aside) | run 105 sign-off |
 | coverage | 90% of lines and branches | 99.37% of lines (950 of 956), 98.59% of branches (420 of 426), also in CI | `make coverage` at commit 82c71c3 |
 | mutants | 85% of 30 and 70% of 20 caught | 96.7% (29 of 30) and 95% (19 of 20) | `make mutants` at commit 82c71c3 |
 | proofs | R3, R5, the one-step pointers and the state that outlives a lone link reset | 19 of 19 as expected, none open | `make proofs` at commit 82c71c3 |
-| sign-off, tarbes_evb | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks 8 passed, 1 failed (`antenna-gds`); `--release` not run on this layout | run 102, commit 4bb7cbb (`make signoff-level LEVEL=base SIGNOFF_ARGS=--record`) |
+| sign-off | SIGNOFF PASS at each level | base: SIGNOFF PASS, 29 checks, own checks 9 of 9; eco1 and eco2 in Levels; `--release` not run on these layouts | run 105, commit 61b1b67 (`make signoff SIGNOFF_ARGS=--record`) |
 
 ### Levels
 
-Every SRAM input, and every gate that an SRAM output drives, needs an
-antenna diode or its own driver within reach, since the flow's antenna
-check and repair see no metal or gate inside a hardened block and sign-off's
-antenna check counts a driver that only a higher metal joins (the own
-checks `sram-diodes` and `antenna-gds`, Sign-off). The base therefore
-changed after its sign-off of run 76: run 102 (runs/run96_sram_diodes.rst)
-is the flow of commit 7d890d9 from synthesis to the repaired, routed
-database, which gives run 75's layout again, followed by the diode stage
-(`flow/route_diodes.tcl`, commit 4bb7cbb), and its sign-off. The
-revisions are built on that base by the same ECO script and patches as
-before, with the diodes of the nets that they change.
+Every SRAM input, every gate that an SRAM output drives, and every gate
+within a tenth of the cumulative antenna limit by OpenROAD's estimate gets
+an antenna diode or has its own driver within reach: the flow's antenna
+check and repair see no metal or gate inside a hardened block, count no
+metal inside a cell's pin, and repair nothing under the limit, while the
+GDS counts all three (the own checks `sram-diodes` and `antenna-gds`,
+Sign-off). The base is the flow of commit 7d890d9 from synthesis to the
+repaired, routed database, which gives run 75's layout, followed by the
+diode stage (`flow/route_diodes.tcl`), fill and GDS; the revisions are
+built on it by the ECO script and patches, which give a diode to each gate
+near the limit on the nets that they reroute. All three are run 105's, from
+one `make signoff` at commit 61b1b67 (runs/run103_near_limit.rst).
 
-| level | layout | sign-off | setup slow / typ / fast (ns) | hold (ns) | IR drop | cells changed (limit 150) | `antenna-gds` | `--release` |
-|---|---|---|---|---|---|---|---|---|
-| `tarbes_evb` | run 102, `make final` at commit 4bb7cbb | run 102, commit 4bb7cbb: SIGNOFF PASS, 29 checks; own checks 8 of 9 (`antenna-gds` fails on one net) | +0.103 / +1.427 / +2.121 | +0.051 | runs/run102_signoff | n/a | FAIL: one net, ratio 200.7 on Metal3 against 200, at a gate outside the SRAMs with no diode, which the diode stage does not cover (the same net and ratio in run 101); the four SRAM nets of run 101 pass | not run |
-| `tarbes_evb_eco1` | run 102, `make eco1-layout` on run 102's base, still in the ECO script when this commit was written (no diode added: the revision changes no SRAM net) | not run on this layout | not measured | | | not counted | not run | not run |
-| `tarbes_evb_eco2` | not built on run 102's base | not run | | | | | | not run |
+| level | layout | sign-off | setup slow / typ / fast (ns) | hold (ns) | IR drop | cells changed (limit 150) | `antenna-gds` | `sram-diodes` | `--release` |
+|---|---|---|---|---|---|---|---|---|---|
+| `tarbes_evb` | run 105 | SIGNOFF PASS, 29 checks; own checks 9 of 9 | +0.093 / +1.426 / +2.121 | +0.051 | 0.08% | n/a | PASS, no marker | PASS | not run |
+| `tarbes_evb_eco1` | run 105, on run 105's base | SIGNOFF PASS, 30 checks; own checks 9 of 10 (`rtl-synth` fails, Open) | +0.020 / +1.426 / +2.121 | +0.033 | 0.08% | 101 | PASS, no marker | PASS | not run |
+| `tarbes_evb_eco2` | run 105, on run 105's eco1 | SIGNOFF PASS, 30 checks; own checks 10 of 10 | +0.024 / +1.416 / +2.112 | +0.030 | 0.10% | 146 | PASS, no marker | PASS | not run |
 
-The last layouts of all three levels that finished and were signed off are
-those of run 93 (built at commit 7d890d9, `make eco2-layout`): the base of
-run 75, signed off in run 76 (SIGNOFF PASS, 29 checks) and with
-`--release` in run 78; eco1 equal to run 79's, signed off in run 81 and
-with `--release` in run 82; and eco2 of runs 86 and 89, signed off in run
-91 and with `--release` in run 95 (runs/run93_95_clean_levels.rst and the
-records that it names). Their GDS fails the kit's antenna rule on SRAM
-nets: on that base, rebuilt from run 100's repaired database with the same
-DEF and netlist (run 101), `antenna-gds` finds five nets with ratios of
-253.2, 241.5, 228.8, 216.9 and 200.7 on Metal3 against the limit of 200
-(four at address inputs inside SRAMs of the event buffer and of link
-buffers 1 and 2, one at a gate that an SRAM output drives), and
-`sram-diodes` 583 pins without a diode in reach. Its eco1 and eco2 were not
-measured; the ECO script reroutes only the nets that a revision changes, so
-they keep the base's wires on the nets that it does not change.
-runs/signoff.csv holds the base's figures of run 102 (`--record`), and
-eco1's of run 81 and eco2's of run 91, which are those of the earlier
-layouts.
+The layouts before the diode stage (runs 75 to 95, rebuilt in run 106 at
+commit 7d890d9) fail `antenna-gds` at each level on five nets, with ratios
+of 253.2, 241.5, 228.8, 216.9 and 200.7 on Metal3 against 200, and eco2 on
+a sixth net of its own, 200.6 on Metal4. runs/signoff.csv holds the figures of run 105 at all three levels
+(`--record`).
 
 Release 1.0 is defined as a commit whose `make signoff` from a clean
 checkout gives SIGNOFF PASS at all three levels with `signoff run
---release` passing on each. It is not met: the layouts that passed both
-(runs 76 to 95) fail the antenna rule above, and the layouts with the
-diodes are signed off at the base only. The hand-off views in
-doc/integration.rst are written by `make handoff`; those of the base were written from run 75's layout, eco1's from run 79's and eco2's from run 93's, all without diodes, and have not been written from run 102's base.
+--release` passing on each. Run 105 gives SIGNOFF PASS at all three levels from one `make signoff` at commit 61b1b67, but `--release` has not been run on its layouts, and `make signoff` exits with a failure on eco1's `rtl-synth` step (Open). The hand-off views in
+doc/integration.rst are written by `make handoff`; those of all three levels
+were written and checked from run 105's layouts.
 
 ## State
 
@@ -113,13 +101,13 @@ Closed:
 - The compactor registers each lane's share of a row beside its staging, and each lane's hit of the row a cycle ahead, so the row-complete loop crosses the compaction region once (runs/run17_compactor_rows.rst, runs/run19_share_hit.rst).
 - Murphi models of the messages and of the sequencer pipeline, both passing (`make model`, outside CI). Proofs of R3, R5 and the one-step pointers pass (`make proofs`).
 - Specification, interface, integration notes and the design review table in doc/.
-- Flow: repair at global routing on parasitics calibrated to sign-off's extraction (runs/run16_grt_repair_old_rtl.rst), a gate before detailed routing (`scripts/check_grt.py`), and a route repair on extracted parasitics in two passes to a 0.15 ns setup margin, then a third extraction and an ECO pass that buffers weak drivers and repairs hold. The route repair also splits clock buffers over the fanout limit, gives branch-clocked registers a leaf of their own, and gives late core_clk port registers a leaf on their clock gate's output. The stream stage's clock leaves are delayed to the mean arrival (`flow/hooks/port_clocks.tcl`), and the SRAM read-data loads are placed beside their pins (`flow/hooks/sram_outputs.tcl`). On the repaired, routed database the diode stage (`flow/route_diodes.tcl` with `flow/sram_diodes.tcl`) gives every SRAM input and every gate that an SRAM output drives an antenna diode in the free span nearest its pin, or in a span whose cells step aside (every other cell locked), adds diodes again for a pin that a moved cell leaves without one, reroutes the changed nets and extracts them again.
-- Base level with antenna diodes at the SRAMs: run 102 built it from synthesis at commit 4bb7cbb (`make final`): run 75's layout up to the repaired database, then the diode stage, 557 diodes in three rounds, 19 cells stepped aside (the farthest by 68.1 um), every one of the 2,464 SRAM inputs and 244 driven gates served (`sram-diodes` PASS). Sign-off: SIGNOFF PASS with 29 checks (setup +0.103 / +1.427 / +2.121 ns, hold +0.051 ns; excerpt in runs/run102_signoff/), own checks 8 of 9: `antenna-gds` fails on one net (Open).
+- Flow: repair at global routing on parasitics calibrated to sign-off's extraction (runs/run16_grt_repair_old_rtl.rst), a gate before detailed routing (`scripts/check_grt.py`), and a route repair on extracted parasitics in two passes to a 0.15 ns setup margin, then a third extraction and an ECO pass that buffers weak drivers and repairs hold. The route repair also splits clock buffers over the fanout limit, gives branch-clocked registers a leaf of their own, and gives late core_clk port registers a leaf on their clock gate's output. The stream stage's clock leaves are delayed to the mean arrival (`flow/hooks/port_clocks.tcl`), and the SRAM read-data loads are placed beside their pins (`flow/hooks/sram_outputs.tcl`). On the repaired, routed database the diode stage (`flow/route_diodes.tcl` with `flow/sram_diodes.tcl`) gives every SRAM input, every gate that an SRAM output drives, and every gate whose cumulative antenna ratio on a layer without joined diffusion exceeds 0.9 of the limit by `check_antennas` (`scripts/antenna_near.py`; OpenROAD counts no metal inside a cell's pin, which the GDS counts) an antenna diode in the free span nearest its pin, or in a span whose cells step aside (every other cell locked), adds diodes again for a pin that a moved cell leaves without one, reroutes the changed nets, looks for such gates once more on the new routes and serves them, and extracts the changed nets again.
+- The kit's antenna rule at all three levels (run 105, `make signoff` at commit 61b1b67 from an empty build folder): `antenna-gds` passes on each level's final GDS with no marker, and `sram-diodes` on each final database. The base's diode stage gave 587 diodes in two passes (621 antenna cells in all, 34 of them from the flow before it), 21 cells stepped aside (the farthest by 68.1 um); eco1's ECO script gave 16 diodes at gates near the limit on the nets it rerouted, eco2's 5. The layouts before the mend fail `antenna-gds` at each level (runs 101 and 106). SIGNOFF and figures per level in Levels.
 - The lock's outline goal is copied, and the outline is fixed in `flow/floorplan.py`.
-- Hand-off views (`make handoff-tarbes_evb`, eco1 and eco2 alike): GDS, abstract LEF, netlists with and without supplies, SPEF and Liberty at three corners, each corner in a session of its own, func and shift SDC, described in doc/integration.rst; written and checked from the layouts without diodes (runs 76, 81 and 94), not from run 102's base. The link pin table is written from the final DEF and checked against it.
+- Hand-off views (`make handoff-tarbes_evb`, eco1 and eco2 alike): GDS, abstract LEF, netlists with and without supplies, SPEF and Liberty at three corners, each corner in a session of its own, func and shift SDC, described in doc/integration.rst; written and checked from run 105's layouts of all three levels. The link pin table is written from the final DEF and checked against it.
 - Coverage in CI; four-state reset simulation; the scan shift simulation on the final netlist passes on all 16 chains.
 - ECO patches on the current RTL, each with its directed bench cases: in run 76's sign-off runs on the patched copies, eco1 passes bench (16 of 16), mutants 29 of 30 and 19 of 20, coverage 99.38% of lines and 98.84% of branches; eco2 passes bench (16 of 16), mutants 29 of 30 and 18 of 20, coverage 99.39% and 98.86%. `make eco1-bench` and `make eco2-bench` pass. eco2's patch of commit 8f450a4 puts the drop counter between the event buffer's head descriptor and the output unit (specification of eco2, Layer order and slot overflow): `signoff run --only design,bench,mutants` on its patched copy passes bench 16 of 16 and mutants 29 of 30 and 19 of 20, with mutant 92 proved equivalent.
-- `flow/eco.tcl`: new flops take the nearest reset copy with room once placed, and the cells of the start stay locked from the first inserted buffer through the antenna repair; a start net whose loads are all new gets no isolation buffer (runs/run21_release.rst). A net of the start picked by its simulated value in a cone that the proof finds different is proved on its own and copied gate by gate if it differs; new flops go into chains at most one flop longer than the shortest; nets of new cells over the fanout limit are split; the new flops gather at the free gaps nearest to their logic with room for all of them, before the gates are placed around them, and share a follower's clock leaf only within 50 um (runs/run22_release.rst). Gates that touch no cell of the start are placed again around the locked flops; new flops may be sized, with room for the stronger master kept in their gaps; new gates that still slew once legal are sized up; and the cell budget keeps no room for antenna diodes, which sign-off's change counts leave out (runs/run23_release.rst).
+- `flow/eco.tcl`: new flops take the nearest reset copy with room once placed, and the cells of the start stay locked from the first inserted buffer through the antenna repair; a start net whose loads are all new gets no isolation buffer (runs/run21_release.rst). A net of the start picked by its simulated value in a cone that the proof finds different is proved on its own and copied gate by gate if it differs; new flops go into chains at most one flop longer than the shortest; nets of new cells over the fanout limit are split; the new flops gather at the free gaps nearest to their logic with room for all of them, before the gates are placed around them, and share a follower's clock leaf only within 50 um (runs/run22_release.rst). Gates that touch no cell of the start are placed again around the locked flops; new flops may be sized, with room for the stronger master kept in their gaps; new gates that still slew once legal are sized up; and the cell budget keeps no room for antenna diodes, which sign-off's change counts leave out (runs/run23_release.rst). After its detailed route the script gives a diode to each gate near the cumulative limit on the nets that it rerouted, as the diode stage does (commit 64d09a3), and eco2's trim stage counts such gates on the nets it merges.
 - `flow/eco.tcl` (commit c6c0175): the proof also takes every register input that reads a new register, so a change that the random simulation does not meet is proved and, where it differs, copied gate by gate; and a net of the start that the new loads take over the fanout limit of 8 is isolated beyond the budget, with one of its own loads when it had 8 (runs/run76_77_mended_levels.rst). On run 76's eco1 the proof of the old script covered 3 register inputs and passed while 16 descriptor entries differed; run 77's proof found the 16 and copied their cone. A gate of the start whose loads are all new and that slews on a path under the margin gets a buffer as a weak new gate does (run 79: the miss of 0.017 ns on run 77's eco1 became +0.008 ns).
 - `flow/eco.tcl` (commit 0c875ab): the flop gap search takes every row at a height that the SRAMs cut into several, where it kept only the last, so the channel between the event buffer's two SRAMs is offered to new flops; eco2's drop counter gathers there (run 86), 251 um from its logic in place of 567 um. eco1 built again with it (run 87) gives run 79's DEF, netlist and extraction byte for byte and the same GDS geometry (runs/run86_91_eco2.rst).
 - `flow/eco_trim.tcl` (commit 7f21de2), run by `make eco2` after `flow/eco.tcl`: removes each buffer that the ECO script added with a single load whose driver ends within 30 um of that load once legal, reroutes the merged nets and fills the freed sites, touching no cell of the start. On eco2 it removes two, one of which gave 0.165 ns of each of run 86's five setup misses at slow. eco1 was signed off without it and `make eco1` does not run it.
@@ -127,16 +115,16 @@ Closed:
 - The equiv reference of a revision (`scripts/eco_equiv_netlist.py`, run by `make eco1` and `make eco2`, and `make eco1-equiv-netlist` alone): the revision's synthesis with each module that the patch leaves alone (RTL unchanged, same ports, same instance statement in its parent) taken from the start's reference. Yosys built eco1's unchanged compactor in another structure than the base's, and sign-off's equiv check left six of its registers undecided against it (run 80); against the reference it passes (run 81). The rtl check compares the routed netlist with the RTL itself. `make pytest` runs the script on a small hierarchy and fails with its instance-statement guard taken out.
 
 Open:
-- `antenna-gds` fails on run 102's base on one net: two gate polygons at (2611.1, 629.6) and (2611.1, 628.2) um, outside every SRAM, with a cumulative ratio of 200.7 on Metal3 against 200 (Metal2 9.8) and no diode. The net was not traced to a name; `sram-diodes` finds every SRAM input and driven gate served, so it is not among the pins that the diode stage covers, and the flow's `check_antennas` passes it. It fails with the same ratio on the base without diodes (run 101).
-- eco1 and eco2 on the base with diodes: eco1 was being built on run 102's base when this commit was written and eco2 was not started; neither has a sign-off, `sram-diodes` or `antenna-gds` run on the base with diodes. The layouts of both revisions that were signed off (runs 79 to 95) are built on the base without diodes, whose GDS fails the antenna rule (Levels); eco1's figures of run 81 and eco2's of run 91 in runs/signoff.csv and in Levels' earlier text are of those layouts. Commit 7d890d9 builds them (runs/run93_95_clean_levels.rst).
+- A gate near the cumulative antenna limit whose diode lies within 20 um is given no second diode, though the router may join that diode above the layer that carries the ratio, so the diode need not lower it. Run 105's base keeps two such gates (196.55 and 187.44 on Metal2 by `check_antennas`, `5_2_diodes_near_final.rpt`); `antenna-gds` finds neither over 200 on the GDS, but the stage does not ensure it. On a test block (`gcd`) one gate kept 57 on Metal2 beside its diode 1.4 um away (runs/run103_near_limit.rst).
 - Timing-driven placement stops inside the placer's own buffering (RSZ-3006, RSZ-2008), so it stays off.
 - The kit's extra DRC rule decks are not run (as at release for this size).
 - The base's `signoff run --release` failed on the rtl check alone in run 76, beside two other runs, and passed in run 78 (30 checks) with only a 4-core layout beside it; the same netlist passed the rtl check in the ordinary run and alone.
 - In eco2's sign-off run (run 76) control mutant 92 (`u_sequencer.post_status` without its reset) survived and was not proved equivalent, where the base's runs prove it equivalent; the run shared the machine with two others. On eco2's patch of commit 8f450a4 the mutants check proves it equivalent, in the patched copy's run and in run 85's sign-off. No test was added for it.
 - Two mutant survivors (23, 108) are not visible at the ports; doc/specification.rst gives the reason for each. In eco2's draw on the patch of commit 8f450a4 the same aligner mutant is number 24.
-- The rtl check of eco1 and eco2 failed with the same signature on every layout from run 20 to run 76 (except eco2 in runs 21 and 22) (about 1,260 registers and 114 SRAM inputs reported as differing, about 180 RTL registers that synthesis merged or recoded without a partner, `u_bridge.core_state` among them), while equiv proves the routed netlist equal to the synthesized one. It is a tool row of signoff/pending for each. On the layouts before the mends the check passed on the synthesized netlists (`make rtl-synth`) and stood in; on run 76's eco1 it fails there too (1,261 registers, 174 RTL registers without a partner), so it stands in no more. On eco1's routed netlists the rtl check passed 7 of 7 in run 77 (a run of six checks) and in the full sign-off runs 80 and 81, and it passed alone on the base's netlist after failing there in a `--release` run: it has failed in runs that shared the machine with others and passed in these, so eco1's row went out of signoff/pending; on run 84's eco2 it passed 7 of 7 in run 85, so eco2's row is out too. Whether the failures follow the machine's load is not shown.
+- The rtl check of eco1 and eco2 failed with the same signature on every layout from run 20 to run 76 (except eco2 in runs 21 and 22) (about 1,260 registers and 114 SRAM inputs reported as differing, about 180 RTL registers that synthesis merged or recoded without a partner, `u_bridge.core_state` among them), while equiv proves the routed netlist equal to the synthesized one. It is a tool row of signoff/pending for each. On the layouts before the mends the check passed on the synthesized netlists (`make rtl-synth`) and stood in; on run 76's eco1 it fails there too (1,261 registers, 174 RTL registers without a partner), so it stands in no more. On eco1's routed netlists the rtl check passed 7 of 7 in run 77 (a run of six checks) and in the full sign-off runs 80 and 81, and it passed alone on the base's netlist after failing there in a `--release` run: it has failed in runs that shared the machine with others and passed in these, so eco1's row went out of signoff/pending; on run 84's eco2 it passed 7 of 7 in run 85, so eco2's row is out too. Whether the failures follow the machine's load is not shown. In run 105 the step `rtl-synth` (the same check on eco1's synthesized netlist, which stands in for nothing) fails with the same signature (1,261 of 11,964 registers and 114 SRAM inputs reported as differing, 174 RTL registers without a partner) while the rtl check on eco1's routed netlist passes 7 of 7 in the same run; `make signoff` counts the step among eco1's own checks (9 of 10) and therefore exits with a failure. It is listed here and not in signoff/pending, since no sign-off item fails.
 - The limits of crossings left out in a row (interface, Links; specification, Completion rule) are not measured by any script of the project over the phases of the links' frames or with truncated frames counted; `make bench-room` measures links in step and lost crossings only. The lane room of the specification's Timeout section (17.5 n + 7 cycles) was measured in the same way, with the link that leaves a crossing out in step with the others and lost crossings counted; it has not been measured at other phases.
-- Release 1.0 (Levels) is not met: the layouts that passed each level's sign-off and release runs fail the antenna rule, and on the base with diodes only the base has been signed off. One `make signoff` from a clean checkout at one commit (about 3 hours of layout and three sign-off runs of 40 to 80 minutes each) has not been made.
+- Release 1.0 (Levels) is not met: `signoff run --release` has not been run on run 105's layouts (about 40 minutes a level with the machine to itself).
+- In run 105 the rtl check passes at each level, but 18 of about 38,900 compare points (`u_compactor.b_offset` bits) rest on 20,000 random cycles, not on a proof (the check's own note); equiv proves each routed netlist equal to its synthesized reference.
 
 ## Sign-off
 
@@ -148,7 +136,11 @@ corner and the project's own checks of what sign-off does not measure. It then
 builds eco1 on the base and eco2 on eco1 and signs each off the same way with
 its own configuration (`signoff/tarbes_evb_eco1.toml`, `_eco2.toml`), and
 prints one line for each level. Each level's sign-off runs beside the next
-level's layout, one sign-off run at a time. `make signoff-level LEVEL=base` (or `eco1`,
+level's layout, one sign-off run at a time. The layouts take the first eight
+CPUs that make may use and eight threads; a sign-off beside a layout takes
+the CPUs left over, or shares all of them on a machine with fewer than ten,
+and the last one takes every CPU (`scripts/cores.py`), so it runs on a
+machine of 8 CPUs or more. `make signoff-level LEVEL=base` (or `eco1`,
 `eco2`) signs off one level that is already built.
 
 | step | script | what it checks |
@@ -161,13 +153,14 @@ level's layout, one sign-off run at a time. `make signoff-level LEVEL=base` (or 
 | pin-order-check | `scripts/pin_order.py --check` | doc/link_pin_order.csv against the final DEF's south-edge link pins |
 | sram-diodes | `scripts/check_sram_diodes.tcl` with `flow/sram_diodes.tcl` | on the final database, every signal input of an SRAM has an antenna diode, or its own driver, within 60 um, and every gate that an SRAM output drives has a diode within 40 um; fails on a pin without one, or when no SRAM pin is found |
 | antenna-gds | `scripts/antenna_gds.sh`, `scripts/check_antenna_gds.py` | the kit's antenna deck, copied at run time into build/antenna/LEVEL with three edits so that a diode or driver counts at a layer only when the metal up to that layer joins it, on the final GDS with the SRAMs' own metal and gates; the cumulative metal ratio is held to the technology LEF's 200. Fails on any marker, on a rule missing from the report, on an unread report, or when an edit no longer matches the kit's deck |
-| rtl-synth (eco1 and eco2) | `make rtl-synth` | sign-off's rtl check on the revision's synthesized netlist; it stood in for the rtl check of both revisions on the layouts before the mends, and failed on eco1's synthesized netlists in runs 76 to 81 with the signature described under State, and passed on eco2's in run 85; it stands in for nothing and is kept as a listed step |
+| rtl-synth (eco1 and eco2) | `make rtl-synth` | sign-off's rtl check on the revision's synthesized netlist; it stood in for the rtl check of both revisions on the layouts before the mends, and fails on eco1's synthesized netlists (runs 76 to 81 and 105) with the signature described under State, and passes on eco2's (runs 85 and 105); it stands in for nothing and is kept as a listed step, which `make signoff` counts among the own checks |
 
 The sign-off run leaves out the kit's extra DRC rule decks (`[decks]
 extra_rules = false`), as a release run does for a design of over 10,000
 cells; on this die two of them had not ended after 90 minutes. A whole
-sign-off run then needs about 9 GB; on 7 cores beside the next level's layout
-it took 81 minutes for the base and 92 for eco1 in run 76. Two side by side
+sign-off run then needs about 9 GB; on 7 CPUs beside the next level's layout
+it took 50 minutes for the base in run 105, and the whole `make signoff`
+from an empty build folder took 4 hours 5 minutes on 15 CPUs. Two side by side
 overran the machine's memory once. In run 76 the rtl check failed on the
 base's netlist in a `--release` run that shared the machine with two other
 runs, and passed on it alone and in run 78's `--release` run, so a sign-off
@@ -182,7 +175,9 @@ Flat timing across a hierarchy does not apply: the block is one flat level
 with no hardened partition. Each own check was seen to fail on a bad input
 (recorded in [runs/run9_10_first_pass.rst](runs/run9_10_first_pass.rst));
 `sram-diodes` and `antenna-gds` fail on the base without diodes (run 101,
-[runs/run96_sram_diodes.rst](runs/run96_sram_diodes.rst)), and
+[runs/run96_sram_diodes.rst](runs/run96_sram_diodes.rst)), `antenna-gds`
+on eco1 and eco2 without them (run 106,
+[runs/run103_near_limit.rst](runs/run103_near_limit.rst)), and
 `tests/test_antenna_gds.py` runs the antenna check on small GDS cases and
 broken reports.
 
