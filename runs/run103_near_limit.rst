@@ -211,8 +211,12 @@ PASS (28 rules, no marker, 1,627 s), ``sram-diodes`` PASS; ``rtl-synth``
 (sign-off's rtl check on eco1's synthesized netlist, a listed step that
 stands in for nothing) fails with the signature of runs 76 to 81: 1,261 of
 11,964 registers and 114 SRAM inputs reported as differing, 174 RTL
-registers without a partner. make signoff's line for eco1 therefore reads
-``tarbes_evb_eco1: SIGNOFF PASS, own checks 9 passed, 1 failed``.
+registers without a partner, and 17 registers of the synthesized netlist
+without one, ``u_bridge.core_state[0]`` to ``[4]`` among them. make
+signoff's line for eco1 therefore reads ``tarbes_evb_eco1: SIGNOFF PASS,
+own checks 9 passed, 1 failed``. After run 105, ``make rtl-synth
+LEVEL=eco1`` alone on the idle machine failed with the same figures (390
+s).
 
 eco2 (``make eco2`` beside eco1's sign-off, 8 threads):
 

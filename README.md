@@ -121,7 +121,7 @@ Open:
 - The base's `signoff run --release` failed on the rtl check alone in run 76, beside two other runs, and passed in run 78 (30 checks) with only a 4-core layout beside it; the same netlist passed the rtl check in the ordinary run and alone.
 - In eco2's sign-off run (run 76) control mutant 92 (`u_sequencer.post_status` without its reset) survived and was not proved equivalent, where the base's runs prove it equivalent; the run shared the machine with two others. On eco2's patch of commit 8f450a4 the mutants check proves it equivalent, in the patched copy's run and in run 85's sign-off. No test was added for it.
 - Two mutant survivors (23, 108) are not visible at the ports; doc/specification.rst gives the reason for each. In eco2's draw on the patch of commit 8f450a4 the same aligner mutant is number 24.
-- The rtl check of eco1 and eco2 failed with the same signature on every layout from run 20 to run 76 (except eco2 in runs 21 and 22) (about 1,260 registers and 114 SRAM inputs reported as differing, about 180 RTL registers that synthesis merged or recoded without a partner, `u_bridge.core_state` among them), while equiv proves the routed netlist equal to the synthesized one. It is a tool row of signoff/pending for each. On the layouts before the mends the check passed on the synthesized netlists (`make rtl-synth`) and stood in; on run 76's eco1 it fails there too (1,261 registers, 174 RTL registers without a partner), so it stands in no more. On eco1's routed netlists the rtl check passed 7 of 7 in run 77 (a run of six checks) and in the full sign-off runs 80 and 81, and it passed alone on the base's netlist after failing there in a `--release` run: it has failed in runs that shared the machine with others and passed in these, so eco1's row went out of signoff/pending; on run 84's eco2 it passed 7 of 7 in run 85, so eco2's row is out too. Whether the failures follow the machine's load is not shown. In run 105 the step `rtl-synth` (the same check on eco1's synthesized netlist, which stands in for nothing) fails with the same signature (1,261 of 11,964 registers and 114 SRAM inputs reported as differing, 174 RTL registers without a partner) while the rtl check on eco1's routed netlist passes 7 of 7 in the same run; `make signoff` counts the step among eco1's own checks (9 of 10) and therefore exits with a failure. It is listed here and not in signoff/pending, since no sign-off item fails.
+- The rtl check of eco1 and eco2 failed with the same signature on every layout from run 20 to run 76 (except eco2 in runs 21 and 22) (about 1,260 registers and 114 SRAM inputs reported as differing, about 180 RTL registers that synthesis merged or recoded without a partner, `u_bridge.core_state` among them), while equiv proves the routed netlist equal to the synthesized one. It is a tool row of signoff/pending for each. On the layouts before the mends the check passed on the synthesized netlists (`make rtl-synth`) and stood in; on run 76's eco1 it fails there too (1,261 registers, 174 RTL registers without a partner), so it stands in no more. On eco1's routed netlists the rtl check passed 7 of 7 in run 77 (a run of six checks) and in the full sign-off runs 80 and 81, and it passed alone on the base's netlist after failing there in a `--release` run: it has failed in runs that shared the machine with others and passed in these, so eco1's row went out of signoff/pending; on run 84's eco2 it passed 7 of 7 in run 85, so eco2's row is out too. Whether the failures follow the machine's load is not shown. In run 105 the step `rtl-synth` (the same check on eco1's synthesized netlist, which stands in for nothing) fails with the same signature (1,261 of 11,964 registers and 114 SRAM inputs reported as differing, 174 RTL registers without a partner) while the rtl check on eco1's routed netlist passes 7 of 7 in the same run; `make signoff` counts the step among eco1's own checks (9 of 10) and therefore exits with a failure. Run alone afterwards with the machine otherwise idle, the step failed with the same figures (390 s), so on this netlist the failure does not follow the load. Among the registers without a partner are the synthesized netlist's `u_bridge.core_state[0]` to `[4]`; why the check pairs them on the routed netlist and not on the synthesized one was not traced. It is listed here and not in signoff/pending, since no sign-off item fails.
 - The limits of crossings left out in a row (interface, Links; specification, Completion rule) are not measured by any script of the project over the phases of the links' frames or with truncated frames counted; `make bench-room` measures links in step and lost crossings only. The lane room of the specification's Timeout section (17.5 n + 7 cycles) was measured in the same way, with the link that leaves a crossing out in step with the others and lost crossings counted; it has not been measured at other phases.
 - Release 1.0 (Levels) is not met: `signoff run --release` has not been run on run 105's layouts (about 40 minutes a level with the machine to itself).
 - In run 105 the rtl check passes at each level, but 18 of about 38,900 compare points (`u_compactor.b_offset` bits) rest on 20,000 random cycles, not on a proof (the check's own note); equiv proves each routed netlist equal to its synthesized reference.
